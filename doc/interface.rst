@@ -1,0 +1,376 @@
+.. ===========================================================================
+.. interface.rst : ports, packets and records of fba_slice
+.. ===========================================================================
+
+==================================
+Traunsee-FBA slice: port interface
+==================================
+
+The slice ``fba_slice`` takes order and configuration packets on its west
+edge, acknowledges each of them on the west edge, and publishes one batch
+result for every batch close and one fill record for every accepted order on
+its east edge. This document states everything that is visible at the ports,
+fully enough to build a checking model from it. Numbers are decimal unless
+written with a ``0x`` prefix, and bit ranges are given as ``[msb:lsb]``.
+
+1. Ports
+========
+
+All ports are synchronous to the rising edge of ``clk``. The ports are listed
+in the following table.
+
+=============  =====  =====  ====  ==================================================
+Port           Dir    Width  Edge  Use
+=============  =====  =====  ====  ==================================================
+clk            in     1      west  Clock, 1.0 GHz in functional mode
+rst_n          in     1      west  Synchronous reset, active low
+ord_valid      in     1      west  Packet valid
+ord_data       in     256    west  Order or configuration packet (section 3)
+ord_ready      out    1      west  Slice takes a packet
+ack_valid      out    1      west  Acknowledge valid
+ack_data       out    64     west  Acknowledge record (section 4)
+ack_ready      in     1      west  Order spine takes an acknowledge
+fill_valid     out    1      east  Fill valid
+fill_data      out    128    east  Fill record (section 6)
+fill_ready     in     1      east  Publisher takes a fill
+res_valid      out    1      east  Batch result valid
+res_data       out    64     east  Batch result record (section 5)
+res_ready      in     1      east  Publisher takes a result
+scan_en        in     1      west  Scan shift enable, held low in functional mode
+scan_in        in     64     both  Scan chain inputs, chains 0 to 31 west, 32 to 63 east
+scan_out       out    64     both  Scan chain outputs, same sides as scan_in
+=============  =====  =====  ====  ==================================================
+
+Every stream is valid/ready. A transfer takes place on a rising edge of
+``clk`` at which valid and ready are both high. A source holds valid and data
+steady until the transfer. Every output of the slice is driven straight from a
+register, and ``ord_ready`` is registered, so a packet offered while
+``ord_ready`` is low waits and is never lost. The slice may hold ``ord_ready``
+low for any number of cycles, and the spine may hold ``ack_ready``,
+``fill_ready`` and ``res_ready`` low for any number of cycles. Back-pressure on
+any stream never drops or reorders a record.
+
+In the RTL ``scan_out`` is tied low and the chains are stitched in the
+implementation flow. ``scan_en`` is held low whenever the slice carries
+traffic.
+
+2. Reset
+========
+
+``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller.
+It must be held low for at least 16 consecutive rising edges of ``clk``. The
+reset clears every pipeline, queue, pointer and flag of the slice. It does not
+clear the instrument tables (base price and band), which keep their contents
+but count as unwritten until a table packet writes them.
+
+While ``rst_n`` is low, and until the ladder sweep ends, the slice holds
+``ord_ready``, ``ack_valid``, ``fill_valid`` and ``res_valid`` low. The sweep
+writes zero to every ladder word. It starts when ``rst_n`` is sampled high and
+takes 256 cycles, so ``ord_ready`` first rises between 256 and 272 cycles after
+the first rising edge at which ``rst_n`` is sampled high. A packet offered in
+the first cycle after reset simply waits for ``ord_ready``.
+
+After reset the slice holds the following defaults.
+
+===================  ==========================================================
+Setting              Value after reset
+===================  ==========================================================
+Instrument state     Every instrument unwritten and disabled, batch number 0
+Lit reference        Tick 32 for every instrument
+Batch length range   1,024 to 4,095 cycles
+Tier bounds          100, 1,000 and 10,000
+Random seed          0xACE12468
+Close time counter   0
+===================  ==========================================================
+
+The close time counter counts rising edges of ``clk`` modulo 128, starting
+from 0 at the first edge at which ``rst_n`` is sampled high. It is used only
+for the close stamp in the batch result.
+
+3. Packets on ord_data
+======================
+
+3.1 Common fields
+-----------------
+
+Every packet carries an operation code, an instrument and a tag in the same
+places, as given in the following table. Bits that a packet does not use are
+ignored.
+
+============  ===========  ===================================================
+Field         Bits         Meaning
+============  ===========  ===================================================
+opcode        [255:252]    Packet kind, section 3.2
+reserved      [251:248]    Ignored
+instrument    [247:240]    Instrument 0 to 63, for the kinds that name one
+tag           [239:208]    Returned in the acknowledge; the handle of an order
+============  ===========  ===================================================
+
+3.2 Packet kinds
+----------------
+
+The packet kinds are given in the following table.
+
+======  ============  ========================================================
+Code    Kind          Fields beyond the common ones
+======  ============  ========================================================
+0x1     ORDER         side [207] (0 buy, 1 sell), price [199:176], quantity [175:160]
+0x2     TABLE         base price [199:176], band [173:168]
+0x3     REFERENCE     lit reference tick [167:160]
+0x4     ENABLE        enable [160]
+0x5     RANGE         shortest batch [171:160], longest batch [187:176]
+0x6     TIERS         bound 1 [175:160], bound 2 [191:176], bound 3 [207:192]
+0x7     SEED          seed [191:160]
+======  ============  ========================================================
+
+Prices are unsigned 24-bit numbers in price units. One tick is one price unit,
+so an order at price ``P`` for an instrument with base price ``B`` stands at
+tick ``P - B``. The ladder holds ticks 0 to 63. Quantities are unsigned
+16-bit numbers.
+
+ORDER, TABLE, REFERENCE and ENABLE name an instrument. RANGE, TIERS and SEED
+are global and ignore the instrument field, which the acknowledge still
+echoes.
+
+3.3 Effects of configuration packets
+------------------------------------
+
+Packets are handled strictly in arrival order, and each packet sees the
+effect of every packet accepted before it.
+
+- TABLE writes the instrument's base price and band and marks the instrument
+  as written. The band is the largest distance in ticks between an order and
+  the lit reference.
+- REFERENCE sets the instrument's lit reference tick. It is accepted at any
+  time, also while the instrument trades, and a close uses the reference that
+  is in force when the close is issued.
+- ENABLE with enable 1 enables the instrument and starts its batch timer with
+  a newly drawn length. Enabling an instrument that is already enabled changes
+  nothing. ENABLE with enable 0 disables the instrument at once, so later
+  orders are rejected. Its open batch still closes when its timer expires and
+  is published as usual, and the timer then stops.
+- RANGE sets the shortest and longest batch length. It applies from the next
+  length that is drawn.
+- TIERS sets the three size-tier bounds. An order's size tier is the number
+  of bounds that are less than or equal to its quantity, from 0 to 3. The
+  tier is fixed when the order is accepted, so a change applies only to
+  orders accepted after it.
+- SEED loads the random length generator, section 7.2.
+
+4. Acknowledge records on ack_data
+==================================
+
+Every packet produces exactly one acknowledge, and acknowledges leave in
+packet order. The record is given in the following table.
+
+============  ===========  ===================================================
+Field         Bits         Meaning
+============  ===========  ===================================================
+status        [63:60]      0 accepted, otherwise a reject code (section 4.1)
+opcode        [59:56]      The packet's opcode
+instrument    [55:50]      The packet's instrument field, bits [245:240]
+reserved      [49:48]      0
+batch         [47:32]      Accepted order: number of the batch that it joined; else 0
+tag           [31:0]       The packet's tag
+============  ===========  ===================================================
+
+4.1 Reject codes
+----------------
+
+A packet is checked in the order of the following table, and the first check
+that fails gives the code. A rejected packet changes nothing in the slice.
+
+====  ==============  =============================  ============================================================
+Code  Name            Packets                        Condition
+====  ==============  =============================  ============================================================
+1     BAD_OPCODE      any                            opcode is 0 or greater than 7
+2     BAD_INSTRUMENT  ORDER, TABLE, REFERENCE,       instrument field greater than 63
+                      ENABLE
+3     BAD_QUANTITY    ORDER                          quantity is 0
+4     UNWRITTEN       ORDER, ENABLE with enable 1    no TABLE packet has been accepted for the instrument since reset
+5     DISABLED        ORDER                          the instrument is disabled
+6     OFF_LADDER      ORDER                          price below the base price, or more than 63 ticks above it
+7     OFF_BAND        ORDER                          tick more than band ticks away from the lit reference
+8     RING_FULL       ORDER                          the instrument's log ring holds 64 records (section 8)
+9     BUSY            TABLE                          the instrument's log ring holds any record
+10    BAD_CONFIG      TABLE, REFERENCE, RANGE,       see section 4.2
+                      TIERS, SEED
+====  ==============  =============================  ============================================================
+
+4.2 Configuration limits
+------------------------
+
+A configuration packet is rejected with BAD_CONFIG in the following cases.
+
+- TABLE: the band reaches beyond the ladder from the current lit reference
+  (reference minus band below 0, or reference plus band above 63), or the base
+  price is above 16,777,152 so that tick 63 would not fit in 24 bits.
+- REFERENCE: the tick field is above 63, or the instrument is written and the
+  new reference with its band reaches beyond the ladder.
+- RANGE: the shortest length is below 16, or the longest is below the
+  shortest.
+- TIERS: the bounds are not in order (bound 1 above bound 2, or bound 2 above
+  bound 3).
+- SEED: the seed is 0.
+
+5. Batch results on res_data
+============================
+
+Every close produces exactly one batch result, an empty batch included. The
+record is given in the following table.
+
+============  ===========  ===================================================
+Field         Bits         Meaning
+============  ===========  ===================================================
+instrument    [63:58]      Instrument
+tick          [57:52]      Clearing tick
+volume        [51:30]      Executed volume, in each direction
+imbalance     [29:7]       Supply minus demand at the clearing tick, two's complement
+stamp         [6:0]        Close time counter in the cycle of the close
+============  ===========  ===================================================
+
+The clearing price is the base price plus the clearing tick, and it stands in
+every fill record of the batch. Results leave in close order. For each
+instrument the results come in batch order, starting from batch 0 after reset.
+
+5.1 Uncross
+-----------
+
+For a closed batch, supply ``S(p)`` at tick ``p`` is the sum of the quantities
+of the batch's sell orders at ticks up to and including ``p``. Demand ``D(p)``
+is the sum of the quantities of its buy orders at ticks ``p`` and above. The
+executable volume is ``V(p) = min(S(p), D(p))``. The clearing tick is the tick
+that ranks first by the following keys, in turn:
+
+1. greatest volume ``V(p)``;
+2. least absolute imbalance ``|S(p) - D(p)|``;
+3. least distance ``|p - r|`` to the lit reference tick ``r`` in force at the
+   close;
+4. lower tick.
+
+The ticks whose volume equals the greatest volume ``Vmax`` form one run from
+``lo`` to ``hi``. A batch in which no order crosses has ``Vmax`` of 0, a run
+from tick 0 to tick 63, and every fill quantity 0.
+
+5.2 Allocation
+--------------
+
+Every fill is at the clearing price. Each side's fills add up to ``Vmax``.
+
+- Sells at ticks below ``lo`` fill in full. Sells at ``lo`` share
+  ``Vmax - S(lo - 1)``, where ``S(-1)`` is 0. Sells above ``lo`` do not fill.
+- Buys at ticks above ``hi`` fill in full. Buys at ``hi`` share
+  ``Vmax - D(hi + 1)``, where ``D(64)`` is 0. Buys below ``hi`` do not fill.
+- A shared amount goes to the orders at that tick by size tier, largest tier
+  first, and within a tier by time, earliest accepted first. Each order takes
+  the smaller of its quantity and what is left, so at most one order of a
+  side is filled in part.
+
+6. Fill records on fill_data
+============================
+
+After a batch closes, the slice produces one fill record for every order of
+the batch, a fill quantity of 0 included. The record is given in the
+following table.
+
+===========  ===========  ===================================================
+Field        Bits         Meaning
+===========  ===========  ===================================================
+handle       [127:96]     The order's tag
+batch        [95:80]      Batch number
+instrument   [79:74]      Instrument
+side         [73]         0 buy, 1 sell
+last         [72]         1 on the last fill record of the batch
+price        [71:48]     Clearing price, base price plus clearing tick
+fill         [47:32]      Filled quantity, 0 to the order quantity
+quantity     [31:16]      Order quantity
+buy count    [15:8]       Buy orders of the batch at the clearing tick
+sell count   [7:0]        Sell orders of the batch at the clearing tick
+===========  ===========  ===================================================
+
+The fill records of a batch leave together, in the order in which the slice
+accepted the orders. Batches are allocated in close order, so fill records of
+different batches never interleave. An empty batch has no fill records.
+Unexecuted quantity is not carried into the next batch.
+
+7. Batches
+==========
+
+7.1 Batch membership and closes
+-------------------------------
+
+Each enabled instrument always has one open batch. A batch closes in the
+cycle in which its timer expires. The sequencer then issues the close in its
+own slot, and an order belongs to the batch that is open for its instrument
+when the sequencer issues the order. The acknowledge of an accepted order
+gives that batch's number. Batch numbers count from 0 after reset and step by
+one at every close of the instrument.
+
+A close is held, and its timer stays expired with the batch open, while the
+instrument's previous batch has not been fully allocated, or while the queues
+behind the uncross have no room for another close. Back-pressure on the east
+ports therefore lengthens batches, and orders keep joining the open batch
+until the close is issued.
+
+The stamp in the batch result is the value of the close time counter in the
+cycle in which the timer expired.
+
+7.2 Batch length
+----------------
+
+When a timer starts, on an accepted ENABLE with enable 1 or at the issue of a
+close of an enabled instrument, it is loaded with a length drawn from the
+random length generator. The batch closes that many cycles after the timer
+starts, later if the close is held. The generator is a 32-bit linear-feedback
+shift register that advances once for each length drawn. A length lies in the
+configured range, from the shortest to the longest length inclusive.
+
+8. Log ring
+===========
+
+Each instrument keeps its accepted orders in a ring of 64 records that its
+closed batch and its open batch share. A record enters the ring when its
+order is accepted. The records of a closed batch leave the ring when the
+batch's allocation ends. That happens after the batch's result has been
+formed and no later than the cycle in which its last fill record is taken at
+``fill_data``. An order that finds 64 records in its instrument's ring is
+rejected with RING_FULL, and a TABLE packet that finds any record there is
+rejected with BUSY.
+
+9. Latency and rate
+===================
+
+A batch result leaves on ``res_data`` at most 21 cycles after its batch
+closes, counting from the cycle in which its timer expired to the first cycle
+in which ``res_valid`` is high with that result, when no other close is
+waiting and ``res_ready`` is high. The bound includes the wait for a close
+that is already reading the ladder.
+
+With ``ack_ready`` and ``fill_ready`` high, the slice accepts one order every
+two cycles sustained while batches close continuously, and one order per
+cycle in bursts. The order mixes for which these rates hold, and the worst mix
+with its rate, are stated in the specification.
+
+10. Requests that meet on one resource
+======================================
+
+The outcome wherever two requests meet on one instrument, address or resource
+is given in the following table.
+
+================================================  ==============================================================
+Requests                                          Outcome
+================================================  ==============================================================
+An order and a close of the same instrument       Sequencer order decides: an order issued before the close
+                                                  joins the closing batch, an order issued after it joins the
+                                                  next batch. The acknowledge states which.
+Two timers that expire in one cycle               Both batches close in that cycle. The sequencer issues one
+                                                  close at a time, and the order between them is free.
+A close and a close still reading the ladder      The later close waits until the earlier one has read all of
+                                                  the ladder. Its result counts its latency from its expiry.
+A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.
+An order for an instrument just disabled          Rejected with DISABLED if the ENABLE packet came first.
+An update and a pending clear on one ladder word  The update starts from zero, and its write-back cancels the
+                                                  clear.
+An append and an allocation read on one log word  The read returns the word with every append issued before
+                                                  it.
+================================================  ==============================================================
