@@ -63,8 +63,13 @@ reset clears every pipeline, queue, pointer and flag of the slice. It does not
 clear the instrument tables (base price and band), which keep their contents
 but count as unwritten until a table packet writes them.
 
-While ``rst_n`` is low, and until the ladder sweep ends, the slice holds
-``ord_ready``, ``ack_valid``, ``fill_valid`` and ``res_valid`` low. The sweep
+The reset reaches the units through a two-stage register tree. Number the
+rising edges of a reset from edge 0, the first edge at which ``rst_n`` is
+sampled low. From edge 3 on, while ``rst_n`` stays low, and until the ladder
+sweep ends, the slice holds ``ord_ready``, ``ack_valid``, ``fill_valid`` and
+``res_valid`` low. A transfer on edge 0, 1 or 2 of a reset is void: a packet
+taken then gets no acknowledge, and a record taken then belongs to the state
+that the reset discards. The sweep
 writes zero to every ladder word. It starts when ``rst_n`` is sampled high and
 takes 256 cycles, so ``ord_ready`` first rises between 256 and 272 cycles after
 the first rising edge at which ``rst_n`` is sampled high. A packet offered in
@@ -145,8 +150,10 @@ effect of every packet accepted before it.
   time, also while the instrument trades, and a close uses the reference that
   is in force when the close is issued.
 - ENABLE with enable 1 enables the instrument and starts its batch timer with
-  a newly drawn length. Enabling an instrument that is already enabled changes
-  nothing. ENABLE with enable 0 disables the instrument at once, so later
+  a newly drawn length. This also applies to a disabled instrument whose timer
+  has expired and whose close has not been issued yet, so its open batch then
+  runs for the new length. Enabling an instrument that is already enabled
+  changes nothing. ENABLE with enable 0 disables the instrument at once, so later
   orders are rejected. Its open batch still closes when its timer expires and
   is published as usual, and the timer then stops.
 - RANGE sets the shortest and longest batch length. It applies from the next
@@ -281,7 +288,7 @@ batch        [95:80]      Batch number
 instrument   [79:74]      Instrument
 side         [73]         0 buy, 1 sell
 last         [72]         1 on the last fill record of the batch
-price        [71:48]     Clearing price, base price plus clearing tick
+price        [71:48]      Clearing price, base price plus clearing tick
 fill         [47:32]      Filled quantity, 0 to the order quantity
 quantity     [31:16]      Order quantity
 buy count    [15:8]       Buy orders of the batch at the clearing tick
@@ -342,14 +349,27 @@ rejected with BUSY.
 
 A batch result leaves on ``res_data`` at most 21 cycles after its batch
 closes, counting from the cycle in which its timer expired to the first cycle
-in which ``res_valid`` is high with that result, when no other close is
-waiting and ``res_ready`` is high. The bound includes the wait for a close
-that is already reading the ladder.
+in which ``res_valid`` is high with that result. The bound holds when all of
+the following are true in every cycle from the expiry to the result:
 
-With ``ack_ready`` and ``fill_ready`` high, the slice accepts one order every
-two cycles sustained while batches close continuously, and one order per
-cycle in bursts. The order mixes for which these rates hold, and the worst mix
-with its rate, are stated in the specification.
+- no other batch whose timer expired earlier, or in the same cycle, is still
+  waiting for its close;
+- ``res_ready`` is high and no earlier result is waiting at ``res_data``;
+- fewer than 8 batches whose timers expired earlier are still unallocated;
+- the instrument's previous batch is allocated.
+
+Batches are allocated in close order. A batch with orders is allocated in the
+cycle in which its last fill record is taken. An empty batch is allocated once
+its result is published and every batch published before it is allocated.
+
+The bound includes the wait for a close that is already reading the ladder.
+Closes are issued in the order in which their timers expired.
+
+With ``ack_ready`` and ``fill_ready`` high and the batch length range at its
+reset value, the slice accepts one order every two cycles sustained while
+batches close continuously, and one order per cycle in bursts. The order
+mixes for which these rates hold, and the worst mix with its rate, are stated
+in the specification.
 
 10. Requests that meet on one resource
 ======================================
@@ -364,7 +384,8 @@ An order and a close of the same instrument       Sequencer order decides: an or
                                                   joins the closing batch, an order issued after it joins the
                                                   next batch. The acknowledge states which.
 Two timers that expire in one cycle               Both batches close in that cycle. The sequencer issues one
-                                                  close at a time, and the order between them is free.
+                                                  close at a time, and the order between the two is free.
+                                                  A close whose timer expired earlier is always issued first.
 A close and a close still reading the ladder      The later close waits until the earlier one has read all of
                                                   the ladder. Its result counts its latency from its expiry.
 A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.

@@ -11,9 +11,12 @@ package fba_pkg;
   localparam int LOGS           = 4;
   localparam int UNCROSS_WIDTH  = 16;
   localparam int RING_RECORDS   = 64;
-  localparam int RESULT_DEPTH   = 4;
-  localparam int OUTCOME_DEPTH  = 4;
+  localparam int RESULT_DEPTH   = 8;
+  localparam int OUTCOME_DEPTH  = 8;
   localparam int SWEEP_CYCLES   = 256;
+
+  // Queue credit counters, up to 15 entries
+  localparam int CREDIT_BITS    = 4;
 
   // Field widths
   localparam int PRICE_BITS     = 24;

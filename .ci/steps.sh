@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# steps.sh : continuous integration steps and their tally
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== ci step: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci step: $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci step: $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+verdict() {
+  local report=$1
+  python3 - "$report" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+verdict = report.get("verdict", "")
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("SIGNOFF PASS", "SIGNOFF PARTIAL", "SIGNOFF OPEN") else 1)
+PY
+}
+
+signoff_only() {
+  local out=$1
+  shift
+  signoff run signoff/fba_slice.toml --out "$out" "$@" | tail -40
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && verdict "$out/report.json"
+}
+
+step "documents" python3 -m docutils --halt=warning doc/interface.rst /dev/null
+step "function" signoff_only build/signoff/ci_function --only lock,design,bench,mutants
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

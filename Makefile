@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of fba_slice
+# ============================================================================
+
+SHELL      := /bin/bash
+SIGNOFF    ?= signoff
+CONFIG     := signoff/fba_slice.toml
+
+.PHONY: all lint bench mutants coverage ci signoff release clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# RTL and testbench
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module fba_slice $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_32x46.v
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# ----------------------------------------------------------------------------
+# Implementation flow
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+ci:
+	bash .ci/steps.sh
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+release:
+	$(SIGNOFF) run $(CONFIG) --release
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the slice plan
+.. ===========================================================================
+
+=================================
+Traunsee-FBA slice: design review
+=================================
+
+Before design work the plan of the slice was reviewed by reading, in one
+round, for faults in normal operation, at limits, in error and mode changes,
+and against its budgets. A second review of the plan, also by reading, worked
+five further cases through it. Nothing was run in either review. Every
+finding below held for the plan as reviewed, and its fix is now part of
+*Traunsee-FBA slice: specification*.
+
+1. Findings
+===========
+
+The findings are given in the following table. Rows R1 to R12 come from the
+first review and rows S1 to S5 from the second. Section numbers refer to the
+specification unless the port interface is named. A finding is serious when
+it gives a wrong result, loses data or misses a limit of the specification,
+and minor otherwise.
+
+====  ==============================================  ========  ==============================================  ======================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ======================
+R1    An update still in a bank's forwarding          serious   Every read takes the newest value: a cached or  close_order
+      register when its instrument closes is missed             combining word on an address match, zero for a
+      by the uncross, which reads the SRAM. Its                 pending clear, and the SRAM otherwise. A close
+      later eviction writes old quantity into the               takes the cached word and invalidates it
+      next batch. A record still in a log's                     (sections 3.3 and 3.4).
+      combining register is missed by the allocation
+      read in the same way.
+R2    Zero writes placed straight after a close's     serious   Zero writes wait as pending clears and go in    close_pairs
+      reads delay the reads of the next close, so a             idle bank cycles. The budget counts a wait of
+      close that finds no other waiting gets its                at most three cycles for a close still
+      result after 23 cycles.                                   reading, 19 cycles in all (sections 3.3 and
+                                                                5.1).
+R3    Asks of 100 at tick 10 and bids of 150 at tick  serious   The uncross reports the first and last ticks    tied_book
+      12, with the reference at 11. Ticks 10 to 12              of greatest volume. Asks are rationed at the
+      tie, tick 11 is picked, and the bids at 12                first and bids at the last, and each side
+      would fill 150 against 100 sold.                          fills the volume (sections 4.1 and 4.2).
+R4    Two instruments alternating at one tick, or     serious   The bank index is rotated by instrument and     workload, rate_mix
+      one instrument alternating between two ticks              each bank has a two-entry write-back cache.
+      of one bank, miss the single forwarding                   The sustained mixes and the worst mix with its
+      register on every order and hold the bank to              rate are stated (sections 3.1, 3.3 and 6).
+      0.25 to 0.4 orders per cycle with closes.
+R5    With the log chosen by instrument[5:4],         serious   Each ring is striped word by word over the      workload, rate_mix
+      sixteen instruments share one log, and                    four logs, rotated by instrument, and the
+      rotating appends book it fully at one order               allocation reads 16 records per cycle (section
+      every two cycles before any allocation read.              3.1).
+R6    A bid at 100.30 enters at tick 30 over a base   serious   A table write is rejected while the ring holds  config
+      of 100.00. The base moves to 100.10 before the            records, and an enable flag in flops halts an
+      close, and the batch clears at 100.35, above              instrument at any time. Tiers are stamped at
+      the bid's limit.                                          ingress, and a new range applies from the next
+                                                                draw (sections 2.6 and 3.5).
+R7    With fill_ready low for longer than a batch,    serious   A close issues only when the instrument's       backpressure
+      the next batch closes before the last is                  previous batch is allocated and a result
+      allocated and its orders fill at the wrong                credit is free. The timer holds, so back-
+      price. With res_ready low the result queue                pressure lengthens batches (sections 2.3 and
+      overflows.                                                2.5).
+R8    The macro views charge 1.345 pJ on each clock   serious   Every macro clock is gated by its access        Sign-off power and IR-
+      edge. Free-running macro clocks and the full-             enable. The grid is sized for Liberty power     drop checks on the
+      load figures give about 96 mW in the macros               plus the full-load figures with an early drop   routed design
+      and an estimated drop of 3.1 % to 4.7 % in the            run on the placed design, and short M7 straps
+      ladder region.                                            are allowed over the bank columns (sections
+                                                                7.3 and 10).
+R9    A ring pointer behind a clock gate that opens   minor     Each gate's enable is forced on during reset    resets, four-state
+      only on appends gets no edge during reset and             (section 7.3).                                  reset simulation
+      keeps its old value.
+R10   With the reference at tick 60 and a band of 8,  minor     Orders outside ticks 0 to 63 are rejected, and  config
+      an ask at tick 68 passes the band check and               so is a table entry or reference whose band
+      wraps to tick 4.                                          leaves the ladder (port interface, section
+                                                                4.2).
+R11   The latency table counted three registers       minor     Both tables give the bank output register and   Bus plan from the
+      between a bank and the uncross engine, and the            one gather station (sections 5.1 and 9.3).      routed design
+      bus table two.
+R12   At uncross width 8 a close that waits for one   minor     Width 16 is the design point. Width 8 is        Trial synthesis, which
+      still reading takes 27 cycles against a bound             accepted only with a budget that closes         records the width and
+      of 25.                                                    (section 5.1).                                  its budget
+S1    An update that misses its cache just before     serious   A close issues only when no bank has a miss     close_order
+      its instrument's close waits behind the                   that would still use the SRAM or fill the
+      close's reads, so the uncross misses it and it            cache, and updates stay blocked until the
+      lands in the next batch while its record is in            fourth group has been read. Updates issued
+      the closed one. An update issued just after               after the close join the next batch (section
+      the close can hit a cached word of a group not            2.4).
+      yet read and be counted in the closed batch.
+S2    A wrapped ring takes record 0 while records 1   serious   An append to lane 0 skips the read only when    ring_wrap
+      to 3 of the same word are still live. The                 the ring holds at most 60 live records.
+      append to lane 0 skips the read, the whole                Otherwise it merges into the word read from
+      word is written, and three acknowledged orders            the SRAM (section 3.4).
+      are lost.
+S3    The zero write of a closed word waits behind    serious   A write-back cancels the word's pending clear   close_order
+      traffic while a next-batch update of that word            in the same cycle, and a bank keeps at most
+      is written back. The zero write then erases               one clear entry per instrument (section 3.3).
+      it, and the next uncross misses an order that
+      is in the log.
+S4    With fill_ready low and res_ready high, the     serious   Each close reserves an outcome entry and a      backpressure
+      other 63 instruments can close while                      result entry by credit before it issues
+      allocation stalls, and their outcomes have no             (section 2.5).
+      storage. The ladder is already cleared, so a
+      lost outcome loses its fills and blocks its
+      instrument.
+S5    The lit reference is held in the instrument     serious   The reference is kept in flops apart from the   config, tied_book
+      table, which can be written only while the                table, accepted at any time and sampled in the
+      ring is empty. A moved reference can't be                 close's cycle. The table holds the base price
+      loaded while the instrument trades, so a tie              and band only (section 2.6).
+      on distance clears at the old reference.
+====  ==============================================  ========  ==============================================  ======================
+
+2. Coverage
+===========
+
+The names in the last column other than sign-off checks and flow runs are runs
+of the top-level testbench. The table names the case that each finding
+needs. It records no result, because the bench and the sign-off runs record
+their own.
+
+Two cases that hold a close beyond its latency budget were found while the
+budgets of the specification were derived, after both reviews. They are not
+fixed and are listed in the specification, section 11.

@@ -1,0 +1,400 @@
+// ============================================================================
+// batch_timer.sv : batch timers, close requests and random lengths
+// ============================================================================
+
+module batch_timer
+  import fba_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [11:0] range_min,
+  input  logic [11:0] range_max,
+  input  logic        seed_load,
+  input  logic [31:0] seed,
+
+  input  logic        timer_start,
+  input  logic [5:0]  timer_start_instrument,
+  input  logic [63:0] instrument_enabled,
+  input  logic [63:0] instrument_blocked,
+
+  output logic        close_req,
+  output logic [5:0]  close_req_instrument,
+  output logic [6:0]  close_req_stamp,
+  output logic        close_req_late,
+  input  logic        close_grant
+);
+
+  // A drawn length is added to the time counter four cycles after the start
+  // or grant, and the counter runs two cycles ahead, so five cycles come off
+  // the expiry time. The batch then closes exactly length cycles after the
+  // cycle of its start or grant.
+  localparam logic [11:0] LOAD_OFFSET = 12'd5;
+
+  // ==========================================================================
+  // Close time counter
+  // ==========================================================================
+
+  // time_lead runs two cycles ahead of the close time counter, extended to
+  // 12 bits so that it also times the batches. The reset value of 3 makes
+  // the close time counter read 0 in the cycle after the first edge that
+  // samples rst_n high, given the two reset register stages in the top.
+  // time_match runs two cycles ahead of time_lead. A timer matches it three
+  // cycles before expiry, which leaves one cycle to register the match and
+  // one to load the close queue, so that the registered close request rises
+  // in the expiry cycle.
+  logic [11:0] time_lead;
+  logic [11:0] time_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_lead  <= 12'd3;
+      time_match <= 12'd5;
+    end else begin
+      time_lead  <= time_lead + 12'd1;
+      time_match <= time_match + 12'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Length generator
+  // ==========================================================================
+
+  logic        draw_request;
+  logic [5:0]  draw_instrument;
+  logic [31:0] lfsr;
+
+  assign draw_request    = timer_start | (close_grant & instrument_enabled[close_req_instrument]);
+  assign draw_instrument = timer_start ? timer_start_instrument : close_req_instrument;
+
+  // Galois LFSR, one step per draw
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lfsr <= DEFAULT_SEED;
+    end else if (seed_load) begin
+      lfsr <= seed;
+    end else if (draw_request) begin
+      lfsr <= (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'd0);
+    end
+  end
+
+  // Stage 1: operands
+  logic        stage1_valid;
+  logic [5:0]  stage1_instrument;
+  logic [15:0] stage1_random;
+  logic [12:0] stage1_span;
+  logic [11:0] stage1_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= draw_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (draw_request) begin
+      stage1_instrument <= draw_instrument;
+      stage1_random     <= lfsr[15:0];
+      stage1_span       <= {1'b0, range_max} - {1'b0, range_min} + 13'd1;
+      stage1_base       <= range_min - LOAD_OFFSET;
+    end
+  end
+
+  // Stage 2: partial products
+  logic        stage2_valid;
+  logic [5:0]  stage2_instrument;
+  logic [20:0] stage2_high;
+  logic [20:0] stage2_low;
+  logic [11:0] stage2_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      stage2_instrument <= stage1_instrument;
+      stage2_high       <= stage1_random[15:8] * stage1_span;
+      stage2_low        <= stage1_random[7:0] * stage1_span;
+      stage2_base       <= stage1_base;
+    end
+  end
+
+  // Stage 3: scaled offset
+  logic        stage3_valid;
+  logic [5:0]  stage3_instrument;
+  logic [11:0] stage3_offset;
+  logic [11:0] stage3_base;
+  logic [28:0] product;
+
+  assign product = {stage2_high, 8'd0} + {8'd0, stage2_low};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      stage3_instrument <= stage2_instrument;
+      stage3_offset     <= 12'(product >> 16);
+      stage3_base       <= stage2_base;
+    end
+  end
+
+  // Stage 4: load value
+  logic        load_valid;
+  logic [5:0]  load_instrument;
+  logic [11:0] load_expiry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      load_instrument <= stage3_instrument;
+      load_expiry     <= time_lead + stage3_base + stage3_offset;
+    end
+  end
+
+  // ==========================================================================
+  // Batch timers
+  // ==========================================================================
+
+  // Each timer holds its expiry time, whose low bits are the close stamp.
+  // Lengths stay below 4,096 cycles, so a match cannot come early.
+  // Expiry flags:
+  //   expired  registered match, high for one cycle
+  //   waiting  expired in an earlier cycle and not yet queued
+  //   queued   in the close queue (or its head) and not restarted since
+  logic [63:0]       running;
+  logic [63:0]       expired;
+  logic [63:0]       waiting;
+  logic [63:0]       queued;
+  logic [63:0]       ticket;
+  logic [11:0]       expiry [INSTRUMENTS];
+  logic [63:0]       start_mask;
+  logic [63:0]       grant_mask;
+  logic [63:0]       load_mask;
+  logic [63:0]       push_mask;
+
+  assign start_mask = timer_start ? (64'd1 << timer_start_instrument) : 64'd0;
+  assign grant_mask = close_grant ? (64'd1 << close_req_instrument) : 64'd0;
+  assign load_mask  = load_valid ? (64'd1 << load_instrument) : 64'd0;
+
+  for (genvar i = 0; i < INSTRUMENTS; i++) begin : g_timer
+
+    logic match;
+
+    assign match = running[i] & (expiry[i] == time_match);
+
+    // A start cancels an expired timer too, because the open batch then
+    // takes the newly drawn length. Its queue entry goes stale and is
+    // dropped when it reaches the head.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        running[i] <= 1'b0;
+        expired[i] <= 1'b0;
+        waiting[i] <= 1'b0;
+        queued[i]  <= 1'b0;
+        ticket[i]  <= 1'b0;
+      end else begin
+        expired[i] <= match & ~start_mask[i] & ~load_mask[i];
+        if (load_mask[i]) begin
+          running[i] <= 1'b1;
+        end else if (start_mask[i] | match) begin
+          running[i] <= 1'b0;
+        end
+        waiting[i] <= (waiting[i] | expired[i]) & ~push_mask[i] & ~start_mask[i];
+        if (start_mask[i] | grant_mask[i]) begin
+          queued[i] <= 1'b0;
+        end else if (push_mask[i]) begin
+          queued[i] <= 1'b1;
+        end
+        if (push_mask[i]) begin
+          ticket[i] <= ~ticket[i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_mask[i]) begin
+        expiry[i] <= load_expiry;
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Close queue input
+  // ==========================================================================
+
+  // One instrument enters the queue per cycle. Timers that expired in an
+  // earlier cycle go ahead of those expiring now, and the lowest index goes
+  // first among them.
+  logic [63:0] earlier;
+  logic [63:0] newer;
+  logic [63:0] push_pool;
+  logic [5:0]  push_instrument;
+  logic        push_ticket;
+  logic        push_any;
+  logic        push;
+
+  assign earlier   = waiting & ~start_mask;
+  assign newer     = expired & ~start_mask;
+  assign push_pool = (|earlier) ? earlier : newer;
+  assign push_any  = |push_pool;
+
+  always_comb begin
+    push_instrument = 6'd0;
+    for (int n = INSTRUMENTS - 1; n >= 0; n--) begin
+      if (push_pool[n]) begin
+        push_instrument = 6'(n);
+      end
+    end
+  end
+
+  assign push_ticket = ~ticket[push_instrument];
+
+  // ==========================================================================
+  // Close queue
+  // ==========================================================================
+
+  // The head sits in its own register so that the close request can be
+  // registered from it. Behind it, a ring holds the rest in expiry order.
+  // A stale entry (restarted since it was queued) is dropped at the head.
+  typedef struct packed {
+    logic [5:0] instrument;
+    logic       ticket;
+  } queue_entry_t;
+
+  queue_entry_t queue [INSTRUMENTS];
+  logic [5:0]   queue_write;
+  logic [5:0]   queue_read;
+  logic [6:0]   queue_count;
+  logic         queue_full;
+  logic         queue_push;
+  logic         queue_pop;
+
+  logic         head_valid;
+  queue_entry_t head;
+  queue_entry_t push_entry;
+  logic         head_live;
+  logic         head_pop;
+  logic         head_free;
+  logic         head_load;
+
+  assign push_entry = '{instrument: push_instrument, ticket: push_ticket};
+  assign head_live  = queued[head.instrument] & (ticket[head.instrument] == head.ticket);
+  assign head_pop   = head_valid & (close_grant | ~head_live);
+  assign head_free  = ~head_valid | head_pop;
+  assign queue_full = queue_count == 7'(INSTRUMENTS);
+
+  // A full ring keeps the new expiry in the waiting set; only stale entries
+  // can fill it, because every instrument has at most one live entry.
+  assign push       = push_any & (head_free ? (queue_count == 7'd0) | ~queue_full : ~queue_full);
+  assign head_load  = head_free & ((queue_count != 7'd0) | push);
+  assign queue_pop  = head_free & (queue_count != 7'd0);
+  assign queue_push = push & ~(head_free & (queue_count == 7'd0));
+  assign push_mask  = push ? (64'd1 << push_instrument) : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= 6'd0;
+      queue_read  <= 6'd0;
+      queue_count <= 7'd0;
+      head_valid  <= 1'b0;
+    end else begin
+      queue_write <= queue_write + {5'd0, queue_push};
+      queue_read  <= queue_read + {5'd0, queue_pop};
+      queue_count <= queue_count + {6'd0, queue_push} - {6'd0, queue_pop};
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // head_since is time_lead in the cycle before the head loads
+  logic [6:0]   head_since;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head       <= (queue_count != 7'd0) ? queue[queue_read] : push_entry;
+      head_since <= time_lead[6:0];
+    end
+  end
+
+  // ==========================================================================
+  // Close request
+  // ==========================================================================
+
+  // The head waits while its previous batch is unallocated, and every close
+  // behind it waits too. The request drops for one cycle after a grant,
+  // which costs nothing because closes issue at least four cycles apart.
+  logic       head_request;
+  logic [6:0] head_stamp;
+  logic [6:0] head_age;
+
+  assign head_request = head_valid & head_live & ~close_grant & ~instrument_blocked[head.instrument] &
+                        ~start_mask[head.instrument];
+
+  // A close is late when it reached the head after its expiry cycle, so an
+  // earlier close was still waiting then. A head loaded on time has an age
+  // of -2 to 1 (modulo 128). Ages from 128 cycles on alias, which at worst
+  // costs an order its turn.
+  assign head_stamp = expiry[head.instrument][6:0];
+  assign head_age   = head_since - head_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_req            <= 1'b0;
+      close_req_instrument <= 6'd0;
+      close_req_stamp      <= 7'd0;
+      close_req_late       <= 1'b0;
+    end else begin
+      close_req            <= head_request;
+      close_req_instrument <= head.instrument;
+      close_req_stamp      <= head_stamp;
+      close_req_late       <= (head_age > 7'd1) & (head_age < 7'd126);
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // One draw slot per cycle
+  assert property (@(posedge clk) disable iff (rst) !(timer_start && close_grant));
+  assert property (@(posedge clk) disable iff (rst) !(seed_load && draw_request));
+
+  // Grants only for a presented request, at the head
+  assert property (@(posedge clk) disable iff (rst) !close_grant || close_req);
+  assert property (@(posedge clk) disable iff (rst) !close_grant || (head_valid && (head.instrument == close_req_instrument)));
+
+  // Expiry flags are exclusive
+  assert property (@(posedge clk) disable iff (rst) ((running & (expired | waiting)) == 64'd0) && ((expired & waiting) == 64'd0));
+  assert property (@(posedge clk) disable iff (rst) ((queued & (running | expired | waiting)) == 64'd0));
+
+endmodule

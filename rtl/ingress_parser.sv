@@ -1,0 +1,859 @@
+// ============================================================================
+// ingress_parser.sv : packet checks, sequencer and close issue
+// ============================================================================
+
+module ingress_parser
+  import fba_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                rst_n,
+
+  input  logic                ord_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  // Packet bits [251:248] and [159:0] carry no field.
+  input  logic [255:0]        ord_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                ord_ready,
+
+  output logic                ack_valid,
+  output logic [63:0]         ack_data,
+  input  logic                ack_ready,
+
+  output logic [1:0]          table_ce,
+  output logic [1:0]          table_we,
+  output logic [4:0]          table_addr,
+  output logic [45:0]         table_wdata,
+  // verilator lint_off UNUSEDSIGNAL
+  // Table word bits [45:30] are written as zero and never read.
+  input  logic [45:0]         table_even_rdata,
+  input  logic [45:0]         table_odd_rdata,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic [11:0]         range_min,
+  output logic [11:0]         range_max,
+  output logic                seed_load,
+  output logic [31:0]         seed,
+  output logic                timer_start,
+  output logic [5:0]          timer_start_instrument,
+  output logic [63:0]         instrument_enabled,
+  output logic [63:0]         instrument_blocked,
+  input  logic                close_req,
+  input  logic [5:0]          close_req_instrument,
+  input  logic [6:0]          close_req_stamp,
+  input  logic                close_req_late,
+  output logic                close_grant,
+
+  output logic                sweep_valid,
+  output logic [7:0]          sweep_addr,
+  output logic [BANKS-1:0]    upd_valid,
+  output logic [7:0]          upd_addr,
+  output logic                upd_side,
+  output logic [15:0]         upd_quantity,
+  input  logic [BANKS-1:0]    upd_ready,
+  input  logic [BANKS-1:0]    close_ready,
+  output logic                close_valid,
+  output logic [5:0]          close_instrument,
+
+  output logic [5:0]          close_reference,
+  output logic [21:0]         close_total_buy,
+  output logic [6:0]          close_stamp,
+  output logic [15:0]         close_batch,
+  output logic [6:0]          close_head,
+  output logic [6:0]          close_tail,
+  output logic [23:0]         close_base,
+
+  output logic [LOGS-1:0]     app_valid,
+  output logic [7:0]          app_addr,
+  output logic [1:0]          app_lane,
+  output logic [63:0]         app_record,
+  output logic                app_fresh,
+  input  logic [LOGS-1:0]     app_ready,
+
+  input  logic                res_pop,
+  input  logic                outcome_pop,
+  input  logic                alloc_done,
+  input  logic [5:0]          alloc_instrument,
+  input  logic [6:0]          alloc_end
+);
+
+  localparam int ACK_DEPTH = 4;
+
+  // The west port registers also take the chip reset straight from its pin,
+  // so that ord_ready and ack_valid fall one cycle after rst_n is sampled
+  // low rather than after the reset tree.
+  logic port_reset;
+
+  assign port_reset = rst | ~rst_n;
+
+  // Packet fields kept from ord_data
+  typedef struct packed {
+    logic [3:0]  opcode;
+    logic [7:0]  instrument;
+    logic [31:0] tag;
+    logic [47:0] payload;
+  } packet_t;
+
+  // ==========================================================================
+  // Ladder sweep
+  // ==========================================================================
+
+  // The sweep starts two cycles after rst falls, so that a bank which
+  // registers its reset once more is already out of reset.
+  logic [1:0] sweep_wait;
+  logic       sweep_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_wait  <= 2'd0;
+      sweep_valid <= 1'b0;
+      sweep_addr  <= 8'd0;
+      sweep_done  <= 1'b0;
+    end else if (sweep_wait != 2'd2) begin
+      sweep_wait <= sweep_wait + 2'd1;
+    end else if (!sweep_done) begin
+      sweep_valid <= 1'b1;
+      if (sweep_valid) begin
+        sweep_addr <= sweep_addr + 8'd1;
+        if (sweep_addr == 8'd255) begin
+          sweep_valid <= 1'b0;
+          sweep_done  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Per-instrument state
+  // ==========================================================================
+
+  logic [63:0] written;
+  logic [63:0] enabled;
+  logic [63:0] blocked;
+  logic [5:0]  reference [INSTRUMENTS];
+  logic [15:0] batch     [INSTRUMENTS];
+  logic [6:0]  head      [INSTRUMENTS];
+  logic [6:0]  tail      [INSTRUMENTS];
+  logic [21:0] total_buy [INSTRUMENTS];
+
+  assign instrument_enabled = enabled;
+  assign instrument_blocked = blocked;
+
+  // Global configuration
+  logic [15:0] tier_bound1;
+  logic [15:0] tier_bound2;
+  logic [15:0] tier_bound3;
+
+  // ==========================================================================
+  // Input skid buffer
+  // ==========================================================================
+
+  packet_t     skid_entry [2];
+  logic        skid_write;
+  logic        skid_read;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        port_take;
+  logic        p0_take;
+
+  assign port_take       = ord_valid & ord_ready;
+  assign skid_count_next = skid_count + {1'b0, port_take} - {1'b0, p0_take};
+
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      skid_entry[skid_write] <= '{opcode:     ord_data[255:252],
+                                  instrument: ord_data[247:240],
+                                  tag:        ord_data[239:208],
+                                  payload:    ord_data[207:160]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      skid_write <= skid_write ^ port_take;
+      skid_read  <= skid_read ^ p0_take;
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      ord_ready <= 1'b0;
+    end else begin
+      ord_ready <= sweep_done & (skid_count_next != 2'd2);
+    end
+  end
+
+  // ==========================================================================
+  // Close issue
+  // ==========================================================================
+
+  logic [2:0]             close_recent;
+  logic [CREDIT_BITS-1:0] result_credit;
+  logic [CREDIT_BITS-1:0] outcome_credit;
+  logic                   close_wanted;
+  logic                   close_issue;
+  logic                   close_hold;
+  logic                   order_turn;
+
+  // close_hold keeps orders off the banks while a close waits only for
+  // close_ready, so that update misses cannot delay the close indefinitely.
+  // A late close (one that queued behind another) lets the order waiting at
+  // P2 issue once after each close. Closes that come back to back need four
+  // reads and four clear writes in every bank, so without this turn they can
+  // starve P2 for good. A close that is not late keeps its latency bound.
+  assign close_wanted = close_req & (close_recent == 3'd0) & (result_credit != '0) & (outcome_credit != '0);
+  assign close_issue  = close_wanted & (&close_ready);
+  assign close_hold   = close_wanted & ~(&close_ready) & ~(order_turn & close_req_late);
+
+  assign close_grant      = close_issue;
+  assign close_valid      = close_issue;
+  assign close_instrument = close_req_instrument;
+  assign close_stamp      = close_req_stamp;
+  assign close_reference  = reference[close_req_instrument];
+  assign close_total_buy  = total_buy[close_req_instrument];
+  assign close_batch      = batch[close_req_instrument];
+  assign close_head       = head[close_req_instrument];
+  assign close_tail       = tail[close_req_instrument];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_recent <= 3'd0;
+    end else begin
+      close_recent <= {close_recent[1:0], close_issue};
+    end
+  end
+
+  // Credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_credit  <= CREDIT_BITS'(RESULT_DEPTH);
+      outcome_credit <= CREDIT_BITS'(OUTCOME_DEPTH);
+    end else begin
+      result_credit  <= result_credit + CREDIT_BITS'(res_pop) - CREDIT_BITS'(close_issue);
+      outcome_credit <= outcome_credit + CREDIT_BITS'(outcome_pop) - CREDIT_BITS'(close_issue);
+    end
+  end
+
+  // Base price for the uncross
+  logic close_read_odd;
+  logic close_read_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_read_live <= 1'b0;
+    end else begin
+      close_read_live <= close_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_issue) begin
+      close_read_odd <= close_req_instrument[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_read_live) begin
+      close_base <= close_read_odd ? table_odd_rdata[23:0] : table_even_rdata[23:0];
+    end
+  end
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  logic        p1_valid;
+  logic        p1_config;
+  logic        p1_advance;
+  logic        p2_valid;
+  logic        p2_config;
+  logic        p2_order;
+  logic        p2_go;
+  logic        p2_resource_ready;
+  logic [BANKS-1:0] p2_bank_select;
+  logic [LOGS-1:0]  p2_log_select;
+  logic        ack_room;
+  logic        config_block;
+  logic        p0_valid;
+  packet_t     p0_packet;
+
+  assign p2_resource_ready = (|(p2_bank_select & upd_ready)) & (|(p2_log_select & app_ready)) & ~close_hold;
+  assign p2_go             = p2_valid & ~close_issue & ack_room & (~p2_order | p2_resource_ready);
+  assign p1_advance        = p1_valid & ~close_issue & (~p2_valid | p2_go);
+
+  // A configuration packet holds P0 until it has applied at P2, so every
+  // later packet reads state that includes it.
+  assign config_block = (p1_valid & p1_config) | (p2_valid & p2_config);
+
+  assign p0_valid  = skid_count != 2'd0;
+  assign p0_packet = skid_entry[skid_read];
+  assign p0_take   = p0_valid & ~close_issue & ~config_block & (~p1_valid | p1_advance);
+
+  // ==========================================================================
+  // P0: table read and state read
+  // ==========================================================================
+
+  logic [5:0]  p0_instrument;
+  logic        p0_table_read;
+
+  assign p0_instrument = p0_packet.instrument[5:0];
+
+  // The table is read whenever P0 holds a packet, whether or not P1 takes it,
+  // to keep the ready path of the far units out of the table enable.
+  assign p0_table_read = p0_valid & ~close_issue & ~config_block;
+
+  // Order issued at P2 in this cycle
+  logic        p2_issue_order;
+  logic [5:0]  p2_instrument;
+
+  assign p2_issue_order = p2_go & p2_order;
+
+  // Order turn after a close
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_turn <= 1'b0;
+    end else if (close_issue) begin
+      order_turn <= 1'b1;
+    end else if (p2_issue_order || !(p2_valid && p2_order)) begin
+      order_turn <= 1'b0;
+    end
+  end
+
+  // P1 registers
+  packet_t     p1_packet;
+  logic        p1_written;
+  logic        p1_enabled;
+  logic [5:0]  p1_reference;
+  logic [6:0]  p1_head;
+  logic [6:0]  p1_tail;
+  logic        p1_tail_bump;
+  logic        p1_table_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid      <= 1'b0;
+      p1_table_live <= 1'b0;
+    end else begin
+      p1_table_live <= p0_take;
+      if (p0_take) begin
+        p1_valid <= 1'b1;
+      end else if (p1_advance) begin
+        p1_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_take) begin
+      p1_packet    <= p0_packet;
+      p1_written   <= written[p0_instrument];
+      p1_enabled   <= enabled[p0_instrument];
+      p1_reference <= reference[p0_instrument];
+      p1_head      <= head[p0_instrument];
+      p1_tail      <= tail[p0_instrument];
+      p1_tail_bump <= p2_issue_order & (p2_instrument == p0_instrument);
+    end
+  end
+
+  // ==========================================================================
+  // P1: tick, checks, tier and placement
+  // ==========================================================================
+
+  logic [3:0]  p1_opcode;
+  logic [5:0]  p1_instrument;
+  logic [47:0] p1_payload;
+  logic        p1_is_order;
+  logic        p1_is_table;
+  logic        p1_is_reference;
+  logic        p1_is_enable;
+  logic        p1_is_range;
+  logic        p1_is_tiers;
+  logic        p1_is_seed;
+
+  assign p1_opcode       = p1_packet.opcode;
+  assign p1_instrument   = p1_packet.instrument[5:0];
+  assign p1_payload      = p1_packet.payload;
+  assign p1_is_order     = p1_opcode == OP_ORDER;
+  assign p1_is_table     = p1_opcode == OP_TABLE;
+  assign p1_is_reference = p1_opcode == OP_REFERENCE;
+  assign p1_is_enable    = p1_opcode == OP_ENABLE;
+  assign p1_is_range     = p1_opcode == OP_RANGE;
+  assign p1_is_tiers     = p1_opcode == OP_TIERS;
+  assign p1_is_seed      = p1_opcode == OP_SEED;
+  assign p1_config       = p1_is_table | p1_is_reference | p1_is_enable | p1_is_range | p1_is_tiers | p1_is_seed;
+
+  // Table word, valid in the first P1 cycle only
+  logic [29:0] table_word;
+  logic [23:0] table_base;
+  logic [5:0]  table_band;
+
+  assign table_word = p1_instrument[0] ? table_odd_rdata[29:0] : table_even_rdata[29:0];
+  assign table_base = table_word[23:0];
+  assign table_band = table_word[29:24];
+
+  // Price to tick
+  logic [23:0] order_price;
+  logic [15:0] order_quantity;
+  logic [24:0] price_offset;
+  logic        fresh_off_ladder;
+  logic [5:0]  fresh_tick;
+
+  assign order_price      = p1_payload[39:16];
+  assign order_quantity   = p1_payload[15:0];
+  assign price_offset     = {1'b0, order_price} - {1'b0, table_base};
+  assign fresh_off_ladder = price_offset[24] | (|price_offset[23:6]);
+  assign fresh_tick       = price_offset[5:0];
+
+  // Band check
+  logic [6:0]  band_top;
+  logic [6:0]  tick_up;
+  logic        fresh_off_band;
+
+  assign band_top       = {1'b0, p1_reference} + {1'b0, table_band};
+  assign tick_up        = {1'b0, fresh_tick} + {1'b0, table_band};
+  assign fresh_off_band = ({1'b0, fresh_tick} > band_top) | (tick_up < {1'b0, p1_reference});
+
+  // New reference against the written band
+  logic [7:0]  new_reference;
+  logic [6:0]  reference_top;
+  logic        fresh_reference_beyond;
+
+  assign new_reference          = p1_payload[7:0];
+  assign reference_top          = {1'b0, new_reference[5:0]} + {1'b0, table_band};
+  assign fresh_reference_beyond = (new_reference[5:0] < table_band) | (reference_top > 7'd63);
+
+  // Hold the table results while P1 stalls, because the table output is
+  // only valid in the cycle after the read.
+  logic        held_off_ladder;
+  logic        held_off_band;
+  logic        held_reference_beyond;
+  logic [5:0]  held_tick;
+  logic        p1_off_ladder;
+  logic        p1_off_band;
+  logic        p1_reference_beyond;
+  logic [5:0]  p1_tick;
+
+  always_ff @(posedge clk) begin
+    if (p1_table_live) begin
+      held_off_ladder       <= fresh_off_ladder;
+      held_off_band         <= fresh_off_band;
+      held_reference_beyond <= fresh_reference_beyond;
+      held_tick             <= fresh_tick;
+    end
+  end
+
+  assign p1_off_ladder       = p1_table_live ? fresh_off_ladder       : held_off_ladder;
+  assign p1_off_band         = p1_table_live ? fresh_off_band         : held_off_band;
+  assign p1_reference_beyond = p1_table_live ? fresh_reference_beyond : held_reference_beyond;
+  assign p1_tick             = p1_table_live ? fresh_tick             : held_tick;
+
+  // Ring occupancy, with the orders issued since the state was read
+  logic        p1_forward_bump;
+  logic [6:0]  p1_tail_now;
+  logic [6:0]  p1_live;
+  logic        p1_ring_full;
+  logic        p1_ring_busy;
+
+  assign p1_forward_bump = p2_valid & p2_order & (p2_instrument == p1_instrument);
+  assign p1_tail_now     = p1_tail + {6'd0, p1_tail_bump} + {6'd0, p1_forward_bump};
+  assign p1_live         = p1_tail_now - p1_head;
+  assign p1_ring_full    = p1_live[6];
+  assign p1_ring_busy    = p1_live != 7'd0;
+
+  // Table packet limits
+  logic [23:0] table_packet_base;
+  logic [5:0]  table_packet_band;
+  logic [6:0]  table_packet_top;
+  logic        table_bad;
+
+  assign table_packet_base = p1_payload[39:16];
+  assign table_packet_band = p1_payload[13:8];
+  assign table_packet_top  = {1'b0, p1_reference} + {1'b0, table_packet_band};
+  assign table_bad         = (p1_reference < table_packet_band) | (table_packet_top > 7'd63) | (table_packet_base > 24'd16777152);
+
+  // Other configuration limits
+  logic        reference_bad;
+  logic        range_bad;
+  logic        tiers_bad;
+  logic        seed_bad;
+
+  assign reference_bad = (new_reference > 8'd63) | (p1_written & p1_reference_beyond);
+  assign range_bad     = (p1_payload[11:0] < 12'd16) | (p1_payload[27:16] < p1_payload[11:0]);
+  assign tiers_bad     = (p1_payload[15:0] > p1_payload[31:16]) | (p1_payload[31:16] > p1_payload[47:32]);
+  assign seed_bad      = p1_payload[31:0] == 32'd0;
+
+  // Status, first failing check wins
+  logic        bad_instrument;
+  logic [3:0]  p1_status;
+
+  assign bad_instrument = p1_packet.instrument[7:6] != 2'b00;
+
+  always_comb begin
+    p1_status = ST_ACCEPTED;
+    case (p1_opcode)
+      OP_ORDER: begin
+        if (bad_instrument) begin
+          p1_status = ST_BAD_INSTRUMENT;
+        end else if (order_quantity == 16'd0) begin
+          p1_status = ST_BAD_QUANTITY;
+        end else if (!p1_written) begin
+          p1_status = ST_UNWRITTEN;
+        end else if (!p1_enabled) begin
+          p1_status = ST_DISABLED;
+        end else if (p1_off_ladder) begin
+          p1_status = ST_OFF_LADDER;
+        end else if (p1_off_band) begin
+          p1_status = ST_OFF_BAND;
+        end else if (p1_ring_full) begin
+          p1_status = ST_RING_FULL;
+        end
+      end
+      OP_TABLE: begin
+        if (bad_instrument) begin
+          p1_status = ST_BAD_INSTRUMENT;
+        end else if (p1_ring_busy) begin
+          p1_status = ST_BUSY;
+        end else if (table_bad) begin
+          p1_status = ST_BAD_CONFIG;
+        end
+      end
+      OP_REFERENCE: begin
+        if (bad_instrument) begin
+          p1_status = ST_BAD_INSTRUMENT;
+        end else if (reference_bad) begin
+          p1_status = ST_BAD_CONFIG;
+        end
+      end
+      OP_ENABLE: begin
+        if (bad_instrument) begin
+          p1_status = ST_BAD_INSTRUMENT;
+        end else if (p1_payload[0] && !p1_written) begin
+          p1_status = ST_UNWRITTEN;
+        end
+      end
+      OP_RANGE: begin
+        if (range_bad) begin
+          p1_status = ST_BAD_CONFIG;
+        end
+      end
+      OP_TIERS: begin
+        if (tiers_bad) begin
+          p1_status = ST_BAD_CONFIG;
+        end
+      end
+      OP_SEED: begin
+        if (seed_bad) begin
+          p1_status = ST_BAD_CONFIG;
+        end
+      end
+      default: begin
+        p1_status = ST_BAD_OPCODE;
+      end
+    endcase
+  end
+
+  // Size tier
+  logic [1:0]  p1_tier;
+
+  assign p1_tier = 2'(order_quantity >= tier_bound1) + 2'(order_quantity >= tier_bound2) + 2'(order_quantity >= tier_bound3);
+
+  // Ladder bank and log placement
+  logic [3:0]  p1_bank;
+  logic [3:0]  p1_word;
+  logic [1:0]  p1_log;
+  logic        p1_fresh;
+
+  assign p1_bank  = p1_tick[3:0] + p1_instrument[3:0];
+  assign p1_word  = p1_tail_now[5:2];
+  assign p1_log   = p1_word[1:0] + p1_instrument[1:0];
+  assign p1_fresh = (p1_tail_now[1:0] == 2'd0) & (p1_live <= 7'd60);
+
+  // ==========================================================================
+  // P2: issue
+  // ==========================================================================
+
+  logic [3:0]  p2_opcode;
+  logic [3:0]  p2_status;
+  logic [31:0] p2_tag;
+  logic [47:0] p2_payload;
+  logic [5:0]  p2_tick;
+  logic [1:0]  p2_tier;
+  logic [1:0]  p2_word_high;
+  logic [1:0]  p2_lane;
+  logic        p2_fresh;
+  logic [6:0]  p2_tail_next;
+  logic        p2_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_valid <= 1'b0;
+    end else if (p1_advance) begin
+      p2_valid <= 1'b1;
+    end else if (p2_go) begin
+      p2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_advance) begin
+      p2_opcode      <= p1_opcode;
+      p2_instrument  <= p1_instrument;
+      p2_status      <= p1_status;
+      p2_tag         <= p1_packet.tag;
+      p2_payload     <= p1_payload;
+      p2_config      <= p1_config;
+      p2_order       <= p1_is_order & (p1_status == ST_ACCEPTED);
+      p2_start       <= p1_is_enable & (p1_status == ST_ACCEPTED) & p1_payload[0] & ~p1_enabled;
+      p2_tick        <= p1_tick;
+      p2_tier        <= p1_tier;
+      p2_bank_select <= BANKS'(1) << p1_bank;
+      p2_log_select  <= LOGS'(1) << p1_log;
+      p2_word_high   <= p1_word[3:2];
+      p2_lane        <= p1_tail_now[1:0];
+      p2_fresh       <= p1_fresh;
+      p2_tail_next   <= p1_tail_now + 7'd1;
+    end
+  end
+
+  // Issue kinds
+  logic        p2_accepted;
+  logic        issue_table;
+  logic        issue_reference;
+  logic        issue_enable;
+  logic        issue_range;
+  logic        issue_tiers;
+  logic        issue_buy;
+
+  assign p2_accepted     = p2_go & (p2_status == ST_ACCEPTED);
+  assign issue_table     = p2_accepted & (p2_opcode == OP_TABLE);
+  assign issue_reference = p2_accepted & (p2_opcode == OP_REFERENCE);
+  assign issue_enable    = p2_accepted & (p2_opcode == OP_ENABLE);
+  assign issue_range     = p2_accepted & (p2_opcode == OP_RANGE);
+  assign issue_tiers     = p2_accepted & (p2_opcode == OP_TIERS);
+  assign issue_buy       = p2_issue_order & ~p2_payload[47];
+
+  // Ladder update
+  assign upd_valid    = p2_issue_order ? p2_bank_select : '0;
+  assign upd_addr     = {p2_instrument, p2_tick[5:4]};
+  assign upd_side     = p2_payload[47];
+  assign upd_quantity = p2_payload[15:0];
+
+  // Log append
+  log_record_t p2_record;
+
+  assign p2_record = '{handle:   p2_tag,
+                       side:     p2_payload[47],
+                       spare:    1'b0,
+                       tick:     p2_tick,
+                       quantity: p2_payload[15:0],
+                       tier:     p2_tier,
+                       zero:     6'd0};
+
+  assign app_valid  = p2_issue_order ? p2_log_select : '0;
+  assign app_addr   = {p2_instrument, p2_word_high};
+  assign app_lane   = p2_lane;
+  assign app_record = p2_record;
+  assign app_fresh  = p2_fresh;
+
+  // Timer control
+  assign timer_start            = p2_go & p2_start;
+  assign timer_start_instrument = p2_instrument;
+  assign seed_load              = p2_accepted & (p2_opcode == OP_SEED);
+  assign seed                   = p2_payload[31:0];
+
+  // Table port: close read, packet read at P0, table write at P2
+  logic [5:0]  table_instrument;
+  logic        table_access;
+
+  assign table_access     = close_issue | p0_table_read | issue_table;
+  assign table_instrument = close_issue   ? close_req_instrument :
+                            p0_table_read ? p0_instrument :
+                                            p2_instrument;
+  assign table_ce         = table_access ? (table_instrument[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign table_we         = issue_table ? table_ce : 2'b00;
+  assign table_addr       = table_instrument[5:1];
+  assign table_wdata      = {16'd0, p2_payload[13:8], p2_payload[39:16]};
+
+  // Global configuration
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      range_min   <= DEFAULT_MIN_LEN;
+      range_max   <= DEFAULT_MAX_LEN;
+      tier_bound1 <= DEFAULT_TIER1;
+      tier_bound2 <= DEFAULT_TIER2;
+      tier_bound3 <= DEFAULT_TIER3;
+    end else begin
+      if (issue_range) begin
+        range_min <= p2_payload[11:0];
+        range_max <= p2_payload[27:16];
+      end
+      if (issue_tiers) begin
+        tier_bound1 <= p2_payload[15:0];
+        tier_bound2 <= p2_payload[31:16];
+        tier_bound3 <= p2_payload[47:32];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Per-instrument state update
+  // ==========================================================================
+
+  logic [15:0] p2_batch;
+  logic [21:0] p2_total_buy;
+  logic [21:0] total_buy_sum;
+
+  assign p2_batch      = batch[p2_instrument];
+  assign p2_total_buy  = total_buy[p2_instrument];
+  assign total_buy_sum = p2_total_buy + {6'd0, p2_payload[15:0]};
+
+  for (genvar i = 0; i < INSTRUMENTS; i++) begin : g_state
+    logic at_p2;
+    logic at_close;
+    logic at_alloc;
+
+    assign at_p2    = p2_instrument == 6'(i);
+    assign at_close = close_issue & (close_req_instrument == 6'(i));
+    assign at_alloc = alloc_done & (alloc_instrument == 6'(i));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        written[i]   <= 1'b0;
+        enabled[i]   <= 1'b0;
+        reference[i] <= DEFAULT_REFERENCE;
+      end else begin
+        if (issue_table && at_p2) begin
+          written[i] <= 1'b1;
+        end
+        if (issue_enable && at_p2) begin
+          enabled[i] <= p2_payload[0];
+        end
+        if (issue_reference && at_p2) begin
+          reference[i] <= p2_payload[5:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        batch[i]   <= 16'd0;
+        blocked[i] <= 1'b0;
+        head[i]    <= 7'd0;
+      end else begin
+        if (at_close) begin
+          batch[i]   <= close_batch + 16'd1;
+          blocked[i] <= 1'b1;
+        end else if (at_alloc) begin
+          blocked[i] <= 1'b0;
+        end
+        if (at_alloc) begin
+          head[i] <= alloc_end;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tail[i] <= 7'd0;
+      end else if (p2_issue_order && at_p2) begin
+        tail[i] <= p2_tail_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || at_close) begin
+        total_buy[i] <= 22'd0;
+      end else if (issue_buy && at_p2) begin
+        total_buy[i] <= total_buy_sum;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Acknowledge queue and port
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [3:0]  status;
+    logic [3:0]  opcode;
+    logic [5:0]  instrument;
+    logic [15:0] batch;
+    logic [31:0] tag;
+  } ack_entry_t;
+
+  ack_entry_t  ack_queue [ACK_DEPTH];
+  ack_entry_t  ack_push_entry;
+  ack_entry_t  ack_head_entry;
+  logic [1:0]  ack_write;
+  logic [1:0]  ack_read;
+  logic [2:0]  ack_count;
+  logic        ack_push;
+  logic        ack_pop;
+
+  assign ack_room       = ack_count != 3'(ACK_DEPTH);
+  assign ack_push       = p2_go;
+  assign ack_pop        = (ack_count != 3'd0) & (~ack_valid | ack_ready) & ~port_reset;
+  assign ack_head_entry = ack_queue[ack_read];
+  assign ack_push_entry = '{status:     p2_status,
+                            opcode:     p2_opcode,
+                            instrument: p2_instrument,
+                            batch:      p2_order ? p2_batch : 16'd0,
+                            tag:        p2_tag};
+
+  always_ff @(posedge clk) begin
+    if (ack_push) begin
+      ack_queue[ack_write] <= ack_push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_write <= 2'd0;
+      ack_read  <= 2'd0;
+      ack_count <= 3'd0;
+    end else begin
+      ack_write <= ack_write + {1'b0, ack_push};
+      ack_read  <= ack_read + {1'b0, ack_pop};
+      ack_count <= ack_count + {2'd0, ack_push} - {2'd0, ack_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      ack_valid <= 1'b0;
+    end else if (ack_pop) begin
+      ack_valid <= 1'b1;
+    end else if (ack_ready) begin
+      ack_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_pop) begin
+      ack_data <= {ack_head_entry.status, ack_head_entry.opcode, ack_head_entry.instrument, 2'b00,
+                   ack_head_entry.batch, ack_head_entry.tag};
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Issue only into a ready bank and log
+  assert property (@(posedge clk) disable iff (rst) |(upd_valid & ~upd_ready) == 1'b0);
+  assert property (@(posedge clk) disable iff (rst) |(app_valid & ~app_ready) == 1'b0);
+
+  // Close only for an allocated instrument, with credits
+  assert property (@(posedge clk) disable iff (rst) !close_issue || !blocked[close_req_instrument]);
+  assert property (@(posedge clk) disable iff (rst) result_credit <= CREDIT_BITS'(RESULT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) outcome_credit <= CREDIT_BITS'(OUTCOME_DEPTH));
+
+  // No table read while a table write applies
+  assert property (@(posedge clk) disable iff (rst) !(p0_table_read && issue_table));
+
+endmodule

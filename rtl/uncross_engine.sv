@@ -1,0 +1,669 @@
+// ============================================================================
+// uncross_engine.sv : running supply and demand, clearing tick choice
+// ============================================================================
+
+module uncross_engine
+  import fba_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // Close descriptor, cycle T (base price in T+2)
+  input  logic                        close_valid,
+  input  logic [5:0]                  close_instrument,
+  input  logic [5:0]                  close_reference,
+  input  logic [VOLUME_BITS-1:0]      close_total_buy,
+  input  logic [STAMP_BITS-1:0]       close_stamp,
+  input  logic [BATCH_BITS-1:0]       close_batch,
+  input  logic [6:0]                  close_head,
+  input  logic [6:0]                  close_tail,
+  input  logic [PRICE_BITS-1:0]       close_base,
+
+  // Ladder words, group g in T+3+g
+  input  logic [BANKS-1:0]            bank_rd_valid,
+  input  logic [BANKS-1:0][63:0]      bank_rd_data,
+
+  // Result and outcome, cycle T+14
+  output logic                        res_push,
+  output logic [63:0]                 res_record,
+  output logic                        out_push,
+  output outcome_t                    out_record
+);
+
+  localparam int LANES  = UNCROSS_WIDTH;
+  localparam int QUADS  = LANES / 4;
+  localparam int GROUPS = TICKS / LANES;
+  localparam int SLOTS  = 4;
+
+  // Sums are kept at VOLUME_BITS: a batch holds at most RING_RECORDS orders
+  // of 16 bits each, so no aggregate of one close reaches 2^22.
+  typedef logic [VOLUME_BITS-1:0] volume_t;
+
+  typedef struct packed {
+    logic [5:0]             instrument;
+    logic [5:0]             reference_tick;
+    volume_t                total_buy;
+    logic [STAMP_BITS-1:0]  stamp;
+    logic [BATCH_BITS-1:0]  batch;
+    logic [6:0]             head;
+    logic [6:0]             tail;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic                   valid;
+    logic [1:0]             group;
+    logic [1:0]             slot;
+  } stage_tag_t;
+
+  typedef struct packed {
+    volume_t                buy;
+    volume_t                sell;
+    logic [7:0]             buy_count;
+    logic [7:0]             sell_count;
+  } tick_word_t;
+
+  typedef struct packed {
+    volume_t                supply;
+    volume_t                demand_above;
+    logic [7:0]             buy_count;
+    logic [7:0]             sell_count;
+  } running_t;
+
+  typedef struct packed {
+    volume_t                volume;
+    volume_t                imbalance;
+    logic [5:0]             distance;
+  } rank_t;
+
+  typedef struct packed {
+    rank_t                  rank;
+    logic                   supply_short;
+    logic [5:0]             tick;
+    logic [7:0]             buy_count;
+    logic [7:0]             sell_count;
+  } candidate_t;
+
+  typedef struct packed {
+    volume_t                sum;
+    volume_t                carry;
+  } carry_save_t;
+
+  // Volume just outside the run of greatest volume
+  typedef struct packed {
+    logic [5:0]             tick;
+    volume_t                outside;
+    logic                   open;
+  } bound_t;
+
+  typedef struct packed {
+    candidate_t             best;
+    bound_t                 low;
+    bound_t                 high;
+  } span_t;
+
+  // ==========================================================================
+  // Arithmetic and ranking
+  // ==========================================================================
+
+  function automatic carry_save_t carry_save(volume_t a, volume_t b, volume_t c, logic carry_in);
+    carry_save_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = {((a[VOLUME_BITS-2:0] & b[VOLUME_BITS-2:0]) | (a[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])
+                     | (b[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])), carry_in};
+    return result;
+  endfunction
+
+  // Earlier tick first: ties on every key go to the lower tick
+  function automatic logic ranks_first(rank_t early, rank_t late);
+    if (early.volume != late.volume) begin
+      return early.volume > late.volume;
+    end
+    if (early.imbalance != late.imbalance) begin
+      return early.imbalance < late.imbalance;
+    end
+    return early.distance <= late.distance;
+  endfunction
+
+  function automatic logic [3:0] pick_best(candidate_t [3:0] entry);
+    logic [3:0] wins;
+    for (int j = 0; j < 4; j++) begin
+      wins[j] = 1'b1;
+      for (int e = 0; e < j; e++) begin
+        wins[j] = wins[j] & ~ranks_first(entry[e].rank, entry[j].rank);
+      end
+      for (int l = j + 1; l < 4; l++) begin
+        wins[j] = wins[j] & ranks_first(entry[j].rank, entry[l].rank);
+      end
+    end
+    return wins;
+  endfunction
+
+  // First entry of greatest volume
+  function automatic logic [3:0] pick_first(volume_t [3:0] volume);
+    logic [3:0] wins;
+    for (int j = 0; j < 4; j++) begin
+      wins[j] = 1'b1;
+      for (int e = 0; e < j; e++) begin
+        wins[j] = wins[j] & (volume[j] > volume[e]);
+      end
+      for (int l = j + 1; l < 4; l++) begin
+        wins[j] = wins[j] & (volume[j] >= volume[l]);
+      end
+    end
+    return wins;
+  endfunction
+
+  // Last entry of greatest volume
+  function automatic logic [3:0] pick_last(volume_t [3:0] volume);
+    logic [3:0] wins;
+    for (int j = 0; j < 4; j++) begin
+      wins[j] = 1'b1;
+      for (int e = 0; e < j; e++) begin
+        wins[j] = wins[j] & (volume[j] >= volume[e]);
+      end
+      for (int l = j + 1; l < 4; l++) begin
+        wins[j] = wins[j] & (volume[j] > volume[l]);
+      end
+    end
+    return wins;
+  endfunction
+
+  // One-hot selections
+  function automatic candidate_t select_candidate(logic [3:0] hot, candidate_t [3:0] entry);
+    candidate_t result;
+    result = '0;
+    for (int j = 0; j < 4; j++) begin
+      result = result | (entry[j] & {$bits(candidate_t){hot[j]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] select_tick(logic [3:0] hot, candidate_t [3:0] entry);
+    logic [5:0] result;
+    result = '0;
+    for (int j = 0; j < 4; j++) begin
+      result = result | (entry[j].tick & {6{hot[j]}});
+    end
+    return result;
+  endfunction
+
+  function automatic volume_t select_volume(logic [3:0] hot, volume_t [3:0] volume);
+    volume_t result;
+    result = '0;
+    for (int j = 0; j < 4; j++) begin
+      result = result | (volume[j] & {VOLUME_BITS{hot[j]}});
+    end
+    return result;
+  endfunction
+
+  function automatic bound_t select_bound(logic [3:0] hot, bound_t [3:0] bound);
+    bound_t result;
+    result = '0;
+    for (int j = 0; j < 4; j++) begin
+      result = result | (bound[j] & {$bits(bound_t){hot[j]}});
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Close descriptors
+  // ==========================================================================
+
+  descriptor_t                        arriving;
+  descriptor_t [SLOTS-1:0]            slot;
+  logic [SLOTS-1:0][PRICE_BITS-1:0]   slot_base;
+  logic [1:0]                         slot_write;
+  logic [5:0]                         close_delay;
+  logic [1:0]                         gather_slot;
+
+  assign arriving.instrument     = close_instrument;
+  assign arriving.reference_tick = close_reference;
+  assign arriving.total_buy      = close_total_buy;
+  assign arriving.stamp          = close_stamp;
+  assign arriving.batch          = close_batch;
+  assign arriving.head           = close_head;
+  assign arriving.tail           = close_tail;
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      slot[slot_write] <= arriving;
+    end
+    if (close_delay[1]) begin
+      slot_base[slot_write - 2'd1] <= close_base;
+    end
+  end
+
+  // Close read schedule: close_delay[k] is high in cycle T+1+k
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_write  <= '0;
+      close_delay <= '0;
+      gather_slot <= '0;
+    end else begin
+      slot_write  <= slot_write + {1'b0, close_valid};
+      close_delay <= {close_delay[4:0], close_valid};
+      gather_slot <= gather_slot + {1'b0, close_delay[5]};
+    end
+  end
+
+  // ==========================================================================
+  // Gather station and lane rotation
+  // ==========================================================================
+
+  logic                               beat_valid;
+  logic [1:0]                         beat_group;
+  logic [3:0]                         rotation;
+  tick_word_t [4:0][LANES-1:0]        rotated;
+  tick_word_t [LANES-1:0]             gather_word;
+  stage_tag_t                         gather_tag;
+
+  assign beat_valid = |close_delay[5:2];
+  assign beat_group = {close_delay[5] | close_delay[4], close_delay[5] | close_delay[3]};
+
+  // Rotation is registered because each bit selects in 960 lanes. The slot
+  // is written in T, so the copy is current from T+2 on, ahead of the first
+  // beat in T+3.
+  always_ff @(posedge clk) begin
+    rotation <= slot[gather_slot + {1'b0, close_delay[5]}].instrument[3:0];
+  end
+
+  // Stage registers load every cycle without an enable. Only the tags are
+  // reset, and a stage uses its data only while its tag is valid.
+
+  // Lane k takes bank (k + rotation) mod 16, in four rotate steps
+  generate
+    for (genvar k = 0; k < LANES; k++) begin : g_bank
+      assign rotated[0][k].buy        = bank_rd_data[k][40 +: VOLUME_BITS];
+      assign rotated[0][k].sell       = bank_rd_data[k][16 +: VOLUME_BITS];
+      assign rotated[0][k].buy_count  = bank_rd_data[k][15:8];
+      assign rotated[0][k].sell_count = bank_rd_data[k][7:0];
+    end
+    for (genvar step = 0; step < 4; step++) begin : g_rotate
+      for (genvar k = 0; k < LANES; k++) begin : g_lane
+        assign rotated[step+1][k] = rotation[step] ? rotated[step][(k + (1 << step)) % LANES] : rotated[step][k];
+      end
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    gather_word <= rotated[4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gather_tag <= '0;
+    end else begin
+      gather_tag.valid <= beat_valid;
+      gather_tag.group <= beat_group;
+      gather_tag.slot  <= gather_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Running sums, stage 1: prefix within each quad of lanes
+  // ==========================================================================
+
+  tick_word_t [LANES-1:0]             prefix_next;
+  tick_word_t [LANES-1:0]             quad_prefix;
+  stage_tag_t                         prefix_tag;
+
+  generate
+    for (genvar q = 0; q < QUADS; q++) begin : g_prefix
+      volume_t low_sell;
+      volume_t low_buy;
+      volume_t high_sell;
+      volume_t high_buy;
+
+      assign low_sell  = gather_word[4*q].sell + gather_word[4*q+1].sell;
+      assign low_buy   = gather_word[4*q].buy + gather_word[4*q+1].buy;
+      assign high_sell = gather_word[4*q+2].sell + gather_word[4*q+3].sell;
+      assign high_buy  = gather_word[4*q+2].buy + gather_word[4*q+3].buy;
+
+      assign prefix_next[4*q].sell   = gather_word[4*q].sell;
+      assign prefix_next[4*q].buy    = gather_word[4*q].buy;
+      assign prefix_next[4*q+1].sell = low_sell;
+      assign prefix_next[4*q+1].buy  = low_buy;
+      assign prefix_next[4*q+2].sell = low_sell + gather_word[4*q+2].sell;
+      assign prefix_next[4*q+2].buy  = low_buy + gather_word[4*q+2].buy;
+      assign prefix_next[4*q+3].sell = low_sell + high_sell;
+      assign prefix_next[4*q+3].buy  = low_buy + high_buy;
+    end
+
+    for (genvar i = 0; i < LANES; i++) begin : g_prefix_count
+      assign prefix_next[i].buy_count  = gather_word[i].buy_count;
+      assign prefix_next[i].sell_count = gather_word[i].sell_count;
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    quad_prefix <= prefix_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefix_tag <= '0;
+    end else begin
+      prefix_tag <= gather_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Running sums, stage 2: supply and demand per tick
+  // ==========================================================================
+
+  volume_t                            supply_in;
+  volume_t                            demand_in;
+  carry_save_t                        supply_pair;
+  carry_save_t                        demand_pair;
+  carry_save_t                        supply_three;
+  carry_save_t                        demand_three;
+  carry_save_t [QUADS-1:1]            supply_base;
+  carry_save_t [QUADS-1:1]            demand_base;
+  running_t [LANES-1:0]               running_next;
+  running_t [LANES-1:0]               running;
+  volume_t                            demand_first;
+  stage_tag_t                         running_tag;
+
+  // Quad q adds the totals of quads 0 to q-1 in carry-save form, shared by
+  // its four lanes. Demand subtracts through inverted operands, and every
+  // carry-save step puts the +1 of one inversion into its free carry bit.
+  assign supply_pair  = carry_save(supply_in, quad_prefix[3].sell, quad_prefix[7].sell, 1'b0);
+  assign demand_pair  = carry_save(demand_in, ~quad_prefix[3].buy, ~quad_prefix[7].buy, 1'b1);
+  assign supply_three = carry_save(supply_pair.sum, supply_pair.carry, quad_prefix[11].sell, 1'b0);
+  assign demand_three = carry_save(demand_pair.sum, demand_pair.carry, ~quad_prefix[11].buy, 1'b1);
+
+  assign supply_base[1] = {supply_in, quad_prefix[3].sell};
+  assign demand_base[1] = {demand_in, ~quad_prefix[3].buy};
+  assign supply_base[2] = supply_pair;
+  assign demand_base[2] = demand_pair;
+  assign supply_base[3] = supply_three;
+  assign demand_base[3] = demand_three;
+
+  generate
+    for (genvar i = 0; i < LANES; i++) begin : g_running
+      if (i < 4) begin : g_first
+        assign running_next[i].supply       = supply_in + quad_prefix[i].sell;
+        assign running_next[i].demand_above = demand_in - quad_prefix[i].buy;
+      end else begin : g_later
+        carry_save_t supply_lane;
+        carry_save_t demand_lane;
+
+        assign supply_lane                  = carry_save(supply_base[i/4].sum, supply_base[i/4].carry, quad_prefix[i].sell, 1'b0);
+        assign demand_lane                  = carry_save(demand_base[i/4].sum, demand_base[i/4].carry, ~quad_prefix[i].buy, 1'b1);
+        assign running_next[i].supply       = supply_lane.sum + supply_lane.carry;
+        assign running_next[i].demand_above = demand_lane.sum - ~demand_lane.carry;
+      end
+      assign running_next[i].buy_count  = quad_prefix[i].buy_count;
+      assign running_next[i].sell_count = quad_prefix[i].sell_count;
+    end
+  endgenerate
+
+  // Supply below and demand at the first tick of the group entering this
+  // stage next. A close starts from zero supply and from its total buy
+  // quantity, as demand counts down from the top.
+  always_ff @(posedge clk) begin
+    running      <= running_next;
+    demand_first <= demand_in;
+    supply_in    <= (gather_tag.group == 2'd0) ? '0 : running_next[LANES-1].supply;
+    demand_in    <= (gather_tag.group == 2'd0) ? slot[gather_tag.slot].total_buy : running_next[LANES-1].demand_above;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_tag <= '0;
+    end else begin
+      running_tag <= prefix_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Volume, imbalance and distance per tick
+  // ==========================================================================
+
+  logic [5:0]                         reference_tick;
+  candidate_t [LANES-1:0]             tick_next;
+  candidate_t [LANES-1:0]             tick_entry;
+  stage_tag_t                         tick_tag;
+
+  assign reference_tick = slot[running_tag.slot].reference_tick;
+
+  generate
+    for (genvar i = 0; i < LANES; i++) begin : g_tick
+      volume_t               supply;
+      volume_t               demand;
+      logic [VOLUME_BITS:0]  excess;
+      volume_t               shortfall;
+      logic [5:0]            tick;
+
+      assign supply    = running[i].supply;
+      assign demand    = (i == 0) ? demand_first : running[(i+LANES-1)%LANES].demand_above;
+      assign excess    = {1'b0, supply} - {1'b0, demand};
+      assign shortfall = demand - supply;
+      assign tick      = {running_tag.group, 4'(i)};
+
+      assign tick_next[i].rank.volume    = excess[VOLUME_BITS] ? supply : demand;
+      assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall : excess[VOLUME_BITS-1:0];
+      assign tick_next[i].rank.distance  = (tick >= reference_tick) ? tick - reference_tick : reference_tick - tick;
+      assign tick_next[i].supply_short   = excess[VOLUME_BITS];
+      assign tick_next[i].tick           = tick;
+      assign tick_next[i].buy_count      = running[i].buy_count;
+      assign tick_next[i].sell_count     = running[i].sell_count;
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    tick_entry <= tick_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_tag <= '0;
+    end else begin
+      tick_tag <= running_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Best of each quad and its run bounds
+  // ==========================================================================
+
+  volume_t                            last_volume;
+  volume_t [LANES-1:0]                volume_before;
+  volume_t [LANES-1:0]                volume_after;
+  span_t [QUADS-1:0]                  quad_next;
+  span_t [QUADS-1:0]                  quad_span;
+  volume_t                            quad_first_volume;
+  stage_tag_t                         quad_tag;
+
+  // Volume at the neighbouring ticks. The tick after lane 15 belongs to the
+  // next group, so that bound stays open until the group stage.
+  generate
+    for (genvar i = 0; i < LANES; i++) begin : g_neighbour
+      if (i == 0) begin : g_first
+        assign volume_before[i] = (tick_tag.group == 2'd0) ? '0 : last_volume;
+      end else begin : g_inner
+        assign volume_before[i] = tick_entry[i-1].rank.volume;
+      end
+      if (i == LANES - 1) begin : g_last
+        assign volume_after[i] = '0;
+      end else begin : g_inner_after
+        assign volume_after[i] = tick_entry[i+1].rank.volume;
+      end
+    end
+
+    for (genvar q = 0; q < QUADS; q++) begin : g_quad
+      candidate_t [3:0] entry;
+      volume_t [3:0]    volume;
+      logic [3:0]       best_hot;
+      logic [3:0]       low_hot;
+      logic [3:0]       high_hot;
+
+      assign entry    = tick_entry[4*q+3:4*q];
+      assign volume   = {entry[3].rank.volume, entry[2].rank.volume, entry[1].rank.volume, entry[0].rank.volume};
+      assign best_hot = pick_best(entry);
+      assign low_hot  = pick_first(volume);
+      assign high_hot = pick_last(volume);
+
+      assign quad_next[q].best         = select_candidate(best_hot, entry);
+      assign quad_next[q].low.tick     = select_tick(low_hot, entry);
+      assign quad_next[q].low.outside  = select_volume(low_hot, volume_before[4*q+3:4*q]);
+      assign quad_next[q].low.open     = 1'b0;
+      assign quad_next[q].high.tick    = select_tick(high_hot, entry);
+      assign quad_next[q].high.outside = select_volume(high_hot, volume_after[4*q+3:4*q]);
+      assign quad_next[q].high.open    = (q == QUADS - 1) && high_hot[3];
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    quad_span         <= quad_next;
+    quad_first_volume <= tick_entry[0].rank.volume;
+    last_volume       <= tick_entry[LANES-1].rank.volume;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_tag <= '0;
+    end else begin
+      quad_tag <= tick_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Best of each group and its run bounds
+  // ==========================================================================
+
+  span_t                              group_next;
+  span_t                              group_span;
+  volume_t                            group_first_volume;
+  stage_tag_t                         group_tag;
+
+  candidate_t [3:0]                   group_entry;
+  volume_t [3:0]                      group_volume;
+  logic [3:0]                         group_best_hot;
+  logic [3:0]                         group_low_hot;
+  logic [3:0]                         group_high_hot;
+
+  assign group_entry    = {quad_span[3].best, quad_span[2].best, quad_span[1].best, quad_span[0].best};
+  assign group_volume   = {quad_span[3].best.rank.volume, quad_span[2].best.rank.volume,
+                           quad_span[1].best.rank.volume, quad_span[0].best.rank.volume};
+  assign group_best_hot = pick_best(group_entry);
+  assign group_low_hot  = pick_first(group_volume);
+  assign group_high_hot = pick_last(group_volume);
+
+  assign group_next.best = select_candidate(group_best_hot, group_entry);
+  assign group_next.low  = select_bound(group_low_hot, {quad_span[3].low, quad_span[2].low, quad_span[1].low, quad_span[0].low});
+  assign group_next.high = select_bound(group_high_hot, {quad_span[3].high, quad_span[2].high, quad_span[1].high, quad_span[0].high});
+
+  always_ff @(posedge clk) begin
+    group_span         <= group_next;
+    group_first_volume <= quad_first_volume;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_tag <= '0;
+    end else begin
+      group_tag <= quad_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Best across groups
+  // ==========================================================================
+
+  span_t                              close_span;
+  logic                               close_done;
+  logic [1:0]                         close_slot;
+
+  // The run of greatest volume is contiguous, so a group that equals the
+  // best volume so far extends the run and one that falls short closes it.
+  always_ff @(posedge clk) begin
+    if (group_tag.group == 2'd0) begin
+      close_span <= group_span;
+    end else if (group_span.best.rank.volume > close_span.best.rank.volume) begin
+      close_span <= group_span;
+    end else if (group_span.best.rank.volume == close_span.best.rank.volume) begin
+      close_span.high <= group_span.high;
+      if (!ranks_first(close_span.best.rank, group_span.best.rank)) begin
+        close_span.best <= group_span.best;
+      end
+    end else if (close_span.high.open) begin
+      close_span.high.outside <= group_first_volume;
+      close_span.high.open    <= 1'b0;
+    end
+    close_slot <= group_tag.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_done <= 1'b0;
+    end else begin
+      close_done <= group_tag.valid & (group_tag.group == 2'(GROUPS - 1));
+    end
+  end
+
+  // ==========================================================================
+  // Result and outcome format
+  // ==========================================================================
+
+  logic [VOLUME_BITS:0]               imbalance;
+  volume_t                            demand_beyond;
+
+  // Outside the run the volume follows supply below lo and demand above hi,
+  // so S(lo-1) and D(hi+1) are the volumes next to the run. An open bound
+  // ends at tick 63, where D(64) is 0.
+
+  assign imbalance     = close_span.best.supply_short ? -{1'b0, close_span.best.rank.imbalance} : {1'b0, close_span.best.rank.imbalance};
+  assign demand_beyond = close_span.high.open ? '0 : close_span.high.outside;
+
+  always_ff @(posedge clk) begin
+    res_record            <= {slot[close_slot].instrument, close_span.best.tick, close_span.best.rank.volume, imbalance, slot[close_slot].stamp};
+    out_record.instrument <= slot[close_slot].instrument;
+    out_record.batch      <= slot[close_slot].batch;
+    out_record.head       <= slot[close_slot].head;
+    out_record.tail       <= slot[close_slot].tail;
+    out_record.lo         <= close_span.low.tick;
+    out_record.hi         <= close_span.high.tick;
+    out_record.volume     <= close_span.best.rank.volume;
+    out_record.share_sell <= close_span.best.rank.volume - close_span.low.outside;
+    out_record.share_buy  <= close_span.best.rank.volume - demand_beyond;
+    out_record.price      <= slot_base[close_slot] + {18'd0, close_span.best.tick};
+    out_record.buy_count  <= close_span.best.buy_count;
+    out_record.sell_count <= close_span.best.sell_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_push <= 1'b0;
+      out_push <= 1'b0;
+    end else begin
+      res_push <= close_done;
+      out_push <= close_done;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Banks return their words on the close read schedule
+  bank_schedule : assert property (@(posedge clk)
+    rst || (bank_rd_valid == {BANKS{beat_valid}}));
+
+  // A close reads the ladder for four cycles
+  close_spacing : assert property (@(posedge clk)
+    rst || !close_valid || (close_delay[2:0] == 3'd0));
+
+  // Ladder aggregates of one batch stay below 2^22
+  generate
+    for (genvar b = 0; b < BANKS; b++) begin : g_width
+      aggregate_width : assert property (@(posedge clk)
+        rst || !beat_valid || ((bank_rd_data[b][63:62] == 2'd0) && (bank_rd_data[b][39:38] == 2'd0)));
+    end
+  endgenerate
+
+  // The run bounds never pass the volume outside them
+  share_range : assert property (@(posedge clk)
+    rst || !close_done || ((close_span.low.outside <= close_span.best.rank.volume) && (demand_beyond <= close_span.best.rank.volume)));
+
+endmodule

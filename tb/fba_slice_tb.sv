@@ -1,0 +1,1112 @@
+// ============================================================================
+// fba_slice_tb.sv : self-checking top-level testbench of fba_slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fba_slice_tb;
+
+  import fba_model_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         ord_valid;
+  logic [255:0] ord_data;
+  logic         ord_ready;
+  logic         ack_valid;
+  logic [63:0]  ack_data;
+  logic         ack_ready;
+  logic         fill_valid;
+  logic [127:0] fill_data;
+  logic         fill_ready;
+  logic         res_valid;
+  logic [63:0]  res_data;
+  logic         res_ready;
+  logic         scan_en;
+  logic [63:0]  scan_in;
+  logic [63:0]  scan_out;
+
+  fba_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ord_valid  (ord_valid),
+    .ord_data   (ord_data),
+    .ord_ready  (ord_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready),
+    .fill_valid (fill_valid),
+    .fill_data  (fill_data),
+    .fill_ready (fill_ready),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_ready  (res_ready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock and run limits
+  // ==========================================================================
+
+  real     period_ns;
+  longint  edge_index;
+  longint  watchdog_cycles;
+  string   test_name;
+  int      seed;
+  longint  trace_from;
+  longint  trace_to;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial edge_index = 0;
+  always @(posedge clk) edge_index <= edge_index + 1;
+
+  // Backstop for a stopped clock or a hung step loop
+  initial begin
+    #1;
+    #(period_ns * 200000.0);
+    $display("BENCH FAIL watchdog: simulation time limit reached");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  fba_model model;
+
+  bit [255:0] tx_queue [$];
+  int         ord_gap_percent;
+  int         ack_percent;
+  int         fill_percent;
+  int         res_percent;
+  int         ack_hold;
+  int         fill_hold;
+  int         res_hold;
+  int         hold_percent;
+  int         hold_max;
+  bit         ord_taken;
+
+  bit         rst_drive;
+  bit         ready_seen;
+  int         reset_edges;
+  int         void_transfers;
+  longint     cycle;
+
+  bit         ack_shown;
+  bit [63:0]  ack_shown_data;
+  bit         fill_shown;
+  bit [127:0] fill_shown_data;
+  bit         res_shown;
+  bit [63:0]  res_shown_data;
+
+  longint     last_progress;
+
+  // ==========================================================================
+  // Random numbers and packet generators
+  // ==========================================================================
+
+  // Kept in a class so that the simulator compiles each generator once
+  // instead of expanding it at every call.
+  class stimulus;
+    longint unsigned random_state;
+    int              tag_next;
+    fba_model        model;
+
+    function new(fba_model handle, int seed, string name);
+      model        = handle;
+      tag_next     = 0;
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+      for (int c = 0; c < name.len(); c++)
+        random_state = (random_state ^ 64'(name[c])) * 64'h100_0000_01b3;
+      if (random_state == 0) random_state = 1;
+    endfunction
+
+    function int unsigned random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[47:16];
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low) return low;
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function bit [31:0] next_tag();
+      tag_next++;
+      return 32'h5400_0000 + tag_next;
+    endfunction
+
+    function int random_quantity();
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < 40) return random_range(1, 99);
+      if (pick < 70) return random_range(100, 999);
+      if (pick < 90) return random_range(1000, 9999);
+      return random_range(10000, 65535);
+    endfunction
+
+    function bit [255:0] order_at(int instrument, bit side, int tick, int quantity);
+      return make_order(instrument, next_tag(), side, model.base[instrument] + 24'(tick), quantity);
+    endfunction
+
+    // An order within the band, at most spread ticks from the reference
+    function bit [255:0] order_near(int instrument, int spread, int quantity);
+      int width;
+      int tick;
+      width = (model.band[instrument] < spread) ? model.band[instrument] : spread;
+      tick  = model.lit[instrument] + random_range(-width, width);
+      if (tick < 0)  tick = 0;
+      if (tick > 63) tick = 63;
+      return order_at(instrument, random_range(0, 1), tick, quantity);
+    endfunction
+
+    function int default_base(int instrument);
+      return 1000 * (instrument + 1) + random_range(0, 500);
+    endfunction
+  endclass
+
+  stimulus stim;
+
+  function automatic int unsigned random_word();
+    return stim.random_word();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stim.random_range(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return stim.chance(percent);
+  endfunction
+
+  function automatic bit [31:0] next_tag();
+    return stim.next_tag();
+  endfunction
+
+  // ==========================================================================
+  // Failure handling
+  // ==========================================================================
+
+  task automatic bench_fail(string message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endtask
+
+  task automatic check_errors();
+    if (model.errors > model.error_limit) bench_fail("too many mismatches");
+  endtask
+
+  // ==========================================================================
+  // One clock cycle
+  // ==========================================================================
+
+  // Everything happens at the falling edge: outputs settle after the rising
+  // edge, so the transfers of the next rising edge are known once the new
+  // inputs are chosen here. The sequence waits on the event that follows,
+  // so its packets and settings take effect at the next falling edge.
+  event stepped;
+
+  always @(negedge clk) begin
+    cycle_engine();
+    -> stepped;
+  end
+
+  task automatic step();
+    @(stepped);
+  endtask
+
+  task automatic cycle_engine();
+    bit sampled_low;
+
+    cycle = edge_index;
+    model.note_cycle(cycle);
+    sampled_low = !rst_n;
+
+    // Reset and ladder sweep. The outputs seen now meet the coming edge,
+    // which must find them low from edge 3 of a reset on, counting the
+    // first edge that samples rst_n low as edge 0.
+    reset_edges = sampled_low ? reset_edges + 1 : 0;
+    if (reset_edges >= 4)
+      if (ord_ready || ack_valid || fill_valid || res_valid)
+        model.fail($sformatf("ready or valid high at edge %0d of a reset: ord_ready %b ack %b fill %b res %b",
+                             reset_edges - 1, ord_ready, ack_valid, fill_valid, res_valid));
+    if (sampled_low) begin
+      ack_shown  = 0;
+      fill_shown = 0;
+      res_shown  = 0;
+      ready_seen = 0;
+    end else if (!ready_seen) begin
+      if (ack_valid || fill_valid || res_valid)
+        model.fail("valid high during the ladder sweep");
+      if (ord_ready) begin
+        ready_seen = 1;
+        if (cycle - model.epoch < 256 || cycle - model.epoch > 272)
+          model.fail($sformatf("ord_ready rose %0d cycles after reset", cycle - model.epoch));
+      end else if (cycle - model.epoch > 272)
+        model.fail("ord_ready still low 272 cycles after reset");
+    end else
+      observe();
+
+    model.run_checks();
+    check_errors();
+    if (cycle > watchdog_cycles) bench_fail($sformatf("watchdog: %0d cycles", cycle));
+    // The interface gives no acknowledge latency, so a silence of 1000
+    // cycles with packets inside is taken as a hang.
+    if (model.pending_data.size() == 0 || ack_valid) last_progress = cycle;
+    if (cycle - last_progress > 1000) begin
+      $display("  oldest packet %h sent at cycle %0d", model.pending_data[0][255:160],
+               model.pending_time[0] - model.epoch);
+      bench_fail($sformatf("watchdog: ack_valid low for 1000 cycles with %0d packets sent and not acknowledged",
+                           model.pending_data.size()));
+    end
+
+    drive();
+
+    // Port trace; each line shows the handshakes of the coming edge
+    if (cycle - model.epoch >= trace_from && cycle - model.epoch <= trace_to)
+      $display("TRACE %0d rst_n %b ord %b%b %h ack %b%b %h fill %b%b %h res %b%b %h", cycle - model.epoch, rst_n,
+               ord_valid, ord_ready, ord_data[255:160], ack_valid, ack_ready, ack_data, fill_valid, fill_ready,
+               fill_data, res_valid, res_ready, res_data);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output streams
+  // --------------------------------------------------------------------------
+
+  task automatic observe();
+    if (ack_valid) begin
+      if (ack_shown) begin
+        if (ack_data != ack_shown_data) model.fail("ack_data changed before its transfer");
+      end else begin
+        ack_shown      = 1;
+        ack_shown_data = ack_data;
+        model.ack_seen(ack_data, cycle);
+      end
+    end else if (ack_shown)
+      model.fail("ack_valid dropped before its transfer");
+
+    if (res_valid) begin
+      if (res_shown) begin
+        if (res_data != res_shown_data) model.fail("res_data changed before its transfer");
+      end else begin
+        res_shown      = 1;
+        res_shown_data = res_data;
+        model.result_seen(res_data, cycle, model.packets_in);
+      end
+    end else if (res_shown)
+      model.fail("res_valid dropped before its transfer");
+
+    if (fill_valid) begin
+      if (fill_shown) begin
+        if (fill_data != fill_shown_data) model.fail("fill_data changed before its transfer");
+      end else begin
+        fill_shown      = 1;
+        fill_shown_data = fill_data;
+        model.fill_seen(fill_data);
+      end
+    end else if (fill_shown)
+      model.fail("fill_valid dropped before its transfer");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Inputs for the next rising edge
+  // --------------------------------------------------------------------------
+
+  function automatic bit ready_pattern(int percent, inout int hold);
+    if (hold > 0) begin
+      hold--;
+      return 1'b0;
+    end
+    if (percent >= 100) return 1'b1;
+    if (hold_percent > 0 && chance(hold_percent)) begin
+      hold = random_range(1, hold_max);
+      return 1'b0;
+    end
+    return chance(percent);
+  endfunction
+
+  task automatic drive();
+    bit edge_high;
+    bit was_low;
+
+    was_low = !rst_n;
+    rst_n   = rst_drive;
+    if (rst_drive && was_low) model.reset(cycle + 1);
+    if (!rst_drive && !was_low) model.reset(cycle + 1);
+
+    ack_ready  = ready_pattern(ack_percent, ack_hold);
+    fill_ready = ready_pattern(fill_percent, fill_hold);
+    res_ready  = ready_pattern(res_percent, res_hold);
+    if (!res_ready) model.res_ready_low = cycle;
+
+    if (!(ord_valid && !ord_taken)) begin
+      ord_valid = 1'b0;
+      if (tx_queue.size() > 0 && !chance(ord_gap_percent)) begin
+        ord_valid = 1'b1;
+        ord_data  = tx_queue.pop_front();
+      end
+    end
+    ord_taken = 1'b0;
+
+    // Transfers at the coming edge. One on the first two edges of a reset is
+    // void, so the packet is gone and the records belong to discarded state.
+    edge_high = rst_drive;
+    if (!edge_high && ord_valid && ord_ready) begin
+      ord_taken = 1'b1;
+      void_transfers++;
+    end
+    if (edge_high) begin
+      if (ord_valid && ord_ready) begin
+        model.packet_sent(ord_data, cycle + 1);
+        ord_taken = 1'b1;
+      end
+      if (ack_valid && ack_ready) ack_shown = 0;
+      if (fill_valid && fill_ready) begin
+        if (fill_shown) model.fill_taken(fill_shown_data, cycle + 1);
+        fill_shown = 0;
+      end
+      if (res_valid && res_ready) res_shown = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic run(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  task automatic send(bit [255:0] packet);
+    tx_queue.push_back(packet);
+  endtask
+
+  task automatic set_ready(int ack, int fill, int res);
+    ack_percent  = ack;
+    fill_percent = fill;
+    res_percent  = res;
+  endtask
+
+  task automatic flush();
+    int limit;
+    limit = 0;
+    while (tx_queue.size() > 0 || (ord_valid && !ord_taken)) begin
+      step();
+      if (++limit > 50000) bench_fail("packets not taken");
+    end
+  endtask
+
+  task automatic wait_acks();
+    int limit;
+    flush();
+    limit = 0;
+    while (model.pending_data.size() > 0) begin
+      step();
+      if (++limit > 50000) bench_fail("acknowledges missing");
+    end
+  endtask
+
+  task automatic wait_result(int instrument, int batch);
+    int limit;
+    limit = 0;
+    while (model.results_seen[instrument] <= batch) begin
+      step();
+      if (++limit > 20000) bench_fail($sformatf("no result for instrument %0d batch %0d", instrument, batch));
+    end
+  endtask
+
+  task automatic wait_sweep();
+    int limit;
+    limit = 0;
+    while (!ready_seen) begin
+      step();
+      if (++limit > 400) bench_fail("sweep never ended");
+    end
+  endtask
+
+  // Stop every timer after its open batch and wait for all checks.
+  task automatic drain();
+    int limit;
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      if (model.enabled[i]) send(make_enable(i, next_tag(), 1'b0));
+    wait_acks();
+    limit = model.length_ceiling + 3000;
+    while (model.open_work() > 0) begin
+      step();
+      if (--limit == 0) begin
+        model.final_checks();
+        bench_fail("drain timed out");
+      end
+    end
+    run(40);
+    model.final_checks();
+  endtask
+
+  // ==========================================================================
+  // Stimulus generators
+  // ==========================================================================
+
+  function automatic int random_quantity();
+    return stim.random_quantity();
+  endfunction
+
+  function automatic bit [255:0] order_at(int instrument, bit side, int tick, int quantity);
+    return stim.order_at(instrument, side, tick, quantity);
+  endfunction
+
+  function automatic bit [255:0] order_near(int instrument, int spread, int quantity);
+    return stim.order_near(instrument, spread, quantity);
+  endfunction
+
+  // Band 0 first, so that the reference and the band can move in any order.
+  task automatic configure(int instrument, int base, int band, int reference);
+    send(make_table(instrument, next_tag(), base, 0));
+    send(make_reference(instrument, next_tag(), reference));
+    send(make_table(instrument, next_tag(), base, band));
+  endtask
+
+  function automatic int default_base(int instrument);
+    return stim.default_base(instrument);
+  endfunction
+
+  // ==========================================================================
+  // Workload: sustained rate and close-to-result latency
+  // ==========================================================================
+
+  // The batch length range stays at its reset value. The rate window opens
+  // once every instrument has closed, and the latency figure covers every
+  // close that met the conditions judged in the model.
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_orders;
+    longint start_closes;
+    longint window;
+    int     enabled_count;
+    int     waited;
+
+    send(make_seed(next_tag(), 32'h1f2e_3d4c));
+    for (int i = 0; i < INSTRUMENTS; i++)
+      configure(i, default_base(i), random_range(6, 16), random_range(20, 44));
+    wait_acks();
+
+    // Staggered enables with orders every cycle
+    enabled_count = 0;
+    for (int n = 0; n < INSTRUMENTS * 16; n++) begin
+      if (n % 16 == 0) begin
+        send(make_enable(enabled_count, next_tag(), 1'b1));
+        enabled_count++;
+      end else if (tx_queue.size() < 2 && enabled_count > 0)
+        send(order_near(random_range(0, enabled_count - 1), 16, random_quantity()));
+      step();
+    end
+
+    // Warm-up until every instrument has closed once
+    waited = 0;
+    while (!all_closed()) begin
+      if (tx_queue.size() < 2) send(order_near(random_range(0, 63), 16, random_quantity()));
+      step();
+      if (++waited > 8000) bench_fail("an instrument never closed in the warm-up");
+    end
+
+    start_cycle  = cycle;
+    start_orders = model.accepted_orders;
+    start_closes = model.results_checked;
+    repeat (32000) begin
+      if (tx_queue.size() < 2) send(order_near(random_range(0, 63), 16, random_quantity()));
+      step();
+    end
+    window = cycle - start_cycle;
+    $display("FIGURE sustained_orders_per_kcycle %0d", (model.accepted_orders - start_orders) * 1000 / window);
+    $display("NOTE rate window %0d cycles from cycle %0d, %0d closes", window, start_cycle - model.epoch,
+             model.results_checked - start_closes);
+    drain();
+    $display("FIGURE close_to_result_max_cycles %0d", model.latency_max);
+    $display("NOTE latency counted over %0d of %0d results", model.latency_counted, model.results_checked);
+  endtask
+
+  function automatic bit all_closed();
+    for (int i = 0; i < INSTRUMENTS; i++)
+      if (model.results_seen[i] == 0) return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Orders around the close of their own instrument
+  // ==========================================================================
+
+  // Instruments 0 to 7 stand on references that put their busiest ticks in
+  // one ladder bank, so next-batch updates meet pending clears and evictions.
+  task automatic test_close_order();
+    int lengths [5] = '{40, 57, 64, 97, 48};
+    for (int i = 0; i < 10; i++)
+      configure(i, default_base(i), 6, 40 - i);
+    wait_acks();
+    for (int phase = 0; phase < 5; phase++) begin
+      send(make_range(next_tag(), lengths[phase], lengths[phase]));
+      if (phase == 0)
+        for (int i = 0; i < 10; i++) send(make_enable(i, next_tag(), 1'b1));
+      repeat (1400) begin
+        if (tx_queue.size() < 2) begin
+          if (phase == 4) send(order_near(9, 3, random_range(1, 3000)));
+          else            send(order_near(random_range(0, 7), 3, random_quantity()));
+        end
+        step();
+      end
+    end
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Pairs of closes 1 to 8 cycles apart
+  // ==========================================================================
+
+  task automatic test_close_pairs();
+    send(make_range(next_tag(), 1024, 1024));
+    for (int i = 0; i < 23; i++)
+      configure(i, default_base(i), 10, 32);
+    wait_acks();
+    for (int pair = 0; pair < 9; pair++) begin
+      send(make_enable(2 * pair, next_tag(), 1'b1));
+      step();
+      run(pair);
+      send(make_enable(2 * pair + 1, next_tag(), 1'b1));
+      run(100 - pair);
+    end
+
+    // Five closes four cycles apart, so that pending clears pile up
+    for (int i = 18; i < 23; i++) begin
+      send(make_enable(i, next_tag(), 1'b1));
+      step();
+      run(3);
+    end
+    repeat (5600) begin
+      if (tx_queue.size() < 1 && chance(35)) send(order_near(random_range(0, 22), 10, random_quantity()));
+      step();
+    end
+    drain();
+    $display("NOTE pair latency max %0d over %0d counted closes", model.latency_max, model.latency_counted);
+  endtask
+
+  // ==========================================================================
+  // Tied books, moved references and small random books
+  // ==========================================================================
+
+  task automatic test_tied_book();
+    send(make_range(next_tag(), 300, 300));
+    configure(5, 100000, 11, 11);
+    configure(6, 200000, 10, 30);
+    wait_acks();
+
+    // Tie across ticks 10 to 12, broken by the reference at 11
+    send(make_enable(5, next_tag(), 1'b1));
+    send(order_at(5, 1'b1, 10, 100));
+    send(order_at(5, 1'b0, 12, 150));
+    model.expect_result(5, 0, 11, 100);
+
+    // Reference moved from 30 to 40 while the batch trades
+    send(make_enable(6, next_tag(), 1'b1));
+    send(order_at(6, 1'b1, 30, 100));
+    send(order_at(6, 1'b0, 40, 100));
+    send(make_reference(6, next_tag(), 40));
+    model.expect_result(6, 0, 40, 100);
+    wait_acks();
+    wait_result(5, 0);
+    wait_result(6, 0);
+
+    // Small books with tiers at 10, 20 and 30
+    send(make_enable(5, next_tag(), 1'b0));
+    send(make_enable(6, next_tag(), 1'b0));
+    send(make_tiers(next_tag(), 10, 20, 30));
+    send(make_range(next_tag(), 80, 80));
+    for (int i = 8; i < 16; i++) configure(i, default_base(i), 4, random_range(8, 55));
+    for (int i = 8; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
+    wait_acks();
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) send(make_tiers(next_tag(), 5, 15, 15));
+      if (phase == 2) send(make_tiers(next_tag(), 1, 1, 40));
+      repeat (1800) begin
+        if (tx_queue.size() < 1) begin
+          if (chance(2)) begin
+            int i;
+            i = random_range(8, 15);
+            send(make_reference(i, next_tag(), random_range(4, 59)));
+          end else if (chance(30))
+            send(order_near(random_range(8, 15), 3, random_range(1, 40)));
+        end
+        step();
+      end
+    end
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Accepted rate for the order mixes of the review
+  // ==========================================================================
+
+  task automatic measure_rate(string label, int cycles, int mix);
+    longint start_cycle;
+    longint start_orders;
+    int     turn;
+    longint start_closes;
+    turn         = 0;
+    start_closes = model.results_checked;
+    start_cycle  = cycle;
+    start_orders = model.accepted_orders;
+    repeat (cycles) begin
+      if (tx_queue.size() < 2) begin
+        case (mix)
+          0: send(order_near(random_range(0, 63), 2, random_quantity()));
+          1: send(order_near(turn % 16, 2, random_quantity()));
+          2: send(order_at(3 + turn % 2, turn[1], 32, random_range(1, 500)));
+          4: send(order_at(turn % 16, turn[4], 32 - turn % 16, random_range(1, 500)));
+          5: send(order_near(random_range(0, 63), 16, random_quantity()));
+          default: send(order_at(20, turn % 2, (turn % 2) ? 40 : 24, random_range(1, 500)));
+        endcase
+        turn++;
+      end
+      step();
+    end
+    $display("RATE %s orders_per_kcycle %0d closes %0d", label,
+             (model.accepted_orders - start_orders) * 1000 / (cycle - start_cycle),
+             model.results_checked - start_closes);
+  endtask
+
+  task automatic test_rate_mix();
+    for (int i = 0; i < INSTRUMENTS; i++)
+      configure(i, default_base(i), 16, 32);
+    send(make_range(next_tag(), 32, 32));
+    wait_acks();
+
+    // Worst mixes on short batches
+    send(make_enable(3, next_tag(), 1'b1));
+    send(make_enable(4, next_tag(), 1'b1));
+    send(make_enable(20, next_tag(), 1'b1));
+    measure_rate("alternating_3_4_tick_32", 2000, 2);
+    measure_rate("one_instrument_ticks_24_40", 2000, 3);
+    send(make_enable(3, next_tag(), 1'b0));
+    send(make_enable(4, next_tag(), 1'b0));
+    send(make_enable(20, next_tag(), 1'b0));
+    send(make_range(next_tag(), 1024, 1088));
+    wait_acks();
+    run(200);
+
+    // Every instrument enabled on short batches, then every instrument near
+    // tick 32, then a rotation over 0 to 15
+    for (int i = 0; i < INSTRUMENTS; i++) begin
+      send(make_enable(i, next_tag(), 1'b1));
+      if (i % 4 == 3) run(64);
+    end
+    run(200);
+    measure_rate("short_range_1024_1088", 5000, 5);
+    measure_rate("reference_centred", 3000, 0);
+    measure_rate("rotation_0_15", 3000, 1);
+
+    // Worst mix: instruments 0 to 15 at ticks 32 - instrument, all in bank 0
+    measure_rate("bank_0_dirty_misses", 3000, 4);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Reject codes, configuration limits, halt and reconfigure
+  // ==========================================================================
+
+  task automatic test_config();
+    int b;
+
+    // Unwritten instrument and opcode checks
+    send(make_order(1, next_tag(), 1'b0, 24'd1000, 16'd5));
+    send(make_enable(1, next_tag(), 1'b1));
+    send(make_enable(1, next_tag(), 1'b0));
+    send(make_order(1, next_tag(), 1'b0, 24'd1000, 16'd0));
+    send(make_order(64, next_tag(), 1'b0, 24'd1000, 16'd0));
+    for (int opcode = 0; opcode < 16; opcode += (opcode == 0) ? 8 : 7) begin
+      bit [255:0] p;
+      p = make_order(2, next_tag(), 1'b0, 24'd1000, 16'd5);
+      p[255:252] = opcode;
+      send(p);
+    end
+    send(make_table(64, next_tag(), 1000, 1));
+    send(make_reference(255, next_tag(), 3));
+    send(make_enable(128, next_tag(), 1'b1));
+    send(make_order(200, next_tag(), 1'b1, 24'd1000, 16'd5));
+    send(make_tiers(next_tag(), 16'd5, 16'd4, 16'd10));
+    send(make_tiers(next_tag(), 16'd5, 16'd10, 16'd9));
+    send(make_tiers(next_tag(), 16'd7, 16'd7, 16'd7));
+    send(make_seed(next_tag(), 32'd0));
+    send(make_seed(next_tag(), 32'd1));
+    send(make_range(next_tag(), 12'd15, 12'd100));
+    send(make_range(next_tag(), 12'd100, 12'd99));
+    send(make_range(next_tag(), 12'd16, 12'd16));
+    send(make_range(next_tag(), 12'd4095, 12'd4095));
+    begin
+      bit [255:0] p;
+      p = make_seed(next_tag(), 32'h1234_5678);
+      p[247:240] = 8'd250;
+      send(p);
+      p = make_range(next_tag(), 12'd100, 12'd300);
+      p[247:240] = 8'd99;
+      send(p);
+    end
+
+    // TABLE and REFERENCE limits from the default reference 32
+    send(make_table(7, next_tag(), 5000, 32));
+    send(make_table(7, next_tag(), 24'd16777153, 1));
+    send(make_table(7, next_tag(), 24'd16777152, 31));
+    send(make_reference(7, next_tag(), 64));
+    send(make_reference(7, next_tag(), 200));
+    send(make_reference(7, next_tag(), 63));
+    send(make_table(7, next_tag(), 5000, 0));
+    send(make_reference(7, next_tag(), 60));
+    send(make_table(7, next_tag(), 5000, 4));
+    send(make_table(7, next_tag(), 5000, 3));
+    send(make_reference(7, next_tag(), 61));
+    send(make_reference(7, next_tag(), 3));
+    send(make_reference(7, next_tag(), 2));
+    send(make_reference(7, next_tag(), 60));
+    send(make_table(8, next_tag(), 6000, 0));
+    send(make_reference(8, next_tag(), 60));
+    send(make_table(8, next_tag(), 6000, 8));
+    send(make_table(8, next_tag(), 6000, 0));
+    send(make_reference(8, next_tag(), 0));
+    send(make_table(8, next_tag(), 6000, 1));
+    send(make_table(8, next_tag(), 6000, 0));
+    wait_acks();
+
+    // Ladder and band edges on instrument 7 (base 5000, reference 60, band 3)
+    send(make_order(7, next_tag(), 1'b0, 24'd5063, 16'd5));
+    send(make_enable(7, next_tag(), 1'b1));
+    send(make_order(7, next_tag(), 1'b0, 24'd4999, 16'd5));
+    send(make_order(7, next_tag(), 1'b0, 24'd5064, 16'd5));
+    send(make_order(7, next_tag(), 1'b0, 24'd5000 + 24'd64 + 24'd1000, 16'd5));
+    send(make_order(7, next_tag(), 1'b0, 24'd5063, 16'd5));
+    send(make_order(7, next_tag(), 1'b1, 24'd5057, 16'd5));
+    send(make_order(7, next_tag(), 1'b1, 24'd5056, 16'd5));
+    send(make_order(7, next_tag(), 1'b0, 24'd5000, 16'd5));
+    send(make_order(7, next_tag(), 1'b0, 24'd5061, 16'd0));
+    send(make_enable(7, next_tag(), 1'b1));
+    send(make_order(7, next_tag(), 1'b0, 24'd5061, 16'd65535));
+
+    // Ladder bottom on instrument 8 (base 6000, reference 1, band 1)
+    send(make_reference(8, next_tag(), 1));
+    send(make_table(8, next_tag(), 6000, 1));
+    send(make_enable(8, next_tag(), 1'b1));
+    send(make_order(8, next_tag(), 1'b1, 24'd6000, 16'd7));
+    send(make_order(8, next_tag(), 1'b0, 24'd6001, 16'd9));
+    send(make_order(8, next_tag(), 1'b0, 24'd6002, 16'd9));
+    send(make_order(8, next_tag(), 1'b0, 24'd5999, 16'd9));
+    wait_acks();
+
+    // Busy TABLE, halt, close, reconfigure and resume on instrument 7
+    wait_result(7, 0);
+    b = model.results_seen[7];
+    send(make_order(7, next_tag(), 1'b1, 24'd5060, 16'd40));
+    send(make_table(7, next_tag(), 7000, 3));
+    send(make_reference(7, next_tag(), 58));
+    send(make_order(7, next_tag(), 1'b0, 24'd5061, 16'd30));
+    send(make_enable(7, next_tag(), 1'b0));
+    send(make_order(7, next_tag(), 1'b0, 24'd5061, 16'd30));
+    send(make_table(7, next_tag(), 7000, 3));
+    wait_acks();
+    wait_result(7, b);
+    while (model.open_work() > 0) step();
+    run(20);
+    send(make_table(7, next_tag(), 7000, 5));
+    send(make_enable(7, next_tag(), 1'b1));
+    send(make_order(7, next_tag(), 1'b1, 24'd7055, 16'd40));
+    send(make_order(7, next_tag(), 1'b0, 24'd7060, 16'd30));
+    send(make_order(7, next_tag(), 1'b0, 24'd5061, 16'd30));
+    wait_acks();
+
+    enable_restart();
+
+    // Random configuration mixed with orders
+    send(make_range(next_tag(), 40, 200));
+    for (int i = 0; i < 16; i++) configure(i, default_base(i), random_range(2, 8), random_range(10, 50));
+    for (int i = 0; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
+    wait_acks();
+    repeat (5000) begin
+      if (tx_queue.size() < 1) begin
+        int pick;
+        int i;
+        pick = random_range(0, 999);
+        i    = random_range(0, 15);
+        if (pick < 650)      send(order_near(i, 6, random_quantity()));
+        else if (pick < 700) send(make_order(random_range(0, 70), next_tag(), random_range(0, 1),
+                                             model.base[i] + 24'(random_range(-3, 70)), random_range(0, 3)));
+        else if (pick < 760) send(make_reference(i, next_tag(), random_range(0, 66)));
+        else if (pick < 800) send(make_table(i, next_tag(), default_base(i), random_range(0, 12)));
+        else if (pick < 850) send(make_enable(i, next_tag(), chance(70)));
+        else if (pick < 870) send(make_range(next_tag(), random_range(10, 120), random_range(10, 260)));
+        else if (pick < 890) begin
+          int b1;
+          b1 = random_range(0, 2000);
+          send(make_tiers(next_tag(), b1, b1 + random_range(-100, 3000), b1 + random_range(0, 9000)));
+        end else if (pick < 900) send(make_seed(next_tag(), chance(20) ? 0 : random_word()));
+        else if (pick < 920) begin
+          bit [255:0] p;
+          p = order_near(i, 6, random_quantity());
+          p[255:252] = random_range(0, 15);
+          send(p);
+        end
+      end
+      step();
+    end
+    drain();
+  endtask
+
+  // Instrument 9 is disabled while its next timer runs and the fill port is
+  // stopped, so its close is held once that timer expires. ENABLE then
+  // restarts the timer with a length of 300. Allocation may still have ended
+  // with the fills queued, so the close may have gone out at the old expiry.
+  // The order sent after ENABLE tells which, and each case has its stamp.
+  task automatic enable_restart();
+    longint enable_sent;
+    longint enable_done;
+    longint old_low;
+    longint old_high;
+    longint accepted;
+    int     s;
+
+    send(make_range(next_tag(), 100, 100));
+    configure(9, default_base(9), 8, 32);
+    wait_acks();
+    set_ready(100, 0, 100);
+    send(make_enable(9, next_tag(), 1'b1));
+    for (int n = 0; n < 48; n++) send(order_near(9, 8, random_quantity()));
+    wait_acks();
+    wait_result(9, 0);
+    s        = model.find_slot(9, 0);
+    old_low  = model.slot_expiry[9][s] + 100 - LENGTH_SLACK;
+    old_high = model.slot_result_seen[9][s] - 1 + 100 + LENGTH_SLACK;
+    send(make_enable(9, next_tag(), 1'b0));
+    wait_acks();
+    run(150);
+
+    // Batch 1 expired by now: its timer started before the result of batch 0
+    send(make_range(next_tag(), 300, 300));
+    flush();
+    enable_sent = cycle;
+    send(make_enable(9, next_tag(), 1'b1));
+    accepted = model.accepted_orders;
+    send(order_near(9, 8, 50));
+    wait_acks();
+    enable_done = cycle;
+    set_ready(100, 100, 100);
+    if (model.accepted_orders != accepted + 1)
+      model.fail("order after the restarting ENABLE of instrument 9 was not accepted");
+    else if (model.last_batch[9] == 1) begin
+      wait_result(9, 1);
+      if (!model.stamp_within(9, 1, enable_sent + 300 - LENGTH_SLACK, enable_done + 300 + LENGTH_SLACK))
+        model.fail($sformatf("instrument 9 batch 1 restarted at %0d to %0d with length 300, stamp %0d",
+                             enable_sent - model.epoch, enable_done - model.epoch,
+                             model.slot_result_data[9][model.find_slot(9, 1)][6:0]));
+      $display("NOTE enable restart: held close of instrument 9 batch 1 restarted");
+    end else begin
+      wait_result(9, 2);
+      if (!model.stamp_within(9, 1, old_low, old_high))
+        model.fail($sformatf("instrument 9 batch 1 closed at its old expiry, stamp %0d outside %0d to %0d",
+                             model.slot_result_data[9][model.find_slot(9, 1)][6:0], old_low - model.epoch,
+                             old_high - model.epoch));
+      if (!model.stamp_within(9, 2, enable_sent + 300 - LENGTH_SLACK, enable_done + 300 + LENGTH_SLACK))
+        model.fail($sformatf("instrument 9 batch 2 started at %0d to %0d with length 300, stamp %0d",
+                             enable_sent - model.epoch, enable_done - model.epoch,
+                             model.slot_result_data[9][model.find_slot(9, 2)][6:0]));
+      $display("NOTE enable restart: close of instrument 9 batch 1 was not held, no restart seen");
+    end
+    send(make_enable(9, next_tag(), 1'b0));
+    wait_acks();
+    while (model.open_work() > 0) step();
+  endtask
+
+  // ==========================================================================
+  // Back-pressure on the west and east streams
+  // ==========================================================================
+
+  task automatic traffic(int cycles, int instruments, int percent);
+    repeat (cycles) begin
+      if (tx_queue.size() < 2 && chance(percent))
+        send(order_near(random_range(0, instruments - 1), 8, random_quantity()));
+      step();
+    end
+  endtask
+
+  task automatic test_backpressure();
+    send(make_range(next_tag(), 60, 120));
+    for (int i = 0; i < INSTRUMENTS; i++) configure(i, default_base(i), 8, random_range(10, 50));
+    wait_acks();
+    for (int i = 0; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
+
+    // Random ready patterns with bursts
+    set_ready(70, 50, 60);
+    hold_percent = 2;
+    hold_max     = 40;
+    traffic(3000, 16, 90);
+    hold_percent = 0;
+
+    // Fill and result ports stopped across several closes
+    set_ready(100, 0, 0);
+    traffic(1500, 16, 90);
+    set_ready(100, 100, 100);
+    traffic(500, 16, 90);
+
+    // Fill port stopped with results flowing and every instrument closing
+    for (int i = 16; i < INSTRUMENTS; i++) send(make_enable(i, next_tag(), 1'b1));
+    set_ready(100, 0, 100);
+    traffic(1500, 64, 90);
+    set_ready(100, 100, 100);
+    traffic(400, 64, 90);
+
+    // Acknowledge port stopped
+    set_ready(0, 100, 100);
+    traffic(400, 64, 100);
+    set_ready(30, 30, 30);
+    traffic(1500, 64, 90);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Log ring wrap with live records beside record 0
+  // ==========================================================================
+
+  task automatic test_ring_wrap();
+    int first [8] = '{1, 2, 3, 5, 31, 33, 62, 63};
+    send(make_range(next_tag(), 800, 800));
+    for (int i = 0; i < 8; i++) configure(i, default_base(i), 10, 32);
+    wait_acks();
+    for (int i = 0; i < 8; i++) send(make_enable(i, next_tag(), 1'b1));
+    for (int i = 0; i < 8; i++)
+      for (int n = 0; n < first[i]; n++) send(order_near(i, 10, random_quantity()));
+    send(make_range(next_tag(), 2000, 2000));
+    wait_acks();
+    for (int i = 0; i < 8; i++) wait_result(i, 0);
+    while (model.open_work() > 0) step();
+
+    // 64 records fill the ring across its end, and one more is refused
+    for (int n = 0; n < 65; n++)
+      for (int i = 0; i < 8; i++) send(order_near(i, 10, random_quantity()));
+    wait_acks();
+    drain();
+    $display("NOTE ring wrap: %0d RING_FULL rejects", model.ring_full_seen);
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic and from random states
+  // ==========================================================================
+
+  task automatic test_resets();
+    int lengths [4] = '{16, 16, 23, 16};
+    for (int round = 0; round < 4; round++) begin
+      send(make_range(next_tag(), 60, 100));
+      for (int i = 0; i < 8; i++) configure(i, default_base(i), 8, random_range(10, 50));
+      for (int i = 0; i < 8; i++) send(make_enable(i, next_tag(), 1'b1));
+      set_ready(80, 70, 70);
+      hold_percent = 1;
+      hold_max     = 20;
+      traffic(random_range(700, 1500), 8, 90);
+      hold_percent = 0;
+
+      // Reset in mid-traffic, with a packet offered through it
+      tx_queue.delete();
+      send(make_order(round, next_tag(), 1'b0, model.base[round] + 24'd32, 16'd10));
+      send(make_table(round, next_tag(), default_base(round), 31));
+      send(make_enable(round, next_tag(), 1'b1));
+      rst_drive = 0;
+      run(lengths[round]);
+      rst_drive = 1;
+      set_ready(100, 100, 100);
+      wait_sweep();
+      wait_acks();
+    end
+
+    // One last round of traffic, then a clean end
+    send(make_range(next_tag(), 60, 100));
+    for (int i = 0; i < 8; i++) configure(i, default_base(i), 8, random_range(10, 50));
+    for (int i = 0; i < 8; i++) send(make_enable(i, next_tag(), 1'b1));
+    traffic(1000, 8, 90);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -2;
+    stim = new(model, seed, test_name);
+
+    rst_n           = 1'b0;
+    rst_drive       = 1'b0;
+    ord_valid       = 1'b0;
+    ord_data        = '0;
+    ack_ready       = 1'b0;
+    fill_ready      = 1'b0;
+    res_ready       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    ord_taken       = 1'b0;
+    ord_gap_percent = 0;
+    hold_percent    = 0;
+    hold_max        = 1;
+    ack_hold        = 0;
+    fill_hold       = 0;
+    res_hold        = 0;
+    last_progress   = 0;
+    reset_edges     = 0;
+    void_transfers  = 0;
+    watchdog_cycles = 60000;
+    set_ready(100, 100, 100);
+
+    // Power-up reset at the minimum length
+    run(16);
+    rst_drive = 1;
+    if (test_name == "resets") send(make_seed(next_tag(), 32'h0bad_cafe));
+    step();
+    wait_sweep();
+
+    case (test_name)
+      "workload":     test_workload();
+      "close_order":  test_close_order();
+      "close_pairs":  test_close_pairs();
+      "tied_book":    test_tied_book();
+      "rate_mix":     test_rate_mix();
+      "config":       test_config();
+      "backpressure": test_backpressure();
+      "ring_wrap":    test_ring_wrap();
+      "resets":       test_resets();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("SUMMARY test=%s cycles=%0d accepted=%0d rejected=%0d results=%0d fills=%0d ring_full=%0d busy=%0d reference_ambiguous=%0d stamp_windows=%0d latency_counted=%0d order_pairs=%0d void_transfers=%0d",
+             test_name, cycle, model.accepted_orders, model.rejected_packets, model.results_checked,
+             model.fills_checked, model.ring_full_seen, model.busy_seen, model.reference_ambiguous,
+             model.stamp_window_checked, model.latency_counted, model.order_checked, void_transfers);
+    if (model.errors > 0) $display("BENCH FAIL %0d mismatches", model.errors);
+    else                  $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
