@@ -10,8 +10,8 @@ Before design work the plan of the slice was reviewed by reading, in one
 round, for faults in normal operation, at limits, in error and mode changes,
 and against its budgets. A second review of the plan, also by reading, worked
 five further cases through it. Nothing was run in either review. Every
-finding below held for the plan as reviewed, and its fix is now part of
-*Traunsee-FBA slice: specification*.
+finding of section 1 held for the plan as reviewed, and its fix is now part
+of *Traunsee-FBA slice: specification*.
 
 1. Findings
 ===========
@@ -109,7 +109,45 @@ S5    The lit reference is held in the instrument     serious   The reference is
       on distance clears at the old reference.
 ====  ==============================================  ========  ==============================================  ======================
 
-2. Coverage
+2. Changes after integration
+============================
+
+During integration the testbench found the faults given in the following
+table in the design as first built. Each was fixed by a change of the
+architecture that the specification now describes, together with the
+revised reset and latency sections of the port interface. These changes get
+the same review by reading as the plan. That review is in progress, and its
+findings follow the rows below when it ends.
+
+====  ==============================================  ========  ==============================================  ======================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ======================
+I1    Closes issued back to back keep every bank      serious   After each close issue the order at P2 gets     close_order, config
+      busy with reads and clear writes, and each                one turn, during which a late close does not
+      close that waits for ``close_ready`` holds P2.            hold P2. A close that is not late keeps its
+      The order at P2 never issues. Found by the                hold (section 2.2).
+      close_order and config runs.
+I2    The timer chose among expired instruments       serious   Expired instruments enter a close queue in      tied_book, workload
+      round robin, so a close could issue after                 expiry order, and closes issue from its head.
+      closes whose timers expired later. In the                 A close that reached the head after its expiry
+      tied_book run a result came 45 cycles after               is marked late (sections 2.3 and 2.7).
+      its expiry.
+I3    The outcome depth was raised to 8 while the     serious   The credit counters are four bits wide          Every run
+      credit counters stayed three bits wide, which             (``CREDIT_BITS``), with result and outcome
+      cannot hold 8. Every run stopped on the                   depths of 8 (section 2.5).
+      allocation engine's queue assertion.
+I4    In the workload run with the batch range set    serious   Eight pending-clear entries per bank, one per   rate_mix, close_pairs
+      to 1,024 to 1,088, closes four cycles apart               instrument, and a repeat close merges into
+      filled a bank's four pending-clear entries,               its instrument's entry (section 3.3). More
+      and the next close waited for zero writes                 than eight different instruments closing four
+      beyond its latency budget.                                cycles apart still wait (section 11).
+I5    P2 waited for every log append that needed a    serious   A four-entry append queue in each log, with     workload, rate_mix
+      write-back and a read, so the sustained rate              ``app_ready`` high while an entry is free.
+      at the batch range 1,024 to 1,088 was 323                 Allocation reads lay queued appends over the
+      orders per 1,000 cycles.                                  word (section 3.4).
+====  ==============================================  ========  ==============================================  ======================
+
+3. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs
@@ -118,5 +156,8 @@ needs. It records no result, because the bench and the sign-off runs record
 their own.
 
 Two cases that hold a close beyond its latency budget were found while the
-budgets of the specification were derived, after both reviews. They are not
-fixed and are listed in the specification, section 11.
+budgets of the specification were derived, after both reviews. A full
+outcome queue is now a condition of the latency bound in the port
+interface, section 9. The other case, a run of closes that fills the
+pending-clear entries, is narrowed by row I4 and remains in the
+specification, section 11.

@@ -13,8 +13,8 @@ order log and acknowledged. When an instrument's batch timer expires, the
 uncross engine reads that instrument's ladder 16 ticks per cycle and picks the
 clearing tick. The allocation engine then reads the closed batch from the log
 and gives every order its fill. Batch results and fill records leave on the
-east edge. The block is flat, with one clock ``clk``, 22 SRAM macros and about
-50,000 cells.
+east edge. The block is flat, with one clock ``clk`` and 22 SRAM macros. Its
+size is given in section 9.1.
 
 Everything visible at the ports is specified in *Traunsee-FBA slice: port
 interface*, which this document cites by section and does not repeat. This
@@ -50,9 +50,14 @@ Ladder banks            16      One tick lane per bank at uncross width 16
 Order logs              4       Four words of a ring read per cycle
 Ring records            64      16 words of four 64-bit records
 Uncross width           16      Ticks per cycle (``UNCROSS_WIDTH``)
-Result queue            4       ``RESULT_DEPTH``, plus the res port register
-Outcome queue           4       ``OUTCOME_DEPTH``
+Close queue             64      One entry per instrument, plus the head register
+Result queue            8       ``RESULT_DEPTH``, plus the res port register
+Outcome queue           8       ``OUTCOME_DEPTH``
+Credit counters         4 bit   ``CREDIT_BITS``, counts up to 15
 Fill queue              8       Plus the fill port register
+Append queue            4       Per order log
+Pending clears          8       Per ladder bank, one per instrument
+Cache entries           2       Per ladder bank
 Quantity                16 bit  Order field of the port interface, section 3.2
 Aggregate quantity      24 bit  Ladder word field, 255 orders of 65,535 fit
 Volume and totals       22 bit  64 records of 65,535 give 4,194,240 < 2^22
@@ -80,15 +85,15 @@ Unit               Instances  Function
 ingress_parser     1          West skid buffer, sequencer P0 to P2, instrument
                               flops, global configuration, credits, ack FIFO,
                               instrument table control, ladder sweep counter
-batch_timer        1          64 countdown timers, length generator, close
-                              request
+batch_timer        1          64 expiry times on a shared time counter,
+                              length generator, close queue
 sram_32x46         2          Instrument tables, even and odd instruments
 ladder_bank        16         Ladder bank with write-back cache, pending clears
                               and output register
 uncross_engine     1          Gather station, running sums, clearing tick, run
                               bounds, result and outcome records
-order_log          4          Order log with write-combining register, append
-                              buffer and output register
+order_log          4          Order log with append queue, write-combining
+                              register and output register
 allocation_engine  1          Outcome queue, two read passes, fills
 fill_egress        1          Fill queue, result queue, east port registers
 =================  =========  ===================================================
@@ -128,6 +133,12 @@ The sequencer follows these rules.
   ``close_ready``, P2 issues no order. This bounds the close's wait for
   update misses in flight (section 5.2). A close that waits for a credit does
   not hold orders, so they keep joining the open batch.
+- After every close issue the order at P2 gets one turn (``order_turn``).
+  A late close (section 2.3) does not hold P2 until that order has issued,
+  or until P2 holds no order. A close that is not late always holds P2.
+  Without the turn, closes that follow each other every four cycles keep
+  every bank busy with reads and clear writes, and the order at P2 could
+  wait indefinitely.
 - In the cycle in which a close issues, P2 issues nothing and P0 takes no
   packet, because the close uses the slot, the table port and the timer's
   single length draw.
@@ -135,15 +146,24 @@ The sequencer follows these rules.
 2.3 Close issue
 ---------------
 
-The timer presents one close request at a time (``close_req``), chosen round
-robin among expired instruments whose previous batch is allocated. The close
-issues in cycle T when all of the following hold:
+The timer presents the close at the head of its close queue (``close_req``),
+and closes issue in the order in which their timers expired (section 2.7).
+The close issues in cycle T when all of the following hold:
 
 1. no close read is in progress beyond cycle T, that is, the previous close
    issued in T-4 or earlier;
 2. every bank's ``close_ready`` is high (section 3.3);
 3. a result credit and an outcome credit are free (section 2.5);
-4. the instrument's previous batch is allocated, which the timer guarantees.
+4. the instrument's previous batch is allocated. The timer does not present
+   the head until it is, and every close behind the head waits with it.
+
+The timer marks a request as late (``close_req_late``) when it reached the
+head of the queue after its expiry cycle, which happens only when an earlier
+close was still waiting. A close that meets the first condition of the port
+interface, section 9, is therefore never late. Lateness is judged on 7-bit
+times, so a close that waited near a multiple of 128 cycles can be taken as
+on time. It then holds P2 while it waits for the banks, which costs at most
+one order its turn.
 
 On issue the sequencer returns ``close_grant`` to the timer, broadcasts
 ``close_valid`` and ``close_instrument`` to the banks and sends the close
@@ -179,25 +199,32 @@ Before a close issues, it reserves one entry of the result path and one entry
 of the outcome queue, so that neither can overflow while the east ports are
 held. The credits are given in the following table.
 
-=========  =======  =========================================  =========================
-Credit     Count    Returned when                              Round trip, res_ready high
-=========  =======  =========================================  =========================
-Result     5        ``res_pop``: the result is taken at the    18 cycles
-                    res port (four queue entries and the port
-                    register)
-Outcome    4        ``outcome_pop``: allocation frees the      Depends on batch size
-                    outcome entry
-=========  =======  =========================================  =========================
+=========  =====  ===========================================  ==========================
+Credit     Count  Returned when                                Round trip, res_ready high
+=========  =====  ===========================================  ==========================
+Result     8      ``res_pop``, the cycle after the result is   18 cycles
+                  taken at the res port
+Outcome    8      ``outcome_pop``, when allocation frees the   Depends on batch size
+                  outcome entry
+=========  =====  ===========================================  ==========================
 
-A result credit is taken in T, the result reaches the port in T+16 (section
-5.1), ``res_pop`` is registered in T+17 and the credit can be used again in
-T+18. Closes are at least four cycles apart, so ``18 / 4`` rounded up gives
-five credits, and with ``res_ready`` high a close never waits for one.
+Both counters start at their depth of 8, so they are ``CREDIT_BITS`` (4)
+wide.
+
+A result credit is taken in T, the result is written to the result queue at
+the end of T+14 and reaches the port in T+16 (section 5.1), ``res_pop`` is
+registered in T+17 and the credit can be used again in T+18. Closes are at
+least four cycles apart, so at most five results are in flight with
+``res_ready`` high, and a close never waits for a result credit. The depth
+is 8 rather than the 5 that this needs, so that the queue pointers wrap
+without a modulo. The queue's eight entries and the port register hold every
+result that a credit admits.
 
 An outcome entry is held from T until allocation has finished the batch.
 Allocation gives one fill per cycle, so a batch of n orders holds the
-allocation engine for at least n cycles. A close that finds all four outcome
-entries in use is held (section 11).
+allocation engine for at least n cycles. A close that finds all eight
+outcome entries in use is held, and the port interface, section 9, excludes
+this case from the latency bound.
 
 2.6 Instrument state
 --------------------
@@ -230,14 +257,35 @@ the instrument allocated again.
 2.7 Batch timer
 ---------------
 
-Each instrument has a 12-bit countdown timer. A timer started in cycle S with
+The timer keeps a 12-bit expiry time for each instrument and compares every
+running timer with one shared time counter. A timer started in cycle S with
 length L expires in cycle S + L, where S is the cycle in which an ENABLE
-packet applies at P2 or the cycle in which the instrument's close issues. An
-expired timer latches the stamp and stays pending until its close issues. The
-close request is registered and rises in the expiry cycle itself, so that a
-close that finds the sequencer free issues in that cycle. At ``close_grant``
-the timer reloads with a new length if the instrument is enabled, and stops
-otherwise.
+packet applies at P2 or the cycle in which the instrument's close issues.
+The drawn length is added to the time counter four cycles after S, and the
+stored expiry allows for that delay. Lengths stay below 4,096 cycles, so a
+12-bit match can't come early. The low seven bits of the expiry time are
+the close stamp (port interface, section 7.1).
+
+Expired instruments enter a close queue, one per cycle, in this order:
+
+1. instruments that expired in an earlier cycle and are not queued yet;
+2. instruments that expire in this cycle;
+3. the lowest instrument index first among equals.
+
+The queue is a 64-entry ring behind a head register, and the close request
+is registered from the head. The match is taken three cycles before the
+expiry, so the request rises in the expiry cycle itself and a close that
+finds the sequencer free issues in that cycle. A head whose previous batch
+is not allocated is not presented, and every close behind it waits. The
+request drops for one cycle after each grant, which costs nothing because
+closes are at least four cycles apart. At ``close_grant`` the timer reloads
+with a new length if the instrument is enabled, and stops otherwise.
+
+An ENABLE that restarts an expired timer (port interface, section 3.3)
+leaves its queue entry stale, and the entry is dropped when it reaches the
+head. The port interface leaves free the order between closes whose timers
+expire in one cycle, so verification must not depend on the lowest-index
+rule.
 
 Lengths come from a 32-bit Galois LFSR with taps ``0x80200003``. The register
 shifts right and is XORed with the taps when bit 0 was 1. A draw uses the
@@ -246,8 +294,8 @@ register's current value and advances it once::
     length = min + ((lfsr[15:0] * (max - min + 1)) >> 16)
 
 At most one length is drawn per cycle, because ENABLE and a close both use
-the sequencer slot. The stamp is the close time counter of the port
-interface, section 2, in the expiry cycle.
+the sequencer slot. The draw passes four register stages (operands, partial
+products, scaled offset, expiry time).
 
 3. Memories
 ===========
@@ -315,15 +363,28 @@ base       [23:0]       Base price
 3.3 Ladder bank
 ---------------
 
-Each bank keeps a two-entry write-back cache of ladder words, a store of four
-pending clears ``{valid, instrument, mask[3:0]}`` and an output register. An
-update that hits a cached word adds into it in one cycle. This add and bypass
-select form the bank's update loop and must stay in one cycle. An update that
-misses writes back the least recently used entry if it is dirty, reads the
-word, adds the update on return and fills the entry. In a run of misses the
-bank takes the next update in the cycle in which the previous miss reads the
-SRAM, so that a miss costs two bank cycles. An update to the word being
-filled is added as it arrives.
+Each bank keeps a two-entry write-back cache of ladder words, a store of eight
+pending clears ``{instrument, mask[3:0]}`` kept in age order, and an output
+register. An update that hits a cached word adds into it in one cycle. This
+add and bypass select form the bank's update loop and must stay in one
+cycle, and a bank takes one hit per cycle. An update that misses passes four
+states, given in the following table, and the bank takes no other update
+until the last of them, so a bank takes at most one miss in four cycles.
+
+=====  ==============================================================
+Cycle  Miss state
+=====  ==============================================================
+t      Update taken, address compare misses both entries
+t+1    SRAM read of the word, skipped when the word's clear is pending
+t+2    Write-back of the victim, fill of the entry with the word read
+       (or with zero)
+t+3    Add of the update into the entry
+=====  ==============================================================
+
+The victim is a free entry, else the least recently used one. Every valid
+entry is dirty, because each fill is followed by its add, so a miss into a
+full cache always writes back. A miss therefore uses the SRAM for one or two
+cycles and holds ``upd_ready`` low from t+1 to t+3.
 
 Every read sees the newest value of a word, in this order of precedence:
 
@@ -334,9 +395,12 @@ Every read sees the newest value of a word, in this order of precedence:
 A close reads group g in cycle T+1+g. It takes a cached copy and invalidates
 the entry without a write-back. It then sets the pending clear of all four
 groups of the instrument. A bank holds at most one entry per instrument, and a
-close of an instrument that still has an entry sets that entry's mask again.
-Idle SRAM cycles write zero for the oldest pending clear, one word per cycle,
-and an entry is freed when its mask is empty.
+close of an instrument that still has an entry merges into it and sets its
+mask again. The close reads use the mask that the entry held before the
+merge. SRAM cycles that no sweep, close read, miss read or write-back uses
+write zero for the oldest entry, lowest group first, one word per cycle, and
+an entry is free when its mask is empty. A close needs a free entry in every
+bank even when it would merge.
 
 A write-back of a word whose clear is pending cancels that clear in the same
 cycle, because the SRAM then holds the word's newest value. A word that enters
@@ -350,10 +414,11 @@ table.
 ===============  =========================================================
 Signal           High when
 ===============  =========================================================
-``upd_ready``    No miss blocks the bank and no close reads it (T+1 to T+4)
-``close_ready``  No miss would use the SRAM or fill the cache after T, no
-                 close read is in progress beyond T, and a pending-clear
-                 entry is free
+``upd_ready``    No miss is in progress (t+1 to t+3) and no close reads the
+                 bank (T+1 to T+4)
+``close_ready``  No miss would use the SRAM or fill the cache after T (the
+                 bank is idle or in the add), no close read is in progress
+                 beyond T, and a pending-clear entry is free
 ``rd_valid``     Group g word in the output register, cycle T+3+g
 ===============  =========================================================
 
@@ -363,12 +428,26 @@ cycle, before ``ord_ready`` first rises.
 3.4 Order log
 -------------
 
-Each log keeps a write-combining register (address, 256-bit word, valid,
-dirty), a one-entry append buffer and an output register. An append to the
-word in the combining register merges into it. An append to another word
-writes the combining register back if it is dirty, reads the new word and
-merges the record on return. The macros have no write mask, so a word is
-always written whole.
+Each log keeps a four-entry append queue, a write-combining register
+(address, 256-bit word, valid, dirty) and an output register. The queue
+takes one append per cycle, and ``app_ready`` is high while it has a free
+entry, counting the append taken in the same cycle. Its head is served in
+order, as given in the following table. The macros have no write mask, so a
+word is always written whole.
+
+========================================  ===========  ===========
+Head append                               Head cycles  SRAM cycles
+========================================  ===========  ===========
+To the combining register's word (merge)  1            0
+To another word, fresh (lane 0)           1 or 2       0 or 1
+To another word, with a read              2 or 3       1 or 2
+========================================  ===========  ===========
+
+A head append to another word first writes the combining register back if
+it is dirty, which it is after any merge or fill. It then either starts from
+a zero word or reads the word, and the record is merged into the new word in
+the following cycle. The queue lets P2 go on issuing while a log works
+through misses, until four appends wait in that log.
 
 An append to lane 0 skips the read (``app_fresh``) only when the ring holds at
 most 60 live records before the append. Lanes 1 to 3 of that word then hold
@@ -377,8 +456,9 @@ records ``tail+1`` to ``tail+3``, which are live only when the live count is
 no live record of a wrapped ring is overwritten.
 
 Allocation reads take the SRAM before append work. A read issued in cycle t
-returns in t+2 and holds every append taken before it, from the combining
-register or the append buffer on an address match.
+returns in t+2 and holds every append taken before it. Each lane comes from
+the newest queued append of the same word and lane, else from the combining
+register on an address match, else from the SRAM.
 
 3.5 Instrument table
 --------------------
@@ -453,11 +533,12 @@ pops the outcome entry.
 
 The latency of a close is counted from its expiry cycle E, whose close time
 counter value is the stamp, to the first cycle in which ``res_valid`` is high
-with its result. It must not exceed 21 cycles when no other close is waiting
-and ``res_ready`` is high (port interface, section 9). The close issues in
-T = E + w, where w is its wait. Each step of the following table is a
-register stage, and the last column gives the cycle in which the stage holds
-group 3.
+with its result. It must not exceed 21 cycles under the conditions of the
+port interface, section 9. The close issues in T = E + w, where w is its
+wait. The uncross engine writes the result to the result queue and the
+outcome to the outcome queue at the end of T+14. Each step of the following
+table is a register stage, and the last column gives the cycle in which the
+stage holds group 3.
 
 ===============================================  ======  ==========
 Step                                             Cycles  Group 3 in
@@ -490,17 +571,29 @@ width 8 is accepted only with a budget that closes.
 The three-cycle wait covers the following cases.
 
 - A close still reading holds the next close until T+4 of the earlier one.
-- An update miss in flight holds a close until its fill. A miss taken in E-1
-  fills in E+2, so the close issues in E+2 at the latest, because P2 issues
-  no order while the close waits for the banks. No miss starts while a close
+- An update miss in flight holds a close until the miss reaches its add. A
+  miss taken in E-1 adds in E+2, so the close issues in E+2 at the latest,
+  because P2 issues no order while the close waits for the banks. No miss starts while a close
   reads, so the two waits do not add.
-- With five result credits and ``res_ready`` high, a close never waits for a
-  result credit (section 2.5).
+- With eight result credits and ``res_ready`` high, a close never waits for
+  a result credit (section 2.5).
+- A close that is not late keeps its hold on P2 (section 2.2), so the order
+  turn never adds to its wait.
 
 With the default batch range, the previous batch of an instrument closed at
 least 1,024 cycles earlier and has been allocated unless ``fill_ready`` was
-held low. The testbench measures the figure over every close that expires
-with no other close waiting, and the workload run must record it.
+held low.
+
+5.3 Measured latency
+--------------------
+
+The workload run of the testbench (reset batch range, 64 instruments,
+orders offered every cycle) measures the latency of every close that met the
+conditions of the port interface, section 9. Over 617 such closes the
+greatest latency was 17 cycles (``close_to_result_max_cycles``), so no close
+waited more than one cycle. The run was the sign-off bench check on the
+current RTL, with all 12 testbench runs passing. Section 11 gives the case
+that can exceed the bound and that no run drives.
 
 6. Throughput
 =============
@@ -508,78 +601,120 @@ with no other close waiting, and the workload run must record it.
 6.1 Costs
 ---------
 
-The cost of each event in sequencer slots and in SRAM cycles is given in the
-following table. A dirty victim is a cached word that must be written back.
+The cost of each event is given in the following table, in sequencer slots,
+in cycles of a bank's update port and its SRAM, and in cycles of a log (head
+cycles for an append, section 3.4, and SRAM reads in each log for an
+allocation).
 
-======================================  =====  ============  ==========
-Event                                   Slots  Bank cycles   Log cycles
-======================================  =====  ============  ==========
-Order, ladder hit                       1      0
-Order, ladder miss, clean victim        1      1
-Order, ladder miss, dirty victim        1      2
-Order, append into combining register                        0
-Order, append to lane 0 (fresh)                              0 or 1
-Order, append that needs a read                              1 or 2
+======================================  =====  =========  =========  =============
+Event                                   Slots  Bank port  Bank SRAM  Log cycles
+======================================  =====  =========  =========  =============
+Order, ladder hit                       1      1          0
+Order, ladder miss, free entry          1      4          0 or 1
+Order, ladder miss, full cache          1      4          1 or 2
+Order, append                                                        1 to 3
 Rejected packet                         1
 Configuration packet                    3
-Close                                   5      4 + 4
-Allocation of a batch of w words                             2 x ceil(w/4)
-======================================  =====  ============  ==========
+Close                                   5      4          4 + 4
+Allocation of a batch of w words                                     2 x ceil(w/4)
+======================================  =====  =========  =========  =============
 
 A close takes the slot in T and blocks orders in T+1 to T+4 (section 2.4).
-In every bank it reads four words and later writes four zeros, so each close
-costs every bank eight SRAM cycles. A miss whose word has a pending clear
-skips the read.
+In every bank it reads four words and later writes four zeros in idle SRAM
+cycles, so each close costs every bank eight SRAM cycles, of which only the
+four reads hold the update port. A miss whose word has a pending clear skips
+its read. Allocation reads go to every log, ahead of appends.
 
 6.2 Sustained rate
 ------------------
 
 The slice must accept one order every two cycles, sustained, while batches
-close continuously. With the default range and all 64 instruments enabled a
-close comes on average every ``2,559.5 / 64 = 40`` cycles, and at most every
-16 cycles when every timer draws the 1,024-cycle minimum. At one close per
-16 cycles the slice has 11 free slots for the 8 orders of each 16 cycles, and
-each bank has ``16 - 8 = 8`` cycles for updates. A batch of 8 orders touches
-at most three words, so allocation reads it in two cycles of every log, and
-each log keeps 14 of each 16 cycles for appends.
+close continuously (port interface, section 9). With the reset range and all
+64 instruments enabled a close comes on average every ``2,559.5 / 64 = 40``
+cycles, and at most every 16 cycles when every timer draws the 1,024-cycle
+minimum. At one close per 16 cycles the closes take 5 of each 16 slots and
+leave 11 for the 8 orders, and each bank has 12 port cycles for updates. A
+batch of 8 orders touches at most three words of a ring, so allocation reads
+it in two cycles of every log.
 
-One order every two cycles is therefore sustained, with a close every 16
-cycles or less often, by any mix in which no bank takes more than half of the
-orders as dirty misses, no log needs more than 14 of each 16 cycles for
-appends, and no instrument takes more than 64 orders in a batch. The mixes
-that meet this include:
+By these costs, one order every two cycles needs a mix in which no bank
+needs more than its 12 free port cycles in each 16 (a hit costs 1 and a miss
+4), no log more than its free head cycles, and no instrument more than 64
+orders in a batch, with little time lost to close waits. The testbench
+measures the accepted rate for the mixes given in the following table, with
+``ack_ready`` and ``fill_ready`` high and an order offered in every cycle.
+The workload window is 32,000 cycles and the rate_mix windows are 2,000 to
+5,000 cycles. All figures come from the sign-off bench check on the current
+RTL.
 
-- orders spread over many instruments near their reference ticks, which the
-  bank and log rotations spread over all banks and logs (the workload run);
-- orders of a few instruments on a few ticks, which hit in the caches and in
-  the combining registers.
+========  ======================================  ==============  =======  ========  =========
+Run       Mix                                     Batch range     Enabled  Orders    1 in 2
+                                                                           per 1000  cycles
+========  ======================================  ==============  =======  ========  =========
+workload  Every instrument, orders within 16      1,024 to 4,095  64       641       Sustained
+          ticks of the reference
+rate_mix  Instruments 3 and 4 alternating at      32              3        425       Not
+          tick 32                                                                    sustained
+rate_mix  Instrument 20, bids at tick 24 and      32              3        519       Sustained
+          asks at tick 40 (one bank)
+rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       493       Not
+          ticks of the reference (short range)                                       sustained
+rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       496       Not
+          common reference at tick 32                                                sustained
+rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       479       Not
+                                                                                     sustained
+rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       175       Not
+          ``32 - instrument``, all in bank 0                                         sustained
+========  ======================================  ==============  =======  ========  =========
+
+The workload figure is ``sustained_orders_per_kcycle``. The first two
+rate_mix rows run with three instruments enabled on 32-cycle batches, a
+close about every 11 cycles. The last four run with a close about every 16
+cycles, near the fastest close rate that the reset range allows.
+
+One order every two cycles is therefore sustained by the workload mix at the
+reset batch range and by one instrument alternating between two ticks of one
+bank. It is not sustained by two instruments alternating at one tick (425),
+nor, with a close every 16 cycles, by orders spread over every instrument
+(493), orders around a common reference (496), a rotation over instruments
+0 to 15 (479) or the worst mix (175). The three spread mixes miss by 1 % to
+4 %. None of these mixes has been measured at the reset range, where closes
+come less often, and the specification states the rate at the reset range
+only for the workload mix. The runs do not record where the missing cycles
+go.
 
 6.3 Worst mix
 -------------
 
-The lowest sustained rate comes when every order is a dirty miss in one bank,
-for example instruments 0 to 15 rotating at ticks ``32 - instrument``, which
-all map to bank 0 as 16 different words. Each order then costs that bank two
-cycles, and each close takes eight of its cycles. With a close every C cycles
-on average the accepted rate is::
+The lowest sustained rate comes when every order is a miss into a full cache
+in one bank, for example instruments 0 to 15 rotating at ticks
+``32 - instrument``, which all map to bank 0 as 16 different words. Each
+order then holds that bank's port for four cycles, so the rate is 0.25
+orders per cycle without closes. A close takes the slot and the four read
+cycles, and it waits for the miss in flight to reach its add, so each close
+costs the bank four or five cycles in which it would take one order. With a
+close every C cycles on average the accepted rate is about::
 
-    rate = (C - 8) / (2 C)   orders per cycle
+    rate = (C - 5) / (4 C)   orders per cycle
 
-This gives 0.5 orders per cycle with no closes, 0.4 at the default range's
-mean of one close per 40 cycles, and 0.25 at one close per 16 cycles. The
-rate_mix run must drive this mix and record its rate.
+This gives 0.22 orders per cycle at the reset range's mean of one close per
+40 cycles and 0.174 at one close per 16.5 cycles. The rate_mix run measured
+175 orders per 1,000 cycles for this mix at the short range, where 64
+instruments on a mean length of 1,056 cycles close every 16.5 cycles, which
+agrees with the derivation.
 
 6.4 Bursts
 ----------
 
 The slice accepts one order per cycle while each order finds its bank and
-log ready. A bank takes a miss every two cycles and a log an append that
-needs a read every two cycles. A burst that rotates over instruments 0 to 63,
-each at tick 32, from rings that stand at the same position, uses bank
-``instrument mod 16`` and a log that rotates with the instrument. Every bank
-then sees one order in 16 cycles and every log one in four, so the burst is
-accepted at one order per cycle, less five cycles for each close issued
-during it.
+log ready. A bank takes a hit every cycle and a miss every four cycles, and a
+log queues four appends and serves one every one to three cycles. A burst
+that rotates over instruments 0 to 63, each at tick 32, from rings that
+stand at the same position, uses bank ``(32 + instrument) mod 16`` and a log
+that rotates with the instrument. Every bank then sees one order in 16
+cycles and every log one in four, so by the costs of section 6.1 the burst
+is accepted at one order per cycle, less five cycles for each close issued
+during it. No testbench run measures the burst rate.
 
 7. Clocks, resets and modes
 ===========================
@@ -618,14 +753,16 @@ Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 7.2 Reset
 ---------
 
-``rst_n`` is the only reset. It is timed like a west input, registered once at
-the west edge and fanned out through a register tree of at most two levels.
-A unit may register its reset once more, so a flop sees reset at most four
-edges after ``rst_n`` is sampled low. The tree delays the pulse but keeps
-its length. Every reset is synchronous and every clock gate is forced open
-during reset, so a flop behind a gate is cleared within two edges, one for
-the gate's latch and one for the flop. The minimum of 16 edges (port
-interface, section 2) covers this with a wide margin.
+``rst_n`` is the only reset. It is timed like a west input and reaches the
+units through exactly two register stages, one at the west edge and one per
+unit, so every flop is cleared at edge 2 of a reset (edges numbered as in the
+port interface, section 2). The west port registers (``ord_ready`` and the
+acknowledge port) also take ``rst_n`` straight from the pin and are cleared
+at edge 0. The close time counter relies on the depth of two, so the
+tree must not gain a stage. Every reset is synchronous, and every macro
+clock gate is held open during reset. The minimum of 16 edges therefore
+covers the tree with a wide margin, because no pipeline needs more than its
+own reset edge to clear.
 
 Reset acts on the state as given in the following table.
 
@@ -650,9 +787,8 @@ ladder sweep. The close time counter is aligned to the first edge at which
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, with the test
 enable on ``scan_en``. Each macro clock is gated by its access enable, so a
 macro draws clock energy only when accessed. The gate enable is ``ce | rst``.
-Wide registers that load rarely, such as queue entries, the combining
-registers and the gather station, are gated by their load enable in the same
-way.
+The 22 macro gates are the only clock gates. Registers load through enables
+on their data inputs, and the synthesis flow inserts no further gating.
 
 8. Scan
 =======
@@ -663,14 +799,50 @@ chain over 400 flops, so it holds up to ``64 x 400 = 25,600`` flops. The flops
 are split at the median of their x positions. The west half is stitched into
 chains 0 to 31 on the west scan pins and the east half into chains 32 to 63
 on the east scan pins, with chain lengths within one flop of each other on
-each side. A full load takes 400 shift cycles, 2.0 us at 200 MHz. The scan
-insertion run records the flop count and chain lengths.
+each side. A chain of n flops loads in n shift cycles, 2.0 us for 400 at
+200 MHz. The scan insertion run records the flop count and chain lengths.
+
+The trial synthesis with ABC, made before the pending-clear store grew to
+eight entries, counted 16,125 flops, about 252 per chain. A count of the
+flops of the current RTL (Yosys elaboration with memories mapped to flops,
+before technology mapping) gives 26,642 flop bits, which is more than the
+25,600 that 64 chains of 400 hold. Section 11 lists this.
 
 9. Floorplan
 ============
 
-9.1 Outline
------------
+9.1 Size and outline
+--------------------
+
+The planned size was about 50,000 cells. The trial synthesis of the whole
+RTL for size (Yosys with ABC onto ASAP7 LVT cells, before the pending-clear
+change) gave about 122,000 cells with 16,125 flops. The flow's own synthesis,
+which runs without ABC (``-noabc``), gave 175,995 cells and 43,832 um2,
+including 22,544 um2 of macros, so the standard cells take about 21,300 um2
+against the 9,000 um2 first estimated. The main contributors are:
+
+- the per-instrument state in the ingress parser (3,904 flops) and the
+  64-way multiplexers that read it at P0 and at every close;
+- the ladder banks' two-entry caches, eight-entry pending-clear stores and
+  output registers, 16 times over;
+- the uncross pipeline, whose stages carry 16 lanes of 22-bit sums;
+- the allocation engine's beat buffers and the log output registers.
+
+The flops of the current RTL split over the units as given in the following
+table, in round figures from the same elaboration count as section 8.
+
+=================  =======
+Unit               Flops
+=================  =======
+ladder_bank x 16   6,490
+uncross_engine     5,490
+ingress_parser     4,790
+order_log x 4      3,330
+allocation_engine  3,000
+batch_timer        1,800
+fill_egress        1,750
+Total              26,642
+=================  =======
 
 The macro areas are given in the following table.
 
@@ -683,44 +855,48 @@ fakeram_32x46      2      6.08 x 11.20    68.10       136.19
 Total              22                                 22,544.03
 =================  =====  ==============  ==========  ==========
 
-With an estimated 9,000 um2 of standard cells at 50 % utilization, the core
-needs ``(22,544 + 9,000) / 0.5 = 63,088 um2``. At 4:1 this gives a height of
-``sqrt(63,088 / 4) = 125.6 um``, so the first floorplan is 504 by 126 um
-(63,504 um2). Macros cover 35.5 % of it, and the cells fill 22 % of the rest,
-which leaves room for the buffers of the wide buses. The outline is
-recomputed from the first synthesis and fixed at RTL freeze.
+The outline is recomputed from the measured area. At 50 % utilization the
+flow's synthesis needs ``43,832 / 0.5 = 87,664 um2`` of core, and at 4:1
+this gives a height of ``sqrt(87,664 / 4) = 148 um``, so the core is about
+592 by 148 um. Macros cover 25.7 % of it. The flow's outline step repeats
+this on every synthesis, with each flop counted at the size of the scan
+flop that replaces it, the height on the 2.16 um grid of rows and M4 tracks
+and no lower than 124 um (two bank rows and a 40 um street), and the width
+on a grid of 0.432 um. The outline is fixed at RTL freeze.
 
 9.2 Regions
 -----------
 
-The regions follow the data flow from west to east. Their first allocation
-along the 504 um axis is given in the following table. Macro widths are
-fixed, and channel and logic widths are allowances that the first synthesis
-resets.
+The regions follow the data flow from west to east. Macro columns and
+channels have fixed widths, and the width that they leave goes to the west
+logic, the centre and the east logic in the ratio 2:2:1. The widths for a
+592 um core are given in the following table.
 
 ===========  ==============================================================  ==========
 Region       Contents                                                        Width (um)
 ===========  ==============================================================  ==========
-West logic   Ingress parser, instrument tables, timers, ack path                  55.00
-West ladder  Banks 0 to 7, two facing pairs on each edge, 14 um channels          94.88
-Centre       Uncross engine                                                       50.00
-East ladder  Banks 8 to 15, as the west ladder                                    94.88
-Logs         Two facing pairs, 20 um channels holding the allocation engine      173.00
-East logic   Fill and result egress                                               36.24
-Total                                                                            504.00
+West logic   Ingress parser, instrument tables, timers, ack path                  80.50
+West ladder  Banks 0 to 7, two facing pairs on each edge, 18 um channels         102.88
+Centre       Uncross engine                                                       80.50
+East ladder  Banks 8 to 15, as the west ladder                                   102.88
+Gap          Rows and routes from the street to the logs                          16.00
+Logs         Two facing pairs, 18 um channels holding the allocation engine      169.00
+East logic   Fill and result egress                                               40.24
+Total                                                                            592.00
 ===========  ==============================================================  ==========
 
 Ladder banks stand in columns flush with the north and south core edges.
-Two 42 um columns leave a 42 um street on the centre line, 40 um of it
-placeable inside 1 um macro halos. Facing banks (MY and R0) share a channel
-that holds their update logic and output registers. The order logs stand
-flush with the south edge, leaving 42 um north of them. Macros are placed R0
-or MY only, because their pins are on M4 on one side edge.
+Two 42 um columns leave a street of about 64 um on the centre line. Facing
+banks (MY and R0) share a channel that holds their update logic and output
+registers. A channel is at least 14 um wide, because shorter rows beside a
+macro get no tap cell. The order logs stand flush with the south edge,
+leaving about 64 um north of them. Macros are placed R0 or MY only, because
+their pins are on M4 on one side edge.
 
 The west edge carries 391 signal pins (orders, acknowledges, clock, reset,
 ``scan_en`` and 64 scan pins) and the east edge 260 (fills, results and 64
-scan pins), on the horizontal layers M4 and M6. On 126 um the west edge has
-an average pin pitch of 0.32 um, about seven M4 tracks. The north and south
+scan pins), on the horizontal layers M4 and M6. On 148 um the west edge has
+an average pin pitch of 0.38 um, about eight M4 tracks. The north and south
 edges carry no signal pins.
 
 9.3 Wide buses
@@ -738,7 +914,7 @@ Close descriptor   71           Sequencer, uncross      Sequencer register, uncr
 Gather             1,024        Bank channels,          Bank output register, gather   M4, M6
                    (2 x 512)    uncross                 station
 Log append         79           Sequencer, logs         P2 register, log append        M4, M6
-                                                        buffer
+                                                        queue
 Outcome            154          Uncross, allocation     Format register, outcome       M4, M6
                                                         queue
 Log read           4 x 256      Logs, allocation        Log output register            Channels
@@ -751,11 +927,11 @@ clearing tick are needed for the fill records. It runs at most half the
 ladder region, from each bank channel into the street and on to the centre.
 
 Over a macro only M5 to M7 are free, so east-west buses use M4 and M6 in the
-street and M6 over the bank columns. The street gives ``40 / 0.048 = 833`` M4
-and ``40 / 0.064 = 625`` M6 tracks, and the two bank columns give
-``2 x 42 / 0.064 = 1,312`` more M6 tracks, 2,770 in all. Over the east ladder
-the buses need about 850 tracks (gather half 512, outcome 154, log append 79,
-result 64, update 41), a third of the supply. The log append bus gets a
+street and M6 over the bank columns. Taking 60 um of the street as usable,
+it gives ``60 / 0.048 = 1,250`` M4 and ``60 / 0.064 = 937`` M6 tracks, and
+the two bank columns give ``2 x 42 / 0.064 = 1,312`` more M6 tracks, 3,499 in
+all. Over the east ladder the buses need about 850 tracks (gather half 512,
+outcome 154, log append 79, result 64, update 41), a quarter of the supply. The log append bus gets a
 mid-strip station only if the routed length needs one, and the station then
 counts in ``app_ready``.
 
@@ -815,20 +991,29 @@ The routed run records the SLVT share.
 11. Known limitations
 =====================
 
-Two cases can hold a close beyond the budget of section 5 although no other
-close is waiting at its expiry. Neither is covered by the bound's conditions
-in the port interface, section 9.
+The design as built misses the plan in the cases below.
 
 - **Pending clears after a run of closes.** Closes issued four cycles apart
-  leave a bank no idle cycle, so four of them fill its four pending-clear
-  entries. A close that expires just after the fourth then waits for its
-  reads and for four zero writes, about eight cycles, and its result arrives
-  about 24 cycles after expiry. One pending bit per ladder word (256 per bank)
-  would remove the wait. The case belongs in the close_pairs run: five closes
-  four cycles apart, the fifth expiring in the cycle after the fourth
-  issues.
-- **Outcome queue full.** Allocation gives one fill per cycle, and at one
-  order every two cycles it is busy for half of the time or more. Four
-  batches can then be in uncross or allocation at once, and a further close
-  is held until an outcome entry is freed. The workload run records how many
-  closes were held this way.
+  leave a bank no idle SRAM cycle, so closes of eight different instruments
+  fill its eight pending-clear entries. A close that expires in the cycle
+  after the eighth issues then waits for the eighth close's reads and for
+  four zero writes, and issues eight cycles after its expiry. Its result
+  arrives 24 cycles after expiry, although the conditions of the port
+  interface, section 9, can all hold when the eight batches are empty or
+  small. Merging a repeat close of one instrument into its entry removes the
+  case for fewer than nine different instruments. One pending bit per
+  ladder word (256 per bank) would remove it entirely. The close_pairs run
+  drives five closes four cycles apart, and no run drives nine.
+- **Scan chain length.** The current RTL holds about 26,640 flops (section
+  8), so 64 chains average about 416 flops, above the limit of 400. The
+  scan insertion run records the count after synthesis. The flop count
+  must come down below 25,600, or the chain count must change, which the
+  port interface, section 1, fixes at 64.
+- **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
+  planned 50,000 (section 9.1), and the outline grows to match.
+- **Sustained rate.** Five of the seven measured mixes fall short of one
+  order every two cycles (section 6.2).
+
+The earlier case of a full outcome queue holding a close is now a condition
+of the latency bound (port interface, section 9), so it is no longer a
+limitation. The outcome queue has eight entries.
