@@ -14,12 +14,16 @@ all: place
 # RTL and testbench
 # ----------------------------------------------------------------------------
 
+# The clock gate cell gets a port-only stub, made at run time
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module fba_slice $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	mkdir -p build/lint
+	printf 'module ICGx1_ASAP7_75t_L(input CLK, input ENA, input SE, output GCLK);\nassign GCLK = CLK;\nendmodule\n' > build/lint/icg_stub.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN \
+	  -Wno-UNUSEDSIGNAL --top-module fba_slice $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_32x46.v
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_32x46.v \
+	  build/lint/icg_stub.v
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -63,13 +63,14 @@ reset clears every pipeline, queue, pointer and flag of the slice. It does not
 clear the instrument tables (base price and band), which keep their contents
 but count as unwritten until a table packet writes them.
 
-The reset reaches the units through a two-stage register tree. Number the
-rising edges of a reset from edge 0, the first edge at which ``rst_n`` is
-sampled low. From edge 3 on, while ``rst_n`` stays low, and until the ladder
-sweep ends, the slice holds ``ord_ready``, ``ack_valid``, ``fill_valid`` and
-``res_valid`` low. A transfer on edge 0, 1 or 2 of a reset is void: a packet
-taken then gets no acknowledge, and a record taken then belongs to the state
-that the reset discards. The sweep
+Number the rising edges of a reset from edge 0, the first edge at which
+``rst_n`` is sampled low. The port registers take ``rst_n`` straight from
+its pin, and the rest of the slice takes it through a two-stage register
+tree. From edge 1 on, while ``rst_n`` stays low, and until the ladder sweep
+ends, the slice holds ``ord_ready``, ``ack_valid``, ``fill_valid`` and
+``res_valid`` low. A transfer on edge 0 of a reset is void: a packet taken
+then gets no acknowledge, and a record taken then belongs to the state that
+the reset discards. The sweep
 writes zero to every ladder word. It starts when ``rst_n`` is sampled high and
 takes 256 cycles, so ``ord_ready`` first rises between 256 and 272 cycles after
 the first rising edge at which ``rst_n`` is sampled high. A packet offered in
@@ -363,7 +364,6 @@ cycle in which its last fill record is taken. An empty batch is allocated once
 its result is published and every batch published before it is allocated.
 
 The bound includes the wait for a close that is already reading the ladder.
-Closes are issued in the order in which their timers expired.
 
 With ``ack_ready`` and ``fill_ready`` high and the batch length range at its
 reset value, the slice accepts one order every two cycles sustained while
@@ -385,7 +385,10 @@ An order and a close of the same instrument       Sequencer order decides: an or
                                                   next batch. The acknowledge states which.
 Two timers that expire in one cycle               Both batches close in that cycle. The sequencer issues one
                                                   close at a time, and the order between the two is free.
-                                                  A close whose timer expired earlier is always issued first.
+                                                  While the waiting closes come from one expiry cycle, they
+                                                  are issued in expiry order. With expiries from several
+                                                  cycles waiting, a close may pass one that expired a few
+                                                  cycles earlier.
 A close and a close still reading the ladder      The later close waits until the earlier one has read all of
                                                   the ladder. Its result counts its latency from its expiry.
 A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.

@@ -63,36 +63,84 @@ module allocation_engine
     logic                       shared;
   } entry_t;
 
-  typedef logic [QUANTITY_BITS+1:0] partial_t;
+  // Quantity of 16 records, kept as a carry-save pair
+  localparam int TOTAL_BITS = QUANTITY_BITS + 4;
 
-  // Remainder less four partial totals, in carry-save form
-  function automatic remainder_t subtract_four(remainder_t base, partial_t [LOGS-1:0] partial);
-    remainder_t sum;
-    remainder_t carry;
-    remainder_t operand;
+  typedef logic [TOTAL_BITS-1:0] total_t;
+
+  // Queued outcome without the volume, which is checked on entry
+  typedef struct packed {
+    logic [5:0]             instrument;
+    logic [BATCH_BITS-1:0]  batch;
+    logic [6:0]             head;
+    logic [6:0]             tail;
+    logic [5:0]             lo;
+    logic [5:0]             hi;
+    logic [VOLUME_BITS-1:0] share_sell;
+    logic [VOLUME_BITS-1:0] share_buy;
+    logic [PRICE_BITS-1:0]  price;
+    logic [7:0]             buy_count;
+    logic [7:0]             sell_count;
+  } queued_t;
+
+  // Parallel-prefix adder. A plain add maps to a ripple chain in synthesis,
+  // which is too slow for the remainder updates.
+  function automatic remainder_t prefix_add(remainder_t a, remainder_t b, logic carry_in);
+    logic [VOLUME_BITS:0] generate_bits;
+    logic [VOLUME_BITS:0] propagate_bits;
+    logic [VOLUME_BITS:0] half_sum;
+
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span <= VOLUME_BITS; span = span * 2) begin
+      for (int i = VOLUME_BITS; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return half_sum ^ {generate_bits[VOLUME_BITS-1:0], carry_in};
+  endfunction
+
+  // Remainder less a carry-save total: base + ~sum + ~carry + 2
+  function automatic remainder_t subtract_total(remainder_t base, total_t sum, total_t carry);
+    remainder_t sum_operand;
+    remainder_t carry_operand;
+    remainder_t bits;
     logic [VOLUME_BITS-1:0] majority;
 
-    sum   = base;
-    carry = ~remainder_t'(partial[0]);
-    for (int k = 1; k < LOGS; k++) begin
-      operand  = ~remainder_t'(partial[k]);
-      majority = VOLUME_BITS'((sum & carry) | (sum & operand) | (carry & operand));
-      sum      = sum ^ carry ^ operand;
-      carry    = {majority[VOLUME_BITS-1:0], 1'b1};
-    end
-    return sum - ~carry;
+    sum_operand   = ~remainder_t'(sum);
+    carry_operand = ~remainder_t'(carry);
+    bits          = base ^ sum_operand ^ carry_operand;
+    majority      = VOLUME_BITS'((base & sum_operand) | (base & carry_operand) | (sum_operand & carry_operand));
+    return prefix_add(bits, {majority, 1'b1}, 1'b1);
+  endfunction
+
+  // Four operands to a carry-save pair
+  function automatic logic [1:0][TOTAL_BITS-1:0] compress_four(total_t a, total_t b, total_t c, total_t d);
+    total_t first_sum;
+    total_t first_carry;
+    total_t second_sum;
+    total_t second_carry;
+
+    first_sum    = a ^ b ^ c;
+    first_carry  = ((a & b) | (a & c) | (b & c)) << 1;
+    second_sum   = first_sum ^ first_carry ^ d;
+    second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
+    return {second_carry, second_sum};
   endfunction
 
   // ==========================================================================
   // Outcome queue
   // ==========================================================================
 
-  outcome_t [OUTCOME_DEPTH-1:0]       queue;
+  queued_t [OUTCOME_DEPTH-1:0]        queue;
   logic [QUEUE_POINTER-1:0]           queue_write;
   logic [QUEUE_POINTER-1:0]           queue_read;
   logic [QUEUE_COUNT-1:0]             queue_count;
   logic                               queue_pop;
-  outcome_t                           batch;
+  queued_t                            batch;
   logic [6:0]                         batch_size;
 
   assign batch      = queue[queue_read];
@@ -100,7 +148,17 @@ module allocation_engine
 
   always_ff @(posedge clk) begin
     if (out_push) begin
-      queue[queue_write] <= out_record;
+      queue[queue_write].instrument <= out_record.instrument;
+      queue[queue_write].batch      <= out_record.batch;
+      queue[queue_write].head       <= out_record.head;
+      queue[queue_write].tail       <= out_record.tail;
+      queue[queue_write].lo         <= out_record.lo;
+      queue[queue_write].hi         <= out_record.hi;
+      queue[queue_write].share_sell <= out_record.share_sell;
+      queue[queue_write].share_buy  <= out_record.share_buy;
+      queue[queue_write].price      <= out_record.price;
+      queue[queue_write].buy_count  <= out_record.buy_count;
+      queue[queue_write].sell_count <= out_record.sell_count;
     end
   end
 
@@ -236,7 +294,7 @@ module allocation_engine
   end
 
   // ==========================================================================
-  // Pass 1: totals at the rationed ticks
+  // Returned records
   // ==========================================================================
 
   // Record fields as returned, log by log
@@ -249,8 +307,6 @@ module allocation_engine
 
   logic [5:0]                                    rationed_low;
   logic [5:0]                                    rationed_high;
-  logic [LOGS-1:0][LANES-1:0]                    at_low;
-  logic [LOGS-1:0][LANES-1:0]                    at_high;
 
   // Copies of the head outcome's run bounds keep the queue read mux off
   // the 16 tick compares. The head stays put from start to finish, and
@@ -272,53 +328,9 @@ module allocation_engine
         assign record_quantity[log_index][l] = record.quantity;
         assign record_tier[log_index][l]     = record.tier;
         assign record_reserved[log_index][l] = {record.spare, record.zero};
-        assign at_low[log_index][l]          = read_return.in_batch[log_index][l] && record.side && (record.tick == rationed_low);
-        assign at_high[log_index][l]         = read_return.in_batch[log_index][l] && !record.side && (record.tick == rationed_high);
       end
     end
   endgenerate
-
-  // Partial t of log L sums its records at the rationed tick whose tier is
-  // above t, so remainder t loses every higher tier.
-  partial_t [LOGS-1:0][TIERS-2:0]                sell_partial;
-  partial_t [LOGS-1:0][TIERS-2:0]                buy_partial;
-  partial_t [LOGS-1:0][TIERS-2:0]                total_sell;
-  partial_t [LOGS-1:0][TIERS-2:0]                total_buy;
-  logic                                          total_valid;
-  remainder_t [TIERS-1:0]                        remainder_sell;
-  remainder_t [TIERS-1:0]                        remainder_buy;
-
-  generate
-    for (genvar log_index = 0; log_index < LOGS; log_index++) begin : g_partial
-      for (genvar t = 0; t < TIERS - 1; t++) begin : g_tier
-        partial_t [LANES-1:0] sell_term;
-        partial_t [LANES-1:0] buy_term;
-
-        for (genvar l = 0; l < LANES; l++) begin : g_lane
-          logic counted;
-
-          assign counted      = record_tier[log_index][l] > 2'(t);
-          assign sell_term[l] = (counted && at_low[log_index][l]) ? {2'd0, record_quantity[log_index][l]} : '0;
-          assign buy_term[l]  = (counted && at_high[log_index][l]) ? {2'd0, record_quantity[log_index][l]} : '0;
-        end
-        assign sell_partial[log_index][t] = (sell_term[0] + sell_term[1]) + (sell_term[2] + sell_term[3]);
-        assign buy_partial[log_index][t]  = (buy_term[0] + buy_term[1]) + (buy_term[2] + buy_term[3]);
-      end
-    end
-  endgenerate
-
-  always_ff @(posedge clk) begin
-    total_sell <= sell_partial;
-    total_buy  <= buy_partial;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      total_valid <= 1'b0;
-    end else begin
-      total_valid <= read_return.valid && !read_return.fill_pass;
-    end
-  end
 
   // ==========================================================================
   // Pass 2: beat buffer
@@ -351,10 +363,11 @@ module allocation_engine
         assign arriving.quantity = record_quantity[log_index][l];
         assign arriving.tier     = record_tier[log_index][l];
         assign arriving.full     = record_side[log_index][l] ? (record_tick[log_index][l] < rationed_low) : (record_tick[log_index][l] > rationed_high);
-        assign arriving.shared   = record_side[log_index][l] ? (record_tick[log_index][l] == rationed_low) : (record_tick[log_index][l] == rationed_high);
+        assign arriving.shared   = read_return.in_batch[log_index][l]
+                                   && (record_side[log_index][l] ? (record_tick[log_index][l] == rationed_low) : (record_tick[log_index][l] == rationed_high));
 
         always_ff @(posedge clk) begin
-          if (read_return.valid && read_return.fill_pass) begin
+          if (read_return.valid) begin
             buffer[LANES*log_index+l] <= arriving;
           end
         end
@@ -389,12 +402,84 @@ module allocation_engine
   end
 
   // ==========================================================================
+  // Pass 1: totals at the rationed ticks
+  // ==========================================================================
+
+  // Pass 1 beats also pass through the buffer, one per cycle, which keeps
+  // the tick compares and the totals in separate cycles. Total t of a side
+  // sums its shared records whose tier is above t, so remainder t loses
+  // every higher tier.
+  logic                                          total_load;
+  logic                                          total_valid;
+  total_t [TIERS-2:0]                            sell_sum;
+  total_t [TIERS-2:0]                            sell_carry;
+  total_t [TIERS-2:0]                            buy_sum;
+  total_t [TIERS-2:0]                            buy_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_load  <= 1'b0;
+      total_valid <= 1'b0;
+    end else begin
+      total_load  <= read_return.valid && !read_return.fill_pass;
+      total_valid <= total_load;
+    end
+  end
+
+  generate
+    for (genvar t = 0; t < TIERS - 1; t++) begin : g_total
+      total_t [LOGS*LANES-1:0]            sell_term;
+      total_t [LOGS*LANES-1:0]            buy_term;
+      logic [3:0][1:0][TOTAL_BITS-1:0]    sell_first;
+      logic [3:0][1:0][TOTAL_BITS-1:0]    buy_first;
+      logic [1:0][1:0][TOTAL_BITS-1:0]    sell_second;
+      logic [1:0][1:0][TOTAL_BITS-1:0]    buy_second;
+      logic [1:0][TOTAL_BITS-1:0]         sell_pair;
+      logic [1:0][TOTAL_BITS-1:0]         buy_pair;
+
+      for (genvar k = 0; k < LOGS * LANES; k++) begin : g_term
+        logic counted;
+
+        assign counted      = buffer[k].shared && (buffer[k].tier > 2'(t));
+        assign sell_term[k] = (counted && buffer[k].side) ? total_t'(buffer[k].quantity) : '0;
+        assign buy_term[k]  = (counted && !buffer[k].side) ? total_t'(buffer[k].quantity) : '0;
+      end
+
+      // Sixteen terms to one carry-save pair
+      for (genvar g = 0; g < 4; g++) begin : g_first
+        assign sell_first[g] = compress_four(sell_term[4*g], sell_term[4*g+1], sell_term[4*g+2], sell_term[4*g+3]);
+        assign buy_first[g]  = compress_four(buy_term[4*g], buy_term[4*g+1], buy_term[4*g+2], buy_term[4*g+3]);
+      end
+      for (genvar g = 0; g < 2; g++) begin : g_second
+        assign sell_second[g] = compress_four(sell_first[2*g][0], sell_first[2*g][1], sell_first[2*g+1][0], sell_first[2*g+1][1]);
+        assign buy_second[g]  = compress_four(buy_first[2*g][0], buy_first[2*g][1], buy_first[2*g+1][0], buy_first[2*g+1][1]);
+      end
+      assign sell_pair = compress_four(sell_second[0][0], sell_second[0][1], sell_second[1][0], sell_second[1][1]);
+      assign buy_pair  = compress_four(buy_second[0][0], buy_second[0][1], buy_second[1][0], buy_second[1][1]);
+
+      always_ff @(posedge clk) begin
+        if (total_load) begin
+          sell_sum[t]   <= sell_pair[0];
+          sell_carry[t] <= sell_pair[1];
+          buy_sum[t]    <= buy_pair[0];
+          buy_carry[t]  <= buy_pair[1];
+        end
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
   // Pass 2: fill of each record
   // ==========================================================================
 
   entry_t                             current;
   logic                               current_last;
   remainder_t                         available;
+  remainder_t                         available_after;
+  remainder_t [TIERS-1:0]             remainder_sell;
+  remainder_t [TIERS-1:0]             remainder_buy;
+  remainder_t [TIERS-1:0]             after_sell;
+  remainder_t [TIERS-1:0]             after_buy;
   logic [QUANTITY_BITS-1:0]           fill_quantity;
 
   assign current_take = current_valid && fill_room;
@@ -417,14 +502,23 @@ module allocation_engine
     end
   end
 
-  assign available = current.side ? remainder_sell[current.tier] : remainder_buy[current.tier];
+  // Every remainder less the current quantity, ahead of the tier select
+  generate
+    for (genvar t = 0; t < TIERS; t++) begin : g_after
+      assign after_sell[t] = prefix_add(remainder_sell[t], ~remainder_t'({1'b0, current.quantity}), 1'b1);
+      assign after_buy[t]  = prefix_add(remainder_buy[t], ~remainder_t'({1'b0, current.quantity}), 1'b1);
+    end
+  endgenerate
+
+  assign available       = current.side ? remainder_sell[current.tier] : remainder_buy[current.tier];
+  assign available_after = current.side ? after_sell[current.tier] : after_buy[current.tier];
 
   always_comb begin
     if (current.full) begin
       fill_quantity = current.quantity;
-    end else if (!current.shared || (available <= 0)) begin
+    end else if (!current.shared || available[VOLUME_BITS] || (available == '0)) begin
       fill_quantity = '0;
-    end else if (available >= remainder_t'({1'b0, current.quantity})) begin
+    end else if (!available_after[VOLUME_BITS]) begin
       fill_quantity = current.quantity;
     end else begin
       fill_quantity = available[QUANTITY_BITS-1:0];
@@ -432,20 +526,22 @@ module allocation_engine
   end
 
   // Remainders: share at the start, less higher tiers in pass 1, less each
-  // shared record of the tier in pass 2. Each carry-save step of the pass 1
-  // subtraction puts the +1 of one inverted partial into its free carry bit.
+  // shared record of the tier in pass 2
   generate
     for (genvar t = 0; t < TIERS; t++) begin : g_remainder
       remainder_t spent_sell;
       remainder_t spent_buy;
+      logic       take_tier;
 
       if (t < TIERS - 1) begin : g_counted
-        assign spent_sell = subtract_four(remainder_sell[t], {total_sell[3][t], total_sell[2][t], total_sell[1][t], total_sell[0][t]});
-        assign spent_buy  = subtract_four(remainder_buy[t], {total_buy[3][t], total_buy[2][t], total_buy[1][t], total_buy[0][t]});
+        assign spent_sell = subtract_total(remainder_sell[t], sell_sum[t], sell_carry[t]);
+        assign spent_buy  = subtract_total(remainder_buy[t], buy_sum[t], buy_carry[t]);
       end else begin : g_top
         assign spent_sell = remainder_sell[t];
         assign spent_buy  = remainder_buy[t];
       end
+
+      assign take_tier = current_take && current.shared && (current.tier == 2'(t));
 
       always_ff @(posedge clk) begin
         if (start) begin
@@ -454,12 +550,10 @@ module allocation_engine
         end else if (total_valid) begin
           remainder_sell[t] <= spent_sell;
           remainder_buy[t]  <= spent_buy;
-        end else if (current_take && current.shared && (current.tier == 2'(t))) begin
-          if (current.side) begin
-            remainder_sell[t] <= available - remainder_t'({1'b0, current.quantity});
-          end else begin
-            remainder_buy[t] <= available - remainder_t'({1'b0, current.quantity});
-          end
+        end else if (take_tier && current.side) begin
+          remainder_sell[t] <= after_sell[t];
+        end else if (take_tier && !current.side) begin
+          remainder_buy[t] <= after_buy[t];
         end
       end
     end
@@ -494,10 +588,18 @@ module allocation_engine
     rst || !out_push || (queue_count < QUEUE_COUNT'(OUTCOME_DEPTH)));
 
   share_within_volume : assert property (@(posedge clk)
-    rst || (queue_count == '0) || ((batch.share_sell <= batch.volume) && (batch.share_buy <= batch.volume)));
+    rst || !out_push || ((out_record.share_sell <= out_record.volume) && (out_record.share_buy <= out_record.volume)));
 
   buffer_overrun : assert property (@(posedge clk)
     rst || !(read_return.valid && read_return.fill_pass) || !buffer_valid || buffer_empties);
+
+  // Pass 1 beats use the buffer only while pass 2 holds nothing in it
+  buffer_shared_by_passes : assert property (@(posedge clk)
+    rst || !(read_return.valid && !read_return.fill_pass) || (!buffer_valid && !current_valid));
+
+  // Pass 1 totals reach the remainders before the first fill is taken
+  totals_before_fills : assert property (@(posedge clk)
+    rst || !total_valid || !current_valid);
 
   // Reserved record bits are zero in every record of a batch
   generate

@@ -192,8 +192,31 @@ module batch_timer
   logic [63:0]       load_mask;
   logic [63:0]       push_mask;
 
+  // The queue sees a grant one cycle late, so that the close issue logic in
+  // the ingress does not reach the queue. The head keeps the granted
+  // instrument until then, and the ingress issues no close in that cycle.
+  // A start reaches only the flag inputs and the request register, never
+  // the queue input. An instrument queued in the cycle of its start leaves
+  // a stale entry, which the head drops.
+  logic       grant_taken;
+  logic [5:0] grant_instrument;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_taken <= 1'b0;
+    end else begin
+      grant_taken <= close_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_grant) begin
+      grant_instrument <= close_req_instrument;
+    end
+  end
+
   assign start_mask = timer_start ? (64'd1 << timer_start_instrument) : 64'd0;
-  assign grant_mask = close_grant ? (64'd1 << close_req_instrument) : 64'd0;
+  assign grant_mask = grant_taken ? (64'd1 << grant_instrument) : 64'd0;
   assign load_mask  = load_valid ? (64'd1 << load_instrument) : 64'd0;
 
   for (genvar i = 0; i < INSTRUMENTS; i++) begin : g_timer
@@ -245,30 +268,57 @@ module batch_timer
 
   // One instrument enters the queue per cycle. Timers that expired in an
   // earlier cycle go ahead of those expiring now, and the lowest index goes
-  // first among them.
-  logic [63:0] earlier;
-  logic [63:0] newer;
+  // first among them. Closes therefore leave in expiry order, ties by index,
+  // whenever the waiting set holds timers of a single expiry cycle. That is
+  // the case for every close that meets the latency conditions, because no
+  // earlier close is then waiting. Once the waiting set holds timers of
+  // several expiry cycles (the queue is full, or several timers expired in
+  // each of a run of cycles), it drains by index alone, and a timer can pass
+  // one that expired a few cycles before it.
   logic [63:0] push_pool;
+  logic [63:0] push_select;
   logic [5:0]  push_instrument;
   logic        push_ticket;
   logic        push_any;
   logic        push;
 
-  assign earlier   = waiting & ~start_mask;
-  assign newer     = expired & ~start_mask;
-  assign push_pool = (|earlier) ? earlier : newer;
+  assign push_pool = (|waiting) ? waiting : expired;
   assign push_any  = |push_pool;
 
+  // Lowest index first, as eight groups of eight with one-hot selects
+  logic [7:0]      group_any;
+  logic [7:0]      group_first;
+  logic [7:0][7:0] member_first;
+  logic [7:0][2:0] member_index;
+  logic [2:0]      group_index;
+  logic [2:0]      member_chosen;
+
   always_comb begin
-    push_instrument = 6'd0;
-    for (int n = INSTRUMENTS - 1; n >= 0; n--) begin
-      if (push_pool[n]) begin
-        push_instrument = 6'(n);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]    = |push_pool[8*g +: 8];
+      member_first[g] = push_pool[8*g +: 8] & ~(push_pool[8*g +: 8] - 8'd1);
+      member_index[g] = 3'd0;
+      for (int m = 0; m < 8; m++) begin
+        if (member_first[g][m]) begin
+          member_index[g] = member_index[g] | 3'(m);
+        end
       end
+    end
+    group_first   = group_any & ~(group_any - 8'd1);
+    group_index   = 3'd0;
+    member_chosen = 3'd0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_first[g]) begin
+        group_index   = group_index | 3'(g);
+        member_chosen = member_chosen | member_index[g];
+      end
+      push_select[8*g +: 8] = group_first[g] ? member_first[g] : 8'd0;
     end
   end
 
-  assign push_ticket = ~ticket[push_instrument];
+  assign push_instrument = {group_index, member_chosen};
+
+  assign push_ticket = |(push_select & ~ticket);
 
   // ==========================================================================
   // Close queue
@@ -277,15 +327,19 @@ module batch_timer
   // The head sits in its own register so that the close request can be
   // registered from it. Behind it, a ring holds the rest in expiry order.
   // A stale entry (restarted since it was queued) is dropped at the head.
+  // Timers that find the ring full stay in the waiting set, so the ring needs
+  // far fewer entries than there are instruments.
   typedef struct packed {
     logic [5:0] instrument;
     logic       ticket;
   } queue_entry_t;
 
-  queue_entry_t queue [INSTRUMENTS];
-  logic [5:0]   queue_write;
-  logic [5:0]   queue_read;
-  logic [6:0]   queue_count;
+  localparam int QUEUE_DEPTH = 16;
+
+  queue_entry_t queue [QUEUE_DEPTH];
+  logic [3:0]   queue_write;
+  logic [3:0]   queue_read;
+  logic [4:0]   queue_count;
   logic         queue_full;
   logic         queue_push;
   logic         queue_pop;
@@ -300,17 +354,16 @@ module batch_timer
 
   assign push_entry = '{instrument: push_instrument, ticket: push_ticket};
   assign head_live  = queued[head.instrument] & (ticket[head.instrument] == head.ticket);
-  assign head_pop   = head_valid & (close_grant | ~head_live);
+  assign head_pop   = head_valid & (grant_taken | ~head_live);
   assign head_free  = ~head_valid | head_pop;
-  assign queue_full = queue_count == 7'(INSTRUMENTS);
+  assign queue_full = queue_count == 5'(QUEUE_DEPTH);
 
-  // A full ring keeps the new expiry in the waiting set; only stale entries
-  // can fill it, because every instrument has at most one live entry.
-  assign push       = push_any & (head_free ? (queue_count == 7'd0) | ~queue_full : ~queue_full);
-  assign head_load  = head_free & ((queue_count != 7'd0) | push);
-  assign queue_pop  = head_free & (queue_count != 7'd0);
-  assign queue_push = push & ~(head_free & (queue_count == 7'd0));
-  assign push_mask  = push ? (64'd1 << push_instrument) : 64'd0;
+  // A full ring keeps the new expiry in the waiting set
+  assign push       = push_any & (head_free ? (queue_count == 5'd0) | ~queue_full : ~queue_full);
+  assign head_load  = head_free & ((queue_count != 5'd0) | push);
+  assign queue_pop  = head_free & (queue_count != 5'd0);
+  assign queue_push = push & ~(head_free & (queue_count == 5'd0));
+  assign push_mask  = push ? push_select : 64'd0;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -320,14 +373,14 @@ module batch_timer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= 6'd0;
-      queue_read  <= 6'd0;
-      queue_count <= 7'd0;
+      queue_write <= 4'd0;
+      queue_read  <= 4'd0;
+      queue_count <= 5'd0;
       head_valid  <= 1'b0;
     end else begin
-      queue_write <= queue_write + {5'd0, queue_push};
-      queue_read  <= queue_read + {5'd0, queue_pop};
-      queue_count <= queue_count + {6'd0, queue_push} - {6'd0, queue_pop};
+      queue_write <= queue_write + {3'd0, queue_push};
+      queue_read  <= queue_read + {3'd0, queue_pop};
+      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
       if (head_load) begin
         head_valid <= 1'b1;
       end else if (head_pop) begin
@@ -341,7 +394,7 @@ module batch_timer
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head       <= (queue_count != 7'd0) ? queue[queue_read] : push_entry;
+      head       <= (queue_count != 5'd0) ? queue[queue_read] : push_entry;
       head_since <= time_lead[6:0];
     end
   end
@@ -351,13 +404,13 @@ module batch_timer
   // ==========================================================================
 
   // The head waits while its previous batch is unallocated, and every close
-  // behind it waits too. The request drops for one cycle after a grant,
+  // behind it waits too. The request drops for two cycles after a grant,
   // which costs nothing because closes issue at least four cycles apart.
   logic       head_request;
   logic [6:0] head_stamp;
   logic [6:0] head_age;
 
-  assign head_request = head_valid & head_live & ~close_grant & ~instrument_blocked[head.instrument] &
+  assign head_request = head_valid & head_live & ~grant_taken & ~instrument_blocked[head.instrument] &
                         ~start_mask[head.instrument];
 
   // A close is late when it reached the head after its expiry cycle, so an
@@ -374,7 +427,7 @@ module batch_timer
       close_req_stamp      <= 7'd0;
       close_req_late       <= 1'b0;
     end else begin
-      close_req            <= head_request;
+      close_req            <= head_request & ~close_grant;
       close_req_instrument <= head.instrument;
       close_req_stamp      <= head_stamp;
       close_req_late       <= (head_age > 7'd1) & (head_age < 7'd126);
@@ -392,6 +445,11 @@ module batch_timer
   // Grants only for a presented request, at the head
   assert property (@(posedge clk) disable iff (rst) !close_grant || close_req);
   assert property (@(posedge clk) disable iff (rst) !close_grant || (head_valid && (head.instrument == close_req_instrument)));
+  assert property (@(posedge clk) disable iff (rst) !(close_grant && grant_taken));
+  assert property (@(posedge clk) disable iff (rst) !grant_taken || (head_valid && (head.instrument == grant_instrument)));
+
+  // Queue bounds
+  assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));
 
   // Expiry flags are exclusive
   assert property (@(posedge clk) disable iff (rst) ((running & (expired | waiting)) == 64'd0) && ((expired & waiting) == 64'd0));

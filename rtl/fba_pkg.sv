@@ -11,7 +11,7 @@ package fba_pkg;
   localparam int LOGS           = 4;
   localparam int UNCROSS_WIDTH  = 16;
   localparam int RING_RECORDS   = 64;
-  localparam int RESULT_DEPTH   = 8;
+  localparam int RESULT_DEPTH   = 4;
   localparam int OUTCOME_DEPTH  = 8;
   localparam int SWEEP_CYCLES   = 256;
 

@@ -7,6 +7,7 @@ module fill_egress
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   // From the allocation engine
   input  logic         fill_push,
@@ -27,7 +28,14 @@ module fill_egress
   input  logic         res_ready
 );
 
-  localparam int FILL_DEPTH     = 8;
+  localparam int FILL_DEPTH     = 4;
+
+  // The east port registers also take the chip reset straight from its pin,
+  // so that fill_valid and res_valid fall at the first edge that samples
+  // rst_n low rather than after the reset tree.
+  logic port_reset;
+
+  assign port_reset = rst | ~rst_n;
   localparam int FILL_POINTER   = $clog2(FILL_DEPTH);
   localparam int FILL_COUNT     = $clog2(FILL_DEPTH + 1);
   localparam int RESULT_POINTER = $clog2(RESULT_DEPTH);
@@ -46,7 +54,7 @@ module fill_egress
   logic                         fill_load;
 
   assign fill_take       = fill_valid & fill_ready;
-  assign fill_load       = (fill_count != '0) & (~fill_valid | fill_take);
+  assign fill_load       = (fill_count != '0) & (~fill_valid | fill_take) & ~port_reset;
   assign fill_count_next = fill_count + FILL_COUNT'(fill_push) - FILL_COUNT'(fill_load);
 
   always_ff @(posedge clk) begin
@@ -71,7 +79,7 @@ module fill_egress
 
   // Fill port register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_reset) begin
       fill_valid <= 1'b0;
     end else if (fill_load) begin
       fill_valid <= 1'b1;
@@ -98,7 +106,7 @@ module fill_egress
   logic                          res_load;
 
   assign res_take = res_valid & res_ready;
-  assign res_load = (res_count != '0) & (~res_valid | res_take);
+  assign res_load = (res_count != '0) & (~res_valid | res_take) & ~port_reset;
 
   always_ff @(posedge clk) begin
     if (res_push) begin
@@ -120,7 +128,7 @@ module fill_egress
 
   // Result port register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_reset) begin
       res_valid <= 1'b0;
     end else if (res_load) begin
       res_valid <= 1'b1;

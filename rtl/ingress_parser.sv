@@ -77,7 +77,10 @@ module ingress_parser
   input  logic [6:0]          alloc_end
 );
 
-  localparam int ACK_DEPTH = 4;
+  localparam int ACK_DEPTH = 2;
+
+  // The east port register holds one result beyond the result queue
+  localparam int RESULT_CREDITS = RESULT_DEPTH + 1;
 
   // The west port registers also take the chip reset straight from its pin,
   // so that ord_ready and ack_valid fall one cycle after rst_n is sampled
@@ -192,9 +195,14 @@ module ingress_parser
   // Close issue
   // ==========================================================================
 
-  logic [2:0]             close_recent;
+  logic [1:0]             close_recent;
+  logic                   close_quiet;
   logic [CREDIT_BITS-1:0] result_credit;
   logic [CREDIT_BITS-1:0] outcome_credit;
+  logic [CREDIT_BITS-1:0] result_credit_next;
+  logic [CREDIT_BITS-1:0] outcome_credit_next;
+  logic                   result_credit_free;
+  logic                   outcome_credit_free;
   logic                   close_wanted;
   logic                   close_issue;
   logic                   close_hold;
@@ -206,7 +214,7 @@ module ingress_parser
   // P2 issue once after each close. Closes that come back to back need four
   // reads and four clear writes in every bank, so without this turn they can
   // starve P2 for good. A close that is not late keeps its latency bound.
-  assign close_wanted = close_req & (close_recent == 3'd0) & (result_credit != '0) & (outcome_credit != '0);
+  assign close_wanted = close_req & close_quiet & result_credit_free & outcome_credit_free;
   assign close_issue  = close_wanted & (&close_ready);
   assign close_hold   = close_wanted & ~(&close_ready) & ~(order_turn & close_req_late);
 
@@ -220,22 +228,32 @@ module ingress_parser
   assign close_head       = head[close_req_instrument];
   assign close_tail       = tail[close_req_instrument];
 
+  // Issue conditions registered a cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_recent <= 3'd0;
+      close_recent <= 2'd0;
+      close_quiet  <= 1'b0;
     end else begin
-      close_recent <= {close_recent[1:0], close_issue};
+      close_recent <= {close_recent[0], close_issue};
+      close_quiet  <= ({close_recent, close_issue} == 3'd0);
     end
   end
 
   // Credits
+  assign result_credit_next  = result_credit + CREDIT_BITS'(res_pop) - CREDIT_BITS'(close_issue);
+  assign outcome_credit_next = outcome_credit + CREDIT_BITS'(outcome_pop) - CREDIT_BITS'(close_issue);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_credit  <= CREDIT_BITS'(RESULT_DEPTH);
-      outcome_credit <= CREDIT_BITS'(OUTCOME_DEPTH);
+      result_credit       <= CREDIT_BITS'(RESULT_CREDITS);
+      outcome_credit      <= CREDIT_BITS'(OUTCOME_DEPTH);
+      result_credit_free  <= 1'b0;
+      outcome_credit_free <= 1'b0;
     end else begin
-      result_credit  <= result_credit + CREDIT_BITS'(res_pop) - CREDIT_BITS'(close_issue);
-      outcome_credit <= outcome_credit + CREDIT_BITS'(outcome_pop) - CREDIT_BITS'(close_issue);
+      result_credit       <= result_credit_next;
+      outcome_credit      <= outcome_credit_next;
+      result_credit_free  <= result_credit_next != '0;
+      outcome_credit_free <= outcome_credit_next != '0;
     end
   end
 
@@ -396,18 +414,27 @@ module ingress_parser
   assign table_base = table_word[23:0];
   assign table_band = table_word[29:24];
 
-  // Price to tick
+  // Price to tick. The price is on the ladder when it lies in base to
+  // base + 63. The upper 18 bits are compared for equality with the base or
+  // the base plus one, and the low six bits decide, which keeps a 24-bit
+  // subtraction off the path from the table output.
   logic [23:0] order_price;
   logic [15:0] order_quantity;
-  logic [24:0] price_offset;
+  logic [17:0] price_high_less;
+  logic        same_high;
+  logic        next_high;
+  logic        low_at_or_above;
   logic        fresh_off_ladder;
   logic [5:0]  fresh_tick;
 
   assign order_price      = p1_payload[39:16];
   assign order_quantity   = p1_payload[15:0];
-  assign price_offset     = {1'b0, order_price} - {1'b0, table_base};
-  assign fresh_off_ladder = price_offset[24] | (|price_offset[23:6]);
-  assign fresh_tick       = price_offset[5:0];
+  assign price_high_less  = order_price[23:6] - 18'd1;
+  assign same_high        = order_price[23:6] == table_base[23:6];
+  assign next_high        = (order_price[23:6] != 18'd0) & (price_high_less == table_base[23:6]);
+  assign low_at_or_above  = order_price[5:0] >= table_base[5:0];
+  assign fresh_off_ladder = ~((same_high & low_at_or_above) | (next_high & ~low_at_or_above));
+  assign fresh_tick       = order_price[5:0] - table_base[5:0];
 
   // Band check
   logic [6:0]  band_top;
@@ -557,6 +584,14 @@ module ingress_parser
     endcase
   end
 
+  // Accepted orders and timer starts, without the status encoding
+  logic        p1_order_accepted;
+  logic        p1_start_accepted;
+
+  assign p1_order_accepted = p1_is_order & ~bad_instrument & (order_quantity != 16'd0) & p1_written & p1_enabled &
+                             ~p1_off_ladder & ~p1_off_band & ~p1_ring_full;
+  assign p1_start_accepted = p1_is_enable & ~bad_instrument & p1_payload[0] & p1_written & ~p1_enabled;
+
   // Size tier
   logic [1:0]  p1_tier;
 
@@ -607,8 +642,8 @@ module ingress_parser
       p2_tag         <= p1_packet.tag;
       p2_payload     <= p1_payload;
       p2_config      <= p1_config;
-      p2_order       <= p1_is_order & (p1_status == ST_ACCEPTED);
-      p2_start       <= p1_is_enable & (p1_status == ST_ACCEPTED) & p1_payload[0] & ~p1_enabled;
+      p2_order       <= p1_order_accepted;
+      p2_start       <= p1_start_accepted;
       p2_tick        <= p1_tick;
       p2_tier        <= p1_tier;
       p2_bank_select <= BANKS'(1) << p1_bank;
@@ -704,13 +739,29 @@ module ingress_parser
   // Per-instrument state update
   // ==========================================================================
 
+  // Batch number and total buy quantity of the P2 instrument, read when the
+  // packet enters P2 and kept current there, so that the P2 issue does not
+  // wait for a 64-way read. An order issued just ahead for the same
+  // instrument, and a close of it while the packet waits, are forwarded.
   logic [15:0] p2_batch;
   logic [21:0] p2_total_buy;
   logic [21:0] total_buy_sum;
+  logic        p2_closing;
+  logic        p1_after_buy;
 
-  assign p2_batch      = batch[p2_instrument];
-  assign p2_total_buy  = total_buy[p2_instrument];
   assign total_buy_sum = p2_total_buy + {6'd0, p2_payload[15:0]};
+  assign p2_closing    = close_issue & (close_req_instrument == p2_instrument);
+  assign p1_after_buy  = issue_buy & (p2_instrument == p1_instrument);
+
+  always_ff @(posedge clk) begin
+    if (p1_advance) begin
+      p2_batch     <= batch[p1_instrument];
+      p2_total_buy <= p1_after_buy ? total_buy_sum : total_buy[p1_instrument];
+    end else if (p2_closing) begin
+      p2_batch     <= close_batch + 16'd1;
+      p2_total_buy <= 22'd0;
+    end
+  end
 
   for (genvar i = 0; i < INSTRUMENTS; i++) begin : g_state
     logic at_p2;
@@ -789,15 +840,15 @@ module ingress_parser
   ack_entry_t  ack_queue [ACK_DEPTH];
   ack_entry_t  ack_push_entry;
   ack_entry_t  ack_head_entry;
-  logic [1:0]  ack_write;
-  logic [1:0]  ack_read;
-  logic [2:0]  ack_count;
+  logic        ack_write;
+  logic        ack_read;
+  logic [1:0]  ack_count;
   logic        ack_push;
   logic        ack_pop;
 
-  assign ack_room       = ack_count != 3'(ACK_DEPTH);
+  assign ack_room       = ack_count != 2'(ACK_DEPTH);
   assign ack_push       = p2_go;
-  assign ack_pop        = (ack_count != 3'd0) & (~ack_valid | ack_ready) & ~port_reset;
+  assign ack_pop        = (ack_count != 2'd0) & (~ack_valid | ack_ready) & ~port_reset;
   assign ack_head_entry = ack_queue[ack_read];
   assign ack_push_entry = '{status:     p2_status,
                             opcode:     p2_opcode,
@@ -813,13 +864,13 @@ module ingress_parser
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_write <= 2'd0;
-      ack_read  <= 2'd0;
-      ack_count <= 3'd0;
+      ack_write <= 1'b0;
+      ack_read  <= 1'b0;
+      ack_count <= 2'd0;
     end else begin
-      ack_write <= ack_write + {1'b0, ack_push};
-      ack_read  <= ack_read + {1'b0, ack_pop};
-      ack_count <= ack_count + {2'd0, ack_push} - {2'd0, ack_pop};
+      ack_write <= ack_write ^ ack_push;
+      ack_read  <= ack_read ^ ack_pop;
+      ack_count <= ack_count + {1'b0, ack_push} - {1'b0, ack_pop};
     end
   end
 
@@ -850,8 +901,18 @@ module ingress_parser
 
   // Close only for an allocated instrument, with credits
   assert property (@(posedge clk) disable iff (rst) !close_issue || !blocked[close_req_instrument]);
-  assert property (@(posedge clk) disable iff (rst) result_credit <= CREDIT_BITS'(RESULT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) result_credit <= CREDIT_BITS'(RESULT_CREDITS));
   assert property (@(posedge clk) disable iff (rst) outcome_credit <= CREDIT_BITS'(OUTCOME_DEPTH));
+
+  // Forwarded P2 reads match the register file
+  logic [15:0] batch_at_p2;
+  logic [21:0] total_buy_at_p2;
+
+  assign batch_at_p2     = batch[p2_instrument];
+  assign total_buy_at_p2 = total_buy[p2_instrument];
+
+  assert property (@(posedge clk) disable iff (rst) !p2_valid || (p2_batch == batch_at_p2));
+  assert property (@(posedge clk) disable iff (rst) !p2_valid || (p2_total_buy == total_buy_at_p2));
 
   // No table read while a table write applies
   assert property (@(posedge clk) disable iff (rst) !(p0_table_read && issue_table));

@@ -49,13 +49,16 @@ module ladder_bank
   ladder_word_t                     entry_word [ENTRIES];
   logic                             entry_recent;
 
+  // Update apply, one cycle after the update is taken
+  logic                             apply_hit;
+  logic                             apply_entry;
+  logic                             apply_side;
+  logic         [15:0]              apply_quantity;
+
   // Update miss
   miss_state_t                      miss_state;
   miss_state_t                      miss_state_next;
   logic         [7:0]               miss_addr;
-  logic                             miss_side;
-  logic         [15:0]              miss_quantity;
-  logic                             miss_entry;
   logic                             miss_zero;
 
   // Close read
@@ -71,7 +74,7 @@ module ladder_bank
   logic         [3:0]               clear_mask       [CLEARS];
   logic         [3:0]               clear_mask_held  [CLEARS];
   logic         [3:0]               clear_mask_next  [CLEARS];
-  logic         [CLEARS-1:0]        clear_older      [CLEARS];
+  logic         [CLEAR_INDEX-1:0]   clear_start;
 
   // Output stage
   logic                             stage_valid;
@@ -113,24 +116,22 @@ module ladder_bank
   // ==========================================================================
 
   logic                     apply_miss;
-  logic                     apply_side;
-  logic [15:0]              apply_quantity;
-  logic [ENTRIES-1:0]       apply_entry;
+  logic [ENTRIES-1:0]       apply_select;
   logic         [23:0]              sum_quantity [ENTRIES];
   logic         [7:0]               sum_count    [ENTRIES];
   ladder_word_t                     entry_sum    [ENTRIES];
 
-  assign apply_miss     = (miss_state == MISS_APPLY);
-  assign apply_side     = apply_miss ? miss_side : upd_side;
-  assign apply_quantity = apply_miss ? miss_quantity : upd_quantity;
+  // A hit adds in the cycle after it is taken, so the add sees only
+  // registers and the port bus stays off the carry path
+  assign apply_miss = (miss_state == MISS_APPLY);
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      apply_entry[k] = apply_miss ? (miss_entry == 1'(k)) : (upd_fire & upd_hit[k]);
+      apply_select[k] = (apply_hit | apply_miss) & (apply_entry == 1'(k));
     end
   end
 
-  // One adder per entry keeps the address compare off the carry path
+  // One adder per entry keeps the entry select off the carry path
   for (genvar k = 0; k < ENTRIES; k++) begin : g_adder
     ladder_word_t word;
     ladder_word_t sum;
@@ -211,13 +212,13 @@ module ladder_bank
 
   // Every valid entry is dirty, because each fill is followed by its update
   assign miss_read      = (miss_state == MISS_READ) & ~miss_cleared;
-  assign writeback      = (miss_state == MISS_WRITE) & entry_valid[miss_entry];
-  assign writeback_addr = entry_addr[miss_entry];
+  assign writeback      = (miss_state == MISS_WRITE) & entry_valid[apply_entry];
+  assign writeback_addr = entry_addr[apply_entry];
   assign fill_word      = miss_zero ? '0 : ladder_word_t'(sram_rdata);
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      fill_entry[k] = (miss_state == MISS_WRITE) & (miss_entry == 1'(k));
+      fill_entry[k] = (miss_state == MISS_WRITE) & (apply_entry == 1'(k));
     end
   end
 
@@ -241,7 +242,6 @@ module ladder_bank
   // ==========================================================================
 
   logic [CLEARS-1:0]      clear_waiting;
-  logic [CLEARS-1:0]      clear_oldest;
   logic [CLEARS-1:0]      clear_free;
   logic [CLEARS-1:0]      clear_match;
   logic [CLEAR_INDEX-1:0] clear_entry;
@@ -261,33 +261,36 @@ module ladder_bank
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < CLEARS; e++) begin
-      clear_oldest[e] = clear_waiting[e];
-      for (int j = 0; j < CLEARS; j++) begin
-        if (clear_waiting[j] && clear_older[j][e]) begin
-          clear_oldest[e] = 1'b0;
-        end
-      end
-    end
-  end
+  // Free entries are taken, and waiting ones drained, in ring order from the
+  // entry after the newest allocation. This drains the oldest clear first
+  // without an age matrix. A merge or a cancelled entry only bends the order.
+  logic [CLEARS-1:0]      waiting_turned;
+  logic [CLEARS-1:0]      free_turned;
+  logic [CLEAR_INDEX-1:0] waiting_offset;
+  logic [CLEAR_INDEX-1:0] free_offset;
+
+  assign waiting_turned = CLEARS'({clear_waiting, clear_waiting} >> clear_start);
+  assign free_turned    = CLEARS'({clear_free, clear_free} >> clear_start);
 
   always_comb begin
-    clear_entry = '0;
-    free_entry  = '0;
-    match_entry = '0;
+    waiting_offset = '0;
+    free_offset    = '0;
+    match_entry    = '0;
     for (int e = CLEARS - 1; e >= 0; e--) begin
-      if (clear_oldest[e]) begin
-        clear_entry = CLEAR_INDEX'(e);
+      if (waiting_turned[e]) begin
+        waiting_offset = CLEAR_INDEX'(e);
       end
-      if (clear_free[e]) begin
-        free_entry = CLEAR_INDEX'(e);
+      if (free_turned[e]) begin
+        free_offset = CLEAR_INDEX'(e);
       end
       if (clear_match[e]) begin
         match_entry = CLEAR_INDEX'(e);
       end
     end
   end
+
+  assign clear_entry = clear_start + waiting_offset;
+  assign free_entry  = clear_start + free_offset;
 
   // Close of an instrument with clears still waiting reuses its entry
   assign close_merge = |clear_match;
@@ -357,7 +360,7 @@ module ladder_bank
     end
   end
 
-  assign sram_wdata = writeback ? entry_word[miss_entry] : '0;
+  assign sram_wdata = writeback ? entry_word[apply_entry] : '0;
 
   sram_256x64 u_sram (
     .clk     (clk),
@@ -385,9 +388,10 @@ module ladder_bank
       stage_valid  <= 1'b0;
       rd_valid     <= 1'b0;
       for (int e = 0; e < CLEARS; e++) begin
-        clear_mask[e]  <= 4'b0000;
-        clear_older[e] <= '0;
+        clear_mask[e] <= 4'b0000;
       end
+      clear_start  <= '0;
+      apply_hit    <= 1'b0;
       upd_ready    <= 1'b0;
       close_ready  <= 1'b0;
     end else begin
@@ -399,9 +403,10 @@ module ladder_bank
           entry_valid[k] <= 1'b1;
         end
       end
-      if (|apply_entry) begin
-        entry_recent <= apply_entry[1];
+      if (upd_fire) begin
+        entry_recent <= (|upd_hit) ? upd_hit[1] : victim;
       end
+      apply_hit <= upd_fire & (|upd_hit);
 
       miss_state  <= miss_state_next;
       read_active <= read_active_next;
@@ -410,11 +415,8 @@ module ladder_bank
         clear_mask[e] <= clear_mask_next[e];
       end
 
-      if (close_fire) begin
-        for (int j = 0; j < CLEARS; j++) begin
-          clear_older[j][close_entry] <= (close_entry != CLEAR_INDEX'(j));
-          clear_older[close_entry][j] <= 1'b0;
-        end
+      if (close_fire && !close_merge) begin
+        clear_start <= free_entry + CLEAR_INDEX'(1);
       end
 
       stage_valid <= read_active;
@@ -432,7 +434,7 @@ module ladder_bank
         entry_addr[k] <= miss_addr;
         entry_word[k] <= fill_word;
       end
-      if (apply_entry[k]) begin
+      if (apply_select[k]) begin
         entry_word[k] <= entry_sum[k];
       end
     end
@@ -440,11 +442,13 @@ module ladder_bank
 
   // Miss and close details
   always_ff @(posedge clk) begin
+    if (upd_fire) begin
+      apply_entry    <= upd_hit[1] | (~upd_hit[0] & victim);
+      apply_side     <= upd_side;
+      apply_quantity <= upd_quantity;
+    end
     if (miss_start) begin
-      miss_addr     <= upd_addr;
-      miss_side     <= upd_side;
-      miss_quantity <= upd_quantity;
-      miss_entry    <= victim;
+      miss_addr <= upd_addr;
     end
     if (miss_state == MISS_READ) begin
       miss_zero <= miss_cleared;
@@ -531,9 +535,12 @@ module ladder_bank
     !(&entry_valid) || !entry_same);
 
   a_take_held : assert property (@(posedge clk) disable iff (rst)
-    !stage_valid || ((stage_take & (apply_entry | fill_entry)) == '0));
+    !stage_valid || ((stage_take & (apply_select | fill_entry)) == '0));
 
   a_apply_alone : assert property (@(posedge clk) disable iff (rst)
-    !apply_miss || (!read_active && !upd_fire));
+    !apply_miss || (!read_active && !upd_fire && !apply_hit));
+
+  a_apply_before_read : assert property (@(posedge clk) disable iff (rst)
+    !apply_hit || (!read_active && (miss_state == MISS_IDLE)));
 
 endmodule

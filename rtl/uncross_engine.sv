@@ -35,14 +35,19 @@ module uncross_engine
   localparam int GROUPS = TICKS / LANES;
   localparam int SLOTS  = 4;
 
+  // Order counts per tick need 7 bits: a batch holds at most RING_RECORDS
+  // orders. The eighth bit of the ladder word is left out and restored as
+  // zero in the outcome.
+  localparam int COUNT_BITS = $clog2(RING_RECORDS + 1);
+
   // Sums are kept at VOLUME_BITS: a batch holds at most RING_RECORDS orders
   // of 16 bits each, so no aggregate of one close reaches 2^22.
   typedef logic [VOLUME_BITS-1:0] volume_t;
+  typedef logic [COUNT_BITS-1:0]  count_t;
 
   typedef struct packed {
     logic [5:0]             instrument;
     logic [5:0]             reference_tick;
-    volume_t                total_buy;
     logic [STAMP_BITS-1:0]  stamp;
     logic [BATCH_BITS-1:0]  batch;
     logic [6:0]             head;
@@ -58,16 +63,9 @@ module uncross_engine
   typedef struct packed {
     volume_t                buy;
     volume_t                sell;
-    logic [7:0]             buy_count;
-    logic [7:0]             sell_count;
+    count_t                 buy_count;
+    count_t                 sell_count;
   } tick_word_t;
-
-  typedef struct packed {
-    volume_t                supply;
-    volume_t                demand_above;
-    logic [7:0]             buy_count;
-    logic [7:0]             sell_count;
-  } running_t;
 
   typedef struct packed {
     volume_t                volume;
@@ -79,14 +77,22 @@ module uncross_engine
     rank_t                  rank;
     logic                   supply_short;
     logic [5:0]             tick;
-    logic [7:0]             buy_count;
-    logic [7:0]             sell_count;
+    count_t                 buy_count;
+    count_t                 sell_count;
   } candidate_t;
 
   typedef struct packed {
     volume_t                sum;
     volume_t                carry;
   } carry_save_t;
+
+  // Supply less demand, one bit wider for the sign
+  typedef logic [VOLUME_BITS:0] balance_t;
+
+  typedef struct packed {
+    balance_t               sum;
+    balance_t               carry;
+  } balance_save_t;
 
   // Volume just outside the run of greatest volume
   typedef struct packed {
@@ -110,6 +116,14 @@ module uncross_engine
     result.sum   = a ^ b ^ c;
     result.carry = {((a[VOLUME_BITS-2:0] & b[VOLUME_BITS-2:0]) | (a[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])
                      | (b[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])), carry_in};
+    return result;
+  endfunction
+
+  function automatic balance_save_t balance_save(balance_t a, balance_t b, balance_t c, logic carry_in);
+    balance_save_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = {((a[VOLUME_BITS-1:0] & b[VOLUME_BITS-1:0]) | (a[VOLUME_BITS-1:0] & c[VOLUME_BITS-1:0])
+                     | (b[VOLUME_BITS-1:0] & c[VOLUME_BITS-1:0])), carry_in};
     return result;
   endfunction
 
@@ -212,21 +226,24 @@ module uncross_engine
   descriptor_t                        arriving;
   descriptor_t [SLOTS-1:0]            slot;
   logic [SLOTS-1:0][PRICE_BITS-1:0]   slot_base;
+  volume_t [1:0]                      slot_total;
   logic [1:0]                         slot_write;
   logic [5:0]                         close_delay;
   logic [1:0]                         gather_slot;
 
   assign arriving.instrument     = close_instrument;
   assign arriving.reference_tick = close_reference;
-  assign arriving.total_buy      = close_total_buy;
   assign arriving.stamp          = close_stamp;
   assign arriving.batch          = close_batch;
   assign arriving.head           = close_head;
   assign arriving.tail           = close_tail;
 
+  // The total buy quantity is read in T+5, before the next close but one
+  // arrives, so two entries hold it.
   always_ff @(posedge clk) begin
     if (close_valid) begin
-      slot[slot_write] <= arriving;
+      slot[slot_write]          <= arriving;
+      slot_total[slot_write[0]] <= close_total_buy;
     end
     if (close_delay[1]) begin
       slot_base[slot_write - 2'd1] <= close_base;
@@ -275,8 +292,8 @@ module uncross_engine
     for (genvar k = 0; k < LANES; k++) begin : g_bank
       assign rotated[0][k].buy        = bank_rd_data[k][40 +: VOLUME_BITS];
       assign rotated[0][k].sell       = bank_rd_data[k][16 +: VOLUME_BITS];
-      assign rotated[0][k].buy_count  = bank_rd_data[k][15:8];
-      assign rotated[0][k].sell_count = bank_rd_data[k][7:0];
+      assign rotated[0][k].buy_count  = bank_rd_data[k][8 +: COUNT_BITS];
+      assign rotated[0][k].sell_count = bank_rd_data[k][0 +: COUNT_BITS];
     end
     for (genvar step = 0; step < 4; step++) begin : g_rotate
       for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -307,26 +324,27 @@ module uncross_engine
   tick_word_t [LANES-1:0]             quad_prefix;
   stage_tag_t                         prefix_tag;
 
+  // Three and four terms go through carry-save steps ahead of one adder
   generate
     for (genvar q = 0; q < QUADS; q++) begin : g_prefix
-      volume_t low_sell;
-      volume_t low_buy;
-      volume_t high_sell;
-      volume_t high_buy;
+      carry_save_t sell_three;
+      carry_save_t buy_three;
+      carry_save_t sell_four;
+      carry_save_t buy_four;
 
-      assign low_sell  = gather_word[4*q].sell + gather_word[4*q+1].sell;
-      assign low_buy   = gather_word[4*q].buy + gather_word[4*q+1].buy;
-      assign high_sell = gather_word[4*q+2].sell + gather_word[4*q+3].sell;
-      assign high_buy  = gather_word[4*q+2].buy + gather_word[4*q+3].buy;
+      assign sell_three = carry_save(gather_word[4*q].sell, gather_word[4*q+1].sell, gather_word[4*q+2].sell, 1'b0);
+      assign buy_three  = carry_save(gather_word[4*q].buy, gather_word[4*q+1].buy, gather_word[4*q+2].buy, 1'b0);
+      assign sell_four  = carry_save(sell_three.sum, sell_three.carry, gather_word[4*q+3].sell, 1'b0);
+      assign buy_four   = carry_save(buy_three.sum, buy_three.carry, gather_word[4*q+3].buy, 1'b0);
 
       assign prefix_next[4*q].sell   = gather_word[4*q].sell;
       assign prefix_next[4*q].buy    = gather_word[4*q].buy;
-      assign prefix_next[4*q+1].sell = low_sell;
-      assign prefix_next[4*q+1].buy  = low_buy;
-      assign prefix_next[4*q+2].sell = low_sell + gather_word[4*q+2].sell;
-      assign prefix_next[4*q+2].buy  = low_buy + gather_word[4*q+2].buy;
-      assign prefix_next[4*q+3].sell = low_sell + high_sell;
-      assign prefix_next[4*q+3].buy  = low_buy + high_buy;
+      assign prefix_next[4*q+1].sell = gather_word[4*q].sell + gather_word[4*q+1].sell;
+      assign prefix_next[4*q+1].buy  = gather_word[4*q].buy + gather_word[4*q+1].buy;
+      assign prefix_next[4*q+2].sell = sell_three.sum + sell_three.carry;
+      assign prefix_next[4*q+2].buy  = buy_three.sum + buy_three.carry;
+      assign prefix_next[4*q+3].sell = sell_four.sum + sell_four.carry;
+      assign prefix_next[4*q+3].buy  = buy_four.sum + buy_four.carry;
     end
 
     for (genvar i = 0; i < LANES; i++) begin : g_prefix_count
@@ -348,106 +366,133 @@ module uncross_engine
   end
 
   // ==========================================================================
-  // Running sums, stage 2: supply and demand per tick
+  // Running sums, stage 2: prefix within the group
   // ==========================================================================
 
-  volume_t                            supply_in;
-  volume_t                            demand_in;
-  carry_save_t                        supply_pair;
-  carry_save_t                        demand_pair;
-  carry_save_t                        supply_three;
-  carry_save_t                        demand_three;
-  carry_save_t [QUADS-1:1]            supply_base;
-  carry_save_t [QUADS-1:1]            demand_base;
-  running_t [LANES-1:0]               running_next;
-  running_t [LANES-1:0]               running;
-  volume_t                            demand_first;
-  stage_tag_t                         running_tag;
+  carry_save_t                        sell_before;
+  carry_save_t                        buy_before;
+  tick_word_t [LANES-1:0]             group_sum_next;
+  tick_word_t [LANES-1:0]             group_prefix;
+  stage_tag_t                         sum_tag;
 
-  // Quad q adds the totals of quads 0 to q-1 in carry-save form, shared by
-  // its four lanes. Demand subtracts through inverted operands, and every
-  // carry-save step puts the +1 of one inversion into its free carry bit.
-  assign supply_pair  = carry_save(supply_in, quad_prefix[3].sell, quad_prefix[7].sell, 1'b0);
-  assign demand_pair  = carry_save(demand_in, ~quad_prefix[3].buy, ~quad_prefix[7].buy, 1'b1);
-  assign supply_three = carry_save(supply_pair.sum, supply_pair.carry, quad_prefix[11].sell, 1'b0);
-  assign demand_three = carry_save(demand_pair.sum, demand_pair.carry, ~quad_prefix[11].buy, 1'b1);
-
-  assign supply_base[1] = {supply_in, quad_prefix[3].sell};
-  assign demand_base[1] = {demand_in, ~quad_prefix[3].buy};
-  assign supply_base[2] = supply_pair;
-  assign demand_base[2] = demand_pair;
-  assign supply_base[3] = supply_three;
-  assign demand_base[3] = demand_three;
+  // Totals of quads 0 to 2 in carry-save form, shared by the lanes of quad 3
+  assign sell_before = carry_save(quad_prefix[3].sell, quad_prefix[7].sell, quad_prefix[11].sell, 1'b0);
+  assign buy_before  = carry_save(quad_prefix[3].buy, quad_prefix[7].buy, quad_prefix[11].buy, 1'b0);
 
   generate
-    for (genvar i = 0; i < LANES; i++) begin : g_running
+    for (genvar i = 0; i < LANES; i++) begin : g_group
       if (i < 4) begin : g_first
-        assign running_next[i].supply       = supply_in + quad_prefix[i].sell;
-        assign running_next[i].demand_above = demand_in - quad_prefix[i].buy;
+        assign group_sum_next[i].sell = quad_prefix[i].sell;
+        assign group_sum_next[i].buy  = quad_prefix[i].buy;
+      end else if (i < 8) begin : g_second
+        assign group_sum_next[i].sell = quad_prefix[3].sell + quad_prefix[i].sell;
+        assign group_sum_next[i].buy  = quad_prefix[3].buy + quad_prefix[i].buy;
       end else begin : g_later
-        carry_save_t supply_lane;
-        carry_save_t demand_lane;
+        carry_save_t sell_lane;
+        carry_save_t buy_lane;
 
-        assign supply_lane                  = carry_save(supply_base[i/4].sum, supply_base[i/4].carry, quad_prefix[i].sell, 1'b0);
-        assign demand_lane                  = carry_save(demand_base[i/4].sum, demand_base[i/4].carry, ~quad_prefix[i].buy, 1'b1);
-        assign running_next[i].supply       = supply_lane.sum + supply_lane.carry;
-        assign running_next[i].demand_above = demand_lane.sum - ~demand_lane.carry;
+        if (i < 12) begin : g_third
+          assign sell_lane = carry_save(quad_prefix[3].sell, quad_prefix[7].sell, quad_prefix[i].sell, 1'b0);
+          assign buy_lane  = carry_save(quad_prefix[3].buy, quad_prefix[7].buy, quad_prefix[i].buy, 1'b0);
+        end else begin : g_fourth
+          assign sell_lane = carry_save(sell_before.sum, sell_before.carry, quad_prefix[i].sell, 1'b0);
+          assign buy_lane  = carry_save(buy_before.sum, buy_before.carry, quad_prefix[i].buy, 1'b0);
+        end
+        assign group_sum_next[i].sell = sell_lane.sum + sell_lane.carry;
+        assign group_sum_next[i].buy  = buy_lane.sum + buy_lane.carry;
       end
-      assign running_next[i].buy_count  = quad_prefix[i].buy_count;
-      assign running_next[i].sell_count = quad_prefix[i].sell_count;
+      assign group_sum_next[i].buy_count  = quad_prefix[i].buy_count;
+      assign group_sum_next[i].sell_count = quad_prefix[i].sell_count;
     end
   endgenerate
 
-  // Supply below and demand at the first tick of the group entering this
-  // stage next. A close starts from zero supply and from its total buy
-  // quantity, as demand counts down from the top.
   always_ff @(posedge clk) begin
-    running      <= running_next;
-    demand_first <= demand_in;
-    supply_in    <= (gather_tag.group == 2'd0) ? '0 : running_next[LANES-1].supply;
-    demand_in    <= (gather_tag.group == 2'd0) ? slot[gather_tag.slot].total_buy : running_next[LANES-1].demand_above;
+    group_prefix <= group_sum_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running_tag <= '0;
+      sum_tag <= '0;
     end else begin
-      running_tag <= prefix_tag;
+      sum_tag <= prefix_tag;
     end
   end
 
   // ==========================================================================
-  // Volume, imbalance and distance per tick
+  // Supply and demand per tick, then volume, imbalance and distance
   // ==========================================================================
 
+  volume_t                            supply_in;
+  volume_t                            demand_in;
+  balance_t                           excess_in;
+  balance_t                           shortfall_in;
+  volume_t                            group_total;
+  balance_save_t                      excess_save;
+  balance_save_t                      shortfall_save;
   logic [5:0]                         reference_tick;
   candidate_t [LANES-1:0]             tick_next;
   candidate_t [LANES-1:0]             tick_entry;
   stage_tag_t                         tick_tag;
 
-  assign reference_tick = slot[running_tag.slot].reference_tick;
+  // Supply below and demand at the first tick of the group in this stage. A
+  // close starts from zero supply and from its total buy quantity, as demand
+  // counts down from the top. Their difference is kept as well, once for
+  // each sign, so that no lane subtracts two full sums in series.
+  // shortfall_in holds one more than demand less supply to absorb the second
+  // +1 of its two inverted operands.
+  assign group_total    = slot_total[prefix_tag.slot[0]];
+  assign excess_save    = balance_save(excess_in, {1'b0, group_prefix[LANES-1].sell}, {1'b0, group_prefix[LANES-1].buy}, 1'b0);
+  assign shortfall_save = balance_save(shortfall_in, ~{1'b0, group_prefix[LANES-1].sell}, ~{1'b0, group_prefix[LANES-1].buy}, 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (prefix_tag.group == 2'd0) begin
+      supply_in    <= '0;
+      demand_in    <= group_total;
+      excess_in    <= -{1'b0, group_total};
+      shortfall_in <= {1'b0, group_total} + 1'b1;
+    end else begin
+      supply_in    <= supply_in + group_prefix[LANES-1].sell;
+      demand_in    <= demand_in - group_prefix[LANES-1].buy;
+      excess_in    <= excess_save.sum + excess_save.carry;
+      shortfall_in <= shortfall_save.sum - ~shortfall_save.carry;
+    end
+  end
+
+  assign reference_tick = slot[sum_tag.slot].reference_tick;
 
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_tick
-      volume_t               supply;
-      volume_t               demand;
-      logic [VOLUME_BITS:0]  excess;
-      volume_t               shortfall;
-      logic [5:0]            tick;
+      volume_t    supply;
+      volume_t    demand;
+      balance_t   excess;
+      volume_t    shortfall;
+      logic [5:0] tick;
 
-      assign supply    = running[i].supply;
-      assign demand    = (i == 0) ? demand_first : running[(i+LANES-1)%LANES].demand_above;
-      assign excess    = {1'b0, supply} - {1'b0, demand};
-      assign shortfall = demand - supply;
-      assign tick      = {running_tag.group, 4'(i)};
+      // Demand at lane i excludes the buys below it, at lanes 0 to i-1
+      if (i == 0) begin : g_first
+        assign demand    = demand_in;
+        assign excess    = excess_in + {1'b0, group_prefix[i].sell};
+        assign shortfall = shortfall_in[VOLUME_BITS-1:0] + ~group_prefix[i].sell;
+      end else begin : g_later
+        balance_save_t excess_lane;
+        balance_save_t shortfall_lane;
+
+        assign excess_lane    = balance_save(excess_in, {1'b0, group_prefix[i].sell}, {1'b0, group_prefix[i-1].buy}, 1'b0);
+        assign shortfall_lane = balance_save(shortfall_in, ~{1'b0, group_prefix[i].sell}, ~{1'b0, group_prefix[i-1].buy}, 1'b1);
+        assign demand         = demand_in - group_prefix[i-1].buy;
+        assign excess         = excess_lane.sum + excess_lane.carry;
+        assign shortfall      = shortfall_lane.sum[VOLUME_BITS-1:0] + shortfall_lane.carry[VOLUME_BITS-1:0];
+      end
+      assign supply = supply_in + group_prefix[i].sell;
+      assign tick   = {sum_tag.group, 4'(i)};
 
       assign tick_next[i].rank.volume    = excess[VOLUME_BITS] ? supply : demand;
       assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall : excess[VOLUME_BITS-1:0];
       assign tick_next[i].rank.distance  = (tick >= reference_tick) ? tick - reference_tick : reference_tick - tick;
       assign tick_next[i].supply_short   = excess[VOLUME_BITS];
       assign tick_next[i].tick           = tick;
-      assign tick_next[i].buy_count      = running[i].buy_count;
-      assign tick_next[i].sell_count     = running[i].sell_count;
+      assign tick_next[i].buy_count      = group_prefix[i].buy_count;
+      assign tick_next[i].sell_count     = group_prefix[i].sell_count;
     end
   endgenerate
 
@@ -459,7 +504,7 @@ module uncross_engine
     if (rst) begin
       tick_tag <= '0;
     end else begin
-      tick_tag <= running_tag;
+      tick_tag <= sum_tag;
     end
   end
 
@@ -628,8 +673,8 @@ module uncross_engine
     out_record.share_sell <= close_span.best.rank.volume - close_span.low.outside;
     out_record.share_buy  <= close_span.best.rank.volume - demand_beyond;
     out_record.price      <= slot_base[close_slot] + {18'd0, close_span.best.tick};
-    out_record.buy_count  <= close_span.best.buy_count;
-    out_record.sell_count <= close_span.best.sell_count;
+    out_record.buy_count  <= {{(8-COUNT_BITS){1'b0}}, close_span.best.buy_count};
+    out_record.sell_count <= {{(8-COUNT_BITS){1'b0}}, close_span.best.sell_count};
   end
 
   always_ff @(posedge clk) begin
@@ -654,11 +699,15 @@ module uncross_engine
   close_spacing : assert property (@(posedge clk)
     rst || !close_valid || (close_delay[2:0] == 3'd0));
 
-  // Ladder aggregates of one batch stay below 2^22
+  // Ladder aggregates of one batch stay below 2^22 and its counts at most
+  // RING_RECORDS
   generate
     for (genvar b = 0; b < BANKS; b++) begin : g_width
       aggregate_width : assert property (@(posedge clk)
         rst || !beat_valid || ((bank_rd_data[b][63:62] == 2'd0) && (bank_rd_data[b][39:38] == 2'd0)));
+
+      count_width : assert property (@(posedge clk)
+        rst || !beat_valid || ((bank_rd_data[b][15:8] <= 8'(RING_RECORDS)) && (bank_rd_data[b][7:0] <= 8'(RING_RECORDS))));
     end
   endgenerate
 

@@ -240,10 +240,10 @@ module fba_slice_tb;
     sampled_low = !rst_n;
 
     // Reset and ladder sweep. The outputs seen now meet the coming edge,
-    // which must find them low from edge 3 of a reset on, counting the
+    // which must find them low from edge 1 of a reset on, counting the
     // first edge that samples rst_n low as edge 0.
     reset_edges = sampled_low ? reset_edges + 1 : 0;
-    if (reset_edges >= 4)
+    if (reset_edges >= 2)
       if (ord_ready || ack_valid || fill_valid || res_valid)
         model.fail($sformatf("ready or valid high at edge %0d of a reset: ord_ready %b ack %b fill %b res %b",
                              reset_edges - 1, ord_ready, ack_valid, fill_valid, res_valid));
@@ -365,8 +365,8 @@ module fba_slice_tb;
     end
     ord_taken = 1'b0;
 
-    // Transfers at the coming edge. One on the first two edges of a reset is
-    // void, so the packet is gone and the records belong to discarded state.
+    // Transfers at the coming edge. One on edge 0 of a reset is void, so the
+    // packet is gone and the records belong to discarded state.
     edge_high = rst_drive;
     if (!edge_high && ord_valid && ord_ready) begin
       ord_taken = 1'b1;
@@ -573,7 +573,85 @@ module fba_slice_tb;
         step();
       end
     end
+    quiesce();
+    close_storm();
+    clear_race();
     drain();
+  endtask
+
+  // Stop every timer and wait until every batch is checked.
+  task automatic quiesce();
+    int limit;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      if (model.enabled[i]) send(make_enable(i, next_tag(), 1'b0));
+    wait_acks();
+    limit = model.length_ceiling + 3000;
+    while (model.open_work() > 0) begin
+      step();
+      if (--limit == 0) bench_fail("quiesce timed out");
+    end
+    run(40);
+  endtask
+
+  // Batches of 16 cycles on instruments that share ladder banks and differ
+  // in bits 4 and 5, with an order offered in every cycle. Closes then come
+  // back to back, repeat closes find their own clears still pending, and
+  // updates and write-backs meet those clears. The ticks are picked so that
+  // each order lands in ladder bank 4, 7 or 12 (bank = tick + instrument,
+  // modulo 16) and in any of the four words of that bank.
+  task automatic close_storm();
+    int members [8] = '{3, 19, 35, 51, 0, 16, 12, 28};
+    int banks   [3] = '{4, 7, 12};
+    int count;
+    for (int n = 0; n < 8; n++) configure(members[n], default_base(members[n]), 31, 31);
+    send(make_range(next_tag(), 16, 16));
+    wait_acks();
+    for (int round = 0; round < 4; round++) begin
+      count = (round == 0) ? 4 : 8;
+      for (int n = 0; n < count; n++)
+        send(make_enable(members[(round == 3) ? 7 - n : n], next_tag(), 1'b1));
+      repeat (2500) begin
+        if (tx_queue.size() < 2) begin
+          int i;
+          int tick;
+          i    = members[(round == 2 && chance(60)) ? 0 : random_range(0, count - 1)];
+          tick = (banks[random_range(0, 2)] - i + 64) % 16 + 16 * random_range(0, 3);
+          send(order_at(i, random_range(0, 1), tick, random_range(1, 400)));
+        end
+        step();
+      end
+      quiesce();
+    end
+  endtask
+
+  // Eight instruments enabled together close in a burst, so the last of
+  // them finds the older clear entries of every bank still waiting.
+  // Instrument 3 keeps cycling through the four words of one bank, so each
+  // order misses and writes back the word used two orders before while the
+  // clears of the burst drain. Sells at the lowest word cross the buys above.
+  task automatic clear_race();
+    int members [8] = '{19, 35, 51, 0, 16, 12, 28, 3};
+    int banks   [3] = '{12, 4, 7};
+    int turn;
+    for (int n = 0; n < 8; n++) configure(members[n], default_base(members[n]), 31, 31);
+    send(make_range(next_tag(), 100, 100));
+    wait_acks();
+    turn = 0;
+    foreach (banks[b]) begin
+      for (int n = 0; n < 8; n++) send(make_enable(members[n], next_tag(), 1'b1));
+      repeat (1200) begin
+        if (tx_queue.size() < 2) begin
+          int group;
+          int tick;
+          group = turn % 4;
+          tick  = (banks[b] - 3 + 16) % 16 + 16 * group;
+          send(order_at(3, group == 0, tick, random_range(20, 200)));
+          turn++;
+        end
+        step();
+      end
+      quiesce();
+    end
   endtask
 
   // ==========================================================================
@@ -1015,6 +1093,7 @@ module fba_slice_tb;
 
   task automatic test_resets();
     int lengths [4] = '{16, 16, 23, 16};
+    for (int i = 8; i < INSTRUMENTS; i++) send(make_table(i, next_tag(), default_base(i), 8));
     for (int round = 0; round < 4; round++) begin
       send(make_range(next_tag(), 60, 100));
       for (int i = 0; i < 8; i++) configure(i, default_base(i), 8, random_range(10, 50));
@@ -1035,6 +1114,13 @@ module fba_slice_tb;
       rst_drive = 1;
       set_ready(100, 100, 100);
       wait_sweep();
+      wait_acks();
+
+      // Tables written before the reset count as unwritten
+      for (int i = 0; i < INSTRUMENTS; i++) begin
+        send(make_order(i, next_tag(), 1'b1, model.base[i] + 24'd32, 16'd10));
+        send(make_enable(i, next_tag(), 1'b1));
+      end
       wait_acks();
     end
 
