@@ -43,8 +43,17 @@ signoff_only() {
   [ "$status" -eq 0 ] && verdict "$out/report.json"
 }
 
-step "documents" python3 -m docutils --halt=warning doc/interface.rst /dev/null
+documents() {
+  local file
+  for file in doc/*.rst runs/*.rst; do
+    python3 -m docutils --halt=warning "$file" /dev/null || return 1
+  done
+}
+
+step "documents" documents
 step "function" signoff_only build/signoff/ci_function --only lock,design,bench,mutants
+step "flow through global placement" make ci-place
+step "early sign-off" signoff_only build/signoff/ci_early --early build/flow/results/asap7/fba_slice/base/3_3_place_gp.odb
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
