@@ -9,9 +9,10 @@ Traunsee-FBA slice: design review
 Before design work the plan of the slice was reviewed by reading, in one
 round, for faults in normal operation, at limits, in error and mode changes,
 and against its budgets. A second review of the plan, also by reading, worked
-five further cases through it. Nothing was run in either review. Every
-finding of section 1 held for the plan as reviewed, and its fix is now part
-of *Traunsee-FBA slice: specification*.
+five further cases through it. The changes made during integration were
+reviewed by reading in the same way (section 3). Nothing was run in any of
+these reviews. Every finding of section 1 held for the plan as reviewed, and
+its fix is now part of *Traunsee-FBA slice: specification*.
 
 1. Findings
 ===========
@@ -115,9 +116,8 @@ S5    The lit reference is held in the instrument     serious   The reference is
 During integration the testbench found the faults given in the following
 table in the design as first built. Each was fixed by a change of the
 architecture that the specification now describes, together with the
-revised reset and latency sections of the port interface. These changes get
-the same review by reading as the plan. That review is in progress, and its
-findings follow the rows below when it ends.
+revised reset and latency sections of the port interface. These changes got
+the same review by reading as the plan, and its findings are in section 3.
 
 ====  ==============================================  ========  ==============================================  ======================
 ID    Failing case                                    Severity  Fix                                             Covered by
@@ -147,7 +147,73 @@ I5    P2 waited for every log append that needed a    serious   A four-entry app
       orders per 1,000 cycles.                                  word (section 3.4).
 ====  ==============================================  ========  ==============================================  ======================
 
-3. Coverage
+3. Review of the changes
+========================
+
+The changes of section 2 were reviewed by reading the port interface and the
+specification as they then stood. The RTL and the testbench were not read
+in that review. The findings are given in the following table, with their
+status against the committed RTL and the current port interface. Severity
+is judged as in section 1.
+
+====  ==============================================  ========  ==============================================  ========  ======================
+ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
+====  ==============================================  ========  ==============================================  ========  ======================
+C1    On-time closes four cycles apart (seven         serious   None. A bound on the wait of the P2 order was   Open      No bench case
+      instruments at a batch length of 28, each                 tried and taken out, because a close in the
+      close merging into its own pending-clear                  rate_mix run then missed the latency bound,
+      entry) keep ``upd_ready`` low in every bank.              with its result 122 cycles after expiry.
+      The order turn applies only to late closes,               Listed in the specification, section 11.
+      so the order at P2 never issues and only a
+      reset ends the pattern.
+C2    A stale queue entry ahead of a close costs the  serious   None yet. Lateness could be judged from the     Open      No bench case
+      head register one cycle. The close reaches                expiry against the previous grant, or a stale
+      the head after its expiry and is marked late              entry dropped on its way into the head.
+      with no other close waiting, an order miss                Listed in the specification, section 11.
+      takes its turn, and the result comes 23
+      cycles after expiry.
+C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      No bench run drives a
+      capacity. A restarted instrument re-expires               wait in the expired set, so capacity is no                restart while the
+      while its old entry waits, repeated restarts              longer at risk. The port interface, section               close is presented
+      add entries to a fixed queue, and a restart               10, now promises expiry order only among
+      can apply while the instrument's close is                 closes from one expiry cycle. A restart that
+      presented.                                                applies while the close is presented has no
+                                                                outcome in the port interface yet.
+C4    Closes of eight instruments four cycles apart   serious   None. Recorded as a known limitation in the     Open      No bench run reaches
+      fill every bank's pending-clear store. A                  specification, section 11. One pending bit                it. close_pairs drives
+      ninth close waits for zero writes, and its                per ladder word would remove it.                          five closes four
+      result comes 24 cycles after expiry with all                                                                        cycles apart
+      four conditions of the port interface,
+      section 9, met. A repeat close that would
+      merge waits in the same way.
+C5    A late close behind an order that cannot        minor     Documentation. The hold reasons of the port     Open      No bench case
+      issue while ``ack_ready`` holds the ack FIFO              interface, section 7.1, and the order turn of
+      full was read as waiting for that order, a                the specification, section 2.2, must agree.
+      hold that the port interface does not list.
+      No data is lost.
+C6    ``fill_valid`` and ``res_valid`` were cleared   minor     The east port valids take ``rst_n`` straight    Fixed     resets, which requires
+      by the unit reset at edge 2, so the east                  from the pin and clear at edge 0                          the four port signals
+      ports could transfer on edge 2 of a reset                 (specification, section 7.2).                             low from edge 1
+      while the logic behind them was in reset.
+C7    The result-queue change was stated with a       minor     The design has ``RESULT_DEPTH`` 4 and           Resolved  backpressure, and the
+      depth of 6 and the specification gave 8. A                ``RESULT_DEPTH + 1`` = 5 result credits,                  result queue's overflow
+      queue shallower than the credits admit                    because the res port register counts as a                 assertion in every run
+      overflows while ``res_ready`` is low.                     slot (specification, section 2.5).
+C8    The latency requirement's only condition is     minor     None in the design. The narrowing is recorded   Open      None. The bench holds
+      that no other close is waiting. Conditions 3              as a deviation in the specification, section              latency to the bound
+      and 4 of the port interface, section 9,                   5.4. Dropping condition 4 needs a close to                only under the port
+      narrow it: with ``fill_ready`` low, a close               issue before its previous batch is allocated.             interface conditions
+      waits for its previous batch's allocation
+      while no other close waits.
+====  ==============================================  ========  ==============================================  ========  ======================
+
+Rows C2 and C5 were traced on the specification's wording of the order
+turn. In the committed RTL the turn only keeps a late close from holding
+P2, and a late close issues as soon as every bank's ``close_ready`` is high
+(specification, section 2.2). A bench case is needed to show whether either
+arises as traced.
+
+4. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs
@@ -156,8 +222,12 @@ needs. It records no result, because the bench and the sign-off runs record
 their own.
 
 Two cases that hold a close beyond its latency budget were found while the
-budgets of the specification were derived, after both reviews. A full
-outcome queue is now a condition of the latency bound in the port
+budgets of the specification were derived, after the reviews of the plan. A
+full outcome queue is now a condition of the latency bound in the port
 interface, section 9. The other case, a run of closes that fills the
-pending-clear entries, is narrowed by row I4 and remains in the
-specification, section 11.
+pending-clear entries, is narrowed by row I4, is row C4 of section 3 and
+remains in the specification, section 11.
+
+Rows C1, C2, C4, C5 and C8 and the open part of row C3 have no bench case.
+The testbench holds the latency bound only under the conditions of the port
+interface, section 9, and no run drives the patterns of rows C1, C2 and C4.

@@ -50,11 +50,14 @@ Ladder banks            16      One tick lane per bank at uncross width 16
 Order logs              4       Four words of a ring read per cycle
 Ring records            64      16 words of four 64-bit records
 Uncross width           16      Ticks per cycle (``UNCROSS_WIDTH``)
-Close queue             64      One entry per instrument, plus the head register
-Result queue            8       ``RESULT_DEPTH``, plus the res port register
+Close queue             16      Ring behind the head register, overflow waits
+                                in the expired set
+Ack FIFO                2       Plus the ack port register
+Result queue            4       ``RESULT_DEPTH``, plus the res port register
+Result credits          5       ``RESULT_DEPTH + 1``, the port register is a slot
 Outcome queue           8       ``OUTCOME_DEPTH``
 Credit counters         4 bit   ``CREDIT_BITS``, counts up to 15
-Fill queue              8       Plus the fill port register
+Fill queue              4       Plus the fill port register
 Append queue            4       Per order log
 Pending clears          8       Per ladder bank, one per instrument
 Cache entries           2       Per ladder bank
@@ -66,7 +69,8 @@ Imbalance               23 bit  Signed difference of two 22-bit sums
 
 Because a ring holds 64 records, a batch holds at most 64 orders, so the
 22-bit volume, total and share fields can't overflow and the 8-bit order
-counts of a ladder word reach at most 64.
+counts of a ladder word reach at most 64. The uncross engine therefore
+carries the counts in 7 bits and pads them to 8 in the outcome.
 
 2. Units and pipeline
 =====================
@@ -133,12 +137,15 @@ The sequencer follows these rules.
   ``close_ready``, P2 issues no order. This bounds the close's wait for
   update misses in flight (section 5.2). A close that waits for a credit does
   not hold orders, so they keep joining the open batch.
-- After every close issue the order at P2 gets one turn (``order_turn``).
-  A late close (section 2.3) does not hold P2 until that order has issued,
-  or until P2 holds no order. A close that is not late always holds P2.
-  Without the turn, closes that follow each other every four cycles keep
-  every bank busy with reads and clear writes, and the order at P2 could
-  wait indefinitely.
+- After every close issue the order at P2 gets one turn (``order_turn``),
+  which ends when that order issues or when P2 holds no order. During the
+  turn a late close (section 2.3) that waits for ``close_ready`` does not
+  hold P2, so the order issues as soon as its bank is ready. The late close
+  itself still issues as soon as every bank's ``close_ready`` is high, and
+  the turn never delays it. A close that is not late always holds P2.
+  The turn ends the livelock in which a backlog of closes keeps every
+  pending-clear store full and the waiting close holds P2 for good. It does
+  not help when on-time closes come four cycles apart (section 11).
 - In the cycle in which a close issues, P2 issues nothing and P0 takes no
   packet, because the close uses the slot, the table port and the timer's
   single length draw.
@@ -147,8 +154,8 @@ The sequencer follows these rules.
 ---------------
 
 The timer presents the close at the head of its close queue (``close_req``),
-and closes issue in the order in which their timers expired (section 2.7).
-The close issues in cycle T when all of the following hold:
+and closes issue in the order of the queue (section 2.7). The close issues
+in cycle T when all of the following hold:
 
 1. no close read is in progress beyond cycle T, that is, the previous close
    issued in T-4 or earlier;
@@ -157,13 +164,21 @@ The close issues in cycle T when all of the following hold:
 4. the instrument's previous batch is allocated. The timer does not present
    the head until it is, and every close behind the head waits with it.
 
+Every term of the issue decision is a register, so the decision is one
+AND of flags. ``close_req`` and ``close_req_late`` come registered from
+the timer, and ``close_ready`` from every bank. The first condition is a
+flag registered from the issue history of the three cycles before T. The
+credit flags are registered from the next values of the credit counters,
+so a credit returned in one cycle can be used in the next.
+
 The timer marks a request as late (``close_req_late``) when it reached the
-head of the queue after its expiry cycle, which happens only when an earlier
-close was still waiting. A close that meets the first condition of the port
-interface, section 9, is therefore never late. Lateness is judged on 7-bit
-times, so a close that waited near a multiple of 128 cycles can be taken as
-on time. It then holds P2 while it waits for the banks, which costs at most
-one order its turn.
+head of the queue after its expiry cycle. That normally means an earlier
+close was still waiting. A stale queue entry ahead of the close also costs
+the head register one cycle, and the close is then marked late although no
+other close waits (section 11). Lateness is judged on 7-bit times, so a
+close that waited near a multiple of 128 cycles can be taken as on time. It
+then holds P2 while it waits for the banks, which costs at most one order
+its turn.
 
 On issue the sequencer returns ``close_grant`` to the timer, broadcasts
 ``close_valid`` and ``close_instrument`` to the banks and sends the close
@@ -202,23 +217,24 @@ held. The credits are given in the following table.
 =========  =====  ===========================================  ==========================
 Credit     Count  Returned when                                Round trip, res_ready high
 =========  =====  ===========================================  ==========================
-Result     8      ``res_pop``, the cycle after the result is   18 cycles
+Result     5      ``res_pop``, the cycle after the result is   18 cycles
                   taken at the res port
 Outcome    8      ``outcome_pop``, when allocation frees the   Depends on batch size
                   outcome entry
 =========  =====  ===========================================  ==========================
 
-Both counters start at their depth of 8, so they are ``CREDIT_BITS`` (4)
-wide.
+The result counter starts at 5 and the outcome counter at 8, both
+``CREDIT_BITS`` (4) wide.
 
 A result credit is taken in T, the result is written to the result queue at
 the end of T+14 and reaches the port in T+16 (section 5.1), ``res_pop`` is
 registered in T+17 and the credit can be used again in T+18. Closes are at
 least four cycles apart, so at most five results are in flight with
-``res_ready`` high, and a close never waits for a result credit. The depth
-is 8 rather than the 5 that this needs, so that the queue pointers wrap
-without a modulo. The queue's eight entries and the port register hold every
-result that a credit admits.
+``res_ready`` high, and a close never waits for a result credit. The five
+credits are ``RESULT_DEPTH + 1``, because the res port register holds one
+result beyond the four queue entries. The queue and the port register
+therefore hold every result that a credit admits, also while ``res_ready``
+is low.
 
 An outcome entry is held from T until allocation has finished the batch.
 Allocation gives one fill per cycle, so a batch of n orders holds the
@@ -266,26 +282,39 @@ stored expiry allows for that delay. Lengths stay below 4,096 cycles, so a
 12-bit match can't come early. The low seven bits of the expiry time are
 the close stamp (port interface, section 7.1).
 
-Expired instruments enter a close queue, one per cycle, in this order:
+The close queue is a 16-entry ring behind a head register, and the close
+request is registered from the head. Expired instruments enter it one per
+cycle. Instruments that expired in an earlier cycle and are not queued yet
+(the expired set) go first, and only when that set is empty does an
+instrument that expires in this cycle enter. Within either group the lowest
+instrument index goes first. An instrument that finds the ring full stays
+in the expired set, so the ring needs far fewer entries than there are
+instruments.
 
-1. instruments that expired in an earlier cycle and are not queued yet;
-2. instruments that expire in this cycle;
-3. the lowest instrument index first among equals.
+Closes therefore leave in expiry order while the waiting closes come from
+one expiry cycle, which is the case for every close that meets the
+conditions of the port interface, section 9. Once the expired set holds
+instruments of several expiry cycles, it drains by index alone, and a close
+can pass one that expired a few cycles earlier. The port interface,
+section 10, allows exactly this. It leaves free the order between closes
+whose timers expire in one cycle, so verification must not depend on the
+lowest-index rule.
 
-The queue is a 64-entry ring behind a head register, and the close request
-is registered from the head. The match is taken three cycles before the
-expiry, so the request rises in the expiry cycle itself and a close that
-finds the sequencer free issues in that cycle. A head whose previous batch
-is not allocated is not presented, and every close behind it waits. The
-request drops for one cycle after each grant, which costs nothing because
-closes are at least four cycles apart. At ``close_grant`` the timer reloads
-with a new length if the instrument is enabled, and stops otherwise.
+The match is taken three cycles before the expiry, so the request rises in
+the expiry cycle itself and a close that finds the sequencer free issues in
+that cycle. A head whose previous batch is not allocated is not presented,
+and every close behind it waits. The timer takes ``close_grant`` one cycle
+after the close issues, so that the issue logic in the sequencer does not
+reach the queue. The head keeps the granted instrument until then, and the
+request stays low for two cycles after each grant, which costs nothing
+because closes are at least four cycles apart. At the grant the timer
+reloads with a new length if the instrument is enabled, and stops otherwise.
 
 An ENABLE that restarts an expired timer (port interface, section 3.3)
-leaves its queue entry stale, and the entry is dropped when it reaches the
-head. The port interface leaves free the order between closes whose timers
-expire in one cycle, so verification must not depend on the lowest-index
-rule.
+clears the instrument's queued flag and leaves its queue entry stale. The
+head drops a stale entry one cycle after loading it, and the request of a
+head whose instrument restarts is withdrawn from the cycle after the
+restart.
 
 Lengths come from a 32-bit Galois LFSR with taps ``0x80200003``. The register
 shifts right and is XORed with the taps when bit 0 was 1. A draw uses the
@@ -364,12 +393,15 @@ base       [23:0]       Base price
 ---------------
 
 Each bank keeps a two-entry write-back cache of ladder words, a store of eight
-pending clears ``{instrument, mask[3:0]}`` kept in age order, and an output
-register. An update that hits a cached word adds into it in one cycle. This
-add and bypass select form the bank's update loop and must stay in one
-cycle, and a bank takes one hit per cycle. An update that misses passes four
-states, given in the following table, and the bank takes no other update
-until the last of them, so a bank takes at most one miss in four cycles.
+pending clears ``{instrument, mask[3:0]}`` and an output register. An update
+that hits a cached word is registered with its entry, side and quantity, and
+is added into the entry in the following cycle. The add therefore sees only
+registers, and the update port bus stays off its carry path. A bank takes
+one hit per cycle, and a hit in the cycle after another on the same word adds
+into the sum that the first has just written. An update that misses passes
+four states, given in the following table, and the bank takes no other
+update until the last of them, so a bank takes at most one miss in four
+cycles.
 
 =====  ==============================================================
 Cycle  Miss state
@@ -398,9 +430,14 @@ groups of the instrument. A bank holds at most one entry per instrument, and a
 close of an instrument that still has an entry merges into it and sets its
 mask again. The close reads use the mask that the entry held before the
 merge. SRAM cycles that no sweep, close read, miss read or write-back uses
-write zero for the oldest entry, lowest group first, one word per cycle, and
+write zero for one waiting entry, lowest group first, one word per cycle, and
 an entry is free when its mask is empty. A close needs a free entry in every
 bank even when it would merge.
+
+The store keeps no age matrix. A rotating pointer marks the entry after the
+newest allocation, and both the next free entry and the next entry to drain
+are found in ring order from it. The oldest clear therefore drains first,
+except where a merge or a cancelled clear has bent the order.
 
 A write-back of a word whose clear is pending cancels that clear in the same
 cycle, because the SRAM then holds the word's newest value. A word that enters
@@ -483,6 +520,11 @@ each tick the engine forms the volume ``min(S, D)``, the imbalance ``S - D``
 and the distance to the reference, then keeps the best tick by the keys of
 the port interface, section 5.1.
 
+The running sums are formed in carry-save steps ahead of one carry-propagate
+adder per lane. Supply less demand is carried as a running value of its own,
+once for each sign, so that no lane subtracts two full sums in series. Order
+counts are carried in 7 bits (section 1.2).
+
 Volume is non-decreasing and then non-increasing over the ticks, because
 supply only rises and demand only falls, so the ticks of greatest volume form
 one run. The engine reports its first tick ``lo`` and last tick ``hi``. Its
@@ -516,6 +558,11 @@ masked. For tier t of a side with share A and per-tier totals Q, the amount
 available to the tier is::
 
     avail(t) = min(Q(t), max(0, A - (Q(t+1) + ... + Q(3))))
+
+Pass 1 beats pass through the pass-2 buffer, one per cycle, so the tick
+compares and the per-tier sums fall in separate cycles. The per-tier sums
+are kept as carry-save pairs, and each remainder is formed from a pair with
+one parallel-prefix adder.
 
 Pass 2 reads the words again and gives each record its fill in ring order.
 Asks below ``lo`` and bids above ``hi`` fill in full. A record at its side's
@@ -559,8 +606,10 @@ Total                                            19
 
 Without a wait the result is at the port 16 cycles after expiry. A close that
 expires just after another has issued waits at most three cycles, which gives
-19 cycles against the bound of 21. The two spare cycles are for bus stations
-that the routed design proves necessary. Any further station must be paid
+19 cycles against the bound of 21. The two spare cycles are for bus stations.
+One of them is planned for the stations of the update bus and the close
+broadcast (section 9.4), which bring the result to the port 17 cycles after
+issue and at most 20 after expiry. Any further station must be paid
 for by removing a stage of arithmetic. At uncross width 8 the reads and the
 worst wait each grow by four cycles, to 27 cycles against a bound of 25, so
 width 8 is accepted only with a budget that closes.
@@ -575,7 +624,7 @@ The three-cycle wait covers the following cases.
   miss taken in E-1 adds in E+2, so the close issues in E+2 at the latest,
   because P2 issues no order while the close waits for the banks. No miss starts while a close
   reads, so the two waits do not add.
-- With eight result credits and ``res_ready`` high, a close never waits for
+- With five result credits and ``res_ready`` high, a close never waits for
   a result credit (section 2.5).
 - A close that is not late keeps its hold on P2 (section 2.2), so the order
   turn never adds to its wait.
@@ -592,8 +641,28 @@ orders offered every cycle) measures the latency of every close that met the
 conditions of the port interface, section 9. Over 617 such closes the
 greatest latency was 17 cycles (``close_to_result_max_cycles``), so no close
 waited more than one cycle. The run was the sign-off bench check on the
-current RTL, with all 12 testbench runs passing. Section 11 gives the case
-that can exceed the bound and that no run drives.
+current RTL, with all 12 testbench runs passing. Section 11 gives the cases
+that can exceed the bound, none of which a run drives.
+
+5.4 Deviation from the requirement
+----------------------------------
+
+The latency requirement of the slice bounds the result at 21 cycles whenever
+no other close is waiting. The port interface, section 9, states the bound
+under four conditions, and its third and fourth conditions narrow the
+requirement. This narrowing is a deviation from the requirement.
+
+For example, an instrument closes a batch of 20 orders while ``fill_ready``
+is held low for 60 cycles, and no other instrument is enabled. Its next
+batch expires 16 cycles later with no other close waiting, but the close is
+not presented until the previous batch is allocated (section 2.3), so the
+result comes more than 60 cycles after the expiry. The third condition
+follows from finite queues behind the uncross under unbounded east
+back-pressure. The fourth is not forced by the storage, because outcomes are
+allocated in close order and a second closed batch of one instrument would
+need only its own outcome entry and ring range. Letting a close issue while
+its instrument's previous batch waits for allocation would remove the
+fourth condition.
 
 6. Throughput
 =============
@@ -756,9 +825,12 @@ Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 ``rst_n`` is the only reset. It is timed like a west input and reaches the
 units through exactly two register stages, one at the west edge and one per
 unit, so every flop is cleared at edge 2 of a reset (edges numbered as in the
-port interface, section 2). The west port registers (``ord_ready`` and the
-acknowledge port) also take ``rst_n`` straight from the pin and are cleared
-at edge 0. The close time counter relies on the depth of two, so the
+port interface, section 2). The port registers also take ``rst_n`` straight
+from the pin: ``ord_ready`` and the acknowledge port on the west edge, and
+``fill_valid`` and ``res_valid`` on the east edge. They are cleared at edge
+0, so the four port signals are low from edge 1 on, and no queue loads a
+port register while ``rst_n`` is low. The close time counter relies on the
+depth of two, so the
 tree must not gain a stage. Every reset is synchronous, and every macro
 clock gate is held open during reset. The minimum of 16 edges therefore
 covers the tree with a wide margin, because no pipeline needs more than its
@@ -802,11 +874,11 @@ on the east scan pins, with chain lengths within one flop of each other on
 each side. A chain of n flops loads in n shift cycles, 2.0 us for 400 at
 200 MHz. The scan insertion run records the flop count and chain lengths.
 
-The trial synthesis with ABC, made before the pending-clear store grew to
-eight entries, counted 16,125 flops, about 252 per chain. A count of the
-flops of the current RTL (Yosys elaboration with memories mapped to flops,
-before technology mapping) gives 26,642 flop bits, which is more than the
-25,600 that 64 chains of 400 hold. Section 11 lists this.
+A Yosys count of the committed RTL gives 24,029 flops, so the 64 chains hold
+at most 376 flops each, under the limit of 400. The count per unit is given
+in section 9.1. The RTL held 26,698 flops before its size was reduced, by
+smaller timer, ack, fill and result queues, the pending-clear pointer in
+place of an age matrix and 7-bit order counts in the uncross engine.
 
 9. Floorplan
 ============
@@ -828,20 +900,22 @@ against the 9,000 um2 first estimated. The main contributors are:
 - the uncross pipeline, whose stages carry 16 lanes of 22-bit sums;
 - the allocation engine's beat buffers and the log output registers.
 
-The flops of the current RTL split over the units as given in the following
-table, in round figures from the same elaboration count as section 8.
+These cell counts and areas come from RTL older than the current one. The
+flops of the committed RTL split over the units as given in the following
+table, from the Yosys count of section 8.
 
 =================  =======
 Unit               Flops
 =================  =======
-ladder_bank x 16   6,490
-uncross_engine     5,490
-ingress_parser     4,790
-order_log x 4      3,330
-allocation_engine  3,000
-batch_timer        1,800
-fill_egress        1,750
-Total              26,642
+ladder_bank x 16   5,520
+uncross_engine     5,348
+ingress_parser     4,716
+order_log x 4      3,352
+allocation_engine  2,622
+batch_timer        1,471
+fill_egress        978
+fba_slice (top)    22
+Total              24,029
 =================  =======
 
 The macro areas are given in the following table.
@@ -935,6 +1009,39 @@ outcome 154, log append 79, result 64, update 41), a quarter of the supply. The 
 mid-strip station only if the routed length needs one, and the station then
 counts in ``app_ready``.
 
+9.4 Timing at placement
+-----------------------
+
+The first placement of the flow was made on RTL that predates the current
+one, with the 64-entry close queue and close issue from unregistered
+conditions. Its timing report at the slow corner gave a setup WNS of
+-281 ps and a TNS of -593 ns, with 6,248 violating endpoints. The worst
+path groups are given in the following table.
+
+================================================  ==========
+Path group                                        Worst (ps)
+================================================  ==========
+Sequencer to timer, close issue to the queue      -281
+Sequencer to ladder banks, over the update bus    -252
+Timer to ladder banks, over the close broadcast   -224
+Uncross running sums                              -206
+================================================  ==========
+
+The current RTL registers every close-issue condition, lets the timer take
+the grant one cycle later, applies cache hits from registers and forms the
+uncross sums in carry-save steps. These changes are aimed at the groups of
+the table, but no placement of the current RTL has been recorded yet, so
+their effect has not been measured.
+
+The update bus and the close broadcast cross the strip from the west logic
+to the far bank columns in one cycle in both directions, the request out and
+``upd_ready`` and ``close_ready`` back. They need register stations near the
+bank columns. The stations add one cycle to the close path, so the result
+reaches the port 17 cycles after issue instead of 16 and at most 20 cycles
+after expiry, inside the budget of 21 (section 5.1). They also make each
+bank's ready flags lag by one cycle, which the sequencer must allow for.
+The stations are the next change to the design and are not built yet.
+
 10. Power and Vt
 ================
 
@@ -991,29 +1098,45 @@ The routed run records the SLVT share.
 11. Known limitations
 =====================
 
-The design as built misses the plan in the cases below.
+The design as built misses the plan in the cases below. No testbench run
+drives the first four.
 
+- **Latency conditions.** The third and fourth conditions of the port
+  interface, section 9, narrow the latency requirement, whose only
+  condition is that no other close is waiting. Section 5.4 records this as
+  a deviation.
 - **Pending clears after a run of closes.** Closes issued four cycles apart
   leave a bank no idle SRAM cycle, so closes of eight different instruments
-  fill its eight pending-clear entries. A close that expires in the cycle
-  after the eighth issues then waits for the eighth close's reads and for
-  four zero writes, and issues eight cycles after its expiry. Its result
-  arrives 24 cycles after expiry, although the conditions of the port
-  interface, section 9, can all hold when the eight batches are empty or
-  small. Merging a repeat close of one instrument into its entry removes the
-  case for fewer than nine different instruments. One pending bit per
-  ladder word (256 per bank) would remove it entirely. The close_pairs run
-  drives five closes four cycles apart, and no run drives nine.
-- **Scan chain length.** The current RTL holds about 26,640 flops (section
-  8), so 64 chains average about 416 flops, above the limit of 400. The
-  scan insertion run records the count after synthesis. The flop count
-  must come down below 25,600, or the chain count must change, which the
-  port interface, section 1, fixes at 64.
+  fill its eight pending-clear entries. A ninth close four cycles later
+  waits for the eighth close's reads and for four zero writes, issues eight
+  cycles after its expiry, and its result arrives 24 cycles after expiry
+  with every condition of the port interface, section 9, met. A repeat
+  close of one of the eight waits in the same way, because a close needs a
+  free entry even when it would merge (section 3.3). One pending bit per
+  ladder word (256 per bank) would remove the case. At the reset range,
+  eight closes four cycles apart can occur by chance among 64 instruments.
+  The close_pairs run drives five closes four cycles apart.
+- **Order starved by on-time closes.** On-time closes four cycles apart
+  keep ``upd_ready`` low in every bank, and a close that is not late holds
+  P2 (section 2.2). Seven instruments at a batch length of 28 cycles, each
+  close merging into its own pending-clear entry, keep this up for good, so
+  the order at P2 never issues and the packets behind it, a RANGE or ENABLE
+  meant to end the pattern included, wait until a reset. A bound on how long
+  the P2 order can wait was tried and taken out, because it made a close in
+  the rate_mix run miss the latency bound, with its result 122 cycles after
+  expiry.
+- **Late mark after a stale entry.** A stale queue entry (section 2.7)
+  costs the head register one cycle, so the close behind it can reach the
+  head after its expiry and be marked late with no other close waiting.
+  While it waits for ``close_ready`` it then does not hold P2, and an order
+  miss that issues in that time can delay it so that the result arrives 23
+  cycles after expiry. Judging lateness from the expiry against the previous grant, or
+  dropping a stale entry on its way into the head, would remove the case.
 - **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
   planned 50,000 (section 9.1), and the outline grows to match.
 - **Sustained rate.** Five of the seven measured mixes fall short of one
   order every two cycles (section 6.2).
 
-The earlier case of a full outcome queue holding a close is now a condition
-of the latency bound (port interface, section 9), so it is no longer a
-limitation. The outcome queue has eight entries.
+A full outcome queue holding a close is a condition of the latency bound
+(port interface, section 9) and not a limitation. The flop count fits the
+64 scan chains since the size reduction of section 8.

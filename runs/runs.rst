@@ -1,0 +1,19 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+=====================
+Traunsee-FBA: runs
+=====================
+
+Each implementation run of ``fba_slice`` is listed in the following table,
+with the stage it reached and its figures at the slow corner. Area is the
+standard-cell area without macros, taps or fill. A dash marks a figure that
+the stage does not produce. Each run that decided something has a record
+beside this table.
+
+======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
+Run     RTL                              Stage      WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)   Record
+======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
+place1  before the timing and size pass  placement  -281.2    -592.7      -12.5      -         -      26,288       2026-12-22_place1.rst
+======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
