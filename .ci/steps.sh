@@ -29,9 +29,9 @@ verdict() {
   python3 - "$report" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
-verdict = report.get("verdict", "")
+verdict = str(report.get("verdict", "")).upper().replace("SIGNOFF ", "")
 print("verdict:", verdict)
-sys.exit(0 if verdict in ("SIGNOFF PASS", "SIGNOFF PARTIAL", "SIGNOFF OPEN") else 1)
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
