@@ -37,3 +37,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains by the implementation flow"
+
+# Scan ports in functional mode sit on the west and east edges, so they take
+# the west budget, which the east scan ports' 450 ps also meets. The clock
+# pin is driven like every other west input.
+[[timing.port]]
+name      = ["scan_*", "clk"]
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
