@@ -16,4 +16,5 @@ beside this table.
 Run     RTL                              Stage      WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)   Record
 ======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
 place1  before the timing and size pass  placement  -281.2    -592.7      -12.5      -         -      26,288       2026-12-22_place1.rst
+place2  6a0ad07                          placement  -137.9    -484.6      -13.0      -         -      25,372       2026-12-22_place2.rst
 ======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================

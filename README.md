@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Placed layout, run place1](runs/place1_layout.png)
+![Placed layout, run place2](runs/place2_layout.png)
 
-*Placed layout of run place1: macros dark grey, cells coloured by unit
+*Placed layout of run place2: macros dark grey, cells coloured by unit
 (ingress orange, timer red, ladder banks blue, uncross purple, order logs
 green, allocation yellow, fill egress teal).*
 
@@ -23,28 +23,31 @@ and the flow through placement are in place. The full flow to GDS and the
 `signoff` run have not been made yet.
 
 The targets of the specification are compared with measured results in the
-following table. Testbench figures come from the sign-off bench check on the
-RTL of commit `6a0ad07` (unchanged since). Placement figures come from run
-place1, whose RTL predates that commit's timing and size pass.
+following table. All figures come from the RTL of commit `6a0ad07`, which is
+unchanged since: testbench figures from the sign-off bench check, and
+placement figures from run place2 (see `runs/runs.rst`).
 
-| Target                                  | Limit                   | Measured                          | Source                  | Met  |
-|-----------------------------------------|-------------------------|-----------------------------------|-------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -281 ps after placement       | place1                  | no   |
-| Sustained order rate                    | >= 500 per 1000 cycles  | 641                               | bench run `workload`    | yes  |
-| Close to result, no other close waiting | <= 21 cycles            | 17 (617 closes)                   | bench run `workload`    | yes  |
-| SLVT share                              | <= 28% of cells         | 2.2%                              | place1                  | yes  |
-| Scan chain length                       | <= 400 flops            | 376 by flop count (24,029 / 64)   | RTL of `6a0ad07`        | open |
-| Utilization at start                    | 50%                     | 51.2%                             | place1                  | yes  |
-| Outline                                 | 4:1, east-west          | 617.3 x 155.5 um (3.97:1)         | place1                  | yes  |
-| Size                                    | about 50,000 cells      | 192,492 cells                     | place1                  | no   |
-| Static IR drop                          | <= 3% per rail          | not run                           | -                       | open |
-| Mutants caught                          | 85% of 30, 70% of 20    | 80% and 95%                       | `signoff --only mutants`| no   |
-| Sign-off in both modes at both corners  | SIGNOFF PASS            | not run                           | -                       | open |
+| Target                                  | Limit                   | Measured                          | Source                   | Met  |
+|-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -137.9 ps after placement     | place2                   | no   |
+| Sustained order rate                    | >= 500 per 1000 cycles  | 641                               | bench run `workload`     | yes  |
+| Close to result, no other close waiting | <= 21 cycles            | 17 (617 closes)                   | bench run `workload`     | yes  |
+| SLVT share                              | <= 28% of cells         | 2.6%                              | place2                   | yes  |
+| Scan chain length                       | <= 400 flops            | 368 to 369                        | place2                   | yes  |
+| Utilization at start                    | 50%                     | 50.8%                             | place2                   | yes  |
+| Outline                                 | 4:1, east-west          | 619.1 x 153.4 um core (4.04:1)    | place2                   | yes  |
+| Size                                    | about 50,000 cells      | 186,102 cells                     | place2                   | no   |
+| Static IR drop                          | <= 3% per rail          | not run                           | -                        | open |
+| Mutants caught                          | 85% of 30, 70% of 20    | 80% and 95%                       | CI run of `ad0fbce`      | no   |
+| Sign-off in both modes at both corners  | SIGNOFF PASS            | not run                           | -                        | open |
 
-The chain length of place1 was 408 to 409 flops, over the limit. The size
-pass that followed cut the RTL to 24,029 flip-flops, which fits 376 per
-chain, but that RTL has not been placed yet. Open items stand in
-`signoff/pending` and in the specification's section on known limitations.
+The close-to-result figure counts only closes that meet the conditions of
+the port interface, section 9, which are narrower than the requirement's
+"no other close waiting". The specification records this as a deviation.
+Open items stand in `signoff/pending` and in the specification's section on
+known limitations. The next change is a set of register stations for the
+close broadcast and the update bus near the bank columns, which the timing
+of place2 calls for.
 
 ## Documents
 
