@@ -1029,9 +1029,22 @@ Uncross running sums                              -206
 
 The current RTL registers every close-issue condition, lets the timer take
 the grant one cycle later, applies cache hits from registers and forms the
-uncross sums in carry-save steps. These changes are aimed at the groups of
-the table, but no placement of the current RTL has been recorded yet, so
-their effect has not been measured.
+uncross sums in carry-save steps. Its placement (run place2) gave a setup WNS
+of -138 ps and a TNS of -485 ns at the slow corner, with 7,280 violating
+endpoints and 368 to 369 flops per scan chain. The worst groups of place2
+are given in the following table.
+
+================================================  ==========
+Path group                                        Worst (ps)
+================================================  ==========
+``fill_ready`` input through the fill queue       -138
+Uncross running sums                              -136
+Far bank ``close_ready`` to the P1 and P2 stalls  -132
+Timer to uncross                                  -124
+================================================  ==========
+
+The ``fill_ready`` input arrives 450 ps into the cycle and still passes the
+fill queue's load logic, so it needs a register at the port.
 
 The update bus and the close broadcast cross the strip from the west logic
 to the far bank columns in one cycle in both directions, the request out and
