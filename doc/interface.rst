@@ -64,13 +64,15 @@ clear the instrument tables (base price and band), which keep their contents
 but count as unwritten until a table packet writes them.
 
 Number the rising edges of a reset from edge 0, the first edge at which
-``rst_n`` is sampled low. The port registers take ``rst_n`` straight from
-its pin, and the rest of the slice takes it through a two-stage register
-tree. From edge 1 on, while ``rst_n`` stays low, and until the ladder sweep
-ends, the slice holds ``ord_ready``, ``ack_valid``, ``fill_valid`` and
-``res_valid`` low. A transfer on edge 0 of a reset is void: a packet taken
-then gets no acknowledge, and a record taken then belongs to the state that
-the reset discards. The sweep
+``rst_n`` is sampled low. The west port registers take ``rst_n`` straight
+from its pin, the east port registers take it after its first register, and
+the rest of the slice takes it through a two-stage register tree. While
+``rst_n`` stays low, and until the ladder sweep ends, the slice holds
+``ord_ready`` and ``ack_valid`` low from edge 1 on, and ``fill_valid`` and
+``res_valid`` low from edge 2 on. A transfer on edge 0 of a reset, or on
+edge 1 at the east ports, is void: a packet taken then gets no acknowledge,
+and a record taken then belongs to the state that the reset discards. The
+sweep
 writes zero to every ladder word. It starts when ``rst_n`` is sampled high and
 takes 256 cycles, so ``ord_ready`` first rises between 256 and 272 cycles after
 the first rising edge at which ``rst_n`` is sampled high. A packet offered in

@@ -825,13 +825,15 @@ Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 ``rst_n`` is the only reset. It is timed like a west input and reaches the
 units through exactly two register stages, one at the west edge and one per
 unit, so every flop is cleared at edge 2 of a reset (edges numbered as in the
-port interface, section 2). The port registers also take ``rst_n`` straight
-from the pin: ``ord_ready`` and the acknowledge port on the west edge, and
-``fill_valid`` and ``res_valid`` on the east edge. They are cleared at edge
-0, so the four port signals are low from edge 1 on, and no queue loads a
-port register while ``rst_n`` is low. The close time counter relies on the
-depth of two, so the
-tree must not gain a stage. Every reset is synchronous, and every macro
+port interface, section 2). The west port registers (``ord_ready`` and the acknowledge port) also take
+``rst_n`` straight from the pin and are cleared at edge 0. The east port
+registers (``fill_valid`` and ``res_valid``) take it from the first register
+of the tree and are cleared at edge 1, because the raw pin has too little of
+the cycle left for the trip across the die. No queue loads a port register
+while its reset is asserted. The close time counter relies on the depth of
+two, so the tree must not gain a stage. Synthesis merges the equal registers
+of the tree into one flop, so the fan-out is left to the buffer tree of the
+flow until keep attributes are added. Every reset is synchronous, and every macro
 clock gate is held open during reset. The minimum of 16 edges therefore
 covers the tree with a wide margin, because no pipeline needs more than its
 own reset edge to clear.
@@ -1037,14 +1039,16 @@ are given in the following table.
 ================================================  ==========
 Path group                                        Worst (ps)
 ================================================  ==========
-``fill_ready`` input through the fill queue       -138
+``rst_n`` pin into the fill egress                -138
 Uncross running sums                              -136
 Far bank ``close_ready`` to the P1 and P2 stalls  -132
 Timer to uncross                                  -124
 ================================================  ==========
 
-The ``fill_ready`` input arrives 450 ps into the cycle and still passes the
-fill queue's load logic, so it needs a register at the port.
+The ``rst_n`` path came from the fill egress taking the raw pin into the
+load enables of its port registers. The east port registers now take the
+reset from its first register at the west edge, which place2 does not
+include.
 
 The update bus and the close broadcast cross the strip from the west logic
 to the far bank columns in one cycle in both directions, the request out and

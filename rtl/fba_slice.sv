@@ -334,7 +334,7 @@ module fba_slice
   fill_egress u_egress (
     .clk         (clk),
     .rst         (rst_egress),
-    .rst_n       (rst_n),
+    .rst_n       (~rst_west),
     .fill_push   (fill_push),
     .fill_record (fill_record),
     .fill_room   (fill_room),

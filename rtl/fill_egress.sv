@@ -30,9 +30,10 @@ module fill_egress
 
   localparam int FILL_DEPTH     = 4;
 
-  // The east port registers also take the chip reset straight from its pin,
-  // so that fill_valid and res_valid fall at the first edge that samples
-  // rst_n low rather than after the reset tree.
+  // The east port registers also take the chip reset from its first
+  // register at the west edge, so that fill_valid and res_valid fall one
+  // edge after rst_n is sampled low rather than after the reset tree. The
+  // raw pin would leave too little of the cycle for the trip across the die.
   logic port_reset;
 
   assign port_reset = rst | ~rst_n;

@@ -73,10 +73,12 @@ and P2, which fan out to the log append queues, the table address and the
 other banks, so a wire across half the strip lies in front of a wide enable
 tree. This is the round trip that the specification's section on wide buses
 says needs register stations near the bank columns. The uncross running sums
-(``excess_in`` to the per-quad entries) are still 28 levels deep. The path
-from the ``fill_ready`` input through the fill queue to ``fill_data`` spends
-the east budget of 450 ps before any logic, so ``fill_ready`` needs a
-register at the port.
+(``excess_in`` to the per-quad entries) are still 28 levels deep. The worst path
+starts at the ``rst_n`` pin. The fill egress took the raw pin into the load
+enables of its port registers, so the 400 ps west input budget and a wire
+across the whole die came before the logic. The east port registers now
+take the reset from its first register instead, which this run does not
+include.
 
 The worst slack halved, but more endpoints fail by small amounts, which
 points at the same wide enables rather than at single long paths.
@@ -85,9 +87,10 @@ points at the same wide enables rather than at single long paths.
 =======
 
 Register stations for the close broadcast and the update bus near the bank
-columns, a registered ``fill_ready``, and one more stage in the uncross sums
-(the latency budget has one spare cycle). These are RTL changes and are not
-made yet.
+columns, and one more stage in the uncross sums (the latency budget has one
+spare cycle). These are RTL changes and are not made yet. Synthesis also
+merges the registers of the reset tree into one flop, which needs keep
+attributes if the tree is to survive.
 
 5. Not checked
 ==============

@@ -15,19 +15,26 @@ read_sdc $project/constraints/fba_slice_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Unit of a register or cell: the first level of its name, with the
-# generate index of banks and logs kept
+# Unit of a register pin: the first level of its name, with the generate
+# index of banks and logs kept, or port for a top-level port
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
+  if {[string first / $name] < 0} {
+    return port
+  }
   if {[regexp {^(g_bank\[[0-9]+\]|g_log\[[0-9]+\]|u_[a-z_]+)\.} $name -> unit]} {
     return $unit
   }
   return top
 }
 
-# Register name without its bit index and the cell suffix from synthesis
+# Register or port name without its bit index and the cell suffix from
+# synthesis
 proc register_of {pin_name} {
-  set name [string map {\\ {}} [file dirname [string map {/ /} $pin_name]]]
+  set name [string map {\\ {}} $pin_name]
+  if {[string first / $name] >= 0} {
+    set name [file dirname $name]
+  }
   regsub {\$_[A-Z0-9_]+_$} $name {} name
   while {[regsub {\[[0-9]+\]$} $name {} name]} {}
   return $name

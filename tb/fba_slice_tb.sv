@@ -240,11 +240,11 @@ module fba_slice_tb;
     sampled_low = !rst_n;
 
     // Reset and ladder sweep. The outputs seen now meet the coming edge,
-    // which must find them low from edge 1 of a reset on, counting the
-    // first edge that samples rst_n low as edge 0.
+    // which must find the west signals low from edge 1 and the east ones
+    // from edge 2 of a reset on, counting the first edge that samples rst_n
+    // low as edge 0.
     reset_edges = sampled_low ? reset_edges + 1 : 0;
-    if (reset_edges >= 2)
-      if (ord_ready || ack_valid || fill_valid || res_valid)
+    if ((reset_edges >= 2 && (ord_ready || ack_valid)) || (reset_edges >= 3 && (fill_valid || res_valid)))
         model.fail($sformatf("ready or valid high at edge %0d of a reset: ord_ready %b ack %b fill %b res %b",
                              reset_edges - 1, ord_ready, ack_valid, fill_valid, res_valid));
     if (sampled_low) begin
@@ -365,8 +365,9 @@ module fba_slice_tb;
     end
     ord_taken = 1'b0;
 
-    // Transfers at the coming edge. One on edge 0 of a reset is void, so the
-    // packet is gone and the records belong to discarded state.
+    // Transfers at the coming edge. One on edge 0 of a reset, or on edge 1 at
+    // the east ports, is void, so the packet is gone and the records belong
+    // to discarded state.
     edge_high = rst_drive;
     if (!edge_high && ord_valid && ord_ready) begin
       ord_taken = 1'b1;

@@ -23,9 +23,12 @@ and the flow through placement are in place. The full flow to GDS and the
 `signoff` run have not been made yet.
 
 The targets of the specification are compared with measured results in the
-following table. All figures come from the RTL of commit `6a0ad07`, which is
-unchanged since: testbench figures from the sign-off bench check, and
-placement figures from run place2 (see `runs/runs.rst`).
+following table. Placement figures come from run place2 on the RTL of
+commit `6a0ad07` (see `runs/runs.rst`). The RTL changed once since, so that
+the east port valids take the reset from its first register rather than
+from the pin, which removes the worst path of place2. That RTL has not been
+placed. Testbench figures come from the sign-off bench check on the RTL as
+it stands, and did not change.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
