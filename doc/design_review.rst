@@ -191,10 +191,10 @@ C5    A late close behind an order that cannot        minor     Documentation. T
       full was read as waiting for that order, a                the specification, section 2.2, must agree.
       hold that the port interface does not list.
       No data is lost.
-C6    ``fill_valid`` and ``res_valid`` were cleared   minor     The east port valids take ``rst_n`` straight    Fixed     resets, which requires
-      by the unit reset at edge 2, so the east                  from the pin and clear at edge 0                          the four port signals
-      ports could transfer on edge 2 of a reset                 (specification, section 7.2).                             low from edge 1
-      while the logic behind them was in reset.
+C6    ``fill_valid`` and ``res_valid`` were cleared   minor     The east port valids take the reset from the    Fixed     resets, which requires
+      by the unit reset at edge 2, so the east                  first register of the tree and clear at edge              the west port signals
+      ports could transfer on edge 2 of a reset                 1, before the unit reset reaches the egress               low from edge 1 and the
+      while the logic behind them was in reset.                 (specification, section 7.2).                             east ones from edge 2
 C7    The result-queue change was stated with a       minor     The design has ``RESULT_DEPTH`` 4 and           Resolved  backpressure, and the
       depth of 6 and the specification gave 8. A                ``RESULT_DEPTH + 1`` = 5 result credits,                  result queue's overflow
       queue shallower than the credits admit                    because the res port register counts as a                 assertion in every run
