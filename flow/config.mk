@@ -69,3 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT       = 100
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# Kept in a file of its own, so that a change there reruns only those stages
+-include $(PROJECT_DIR)/flow/config_route.mk
