@@ -112,6 +112,10 @@ module fba_slice_tb;
 
   longint     last_progress;
 
+  // Acknowledge cycles by tag, kept while a timed case runs
+  bit         ack_timing;
+  longint     ack_time [bit [31:0]];
+
   // ==========================================================================
   // Random numbers and packet generators
   // ==========================================================================
@@ -297,6 +301,7 @@ module fba_slice_tb;
       end else begin
         ack_shown      = 1;
         ack_shown_data = ack_data;
+        if (ack_timing) ack_time[ack_data[31:0]] = cycle;
         model.ack_seen(ack_data, cycle);
       end
     end else if (ack_shown)
@@ -577,6 +582,7 @@ module fba_slice_tb;
     quiesce();
     close_storm();
     clear_race();
+    clear_burst();
     drain();
   endtask
 
@@ -652,6 +658,64 @@ module fba_slice_tb;
         step();
       end
       quiesce();
+    end
+  endtask
+
+  // Nine closes back to back fill every pending-clear store before any clear
+  // drains. Instruments 24 to 27 close just before 8 to 11, which differ from
+  // them only in bit 4, so each later close meets its twin's waiting entry.
+  // Asks of 8 to 11 lie in three words of ladder bank 4, the top word written
+  // back before the close, against a large bid, so every ask counts in the
+  // volume. After the burst, 11 and 10 cycle through the four words of bank 4
+  // while their own clears still wait, so write-backs meet pending clears of
+  // the same and of other words. A burst moves the store's allocation point,
+  // so the rounds place the instruments at every entry.
+  task automatic clear_burst();
+    int twins [4] = '{8, 9, 10, 11};
+    int filler;
+    int seen [4];
+    filler = 40;
+    send(make_range(next_tag(), 150, 150));
+    configure(filler, default_base(filler), 31, 31);
+    for (int n = 0; n < 4; n++) begin
+      configure(twins[n], default_base(twins[n]), 31, 31);
+      configure(twins[n] + 16, default_base(twins[n] + 16), 31, 31);
+    end
+    wait_acks();
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 4; n++) seen[n] = model.results_seen[twins[n]];
+
+      // Burst of nine, the twins of 8 to 11 first
+      send(make_enable(filler, next_tag(), 1'b1));
+      for (int n = 0; n < 4; n++) send(make_enable(twins[n] + 16, next_tag(), 1'b1));
+      for (int n = 0; n < 4; n++) send(make_enable(twins[n], next_tag(), 1'b1));
+      for (int n = 0; n < 4; n++) begin
+        int i;
+        int low;
+        i   = twins[n];
+        low = (4 - i + 16) % 16;
+        send(order_at(i, 1'b1, low + 48, 10));
+        send(order_at(i, 1'b1, low, 10));
+        send(order_at(i, 1'b1, low + 16, 10));
+        send(order_at(i, 1'b0, 62, 1000));
+      end
+      send(make_enable(filler, next_tag(), 1'b0));
+      for (int n = 0; n < 4; n++) send(make_enable(twins[n] + 16, next_tag(), 1'b0));
+      wait_acks();
+
+      // Next batches of 11 and 10, sent once the burst is over
+      wait_result(twins[1], seen[1]);
+      send(order_at(twins[3], 1'b0, 62, 1000));
+      send(order_at(twins[2], 1'b0, 62, 1000));
+      for (int step = 0; step < 12; step++) begin
+        int i;
+        i = twins[3 - step % 2];
+        send(order_at(i, 1'b1, (4 - i + 16) % 16 + 16 * ((step / 2) % 4), 20));
+      end
+      for (int n = 0; n < 4; n++) send(make_enable(twins[n], next_tag(), 1'b0));
+      wait_acks();
+      for (int n = 0; n < 4; n++) wait_result(twins[n], seen[n] + 1);
+      run(40);
     end
   endtask
 
@@ -735,7 +799,32 @@ module fba_slice_tb;
         step();
       end
     end
+    large_bids();
     drain();
+  endtask
+
+  // Bid totals of 98,304 and 32,768 at the first two ticks of a lane quad
+  // (ticks 8 and 9, then 24 and 25) carry out of bit 16 when demand is
+  // summed. A lost carry shows as volume at the lone ask above them.
+  task automatic large_bids();
+    configure(1, 300000, 4, 10);
+    configure(2, 310000, 4, 26);
+    wait_acks();
+    for (int i = 1; i <= 2; i++) begin
+      int low;
+      low = (i == 1) ? 8 : 24;
+      send(make_enable(i, next_tag(), 1'b1));
+      send(order_at(i, 1'b0, low, 65535));
+      send(order_at(i, 1'b0, low, 32769));
+      send(order_at(i, 1'b0, low + 1, 32768));
+      send(order_at(i, 1'b1, low, 500));
+      send(order_at(i, 1'b1, low + 4, 1000));
+      send(make_enable(i, next_tag(), 1'b0));
+      model.expect_result(i, 0, low + 1, 500);
+    end
+    wait_acks();
+    wait_result(1, 0);
+    wait_result(2, 0);
   endtask
 
   // ==========================================================================
@@ -770,6 +859,53 @@ module fba_slice_tb;
              model.results_checked - start_closes);
   endtask
 
+  // Instrument b keeps its words in ladder bank b at ticks 0, 16, 32 and 48
+  // (words A to D). After A and B, A alternates with C, D and B, so with the
+  // least recently used word as victim A always hits. By the costs of a hit
+  // (1 cycle) and a miss (4 cycles) the orders of one bank then issue within
+  // 5 x pairs + 4 cycles, which the acknowledges show. A victim chosen
+  // otherwise evicts A and costs at least 3 more cycles per lost hit.
+  task automatic cache_replacement();
+    int     pairs;
+    longint limit;
+    longint span;
+    longint span_max;
+    pairs    = 12;
+    limit    = 5 * pairs + 4;
+    span_max = 0;
+    send(make_range(next_tag(), 2000, 2000));
+    for (int b = 0; b < 16; b++) configure(b, default_base(b), 31, 31);
+    wait_acks();
+    ack_timing = 1;
+    for (int b = 0; b < 16; b++) begin
+      bit [255:0] first;
+      bit [255:0] last;
+      send(make_enable(b, next_tag(), 1'b1));
+      first = order_at(b, 1'b0, 0, random_range(1, 500));
+      send(first);
+      send(order_at(b, 1'b1, 16, random_range(1, 500)));
+      for (int k = 0; k < pairs; k++) begin
+        send(order_at(b, k[0], 0, random_range(1, 500)));
+        last = order_at(b, !k[0], 16 * (1 + (k + 1) % 3), random_range(1, 500));
+        send(last);
+      end
+      wait_acks();
+      if (!ack_time.exists(first[239:208]) || !ack_time.exists(last[239:208])) begin
+        model.fail($sformatf("bank %0d: acknowledge cycle of a timed order missing", b));
+        continue;
+      end
+      span = ack_time[last[239:208]] - ack_time[first[239:208]];
+      if (span > span_max) span_max = span;
+      if (span > limit)
+        model.fail($sformatf("bank %0d: %0d orders of alternating words took %0d cycles, limit %0d",
+                             b, 2 * pairs + 2, span, limit));
+    end
+    ack_timing = 0;
+    ack_time.delete();
+    $display("NOTE cache replacement: longest span %0d cycles, limit %0d", span_max, limit);
+    quiesce();
+  endtask
+
   task automatic test_rate_mix();
     for (int i = 0; i < INSTRUMENTS; i++)
       configure(i, default_base(i), 16, 32);
@@ -802,6 +938,8 @@ module fba_slice_tb;
 
     // Worst mix: instruments 0 to 15 at ticks 32 - instrument, all in bank 0
     measure_rate("bank_0_dirty_misses", 3000, 4);
+    quiesce();
+    cache_replacement();
     drain();
   endtask
 
@@ -1162,6 +1300,7 @@ module fba_slice_tb;
     fill_hold       = 0;
     res_hold        = 0;
     last_progress   = 0;
+    ack_timing      = 0;
     reset_edges     = 0;
     void_transfers  = 0;
     watchdog_cycles = 60000;
