@@ -39,6 +39,7 @@ coverage:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include scripts/measure.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
