@@ -300,17 +300,27 @@ set layer_faults {}
 if {$::env(MIN_ROUTING_LAYER) ne [lindex $signal_layers 0] || $::env(MAX_ROUTING_LAYER) ne [lindex $signal_layers end]} {
   lappend layer_faults "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 }
+set path_iterator [odb::dbWirePathItr]
+set wire_path     [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set signal [expr {[$net getSigType] ni {POWER GROUND}}]
   if {$signal} {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
+    if {$wire eq "NULL"} continue
+    set off_layer ""
+    $path_iterator begin $wire
+    while {$off_layer eq "" && [$path_iterator getNextPath $wire_path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
         if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-          lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]"
+          set off_layer [[$shape getTechLayer] getName]
           break
         }
       }
+    }
+    if {$off_layer ne ""} {
+      lappend layer_faults "[$net getName] on $off_layer"
     }
     continue
   }
