@@ -41,6 +41,11 @@ coverage:
 -include flow/flow.mk
 -include scripts/measure.mk
 
+# Layout picture of a stage's database, such as build/.../3_place_layout.png
+$(REPORTS)/%_layout.png: $(RESULTS)/%.odb scripts/dump_placement.tcl scripts/layout_picture.py
+	FLOW_DATABASE=$< PLACEMENT_FILE=$(REPORTS)/$*.placement openroad -no_splash -exit scripts/dump_placement.tcl | grep -x 'dump_placement: DONE'
+	python3 scripts/layout_picture.py $(REPORTS)/$*.placement $@
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
