@@ -50,10 +50,24 @@ documents() {
   done
 }
 
+# The function checks and the flow share no files, so they run side by side
+# and the function step's lines are printed once it is done.
 step "documents" documents
-step "function" signoff_only build/signoff/ci_function --only lock,design,bench,mutants
+mkdir -p build/signoff
+( signoff_only build/signoff/ci_function --only lock,design,bench,mutants,coverage > build/signoff/ci_function.log 2>&1 ) &
+function_job=$!
+function_started=$SECONDS
 step "flow through global placement" make ci-place
 step "early sign-off" signoff_only build/signoff/ci_early --early build/flow/results/asap7/fba_slice/base/3_3_place_gp.odb
+
+function_step() {
+  wait "$function_job"
+  local status=$?
+  cat build/signoff/ci_function.log
+  echo "function checks started at $function_started s"
+  return "$status"
+}
+step "function" function_step
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
