@@ -13,6 +13,7 @@ package fba_pkg;
   localparam int RING_RECORDS   = 64;
   localparam int RESULT_DEPTH   = 4;
   localparam int OUTCOME_DEPTH  = 8;
+  localparam int APPEND_DEPTH   = 4;
   localparam int SWEEP_CYCLES   = 256;
 
   // Queue credit counters, up to 15 entries

@@ -39,6 +39,9 @@ module fba_slice
 
   // The close time counter in batch_timer assumes exactly two register
   // stages between rst_n and each unit's rst. Keep the tree depth at two.
+  // The second stage is marked keep, because synthesis would otherwise
+  // merge the equal registers into one flop that drives every reset of the
+  // strip. Each unit then gets its own register, placed near its loads.
   logic                rst_west;
   logic                rst_ingress;
   logic                rst_timer;
@@ -52,14 +55,18 @@ module fba_slice
     rst_west <= ~rst_n;
   end
 
-  always_ff @(posedge clk) begin
-    rst_ingress <= rst_west;
-    rst_timer   <= rst_west;
-    rst_uncross <= rst_west;
-    rst_alloc   <= rst_west;
-    rst_egress  <= rst_west;
-    rst_bank    <= {BANKS{rst_west}};
-    rst_log     <= {LOGS{rst_west}};
+  (* keep *) always_ff @(posedge clk) rst_ingress <= rst_west;
+  (* keep *) always_ff @(posedge clk) rst_timer   <= rst_west;
+  (* keep *) always_ff @(posedge clk) rst_uncross <= rst_west;
+  (* keep *) always_ff @(posedge clk) rst_alloc   <= rst_west;
+  (* keep *) always_ff @(posedge clk) rst_egress  <= rst_west;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk) rst_bank[b] <= rst_west;
+  end
+
+  for (genvar x = 0; x < LOGS; x++) begin : g_log_reset
+    (* keep *) always_ff @(posedge clk) rst_log[x] <= rst_west;
   end
 
   assign scan_out = '0;
@@ -98,8 +105,8 @@ module fba_slice
   logic [7:0]          upd_addr;
   logic                upd_side;
   logic [15:0]         upd_quantity;
-  logic [BANKS-1:0]    upd_ready;
-  logic [BANKS-1:0]    close_ready;
+  logic [BANKS-1:0]    clear_room;
+  logic [1:0]          clear_room_half;
   logic                close_valid;
   logic [5:0]          close_instrument;
   logic [BANKS-1:0]    bank_rd_valid;
@@ -120,7 +127,7 @@ module fba_slice
   logic [1:0]          app_lane;
   logic [63:0]         app_record;
   logic                app_fresh;
-  logic [LOGS-1:0]     app_ready;
+  logic [LOGS-1:0]     app_credit;
   logic                log_rd_valid;
   logic [LOGS-1:0][7:0]   log_rd_addr;
   logic [LOGS-1:0]     log_rd_ready;
@@ -179,8 +186,7 @@ module fba_slice
     .upd_addr               (upd_addr),
     .upd_side               (upd_side),
     .upd_quantity           (upd_quantity),
-    .upd_ready              (upd_ready),
-    .close_ready            (close_ready),
+    .clear_room             (clear_room_half),
     .close_valid            (close_valid),
     .close_instrument       (close_instrument),
     .close_reference        (close_reference),
@@ -195,7 +201,7 @@ module fba_slice
     .app_lane               (app_lane),
     .app_record             (app_record),
     .app_fresh              (app_fresh),
-    .app_ready              (app_ready),
+    .app_credit             (app_credit),
     .res_pop                (res_pop),
     .outcome_pop            (outcome_pop),
     .alloc_done             (alloc_done),
@@ -258,13 +264,21 @@ module fba_slice
       .upd_addr         (upd_addr),
       .upd_side         (upd_side),
       .upd_quantity     (upd_quantity),
-      .upd_ready        (upd_ready[b]),
       .close_valid      (close_valid),
       .close_instrument (close_instrument),
-      .close_ready      (close_ready[b]),
+      .clear_room       (clear_room[b]),
       .rd_valid         (bank_rd_valid[b]),
       .rd_data          (bank_rd_data[b])
     );
+  end
+
+  // Pending-clear room of each half of the ladder, registered near its bank
+  // columns. It reaches the sequencer two cycles after the bank state that
+  // it shows, which is safe because closes issue at least four cycles apart
+  // and only a close takes an entry.
+  always_ff @(posedge clk) begin
+    clear_room_half[0] <= &clear_room[BANKS/2-1:0];
+    clear_room_half[1] <= &clear_room[BANKS-1:BANKS/2];
   end
 
   // ==========================================================================
@@ -281,7 +295,7 @@ module fba_slice
       .app_lane   (app_lane),
       .app_record (app_record),
       .app_fresh  (app_fresh),
-      .app_ready  (app_ready[x]),
+      .app_credit (app_credit[x]),
       .rd_valid   (log_rd_valid),
       .rd_addr    (log_rd_addr[x]),
       .rd_ready   (log_rd_ready[x]),

@@ -50,8 +50,7 @@ module ingress_parser
   output logic [7:0]          upd_addr,
   output logic                upd_side,
   output logic [15:0]         upd_quantity,
-  input  logic [BANKS-1:0]    upd_ready,
-  input  logic [BANKS-1:0]    close_ready,
+  input  logic [1:0]          clear_room,
   output logic                close_valid,
   output logic [5:0]          close_instrument,
 
@@ -68,7 +67,7 @@ module ingress_parser
   output logic [1:0]          app_lane,
   output logic [63:0]         app_record,
   output logic                app_fresh,
-  input  logic [LOGS-1:0]     app_ready,
+  input  logic [LOGS-1:0]     app_credit,
 
   input  logic                res_pop,
   input  logic                outcome_pop,
@@ -195,7 +194,7 @@ module ingress_parser
   // Close issue
   // ==========================================================================
 
-  logic [1:0]             close_recent;
+  logic [2:0]             close_history;
   logic                   close_quiet;
   logic [CREDIT_BITS-1:0] result_credit;
   logic [CREDIT_BITS-1:0] outcome_credit;
@@ -203,39 +202,60 @@ module ingress_parser
   logic [CREDIT_BITS-1:0] outcome_credit_next;
   logic                   result_credit_free;
   logic                   outcome_credit_free;
+  logic                   banks_settled;
   logic                   close_wanted;
+  logic                   close_go;
   logic                   close_issue;
   logic                   close_hold;
   logic                   order_turn;
+  logic                   turn_pending;
+  logic                   order_passed;
+  logic [15:0]            issue_batch;
 
-  // close_hold keeps orders off the banks while a close waits only for
-  // close_ready, so that update misses cannot delay the close indefinitely.
-  // A late close (one that queued behind another) lets the order waiting at
-  // P2 issue once after each close. Closes that come back to back need four
-  // reads and four clear writes in every bank, so without this turn they can
-  // starve P2 for good. A close that is not late keeps its latency bound.
+  // close_hold keeps orders off the banks while a close waits only for the
+  // banks, so that update misses cannot delay the close indefinitely.
+  // After each close the order waiting at P2 gets one turn ahead of a late
+  // close (one that queued behind another). Closes four cycles apart keep
+  // every bank busy with reads, so without the turn a run of them starves
+  // P2 for good. The turn waits for nothing but the banks, and a close that
+  // is not late never gives way, so it keeps its latency bound.
   assign close_wanted = close_req & close_quiet & result_credit_free & outcome_credit_free;
-  assign close_issue  = close_wanted & (&close_ready);
-  assign close_hold   = close_wanted & ~(&close_ready) & ~(order_turn & close_req_late);
+  assign close_go     = banks_settled & clear_room[0] & clear_room[1] & ~(close_req_late & turn_pending);
+  assign close_issue  = close_wanted & close_go;
+  assign close_hold   = close_wanted & ~close_go & ~(order_turn & close_req_late);
+  assign close_grant  = close_issue;
+  assign issue_batch  = batch[close_req_instrument];
 
-  assign close_grant      = close_issue;
-  assign close_valid      = close_issue;
-  assign close_instrument = close_req_instrument;
-  assign close_stamp      = close_req_stamp;
-  assign close_reference  = reference[close_req_instrument];
-  assign close_total_buy  = total_buy[close_req_instrument];
-  assign close_batch      = batch[close_req_instrument];
-  assign close_head       = head[close_req_instrument];
-  assign close_tail       = tail[close_req_instrument];
-
-  // Issue conditions registered a cycle ahead
+  // Issue history, registered a cycle ahead of its use
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_recent <= 2'd0;
-      close_quiet  <= 1'b0;
+      close_history <= 3'd0;
+      close_quiet   <= 1'b0;
     end else begin
-      close_recent <= {close_recent[0], close_issue};
-      close_quiet  <= ({close_recent, close_issue} == 3'd0);
+      close_history <= {close_history[1:0], close_issue};
+      close_quiet   <= ~close_issue & ~close_history[0] & ~close_history[1];
+    end
+  end
+
+  // Close broadcast and descriptor register. The banks and the uncross
+  // engine see a close one cycle after its issue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= close_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_issue) begin
+      close_instrument <= close_req_instrument;
+      close_stamp      <= close_req_stamp;
+      close_reference  <= reference[close_req_instrument];
+      close_total_buy  <= total_buy[close_req_instrument];
+      close_batch      <= issue_batch;
+      close_head       <= head[close_req_instrument];
+      close_tail       <= tail[close_req_instrument];
     end
   end
 
@@ -296,11 +316,14 @@ module ingress_parser
   logic [BANKS-1:0] p2_bank_select;
   logic [LOGS-1:0]  p2_log_select;
   logic        ack_room;
+  logic [BANKS-1:0] bank_open;
+  logic [LOGS-1:0]  log_open;
   logic        config_block;
   logic        p0_valid;
   packet_t     p0_packet;
 
-  assign p2_resource_ready = (|(p2_bank_select & upd_ready)) & (|(p2_log_select & app_ready)) & ~close_hold;
+  assign p2_resource_ready = (|(p2_bank_select & bank_open)) & (|(p2_log_select & log_open)) & ~close_hold;
+  assign turn_pending      = order_passed & p2_valid & p2_order & ack_room & (|(p2_log_select & log_open));
   assign p2_go             = p2_valid & ~close_issue & ack_room & (~p2_order | p2_resource_ready);
   assign p1_advance        = p1_valid & ~close_issue & (~p2_valid | p2_go);
 
@@ -331,14 +354,18 @@ module ingress_parser
 
   assign p2_issue_order = p2_go & p2_order;
 
-  // Order turn after a close
+  // Order turn after a close, and a second close that passed the order
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_turn <= 1'b0;
+      order_turn   <= 1'b0;
+      order_passed <= 1'b0;
     end else if (close_issue) begin
-      order_turn <= 1'b1;
+      order_turn   <= 1'b1;
+      order_passed <= order_turn;
     end else if (p2_issue_order || !(p2_valid && p2_order)) begin
-      order_turn <= 1'b0;
+      order_turn   <= 1'b0;
+      order_passed <= 1'b0;
     end
   end
 
@@ -672,13 +699,7 @@ module ingress_parser
   assign issue_tiers     = p2_accepted & (p2_opcode == OP_TIERS);
   assign issue_buy       = p2_issue_order & ~p2_payload[47];
 
-  // Ladder update
-  assign upd_valid    = p2_issue_order ? p2_bank_select : '0;
-  assign upd_addr     = {p2_instrument, p2_tick[5:4]};
-  assign upd_side     = p2_payload[47];
-  assign upd_quantity = p2_payload[15:0];
-
-  // Log append
+  // Log record
   log_record_t p2_record;
 
   assign p2_record = '{handle:   p2_tag,
@@ -689,11 +710,129 @@ module ingress_parser
                        tier:     p2_tier,
                        zero:     6'd0};
 
-  assign app_valid  = p2_issue_order ? p2_log_select : '0;
-  assign app_addr   = {p2_instrument, p2_word_high};
-  assign app_lane   = p2_lane;
-  assign app_record = p2_record;
-  assign app_fresh  = p2_fresh;
+  // ==========================================================================
+  // Ladder bank and order log availability
+  // ==========================================================================
+
+  // The sequencer keeps a copy of every bank's cache tags and replacement
+  // bit and updates it in issue order, as the bank will. It therefore knows
+  // at issue whether an update misses, and when each bank can take the next
+  // update or a close, without waiting for flags from across the strip.
+  // An update that misses holds its bank for three more issue cycles, and a
+  // close holds every bank for four.
+  logic [7:0]                  p2_word_addr;
+  logic [BANKS-1:0][1:0]       tag_valid;
+  logic [BANKS-1:0][1:0][7:0]  tag_addr;
+  logic [BANKS-1:0]            tag_recent;
+  logic [BANKS-1:0][1:0]       bank_busy;
+  logic [BANKS-1:0]            bank_hit;
+  logic                        issue_miss;
+  logic                        miss_last;
+
+  assign p2_word_addr = {p2_instrument, p2_tick[5:4]};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_copy
+    logic [1:0] hit;
+    logic       victim;
+    logic       at_issue;
+    logic [1:0] busy_next;
+
+    assign hit[0]      = tag_valid[b][0] & (tag_addr[b][0] == p2_word_addr);
+    assign hit[1]      = tag_valid[b][1] & (tag_addr[b][1] == p2_word_addr);
+    assign bank_hit[b] = |hit;
+    assign victim      = tag_valid[b][0] & (~tag_valid[b][1] | ~tag_recent[b]);
+    assign at_issue    = p2_issue_order & p2_bank_select[b];
+    assign busy_next   = (at_issue & ~|hit) ? 2'd3 : bank_busy[b] - 2'(bank_busy[b] != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tag_valid[b]  <= 2'b00;
+        tag_recent[b] <= 1'b0;
+        bank_busy[b]  <= 2'd0;
+        bank_open[b]  <= 1'b0;
+      end else begin
+        if (at_issue) begin
+          tag_recent[b] <= (|hit) ? hit[1] : victim;
+          if (!(|hit)) begin
+            tag_valid[b][victim] <= 1'b1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (close_issue && (tag_addr[b][k][7:2] == close_req_instrument)) begin
+            tag_valid[b][k] <= 1'b0;
+          end
+        end
+        bank_busy[b] <= busy_next;
+        bank_open[b] <= (busy_next == 2'd0) & ~close_issue & ~(|close_history);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (at_issue && !(|hit)) begin
+        tag_addr[b][victim] <= p2_word_addr;
+      end
+    end
+  end
+
+  // A close waits two cycles after an update miss issues, so that the miss
+  // has reached its add when the close arrives at the bank.
+  assign issue_miss = p2_issue_order & ~|(p2_bank_select & bank_hit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_last     <= 1'b0;
+      banks_settled <= 1'b1;
+    end else begin
+      miss_last     <= issue_miss;
+      banks_settled <= ~issue_miss & ~miss_last;
+    end
+  end
+
+  // Append credits, one per entry of each log's append queue
+  localparam int LOG_CREDIT_BITS = $clog2(APPEND_DEPTH + 1);
+
+  logic [LOGS-1:0][LOG_CREDIT_BITS-1:0] log_credit;
+
+  for (genvar x = 0; x < LOGS; x++) begin : g_log_credit
+    logic [LOG_CREDIT_BITS-1:0] credit_next;
+
+    assign credit_next = log_credit[x] + LOG_CREDIT_BITS'(app_credit[x])
+                         - LOG_CREDIT_BITS'(p2_issue_order & p2_log_select[x]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        log_credit[x] <= LOG_CREDIT_BITS'(APPEND_DEPTH);
+        log_open[x]   <= 1'b0;
+      end else begin
+        log_credit[x] <= credit_next;
+        log_open[x]   <= credit_next != '0;
+      end
+    end
+  end
+
+  // Update and append register. Banks and logs see an order one cycle
+  // after its issue, so the issue decision stays off the wires to them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_valid <= '0;
+      app_valid <= '0;
+    end else begin
+      upd_valid <= p2_issue_order ? p2_bank_select : '0;
+      app_valid <= p2_issue_order ? p2_log_select : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_issue_order) begin
+      upd_addr     <= p2_word_addr;
+      upd_side     <= p2_payload[47];
+      upd_quantity <= p2_payload[15:0];
+      app_addr     <= {p2_instrument, p2_word_high};
+      app_lane     <= p2_lane;
+      app_record   <= p2_record;
+      app_fresh    <= p2_fresh;
+    end
+  end
 
   // Timer control
   assign timer_start            = p2_go & p2_start;
@@ -758,7 +897,7 @@ module ingress_parser
       p2_batch     <= batch[p1_instrument];
       p2_total_buy <= p1_after_buy ? total_buy_sum : total_buy[p1_instrument];
     end else if (p2_closing) begin
-      p2_batch     <= close_batch + 16'd1;
+      p2_batch     <= issue_batch + 16'd1;
       p2_total_buy <= 22'd0;
     end
   end
@@ -797,7 +936,7 @@ module ingress_parser
         head[i]    <= 7'd0;
       end else begin
         if (at_close) begin
-          batch[i]   <= close_batch + 16'd1;
+          batch[i]   <= issue_batch + 16'd1;
           blocked[i] <= 1'b1;
         end else if (at_alloc) begin
           blocked[i] <= 1'b0;
@@ -895,9 +1034,10 @@ module ingress_parser
   // Assertions
   // ==========================================================================
 
-  // Issue only into a ready bank and log
-  assert property (@(posedge clk) disable iff (rst) |(upd_valid & ~upd_ready) == 1'b0);
-  assert property (@(posedge clk) disable iff (rst) |(app_valid & ~app_ready) == 1'b0);
+  // Credits never exceed the append queue
+  for (genvar x = 0; x < LOGS; x++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst) log_credit[x] <= LOG_CREDIT_BITS'(APPEND_DEPTH));
+  end
 
   // Close only for an allocated instrument, with credits
   assert property (@(posedge clk) disable iff (rst) !close_issue || !blocked[close_req_instrument]);

@@ -18,11 +18,10 @@ module ladder_bank
   input  logic [7:0]  upd_addr,
   input  logic        upd_side,
   input  logic [15:0] upd_quantity,
-  output logic        upd_ready,
 
   input  logic        close_valid,
   input  logic [5:0]  close_instrument,
-  output logic        close_ready,
+  output logic        clear_room,
 
   output logic        rd_valid,
   output logic [63:0] rd_data
@@ -68,6 +67,7 @@ module ladder_bank
   logic         [1:0]               read_group_next;
   logic         [5:0]               read_instrument;
   logic         [3:0]               read_pending;
+  logic         [CLEAR_INDEX-1:0]   read_entry;
 
   // Pending-clear store
   logic         [5:0]               clear_instrument [CLEARS];
@@ -80,6 +80,8 @@ module ladder_bank
   logic                             stage_valid;
   logic                             stage_from_sram;
   logic         [ENTRIES-1:0]       stage_take;
+  logic         [1:0]               stage_group;
+  logic         [CLEAR_INDEX-1:0]   stage_entry;
   ladder_word_t                     stage_cache_word;
 
   // SRAM port
@@ -98,7 +100,10 @@ module ladder_bank
   logic               miss_start;
   logic               victim;
 
-  assign upd_fire = upd_valid & upd_ready;
+  // The sequencer keeps its own copy of the cache tags and of the miss and
+  // close timing, so an update or a close arrives only when the bank can
+  // take it. The assertions below hold it to that.
+  assign upd_fire = upd_valid;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -186,7 +191,7 @@ module ladder_bank
   logic               read_cached;
   logic               read_sram;
 
-  assign close_fire = close_valid & close_ready;
+  assign close_fire = close_valid;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -307,7 +312,14 @@ module ladder_bank
 
   assign clear_fire = ~sweep_valid & ~read_active & ~miss_read & ~writeback & (|clear_waiting);
 
-  // Clear done and write-back cancels
+  // A close read that finds a zero word in the SRAM drops that word's
+  // clear, because the zero write would change nothing. Sparse books then
+  // free their entries as soon as the reads end.
+  logic zero_read;
+
+  assign zero_read = stage_valid & stage_from_sram & (sram_rdata == '0);
+
+  // Clear done, write-back cancels and zero reads
   always_comb begin
     for (int e = 0; e < CLEARS; e++) begin
       clear_mask_held[e] = clear_mask[e];
@@ -316,6 +328,9 @@ module ladder_bank
       end
       if (writeback && (clear_instrument[e] == writeback_addr[7:2])) begin
         clear_mask_held[e][writeback_addr[1:0]] = 1'b0;
+      end
+      if (zero_read && (stage_entry == CLEAR_INDEX'(e))) begin
+        clear_mask_held[e][stage_group] = 1'b0;
       end
     end
   end
@@ -392,8 +407,7 @@ module ladder_bank
       end
       clear_start  <= '0;
       apply_hit    <= 1'b0;
-      upd_ready    <= 1'b0;
-      close_ready  <= 1'b0;
+      clear_room   <= 1'b0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (read_take[k]) begin
@@ -422,8 +436,7 @@ module ladder_bank
       stage_valid <= read_active;
       rd_valid    <= stage_valid;
 
-      upd_ready   <= ~sweep_valid & ~read_active_next & (miss_state_next == MISS_IDLE);
-      close_ready <= ~sweep_valid & ~(read_active_next & (read_group_next != 2'd3)) & ((miss_state_next == MISS_IDLE) | (miss_state_next == MISS_APPLY)) & clear_free_next;
+      clear_room  <= clear_free_next;
     end
   end
 
@@ -456,6 +469,7 @@ module ladder_bank
     if (close_fire) begin
       read_instrument               <= close_instrument;
       read_pending                  <= clear_mask_held[close_entry];
+      read_entry                    <= close_entry;
       clear_instrument[close_entry] <= close_instrument;
     end
   end
@@ -476,6 +490,8 @@ module ladder_bank
     if (read_active) begin
       stage_from_sram <= read_sram;
       stage_take      <= read_take;
+      stage_group     <= read_group;
+      stage_entry     <= read_entry;
     end
     if (stage_valid) begin
       rd_data <= stage_from_sram ? sram_rdata : stage_cache_word;
@@ -507,11 +523,21 @@ module ladder_bank
   a_one_access : assert property (@(posedge clk) disable iff (rst)
     (access & (access - 5'd1)) == 5'd0);
 
+  // An update finds no miss in progress and no close read. A close finds
+  // no miss that still uses the SRAM or fills the cache, no read beyond
+  // this cycle and a free pending-clear entry.
+  logic update_allowed;
+  logic close_allowed;
+
+  assign update_allowed = ~read_active & (miss_state == MISS_IDLE);
+  assign close_allowed  = ~(read_active & (read_group != 2'd3)) & ((miss_state == MISS_IDLE) | (miss_state == MISS_APPLY)) &
+                          (|clear_free);
+
   a_update_ready : assert property (@(posedge clk) disable iff (rst)
-    !upd_valid || upd_ready);
+    !upd_valid || update_allowed);
 
   a_close_ready : assert property (@(posedge clk) disable iff (rst)
-    !close_valid || close_ready);
+    !close_valid || close_allowed);
 
   a_close_alone : assert property (@(posedge clk) disable iff (rst)
     !close_valid || !upd_valid);

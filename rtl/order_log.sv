@@ -16,7 +16,7 @@ module order_log
   input  logic [1:0]   app_lane,
   input  logic [63:0]  app_record,
   input  logic         app_fresh,
-  output logic         app_ready,
+  output logic         app_credit,
 
   input  logic         rd_valid,
   input  logic [7:0]   rd_addr,
@@ -24,7 +24,7 @@ module order_log
   output logic [255:0] rd_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = APPEND_DEPTH;
 
   typedef struct packed {
     logic [7:0]  addr;
@@ -105,7 +105,10 @@ module order_log
   logic [DEPTH-1:0]    entry_load;
   append_t [DEPTH-1:0] entry_next;
 
-  assign app_fire  = app_valid & app_ready;
+  // The sequencer holds one credit for each queue entry and spends one per
+  // append, so an append always finds room. Each entry that leaves the
+  // queue returns its credit.
+  assign app_fire  = app_valid;
   assign app_entry = {app_addr, app_lane, app_record, app_fresh};
 
   // Entries shift towards the head on a pop, so age equals position
@@ -236,7 +239,7 @@ module order_log
       queue_valid   <= '0;
       head_reading  <= 1'b0;
       read_pending  <= 1'b0;
-      app_ready     <= 1'b0;
+      app_credit    <= 1'b0;
       rd_ready      <= 1'b0;
     end else begin
       if (head_done) begin
@@ -250,9 +253,8 @@ module order_log
       head_reading <= head_read;
       read_pending <= rd_fire;
 
-      // Ready counts the append taken this cycle, so a full queue is never overrun
-      app_ready <= ~queue_valid_next[DEPTH-1];
-      rd_ready  <= 1'b1;
+      app_credit <= head_done;
+      rd_ready   <= 1'b1;
     end
   end
 
@@ -288,11 +290,8 @@ module order_log
   a_one_access : assert property (@(posedge clk) disable iff (rst)
     (access & (access - 3'd1)) == 3'd0);
 
-  a_append_ready : assert property (@(posedge clk) disable iff (rst)
-    !app_valid || app_ready);
-
-  a_queue_room : assert property (@(posedge clk) disable iff (rst)
-    !app_ready || !queue_valid[DEPTH-1]);
+  a_append_room : assert property (@(posedge clk) disable iff (rst)
+    !app_valid || !valid_shift[DEPTH-1]);
 
   a_queue_packed : assert property (@(posedge clk) disable iff (rst)
     (queue_valid & (queue_valid + 1'b1)) == '0);
