@@ -61,6 +61,7 @@ module allocation_engine
     logic [1:0]                 tier;
     logic                       full;
     logic                       shared;
+    logic                       clearing;
   } entry_t;
 
   // Quantity of 16 records, kept as a carry-save pair
@@ -79,8 +80,7 @@ module allocation_engine
     logic [VOLUME_BITS-1:0] share_sell;
     logic [VOLUME_BITS-1:0] share_buy;
     logic [PRICE_BITS-1:0]  price;
-    logic [7:0]             buy_count;
-    logic [7:0]             sell_count;
+    logic [5:0]             tick;
   } queued_t;
 
   // Parallel-prefix adder. A plain add maps to a ripple chain in synthesis,
@@ -157,8 +157,7 @@ module allocation_engine
       queue[queue_write].share_sell <= out_record.share_sell;
       queue[queue_write].share_buy  <= out_record.share_buy;
       queue[queue_write].price      <= out_record.price;
-      queue[queue_write].buy_count  <= out_record.buy_count;
-      queue[queue_write].sell_count <= out_record.sell_count;
+      queue[queue_write].tick       <= out_record.tick;
     end
   end
 
@@ -307,13 +306,15 @@ module allocation_engine
 
   logic [5:0]                                    rationed_low;
   logic [5:0]                                    rationed_high;
+  logic [5:0]                                    clearing_tick;
 
-  // Copies of the head outcome's run bounds keep the queue read mux off
-  // the 16 tick compares. The head stays put from start to finish, and
-  // log data of a batch returns at least two cycles after its start.
+  // Copies of the head outcome's ticks keep the queue read mux off the 16
+  // tick compares. The head stays put from start to finish, and log data
+  // of a batch returns at least two cycles after its start.
   always_ff @(posedge clk) begin
     rationed_low  <= batch.lo;
     rationed_high <= batch.hi;
+    clearing_tick <= batch.tick;
   end
 
   generate
@@ -365,6 +366,7 @@ module allocation_engine
         assign arriving.full     = record_side[log_index][l] ? (record_tick[log_index][l] < rationed_low) : (record_tick[log_index][l] > rationed_high);
         assign arriving.shared   = read_return.in_batch[log_index][l]
                                    && (record_side[log_index][l] ? (record_tick[log_index][l] == rationed_low) : (record_tick[log_index][l] == rationed_high));
+        assign arriving.clearing = read_return.in_batch[log_index][l] && (record_tick[log_index][l] == clearing_tick);
 
         always_ff @(posedge clk) begin
           if (read_return.valid) begin
@@ -468,6 +470,34 @@ module allocation_engine
     end
   endgenerate
 
+  // Orders of each side at the clearing tick, counted over the pass 1 beats
+  // for the fill records
+  localparam int COUNT_BITS = $clog2(RING_RECORDS + 1);
+
+  logic [COUNT_BITS-1:0]                         buy_count;
+  logic [COUNT_BITS-1:0]                         sell_count;
+  logic [4:0]                                    beat_buys;
+  logic [4:0]                                    beat_sells;
+
+  always_comb begin
+    beat_buys  = '0;
+    beat_sells = '0;
+    for (int k = 0; k < LOGS * LANES; k++) begin
+      beat_buys  = beat_buys + 5'(buffer[k].clearing && !buffer[k].side);
+      beat_sells = beat_sells + 5'(buffer[k].clearing && buffer[k].side);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      buy_count  <= '0;
+      sell_count <= '0;
+    end else if (total_load) begin
+      buy_count  <= buy_count + COUNT_BITS'(beat_buys);
+      sell_count <= sell_count + COUNT_BITS'(beat_sells);
+    end
+  end
+
   // ==========================================================================
   // Pass 2: fill of each record
   // ==========================================================================
@@ -565,7 +595,7 @@ module allocation_engine
 
   always_ff @(posedge clk) begin
     fill_record      <= {current.handle, batch.batch, batch.instrument, current.side, current_last, batch.price,
-                         fill_quantity, current.quantity, batch.buy_count, batch.sell_count};
+                         fill_quantity, current.quantity, 8'(buy_count), 8'(sell_count)};
     alloc_instrument <= batch.instrument;
     alloc_end        <= batch.tail;
   end

@@ -90,8 +90,7 @@ package fba_pkg;
     logic [21:0] share_sell;
     logic [21:0] share_buy;
     logic [23:0] price;
-    logic [7:0]  buy_count;
-    logic [7:0]  sell_count;
+    logic [5:0]  tick;
   } outcome_t;
 
 endpackage

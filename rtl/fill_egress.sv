@@ -103,14 +103,23 @@ module fill_egress
   logic [RESULT_POINTER-1:0]     res_write;
   logic [RESULT_POINTER-1:0]     res_read;
   logic [RESULT_COUNT-1:0]       res_count;
+  logic                          res_empty;
   logic                          res_take;
+  logic                          res_space;
   logic                          res_load;
+  logic                          res_direct;
+  logic                          res_enqueue;
 
-  assign res_take = res_valid & res_ready;
-  assign res_load = (res_count != '0) & (~res_valid | res_take) & ~port_reset;
+  // A result that finds the queue empty and the port register free goes
+  // straight to the port register, one cycle ahead of the queue.
+  assign res_take    = res_valid & res_ready;
+  assign res_space   = (~res_valid | res_take) & ~port_reset;
+  assign res_load    = ~res_empty & res_space;
+  assign res_direct  = res_empty & res_space & res_push;
+  assign res_enqueue = res_push & ~res_direct;
 
   always_ff @(posedge clk) begin
-    if (res_push) begin
+    if (res_enqueue) begin
       res_entry[res_write] <= res_record;
     end
   end
@@ -120,10 +129,12 @@ module fill_egress
       res_write <= '0;
       res_read  <= '0;
       res_count <= '0;
+      res_empty <= 1'b1;
     end else begin
-      res_write <= res_write + RESULT_POINTER'(res_push);
+      res_write <= res_write + RESULT_POINTER'(res_enqueue);
       res_read  <= res_read + RESULT_POINTER'(res_load);
-      res_count <= res_count + RESULT_COUNT'(res_push) - RESULT_COUNT'(res_load);
+      res_count <= res_count + RESULT_COUNT'(res_enqueue) - RESULT_COUNT'(res_load);
+      res_empty <= (res_count + RESULT_COUNT'(res_enqueue) - RESULT_COUNT'(res_load)) == '0;
     end
   end
 
@@ -131,7 +142,7 @@ module fill_egress
   always_ff @(posedge clk) begin
     if (port_reset) begin
       res_valid <= 1'b0;
-    end else if (res_load) begin
+    end else if (res_load || res_direct) begin
       res_valid <= 1'b1;
     end else if (res_take) begin
       res_valid <= 1'b0;
@@ -141,6 +152,8 @@ module fill_egress
   always_ff @(posedge clk) begin
     if (res_load) begin
       res_data <= res_entry[res_read];
+    end else if (res_direct) begin
+      res_data <= res_record;
     end
   end
 
@@ -161,6 +174,6 @@ module fill_egress
     rst || !fill_push || (fill_count < FILL_COUNT'(FILL_DEPTH)));
 
   result_queue_overflow : assert property (@(posedge clk)
-    rst || !res_push || (res_count < RESULT_COUNT'(RESULT_DEPTH)));
+    rst || !res_enqueue || (res_count < RESULT_COUNT'(RESULT_DEPTH)));
 
 endmodule

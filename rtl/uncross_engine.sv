@@ -35,15 +35,9 @@ module uncross_engine
   localparam int GROUPS = TICKS / LANES;
   localparam int SLOTS  = 4;
 
-  // Order counts per tick need 7 bits: a batch holds at most RING_RECORDS
-  // orders. The eighth bit of the ladder word is left out and restored as
-  // zero in the outcome.
-  localparam int COUNT_BITS = $clog2(RING_RECORDS + 1);
-
   // Sums are kept at VOLUME_BITS: a batch holds at most RING_RECORDS orders
   // of 16 bits each, so no aggregate of one close reaches 2^22.
   typedef logic [VOLUME_BITS-1:0] volume_t;
-  typedef logic [COUNT_BITS-1:0]  count_t;
 
   typedef struct packed {
     logic [5:0]             instrument;
@@ -63,8 +57,6 @@ module uncross_engine
   typedef struct packed {
     volume_t                buy;
     volume_t                sell;
-    count_t                 buy_count;
-    count_t                 sell_count;
   } tick_word_t;
 
   typedef struct packed {
@@ -77,8 +69,6 @@ module uncross_engine
     rank_t                  rank;
     logic                   supply_short;
     logic [5:0]             tick;
-    count_t                 buy_count;
-    count_t                 sell_count;
   } candidate_t;
 
   typedef struct packed {
@@ -290,10 +280,8 @@ module uncross_engine
   // Lane k takes bank (k + rotation) mod 16, in four rotate steps
   generate
     for (genvar k = 0; k < LANES; k++) begin : g_bank
-      assign rotated[0][k].buy        = bank_rd_data[k][40 +: VOLUME_BITS];
-      assign rotated[0][k].sell       = bank_rd_data[k][16 +: VOLUME_BITS];
-      assign rotated[0][k].buy_count  = bank_rd_data[k][8 +: COUNT_BITS];
-      assign rotated[0][k].sell_count = bank_rd_data[k][0 +: COUNT_BITS];
+      assign rotated[0][k].buy  = bank_rd_data[k][40 +: VOLUME_BITS];
+      assign rotated[0][k].sell = bank_rd_data[k][16 +: VOLUME_BITS];
     end
     for (genvar step = 0; step < 4; step++) begin : g_rotate
       for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -346,11 +334,6 @@ module uncross_engine
       assign prefix_next[4*q+3].sell = sell_four.sum + sell_four.carry;
       assign prefix_next[4*q+3].buy  = buy_four.sum + buy_four.carry;
     end
-
-    for (genvar i = 0; i < LANES; i++) begin : g_prefix_count
-      assign prefix_next[i].buy_count  = gather_word[i].buy_count;
-      assign prefix_next[i].sell_count = gather_word[i].sell_count;
-    end
   endgenerate
 
   always_ff @(posedge clk) begin
@@ -401,8 +384,6 @@ module uncross_engine
         assign group_sum_next[i].sell = sell_lane.sum + sell_lane.carry;
         assign group_sum_next[i].buy  = buy_lane.sum + buy_lane.carry;
       end
-      assign group_sum_next[i].buy_count  = quad_prefix[i].buy_count;
-      assign group_sum_next[i].sell_count = quad_prefix[i].sell_count;
     end
   endgenerate
 
@@ -491,8 +472,6 @@ module uncross_engine
       assign tick_next[i].rank.distance  = (tick >= reference_tick) ? tick - reference_tick : reference_tick - tick;
       assign tick_next[i].supply_short   = excess[VOLUME_BITS];
       assign tick_next[i].tick           = tick;
-      assign tick_next[i].buy_count      = group_prefix[i].buy_count;
-      assign tick_next[i].sell_count     = group_prefix[i].sell_count;
     end
   endgenerate
 
@@ -673,8 +652,7 @@ module uncross_engine
     out_record.share_sell <= close_span.best.rank.volume - close_span.low.outside;
     out_record.share_buy  <= close_span.best.rank.volume - demand_beyond;
     out_record.price      <= slot_base[close_slot] + {18'd0, close_span.best.tick};
-    out_record.buy_count  <= {{(8-COUNT_BITS){1'b0}}, close_span.best.buy_count};
-    out_record.sell_count <= {{(8-COUNT_BITS){1'b0}}, close_span.best.sell_count};
+    out_record.tick       <= close_span.best.tick;
   end
 
   always_ff @(posedge clk) begin
