@@ -8,7 +8,7 @@ module uncross_engine
   input  logic                        clk,
   input  logic                        rst,
 
-  // Close descriptor, cycle T (base price in T+2)
+  // Close descriptor, cycle T (base price from T+1)
   input  logic                        close_valid,
   input  logic [5:0]                  close_instrument,
   input  logic [5:0]                  close_reference,
@@ -23,7 +23,7 @@ module uncross_engine
   input  logic [BANKS-1:0]            bank_rd_valid,
   input  logic [BANKS-1:0][63:0]      bank_rd_data,
 
-  // Result and outcome, cycle T+14
+  // Result and outcome, cycle T+15
   output logic                        res_push,
   output logic [63:0]                 res_record,
   output logic                        out_push,
@@ -79,11 +79,6 @@ module uncross_engine
   // Supply less demand, one bit wider for the sign
   typedef logic [VOLUME_BITS:0] balance_t;
 
-  typedef struct packed {
-    balance_t               sum;
-    balance_t               carry;
-  } balance_save_t;
-
   // Volume just outside the run of greatest volume
   typedef struct packed {
     logic [5:0]             tick;
@@ -106,14 +101,6 @@ module uncross_engine
     result.sum   = a ^ b ^ c;
     result.carry = {((a[VOLUME_BITS-2:0] & b[VOLUME_BITS-2:0]) | (a[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])
                      | (b[VOLUME_BITS-2:0] & c[VOLUME_BITS-2:0])), carry_in};
-    return result;
-  endfunction
-
-  function automatic balance_save_t balance_save(balance_t a, balance_t b, balance_t c, logic carry_in);
-    balance_save_t result;
-    result.sum   = a ^ b ^ c;
-    result.carry = {((a[VOLUME_BITS-1:0] & b[VOLUME_BITS-1:0]) | (a[VOLUME_BITS-1:0] & c[VOLUME_BITS-1:0])
-                     | (b[VOLUME_BITS-1:0] & c[VOLUME_BITS-1:0])), carry_in};
     return result;
   endfunction
 
@@ -400,75 +387,84 @@ module uncross_engine
   end
 
   // ==========================================================================
-  // Supply and demand per tick, then volume, imbalance and distance
+  // Supply and demand per tick
   // ==========================================================================
+
+  typedef struct packed {
+    volume_t                supply;
+    volume_t                demand;
+  } level_t;
 
   volume_t                            supply_in;
   volume_t                            demand_in;
-  balance_t                           excess_in;
-  balance_t                           shortfall_in;
   volume_t                            group_total;
-  balance_save_t                      excess_save;
-  balance_save_t                      shortfall_save;
+  level_t [LANES-1:0]                 level_next;
+  level_t [LANES-1:0]                 level;
+  stage_tag_t                         level_tag;
+
+  // Supply below and demand at the first tick of the group in this stage. A
+  // close starts from zero supply and from its total buy quantity, as demand
+  // counts down from the top.
+  assign group_total = slot_total[prefix_tag.slot[0]];
+
+  always_ff @(posedge clk) begin
+    if (prefix_tag.group == 2'd0) begin
+      supply_in <= '0;
+      demand_in <= group_total;
+    end else begin
+      supply_in <= supply_in + group_prefix[LANES-1].sell;
+      demand_in <= demand_in - group_prefix[LANES-1].buy;
+    end
+  end
+
+  // Demand at lane i excludes the buys below it, at lanes 0 to i-1
+  generate
+    for (genvar i = 0; i < LANES; i++) begin : g_level
+      assign level_next[i].supply = supply_in + group_prefix[i].sell;
+      if (i == 0) begin : g_first
+        assign level_next[i].demand = demand_in;
+      end else begin : g_later
+        assign level_next[i].demand = demand_in - group_prefix[i-1].buy;
+      end
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    level <= level_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_tag <= '0;
+    end else begin
+      level_tag <= sum_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Volume, imbalance and distance per tick
+  // ==========================================================================
+
   logic [5:0]                         reference_tick;
   candidate_t [LANES-1:0]             tick_next;
   candidate_t [LANES-1:0]             tick_entry;
   stage_tag_t                         tick_tag;
 
-  // Supply below and demand at the first tick of the group in this stage. A
-  // close starts from zero supply and from its total buy quantity, as demand
-  // counts down from the top. Their difference is kept as well, once for
-  // each sign, so that no lane subtracts two full sums in series.
-  // shortfall_in holds one more than demand less supply to absorb the second
-  // +1 of its two inverted operands.
-  assign group_total    = slot_total[prefix_tag.slot[0]];
-  assign excess_save    = balance_save(excess_in, {1'b0, group_prefix[LANES-1].sell}, {1'b0, group_prefix[LANES-1].buy}, 1'b0);
-  assign shortfall_save = balance_save(shortfall_in, ~{1'b0, group_prefix[LANES-1].sell}, ~{1'b0, group_prefix[LANES-1].buy}, 1'b1);
+  assign reference_tick = slot[level_tag.slot].reference_tick;
 
-  always_ff @(posedge clk) begin
-    if (prefix_tag.group == 2'd0) begin
-      supply_in    <= '0;
-      demand_in    <= group_total;
-      excess_in    <= -{1'b0, group_total};
-      shortfall_in <= {1'b0, group_total} + 1'b1;
-    end else begin
-      supply_in    <= supply_in + group_prefix[LANES-1].sell;
-      demand_in    <= demand_in - group_prefix[LANES-1].buy;
-      excess_in    <= excess_save.sum + excess_save.carry;
-      shortfall_in <= shortfall_save.sum - ~shortfall_save.carry;
-    end
-  end
-
-  assign reference_tick = slot[sum_tag.slot].reference_tick;
-
+  // Both differences are formed side by side, and the sign of one picks
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_tick
-      volume_t    supply;
-      volume_t    demand;
       balance_t   excess;
-      volume_t    shortfall;
+      balance_t   shortfall;
       logic [5:0] tick;
 
-      // Demand at lane i excludes the buys below it, at lanes 0 to i-1
-      if (i == 0) begin : g_first
-        assign demand    = demand_in;
-        assign excess    = excess_in + {1'b0, group_prefix[i].sell};
-        assign shortfall = shortfall_in[VOLUME_BITS-1:0] + ~group_prefix[i].sell;
-      end else begin : g_later
-        balance_save_t excess_lane;
-        balance_save_t shortfall_lane;
+      assign excess    = {1'b0, level[i].supply} - {1'b0, level[i].demand};
+      assign shortfall = {1'b0, level[i].demand} - {1'b0, level[i].supply};
+      assign tick      = {level_tag.group, 4'(i)};
 
-        assign excess_lane    = balance_save(excess_in, {1'b0, group_prefix[i].sell}, {1'b0, group_prefix[i-1].buy}, 1'b0);
-        assign shortfall_lane = balance_save(shortfall_in, ~{1'b0, group_prefix[i].sell}, ~{1'b0, group_prefix[i-1].buy}, 1'b1);
-        assign demand         = demand_in - group_prefix[i-1].buy;
-        assign excess         = excess_lane.sum + excess_lane.carry;
-        assign shortfall      = shortfall_lane.sum[VOLUME_BITS-1:0] + shortfall_lane.carry[VOLUME_BITS-1:0];
-      end
-      assign supply = supply_in + group_prefix[i].sell;
-      assign tick   = {sum_tag.group, 4'(i)};
-
-      assign tick_next[i].rank.volume    = excess[VOLUME_BITS] ? supply : demand;
-      assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall : excess[VOLUME_BITS-1:0];
+      assign tick_next[i].rank.volume    = excess[VOLUME_BITS] ? level[i].supply : level[i].demand;
+      assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall[VOLUME_BITS-1:0] : excess[VOLUME_BITS-1:0];
       assign tick_next[i].rank.distance  = (tick >= reference_tick) ? tick - reference_tick : reference_tick - tick;
       assign tick_next[i].supply_short   = excess[VOLUME_BITS];
       assign tick_next[i].tick           = tick;
@@ -483,7 +479,7 @@ module uncross_engine
     if (rst) begin
       tick_tag <= '0;
     end else begin
-      tick_tag <= sum_tag;
+      tick_tag <= level_tag;
     end
   end
 
