@@ -69,8 +69,9 @@ Imbalance               23 bit  Signed difference of two 22-bit sums
 
 Because a ring holds 64 records, a batch holds at most 64 orders, so the
 22-bit volume, total and share fields can't overflow and the 8-bit order
-counts of a ladder word reach at most 64. The uncross engine therefore
-carries the counts in 7 bits and pads them to 8 in the outcome.
+counts of a ladder word reach at most 64. The uncross engine reads the
+quantities of the ladder words only. The order counts of the clearing tick
+are counted from the log records by the allocation engine (section 4.2).
 
 2. Units and pipeline
 =====================
@@ -88,14 +89,16 @@ Unit               Instances  Function
 =================  =========  ===================================================
 ingress_parser     1          West skid buffer, sequencer P0 to P2, instrument
                               flops, global configuration, credits, ack FIFO,
-                              instrument table control, ladder sweep counter
+                              instrument table control, ladder sweep counter,
+                              copy of the bank cache tags, request registers
 batch_timer        1          64 expiry times on a shared time counter,
                               length generator, close queue
 sram_32x46         2          Instrument tables, even and odd instruments
 ladder_bank        16         Ladder bank with write-back cache, pending clears
                               and output register
-uncross_engine     1          Gather station, running sums, clearing tick, run
-                              bounds, result and outcome records
+uncross_engine     1          Gather station, running sums, supply and demand
+                              per tick, clearing tick, run bounds, result and
+                              outcome records
 order_log          4          Order log with append queue, write-combining
                               register and output register
 allocation_engine  1          Outcome queue, two read passes, fills
@@ -116,36 +119,38 @@ P0     Takes a packet from the skid buffer. Reads the instrument table at
 P1     Takes the table data. Forms ``tick = price - base``, runs the checks
        of the port interface, section 4.1, in order, and finds the size tier
        and the log position.
-P2     Issues. An accepted order updates its bank, appends its record to its
-       log, advances the ring tail, adds a bid to the total buy quantity and
+P2     Issues. An accepted order loads the update and append registers,
+       advances the ring tail, adds a bid to the total buy quantity and
        writes its acknowledge. A configuration packet applies. A rejected
        packet writes its acknowledge only.
 =====  ======================================================================
 
 The sequencer follows these rules.
 
-- An accepted order issues at P2 only when its bank's ``upd_ready``, its
-  log's ``app_ready`` and room in the ack FIFO are all high. Otherwise P2
-  holds, and P1 and P0 hold behind it.
+- An accepted order issues at P2 only when its bank is open, its log holds
+  an append credit and the ack FIFO has room. Otherwise P2 holds, and P1 and
+  P0 hold behind it. All three are registers of the sequencer (section 2.4).
+- The update and the append leave P2 through the update and append
+  registers, so a bank and a log see an order one cycle after it issues.
 - A configuration packet holds P0 until it has applied at P2, so the packet
   after it sees its effect. Configuration packets therefore take three cycles
   each.
 - The checks at P1 use the ring tail and live count forwarded from P2 for the
   same instrument, so that back-to-back orders take consecutive records and
   the RING_FULL and BUSY checks count every order ahead of them.
-- While a close request holds both credits and waits only for the banks'
-  ``close_ready``, P2 issues no order. This bounds the close's wait for
-  update misses in flight (section 5.2). A close that waits for a credit does
-  not hold orders, so they keep joining the open batch.
-- After every close issue the order at P2 gets one turn (``order_turn``),
+- While a close request holds both credits and waits only for the banks
+  (section 2.3), P2 issues no order. This bounds the close's wait for update
+  misses in flight (section 5.2). A close that waits for a credit does not
+  hold orders, so they keep joining the open batch.
+- After every close issue the order at P2 gets a turn (``order_turn``),
   which ends when that order issues or when P2 holds no order. During the
-  turn a late close (section 2.3) that waits for ``close_ready`` does not
-  hold P2, so the order issues as soon as its bank is ready. The late close
-  itself still issues as soon as every bank's ``close_ready`` is high, and
-  the turn never delays it. A close that is not late always holds P2.
-  The turn ends the livelock in which a backlog of closes keeps every
-  pending-clear store full and the waiting close holds P2 for good. It does
-  not help when on-time closes come four cycles apart (section 11).
+  turn a late close (section 2.3) that waits for the banks does not hold P2.
+  A late close that would be the second close to pass the same waiting
+  order (``order_passed``) waits until that order has issued, as long as the
+  order waits for nothing but its bank. A close that is not late always
+  holds P2 and never waits for the turn. The turn ends the starvation in
+  which late closes four cycles apart keep every bank busy with reads. It
+  does not help when on-time closes come four cycles apart (section 11).
 - In the cycle in which a close issues, P2 issues nothing and P0 takes no
   packet, because the close uses the slot, the table port and the timer's
   single length draw.
@@ -157,19 +162,31 @@ The timer presents the close at the head of its close queue (``close_req``),
 and closes issue in the order of the queue (section 2.7). The close issues
 in cycle T when all of the following hold:
 
-1. no close read is in progress beyond cycle T, that is, the previous close
-   issued in T-4 or earlier;
-2. every bank's ``close_ready`` is high (section 3.3);
-3. a result credit and an outcome credit are free (section 2.5);
-4. the instrument's previous batch is allocated. The timer does not present
-   the head until it is, and every close behind the head waits with it.
+1. no close read is in progress beyond cycle T+1, that is, the previous
+   close issued in T-4 or earlier;
+2. no update miss issued in T-2 or T-1, so that every miss has reached its
+   add when the close arrives at the banks (``banks_settled``, section 2.4);
+3. every bank has a free pending-clear entry, as shown by ``clear_room``
+   (section 3.3);
+4. a result credit and an outcome credit are free (section 2.5);
+5. the instrument's previous batch is allocated. The timer does not present
+   the head until it is, and every close behind the head waits with it;
+6. a late close does not wait for the order turn of section 2.2.
 
-Every term of the issue decision is a register, so the decision is one
-AND of flags. ``close_req`` and ``close_req_late`` come registered from
-the timer, and ``close_ready`` from every bank. The first condition is a
-flag registered from the issue history of the three cycles before T. The
-credit flags are registered from the next values of the credit counters,
-so a credit returned in one cycle can be used in the next.
+Every term of the issue decision is a register of the sequencer or of the
+timer, so the decision is a few gates on flags and no signal from the banks
+or logs reaches it in the same cycle. ``close_req`` and ``close_req_late``
+come registered from the timer. The first condition is a flag registered
+from the issue history of the three cycles before T, and the second one
+from the misses of the two cycles before T. The credit flags are registered
+from the next values of the credit counters, so a credit returned in one
+cycle can be used in the next.
+
+``clear_room`` is the AND of every bank's registered free-entry flag over
+one half of the ladder, registered again near the bank columns, so the
+sequencer sees each bank's pending-clear store two cycles late. Only a close
+takes an entry, and closes issue at least four cycles apart, so the flag
+that a close sees already counts the entry that the previous close took.
 
 The timer marks a request as late (``close_req_late``) when it reached the
 head of the queue after its expiry cycle. That normally means an earlier
@@ -180,13 +197,14 @@ close that waited near a multiple of 128 cycles can be taken as on time. It
 then holds P2 while it waits for the banks, which costs at most one order
 its turn.
 
-On issue the sequencer returns ``close_grant`` to the timer, broadcasts
-``close_valid`` and ``close_instrument`` to the banks and sends the close
-descriptor to the uncross engine. The descriptor holds the instrument, the
-lit reference from the flops, the total buy quantity (read out and cleared),
-the stamp, the batch number, and the ring head and tail. The base price
-follows in T+2 from the instrument table. The batch number then steps by one
-and the instrument is marked as not allocated.
+On issue the sequencer returns ``close_grant`` to the timer and loads the
+close register, which drives ``close_valid`` and ``close_instrument`` to the
+banks and the close descriptor to the uncross engine in T+1. The descriptor
+holds the instrument, the lit reference from the flops, the total buy
+quantity (read out and cleared), the stamp, the batch number, and the ring
+head and tail. The base price follows in T+2 from the instrument table. The
+batch number then steps by one and the instrument is marked as not
+allocated.
 
 2.4 Batch membership and the order of updates and closes
 --------------------------------------------------------
@@ -197,15 +215,34 @@ later and join the next batch. The ladder must count each order in the same
 batch as its log record, so updates and closes reach the banks in sequencer
 order:
 
-- A close issues only when no bank has an update miss that would still use
-  the SRAM or fill the cache after T. Every update issued before the close
-  is therefore in the cache or the SRAM when its group is read.
-- Every bank holds ``upd_ready`` low from T+1 to T+4, while the close reads
-  its four groups. An update issued after the close reaches its bank in T+5
-  or later, after its word has been read, and joins the next batch.
+- A close arrives at the banks in T+1 and reads its four groups in T+2 to
+  T+5. It issues only when no update miss issued in T-2 or T-1, so every
+  miss has reached its add by T+1 and every update issued before the close
+  is in the cache or the SRAM when its group is read.
+- The sequencer issues no order in T+1 to T+4. An order issued after the
+  close reaches its bank in T+6 or later, after its word has been read, and
+  joins the next batch.
 
 An order therefore never issues in T to T+4, which is part of the cost of a
 close in section 6.
+
+The sequencer knows when each bank can take an update without any flag
+from the bank. It keeps a copy of every bank's two cache tags, their valid
+bits and the replacement bit, and updates the copy in issue order exactly
+as the bank updates its own tags: an update that misses fills the victim's
+tag, a hit or a miss sets the replacement bit, and a close clears the valid
+bit of every tag of its instrument. The sequencer therefore knows at issue
+whether an update hits or misses. A bank is open for the next issue unless
+a miss was issued to it in one of the three cycles before, or a close in one
+of the four cycles before. The bank checks with an assertion that no update
+or close arrives while it is busy, and a copy that went astray would trip it
+in simulation. Hits to one bank can issue in every cycle.
+
+Each order log returns a credit (``app_credit``) one cycle after an entry
+leaves its append queue. The sequencer starts with four credits per log,
+spends one per append and issues an append only while it holds one, so an
+append always finds room. A credit is held for at least four cycles, from
+the issue to the cycle after the return.
 
 2.5 Credits
 -----------
@@ -217,7 +254,7 @@ held. The credits are given in the following table.
 =========  =====  ===========================================  ==========================
 Credit     Count  Returned when                                Round trip, res_ready high
 =========  =====  ===========================================  ==========================
-Result     5      ``res_pop``, the cycle after the result is   18 cycles
+Result     5      ``res_pop``, the cycle after the result is   19 cycles
                   taken at the res port
 Outcome    8      ``outcome_pop``, when allocation frees the   Depends on batch size
                   outcome entry
@@ -226,10 +263,11 @@ Outcome    8      ``outcome_pop``, when allocation frees the   Depends on batch 
 The result counter starts at 5 and the outcome counter at 8, both
 ``CREDIT_BITS`` (4) wide.
 
-A result credit is taken in T, the result is written to the result queue at
-the end of T+14 and reaches the port in T+16 (section 5.1), ``res_pop`` is
-registered in T+17 and the credit can be used again in T+18. Closes are at
-least four cycles apart, so at most five results are in flight with
+A result credit is taken in T, the result leaves the uncross engine at the
+end of T+16 and, with the result queue empty, is loaded straight into the
+res port register, so it is at the port in T+17 (section 5.1). ``res_pop``
+is registered in T+18 and the credit can be used again in T+19. Closes are
+at least four cycles apart, so at most five results are in flight with
 ``res_ready`` high, and a close never waits for a result credit. The five
 credits are ``RESULT_DEPTH + 1``, because the res port register holds one
 result beyond the four queue entries. The queue and the port register
@@ -416,7 +454,7 @@ t+3    Add of the update into the entry
 The victim is a free entry, else the least recently used one. Every valid
 entry is dirty, because each fill is followed by its add, so a miss into a
 full cache always writes back. A miss therefore uses the SRAM for one or two
-cycles and holds ``upd_ready`` low from t+1 to t+3.
+cycles, and the bank takes the next update in t+4 at the earliest.
 
 Every read sees the newest value of a word, in this order of precedence:
 
@@ -424,15 +462,19 @@ Every read sees the newest value of a word, in this order of precedence:
 2. zero, if the word's clear is pending;
 3. the SRAM.
 
-A close reads group g in cycle T+1+g. It takes a cached copy and invalidates
-the entry without a write-back. It then sets the pending clear of all four
-groups of the instrument. A bank holds at most one entry per instrument, and a
-close of an instrument that still has an entry merges into it and sets its
-mask again. The close reads use the mask that the entry held before the
-merge. SRAM cycles that no sweep, close read, miss read or write-back uses
-write zero for one waiting entry, lowest group first, one word per cycle, and
-an entry is free when its mask is empty. A close needs a free entry in every
-bank even when it would merge.
+A close that arrives in cycle C (T+1 for a close issued in T) reads group g
+in cycle C+1+g. It takes a cached copy and invalidates the entry without a
+write-back. It then sets the pending clear of all four groups of the
+instrument. A bank holds at most one entry per instrument, and a close of an
+instrument that still has an entry merges into it and sets its mask again.
+The close reads use the mask that the entry held before the merge. A close
+read that returns an all-zero word from the SRAM drops that group's clear in
+the next cycle, because the zero write would change nothing, so the entries
+of a sparse book are free as soon as the reads end. SRAM cycles that no
+sweep, close read, miss read or write-back uses write zero for one waiting
+entry, lowest group first, one word per cycle, and an entry is free when its
+mask is empty. A close needs a free entry in every bank even when it would
+merge.
 
 The store keeps no age matrix. A rotating pointer marks the entry after the
 newest allocation, and both the next free entry and the next entry to drain
@@ -445,19 +487,19 @@ the cache from a pending clear starts from zero, and its clear is cancelled
 when it is written back. Without this rule a delayed zero write would erase
 quantity of the next batch.
 
-The ports that the sequencer uses are registered and defined in the following
-table.
+The bank sends no ready flag for updates or closes, because the sequencer
+models its busy cycles (section 2.4). Assertions in the bank check that an
+update arrives only when no miss is in progress and no close reads, and that
+a close arrives only when no miss still uses the SRAM or fills the cache, no
+read goes on beyond that cycle and an entry is free. The registered outputs
+of the bank are given in the following table.
 
-===============  =========================================================
-Signal           High when
-===============  =========================================================
-``upd_ready``    No miss is in progress (t+1 to t+3) and no close reads the
-                 bank (T+1 to T+4)
-``close_ready``  No miss would use the SRAM or fill the cache after T (the
-                 bank is idle or in the add), no close read is in progress
-                 beyond T, and a pending-clear entry is free
-``rd_valid``     Group g word in the output register, cycle T+3+g
-===============  =========================================================
+================  ========================================================
+Signal            High when
+================  ========================================================
+``clear_room``    A pending-clear entry is free
+``rd_valid``      Group g word in the output register, cycle C+3+g
+================  ========================================================
 
 After reset the banks write zero to all 256 addresses in parallel, one per
 cycle, before ``ord_ready`` first rises.
@@ -465,11 +507,13 @@ cycle, before ``ord_ready`` first rises.
 3.4 Order log
 -------------
 
-Each log keeps a four-entry append queue, a write-combining register
-(address, 256-bit word, valid, dirty) and an output register. The queue
-takes one append per cycle, and ``app_ready`` is high while it has a free
-entry, counting the append taken in the same cycle. Its head is served in
-order, as given in the following table. The macros have no write mask, so a
+Each log keeps a four-entry append queue (``APPEND_DEPTH``), a
+write-combining register (address, 256-bit word, valid, dirty) and an
+output register. The queue takes one append per cycle. It gives no ready
+flag, because the sequencer issues an append only with a credit, and each
+entry that leaves the queue returns its credit through ``app_credit``
+(section 2.4). Its head is served in order, as given in the following
+table. The macros have no write mask, so a
 word is always written whole.
 
 ========================================  ===========  ===========
@@ -484,7 +528,7 @@ A head append to another word first writes the combining register back if
 it is dirty, which it is after any merge or fill. It then either starts from
 a zero word or reads the word, and the record is merged into the new word in
 the following cycle. The queue lets P2 go on issuing while a log works
-through misses, until four appends wait in that log.
+through misses, until it has spent the log's four credits.
 
 An append to lane 0 skips the read (``app_fresh``) only when the ring holds at
 most 60 live records before the append. Lanes 1 to 3 of that word then hold
@@ -512,25 +556,31 @@ price. The tables are not cleared at reset.
 4.1 Uncross
 -----------
 
-The gather station registers the 16 words of group g in T+4+g and rotates the
-lanes into tick order. Supply ``S(p)`` is the running sum of asks at ticks up
+The gather station registers the 16 words of group g in T+5+g, for a close
+issued in T, and rotates the lanes into tick order. It takes the two 22-bit
+quantities of each ladder word, so the gather bus is 16 lanes of 44 bits. Supply ``S(p)`` is the running sum of asks at ticks up
 to p. Demand ``D(p)`` is the batch's total buy quantity less the running sum
 of bids below p, so one ascending pass over the four groups suffices. For
 each tick the engine forms the volume ``min(S, D)``, the imbalance ``S - D``
 and the distance to the reference, then keeps the best tick by the keys of
 the port interface, section 5.1.
 
-The running sums are formed in carry-save steps ahead of one carry-propagate
-adder per lane. Supply less demand is carried as a running value of its own,
-once for each sign, so that no lane subtracts two full sums in series. Order
-counts are carried in 7 bits (section 1.2).
+The running sums within a group are formed in carry-save steps ahead of one
+carry-propagate adder per lane, in two stages (within each quad of lanes,
+then across the quads). The next stage adds the running supply and demand
+of the earlier groups and registers ``S`` and ``D`` for every tick. The
+running values are themselves one adder deep, so the loop from one group to
+the next holds a single adder. The stage after forms ``S - D`` and ``D - S``
+side by side, and the sign of the first picks the volume and the
+imbalance. No stage therefore subtracts two full sums in series behind a
+carry-save step.
 
 Volume is non-decreasing and then non-increasing over the ticks, because
 supply only rises and demand only falls, so the ticks of greatest volume form
 one run. The engine reports its first tick ``lo`` and last tick ``hi``. Its
 register stages are counted in section 5.1.
 
-The outcome record (``outcome_t``, 154 bits) that goes to the allocation
+The outcome record (``outcome_t``, 144 bits) that goes to the allocation
 engine is given in the following table.
 
 ==========  =====  ==========================================================
@@ -544,8 +594,7 @@ volume      22     Greatest volume ``Vmax``
 share_sell  22     ``Vmax - S(lo - 1)``, rationed to asks at ``lo``
 share_buy   22     ``Vmax - D(hi + 1)``, rationed to bids at ``hi``
 price       24     Clearing price
-buy_count   8      Bids at the clearing tick
-sell_count  8      Asks at the clearing tick
+tick        6      Clearing tick
 ==========  =====  ==========================================================
 
 4.2 Allocation
@@ -562,7 +611,11 @@ available to the tier is::
 Pass 1 beats pass through the pass-2 buffer, one per cycle, so the tick
 compares and the per-tier sums fall in separate cycles. The per-tier sums
 are kept as carry-save pairs, and each remainder is formed from a pair with
-one parallel-prefix adder.
+one parallel-prefix adder. Pass 1 also counts the batch's bids and asks at
+the clearing tick, 16 records per beat, for the buy and sell counts of the
+fill records. The count is the same as the ladder's order count at that
+tick, because every accepted order adds one to the ladder and one record to
+the ring.
 
 Pass 2 reads the words again and gives each record its fill in ring order.
 Asks below ``lo`` and bids above ``hi`` fill in full. A record at its side's
@@ -582,8 +635,8 @@ The latency of a close is counted from its expiry cycle E, whose close time
 counter value is the stamp, to the first cycle in which ``res_valid`` is high
 with its result. It must not exceed 21 cycles under the conditions of the
 port interface, section 9. The close issues in T = E + w, where w is its
-wait. The uncross engine writes the result to the result queue and the
-outcome to the outcome queue at the end of T+14. Each step of the following
+wait. The uncross engine hands the result to the fill egress and the outcome
+to the outcome queue at the end of T+16. Each step of the following
 table is a register stage, and the last column gives the cycle in which the
 stage holds group 3.
 
@@ -592,27 +645,31 @@ Step                                             Cycles  Group 3 in
 ===============================================  ======  ==========
 Wait for a close still reading, worst case       3
 Close issue in the sequencer slot                1       T+1
-Bank reads of four groups, with macro access     4       T+5
-Bank output register                             1       T+6
-Gather station and lane rotation                 1       T+7
-Running sums                                     2       T+9
-Volume, imbalance and distance                   1       T+10
-Best of 16 ticks and run bounds                  2       T+12
-Best across groups                               1       T+13
-Result format (price = base + tick)              1       T+14
-Result queue and res port register               2       T+16
-Total                                            19
+Close register (broadcast and descriptor)        1       T+2
+Bank reads of four groups, with macro access     4       T+6
+Bank output register                             1       T+7
+Gather station and lane rotation                 1       T+8
+Running sums within the group                    2       T+10
+Supply and demand per tick                       1       T+11
+Volume, imbalance and distance                   1       T+12
+Best of 16 ticks and run bounds                  2       T+14
+Best across groups                               1       T+15
+Result format (price = base + tick)              1       T+16
+Res port register, result queue empty            1       T+17
+Total                                            20
 ===============================================  ======  ==========
 
-Without a wait the result is at the port 16 cycles after expiry. A close that
+Without a wait the result is at the port 17 cycles after expiry. A close that
 expires just after another has issued waits at most three cycles, which gives
-19 cycles against the bound of 21. The two spare cycles are for bus stations.
-One of them is planned for the stations of the update bus and the close
-broadcast (section 9.4), which bring the result to the port 17 cycles after
-issue and at most 20 after expiry. Any further station must be paid
-for by removing a stage of arithmetic. At uncross width 8 the reads and the
-worst wait each grow by four cycles, to 27 cycles against a bound of 25, so
-width 8 is accepted only with a budget that closes.
+20 cycles against the bound of 21. The close register and the stage for
+supply and demand per tick each added a cycle to the earlier plan of 19.
+One of these was paid for by loading a result straight into the res port
+register when the result queue is empty, which the conditions of the bound
+make the normal case. One cycle is left spare for a bus station that the
+routed design proves necessary, and any further station must be paid for by
+removing a stage of arithmetic. At uncross width 8 the reads and the worst
+wait each grow by four cycles, to 28 cycles against a bound of 25, so width
+8 is accepted only with a budget that closes.
 
 5.2 Waits
 ---------
@@ -621,13 +678,14 @@ The three-cycle wait covers the following cases.
 
 - A close still reading holds the next close until T+4 of the earlier one.
 - An update miss in flight holds a close until the miss reaches its add. A
-  miss taken in E-1 adds in E+2, so the close issues in E+2 at the latest,
-  because P2 issues no order while the close waits for the banks. No miss starts while a close
-  reads, so the two waits do not add.
+  miss issued in E-1 reaches its bank in E and adds in E+3, so the close
+  issues in E+2 at the latest and arrives in E+3, because P2 issues no order
+  while the close waits for the banks. No miss issues while a close reads,
+  so the two waits do not add.
 - With five result credits and ``res_ready`` high, a close never waits for
   a result credit (section 2.5).
-- A close that is not late keeps its hold on P2 (section 2.2), so the order
-  turn never adds to its wait.
+- A close that is not late keeps its hold on P2 and never waits for the
+  order turn (section 2.2), so the turn never adds to its wait.
 
 With the default batch range, the previous batch of an instrument closed at
 least 1,024 cycles earlier and has been allocated unless ``fill_ready`` was
@@ -638,10 +696,12 @@ held low.
 
 The workload run of the testbench (reset batch range, 64 instruments,
 orders offered every cycle) measures the latency of every close that met the
-conditions of the port interface, section 9. Over 617 such closes the
-greatest latency was 17 cycles (``close_to_result_max_cycles``), so no close
+conditions of the port interface, section 9. Over 601 such closes the
+greatest latency was 18 cycles (``close_to_result_max_cycles``), so no close
 waited more than one cycle. The run was the sign-off bench check on the
-current RTL, with all 12 testbench runs passing. Section 11 gives the cases
+current RTL, with all 12 testbench runs passing. The close_pairs run, which
+issues pairs of closes one to eight cycles apart, also gave at most 18
+cycles over 133 counted closes. Section 11 gives the cases
 that can exceed the bound, none of which a run drives.
 
 5.4 Deviation from the requirement
@@ -690,8 +750,9 @@ Allocation of a batch of w words                                     2 x ceil(w/
 
 A close takes the slot in T and blocks orders in T+1 to T+4 (section 2.4).
 In every bank it reads four words and later writes four zeros in idle SRAM
-cycles, so each close costs every bank eight SRAM cycles, of which only the
-four reads hold the update port. A miss whose word has a pending clear skips
+cycles, so each close costs every bank up to eight SRAM cycles, of which
+only the four reads hold the update port. A read that finds a zero word
+drops that word's zero write (section 3.3). A miss whose word has a pending clear skips
 its read. Allocation reads go to every log, ahead of appends.
 
 6.2 Sustained rate
@@ -720,19 +781,19 @@ RTL.
 Run       Mix                                     Batch range     Enabled  Orders    1 in 2
                                                                            per 1000  cycles
 ========  ======================================  ==============  =======  ========  =========
-workload  Every instrument, orders within 16      1,024 to 4,095  64       641       Sustained
+workload  Every instrument, orders within 16      1,024 to 4,095  64       633       Sustained
           ticks of the reference
-rate_mix  Instruments 3 and 4 alternating at      32              3        425       Not
+rate_mix  Instruments 3 and 4 alternating at      32              3        445       Not
           tick 32                                                                    sustained
-rate_mix  Instrument 20, bids at tick 24 and      32              3        519       Sustained
+rate_mix  Instrument 20, bids at tick 24 and      32              3        512       Sustained
           asks at tick 40 (one bank)
-rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       493       Not
+rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       488       Not
           ticks of the reference (short range)                                       sustained
-rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       496       Not
+rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       494       Not
           common reference at tick 32                                                sustained
-rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       479       Not
+rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       487       Not
                                                                                      sustained
-rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       175       Not
+rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       186       Not
           ``32 - instrument``, all in bank 0                                         sustained
 ========  ======================================  ==============  =======  ========  =========
 
@@ -743,11 +804,11 @@ cycles, near the fastest close rate that the reset range allows.
 
 One order every two cycles is therefore sustained by the workload mix at the
 reset batch range and by one instrument alternating between two ticks of one
-bank. It is not sustained by two instruments alternating at one tick (425),
+bank. It is not sustained by two instruments alternating at one tick (445),
 nor, with a close every 16 cycles, by orders spread over every instrument
-(493), orders around a common reference (496), a rotation over instruments
-0 to 15 (479) or the worst mix (175). The three spread mixes miss by 1 % to
-4 %. None of these mixes has been measured at the reset range, where closes
+(488), orders around a common reference (494), a rotation over instruments
+0 to 15 (487) or the worst mix (186). The three spread mixes miss by 1 % to
+3 %. None of these mixes has been measured at the reset range, where closes
 come less often, and the specification states the rate at the reset range
 only for the workload mix. The runs do not record where the missing cycles
 go.
@@ -768,16 +829,19 @@ close every C cycles on average the accepted rate is about::
 
 This gives 0.22 orders per cycle at the reset range's mean of one close per
 40 cycles and 0.174 at one close per 16.5 cycles. The rate_mix run measured
-175 orders per 1,000 cycles for this mix at the short range, where 64
-instruments on a mean length of 1,056 cycles close every 16.5 cycles, which
-agrees with the derivation.
+186 orders per 1,000 cycles for this mix at the short range, where 64
+instruments on a mean length of 1,056 cycles close every 16.5 cycles. That
+is 7 % above the derivation, and the run does not record which close costs
+came out lower than the derivation assumes.
 
 6.4 Bursts
 ----------
 
-The slice accepts one order per cycle while each order finds its bank and
-log ready. A bank takes a hit every cycle and a miss every four cycles, and a
-log queues four appends and serves one every one to three cycles. A burst
+The slice accepts one order per cycle while each order finds its bank open
+and a credit for its log. A bank takes a hit every cycle and a miss every
+four cycles, and a log queues four appends, serves one every one to three
+cycles and returns each credit at least four cycles after its append
+issued. A burst
 that rotates over instruments 0 to 63, each at tick 32, from rings that
 stand at the same position, uses bank ``(32 + instrument) mod 16`` and a log
 that rotates with the instrument. Every bank then sees one order in 16
@@ -831,9 +895,10 @@ registers (``fill_valid`` and ``res_valid``) take it from the first register
 of the tree and are cleared at edge 1, because the raw pin has too little of
 the cycle left for the trip across the die. No queue loads a port register
 while its reset is asserted. The close time counter relies on the depth of
-two, so the tree must not gain a stage. Synthesis merges the equal registers
-of the tree into one flop, so the fan-out is left to the buffer tree of the
-flow until keep attributes are added. Every reset is synchronous, and every macro
+two, so the tree must not gain a stage. The second stage holds one register
+for each unit and for each ladder bank and order log, 25 in all, and each
+is marked keep so that synthesis does not merge the equal registers into
+one flop. Each register is then placed near its own loads. Every reset is synchronous, and every macro
 clock gate is held open during reset. The minimum of 16 edges therefore
 covers the tree with a wide margin, because no pipeline needs more than its
 own reset edge to clear.
@@ -876,11 +941,14 @@ on the east scan pins, with chain lengths within one flop of each other on
 each side. A chain of n flops loads in n shift cycles, 2.0 us for 400 at
 200 MHz. The scan insertion run records the flop count and chain lengths.
 
-A Yosys count of the committed RTL gives 24,029 flops, so the 64 chains hold
-at most 376 flops each, under the limit of 400. The count per unit is given
-in section 9.1. The RTL held 26,698 flops before its size was reduced, by
-smaller timer, ack, fill and result queues, the pending-clear pointer in
-place of an age matrix and 7-bit order counts in the uncross engine.
+A Yosys count of the committed RTL, flattened, gives 23,891 flops, so the
+64 chains hold at most 374 flops each, under the limit of 400. The count per
+unit is given in section 9.1. The RTL held 26,698 flops before its size was
+reduced, by smaller timer, ack, fill and result queues, the pending-clear
+pointer in place of an age matrix and 7-bit order counts in the uncross
+engine. Taking the order counts out of the uncross pipeline (section 4.1)
+then saved about 1,250 flops, which paid for the request registers, the
+copy of the bank tags and the stage for supply and demand per tick.
 
 9. Floorplan
 ============
@@ -904,20 +972,23 @@ against the 9,000 um2 first estimated. The main contributors are:
 
 These cell counts and areas come from RTL older than the current one. The
 flops of the committed RTL split over the units as given in the following
-table, from the Yosys count of section 8.
+table, from a Yosys count that keeps the hierarchy. Flattening then removes
+about 470 flops that drive nothing outside their unit, chiefly the order
+count bits of the bank output registers, which leaves the 23,891 of
+section 8.
 
 =================  =======
 Unit               Flops
 =================  =======
-ladder_bank x 16   5,520
-uncross_engine     5,348
-ingress_parser     4,716
+ladder_bank x 16   5,664
+ingress_parser     5,272
+uncross_engine     5,023
 order_log x 4      3,352
-allocation_engine  2,622
-batch_timer        1,471
-fill_egress        978
-fba_slice (top)    22
-Total              24,029
+allocation_engine  2,573
+batch_timer        1,470
+fill_egress        979
+fba_slice (top)    28
+Total              24,361
 =================  =======
 
 The macro areas are given in the following table.
@@ -985,31 +1056,34 @@ records each stage's routed length and worst slack in the bus plan.
 Bus                Width        From, to                Stations                       Layers
 =================  ===========  ======================  =============================  ===========
 Order input        256          West pins, skid buffer  West port register             M4, M6
-Close descriptor   71           Sequencer, uncross      Sequencer register, uncross    M4, M6
-                                                        input register
-Gather             1,024        Bank channels,          Bank output register, gather   M4, M6
-                   (2 x 512)    uncross                 station
-Log append         79           Sequencer, logs         P2 register, log append        M4, M6
+Close descriptor   71           Sequencer, uncross      Close register, uncross slot   M4, M6
+                                                        registers
+Gather             704          Bank channels,          Bank output register, gather   M4, M6
+                   (2 x 352)    uncross                 station
+Log append         79           Sequencer, logs         Append register, log append    M4, M6
                                                         queue
-Outcome            154          Uncross, allocation     Format register, outcome       M4, M6
+Outcome            144          Uncross, allocation     Format register, outcome       M4, M6
                                                         queue
 Log read           4 x 256      Logs, allocation        Log output register            Channels
 Fill               128          Allocation, east pins   Fill queue, east port          M4, M6
                                                         register
 =================  ===========  ======================  =============================  ===========
 
-The gather bus is 16 words of 64 bits, because the order counts of the
-clearing tick are needed for the fill records. It runs at most half the
-ladder region, from each bank channel into the street and on to the centre.
+The gather bus is 16 lanes of the two 22-bit quantities of a ladder word.
+The order counts stay in the banks, because the allocation engine counts the
+orders of the clearing tick from the log records (section 4.2). The bus runs
+at most half the ladder region, from each bank channel into the street and
+on to the centre.
 
 Over a macro only M5 to M7 are free, so east-west buses use M4 and M6 in the
 street and M6 over the bank columns. Taking 60 um of the street as usable,
 it gives ``60 / 0.048 = 1,250`` M4 and ``60 / 0.064 = 937`` M6 tracks, and
 the two bank columns give ``2 x 42 / 0.064 = 1,312`` more M6 tracks, 3,499 in
-all. Over the east ladder the buses need about 850 tracks (gather half 512,
-outcome 154, log append 79, result 64, update 41), a quarter of the supply. The log append bus gets a
-mid-strip station only if the routed length needs one, and the station then
-counts in ``app_ready``.
+all. Over the east ladder the buses need about 680 tracks (gather half 352,
+outcome 144, log append 79, result 64, update 41), a fifth of the supply.
+The log append bus leaves the sequencer from the append register and gets a
+mid-strip station only if the routed length needs one. Such a station adds
+one cycle to the credit loop of section 2.4.
 
 9.4 Timing at placement
 -----------------------
@@ -1050,14 +1124,34 @@ load enables of its port registers. The east port registers now take the
 reset from its first register at the west edge, which place2 does not
 include.
 
-The update bus and the close broadcast cross the strip from the west logic
-to the far bank columns in one cycle in both directions, the request out and
-``upd_ready`` and ``close_ready`` back. They need register stations near the
-bank columns. The stations add one cycle to the close path, so the result
-reaches the port 17 cycles after issue instead of 16 and at most 20 cycles
-after expiry, inside the budget of 21 (section 5.1). They also make each
-bank's ready flags lag by one cycle, which the sequencer must allow for.
-The stations are the next change to the design and are not built yet.
+In place2 the update bus and the close broadcast crossed the strip from the
+west logic to the far bank columns in one cycle in both directions, the
+request out and the banks' ready flags back, and the log append path did
+the same with the logs' ready flags. The current RTL breaks each of these
+round trips, as given in the following table.
+
+==================================  ==============================================
+Path in place2                      Change
+==================================  ==============================================
+Far bank ready flags to the P0,     The sequencer models bank readiness from its
+P1 and P2 stalls and back out to    own copy of the cache tags and holds credits
+the banks, logs and tables          for the log queues (section 2.4), so no flag
+                                    from a bank or log reaches the issue decision
+Issue decision to the far banks     Updates, appends and closes leave from the
+and logs                            update, append and close registers
+Pending-clear room of 16 banks      One registered AND per half of the ladder,
+into the close issue                placed near its bank columns (section 2.3)
+Timer to uncross, through the       The descriptor is loaded into the close
+descriptor multiplexers             register at the sequencer
+Uncross per-tick stage              Supply and demand per tick get a stage of
+                                    their own (section 4.1)
+Reset tree merged into one flop     One kept register per unit (section 7.2)
+==================================  ==============================================
+
+These changes add the close register and the per-tick stage to the close
+path, and the result bypass of section 5.1 takes one cycle off, so the
+result reaches the port 17 cycles after issue and at most 20 cycles after
+expiry, inside the bound of 21.
 
 10. Power and Vt
 ================
@@ -1124,30 +1218,41 @@ drives the first four.
   a deviation.
 - **Pending clears after a run of closes.** Closes issued four cycles apart
   leave a bank no idle SRAM cycle, so closes of eight different instruments
-  fill its eight pending-clear entries. A ninth close four cycles later
-  waits for the eighth close's reads and for four zero writes, issues eight
-  cycles after its expiry, and its result arrives 24 cycles after expiry
-  with every condition of the port interface, section 9, met. A repeat
-  close of one of the eight waits in the same way, because a close needs a
-  free entry even when it would merge (section 3.3). One pending bit per
-  ladder word (256 per bank) would remove the case. At the reset range,
-  eight closes four cycles apart can occur by chance among 64 instruments.
-  The close_pairs run drives five closes four cycles apart.
+  that each leave a nonzero word in one bank fill its eight pending-clear
+  entries. A ninth close that expires four cycles after the eighth issued
+  waits for the eighth close's reads, for the four zero writes of the
+  oldest entry and for the two cycles in which ``clear_room`` reaches the
+  sequencer. It issues seven cycles after its expiry, and its result
+  arrives 24 cycles after expiry with every condition of the port
+  interface, section 9, met. A repeat close of one of the eight waits in
+  the same way, because a close needs a free entry even when it would merge
+  (section 3.3). A word that a close reads as zero needs no entry, so a
+  sparse book rarely fills the store. One pending bit per ladder word (256
+  per bank) would remove the case. At the reset range, eight closes four
+  cycles apart can occur by chance among 64 instruments. The tied_book run
+  drives bursts of eight closes four cycles apart, the first followed by two
+  more, on
+  books within three ticks of the reference, and the close_pairs run drives
+  five closes four cycles apart. All their closes met the bound.
 - **Order starved by on-time closes.** On-time closes four cycles apart
-  keep ``upd_ready`` low in every bank, and a close that is not late holds
-  P2 (section 2.2). Seven instruments at a batch length of 28 cycles, each
+  keep every bank closed to orders, and a close that is not late holds P2
+  and does not give way to the order turn (section 2.2). Seven instruments at a batch length of 28 cycles, each
   close merging into its own pending-clear entry, keep this up for good, so
   the order at P2 never issues and the packets behind it, a RANGE or ENABLE
   meant to end the pattern included, wait until a reset. A bound on how long
   the P2 order can wait was tried and taken out, because it made a close in
   the rate_mix run miss the latency bound, with its result 122 cycles after
-  expiry.
+  expiry. Late closes four cycles apart no longer starve P2, because the
+  second of them waits for the order turn. The close_order run drives such
+  a run of late closes.
 - **Late mark after a stale entry.** A stale queue entry (section 2.7)
   costs the head register one cycle, so the close behind it can reach the
   head after its expiry and be marked late with no other close waiting.
-  While it waits for ``close_ready`` it then does not hold P2, and an order
-  miss that issues in that time can delay it so that the result arrives 23
-  cycles after expiry. Judging lateness from the expiry against the previous grant, or
+  While it waits for the banks it then does not hold P2, and an order miss
+  that issues in that time can delay it so that the result arrives 23
+  cycles after expiry. If it is also the second close to pass a waiting
+  order, it waits for that order's turn (section 2.2), which adds at most
+  three cycles. Judging lateness from the expiry against the previous grant, or
   dropping a stale entry on its way into the head, would remove the case.
 - **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
   planned 50,000 (section 9.1), and the outline grows to match.
