@@ -13,6 +13,7 @@ package fba_pkg;
   localparam int RING_RECORDS   = 64;
   localparam int RESULT_DEPTH   = 4;
   localparam int OUTCOME_DEPTH  = 8;
+  localparam int APPEND_DEPTH   = 4;
   localparam int SWEEP_CYCLES   = 256;
 
   // Queue credit counters, up to 15 entries
@@ -89,8 +90,7 @@ package fba_pkg;
     logic [21:0] share_sell;
     logic [21:0] share_buy;
     logic [23:0] price;
-    logic [7:0]  buy_count;
-    logic [7:0]  sell_count;
+    logic [5:0]  tick;
   } outcome_t;
 
 endpackage
