@@ -18,4 +18,5 @@ Run     RTL                              Stage      WNS (ps)  TNS (ns)    Hold (
 place1  before the timing and size pass  placement  -281.2    -592.7      -12.5      -         -      26,288       2026-12-22_place1.rst
 place2  6a0ad07                          placement  -137.9    -484.6      -13.0      -         -      25,372       2026-12-22_place2.rst
 place3  aef24f8                          placement  -125.1    -101.5      -12.9      -         -      25,319       2026-12-23_place3.rst
+place4  5790394                          placement  -7.7      -0.14       -13.2      -         -      24,197       2026-12-23_place4.rst
 ======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
