@@ -45,7 +45,6 @@ endef
 
 RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS     = flow/scan_stitch.tcl flow/place_repair.tcl
 
 .PHONY: synth floorplan place ci-place flow-reports check-floorplan check-floorplan-bad check-flow-bad FORCE
 FORCE:
@@ -95,12 +94,16 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # ============================================================================
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	$(call content_key, cat $(KEYS)/floorplan.key; sha256sum $(PLACE_HOOKS))
+	$(call content_key, cat $(KEYS)/floorplan.key; sha256sum flow/scan_stitch.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/place.key $(RESULTS)/2_floorplan.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+# The repair after resizing runs again without a new global placement.
+$(KEYS)/resize.key: $(KEYS)/place.key FORCE
+	$(call content_key, cat $(KEYS)/place.key; sha256sum flow/place_repair.tcl)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/resize.key
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb flow-reports
@@ -142,3 +145,109 @@ bad-floorplan-run:
 
 bad-flow-run:
 	$(call run_script,check_flow,$(RESULTS)/3_3_place_gp.odb,3_3_place_gp_bad_check_flow,FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_floorplan.tcl)
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# Each stage is keyed by the key of the stage before it, its own hooks and
+# its own lines of flow/config_route.mk, picked by variable name. The ORFS
+# metrics reports of these stages take minutes at this size and are left
+# out, since the hooks print the figures.
+ROUTE_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
+CTS_HOOKS      = flow/cts_trunk.tcl flow/cts_repair.tcl constraints/fba_slice_func.sdc
+GRT_HOOKS      = $(wildcard flow/route_*.tcl)
+FINAL_HOOKS    = flow/final_rc.tcl flow/final_timing.tcl
+CTS_SETTINGS   = CTS|CLOCK_TREE|HOLD_SLACK
+GRT_SETTINGS   = GLOBAL_ROUTE|INCREMENTAL_REPAIR|ANTENNA|LAYER_ADJUST
+ROUTE_SETTINGS = DETAIL|DRT|FILL_CELLS
+FINAL_SETTINGS = FINAL|USE_FILL|GDS
+
+settings_of = grep -E '^export +[A-Z_]*($(1))' flow/config_route.mk || true
+
+.PHONY: cts grt route final
+
+$(KEYS)/cts.key: $(KEYS)/resize.key FORCE
+	$(call content_key, cat $(KEYS)/resize.key; sha256sum $(CTS_HOOKS); $(call settings_of,$(CTS_SETTINGS)))
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_place.odb
+	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global route fails on any overflow, so detailed route never starts on a
+# congested design.
+$(KEYS)/grt.key: $(KEYS)/cts.key FORCE
+	$(call content_key, cat $(KEYS)/cts.key; $(if $(GRT_HOOKS),sha256sum $(GRT_HOOKS);) $(call settings_of,$(GRT_SETTINGS)))
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key $(RESULTS)/4_cts.odb
+	$(ROUTE_ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(KEYS)/route.key: $(KEYS)/grt.key FORCE
+	$(call content_key, cat $(KEYS)/grt.key; $(call settings_of,$(ROUTE_SETTINGS)))
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key $(RESULTS)/5_1_grt.odb
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	$(call content_key, cat $(KEYS)/route.key; sha256sum $(FINAL_HOOKS); $(call settings_of,$(FINAL_SETTINGS)))
+
+$(RESULTS)/6_final.odb: $(KEYS)/final.key $(RESULTS)/5_route.odb
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ROUTE_ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Setup and hold repair on the routed database, kept as the ORFS variant
+# eco, whose final report and GDS ORFS then makes as for the base run.
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/fba_slice/eco
+ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
+
+.PHONY: eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
+	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log
+	@grep -qx 'eco: DONE' $(ECO_LOGS)/6_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, netlist, parasitics and constraints of the routed run, a LEF
+# abstract with the pin order, and a Liberty model for each corner
+HANDOFF     = $(FLOW_DIR)/handoff
+MODEL_FILES = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SPEF=$(abspath $(RESULTS))/6_final.spef \
+              HANDOFF_SDC=$(abspath $(HANDOFF))/fba_slice_model.sdc
+
+.PHONY: handoff
+
+$(HANDOFF)/fba_slice_model.sdc: constraints/fba_slice_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: $(RESULTS)/6_final.gds $(HANDOFF)/fba_slice_model.sdc
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/fba_slice.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/fba_slice.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/fba_slice.spef
+	cp $(RESULTS)/6_final.sdc  $(HANDOFF)/fba_slice_routed.sdc
+	cp constraints/fba_slice_func.sdc constraints/fba_slice_shift.sdc $(HANDOFF)/
+	$(call run_script,handoff_abstract,$(RESULTS)/6_final.odb,6_handoff_abstract,HANDOFF_DIR=$(abspath $(HANDOFF)))
+	$(call run_script,handoff_model,$(RESULTS)/6_final.odb,6_handoff_model_slow,HANDOFF_CORNER=slow $(MODEL_FILES))
+	$(call run_script,handoff_model,$(RESULTS)/6_final.odb,6_handoff_model_fast,HANDOFF_CORNER=fast $(MODEL_FILES))

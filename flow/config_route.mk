@@ -1,0 +1,45 @@
+# ============================================================================
+# config_route.mk : ORFS settings from the clock tree to the GDS
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk hook builds the trunk and hands the tree builder its arguments
+# (CTS_ARGS). Repair waits until the repair hook has read the constraints
+# again against the built tree.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_trunk.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CLOCK_TREE_SDC         = $(PROJECT_DIR)/constraints/fba_slice_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The platform's layer adjustment of 0.25 on M2 to M7 is kept. Repair with
+# global-route parasitics is left to the ECO stage on the routed database,
+# because at this size it would take longer than the rest of the stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit's technology LEF has no antenna rules, so the antenna check finds
+# nothing. It still took over 20 minutes after a trial global route at this
+# size, so antenna repair is skipped here and after detailed route.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# A run that has not converged by then is written out with its markers
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final_timing.tcl

@@ -1,0 +1,52 @@
+# ============================================================================
+# cts_repair.tcl : timing repair against the built clock tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again.
+# SDC_FILE is unset in this stage, so the path comes as CLOCK_TREE_SDC.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+
+# SRAM inputs, where the 50 ps hold binds at the fast corner
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+
+# ============================================================================
+# Tree before repair
+# ============================================================================
+
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+report_clock_latency -clocks clk -scenes slow -digits 1
+report_clock_latency -clocks clk -scenes fast -digits 1
+report_checks -path_delay min -corner fast -to $macro_inputs -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ============================================================================
+# Setup, then hold
+# ============================================================================
+
+# Placement repair ran at about 50 moves a minute and hardly moved the
+# worst slack, whose paths are in the RTL, so all 8,000 failing endpoints
+# would take hours. Setup repair stops after 1,500 moves, about half an
+# hour, and hold, which no slower clock mends, is repaired in full.
+repair_timing_helper -setup -max_iterations 1500
+repair_timing_helper -hold
+detailed_placement
+check_placement
+
+# Trunk, tree and repair buffers join the supplies
+global_connect
+
+# ============================================================================
+# After repair
+# ============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay min -corner fast -to $macro_inputs -format end -group_path_count 5 -digits 1

@@ -1,0 +1,108 @@
+# ============================================================================
+# eco.tcl : setup and hold repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source $::env(ECO_SOURCE)
+read_db  $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+
+proc eco_summary {label} {
+  puts [format "eco: %-6s setup WNS %.1f ps, TNS %.1f ps, %d violating; hold WNS %.1f ps, TNS %.1f ps, %d violating" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+}
+eco_summary before
+
+# Pins and place of every net's cells, to find the nets that the repair
+# touches
+proc net_state {net} {
+  set state {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend state [$inst getName] [[$inst getMaster] getName] [$inst getLocation]
+  }
+  return $state
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set block [ord::get_db_block]
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_state $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move in legalisation, so that the rest keep
+# their wiring.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The router keeps the wires of a net whose pins did not change, so the
+# wires of every touched net go.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 970 "eco: $touched nets rewired"
+global_route -end_incremental
+
+# ============================================================================
+# Detailed route and fill
+# ============================================================================
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The final report of this variant reads 6_1_fill, and the GDS and the
+# sign-off take the constraints as 6_final.sdc.
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_summary after
+puts "eco: DONE"
