@@ -670,6 +670,14 @@ module fba_slice_tb;
   // while their own clears still wait, so write-backs meet pending clears of
   // the same and of other words. A burst moves the store's allocation point,
   // so the rounds place the instruments at every entry.
+  // Instruments 24 to 27 hold asks in the lowest and top words of bank 4,
+  // written back before their close. Their reads then find nonzero words, so
+  // their clears still wait when 8 to 11 close, and a twin that took such an
+  // entry as its own would read those words of its book as zero.
+  // In bank 15 the filler and 24 to 27 each leave a top word, while 8 to 10
+  // leave none and free their entries at once. The close of 11 then finds
+  // five waiting entries from the allocation point and the sixth free, and
+  // its own top word of bank 15 lies written back in the SRAM.
   task automatic clear_burst();
     int twins [4] = '{8, 9, 10, 11};
     int filler;
@@ -689,6 +697,23 @@ module fba_slice_tb;
       send(make_enable(filler, next_tag(), 1'b1));
       for (int n = 0; n < 4; n++) send(make_enable(twins[n] + 16, next_tag(), 1'b1));
       for (int n = 0; n < 4; n++) send(make_enable(twins[n], next_tag(), 1'b1));
+      send(order_at(twins[3], 1'b1, (15 - twins[3] + 64) % 16 + 48, 10));
+      send(order_at(filler, 1'b1, (15 - filler + 64) % 16 + 48, 10));
+      send(order_at(filler, 1'b0, 62, 1000));
+      for (int n = 0; n < 4; n++) begin
+        int i;
+        i = twins[n] + 16;
+        send(order_at(i, 1'b1, (15 - i + 64) % 16 + 48, 10));
+      end
+      for (int n = 0; n < 4; n++) begin
+        int i;
+        int low;
+        i   = twins[n] + 16;
+        low = (4 - i + 64) % 16;
+        send(order_at(i, 1'b1, low + 48, 10));
+        send(order_at(i, 1'b1, low, 10));
+        send(order_at(i, 1'b0, 62, 1000));
+      end
       for (int n = 0; n < 4; n++) begin
         int i;
         int low;
