@@ -10,8 +10,9 @@ Before design work the plan of the slice was reviewed by reading, in one
 round, for faults in normal operation, at limits, in error and mode changes,
 and against its budgets. A second review of the plan, also by reading, worked
 five further cases through it. The changes made during integration were
-reviewed by reading in the same way (section 3). Nothing was run in any of
-these reviews. Every finding of section 1 held for the plan as reviewed, and
+reviewed by reading in the same way (section 3). Nothing was run in those
+reviews. The later change to the sequencer was reviewed and run (section
+4). Every finding of section 1 held for the plan as reviewed, and
 its fix is now part of *Traunsee-FBA slice: specification*.
 
 1. Findings
@@ -213,7 +214,53 @@ P2, and a late close issues as soon as every bank's ``close_ready`` is high
 (specification, section 2.2). A bench case is needed to show whether either
 arises as traced.
 
-4. Coverage
+4. Review of the sequencer and pipeline change
+==============================================
+
+The change that moved the bank and log readiness into the sequencer, added
+the request registers and split the uncross per-tick stage (specification,
+section 9.4) was reviewed by a reviewer with no part in it, from the
+requirements and the change. Unlike the earlier reviews this one was also
+run. The reviewer ran the testbench and a directed testbench of its own,
+with assertions on, which is not part of the project. The findings are
+given in the following table. Severity is judged as in section 1.
+
+====  ==============================================  ========  ==============================================  ========  ======================
+ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
+====  ==============================================  ========  ==============================================  ========  ======================
+T1    Closes Z, A and B of instruments 10, 20 and 30  serious   Mark a close late only when it expired at or    Open      A directed case is
+      expire at cycles 102, 106 and 108 while an                before the issue of the previous close. The               being added to the
+      order stream of instrument 1 misses bank 1 at             timer now judges lateness when its head                   testbench
+      every order. A issues at 107 with the order at            register loads, which happens one cycle after
+      P2 waiting, and B, loaded one cycle after that            each grant.
+      issue, is marked late. The order-turn guard
+      then holds B until the order issues at 112, B
+      issues at 115, and its result reaches the port
+      24 cycles after expiry with every condition of
+      the port interface, section 9, met.
+T2    The specification says the second late close    minor     Documentation, after T1: the specification      Open      A directed case with
+      to pass a waiting order waits for it. In the              and the RTL must state one rule.                          two and three closes
+      RTL the third one waits.
+T3    The close request rises one cycle before the    minor     Either start the request at expiry or correct   Open      No bench case. The
+      expiry cycle, so a batch lasts one cycle less             the batch length statement of the port                    reviewer's directed
+      than its drawn length. The idle result then               interface, section 7.2, and the specification,            testbench shows it
+      comes 16 cycles after expiry, not 17.                     sections 2.7 and 5.                                       (instrument 40 issued
+      This predates the change.                                                                                           one cycle before its
+                                                                                                                          expiry)
+====  ==============================================  ========  ==============================================  ========  ======================
+
+The reviewer also worked these cases through the change, and each held: an
+update miss followed by a close of the same instrument one to three cycles
+later, a close read of a zero word with an update to it in flight, eight
+closes four cycles apart with the pending-clear room arriving two cycles
+late, a credit returned in the cycle of an append to the same log, a reset
+in the middle of a credit exchange, the result bypass when the queue drains
+in the cycle of a new result, three late closes from one expiry, and the
+latency budget (20 cycles against the bound of 21). The timing of the
+registered pending-clear room across the strip into the close issue was not
+checked by the reviewer, and place4 shows no failing path there.
+
+5. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs

@@ -929,6 +929,32 @@ macro draws clock energy only when accessed. The gate enable is ``ce | rst``.
 The 22 macro gates are the only clock gates. Registers load through enables
 on their data inputs, and the synthesis flow inserts no further gating.
 
+7.4 Clock tree
+--------------
+
+The clock enters at the west pin and runs on a trunk along the strip,
+in the widest band of rows that no macro crosses (the north part of the
+street, at y = 102.3 um in the floorplan of section 9). A run of
+``BUFx16f_ASAP7_75t_L`` buffers, at most 80 um apart, takes the clock to the
+middle of the strip, where the trunk splits in two at each of three levels.
+Each of the eight taps then lies the same wire length from the pin and
+serves the registers of one eighth of the strip. The tree builder works
+only below the taps, with ``BUFx4`` to ``BUFx12`` buffers and the clock wire
+model of M5, and leaves the trunk as built.
+
+The 22 macro clock gates hang on four taps of their own, one level up the
+trunk, so that they skip the last trunk buffer and the register tree below
+it. The SRAM clocks therefore arrive earlier than the register clocks, so
+the 50 ps input hold of the SRAMs needs no chains of hold buffers. Each
+gate drives its SRAM clock pin through a ``BUFx8_ASAP7_75t_L`` beside it,
+because an ``ICGx1`` alone gave a slew of 300 ps on the 25 fF pin.
+
+Timing repair after the tree reads the constraints again, so that the port
+budgets count from the mean clock arrival of the built tree. In the first
+pass (run route1, section 9.4) the latency at the slow corner was 468 ps
+to the earliest SRAM clock pin and 630 ps to the latest register, and the
+largest setup skew that a path saw was 189 ps.
+
 8. Scan
 =======
 
@@ -1152,6 +1178,13 @@ These changes add the close register and the per-tick stage to the close
 path, and the result bypass of section 5.1 takes one cycle off, so the
 result reaches the port 17 cycles after issue and at most 20 cycles after
 expiry, inside the bound of 21.
+
+The placement of this RTL (run place4) gave a setup WNS of -7.7 ps and a
+TNS of -0.14 ns at the slow corner, with 77 violating endpoints, all inside
+the uncross, the allocation remainders and the bank update loop. No failing
+path crosses the strip. The design is therefore within 5 % of the period at
+placement. The first pass through the clock tree and routing (run route1)
+was made on the RTL of place3, before these changes.
 
 10. Power and Vt
 ================
