@@ -145,10 +145,11 @@ The sequencer follows these rules.
 - After every close issue the order at P2 gets a turn (``order_turn``),
   which ends when that order issues or when P2 holds no order. During the
   turn a late close (section 2.3) that waits for the banks does not hold P2.
-  A late close that would be the second close to pass the same waiting
-  order (``order_passed``) waits until that order has issued, as long as the
-  order waits for nothing but its bank. A close that is not late always
-  holds P2 and never waits for the turn. The turn ends the starvation in
+  The close that issues while the order still waits sets ``order_passed``,
+  so it is the second close to pass that order. A late close that would be
+  the third waits until the order has issued, as long as the order waits for
+  nothing but its bank. A close that is not late always holds P2 and never
+  waits for the turn. The turn ends the starvation in
   which late closes four cycles apart keep every bank busy with reads. It
   does not help when on-time closes come four cycles apart (section 11).
 - In the cycle in which a close issues, P2 issues nothing and P0 takes no
@@ -188,14 +189,20 @@ sequencer sees each bank's pending-clear store two cycles late. Only a close
 takes an entry, and closes issue at least four cycles apart, so the flag
 that a close sees already counts the entry that the previous close took.
 
-The timer marks a request as late (``close_req_late``) when it reached the
-head of the queue after its expiry cycle. That normally means an earlier
-close was still waiting. A stale queue entry ahead of the close also costs
-the head register one cycle, and the close is then marked late although no
-other close waits (section 11). Lateness is judged on 7-bit times, so a
-close that waited near a multiple of 128 cycles can be taken as on time. It
-then holds P2 while it waits for the banks, which costs at most one order
-its turn.
+The timer marks a request as late (``close_req_late``) when the close
+expired before the previous close issued, so that an earlier close was
+still waiting in its expiry cycle. The timer keeps the close time counter
+of the last issue and compares the stamp of the head with it. A close that
+expires in the cycle of the previous issue, or later, is on time, however
+long the head register takes to load it after a grant or a stale entry.
+Every late close is therefore excluded from the latency bound by the first
+condition of the port interface, section 9.
+
+Lateness is judged on 7-bit times. A close that expired 111 cycles or more
+(modulo 128) before the previous issue, or that reached the head 15 cycles
+or more after it, is taken as on time. Such a close holds P2 while it waits
+for the banks, which costs at most one order its turn. An on-time close is
+never taken as late.
 
 On issue the sequencer returns ``close_grant`` to the timer and loads the
 close register, which drives ``close_valid`` and ``close_instrument`` to the
@@ -661,7 +668,9 @@ Total                                            20
 
 Without a wait the result is at the port 17 cycles after expiry. A close that
 expires just after another has issued waits at most three cycles, which gives
-20 cycles against the bound of 21. The close register and the stage for
+20 cycles against the bound of 21. A close that expires in the very cycle in
+which the previous close issues waits four cycles and gives 21. The timer
+treats it as on time (section 2.3), so it holds P2 and meets the bound. The close register and the stage for
 supply and demand per tick each added a cycle to the earlier plan of 19.
 One of these was paid for by loading a result straight into the res port
 register when the result queue is empty, which the conditions of the bound
@@ -685,7 +694,9 @@ The three-cycle wait covers the following cases.
 - With five result credits and ``res_ready`` high, a close never waits for
   a result credit (section 2.5).
 - A close that is not late keeps its hold on P2 and never waits for the
-  order turn (section 2.2), so the turn never adds to its wait.
+  order turn (section 2.2), so the turn never adds to its wait. A late close
+  expired before the previous close issued, so the first condition of the
+  port interface, section 9, excludes it from the bound.
 
 With the default batch range, the previous batch of an instrument closed at
 least 1,024 cycles earlier and has been allocated unless ``fill_ready`` was
@@ -696,12 +707,11 @@ held low.
 
 The workload run of the testbench (reset batch range, 64 instruments,
 orders offered every cycle) measures the latency of every close that met the
-conditions of the port interface, section 9. Over 601 such closes the
-greatest latency was 18 cycles (``close_to_result_max_cycles``), so no close
-waited more than one cycle. The run was the sign-off bench check on the
-current RTL, with all 12 testbench runs passing. The close_pairs run, which
-issues pairs of closes one to eight cycles apart, also gave at most 18
-cycles over 133 counted closes. Section 11 gives the cases
+conditions of the port interface, section 9. Over 602 such closes the
+greatest latency was 18 cycles (``close_to_result_max_cycles``). The run was
+the sign-off bench check on the current RTL, with every testbench run
+passing. The close_pairs run, which issues pairs of closes one to eight
+cycles apart, also gave at most 18 cycles over 133 counted closes. Section 11 gives the cases
 that can exceed the bound, none of which a run drives.
 
 5.4 Deviation from the requirement
@@ -1276,17 +1286,16 @@ drives the first four.
   the P2 order can wait was tried and taken out, because it made a close in
   the rate_mix run miss the latency bound, with its result 122 cycles after
   expiry. Late closes four cycles apart no longer starve P2, because the
-  second of them waits for the order turn. The close_order run drives such
-  a run of late closes.
-- **Late mark after a stale entry.** A stale queue entry (section 2.7)
-  costs the head register one cycle, so the close behind it can reach the
-  head after its expiry and be marked late with no other close waiting.
-  While it waits for the banks it then does not hold P2, and an order miss
-  that issues in that time can delay it so that the result arrives 23
-  cycles after expiry. If it is also the second close to pass a waiting
-  order, it waits for that order's turn (section 2.2), which adds at most
-  three cycles. Judging lateness from the expiry against the previous grant, or
-  dropping a stale entry on its way into the head, would remove the case.
+  third close to pass a waiting order waits for the order turn. The
+  close_order run drives such a run of late closes.
+- **Late mark on 7-bit times.** A late close that expired 111 cycles or
+  more (modulo 128) before the previous issue, or that reached the head 15
+  cycles or more after it, is taken as on time (section 2.3). It then holds
+  P2 and does not wait for the order turn, so in a long backlog the order
+  at P2 can wait for more than one close. A stale queue entry no longer
+  causes a late mark, because lateness is judged against the previous issue
+  and not against the time at which the head loads. No testbench run drives
+  a stale entry ahead of a close.
 - **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
   planned 50,000 (section 9.1), and the outline grows to match.
 - **Sustained rate.** Five of the seven measured mixes fall short of one

@@ -200,6 +200,8 @@ module batch_timer
   // a stale entry, which the head drops.
   logic       grant_taken;
   logic [5:0] grant_instrument;
+  logic [6:0] grant_time;
+  logic [3:0] grant_age;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,9 +211,22 @@ module batch_timer
     end
   end
 
+  // grant_time is the close time counter in the cycle of the last issue
   always_ff @(posedge clk) begin
     if (close_grant) begin
       grant_instrument <= close_req_instrument;
+      grant_time       <= time_lead[6:0] - 7'd2;
+    end
+  end
+
+  // Cycles since the last issue, saturating at 15
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_age <= 4'd15;
+    end else if (close_grant) begin
+      grant_age <= 4'd1;
+    end else if (grant_age != 4'd15) begin
+      grant_age <= grant_age + 4'd1;
     end
   end
 
@@ -389,13 +404,13 @@ module batch_timer
     end
   end
 
-  // head_since is time_lead in the cycle before the head loads
-  logic [6:0]   head_since;
+  // head_recent marks a head loaded at most 14 cycles after the last issue
+  logic         head_recent;
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head       <= (queue_count != 5'd0) ? queue[queue_read] : push_entry;
-      head_since <= time_lead[6:0];
+      head        <= (queue_count != 5'd0) ? queue[queue_read] : push_entry;
+      head_recent <= grant_age != 4'd15;
     end
   end
 
@@ -408,17 +423,21 @@ module batch_timer
   // which costs nothing because closes issue at least four cycles apart.
   logic       head_request;
   logic [6:0] head_stamp;
-  logic [6:0] head_age;
+  logic [6:0] head_lead;
+  logic       head_late;
 
   assign head_request = head_valid & head_live & ~grant_taken & ~instrument_blocked[head.instrument] &
                         ~start_mask[head.instrument];
 
-  // A close is late when it reached the head after its expiry cycle, so an
-  // earlier close was still waiting then. A head loaded on time has an age
-  // of -2 to 1 (modulo 128). Ages from 128 cycles on alias, which at worst
-  // costs an order its turn.
+  // A close is late when it expired before the previous close issued, so
+  // that close was still waiting in the expiry cycle. A head loads no more
+  // than three cycles ahead of its expiry, so a recent head that is on time
+  // expired 0 to 17 cycles after the last issue, a lead of 0 or 111 to 127
+  // (modulo 128). An older head, or a wait of 111 cycles or more (modulo
+  // 128), is taken as on time, which at worst costs an order its turn.
   assign head_stamp = expiry[head.instrument][6:0];
-  assign head_age   = head_since - head_stamp;
+  assign head_lead  = grant_time - head_stamp;
+  assign head_late  = head_recent & (head_lead != 7'd0) & (head_lead < 7'd111);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -430,7 +449,7 @@ module batch_timer
       close_req            <= head_request & ~close_grant;
       close_req_instrument <= head.instrument;
       close_req_stamp      <= head_stamp;
-      close_req_late       <= (head_age > 7'd1) & (head_age < 7'd126);
+      close_req_late       <= head_late;
     end
   end
 

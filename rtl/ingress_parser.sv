@@ -215,11 +215,11 @@ module ingress_parser
   // close_hold keeps orders off the banks while a close waits only for the
   // banks, so that update misses cannot delay the close indefinitely.
   // After each close the order at P2 gets a turn, during which a late close
-  // (one that queued behind another) does not hold P2. The second late close
-  // to pass the same order waits for it, as long as that order waits only
-  // for its bank, because late closes four cycles apart keep every bank busy
-  // with reads and would starve P2 for good. A close that is not late never
-  // gives way, so it keeps its latency bound.
+  // (one that expired before the previous close issued) does not hold P2.
+  // The third close to pass the same order waits for it if late, as long as
+  // that order waits only for its bank, because late closes four cycles
+  // apart keep every bank busy with reads and would starve P2 for good. A
+  // close that is not late never gives way, so it keeps its latency bound.
   assign close_wanted = close_req & close_quiet & result_credit_free & outcome_credit_free;
   assign close_go     = banks_settled & clear_room[0] & clear_room[1] & ~(close_req_late & turn_pending);
   assign close_issue  = close_wanted & close_go;
