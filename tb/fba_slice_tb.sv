@@ -112,9 +112,10 @@ module fba_slice_tb;
 
   longint     last_progress;
 
-  // Acknowledge cycles by tag, kept while a timed case runs
+  // Transfer and acknowledge cycles by tag, kept while a timed case runs
   bit         ack_timing;
   longint     ack_time [bit [31:0]];
+  longint     sent_time [bit [31:0]];
 
   // ==========================================================================
   // Random numbers and packet generators
@@ -381,6 +382,7 @@ module fba_slice_tb;
     if (edge_high) begin
       if (ord_valid && ord_ready) begin
         model.packet_sent(ord_data, cycle + 1);
+        if (ack_timing) sent_time[ord_data[239:208]] = cycle + 1;
         ord_taken = 1'b1;
       end
       if (ack_valid && ack_ready) ack_shown = 0;
@@ -771,8 +773,183 @@ module fba_slice_tb;
       if (tx_queue.size() < 1 && chance(35)) send(order_near(random_range(0, 22), 10, random_quantity()));
       step();
     end
-    drain();
+
+    // Every timer stops within one batch length of its disable
+    quiesce();
+    run(1100);
+    model.judge_closes();
     $display("NOTE pair latency max %0d over %0d counted closes", model.latency_max, model.latency_counted);
+
+    late_close_cases();
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Close expiring just after the previous close issued
+  // ==========================================================================
+
+  // Instruments 42, 52 and 62 expire at E, E + 4 and E + 4 + offset while
+  // instrument 33 keeps an order waiting at P2. Its orders either miss in
+  // ladder bank 1 through ticks 16, 32 and 48 or hit at tick 32.
+  // Configuration packets take three cycles each, so the ENABLEs apply six
+  // cycles apart and lengths of 200, 198 and 192 + offset give those
+  // expiries. Each expiry is found from its stamp within the window of its
+  // ENABLE. A close is taken to issue 17 cycles before its result reaches
+  // the port, which holds while res_ready is high and no result waits.
+  localparam int ISSUE_TO_PORT = 17;
+
+  task automatic late_close_cases();
+    int members [3] = '{42, 52, 62};
+    int offsets [6] = '{-1, 0, 1, 2, 3, 4};
+    int stream;
+    int reached [2];
+    int counted;
+    int misses;
+    int worst;
+
+    stream  = 33;
+    counted = 0;
+    misses  = 0;
+    worst   = 0;
+    reached = '{0, 0};
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    configure(stream, default_base(stream), 31, 32);
+    foreach (members[n]) configure(members[n], default_base(members[n]), 31, 32);
+    wait_acks();
+
+    ack_timing = 1;
+    for (int hits = 0; hits < 2; hits++)
+      foreach (offsets[o]) late_close_round(members, stream, hits, offsets[o], reached[hits], counted, misses, worst);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+
+    if (reached[0] == 0)
+      model.fail("late close: with a miss stream no counted close expired one cycle after the previous issue");
+    if (reached[1] == 0)
+      model.fail("late close: with a hit stream no counted close expired one cycle after the previous issue");
+    $display("NOTE late close: %0d closes counted, worst %0d cycles, %0d over the %0d-cycle bound, %0d and %0d cases one cycle after an issue",
+             counted, worst, misses, LATENCY_BOUND, reached[0], reached[1]);
+  endtask
+
+  task automatic late_close_round(int members [3], int stream, int hits, int offset,
+                                  inout int reached, inout int counted, inout int misses, inout int worst);
+    int         lengths [3];
+    int         batches [3];
+    bit [31:0]  tags [3];
+    longint     expiry [3];
+    longint     seen [3];
+    longint     first_low;
+    longint     last_high;
+    int         turn;
+    int         limit;
+    bit [255:0] packet;
+    string      kind;
+
+    if (hits) kind = "hit";
+    else      kind = "miss";
+    lengths = '{200, 198, 192 + offset};
+    foreach (members[n]) batches[n] = model.results_seen[members[n]];
+
+    // Stream instrument closes well after the three
+    send(make_range(next_tag(), lengths[0] + 120, lengths[0] + 120));
+    send(make_enable(stream, next_tag(), 1'b1));
+    foreach (members[n]) begin
+      send(make_range(next_tag(), lengths[n], lengths[n]));
+      packet  = make_enable(members[n], next_tag(), 1'b1);
+      tags[n] = packet[239:208];
+      send(packet);
+    end
+    foreach (members[n]) send(make_enable(members[n], next_tag(), 1'b0));
+    wait_acks();
+    foreach (members[n])
+      if (!sent_time.exists(tags[n]) || !ack_time.exists(tags[n])) begin
+        model.fail($sformatf("late close: transfer or acknowledge cycle of the ENABLE of instrument %0d missing",
+                             members[n]));
+        return;
+      end
+
+    // Orders at P2 from before the first expiry to after the last
+    first_low = sent_time[tags[0]] + lengths[0] - LENGTH_SLACK;
+    last_high = ack_time[tags[2]] + lengths[2] + LENGTH_SLACK;
+    while (cycle < first_low - 30) step();
+    turn = 0;
+    while (cycle < last_high + 30) begin
+      if (tx_queue.size() < 2) begin
+        if (hits) send(order_at(stream, turn % 2, 32, random_range(1, 500)));
+        else      send(order_at(stream, turn % 2, 16 * (1 + turn % 3), random_range(1, 500)));
+        turn++;
+      end
+      step();
+    end
+    send(make_enable(stream, next_tag(), 1'b0));
+    wait_acks();
+    foreach (members[n]) wait_result(members[n], batches[n]);
+
+    // Expiry of each close from its stamp
+    foreach (members[n]) begin
+      int     i;
+      int     s;
+      int     stamp;
+      longint low;
+      longint high;
+      i = members[n];
+      s = model.find_slot(i, batches[n]);
+      if (s < 0 || !model.slot_result[i][s]) begin
+        model.fail($sformatf("late close: result of instrument %0d batch %0d not recorded", i, batches[n]));
+        return;
+      end
+      stamp     = model.slot_result_data[i][s][6:0];
+      seen[n]   = model.slot_result_seen[i][s];
+      low       = sent_time[tags[n]] + lengths[n] - LENGTH_SLACK;
+      high      = ack_time[tags[n]] + lengths[n] + LENGTH_SLACK;
+      expiry[n] = high - ((high - model.epoch - stamp) % 128 + 128) % 128;
+      if (expiry[n] < low) begin
+        model.fail($sformatf("late close: instrument %0d stamp %0d outside its expiry window %0d to %0d",
+                             i, stamp, low - model.epoch, high - model.epoch));
+        return;
+      end
+    end
+
+    // Bound for every close whose earlier closes had issued by its expiry
+    foreach (members[x]) begin
+      bit     clear;
+      longint previous_issue;
+      int     latency;
+      string  place;
+      clear          = model.res_ready_low < expiry[x] - 1;
+      previous_issue = -1;
+      foreach (members[y])
+        if (y != x && expiry[y] <= expiry[x]) begin
+          if (seen[y] - ISSUE_TO_PORT > expiry[x]) clear = 0;
+          if (seen[y] - ISSUE_TO_PORT > previous_issue) previous_issue = seen[y] - ISSUE_TO_PORT;
+        end
+      latency = int'(seen[x] - expiry[x]);
+      place   = (previous_issue < 0) ? "first of the three" :
+                $sformatf("%0d after the previous issue", expiry[x] - previous_issue);
+      if (!clear) place = {place, ", not counted"};
+      $display("NOTE late close: %s stream, offset %0d, instrument %0d expired at %0d, result after %0d cycles, %s",
+               kind, offset, members[x], expiry[x] - model.epoch, latency, place);
+      if (!clear) continue;
+      counted++;
+      if (latency > worst) worst = latency;
+      if (previous_issue >= 0 && expiry[x] - previous_issue == 1) reached++;
+      if (latency > LATENCY_BOUND) begin
+        misses++;
+        model.fail($sformatf("late close: instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d (%s stream, %s)",
+                             members[x], batches[x], latency, expiry[x] - model.epoch, LATENCY_BOUND, kind, place));
+      end
+    end
+
+    // Let the stream batch allocate before the next round
+    limit = 0;
+    while (model.open_work() > 0) begin
+      step();
+      if (++limit > 2000) bench_fail("late close: stream batch never finished");
+    end
+    run(40);
   endtask
 
   // ==========================================================================
