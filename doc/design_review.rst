@@ -167,10 +167,10 @@ C1    On-time closes four cycles apart (seven         serious   None. A bound on
       The order turn applies only to late closes,               Listed in the specification, section 11.
       so the order at P2 never issues and only a
       reset ends the pattern.
-C2    A stale queue entry ahead of a close costs the  serious   None yet. Lateness could be judged from the     Open      No bench case
-      head register one cycle. The close reaches                expiry against the previous grant, or a stale
-      the head after its expiry and is marked late              entry dropped on its way into the head.
-      with no other close waiting, an order miss                Listed in the specification, section 11.
+C2    A stale queue entry ahead of a close costs the  serious   Lateness is now judged from the expiry          Fixed     No bench case. The
+      head register one cycle. The close reaches                against the previous issue (row T1), so a                 fix rests on
+      the head after its expiry and is marked late              close with no other close waiting is on time              reasoning
+      with no other close waiting, an order miss                however long a stale entry delayed it.
       takes its turn, and the result comes 23
       cycles after expiry.
 C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      No bench run drives a
@@ -228,19 +228,19 @@ given in the following table. Severity is judged as in section 1.
 ====  ==============================================  ========  ==============================================  ========  ======================
 ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
 ====  ==============================================  ========  ==============================================  ========  ======================
-T1    Closes Z, A and B of instruments 10, 20 and 30  serious   Mark a close late only when it expired at or    Open      A directed case is
-      expire at cycles 102, 106 and 108 while an                before the issue of the previous close. The               being added to the
-      order stream of instrument 1 misses bank 1 at             timer now judges lateness when its head                   testbench
-      every order. A issues at 107 with the order at            register loads, which happens one cycle after
-      P2 waiting, and B, loaded one cycle after that            each grant.
-      issue, is marked late. The order-turn guard
-      then holds B until the order issues at 112, B
-      issues at 115, and its result reaches the port
-      24 cycles after expiry with every condition of
+T1    Closes Z, A and B of instruments 10, 20 and 30  serious   A close is late only when it expired before     Fixed     close_pairs, which
+      expire at cycles 102, 106 and 108 while an                the issue of the previous close. The timer                drives the pattern
+      order stream of instrument 1 misses bank 1 at             keeps the time of the last issue for this                 with the third expiry
+      every order. A issues at 107 with the order at            (specification, section 2.3). Before the fix              1 cycle before to 4
+      P2 waiting, and B, loaded one cycle after that            the timer judged lateness when its head                   after the second issue
+      issue, is marked late. The order-turn guard               register loaded, one cycle after each grant.              and holds each counted
+      then holds B until the order issues at 112, B                                                                       result to 21 cycles.
+      issues at 115, and its result reaches the port                                                                      It gave 22 to 25
+      24 cycles after expiry with every condition of                                                                      cycles before the fix
       the port interface, section 9, met.
-T2    The specification says the second late close    minor     Documentation, after T1: the specification      Open      A directed case with
-      to pass a waiting order waits for it. In the              and the RTL must state one rule.                          two and three closes
-      RTL the third one waits.
+T2    The specification says the second late close    minor     The RTL's rule is kept and now stated: the      Fixed     close_order and
+      to pass a waiting order waits for it. In the              third late close to pass a waiting order                  close_pairs (turn
+      RTL the third one waits.                                  waits for it (specification, section 2.2).                with three closes)
 T3    The close request rises one cycle before the    minor     Either start the request at expiry or correct   Open      No bench case. The
       expiry cycle, so a batch lasts one cycle less             the batch length statement of the port                    reviewer's directed
       than its drawn length. The idle result then               interface, section 7.2, and the specification,            testbench shows it

@@ -791,19 +791,19 @@ RTL.
 Run       Mix                                     Batch range     Enabled  Orders    1 in 2
                                                                            per 1000  cycles
 ========  ======================================  ==============  =======  ========  =========
-workload  Every instrument, orders within 16      1,024 to 4,095  64       633       Sustained
+workload  Every instrument, orders within 16      1,024 to 4,095  64       635       Sustained
           ticks of the reference
 rate_mix  Instruments 3 and 4 alternating at      32              3        445       Not
           tick 32                                                                    sustained
 rate_mix  Instrument 20, bids at tick 24 and      32              3        512       Sustained
           asks at tick 40 (one bank)
-rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       488       Not
+rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       490       Not
           ticks of the reference (short range)                                       sustained
 rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       494       Not
           common reference at tick 32                                                sustained
-rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       487       Not
+rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       482       Not
                                                                                      sustained
-rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       186       Not
+rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       187       Not
           ``32 - instrument``, all in bank 0                                         sustained
 ========  ======================================  ==============  =======  ========  =========
 
@@ -816,9 +816,9 @@ One order every two cycles is therefore sustained by the workload mix at the
 reset batch range and by one instrument alternating between two ticks of one
 bank. It is not sustained by two instruments alternating at one tick (445),
 nor, with a close every 16 cycles, by orders spread over every instrument
-(488), orders around a common reference (494), a rotation over instruments
-0 to 15 (487) or the worst mix (186). The three spread mixes miss by 1 % to
-3 %. None of these mixes has been measured at the reset range, where closes
+(490), orders around a common reference (494), a rotation over instruments
+0 to 15 (482) or the worst mix (187). The three spread mixes miss by 1 % to
+4 %. None of these mixes has been measured at the reset range, where closes
 come less often, and the specification states the rate at the reset range
 only for the workload mix. The runs do not record where the missing cycles
 go.
@@ -839,7 +839,7 @@ close every C cycles on average the accepted rate is about::
 
 This gives 0.22 orders per cycle at the reset range's mean of one close per
 40 cycles and 0.174 at one close per 16.5 cycles. The rate_mix run measured
-186 orders per 1,000 cycles for this mix at the short range, where 64
+187 orders per 1,000 cycles for this mix at the short range, where 64
 instruments on a mean length of 1,056 cycles close every 16.5 cycles. That
 is 7 % above the derivation, and the run does not record which close costs
 came out lower than the derivation assumes.
