@@ -1184,7 +1184,8 @@ TNS of -0.14 ns at the slow corner, with 77 violating endpoints, all inside
 the uncross, the allocation remainders and the bank update loop. No failing
 path crosses the strip. The design is therefore within 5 % of the period at
 placement. The first pass through the clock tree and routing (run route1)
-was made on the RTL of place3, before these changes.
+was made on the RTL of place3, before these changes, and was stopped in
+detailed routing, whose memory had grown to that of the machine.
 
 10. Power and Vt
 ================

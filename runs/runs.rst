@@ -12,11 +12,15 @@ standard-cell area without macros, taps or fill. A dash marks a figure that
 the stage does not produce. Each run that decided something has a record
 beside this table.
 
-======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
-Run     RTL                              Stage      WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)   Record
-======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
-place1  before the timing and size pass  placement  -281.2    -592.7      -12.5      -         -      26,288       2026-12-22_place1.rst
-place2  6a0ad07                          placement  -137.9    -484.6      -13.0      -         -      25,372       2026-12-22_place2.rst
-place3  aef24f8                          placement  -125.1    -101.5      -12.9      -         -      25,319       2026-12-23_place3.rst
-place4  5790394                          placement  -7.7      -0.14       -13.2      -         -      24,197       2026-12-23_place4.rst
-======  ===============================  =========  ========  ==========  =========  ========  =====  ===========  ======================
+======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+Run     RTL                              Stage                      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)  Record
+======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+place1  before the timing and size pass  placement                  -281.2    -592.7    -12.5      -         -       26,288      2026-12-22_place1.rst
+place2  6a0ad07                          placement                  -137.9    -484.6    -13.0      -         -       25,372      2026-12-22_place2.rst
+place3  aef24f8                          placement                  -125.1    -101.5    -12.9      -         -       25,319      2026-12-23_place3.rst
+place4  5790394                          placement                  -7.7      -0.14     -13.2      -         -       24,197      2026-12-23_place4.rst
+route1  aef24f8                          stopped in detailed route  -123.9    -240.4    +9.3       0         30,388  -           2026-12-23_route1.rst
+======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+For route1 the slack figures are those after the clock tree and its repair,
+with estimated wire parasitics, and the DRC figure is the detailed router's
+violation count when the run was stopped.

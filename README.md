@@ -19,9 +19,11 @@ green, allocation yellow, fill egress teal).*
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow through placement are in place, and the flow now continues
+and the flow through placement are in place, and the flow continues
 through the clock tree, routing and GDS. The first pass through that flow
-and the full `signoff` run are open (see below).
+(run route1, on the RTL of place3) built the clock tree and routed globally
+with no overflow, and was stopped in detailed routing, so no routed
+database, GDS or full `signoff` run exists yet.
 
 The targets of the specification are compared with measured results in the
 following table. Placement figures come from run place4 on the RTL of
