@@ -21,6 +21,7 @@ place3  aef24f8                          placement                  -125.1    -1
 place4  5790394                          placement                  -7.7      -0.14     -13.2      -         -       24,197      2026-12-23_place4.rst
 route1  aef24f8                          stopped in detailed route  -123.9    -240.4    +9.3       0         30,388  -           2026-12-23_route1.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+
 For route1 the slack figures are those after the clock tree and its repair,
 with estimated wire parasitics, and the DRC figure is the detailed router's
 violation count when the run was stopped.
