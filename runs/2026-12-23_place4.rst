@@ -30,10 +30,15 @@ current RTL. The RTL changes behind it are these:
 2. Results
 ==========
 
-The project scripts gave these lines.
+Synthesis gave 178,124 cells (22,184.5 um2) at an uncross width of 16,
+the only width tried. Width 8 was not tried, because the bank read path and
+the uncross engine are built for four read groups of 16 ticks, so the
+width is not a parameter that synthesis alone can change. The project
+scripts gave these lines.
 
 .. code-block:: text
 
+   utilization: standard cells           178124 cells    22184.5 um2   (synthesis)
    outline: core          606.096 x 153.360 um, aspect 3.95
    utilization: standard cells           175714 cells    24196.6 um2
    utilization: of which flops            23572 cells     8592.4 um2
