@@ -345,9 +345,11 @@ section 10, allows exactly this. It leaves free the order between closes
 whose timers expire in one cycle, so verification must not depend on the
 lowest-index rule.
 
-The match is taken three cycles before the expiry, so the request rises in
-the expiry cycle itself and a close that finds the sequencer free issues in
-that cycle. A head whose previous batch is not allocated is not presented,
+The match is taken three cycles before the expiry, one cycle to register
+the match, one to load the head and one to register the request. The
+request therefore rises in the expiry cycle itself, and a close that finds
+the sequencer free issues in that cycle, so a batch lasts exactly its drawn
+length. A head whose previous batch is not allocated is not presented,
 and every close behind it waits. The timer takes ``close_grant`` one cycle
 after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
@@ -707,11 +709,14 @@ held low.
 
 The workload run of the testbench (reset batch range, 64 instruments,
 orders offered every cycle) measures the latency of every close that met the
-conditions of the port interface, section 9. Over 602 such closes the
-greatest latency was 18 cycles (``close_to_result_max_cycles``). The run was
-the sign-off bench check on the current RTL, with every testbench run
-passing. The close_pairs run, which issues pairs of closes one to eight
-cycles apart, also gave at most 18 cycles over 133 counted closes. Section 11 gives the cases
+conditions of the port interface, section 9. Over 601 such closes the
+greatest latency was 19 cycles (``close_to_result_max_cycles``). The run was
+the sign-off bench check on the current RTL. The close_pairs run, which
+issues pairs of closes one to eight cycles apart, also gave at most 19
+cycles over 133 counted closes. In the same check the rate_mix run failed
+its cache replacement span (68 cycles against a limit of 64), because a
+close of an instrument left running by an earlier mix issued inside the
+timed window of bank 0 and cost the orders four cycles. Section 11 gives the cases
 that can exceed the bound, none of which a run drives.
 
 5.4 Deviation from the requirement

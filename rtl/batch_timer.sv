@@ -39,17 +39,17 @@ module batch_timer
   // 12 bits so that it also times the batches. The reset value of 3 makes
   // the close time counter read 0 in the cycle after the first edge that
   // samples rst_n high, given the two reset register stages in the top.
-  // time_match runs two cycles ahead of time_lead. A timer matches it three
-  // cycles before expiry, which leaves one cycle to register the match and
-  // one to load the close queue, so that the registered close request rises
-  // in the expiry cycle.
+  // time_match runs one cycle ahead of time_lead. A timer matches it three
+  // cycles before expiry, which leaves one cycle to register the match, one
+  // to load the head and one to register the request, so that the close
+  // request rises in the expiry cycle.
   logic [11:0] time_lead;
   logic [11:0] time_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       time_lead  <= 12'd3;
-      time_match <= 12'd5;
+      time_match <= 12'd4;
     end else begin
       time_lead  <= time_lead + 12'd1;
       time_match <= time_match + 12'd1;
