@@ -1072,9 +1072,18 @@ module fba_slice_tb;
     longint limit;
     longint span;
     longint span_max;
+    int     closes_before;
     pairs    = 12;
     limit    = 5 * pairs + 4;
     span_max = 0;
+
+    // A timer whose open batch was empty at the disable keeps running after
+    // quiesce, and its close would cost every bank four cycles inside a
+    // window. Each such timer started before the disables with at most the
+    // longest length, and its close then waits behind at most 63 others.
+    run(model.range_max + 64 * 8);
+    closes_before = results_total();
+
     send(make_range(next_tag(), 2000, 2000));
     for (int b = 0; b < 16; b++) configure(b, default_base(b), 31, 31);
     wait_acks();
@@ -1104,9 +1113,24 @@ module fba_slice_tb;
     end
     ack_timing = 0;
     ack_time.delete();
+
+    // The limit holds only without closes, so a result of a close issued in
+    // the phase voids it. A close issued by the last acknowledge reaches the
+    // port 17 cycles later.
+    run(20);
+    if (results_total() != closes_before)
+      model.fail($sformatf("cache replacement: %0d closes issued during the timed orders",
+                           results_total() - closes_before));
     $display("NOTE cache replacement: longest span %0d cycles, limit %0d", span_max, limit);
     quiesce();
   endtask
+
+  function automatic int results_total();
+    int total;
+    total = 0;
+    for (int i = 0; i < INSTRUMENTS; i++) total += model.results_seen[i];
+    return total;
+  endfunction
 
   task automatic test_rate_mix();
     for (int i = 0; i < INSTRUMENTS; i++)
