@@ -241,12 +241,12 @@ T1    Closes Z, A and B of instruments 10, 20 and 30  serious   A close is late 
 T2    The specification says the second late close    minor     The RTL's rule is kept and now stated: the      Fixed     close_order and
       to pass a waiting order waits for it. In the              third late close to pass a waiting order                  close_pairs (turn
       RTL the third one waits.                                  waits for it (specification, section 2.2).                with three closes)
-T3    The close request rises one cycle before the    minor     Either start the request at expiry or correct   Open      No bench case. The
-      expiry cycle, so a batch lasts one cycle less             the batch length statement of the port                    reviewer's directed
-      than its drawn length. The idle result then               interface, section 7.2, and the specification,            testbench shows it
-      comes 16 cycles after expiry, not 17.                     sections 2.7 and 5.                                       (instrument 40 issued
-      This predates the change.                                                                                           one cycle before its
-                                                                                                                          expiry)
+T3    The close request rises one cycle before the    minor     The request now rises in the expiry cycle, so   Fixed     Every run, through the
+      expiry cycle, so a batch lasts one cycle less             a batch lasts exactly its drawn length                    reference model's
+      than its drawn length. The idle result then               (specification, section 2.7).                             batch membership. The
+      comes 16 cycles after expiry, not 17.                                                                               timed rate_mix phase
+      This predates the change.                                                                                           now stops every timer
+                                                                                                                          first
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 The reviewer also worked these cases through the change, and each held: an

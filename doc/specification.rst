@@ -713,11 +713,10 @@ conditions of the port interface, section 9. Over 601 such closes the
 greatest latency was 19 cycles (``close_to_result_max_cycles``). The run was
 the sign-off bench check on the current RTL. The close_pairs run, which
 issues pairs of closes one to eight cycles apart, also gave at most 19
-cycles over 133 counted closes. In the same check the rate_mix run failed
-its cache replacement span (68 cycles against a limit of 64), because a
-close of an instrument left running by an earlier mix issued inside the
-timed window of bank 0 and cost the orders four cycles. Section 11 gives the cases
-that can exceed the bound, none of which a run drives.
+cycles over 135 counted closes, and its late-close phase, in which a third
+close expires from one cycle before to four cycles after the second close
+issues, held every counted result within 21 cycles. Section 11 gives the
+cases that can still exceed the bound, none of which a run drives.
 
 5.4 Deviation from the requirement
 ----------------------------------
@@ -796,17 +795,17 @@ RTL.
 Run       Mix                                     Batch range     Enabled  Orders    1 in 2
                                                                            per 1000  cycles
 ========  ======================================  ==============  =======  ========  =========
-workload  Every instrument, orders within 16      1,024 to 4,095  64       635       Sustained
+workload  Every instrument, orders within 16      1,024 to 4,095  64       632       Sustained
           ticks of the reference
-rate_mix  Instruments 3 and 4 alternating at      32              3        445       Not
+rate_mix  Instruments 3 and 4 alternating at      32              3        450       Not
           tick 32                                                                    sustained
-rate_mix  Instrument 20, bids at tick 24 and      32              3        512       Sustained
+rate_mix  Instrument 20, bids at tick 24 and      32              3        520       Sustained
           asks at tick 40 (one bank)
-rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       490       Not
+rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       492       Not
           ticks of the reference (short range)                                       sustained
-rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       494       Not
+rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       495       Not
           common reference at tick 32                                                sustained
-rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       482       Not
+rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       491       Not
                                                                                      sustained
 rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       187       Not
           ``32 - instrument``, all in bank 0                                         sustained
@@ -819,11 +818,11 @@ cycles, near the fastest close rate that the reset range allows.
 
 One order every two cycles is therefore sustained by the workload mix at the
 reset batch range and by one instrument alternating between two ticks of one
-bank. It is not sustained by two instruments alternating at one tick (445),
+bank. It is not sustained by two instruments alternating at one tick (450),
 nor, with a close every 16 cycles, by orders spread over every instrument
-(490), orders around a common reference (494), a rotation over instruments
-0 to 15 (482) or the worst mix (187). The three spread mixes miss by 1 % to
-4 %. None of these mixes has been measured at the reset range, where closes
+(492), orders around a common reference (495), a rotation over instruments
+0 to 15 (491) or the worst mix (187). The three spread mixes miss by 1 % to
+2 %. None of these mixes has been measured at the reset range, where closes
 come less often, and the specification states the rate at the reset range
 only for the workload mix. The runs do not record where the missing cycles
 go.

@@ -29,13 +29,14 @@ The targets of the specification are compared with measured results in the
 following table. Placement figures come from run place4 on the RTL of
 commit `5790394`, whose logic is that of the RTL as it stands (see
 `runs/runs.rst`). Testbench, coverage and mutant figures come from the
-sign-off function checks on the RTL and testbench of commit `88d44ff`.
+sign-off function checks on the RTL and testbench of commit `91997cc`,
+and coverage from those of commit `88d44ff`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
 | Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.7 ps after placement       | place4                   | no   |
-| Sustained order rate                    | >= 500 per 1000 cycles  | 635                               | bench run `workload`     | yes  |
-| Close to result, no other close waiting | <= 21 cycles            | 18                                | bench run `workload`     | yes  |
+| Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
+| Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
 | SLVT share                              | <= 28% of cells         | 0.70%                             | place4                   | yes  |
 | Scan chain length                       | <= 400 flops            | 368 to 369                        | place4                   | yes  |
 | Utilization at start                    | 50%                     | 50.6%                             | place4                   | yes  |
