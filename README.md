@@ -27,10 +27,11 @@ database, GDS or full `signoff` run exists yet.
 
 The targets of the specification are compared with measured results in the
 following table. Placement figures come from run place4 on the RTL of
-commit `5790394`, whose logic is that of the RTL as it stands (see
-`runs/runs.rst`). Testbench, coverage and mutant figures come from the
-sign-off function checks on the RTL and testbench of commit `91997cc`,
-and coverage from those of commit `88d44ff`.
+commit `5790394` (see `runs/runs.rst`). The RTL has changed since only in
+the batch timer, whose lateness mark and close request were corrected
+after a review, and that RTL has not been placed. Testbench and mutant
+figures come from the sign-off function checks on the RTL and testbench of
+commit `91997cc`, and coverage from those of commit `88d44ff`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
