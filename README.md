@@ -29,9 +29,9 @@ The targets of the specification are compared with measured results in the
 following table. Placement figures come from run place4 on the RTL of
 commit `5790394` (see `runs/runs.rst`). The RTL has changed since only in
 the batch timer, whose lateness mark and close request were corrected
-after a review, and that RTL has not been placed. Testbench and mutant
-figures come from the sign-off function checks on the RTL and testbench of
-commit `91997cc`, and coverage from those of commit `88d44ff`.
+after a review, and that RTL has not been placed. Testbench, coverage and
+mutant figures come from the sign-off function checks of a CI run on a
+clean clone of commit `7cd29a8`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
@@ -100,6 +100,11 @@ beside them, and runs the early sign-off on the placed database.
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
 | `make bus-plan`          | bus plan table from the routed database                       |
 | `make signoff`           | the whole `signoff` run                                       |
+
+On this machine CI took 77 minutes on a clean clone of commit `7cd29a8`,
+with 4 flow threads, against an aim of 20 minutes. Synthesis, the
+floorplan's timing repair and global placement of 186,000 cells take most
+of it.
 
 Each project check has a `-bad` target (`check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`) that
