@@ -1193,7 +1193,8 @@ path, and the result bypass of section 5.1 takes one cycle off, so the
 result reaches the port 17 cycles after issue and at most 20 cycles after
 expiry, inside the bound of 21.
 
-The placement of this RTL (run place4) gave a setup WNS of -7.7 ps and a
+The placement of this RTL (run place4, made before the batch timer's
+lateness mark and close request were corrected) gave a setup WNS of -7.7 ps and a
 TNS of -0.14 ns at the slow corner, with 77 violating endpoints, all inside
 the uncross, the allocation remainders and the bank update loop. No failing
 path crosses the strip. The design is therefore within 5 % of the period at
