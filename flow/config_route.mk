@@ -12,6 +12,7 @@
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_trunk.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CLOCK_TREE_SDC         = $(PROJECT_DIR)/constraints/fba_slice_func.sdc
+export SHIFT_SDC              = $(PROJECT_DIR)/constraints/fba_slice_shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 

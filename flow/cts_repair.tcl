@@ -35,6 +35,22 @@ report_tns -digits 1
 # hour, and hold, which no slower clock mends, is repaired in full.
 repair_timing_helper -setup -max_iterations 1500
 repair_timing_helper -hold
+
+# Functional mode holds scan_en low, so the scan paths into the scan inputs
+# of the flops are timed only in shift mode. Their hold is repaired there,
+# with the shift constraints loaded alone, and the functional constraints
+# are then read again for the stages that follow. Buffers on a scan input
+# lie on no functional path.
+source $::env(SHIFT_SDC)
+puts "cts_repair: shift mode, before hold repair"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+repair_timing_helper -hold
+puts "cts_repair: shift mode, after hold repair"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
+source $::env(CLOCK_TREE_SDC)
+
 detailed_placement
 check_placement
 

@@ -155,10 +155,10 @@ bad-flow-run:
 # metrics reports of these stages take minutes at this size and are left
 # out, since the hooks print the figures.
 ROUTE_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
-CTS_HOOKS      = flow/cts_trunk.tcl flow/cts_repair.tcl constraints/fba_slice_func.sdc
+CTS_HOOKS      = flow/cts_trunk.tcl flow/cts_repair.tcl constraints/fba_slice_func.sdc constraints/fba_slice_shift.sdc
 GRT_HOOKS      = $(wildcard flow/route_*.tcl)
 FINAL_HOOKS    = flow/final_rc.tcl flow/final_timing.tcl
-CTS_SETTINGS   = CTS|CLOCK_TREE|HOLD_SLACK
+CTS_SETTINGS   = CTS|CLOCK_TREE|SHIFT_SDC|HOLD_SLACK
 GRT_SETTINGS   = GLOBAL_ROUTE|INCREMENTAL_REPAIR|ANTENNA|LAYER_ADJUST
 ROUTE_SETTINGS = DETAIL|DRT|FILL_CELLS
 FINAL_SETTINGS = FINAL|USE_FILL|GDS
