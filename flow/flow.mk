@@ -46,7 +46,7 @@ endef
 RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-.PHONY: synth floorplan place ci-place flow-reports check-floorplan check-floorplan-bad check-flow-bad FORCE
+.PHONY: synth floorplan place ci-place flow-reports check-floorplan check-floorplan-bad check-flow-bad check-outline-bad FORCE
 FORCE:
 
 # ============================================================================
@@ -73,13 +73,14 @@ synth: $(RESULTS)/1_synth.odb
 # Floorplan
 # ============================================================================
 
-# The outline follows the synthesized area until it is fixed at RTL freeze.
+# The outline is fixed at RTL freeze; the script checks it against the
+# synthesized area.
 $(KEYS)/outline.key: FORCE
 	$(call content_key, sha256sum scripts/outline.tcl)
 
 $(FLOW_DIR)/outline.mk: $(RESULTS)/1_synth.odb $(KEYS)/outline.key
 	$(call run_script,outline,$<,1_synth_outline,OUTLINE_FILE=$(abspath $@).new)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 $(KEYS)/floorplan.key: $(RESULTS)/1_synth.odb $(FLOW_DIR)/outline.mk FORCE
 	$(call content_key, sha256sum $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/outline.mk $(FLOORPLAN_HOOKS) flow/config.mk constraints/fba_slice_func.sdc; echo "$(DONT_USE)")
@@ -134,12 +135,23 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	@grep -q '^check_floorplan: FAIL$$' $(REPORTS)/3_place_bad_check_floorplan.rpt
 	@echo "check-floorplan-bad: the check failed on the damaged database, as it must"
 
+# The outline check must refuse a fixed core 100 um shorter than the frozen
+# one, which would put this synthesis at about 60% utilization.
+check-outline-bad: $(RESULTS)/1_synth.odb
+	! $(MAKE) --no-print-directory -f flow/flow.mk bad-outline-run
+	@grep -E '^outline:' $(LOGS)/1_synth_bad_outline.log | tee $(REPORTS)/1_synth_bad_outline.rpt
+	@grep -q '^outline: FAIL' $(REPORTS)/1_synth_bad_outline.rpt
+	@echo "check-outline-bad: the check failed on the shorter core, as it must"
+
 check-flow-bad: $(RESULTS)/3_3_place_gp.odb
 	! $(MAKE) --no-print-directory -f flow/flow.mk bad-flow-run
 	@grep -q '^check_flow: FAIL$$' $(REPORTS)/3_3_place_gp_bad_check_flow.rpt
 	@echo "check-flow-bad: the check failed on the damaged database, as it must"
 
-.PHONY: bad-floorplan-run bad-flow-run
+.PHONY: bad-floorplan-run bad-flow-run bad-outline-run
+bad-outline-run:
+	$(call run_script,outline,$(RESULTS)/1_synth.odb,1_synth_bad_outline,OUTLINE_FILE=/dev/null OUTLINE_TEST_CORE="2.160 2.160 509.120 155.520")
+
 bad-floorplan-run:
 	$(call run_script,check_floorplan,$(RESULTS)/3_place.odb,3_place_bad_check_floorplan,FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_floorplan.tcl)
 

@@ -106,7 +106,7 @@ with 4 flow threads, against an aim of 20 minutes. Synthesis, the
 floorplan's timing repair and global placement of 186,000 cells take most
 of it.
 
-Each project check has a `-bad` target (`check-floorplan-bad`,
+Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`) that
 runs it on a damaged input from `tests/cases/` and passes only when the
 check fails there.
