@@ -42,5 +42,5 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Finishing
 # ============================================================================
 
-export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_rc.tcl
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final_timing.tcl

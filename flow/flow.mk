@@ -46,7 +46,7 @@ endef
 RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-.PHONY: synth floorplan place ci-place flow-reports check-floorplan check-floorplan-bad check-flow-bad check-outline-bad FORCE
+.PHONY: synth floorplan place ci-place flow-reports final-reports check-floorplan check-floorplan-bad check-flow-bad check-outline-bad FORCE
 FORCE:
 
 # ============================================================================
@@ -119,6 +119,12 @@ flow-reports: $(RESULTS)/3_place.odb
 	$(call run_script,report_timing,$<,3_place_timing)
 	$(call run_script,check_floorplan,$<,3_place_check_floorplan)
 
+# The same measurements on the routed database
+final-reports: $(RESULTS)/6_final.odb
+	$(call run_script,utilization,$<,6_final_utilization)
+	$(call run_script,slvt_share,$<,6_final_slvt_share)
+	$(call run_script,check_floorplan,$<,6_final_check_floorplan)
+
 # CI: synthesis through global placement, then the constraint, macro and
 # supply check and the floorplan and scan check on the placed database
 ci-place: $(RESULTS)/3_3_place_gp.odb
@@ -169,7 +175,7 @@ bad-flow-run:
 ROUTE_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 CTS_HOOKS      = flow/cts_trunk.tcl flow/cts_repair.tcl constraints/fba_slice_func.sdc constraints/fba_slice_shift.sdc
 GRT_HOOKS      = $(wildcard flow/route_*.tcl)
-FINAL_HOOKS    = flow/final_rc.tcl flow/final_timing.tcl
+FINAL_HOOKS    = flow/final_pre.tcl flow/final_timing.tcl
 CTS_SETTINGS   = CTS|CLOCK_TREE|SHIFT_SDC|HOLD_SLACK
 GRT_SETTINGS   = GLOBAL_ROUTE|INCREMENTAL_REPAIR|ANTENNA|LAYER_ADJUST
 ROUTE_SETTINGS = DETAIL|DRT|FILL_CELLS

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set kind tap
-  } elseif {$type in {CORE_SPACER CORE_TIEHIGH CORE_TIELOW} && [string match *FILL* [$master getName]]} {
+  } elseif {$type eq "CORE_SPACER"} {
     set kind filler
   } elseif {[regexp {^(SDFH|SDFL|DFF)} [$master getName]]} {
     set kind flop
@@ -44,13 +44,15 @@ set logic_area  [expr {$area(cell) + $area(flop)}]
 puts [format "utilization: %-22s %8d cells %10.1f um2" "standard cells" $logic_count $logic_area]
 puts [format "utilization: %-22s %8d cells %10.1f um2" "of which flops" $count(flop) $area(flop)]
 puts [format "utilization: %-22s %8d cells %10.1f um2" "taps and end caps" $count(tap) $area(tap)]
+puts [format "utilization: %-22s %8d cells %10.1f um2" "fill and decap" $count(filler) $area(filler)]
 puts [format "utilization: %-22s %8d cells %10.1f um2" "macros" $count(macro) $area(macro)]
 
 # ============================================================================
 # Core
 # ============================================================================
 
-# Utilization counts cells, taps and macros over the core. Density counts
+# Utilization counts cells, taps and macros over the core; fill and decap
+# cells, which the routed database has in every free site, are left out. Density counts
 # cells and taps over the core that the macros leave free.
 set core_area [area_of [$block getCoreArea]]
 if {$core_area > 0} {

@@ -1,9 +1,0 @@
-# ============================================================================
-# final_rc.tcl : resistance of the M8 and M9 straps
-# ============================================================================
-
-# The platform gives M8 and M9 no resistance, which stops the drop
-# analysis of the final report (PSM-0021). The values are those of the
-# platform's extraction rules, in kohm per um.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
