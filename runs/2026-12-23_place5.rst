@@ -11,7 +11,7 @@ Run record: placement of the frozen RTL
 
 The RTL of commit ``104b97d``, which is the RTL of place4 with the two batch
 timer corrections of the design review (rows T1 and T3), was placed with
-``make place`` (12 threads) on the flow of commit ``5f69064``, in a build
+``make place`` (12 threads) on the flow of commit ``649959e``, in a build
 folder that held nothing of this RTL. This is the RTL that is frozen and
 taken through routing (run route2).
 
