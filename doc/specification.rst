@@ -1049,7 +1049,15 @@ this gives a height of ``sqrt(87,664 / 4) = 148 um``, so the core is about
 this on every synthesis, with each flop counted at the size of the scan
 flop that replaces it, the height on the 2.16 um grid of rows and M4 tracks
 and no lower than 124 um (two bank rows and a 40 um street), and the width
-on a grid of 0.432 um. The outline is fixed at RTL freeze.
+on a grid of 0.432 um.
+
+The outline is fixed at RTL freeze (section 9.5) to the one that this rule
+gives for the synthesis of the frozen RTL in run place5: 23,989 um2 of
+cells at scan size and 22,544 um2 of macros need 93,065 um2 of core at
+50 %, so the core is 606.960 by 153.360 um (aspect 3.96) and the die, with
+a margin of 2.16 um on every side, 611.280 by 157.680 um, or 96,387 um2.
+The outline step now writes this fixed outline and stops when a synthesis
+would put it off 50 % utilization by more than two points.
 
 9.2 Regions
 -----------
@@ -1201,6 +1209,20 @@ path crosses the strip. The design is therefore within 5 % of the period at
 placement. The first pass through the clock tree and routing (run route1)
 was made on the RTL of place3, before these changes, and was stopped in
 detailed routing, whose memory had grown to that of the machine.
+
+9.5 RTL freeze and routed run
+-----------------------------
+
+The RTL is frozen at commit ``104b97d``. Later RTL changes need a reason from
+a sign-off or flow report, a row of the design review or a failing test.
+Its placement (run place5) gave a setup WNS of -7.4 ps and a TNS of
+-0.10 ns at the slow corner, with 49 violating endpoints. The routed run of
+that placement (run route2) built the clock tree with a setup WNS of
+-0.4 ps, routed globally with no overflow and in detail with no violation,
+and gave a GDS. Its final report, with extracted parasitics, gives a setup
+WNS of -77.2 ps at the slow corner, in ladder bank 11's pending-clear logic,
+and a hold WNS of -34.5 ps at the fast corner, so timing is not closed on
+the routed design.
 
 10. Power and Vt
 ================
