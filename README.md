@@ -10,43 +10,49 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Placed layout, run place4](runs/place4_layout.png)
+![Routed layout, run route2](runs/route2_layout.png)
 
-*Placed layout of run place4: macros dark grey, cells coloured by unit
-(ingress orange, timer red, ladder banks blue, uncross purple, order logs
-green, allocation yellow, fill egress teal).*
+*Routed layout of run route2 (cells only, fill left out): macros dark grey,
+cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
+purple, order logs green, allocation yellow, fill egress teal).*
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow through placement are in place, and the flow continues
-through the clock tree, routing and GDS. The first pass through that flow
-(run route1, on the RTL of place3) built the clock tree and routed globally
-with no overflow, and was stopped in detailed routing, so no routed
-database, GDS or full `signoff` run exists yet.
+The design is **not signed off**. The RTL is **frozen** at commit `104b97d`:
+later RTL changes need a reason from a report, a review row or a failing
+test. The outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x
+157.680 um, 96,387 um2), the outline that 50% utilization and 4:1 give for
+the frozen RTL's synthesis.
+
+The frozen RTL has been placed (run place5), routed with no router violation
+and streamed to GDS (run route2). Timing is not closed on the routed design,
+and no whole `signoff` run in one command has been made on it: the sign-off
+checks on the routed database were started as separate runs by group, and
+the ones that had ended when these figures were taken are in the table.
 
 The targets of the specification are compared with measured results in the
-following table. Placement figures come from run place4 on the RTL of
-commit `5790394` (see `runs/runs.rst`). The RTL has changed since only in
-the batch timer, whose lateness mark and close request were corrected
-after a review, and that RTL has not been placed. Testbench, coverage and
-mutant figures come from the sign-off function checks of a CI run on a
-clean clone of commit `7cd29a8`.
+following table. The figures come from commit `104b97d` (RTL) with the flow
+of commits `21b1196` to `735131b` (see `runs/runs.rst`); testbench, coverage
+and mutant figures come from the sign-off function checks, run on the RTL of
+`104b97d`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.7 ps after placement       | place4                   | no   |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.4 ps placed, -77.2 ps routed | place5, route2 final report | no |
+| Hold at FF                              | WNS >= 0                | -34.5 ps routed                   | route2 final report      | no   |
+| Routing                                 | no violation            | 0 router violations, no overflow  | route2                   | yes  |
 | Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
-| SLVT share                              | <= 28% of cells         | 0.70%                             | place4                   | yes  |
-| Scan chain length                       | <= 400 flops            | 368 to 369                        | place4                   | yes  |
-| Utilization at start                    | 50%                     | 50.6%                             | place4                   | yes  |
-| Outline                                 | 4:1, east-west          | 606.1 x 153.4 um core (3.95:1)    | place4                   | yes  |
-| Size                                    | about 50,000 cells      | 178,124 cells at synthesis        | place4                   | no   |
-| Coverage                                | 90% lines and branches  | 99.8% and 99.8%                   | sign-off `coverage`      | yes  |
-| Mutants caught                          | 85% of 30, 70% of 20    | 93.3% and 100%                    | sign-off `mutants`       | yes  |
-| Static IR drop                          | <= 3% per rail          | not run                           | -                        | open |
-| Sign-off in both modes at both corners  | SIGNOFF PASS            | not run                           | -                        | open |
+| SLVT share                              | <= 28% of cells         | 1.79% routed                      | route2                   | yes  |
+| Scan chain length                       | <= 400 flops            | 368 to 369                        | route2                   | yes  |
+| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | place5, route2           | yes  |
+| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | place5                   | yes  |
+| Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | place5                   | no   |
+| Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
+| Mutants caught                          | 85% of 30, 70% of 20    | passed, survivors 17 and 24       | sign-off `mutants`       | yes  |
+| Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
+| Static IR drop                          | <= 3% per rail          | not yet judged                    | -                        | open |
+| Sign-off in both modes at both corners  | SIGNOFF PASS            | not yet run in one command        | -                        | open |
 
 The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
@@ -94,6 +100,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make cts`               | clock trunk and tree, repair against the built clock          |
 | `make grt`, `make route` | global route (stops on overflow), detailed route              |
 | `make final`             | fill, final timing report at both corners, GDS                |
+| `make final-reports`     | utilization, SLVT share and floorplan check on the routed database |
 | `make eco`               | setup and hold repair on the routed database                  |
 | `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC     |
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
