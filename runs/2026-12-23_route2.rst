@@ -77,6 +77,15 @@ gives these stages with the least slack.
 Every bus stage has positive setup slack at the slow corner; the full table
 is written to ``bus_plan.rst`` in the run's report folder.
 
+The scan shift simulation of the routed netlist (``make scan-shift`` with
+``SCAN_DATABASE`` set to ``6_final.odb``) gave these lines.
+
+.. code-block:: text
+
+   scan_shift: chain 63 PASS 369 flops,     inverting, 385 bits compared
+   scan_shift: 64 chains, longest 369 flops, 754 shift cycles, 0 failed
+   scan_shift: PASS
+
 3. Diagnosis
 ============
 
@@ -100,7 +109,7 @@ the stage's ``6_final.v`` byte for byte.
 4. Not checked
 ==============
 
-The ECO stage, the hand-off views, the scan shift simulation of the routed
-netlist and a whole ``signoff`` run in one command were not run. The
+The ECO stage, the hand-off views and a whole ``signoff`` run in one command
+were not run. The
 sign-off checks were started on this database as separate runs by group;
 what they gave is recorded in the README.

@@ -45,6 +45,7 @@ and mutant figures come from the sign-off function checks, run on the RTL of
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
 | SLVT share                              | <= 28% of cells         | 1.79% routed                      | route2                   | yes  |
 | Scan chain length                       | <= 400 flops            | 368 to 369                        | route2                   | yes  |
+| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route2, `make scan-shift` | yes |
 | Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | place5, route2           | yes  |
 | Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | place5                   | yes  |
 | Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | place5                   | no   |
