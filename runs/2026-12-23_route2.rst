@@ -106,10 +106,42 @@ target deleted the new ``6_final.odb``. It was written again from
 (the pre hook and ``global_connect``); the netlist that this wrote equals
 the stage's ``6_final.v`` byte for byte.
 
-4. Not checked
+4. Sign-off checks
+==================
+
+After the rename, ``signoff`` was run on this database as separate runs by
+group, each with its own output folder (``--only logic,gatesim``,
+``--only timing,layout`` and ``--only decks``), and then once in one command
+(``signoff run`` with ``--record``). The lines below are the tool's own, as
+far as the runs had got when this record was written.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 148 s
+   PASS  crossings    2 of 2 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 337 s
+   PASS  gatesim      24 of 24 items passed, 1102 s
+   PASS  rtl          6 of 6 items passed, 1538 s
+   OPEN  size         1 of 2 items passed, 106 s
+   PASS  grid         7 of 7 items passed, 593 s
+   PASS  placement    4 of 4 items passed, 2861 s
+   PASS  power        3 of 3 items passed, 3195 s
+   PASS  macros       15 of 15 items passed, 3201 s
+   PASS  lvs          7 of 7 items passed, 917 s
+   FAIL  drc          3 of 4 items passed, 2324 s
+           fail rule/M7.W.2: 388 of 'Max. horizontal width of M7 : 640nm' at (345.50, 39.84) in fba_slice, ...
+
+The run in one command had passed lock, design, bench, coverage, mutants,
+structure, equiv, placement, grid and gatesim, with size open, when this
+record was written. The checks ir, routing, corners, parasitics, slack,
+clocks, electrical, sdc, constrained and exceptions on the routed database
+had not ended in any run by then, so no sign-off figure for routed timing or
+drop is given here; the flow's own final report gives the timing of
+section 2. The DRC markers stand in ``signoff/pending``.
+
+5. Not checked
 ==============
 
-The ECO stage, the hand-off views and a whole ``signoff`` run in one command
-were not run. The
-sign-off checks were started on this database as separate runs by group;
-what they gave is recorded in the README.
+The ECO stage was not run. The hand-off views were written (``make handoff``)
+but not read back by any check. No ``signoff`` run on this database had
+ended in one command when this record was written.

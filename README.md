@@ -26,9 +26,11 @@ the frozen RTL's synthesis.
 
 The frozen RTL has been placed (run place5), routed with no router violation
 and streamed to GDS (run route2). Timing is not closed on the routed design,
-and no whole `signoff` run in one command has been made on it: the sign-off
-checks on the routed database were started as separate runs by group, and
-the ones that had ended when these figures were taken are in the table.
+and no whole `signoff` run in one command has ended on it: the sign-off
+checks on the routed database were run as separate runs by group and once
+in one command, and the checks that had ended when these figures were taken
+are in the table (run record route2, section 4). Routed timing, IR drop,
+routing, clocks and electrical checks of `signoff` had not ended.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
@@ -52,6 +54,10 @@ and mutant figures come from the sign-off function checks, run on the RTL of
 | Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
 | Mutants caught                          | 85% of 30, 70% of 20    | passed, survivors 17 and 24       | sign-off `mutants`       | yes  |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
+| Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
+| Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
+| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
+| DRC                                     | clean                   | 388 M7.W.2 markers                | sign-off `drc`           | no   |
 | Static IR drop                          | <= 3% per rail          | not yet judged                    | -                        | open |
 | Sign-off in both modes at both corners  | SIGNOFF PASS            | not yet run in one command        | -                        | open |
 
