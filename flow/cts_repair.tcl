@@ -36,10 +36,11 @@ report_tns -digits 1
 repair_timing_helper -setup -max_iterations 1500
 repair_timing_helper -hold
 
-# Functional mode holds scan_en low, so the scan paths into the scan inputs
-# of the flops are timed only in shift mode. Their hold is repaired there,
-# with the shift constraints loaded alone, and the functional constraints
-# are then read again for the stages that follow. Buffers on a scan input
+# Shift mode is repaired for hold too, with the shift constraints loaded
+# alone, and the functional constraints are then read again for the stages
+# that follow. In run route2 this pass found nothing: the scan inputs' hold
+# check in the cell's Liberty view does not depend on the scan enable, so
+# the functional pass had already repaired them. Buffers on a scan input
 # lie on no functional path.
 source $::env(SHIFT_SDC)
 puts "cts_repair: shift mode, before hold repair"
