@@ -130,14 +130,25 @@ far as the runs had got when this record was written.
    PASS  lvs          7 of 7 items passed, 917 s
    FAIL  drc          3 of 4 items passed, 2324 s
            fail rule/M7.W.2: 388 of 'Max. horizontal width of M7 : 640nm' at (345.50, 39.84) in fba_slice, ...
+   PASS  parasitics   3 of 3 items passed, 3761 s
+   PASS  corners      11 of 11 items passed, 3773 s
+   FAIL  slack        29 of 36 items passed, 3772 s
+           fail setup/func/SS: -0.077213 ns (at least 0), g_bank[11].u_bank.clear_mask[2][3]$_SDFF_PP0_/QN to g_bank[11].u_bank.clear_room$_SDFF_PP0_/D; 706 of 49495 endpoints miss, by 14.65 ns in all
+           fail hold/func/SS: -0.0321 ns (at least 0), scan_in[57] to u_alloc.queue[967]$_DFFE_PP_/SI; 5 of 49495 endpoints miss, by 0.1036 ns in all
+           fail hold/func/FF: -0.031426 ns (at least 0), g_log[2].u_log.combine_word[7]$_DFFE_PP_/QN to g_log[1].u_log.combine_word[180]$_DFFE_PP_/SI; 33 of 49495 endpoints miss, by 0.2576 ns in all
+           (the same hold misses in mode shift)
+   FAIL  electrical   7 of 13 items passed, 3750 s
+           fail slew/func/SS: 135 pins over; worst _259464_/A1 0.3901 ns (at most 0.32), _171876_/Y 0.3901 ns (at most 0.32)
+           fail slew/func/FF: 63 pins over; worst _232643_/A 0.3535 ns (at most 0.32), _232469_/A 0.3534 ns (at most 0.32)
 
 The run in one command had passed lock, design, bench, coverage, mutants,
 structure, equiv, placement, grid and gatesim, with size open, when this
-record was written. The checks ir, routing, corners, parasitics, slack,
-clocks, electrical, sdc, constrained and exceptions on the routed database
-had not ended in any run by then, so no sign-off figure for routed timing or
-drop is given here; the flow's own final report gives the timing of
-section 2. The DRC markers stand in ``signoff/pending``.
+record was written. Sign-off's setup slack equals the flow's final report (-77.2 ps). Its hold
+misses, at most 32 ps, all lie on scan inputs, among them a chain link
+from order log 2 to order log 1. The checks ir, routing, clocks, sdc,
+constrained and exceptions on the routed database had not ended in any run
+by then. The DRC markers and the slack and slew misses stand in
+``signoff/pending``.
 
 5. Not checked
 ==============

@@ -29,8 +29,9 @@ and streamed to GDS (run route2). Timing is not closed on the routed design,
 and no whole `signoff` run in one command has ended on it: the sign-off
 checks on the routed database were run as separate runs by group and once
 in one command, and the checks that had ended when these figures were taken
-are in the table (run record route2, section 4). Routed timing, IR drop,
-routing, clocks and electrical checks of `signoff` had not ended.
+are in the table (run record route2, section 4). The IR drop, routing, clocks,
+sdc, constrained and exceptions checks of `signoff` on the routed database
+had not ended.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
@@ -40,8 +41,9 @@ and mutant figures come from the sign-off function checks, run on the RTL of
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.4 ps placed, -77.2 ps routed | place5, route2 final report | no |
-| Hold at FF                              | WNS >= 0                | -34.5 ps routed                   | route2 final report      | no   |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.4 ps placed, -77.2 ps routed | place5, sign-off `slack` on route2 | no |
+| Hold at every corner                    | WNS >= 0                | -32.1 ps, 33 scan inputs          | sign-off `slack` on route2 | no |
+| Slew                                    | <= 320 ps               | 135 pins over at SS (390 ps)      | sign-off `electrical`    | no   |
 | Routing                                 | no violation            | 0 router violations, no overflow  | route2                   | yes  |
 | Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
