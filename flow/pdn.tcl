@@ -70,7 +70,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ============================================================================
 
 # Macro supply pins are horizontal M4 stripes, reached from the M9 straps
-# above by stacks.
+# above by stacks. The stacks are held to two columns of cuts, as in the
+# core grid: a stack the full width of a 1.6 um strap leaves M7 pads wider
+# than the 640 nm that the kit's rule M7.W.2 allows (388 markers in the GDS
+# of run route2, one on each macro supply pin under a strap).
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x256 fakeram_32x46} -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -max_columns 2 -cut_pitch {0.114 0.114}
