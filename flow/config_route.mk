@@ -20,10 +20,11 @@ export HOLD_SLACK_MARGIN      = 10
 # Global route
 # ============================================================================
 
-# The platform's layer adjustment of 0.25 on M2 to M7 is kept. Repair with
-# global-route parasitics is left to the ECO stage on the routed database,
-# because at this size it would take longer than the rest of the stage.
+# The platform's layer adjustment of 0.25 on M2 to M7 is kept. The stock
+# incremental repair is replaced by the project's hook, which repairs slew,
+# setup and hold with global-route parasitics under its own bounds.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # The kit's technology LEF has no antenna rules, so the antenna check finds
 # nothing. It still took over 20 minutes after a trial global route at this
