@@ -22,11 +22,12 @@ place4  5790394                          placement                  -7.7      -0
 route1  aef24f8                          stopped in detailed route  -123.9    -240.4    +9.3       0         30,388  -           2026-12-23_route1.rst
 place5  104b97d                          placement                  -7.4      -0.10     -13.4      -         -       24,246      2026-12-23_place5.rst
 route2  104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
+route3  104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
 with estimated wire parasitics, and the DRC figure is the detailed router's
-violation count when the run was stopped. For route2 they are those of the
+violation count when the run was stopped. For route2 and route3 they are those of the
 flow's final report with extracted parasitics (setup at the slow corner,
-hold at the fast one), and the DRC figure is the detailed router's count
+hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``.

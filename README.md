@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route2](runs/route2_layout.png)
+![Routed layout, run route3](runs/route3_layout.png)
 
-*Routed layout of run route2 (cells only, fill left out): macros dark grey,
+*Routed layout of run route3 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal).*
 
@@ -24,45 +24,49 @@ test. The outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x
 157.680 um, 96,387 um2), the outline that 50% utilization and 4:1 give for
 the frozen RTL's synthesis.
 
-The frozen RTL has been placed (run place5), routed with no router violation
-and streamed to GDS (run route2). Timing is not closed on the routed design,
-and no whole `signoff` run in one command has ended on it: the sign-off
-checks on the routed database were run as separate runs by group and once
-in one command, and the checks that had ended when these figures were taken
-are in the table (run record route2, section 4). The IR drop, routing, clocks,
-sdc, constrained and exceptions checks of `signoff` on the routed database
-had not ended.
+The frozen RTL has been placed, routed with no router violation, streamed
+to GDS and taken through one whole `signoff` run in both modes (run route3,
+flow of commit `c34a9c1`). That run ended SIGNOFF FAIL: the static IR drop
+fails (the M8 straps cut 14 rails off from their stacks, and the thin M8
+mesh spreads too little current), setup misses by 44.5 ps on 17 endpoints,
+hold by 28.3 ps on scan inputs, and 9 pins exceed the slew limit. The drc
+check failed only on a pending row that the grid fix of this run had made
+stale, and which was then removed. Every other miss stands in
+`signoff/pending`. The power grid is being rebuilt (M7 straps under the M9
+straps, 1.6 um M8 straps), which sends the design back to the floorplan, so
+the repair on the routed database was not run.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
-of commits `21b1196` to `735131b` (see `runs/runs.rst`); testbench, coverage
-and mutant figures come from the sign-off function checks, run on the RTL of
-`104b97d`.
+of commit `c34a9c1` (run route3, see `runs/runs.rst`) and the `signoff` run
+on that database, whose figures are in `runs/signoff.csv`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -7.4 ps placed, -77.2 ps routed | place5, sign-off `slack` on route2 | no |
-| Hold at every corner                    | WNS >= 0                | -32.1 ps, 33 scan inputs          | sign-off `slack` on route2 | no |
-| Slew                                    | <= 320 ps               | 135 pins over at SS (390 ps)      | sign-off `electrical`    | no   |
-| Routing                                 | no violation            | 0 router violations, no overflow  | route2                   | yes  |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -9.4 ps placed, -44.5 ps routed (17 endpoints) | route3, sign-off `slack` | no |
+| Hold at every corner                    | WNS >= 0                | -28.3 ps, 6 scan inputs           | sign-off `slack`         | no   |
+| Slew                                    | <= 320 ps               | 9 pins over at SS (377 ps)        | sign-off `electrical`    | no   |
+| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS                | sign-off `ir`            | no   |
+| Routing                                 | no violation            | 0 router violations, no overflow  | route3, sign-off `routing` | yes |
+| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
+| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
+| Power on the workload                   | -                       | 124.5 mW (estimate, typical SRAM views) | sign-off `power`   | -    |
 | Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
-| SLVT share                              | <= 28% of cells         | 1.79% routed                      | route2                   | yes  |
-| Scan chain length                       | <= 400 flops            | 368 to 369                        | route2                   | yes  |
-| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route2, `make scan-shift` | yes |
-| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | place5, route2           | yes  |
-| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | place5                   | yes  |
-| Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | place5                   | no   |
+| SLVT share                              | <= 28% of cells         | 2.70% routed                      | route3                   | yes  |
+| Scan chain length                       | <= 400 flops            | 368 to 369                        | route3                   | yes  |
+| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` | yes |
+| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | route3                   | yes  |
+| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route3                   | yes  |
+| Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | sign-off `size`          | no   |
 | Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
 | Mutants caught                          | 85% of 30, 70% of 20    | passed, survivors 17 and 24       | sign-off `mutants`       | yes  |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
-| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
-| DRC                                     | clean                   | 388 M7.W.2 markers                | sign-off `drc`           | no   |
-| Static IR drop                          | <= 3% per rail          | not yet judged                    | -                        | open |
-| Sign-off in both modes at both corners  | SIGNOFF PASS            | not yet run in one command        | -                        | open |
+| Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir, stale drc row)  | route3                   | no   |
 
+The DRC deck runs on a sample of the die's windows (199 of 992 in route3).
 The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
 "no other close waiting". The specification records this as a deviation.
@@ -117,8 +121,9 @@ beside them, and runs the early sign-off on the placed database.
 | `make bus-plan`          | bus plan table from the routed database                       |
 | `make signoff`           | the whole `signoff` run                                       |
 
-On this machine CI took 77 minutes on a clean clone of commit `7cd29a8`,
-with 4 flow threads, against an aim of 20 minutes. Synthesis, the
+CI took 70 minutes on commit `1b91b10` (77 minutes on a clean clone of
+commit `7cd29a8` on this machine, with 4 flow threads), against an aim of
+20 minutes. Synthesis, the
 floorplan's timing repair and global placement of 186,000 cells take most
 of it.
 
