@@ -7,15 +7,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
 read_db  $source/6_final.odb
-read_sdc $source/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
+
+# The constraints are sourced again so that the port budgets count from
+# the routed tree's mean arrival, as at sign-off. The routed design's own
+# SDC holds the figures of the tree before routing.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
 
 proc eco_summary {label} {
   puts [format "eco: %-6s setup WNS %.1f ps, TNS %.1f ps, %d violating; hold WNS %.1f ps, TNS %.1f ps, %d violating" $label \
@@ -54,8 +58,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Shift mode
+source $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(CLOCK_TREE_SDC)
+eco_summary repair
 
 # Only new and resized cells move in legalisation, so that the rest keep
 # their wiring.
