@@ -260,7 +260,48 @@ latency budget (20 cycles against the bound of 21). The timing of the
 registered pending-clear room across the strip into the close issue was not
 checked by the reviewer, and place4 shows no failing path there.
 
-5. Coverage
+5. Review of the power grid change
+==================================
+
+The static drop of run route3 failed (section 10.2 of the specification).
+The grid was changed so that the rails and the macro pins stack to M7
+straps under the M9 straps, and the M8 straps widened from 0.2 to 1.6 um.
+The change was reviewed by a reviewer with no part in it, from the
+requirements, the plan, the kit's rules and the change. The reviewer rebuilt
+the grid on the routed database of route3 and ran the sign-off drop scripts
+on it unchanged. The same steps with the old grid gave back route3's 196.97 %,
+and the new grid gave a worst drop of 2.21 % on VDD and 1.93 % on VSS, at the
+instrument tables and the west core edge. The reviewer also ran the kit's
+deck on the supply shapes in eight windows and found only rules that stock
+blocks break. The router's own check on the new straps did not finish and
+is not counted. The findings are given in the following table. Severity is
+judged as in section 1.
+
+====  ==============================================  ========  ==============================================  ========  ======================
+ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
+====  ==============================================  ========  ==============================================  ========  ======================
+P1    The M7 straps were placed flush with the east   minor     The M7 straps now take the M9 offset, since     Fixed     The grid step's log
+      edge of their M9 straps, because the tool                 the tool places a strap's centre there. The               has no PDN-0110 line
+      takes an offset as a strap's centre. One                  grid step then warns of no missing via.
+      overlapped log 3's pins by 2 nm (109 missing
+      vias), and two gave banks 8, 9, 12 and 13
+      narrow stacks.
+P2    The plan's text on the grid (M8 and M9 only,    minor     The specification, sections 9.3 and 10.2, now   Fixed     Reading
+      stacks to M9, short M7 straps only over the               describes the grid as built and its share of
+      bank columns) no longer holds.                            M7.
+P3    The specification gave 12 % of the M7 tracks    minor     Corrected to 14 % (1,344 of 9,483 tracks,       Fixed     Reading of the built
+      and 2.7 ohm per square for every layer, and               counting the wide-wire spacing), M7's 8.0                 grid's vias
+      the grid script said that rail stacks are two             ohm per square, and one V5 cut. The drop
+      cuts wide. V5 gets one cut in every stack.                figures above include the single V5 cut.
+P4    The floorplan check allowed supplies only on    minor     The check now allows supplies on M7 and lands   Fixed     ``check-floorplan`` in
+      M1, M2, M8 and M9, so CI would fail on the M7             with the grid change.                                     CI
+      straps.
+====  ==============================================  ========  ==============================================  ========  ======================
+
+The drop of the rebuilt design is decided by ``signoff`` on the next routed
+database. Until then the ir row of ``signoff/pending`` stays.
+
+6. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs

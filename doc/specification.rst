@@ -1123,8 +1123,9 @@ orders of the clearing tick from the log records (section 4.2). The bus runs
 at most half the ladder region, from each bank channel into the street and
 on to the centre.
 
-Over a macro only M5 to M7 are free, so east-west buses use M4 and M6 in the
-street and M6 over the bank columns. Taking 60 um of the street as usable,
+Over a macro only M5 to M7 are free, and the power straps take 14 % of M7
+everywhere (section 10.2), so east-west buses use M4 and M6 in the street and
+M6 over the bank columns. Taking 60 um of the street as usable,
 it gives ``60 / 0.048 = 1,250`` M4 and ``60 / 0.064 = 937`` M6 tracks, and
 the two bank columns give ``2 x 42 / 0.064 = 1,312`` more M6 tracks, 3,499 in
 all. Over the east ladder the buses need about 680 tracks (gather half 352,
@@ -1252,15 +1253,27 @@ workload activity.
 10.2 Power grid and IR drop
 ---------------------------
 
-Signals route on M1 to M7. M8 (horizontal) and M9 (vertical) carry the power
-straps, fed for analysis from a modelled bump array of 50 um pitch for each
-net. Rails on M1 and M2 and the macros' M4 pins reach M9 through via stacks
-along the M9 straps. The static drop must stay within 3 % of the supply on
-each rail. The drop analysis uses the Liberty power plus the full-load
-figures of section 10.1, and the grid is sized with an early drop run on the
-placed design. If the ladder region needs more metal, short M7 straps may be
-added over the bank columns where the bus plan shows the vertical tracks are
-spare.
+Signals route on M1 to M7. M9 (vertical) and M8 (horizontal) carry the
+power straps, 1.6 um wide in VDD and VSS pairs 1.0 um apart at a pitch of
+10.8 um, fed for analysis from a modelled bump array of 50 um pitch for each
+net. Under each M9 strap lies an M7 strap of its net, 0.544 um wide (the kit
+allows M7 up to 0.64 um across). Rails on M1 and M2 and the macros' M4 pins
+reach the M7 straps through via stacks, and M7, M8 and M9 are joined at every
+crossing. The static drop must stay within 3 % of the supply on each rail.
+The drop analysis uses the Liberty power plus the full-load figures of
+section 10.1.
+
+The M7 straps take 14 % of the M7 tracks (1,344 of 9,483, counting the
+wide-wire spacing), where the routed design used 0.5 % and no bus of the
+bus plan uses M7. They replace the stacks that ran from the rails straight
+to M9, so that no rail stack passes through M8 and the M8 straps can be as
+wide as M9. M8 and M9 then each spread current at 2.7 ohm per square for
+each net (0.401 ohm per square at 10.8 / 1.6), and M7 adds 8.0 ohm per
+square in parallel with M9. The first grid stacked the
+rails to M9 and laid 0.2 um M8 straps at a 21.6 um pitch over rails of
+their own net. The rails under M8 then got one stack each, and M8 spread
+current at 43 ohm per square, so the routed design dropped far over 3 %
+(run record route3).
 
 10.3 Vt
 -------

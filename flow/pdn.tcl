@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : M1/M2 rails, M8/M9 mesh, stacks to rails and macros
+# pdn.tcl : M1/M2 rails, M7 to M9 mesh, stacks to rails and macros
 # ============================================================================
 
 # ============================================================================
@@ -45,35 +45,39 @@ set strap_offset [expr {round($strap_offset / 0.08) * 0.08}]
 # Core grid
 # ============================================================================
 
+# Rails reach the M9 straps through M7 straps that lie under them, and M8
+# crosses both. Route2 stacked the rails straight to M9 and laid thin M8
+# straps over rails of their own net: those rails got one stack each, and
+# the 0.2 um M8 spread too little current between the M9 straps (static
+# drop far over 3%). With the rail stacks ending on M7, M8 can be as wide
+# as M9. M7 stays under the kit's 640 nm width limit. An offset gives a
+# strap's centre, so the M7 straps share the M9 offset.
+set m7_width   0.544
+set m7_offset  $strap_offset
+set m7_spacing [expr {$strap_width + $strap_spacing - $m7_width}]
+set m8_offset  4.0
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $strap_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
-# An M8 strap that covered a rail of the other net would cut that rail off
-# from every stack, so each M8 strap is narrower than a row and lies right
-# over a rail of its own net, to which it is stacked directly. VDD rails
-# sit 0.27 um above each VSS rail. M8 stops at the macros, whose grid
-# reaches up through it.
-add_pdn_stripe -grid core -layer M8 -width 0.2 -spacing 0.07 -pitch 21.6 -offset 5.67 -starts_with POWER
-
-# Stacks from the rails are two cuts wide to leave the signal layers their
-# tracks. V6 and V8 need wider cut pitches than pdngen picks to meet the
-# kit's spacing rules.
+# Rail stacks are at most two cuts wide to leave the signal layers their
+# tracks (V5 gets one)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M8} -max_columns 2 -cut_pitch {0.114 0.114}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
 # Macro grid
 # ============================================================================
 
-# Macro supply pins are horizontal M4 stripes, reached from the M9 straps
-# above by stacks. The stacks are held to two columns of cuts, as in the
-# core grid: a stack the full width of a 1.6 um strap leaves M7 pads wider
-# than the 640 nm that the kit's rule M7.W.2 allows (388 markers in the GDS
-# of run route2, one on each macro supply pin under a strap).
+# Macro supply pins are horizontal M4 stripes, stacked to the M7 straps that
+# cross the macro. The stacks are held to two rows and two columns of cuts.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x256 fakeram_32x46} -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M7} -max_rows 2 -max_columns 2 -cut_pitch {0.114 0.114}

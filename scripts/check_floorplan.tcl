@@ -10,7 +10,7 @@ set pin_keepout        3.0
 set chains             64
 set max_chain          400
 set signal_layers      {M2 M3 M4 M5 M6 M7}
-set supply_layers      {M1 M2 M8 M9}
+set supply_layers      {M1 M2 M7 M8 M9}
 set pin_layers         {M4 M6}
 set macro_orients      {R0 MY}
 
