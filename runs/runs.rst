@@ -23,6 +23,7 @@ route1  aef24f8                          stopped in detailed route  -123.9    -2
 place5  104b97d                          placement                  -7.4      -0.10     -13.4      -         -       24,246      2026-12-23_place5.rst
 route2  104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
 route3  104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
+grid1   104b97d                          placement                  -6.2      -0.13     -13.3      -         -       24,251      2026-12-24_grid1.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,

@@ -32,13 +32,18 @@ mesh spreads too little current), setup misses by 44.5 ps on 17 endpoints,
 hold by 28.3 ps on scan inputs, and 9 pins exceed the slew limit. The drc
 check failed only on a pending row that the grid fix of this run had made
 stale, and which was then removed. Every other miss stands in
-`signoff/pending`. The power grid is being rebuilt (M7 straps under the M9
-straps, 1.6 um M8 straps), which sends the design back to the floorplan, so
-the repair on the routed database was not run.
+`signoff/pending`. The power grid has since been rebuilt (M7 straps under
+the M9 straps, 1.6 um M8 straps, commit `a0d78a5`) and the design placed
+on it (run grid1, sign-off `grid` passes), but it is not yet routed on
+it, so its drop is not judged. Rebuilt on route3's routed database and fed
+to the sign-off drop scripts, the new grid dropped at most 2.21% (VDD) and
+1.93% (VSS). The repair on the routed database (`make eco`) was not run,
+since the grid change sends the design back to the floorplan.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
-of commit `c34a9c1` (run route3, see `runs/runs.rst`) and the `signoff` run
+of commit `c34a9c1` (run route3, see `runs/runs.rst`, which also lists run
+grid1 on the new grid) and the `signoff` run
 on that database, whose figures are in `runs/signoff.csv`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
@@ -46,7 +51,7 @@ on that database, whose figures are in `runs/signoff.csv`.
 | Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -9.4 ps placed, -44.5 ps routed (17 endpoints) | route3, sign-off `slack` | no |
 | Hold at every corner                    | WNS >= 0                | -28.3 ps, 6 scan inputs           | sign-off `slack`         | no   |
 | Slew                                    | <= 320 ps               | 9 pins over at SS (377 ps)        | sign-off `electrical`    | no   |
-| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS                | sign-off `ir`            | no   |
+| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS (old grid); new grid not routed yet | sign-off `ir` on route3 | no |
 | Routing                                 | no violation            | 0 router violations, no overflow  | route3, sign-off `routing` | yes |
 | DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
 | LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
