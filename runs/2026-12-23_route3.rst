@@ -82,7 +82,7 @@ SLVT share                        1.79%               2.70%
 ================================  ==================  ==================
 
 The worst bus stages of the bus plan table (``make bus-plan`` on the routed
-database) are the following.
+database, committed as ``route3_bus_plan.rst``) are the following.
 
 .. code-block:: text
 
