@@ -144,7 +144,9 @@ wrote ``runs/signoff.csv``. The tool gave these lines.
 
 The M7.W.2 markers of route2 are gone in the windows that the deck drew,
 so the pending row for them was stale and the drc check failed on it
-alone. The row was removed. The power check gave 124.5 mW on the workload.
+alone. The row was removed, and ``signoff run --only drc`` on the same
+database then gave ``PASS  drc  3 of 3 items passed``. The power check gave
+124.5 mW on the workload.
 
 The drop figures were traced in the solver's node voltages. The VDD rail at
 y 94.23 um lies under an M8 VDD strap, and the connection between these two
