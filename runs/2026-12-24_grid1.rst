@@ -15,8 +15,11 @@ grid was rebuilt with M7 straps under the M9 straps and 1.6 um M8 straps
 placed on it with ``make place`` (8 threads) in a separate checkout and
 build folder. This run used a first version of the grid script, in which
 each M7 strap lay flush with the east edge of its M9 strap. The committed
-script centres them (review table, row P1). That version was run only as
-the grid step on the floorplan database of this run.
+script centres them (review table, row P1). The committed script was then
+taken through the floorplan and placement in the same checkout, which gave
+setup WNS -6.1 ps (TNS -207.9 ps, 90 endpoints), no PDN-0110 line,
+``check_floorplan: PASS``, and SIGNOFF PARTIAL from ``signoff run --early``
+on its global placement (placement, exceptions, constrained and sdc pass).
 
 2. Results
 ==========
