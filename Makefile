@@ -40,6 +40,7 @@ coverage:
 
 -include flow/flow.mk
 -include scripts/measure.mk
+-include trials/trials.mk
 
 # Layout picture of a stage's database, such as build/.../3_place_layout.png
 $(REPORTS)/%_layout.png: $(RESULTS)/%.odb scripts/dump_placement.tcl scripts/layout_picture.py
