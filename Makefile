@@ -5,8 +5,9 @@
 SHELL      := /bin/bash
 SIGNOFF    ?= signoff
 CONFIG     := signoff/fba_slice.toml
+ECO_CONFIG := signoff/fba_slice_eco.toml
 
-.PHONY: all lint bench mutants coverage ci signoff release clean
+.PHONY: all lint bench mutants coverage ci signoff signoff-base measurements release clean
 
 all: place
 
@@ -54,11 +55,22 @@ $(REPORTS)/%_layout.png: $(RESULTS)/%.odb scripts/dump_placement.tcl scripts/lay
 ci:
 	bash .ci/steps.sh
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The ECO database is the one handed off, so the whole sign-off run and the
+# project's own measurements are made on it. The base run's sign-off is kept
+# as a target of its own.
+signoff: measurements
+	$(SIGNOFF) run $(ECO_CONFIG)
 
-release:
-	$(SIGNOFF) run $(CONFIG) --release
+signoff-base: final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/fba_slice_base
+
+measurements: eco
+	$(MAKE) --no-print-directory eco-reports reset-xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory bus-plan BUS_PLAN_DATABASE=$(ECO_RESULTS)/6_final.odb
+
+release: measurements
+	$(SIGNOFF) run $(ECO_CONFIG) --release
 
 clean:
 	rm -rf build/flow build/signoff

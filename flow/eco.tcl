@@ -59,7 +59,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -repair_tns 100 -verbose
+# The rerouted nets' extracted delay can exceed the global-route estimate
+# (route3 lost 20 ps from global to detailed route), so setup is repaired to
+# a 10 ps margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Shift mode

@@ -231,7 +231,7 @@ final: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/fba_slice/eco
 ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
 
-.PHONY: eco
+.PHONY: eco eco-reports
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
@@ -243,6 +243,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# The routed measurements on the ECO database
+eco-reports: $(ECO_RESULTS)/6_final.gds
+	$(call run_script,utilization,$(ECO_RESULTS)/6_final.odb,6_eco_utilization)
+	$(call run_script,slvt_share,$(ECO_RESULTS)/6_final.odb,6_eco_slvt_share)
+	$(call run_script,check_floorplan,$(ECO_RESULTS)/6_final.odb,6_eco_check_floorplan)
 
 # ============================================================================
 # Hand-off views
