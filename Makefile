@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 SIGNOFF    ?= signoff
 CONFIG     := signoff/fba_slice.toml
 
-.PHONY: all lint bench mutants coverage ci signoff release clean
+.PHONY: all lint bench bench-misses mutants coverage ci signoff release clean
 
 all: place
 
@@ -27,6 +27,28 @@ lint:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Bench runs that fail on the current RTL, kept out of the sign-off runs and
+# listed as misses in the design review. They use the bench that the bench
+# check compiled, and the target fails while any of them fails.
+BENCH_BINARY  := build/signoff/bench/bench/obj/bench
+BENCH_SOURCES := design.json $(wildcard rtl/*.sv) tb/fba_model.sv tb/fba_slice_tb.sv
+BENCH_MISSES  := starved_order clear_store held_close
+
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	$(MAKE) bench
+
+bench-misses: $(BENCH_BINARY)
+	mkdir -p build/bench_misses
+	failed=0; \
+	for run in $(BENCH_MISSES); do \
+	  $(BENCH_BINARY) +verilator+seed+1 +test=$$run +period_ns=1 > build/bench_misses/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/bench_misses/$$run.log | tail -1); \
+	  echo "bench-misses: $$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-misses: $$failed of $(words $(BENCH_MISSES)) runs fail"; \
+	[ $$failed -eq 0 ]
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants

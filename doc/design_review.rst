@@ -160,38 +160,43 @@ is judged as in section 1.
 ====  ==============================================  ========  ==============================================  ========  ======================
 ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
 ====  ==============================================  ========  ==============================================  ========  ======================
-C1    On-time closes four cycles apart (seven         serious   None. A bound on the wait of the P2 order was   Open      No bench case
-      instruments at a batch length of 28, each                 tried and taken out, because a close in the
-      close merging into its own pending-clear                  rate_mix run then missed the latency bound,
-      entry) keep ``upd_ready`` low in every bank.              with its result 122 cycles after expiry.
-      The order turn applies only to late closes,               Listed in the specification, section 11.
-      so the order at P2 never issues and only a
-      reset ends the pattern.
-C2    A stale queue entry ahead of a close costs the  serious   Lateness is now judged from the expiry          Fixed     No bench case. The
-      head register one cycle. The close reaches                against the previous issue (row T1), so a                 fix rests on
-      the head after its expiry and is marked late              close with no other close waiting is on time              reasoning
-      with no other close waiting, an order miss                however long a stale entry delayed it.
-      takes its turn, and the result comes 23
-      cycles after expiry.
-C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      No bench run drives a
+C1    On-time closes four cycles apart (seven         serious   None. A bound on the wait of the P2 order was   Open      starved_order, a
+      instruments at a batch length of 28, each                 tried and taken out, because a close in the               listed miss. It needs
+      close merging into its own pending-clear                  rate_mix run then missed the latency bound,               the order and the
+      entry) keep ``upd_ready`` low in every bank.              with its result 122 cycles after expiry.                  RANGE and ENABLE
+      The order turn applies only to late closes,               Listed in the specification, section 11.                  behind it acknowledged
+      so the order at P2 never issues and only a                                                                          within 56 cycles. None
+      reset ends the pattern.                                                                                             was acknowledged in
+                                                                                                                          600
+C2    A stale queue entry ahead of a close costs the  serious   Lateness is now judged from the expiry          Fixed     close_pairs, phase of
+      head register one cycle. The close reaches                against the previous issue (row T1), so a                 the stale entry. 12
+      the head after its expiry and is marked late              close with no other close waiting is on time              counted closes expired
+      with no other close waiting, an order miss                however long a stale entry delayed it.                    0 to 7 cycles after
+      takes its turn, and the result comes 23                                                                             the held issue, the
+      cycles after expiry.                                                                                                worst result 21 cycles
+                                                                                                                          after expiry
+C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      config, both seeds: a
       capacity. A restarted instrument re-expires               wait in the expired set, so capacity is no                restart while the
-      while its old entry waits, repeated restarts              longer at risk. The port interface, section               close is presented
-      add entries to a fixed queue, and a restart               10, now promises expiry order only among
-      can apply while the instrument's close is                 closes from one expiry cycle. A restart that
-      presented.                                                applies while the close is presented has no
-                                                                outcome in the port interface yet.
-C4    Closes of eight instruments four cycles apart   serious   None. Recorded as a known limitation in the     Open      No bench run reaches
-      fill every bank's pending-clear store. A                  specification, section 11. One pending bit                it. close_pairs drives
-      ninth close waits for zero writes, and its                per ladder word would remove it.                          five closes four
-      result comes 24 cycles after expiry with all                                                                        cycles apart
-      four conditions of the port interface,
-      section 9, met. A repeat close that would
+      while its old entry waits, repeated restarts              longer at risk. The port interface, section               close is held for
+      add entries to a fixed queue, and a restart               10, now promises expiry order only among                  room, and 20 restarts
+      can apply while the instrument's close is                 closes from one expiry cycle. A restart that              behind a held close.
+      presented.                                                applies while the close is presented has no               Both pass. The port
+                                                                outcome in the port interface yet.                        interface gives no
+                                                                                                                          outcome for the race
+                                                                                                                          yet
+C4    Closes of eight instruments four cycles apart   serious   None. Recorded as a known limitation in the     Open      close_pairs, one word
+      fill every bank's pending-clear store. A                  specification, section 11. One pending bit                per instrument: 21
+      ninth close waits for zero writes, and its                per ladder word would remove it.                          cycles. clear_store, a
+      result comes 24 cycles after expiry with all                                                                        listed miss, four
+      four conditions of the port interface,                                                                              words per instrument:
+      section 9, met. A repeat close that would                                                                           24 cycles against 21
       merge waits in the same way.
-C5    A late close behind an order that cannot        minor     Documentation. The hold reasons of the port     Open      No bench case
-      issue while ``ack_ready`` holds the ack FIFO              interface, section 7.1, and the order turn of
-      full was read as waiting for that order, a                the specification, section 2.2, must agree.
-      hold that the port interface does not list.
-      No data is lost.
+C5    A late close behind an order that cannot        minor     Documentation. The hold reasons of the port     Resolved  backpressure, both
+      issue while ``ack_ready`` holds the ack FIFO              interface, section 7.1, and the order turn of             seeds. Four late
+      full was read as waiting for that order, a                the specification, section 2.2, must agree.               closes reached the
+      hold that the port interface does not list.                                                                         port while an order
+      No data is lost.                                                                                                    waited at P2 for ack
+                                                                                                                          room
 C6    ``fill_valid`` and ``res_valid`` were cleared   minor     The east port valids take the reset from the    Fixed     resets, which requires
       by the unit reset at edge 2, so the east                  first register of the tree and clear at edge              the west port signals
       ports could transfer on edge 2 of a reset                 1, before the unit reset reaches the egress               low from edge 1 and the
@@ -200,19 +205,34 @@ C7    The result-queue change was stated with a       minor     The design has `
       depth of 6 and the specification gave 8. A                ``RESULT_DEPTH + 1`` = 5 result credits,                  result queue's overflow
       queue shallower than the credits admit                    because the res port register counts as a                 assertion in every run
       overflows while ``res_ready`` is low.                     slot (specification, section 2.5).
-C8    The latency requirement's only condition is     minor     None in the design. The narrowing is recorded   Open      None. The bench holds
-      that no other close is waiting. Conditions 3              as a deviation in the specification, section              latency to the bound
-      and 4 of the port interface, section 9,                   5.4. Dropping condition 4 needs a close to                only under the port
-      narrow it: with ``fill_ready`` low, a close               issue before its previous batch is allocated.             interface conditions
-      waits for its previous batch's allocation
-      while no other close waits.
+C8    The latency requirement's only condition is     minor     None in the design. The narrowing is recorded   Open      backpressure, the hold
+      that no other close is waiting. Conditions 3              as a deviation in the specification, section              of the port interface,
+      and 4 of the port interface, section 9,                   5.4. Dropping condition 4 needs a close to                section 7.1.
+      narrow it: with ``fill_ready`` low, a close               issue before its previous batch is allocated.             held_close, a listed
+      waits for its previous batch's allocation                                                                           miss: 99 cycles
+      while no other close waits.                                                                                         against the
+                                                                                                                          requirement's 21
 ====  ==============================================  ========  ==============================================  ========  ======================
 
-Rows C2 and C5 were traced on the specification's wording of the order
-turn. In the committed RTL the turn only keeps a late close from holding
-P2, and a late close issues as soon as every bank's ``close_ready`` is high
-(specification, section 2.2). A bench case is needed to show whether either
+Rows C2 and C5 were traced on the specification's wording of the order turn.
+In the committed RTL the turn only keeps a late close from holding P2, and a
+late close passes an order that waits for anything other than its bank
+(specification, section 2.2). The bench cases of both rows pass, so neither
 arises as traced.
+
+The cases of rows C1 to C5 and C8 were written from the port interface and
+the specification. Each sets up its pattern and checks from the results that
+the pattern arose as planned before it judges the outcome, and each check
+that judges an outcome was seen to fail once with its expected outcome
+altered. Three runs fail on the committed RTL: starved_order (row C1),
+clear_store (row C4) and held_close (row C8). They are listed misses, kept
+out of the sign-off runs, and ``make bench-misses`` runs them on the bench
+that the sign-off bench check compiles. After each failed, the RTL was read,
+and each failure is the design's behaviour as the specification, sections
+5.4 and 11, describes it, not a fault of the bench. A close that is not late
+never waits for the order turn, a close needs a free pending-clear entry
+even when it would merge, and the timer does not present a close whose
+previous batch is unallocated.
 
 4. Review of the sequencer and pipeline change
 ==============================================
@@ -316,6 +336,8 @@ interface, section 9. The other case, a run of closes that fills the
 pending-clear entries, is narrowed by row I4, is row C4 of section 3 and
 remains in the specification, section 11.
 
-Rows C1, C2, C4, C5 and C8 and the open part of row C3 have no bench case.
-The testbench holds the latency bound only under the conditions of the port
-interface, section 9, and no run drives the patterns of rows C1, C2 and C4.
+Every row of section 3 now names its bench case. The sign-off runs hold the
+latency bound under the conditions of the port interface, section 9. The
+listed misses starved_order, clear_store and held_close drive the patterns
+of rows C1, C4 and C8 and fail, and the specification, section 11, lists
+them.

@@ -715,8 +715,11 @@ the sign-off bench check on the current RTL. The close_pairs run, which
 issues pairs of closes one to eight cycles apart, also gave at most 19
 cycles over 135 counted closes, and its late-close phase, in which a third
 close expires from one cycle before to four cycles after the second close
-issues, held every counted result within 21 cycles. Section 11 gives the
-cases that can still exceed the bound, none of which a run drives.
+issues, held every counted result within 21 cycles. In its phase with a stale
+queue entry ahead of the close, 12 counted closes gave at most 21 cycles,
+and in its phase of eight closes four cycles apart the ninth close gave 21.
+Section 11 gives the cases that can still exceed the bound, two of which
+the clear_store and held_close runs drive.
 
 5.4 Deviation from the requirement
 ----------------------------------
@@ -736,7 +739,7 @@ back-pressure. The fourth is not forced by the storage, because outcomes are
 allocated in close order and a second closed batch of one instrument would
 need only its own outcome entry and ring range. Letting a close issue while
 its instrument's previous batch waits for allocation would remove the
-fourth condition.
+fourth condition. The held_close run drives this example (section 11).
 
 6. Throughput
 =============
@@ -1293,13 +1296,17 @@ The routed run records the SLVT share.
 11. Known limitations
 =====================
 
-The design as built misses the plan in the cases below. No testbench run
-drives the first four.
+The design as built misses the plan in the cases below. The testbench runs
+held_close, clear_store and starved_order drive the first three and fail.
+They stay out of the sign-off runs as listed misses, and ``make
+bench-misses`` runs them.
 
 - **Latency conditions.** The third and fourth conditions of the port
   interface, section 9, narrow the latency requirement, whose only
   condition is that no other close is waiting. Section 5.4 records this as
-  a deviation.
+  a deviation. The held_close run drives the example of section 5.4, with
+  ``fill_ready`` low until 60 cycles after the expiry, and the result came
+  99 cycles after the expiry.
 - **Pending clears after a run of closes.** Closes issued four cycles apart
   leave a bank no idle SRAM cycle, so closes of eight different instruments
   that each leave a nonzero word in one bank fill its eight pending-clear
@@ -1313,30 +1320,43 @@ drives the first four.
   (section 3.3). A word that a close reads as zero needs no entry, so a
   sparse book rarely fills the store. One pending bit per ladder word (256
   per bank) would remove the case. At the reset range, eight closes four
-  cycles apart can occur by chance among 64 instruments. The tied_book run
-  drives bursts of eight closes four cycles apart, the first followed by two
-  more, on
-  books within three ticks of the reference, and the close_pairs run drives
-  five closes four cycles apart. All their closes met the bound.
+  cycles apart can occur by chance among 64 instruments. The clear_store
+  run drives the case with four nonzero words per instrument in ladder bank
+  12, for a ninth instrument and for a repeat close, and both results came
+  24 cycles after expiry. With one nonzero word per instrument the oldest
+  entry needs a single zero write, and the close_pairs run gave 21 cycles
+  for both. The tied_book run drives bursts of eight closes four cycles
+  apart, the first followed by two more, on books within three ticks of the
+  reference, and all of those closes met the bound.
 - **Order starved by on-time closes.** On-time closes four cycles apart
   keep every bank closed to orders, and a close that is not late holds P2
-  and does not give way to the order turn (section 2.2). Seven instruments at a batch length of 28 cycles, each
-  close merging into its own pending-clear entry, keep this up for good, so
-  the order at P2 never issues and the packets behind it, a RANGE or ENABLE
-  meant to end the pattern included, wait until a reset. A bound on how long
-  the P2 order can wait was tried and taken out, because it made a close in
-  the rate_mix run miss the latency bound, with its result 122 cycles after
-  expiry. Late closes four cycles apart no longer starve P2, because the
-  third close to pass a waiting order waits for the order turn. The
-  close_order run drives such a run of late closes.
+  and does not give way to the order turn (section 2.2). Seven instruments
+  at a batch length of 28 cycles, each close merging into its own
+  pending-clear entry, keep this up for good, so the order at P2 never
+  issues and the packets behind it, a RANGE or ENABLE meant to end the
+  pattern included, wait until a reset. A bound on how long the P2 order
+  can wait was tried and taken out, because it made a close in the rate_mix
+  run miss the latency bound, with its result 122 cycles after expiry. Late
+  closes four cycles apart no longer starve P2, because the third close to
+  pass a waiting order waits for the order turn. The close_order run drives
+  such a run of late closes. The starved_order run drives the pattern of
+  on-time closes and offers an order with a RANGE and an ENABLE behind it.
+  Under the order turn an order waits for at most two closes, about 12
+  cycles at one close every four, so the run allows one round of the
+  pattern (28 cycles) for the order and a second for the packets behind it,
+  56 cycles from the offer. None of the three was acknowledged within 600
+  cycles.
 - **Late mark on 7-bit times.** A late close that expired 111 cycles or
   more (modulo 128) before the previous issue, or that reached the head 15
   cycles or more after it, is taken as on time (section 2.3). It then holds
   P2 and does not wait for the order turn, so in a long backlog the order
   at P2 can wait for more than one close. A stale queue entry no longer
   causes a late mark, because lateness is judged against the previous issue
-  and not against the time at which the head loads. No testbench run drives
-  a stale entry ahead of a close.
+  and not against the time at which the head loads. The close_pairs run
+  drives a stale entry ahead of a close that expires 0 to 7 cycles after the
+  previous issue, with an order miss waiting at P2, and every such result
+  came within 21 cycles. No run drives a late close that reaches the head
+  15 cycles or more after the previous issue.
 - **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
   planned 50,000 (section 9.1), and the outline grows to match.
 - **Sustained rate.** Five of the seven measured mixes fall short of one

@@ -116,6 +116,7 @@ module fba_slice_tb;
   bit         ack_timing;
   longint     ack_time [bit [31:0]];
   longint     sent_time [bit [31:0]];
+  bit [63:0]  ack_word [bit [31:0]];
 
   // ==========================================================================
   // Random numbers and packet generators
@@ -302,7 +303,10 @@ module fba_slice_tb;
       end else begin
         ack_shown      = 1;
         ack_shown_data = ack_data;
-        if (ack_timing) ack_time[ack_data[31:0]] = cycle;
+        if (ack_timing) begin
+          ack_time[ack_data[31:0]] = cycle;
+          ack_word[ack_data[31:0]] = ack_data;
+        end
         model.ack_seen(ack_data, cycle);
       end
     end else if (ack_shown)
@@ -781,6 +785,8 @@ module fba_slice_tb;
     $display("NOTE pair latency max %0d over %0d counted closes", model.latency_max, model.latency_counted);
 
     late_close_cases();
+    stale_entry_cases();
+    clear_store_cases(1);
     drain();
   endtask
 
@@ -950,6 +956,223 @@ module fba_slice_tb;
       if (++limit > 2000) bench_fail("late close: stream batch never finished");
     end
     run(40);
+  endtask
+
+  // ==========================================================================
+  // Timing from stamps and results
+  // ==========================================================================
+
+  // Expiry of a batch from the stamp of its result, taken as the latest
+  // cycle at or before high whose close time counter matches. It holds while
+  // the expiry lies less than 128 cycles below high.
+  function automatic longint stamp_expiry(int instrument, int batch, longint high);
+    int s;
+    s = model.find_slot(instrument, batch);
+    if (s < 0 || !model.slot_result[instrument][s]) return -1;
+    return high - ((high - model.epoch - longint'(model.slot_result_data[instrument][s][6:0])) % 128 + 128) % 128;
+  endfunction
+
+  function automatic longint result_cycle(int instrument, int batch);
+    int s;
+    s = model.find_slot(instrument, batch);
+    if (s < 0 || !model.slot_result[instrument][s]) return -1;
+    return model.slot_result_seen[instrument][s];
+  endfunction
+
+  // Edge that took the last fill of a batch, -1 while one is missing
+  function automatic longint allocated_edge(int instrument, int batch);
+    int s;
+    s = model.find_slot(instrument, batch);
+    if (s < 0) return -1;
+    return model.slot_fill_edge[instrument][s];
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target) step();
+  endtask
+
+  task automatic wait_allocated(string label);
+    int limit;
+    limit = 0;
+    while (model.open_work() > 0) begin
+      step();
+      if (++limit > 5000) bench_fail($sformatf("%s: batches never allocated", label));
+    end
+  endtask
+
+  // Timers whose open batch was empty at the disable stop at their next
+  // close, which comes within the longest length and a queue of 64 closes.
+  task automatic stop_timers();
+    quiesce();
+    run(model.length_ceiling + 64 * 8);
+  endtask
+
+  // ==========================================================================
+  // Stale queue entry ahead of a close
+  // ==========================================================================
+
+  // The close of instrument 44 waits at the head of the close queue, because
+  // fill_ready holds its previous batch unallocated. Instrument 45 expires
+  // behind it while disabled, and an ENABLE restarts it, which leaves its
+  // queue entry stale. Instrument 46 then expires behind the stale entry
+  // while instrument 33 keeps an order that misses in ladder bank 1 waiting
+  // at P2. Over the rounds fill_ready rises at eight different cycles and
+  // 46 takes two lengths, so that 44 issues from several cycles before to
+  // several cycles after 46 expires. When 44 has issued by that expiry, no
+  // close waits ahead of 46, and its result must come within the 21-cycle
+  // bound.
+  task automatic stale_entry_cases();
+    int held;
+    int stale;
+    int timed;
+    int stream;
+    int reached [5];
+    int counted;
+    int worst;
+
+    held    = 44;
+    stale   = 45;
+    timed   = 46;
+    stream  = 33;
+    counted = 0;
+    worst   = 0;
+    reached = '{0, 0, 0, 0, 0};
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    configure(held, default_base(held), 31, 32);
+    configure(stale, default_base(stale), 31, 32);
+    configure(timed, default_base(timed), 31, 32);
+    wait_acks();
+
+    ack_timing = 1;
+    for (int extra = 0; extra <= 2; extra += 2)
+      for (int lead = 8; lead <= 15; lead++)
+        stale_entry_round(held, stale, timed, stream, lead, 40 + extra, reached, counted, worst);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+
+    foreach (reached[d])
+      if (reached[d] == 0)
+        model.fail($sformatf("stale entry: no counted close expired %0d cycles after the held close issued", d));
+    $display("NOTE stale entry: %0d closes counted, worst %0d cycles, expiries 0 to 4 cycles after the held issue reached %0d %0d %0d %0d %0d times",
+             counted, worst, reached[0], reached[1], reached[2], reached[3], reached[4]);
+  endtask
+
+  task automatic stale_entry_round(int held, int stale, int timed, int stream, int lead, int length,
+                                   inout int reached [5], inout int counted, inout int worst);
+    int         held_batch;
+    int         stale_batch;
+    int         timed_batch;
+    bit [255:0] packet;
+    bit [31:0]  stale_tag;
+    bit [31:0]  restart_tag;
+    bit [31:0]  timed_tag;
+    longint     rise;
+    longint     expiry;
+    longint     issue;
+    longint     seen;
+    int         offset;
+    int         latency;
+    int         turn;
+    bit         clear;
+    string      note;
+
+    held_batch  = model.results_seen[held];
+    stale_batch = model.results_seen[stale];
+    timed_batch = model.results_seen[timed];
+
+    // A batch of 44 whose fills wait, and its next batch held behind it.
+    // Allocation can end once the last fill is queued, so the batch holds
+    // more orders than the fill queue and the port register.
+    set_ready(100, 0, 100);
+    send(make_range(next_tag(), 40, 40));
+    send(make_enable(held, next_tag(), 1'b1));
+    for (int n = 0; n < 16; n++) send(order_at(held, n % 2, 32, 10));
+    wait_acks();
+    wait_result(held, held_batch);
+    send(make_enable(held, next_tag(), 1'b0));
+
+    // 45 expires while disabled, behind the held close
+    send(make_range(next_tag(), 30, 30));
+    packet    = make_enable(stale, next_tag(), 1'b1);
+    stale_tag = packet[239:208];
+    send(packet);
+    send(make_enable(stale, next_tag(), 1'b0));
+    wait_acks();
+    wait_until(ack_time[stale_tag] + 30 + LENGTH_SLACK + 4);
+
+    // Restart of 45, then 46 behind its stale entry
+    send(make_range(next_tag(), 100, 100));
+    packet      = make_enable(stale, next_tag(), 1'b1);
+    restart_tag = packet[239:208];
+    send(packet);
+    send(make_enable(stream, next_tag(), 1'b1));
+    send(make_enable(stale, next_tag(), 1'b0));
+    send(make_range(next_tag(), length, length));
+    packet    = make_enable(timed, next_tag(), 1'b1);
+    timed_tag = packet[239:208];
+    send(packet);
+    send(order_at(timed, 1'b1, 31, 10));
+    send(order_at(timed, 1'b0, 33, 10));
+    send(make_enable(timed, next_tag(), 1'b0));
+    flush();
+    if (!sent_time.exists(timed_tag)) begin
+      model.fail("stale entry: transfer cycle of the ENABLE of instrument 46 missing");
+      return;
+    end
+
+    // Order misses at P2 around the expiry of 46, and fill_ready rising
+    rise = sent_time[timed_tag] + 40 - lead;
+    turn = 0;
+    while (cycle < sent_time[timed_tag] + length + 30) begin
+      if (cycle >= rise) fill_percent = 100;
+      if (tx_queue.size() < 2 && cycle >= sent_time[timed_tag] + 10) begin
+        send(order_at(stream, turn % 2, 16 * (1 + turn % 3), random_range(1, 500)));
+        turn++;
+      end
+      step();
+    end
+    send(make_enable(stream, next_tag(), 1'b0));
+    wait_acks();
+    wait_result(held, held_batch + 1);
+    wait_result(timed, timed_batch);
+    wait_result(stale, stale_batch);
+    wait_allocated("stale entry");
+    run(40);
+
+    // The restart ran the open batch of 45 for its new length
+    if (ack_time[restart_tag] >= sent_time[timed_tag] + length - LENGTH_SLACK)
+      model.fail("stale entry: restart of instrument 45 acknowledged after 46 could expire");
+    if (!model.stamp_within(stale, stale_batch, sent_time[restart_tag] + 100 - LENGTH_SLACK,
+                            ack_time[restart_tag] + 100 + LENGTH_SLACK))
+      model.fail($sformatf("stale entry: instrument 45 batch %0d did not close 100 cycles after its restart",
+                           stale_batch));
+
+    // Expiry of 46 against the issue of the held close
+    seen    = result_cycle(timed, timed_batch);
+    expiry  = stamp_expiry(timed, timed_batch, seen - 1);
+    issue   = result_cycle(held, held_batch + 1) - ISSUE_TO_PORT;
+    offset  = int'(expiry - issue);
+    latency = int'(seen - expiry);
+    if (expiry < sent_time[timed_tag] + length - LENGTH_SLACK || expiry > ack_time[timed_tag] + length + LENGTH_SLACK) begin
+      model.fail($sformatf("stale entry: instrument 46 stamp gives expiry %0d outside its window", expiry - model.epoch));
+      return;
+    end
+    clear = offset >= 0 && model.res_ready_low < expiry - 1;
+    if (clear) note = "";
+    else       note = ", not counted";
+    $display("NOTE stale entry: length %0d, fill_ready lead %0d, instrument 46 expired %0d cycles after the held issue, result after %0d cycles%s",
+             length, lead, offset, latency, note);
+    if (!clear) return;
+    counted++;
+    if (latency > worst) worst = latency;
+    if (offset < 5) reached[offset]++;
+    if (latency > LATENCY_BOUND)
+      model.fail($sformatf("stale entry: instrument 46 batch %0d result %0d cycles after its expiry at %0d, %0d after the held issue, bound %0d",
+                           timed_batch, latency, expiry - model.epoch, offset, LATENCY_BOUND));
   endtask
 
   // ==========================================================================
@@ -1281,6 +1504,9 @@ module fba_slice_tb;
     wait_acks();
 
     enable_restart();
+    stop_timers();
+    restart_presented();
+    restart_repeats();
 
     // Random configuration mixed with orders
     send(make_range(next_tag(), 40, 200));
@@ -1381,6 +1607,251 @@ module fba_slice_tb;
     while (model.open_work() > 0) step();
   endtask
 
+  // Instruments 20 to 24 close with res_ready low and fill the result queue
+  // and the res port register. Instrument 25 then expires, disabled, and its
+  // close is presented but held for room (port interface, section 7.1). An
+  // ENABLE restarts 25, and res_ready rises from 8 cycles before the ENABLE
+  // is offered to 10 cycles after. The order behind the ENABLE shows whether
+  // the close issued first, and the stamps must agree. An ENABLE whose
+  // acknowledge left before res_ready rose applied while the close was held,
+  // so the open batch must run for the new length.
+  task automatic restart_presented();
+    int fillers [5] = '{20, 21, 22, 23, 24};
+    int target;
+    int restarted;
+    int closed_first;
+    int held_rounds;
+
+    target       = 25;
+    restarted    = 0;
+    closed_first = 0;
+    held_rounds  = 0;
+    set_ready(100, 100, 100);
+    foreach (fillers[n]) configure(fillers[n], default_base(fillers[n]), 8, 32);
+    configure(target, default_base(target), 8, 32);
+    wait_acks();
+    ack_timing = 1;
+    for (int lead = -8; lead <= 10; lead++)
+      restart_presented_round(fillers, target, lead, restarted, closed_first, held_rounds);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    if (held_rounds == 0)
+      model.fail("restart while presented: no restart was acknowledged while the close was held for room");
+    $display("NOTE restart while presented: %0d rounds restarted the open batch, %0d closed it first, %0d restarts acknowledged while held",
+             restarted, closed_first, held_rounds);
+  endtask
+
+  task automatic restart_presented_round(int fillers [5], int target, int lead,
+                                         inout int restarted, inout int closed_first, inout int held_rounds);
+    int         batch;
+    int         joined;
+    bit [255:0] packet;
+    bit [31:0]  first_tag;
+    bit [31:0]  restart_tag;
+    bit [31:0]  order_tag;
+    longint     start;
+    longint     rise;
+    bit         held_at_ack;
+    string      outcome;
+
+    batch = model.results_seen[target];
+    set_ready(100, 100, 0);
+    send(make_range(next_tag(), 40, 40));
+    foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b1));
+    packet    = make_enable(target, next_tag(), 1'b1);
+    first_tag = packet[239:208];
+    send(packet);
+    send(order_at(target, 1'b0, 32, 20));
+    foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b0));
+    send(make_enable(target, next_tag(), 1'b0));
+    send(make_range(next_tag(), 60, 60));
+    wait_acks();
+    wait_until(ack_time[first_tag] + 40 + LENGTH_SLACK + 8);
+
+    // Restart offered at start + 8, res_ready rising at start + 8 + lead
+    start       = cycle;
+    rise        = start + 8 + lead;
+    packet      = make_enable(target, next_tag(), 1'b1);
+    restart_tag = packet[239:208];
+    while (cycle < start + 9 || cycle <= rise) begin
+      if (cycle == start + 8) begin
+        send(packet);
+        packet    = order_at(target, 1'b1, 32, 20);
+        order_tag = packet[239:208];
+        send(packet);
+        send(make_enable(target, next_tag(), 1'b0));
+      end
+      if (cycle >= rise) res_percent = 100;
+      step();
+    end
+    wait_acks();
+    held_at_ack = ack_time[restart_tag] <= rise;
+    if (held_at_ack) held_rounds++;
+    joined      = ack_word[order_tag][47:32];
+    wait_result(target, batch);
+    if (joined == batch + 1) wait_result(target, batch + 1);
+    wait_allocated("restart while presented");
+    run(80);
+
+    if (ack_word[order_tag][63:60] != ST_ACCEPTED) begin
+      model.fail($sformatf("restart while presented: order after the restart of instrument %0d rejected with %0d",
+                           target, ack_word[order_tag][63:60]));
+      return;
+    end
+    if (joined == batch) begin
+      restarted++;
+      if (!model.stamp_within(target, batch, sent_time[restart_tag] + 60 - LENGTH_SLACK,
+                              ack_time[restart_tag] + 60 + LENGTH_SLACK))
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d restarted but did not close 60 cycles after the restart",
+                             target, batch));
+      if (model.results_seen[target] != batch + 1)
+        model.fail($sformatf("restart while presented: instrument %0d has %0d results, expected %0d",
+                             target, model.results_seen[target], batch + 1));
+    end else if (joined == batch + 1) begin
+      closed_first++;
+      if (held_at_ack)
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d closed before a restart acknowledged while res_ready was low",
+                             target, batch));
+      if (!model.stamp_within(target, batch, sent_time[first_tag] + 40 - LENGTH_SLACK,
+                              ack_time[first_tag] + 40 + LENGTH_SLACK))
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d closed first but not at its old expiry",
+                             target, batch));
+      if (!model.stamp_within(target, batch + 1, sent_time[restart_tag] + 60 - LENGTH_SLACK,
+                              ack_time[restart_tag] + 60 + LENGTH_SLACK))
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d did not close 60 cycles after its ENABLE",
+                             target, batch + 1));
+    end else
+      model.fail($sformatf("restart while presented: order joined batch %0d of instrument %0d, expected %0d or %0d",
+                           joined, target, batch, batch + 1));
+    if (joined == batch) outcome = "open batch restarted";
+    else                 outcome = "close issued first";
+    $display("NOTE restart while presented: res_ready lead %0d, restart acknowledged %0d cycles after the ENABLE was offered, %s",
+             lead, ack_time[restart_tag] - (start + 8), outcome);
+  endtask
+
+  // The close of instrument 26 waits at the head of the close queue while
+  // fill_ready holds its previous batch. Instrument 27 expires behind it,
+  // disabled, and is restarted 20 times, expiring again after each restart,
+  // so stale entries fill the 16-entry queue. Instruments 28 to 30 expire
+  // among the restarts. Once fill_ready rises, every close must be published
+  // once, 27 at the expiry after its last restart, and a later close of 31
+  // with nothing waiting must meet the 21-cycle bound.
+  task automatic restart_repeats();
+    int         held;
+    int         repeated;
+    int         others [3] = '{28, 29, 30};
+    int         fresh;
+    int         held_batch;
+    int         repeated_batch;
+    int         other_batches [3];
+    int         fresh_batch;
+    bit [255:0] packet;
+    bit [31:0]  restart_tag;
+    bit [31:0]  other_tags [3];
+    bit [31:0]  fresh_tag;
+    longint     seen;
+    longint     expiry;
+
+    held     = 26;
+    repeated = 27;
+    fresh    = 31;
+    set_ready(100, 100, 100);
+    configure(held, default_base(held), 8, 32);
+    configure(repeated, default_base(repeated), 8, 32);
+    foreach (others[j]) configure(others[j], default_base(others[j]), 8, 32);
+    configure(fresh, default_base(fresh), 8, 32);
+    wait_acks();
+    ack_timing     = 1;
+    held_batch     = model.results_seen[held];
+    repeated_batch = model.results_seen[repeated];
+    fresh_batch    = model.results_seen[fresh];
+    foreach (others[j]) other_batches[j] = model.results_seen[others[j]];
+
+    // Held close of 26
+    set_ready(100, 0, 100);
+    send(make_range(next_tag(), 40, 40));
+    send(make_enable(held, next_tag(), 1'b1));
+    for (int n = 0; n < 16; n++) send(order_at(held, n % 2, 32, 10));
+    wait_acks();
+    wait_result(held, held_batch);
+    send(make_enable(held, next_tag(), 1'b0));
+    wait_acks();
+    wait_until(result_cycle(held, held_batch) - ISSUE_TO_PORT + 40 + LENGTH_SLACK + 2);
+
+    // 27 expires behind it and is restarted again and again
+    send(make_range(next_tag(), 16, 16));
+    packet      = make_enable(repeated, next_tag(), 1'b1);
+    restart_tag = packet[239:208];
+    send(packet);
+    send(make_enable(repeated, next_tag(), 1'b0));
+    wait_acks();
+    for (int r = 0; r < 20; r++) begin
+      wait_until(ack_time[restart_tag] + 16 + LENGTH_SLACK + 2);
+      packet      = make_enable(repeated, next_tag(), 1'b1);
+      restart_tag = packet[239:208];
+      send(packet);
+      send(make_enable(repeated, next_tag(), 1'b0));
+      if (r % 6 == 2) begin
+        packet              = make_enable(others[r / 6], next_tag(), 1'b1);
+        other_tags[r / 6]   = packet[239:208];
+        send(packet);
+        send(make_enable(others[r / 6], next_tag(), 1'b0));
+      end
+      wait_acks();
+    end
+    wait_until(ack_time[restart_tag] + 16 + LENGTH_SLACK + 2);
+
+    // Release and publish
+    set_ready(100, 100, 100);
+    wait_result(held, held_batch + 1);
+    wait_result(repeated, repeated_batch);
+    foreach (others[j]) wait_result(others[j], other_batches[j]);
+    wait_allocated("repeated restarts");
+    run(80);
+    if (!model.stamp_within(repeated, repeated_batch, sent_time[restart_tag] + 16 - LENGTH_SLACK,
+                            ack_time[restart_tag] + 16 + LENGTH_SLACK))
+      model.fail($sformatf("repeated restarts: instrument %0d batch %0d did not close at the expiry after its last restart",
+                           repeated, repeated_batch));
+    if (model.results_seen[repeated] != repeated_batch + 1)
+      model.fail($sformatf("repeated restarts: instrument %0d has %0d results, expected %0d",
+                           repeated, model.results_seen[repeated], repeated_batch + 1));
+    if (model.results_seen[held] != held_batch + 2)
+      model.fail($sformatf("repeated restarts: instrument %0d has %0d results, expected %0d",
+                           held, model.results_seen[held], held_batch + 2));
+    foreach (others[j]) begin
+      if (!model.stamp_within(others[j], other_batches[j], sent_time[other_tags[j]] + 16 - LENGTH_SLACK,
+                              ack_time[other_tags[j]] + 16 + LENGTH_SLACK))
+        model.fail($sformatf("repeated restarts: instrument %0d batch %0d stamp outside its expiry window",
+                             others[j], other_batches[j]));
+      if (model.results_seen[others[j]] != other_batches[j] + 1)
+        model.fail($sformatf("repeated restarts: instrument %0d has %0d results, expected %0d",
+                             others[j], model.results_seen[others[j]], other_batches[j] + 1));
+    end
+
+    // A close with nothing waiting after the backlog
+    send(make_range(next_tag(), 30, 30));
+    packet    = make_enable(fresh, next_tag(), 1'b1);
+    fresh_tag = packet[239:208];
+    send(packet);
+    send(make_enable(fresh, next_tag(), 1'b0));
+    wait_acks();
+    wait_result(fresh, fresh_batch);
+    seen   = result_cycle(fresh, fresh_batch);
+    expiry = stamp_expiry(fresh, fresh_batch, seen - 1);
+    if (expiry < sent_time[fresh_tag] + 30 - LENGTH_SLACK || seen - expiry > LATENCY_BOUND)
+      model.fail($sformatf("repeated restarts: instrument %0d expired at %0d, result after %0d cycles",
+                           fresh, expiry - model.epoch, seen - expiry));
+    $display("NOTE repeated restarts: 20 restarts behind a held close, later close result after %0d cycles",
+             seen - expiry);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    wait_allocated("repeated restarts");
+  endtask
+
   // ==========================================================================
   // Back-pressure on the west and east streams
   // ==========================================================================
@@ -1424,7 +1895,199 @@ module fba_slice_tb;
     traffic(400, 64, 100);
     set_ready(30, 30, 30);
     traffic(1500, 64, 90);
+    ack_stopped_closes();
+    held_close_case(1'b0);
     drain();
+  endtask
+
+  // ==========================================================================
+  // Closes while the acknowledge port is stopped
+  // ==========================================================================
+
+  // With ack_ready low the acknowledge FIFO and the ack port register fill
+  // with three acknowledges, and the order of instrument 46 behind them
+  // waits at P2 for room rather than for its bank. Instruments 40 to 45
+  // expire in one cycle, because each RANGE and ENABLE pair takes six
+  // sequencer cycles and the lengths fall by six, so their third and later
+  // closes are late. A close is held only for allocation or for room behind
+  // the uncross (port interface, section 7.1), so every result must reach
+  // the port while ack_ready is still low, each within 21 cycles of its
+  // expiry plus 4 for every close of the burst published before it.
+  localparam int CLOSE_SPACING = 4;
+
+  task automatic ack_stopped_closes();
+    int         members [6] = '{40, 41, 42, 43, 44, 45};
+    int         batches [6];
+    int         stream;
+    int         rank [6];
+    bit [255:0] packet;
+    bit [31:0]  first_tag;
+    bit [31:0]  order_tags [$];
+    longint     expiry [6];
+    longint     seen [6];
+    longint     burst;
+    longint     port_open;
+    int         late;
+    int         waited;
+    string      note;
+
+    stream = 46;
+    stop_timers();
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    ack_timing      = 1;
+    foreach (members[n]) batches[n] = model.results_seen[members[n]];
+
+    send(make_range(next_tag(), 400, 400));
+    send(make_enable(stream, next_tag(), 1'b1));
+    foreach (members[n]) begin
+      send(make_range(next_tag(), 200 - 6 * n, 200 - 6 * n));
+      packet = make_enable(members[n], next_tag(), 1'b1);
+      if (n == 0) first_tag = packet[239:208];
+      send(packet);
+    end
+    foreach (members[n]) send(make_enable(members[n], next_tag(), 1'b0));
+    wait_acks();
+
+    // Orders behind a full acknowledge FIFO from 40 cycles before the burst
+    burst   = ack_time[first_tag] + 200;
+    port_open = burst + 150;
+    wait_until(burst - 40);
+    ack_percent = 0;
+    for (int n = 0; n < 12; n++) begin
+      packet = order_near(stream, 8, random_range(1, 500));
+      order_tags.push_back(packet[239:208]);
+      send(packet);
+    end
+    wait_until(port_open);
+    foreach (members[n]) seen[n] = result_cycle(members[n], batches[n]);
+    ack_percent = 100;
+    send(make_enable(stream, next_tag(), 1'b0));
+    wait_acks();
+    wait_result(stream, model.results_seen[stream]);
+    wait_allocated("acknowledge port stopped");
+    run(40);
+
+    // The stopped port held an order at P2 through the burst
+    waited = 0;
+    foreach (order_tags[k])
+      if (sent_time.exists(order_tags[k]) && sent_time[order_tags[k]] < burst - LENGTH_SLACK &&
+          ack_time[order_tags[k]] > port_open)
+        waited++;
+    if (waited < 4)
+      model.fail($sformatf("acknowledge port stopped: only %0d orders sent before the burst waited for the port", waited));
+
+    // Results while ack_ready was low, in publication order
+    foreach (members[n]) begin
+      if (seen[n] < 0) begin
+        model.fail($sformatf("acknowledge port stopped: no result of instrument %0d batch %0d while ack_ready was low",
+                             members[n], batches[n]));
+        seen[n] = result_cycle(members[n], batches[n]);
+      end
+      expiry[n] = stamp_expiry(members[n], batches[n], seen[n] - 1);
+      rank[n]   = 0;
+    end
+    foreach (members[n])
+      foreach (members[m])
+        if (seen[m] < seen[n]) rank[n]++;
+    late = 0;
+    foreach (members[n]) begin
+      longint previous_issue;
+      previous_issue = -1;
+      foreach (members[m])
+        if (rank[m] == rank[n] - 1) previous_issue = seen[m] - ISSUE_TO_PORT;
+      note = "";
+      if (previous_issue >= 0 && expiry[n] < previous_issue) begin
+        late++;
+        note = ", late";
+      end
+      $display("NOTE acknowledge port stopped: instrument %0d expired at %0d, result %0d of the burst after %0d cycles%s",
+               members[n], expiry[n] - model.epoch, rank[n] + 1, seen[n] - expiry[n], note);
+      if (seen[n] - expiry[n] > LATENCY_BOUND + CLOSE_SPACING * rank[n])
+        model.fail($sformatf("acknowledge port stopped: instrument %0d result %0d cycles after its expiry, limit %0d",
+                             members[n], seen[n] - expiry[n], LATENCY_BOUND + CLOSE_SPACING * rank[n]));
+    end
+    if (late < 3)
+      model.fail($sformatf("acknowledge port stopped: %0d late closes in the burst, the case needs 3", late));
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+  endtask
+
+  // ==========================================================================
+  // Close held for the allocation of the previous batch
+  // ==========================================================================
+
+  // Instrument 47 closes a batch of 20 orders with fill_ready low, and its
+  // next batch expires 40 cycles after that close is issued, with no other
+  // close waiting. The close is held until the previous batch is allocated
+  // (port interface, section 7.1), so orders sent after the expiry join the
+  // held batch, whose stamp still gives the expiry. fill_ready rises 60
+  // cycles after the expiry. The port interface, section 9, leaves this
+  // close out of the latency bound, but the requirement bounds it at 21
+  // cycles. With strict set, the case holds the block to the requirement.
+  task automatic held_close_case(bit strict);
+    int         held;
+    int         batch;
+    bit [255:0] packet;
+    bit [31:0]  late_tags [2];
+    longint     issue;
+    longint     expiry;
+    longint     seen;
+    longint     allocated;
+
+    held = 47;
+    set_ready(100, 0, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    ack_timing      = 1;
+    batch           = model.results_seen[held];
+    send(make_range(next_tag(), 40, 40));
+    send(make_enable(held, next_tag(), 1'b1));
+    for (int n = 0; n < 20; n++) send(order_near(held, 8, random_range(1, 3000)));
+    wait_acks();
+    wait_result(held, batch);
+    issue = result_cycle(held, batch) - ISSUE_TO_PORT;
+
+    // Orders after the expiry of the held batch
+    wait_until(issue + 40 + LENGTH_SLACK + 4);
+    foreach (late_tags[k]) begin
+      packet       = order_near(held, 8, random_range(1, 3000));
+      late_tags[k] = packet[239:208];
+      send(packet);
+    end
+    send(make_enable(held, next_tag(), 1'b0));
+    wait_acks();
+    wait_until(issue + 40 + 60);
+    fill_percent = 100;
+    wait_result(held, batch + 1);
+    wait_allocated("held close");
+    run(40);
+
+    seen      = result_cycle(held, batch + 1);
+    expiry    = stamp_expiry(held, batch + 1, seen - 1);
+    allocated = allocated_edge(held, batch);
+    foreach (late_tags[k])
+      if (ack_word[late_tags[k]][63:60] != ST_ACCEPTED || ack_word[late_tags[k]][47:32] != batch + 1)
+        model.fail($sformatf("held close: order sent after the expiry got status %0d batch %0d, expected batch %0d",
+                             ack_word[late_tags[k]][63:60], ack_word[late_tags[k]][47:32], batch + 1));
+    if (expiry < issue + 40 - LENGTH_SLACK || expiry > issue + 40 + LENGTH_SLACK)
+      model.fail($sformatf("held close: stamp gives expiry %0d, expected %0d", expiry - model.epoch,
+                           issue + 40 - model.epoch));
+    if (allocated < 0 || seen <= allocated)
+      model.fail($sformatf("held close: result at %0d before the previous batch was allocated at %0d",
+                           seen - model.epoch, allocated - model.epoch));
+    $display("NOTE held close: result %0d cycles after the expiry, %0d after the previous batch was allocated",
+             seen - expiry, seen - allocated);
+    if (strict && seen - expiry > LATENCY_BOUND)
+      model.fail($sformatf("held close: instrument %0d batch %0d result %0d cycles after its expiry with no other close waiting, bound %0d",
+                           held, batch + 1, seen - expiry, LATENCY_BOUND));
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
   endtask
 
   // ==========================================================================
@@ -1498,6 +2161,240 @@ module fba_slice_tb;
   endtask
 
   // ==========================================================================
+  // Closes four cycles apart
+  // ==========================================================================
+
+  // Each RANGE and ENABLE pair takes six sequencer cycles, so lengths that
+  // fall by two from one member to the next put the expiries exactly four
+  // cycles apart.
+  task automatic send_chain(int members [9], int count, int first_length, output bit [31:0] tags [9]);
+    bit [255:0] packet;
+    for (int n = 0; n < count; n++) begin
+      send(make_range(next_tag(), first_length - 2 * n, first_length - 2 * n));
+      packet  = make_enable(members[n], next_tag(), 1'b1);
+      tags[n] = packet[239:208];
+      send(packet);
+    end
+  endtask
+
+  // Eight instruments close four cycles apart, and each leaves sells in one
+  // or in all four words of ladder bank 12 (bank = tick + instrument, modulo
+  // 16). The reads leave that bank no idle cycle, so its eight pending-clear
+  // entries fill. A ninth close, of instrument 56 or a repeat of 48 that
+  // would merge into its own entry, expires four cycles after the eighth
+  // issued. Every condition of the latency bound holds for it (port
+  // interface, section 9), so its result must come within 21 cycles.
+  localparam int CLEAR_BANK = 12;
+
+  task automatic clear_store_case(int words, bit repeat_close);
+    int        members [9];
+    int        batches [9];
+    bit [31:0] tags [9];
+    longint    expiry [9];
+    longint    seen [9];
+    int        distinct;
+    int        unallocated;
+    string     kind;
+
+    for (int n = 0; n < 9; n++) members[n] = 48 + n;
+    if (repeat_close) members[8] = members[0];
+    distinct = repeat_close ? 8 : 9;
+    if (repeat_close) kind = $sformatf("%0d of 4 words, repeat close of 48", words);
+    else              kind = $sformatf("%0d of 4 words, ninth instrument 56", words);
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    ack_timing      = 1;
+    for (int n = 0; n < distinct; n++) batches[n] = model.results_seen[members[n]];
+    if (repeat_close) batches[8] = batches[0] + 1;
+
+    // Chain, sells in the bank and a redraw of 32 cycles at each close
+    send_chain(members, distinct, 200, tags);
+    send(make_range(next_tag(), 32, 32));
+    for (int n = 0; n < distinct; n++)
+      for (int w = 0; w < words; w++)
+        send(order_at(members[n], 1'b1, (CLEAR_BANK - members[n] % 16 + 16) % 16 + 16 * w, 10));
+    for (int n = repeat_close ? 1 : 0; n < distinct; n++) send(make_enable(members[n], next_tag(), 1'b0));
+    wait_acks();
+    if (repeat_close) begin
+      wait_result(members[0], batches[0]);
+      send(make_enable(members[0], next_tag(), 1'b0));
+    end
+    foreach (members[n]) wait_result(members[n], batches[n]);
+    wait_allocated("pending clears");
+    run(40);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+
+    // Chain as planned, each close issued in its expiry cycle
+    foreach (members[n]) begin
+      seen[n]   = result_cycle(members[n], batches[n]);
+      expiry[n] = stamp_expiry(members[n], batches[n], seen[n] - 1);
+    end
+    for (int n = 0; n < 8; n++)
+      if (expiry[n] != expiry[0] + CLOSE_SPACING * n || seen[n] - ISSUE_TO_PORT != expiry[n]) begin
+        model.fail($sformatf("pending clears (%s): close %0d of the chain expired at %0d and issued at %0d, planned %0d",
+                             kind, n, expiry[n] - model.epoch, seen[n] - ISSUE_TO_PORT - model.epoch,
+                             expiry[0] + CLOSE_SPACING * n - model.epoch));
+        return;
+      end
+    if (expiry[8] != expiry[7] + CLOSE_SPACING) begin
+      model.fail($sformatf("pending clears (%s): ninth close expired %0d cycles after the eighth issued, planned %0d",
+                           kind, expiry[8] - expiry[7], CLOSE_SPACING));
+      return;
+    end
+
+    // Conditions of the bound for the ninth close
+    unallocated = 0;
+    for (int n = 0; n < 8; n++)
+      if (allocated_edge(members[n], batches[n]) < 0 || allocated_edge(members[n], batches[n]) > expiry[8])
+        unallocated++;
+    if (unallocated >= ENGINE_ROOM || model.res_ready_low >= expiry[0] - 1 ||
+        (repeat_close && (allocated_edge(members[0], batches[0]) < 0 ||
+                          allocated_edge(members[0], batches[0]) > expiry[8]))) begin
+      model.fail($sformatf("pending clears (%s): ninth close does not meet the latency conditions, %0d batches unallocated",
+                           kind, unallocated));
+      return;
+    end
+    $display("NOTE pending clears (%s): chain results after %0d cycles, ninth result %0d cycles after its expiry, %0d batches unallocated",
+             kind, seen[0] - expiry[0], seen[8] - expiry[8], unallocated);
+    if (seen[8] - expiry[8] > LATENCY_BOUND)
+      model.fail($sformatf("pending clears (%s): instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d",
+                           kind, members[8], batches[8], seen[8] - expiry[8], expiry[8] - model.epoch, LATENCY_BOUND));
+  endtask
+
+  task automatic clear_store_cases(int words);
+    for (int i = 48; i <= 56; i++) configure(i, default_base(i), 31, 32);
+    wait_acks();
+    clear_store_case(words, 1'b0);
+    clear_store_case(words, 1'b1);
+  endtask
+
+  // With four words in the bank, the oldest entry needs four zero writes
+  task automatic test_clear_store();
+    clear_store_cases(4);
+    drain();
+  endtask
+
+  // Seven instruments on batches of 28 cycles close four cycles apart in
+  // every round, each on time and each merging into its own pending-clear
+  // entry, so no bank is ever open to an order. Once the pattern has run
+  // five rounds, an order of instrument 60 is offered with a RANGE and an
+  // ENABLE behind it that would end the pattern. The order turn lets at most two
+  // late closes pass a waiting order, which puts its issue within a dozen
+  // cycles of the first close that passes it. The bound asks the same of
+  // on-time closes with room to spare: one round of the pattern for the
+  // order and a second for the two packets behind it.
+  localparam int PATTERN_LENGTH = 28;
+  localparam int STARVE_BOUND   = 2 * PATTERN_LENGTH;
+
+  task automatic test_starved_order();
+    int         members [9];
+    int         batches [9];
+    bit [31:0]  tags [9];
+    bit [31:0]  waiting [3];
+    bit [255:0] packet;
+    int         stream;
+    longint     previous;
+    longint     offered;
+    int         acknowledged;
+    bit         reached;
+
+    stream = 60;
+    for (int n = 0; n < 9; n++) members[n] = 48 + n;
+    for (int n = 0; n < 7; n++) configure(members[n], default_base(members[n]), 31, 32);
+    configure(stream, default_base(stream), 31, 32);
+    wait_acks();
+    ack_timing = 1;
+    for (int n = 0; n < 7; n++) batches[n] = model.results_seen[members[n]];
+    send(make_range(next_tag(), 2000, 2000));
+    send(make_enable(stream, next_tag(), 1'b1));
+    send_chain(members, 7, 200, tags);
+    send(make_range(next_tag(), PATTERN_LENGTH, PATTERN_LENGTH));
+    for (int n = 0; n < 7; n++) send(order_at(members[n], 1'b1, 20 + n, 10));
+    wait_acks();
+
+    // The first batches take longer to allocate than the closes take to
+    // issue, which delays the second round and makes some of the third
+    // late. From the fourth round on, the issues must come four cycles apart
+    // and every close must be on time, expired no earlier than the issue
+    // before it.
+    wait_result(members[6], batches[6] + 4);
+    previous = result_cycle(members[6], batches[6] + 2) - ISSUE_TO_PORT;
+    reached  = 1;
+    for (int round = 3; round <= 4; round++)
+      for (int n = 0; n < 7; n++) begin
+        longint seen;
+        longint expiry;
+        longint issue;
+        seen   = result_cycle(members[n], batches[n] + round);
+        expiry = stamp_expiry(members[n], batches[n] + round, seen - 1);
+        issue  = seen - ISSUE_TO_PORT;
+        if (reached && (issue - previous != CLOSE_SPACING || expiry < previous)) begin
+          model.fail($sformatf("starved order: close of instrument %0d in round %0d expired at %0d and issued at %0d, previous issue %0d",
+                               members[n], round, expiry - model.epoch, issue - model.epoch, previous - model.epoch));
+          reached = 0;
+        end
+        previous = issue;
+      end
+
+    // Order with a RANGE and an ENABLE behind it
+    packet     = order_at(stream, 1'b0, 32, 10);
+    waiting[0] = packet[239:208];
+    send(packet);
+    packet     = make_range(next_tag(), 200, 200);
+    waiting[1] = packet[239:208];
+    send(packet);
+    packet     = make_enable(members[0], next_tag(), 1'b0);
+    waiting[2] = packet[239:208];
+    send(packet);
+    offered = cycle + 1;
+    acknowledged = 0;
+    while (cycle <= offered + STARVE_BOUND && acknowledged < 3) begin
+      step();
+      acknowledged = 0;
+      foreach (waiting[k]) if (ack_time.exists(waiting[k])) acknowledged++;
+    end
+    if (acknowledged == 3) begin
+      $display("NOTE starved order: order and packets behind it acknowledged %0d cycles after the offer",
+               ack_time[waiting[2]] - offered);
+      for (int n = 0; n < 7; n++) send(make_enable(members[n], next_tag(), 1'b0));
+      send(make_enable(stream, next_tag(), 1'b0));
+    end else begin
+      model.fail($sformatf("starved order: %0d of the order and the two packets behind it acknowledged within %0d cycles of the offer",
+                           acknowledged, STARVE_BOUND));
+      while (cycle <= offered + 600 && acknowledged < 3) begin
+        step();
+        acknowledged = 0;
+        foreach (waiting[k]) if (ack_time.exists(waiting[k])) acknowledged++;
+      end
+      $display("NOTE starved order: %0d of 3 acknowledged 600 cycles after the offer, %0d results of the pattern by then",
+               acknowledged, model.results_seen[members[0]] - batches[0]);
+
+      // Only a reset ends the pattern
+      tx_queue.delete();
+      rst_drive = 0;
+      run(16);
+      rst_drive = 1;
+      wait_sweep();
+    end
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    drain();
+  endtask
+
+  task automatic test_held_close();
+    configure(47, default_base(47), 8, 32);
+    wait_acks();
+    held_close_case(1'b1);
+    drain();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1549,6 +2446,9 @@ module fba_slice_tb;
       "backpressure": test_backpressure();
       "ring_wrap":    test_ring_wrap();
       "resets":       test_resets();
+      "clear_store":  test_clear_store();
+      "starved_order": test_starved_order();
+      "held_close":   test_held_close();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -109,6 +109,7 @@ beside them, and runs the early sign-off on the placed database.
 |--------------------------|---------------------------------------------------------------|
 | `make lint`              | Verilator lint of the RTL                                     |
 | `make bench`             | `signoff` on the design description and the testbench         |
+| `make bench-misses`      | the bench runs listed as misses, which fail on the current RTL |
 | `make mutants`           | `signoff` mutant check                                        |
 | `make coverage`          | `signoff` coverage check                                      |
 | `make synth`             | synthesis                                                     |
