@@ -154,9 +154,11 @@ module fba_slice_tb;
       return random_range(0, 99) < percent;
     endfunction
 
+    // Tags are scrambled by an odd multiplier, which keeps them unique and
+    // toggles every handle bit of the records and fills.
     function bit [31:0] next_tag();
       tag_next++;
-      return 32'h5400_0000 + tag_next;
+      return 32'h5400_0000 ^ (tag_next * 32'h9e37_79b1);
     endfunction
 
     function int random_quantity();
