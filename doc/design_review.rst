@@ -341,3 +341,8 @@ latency bound under the conditions of the port interface, section 9. The
 listed misses starved_order, clear_store and held_close drive the patterns
 of rows C1, C4 and C8 and fail, and the specification, section 11, lists
 them.
+
+Row I5 names workload and rate_mix for the append queue, which both runs
+load. The overlay of queued appends on an allocation read, which is part of
+the same fix, cannot change a port (specification, section 3.4), so no run
+can show it at work or show it failing.

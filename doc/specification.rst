@@ -550,6 +550,34 @@ returns in t+2 and holds every append taken before it. Each lane comes from
 the newest queued append of the same word and lane, else from the combining
 register on an address match, else from the SRAM.
 
+Every record of a closed batch has left its log's append queue before the
+batch's first allocation read. A queued append that a read lays over its
+word is therefore a record of the open batch. It lies outside
+``[head, tail)`` and is masked by the allocation (section 4.2), and the
+overlay of queued appends never changes a port. The following steps show
+this for a close issued in cycle T.
+
+- The batch's last order issues in T-1 at the latest (section 2.2), so its
+  append reaches the log in T with at most three appends queued ahead of it.
+- An append needs at most three head cycles (table above). A head cycle that
+  uses the SRAM waits while an allocation read holds it, and any other head
+  cycle goes ahead, so every cycle without an allocation read advances the
+  head. The four appends have left after twelve such cycles.
+- The outcome reaches the outcome queue at the end of T+16 (section 5.1).
+  The allocation engine takes it in T+17 at the earliest, and the batch's
+  first read issues in T+18 or later.
+- In the 17 cycles before the batch's first read, which are T+1 to T+17
+  when the batch is taken at once, the allocation engine reads in at most
+  four cycles. Pass 1 reads one beat per cycle. Pass 2 reads a beat only
+  after the previous beat has left the buffer, which takes at least 13
+  cycles for any beat but the last. A batch's last read comes at least six
+  cycles before the next batch's first read. The most reads therefore come
+  from two batches of one beat each, in T+4, T+5, T+11 and T+12.
+
+The queue thus gets at least 13 free cycles before the first read, one more
+than its four appends need. The overlay stays in the RTL as a guard, because
+a path from close to allocation one cycle shorter would make it reachable.
+
 3.5 Instrument table
 --------------------
 

@@ -65,7 +65,7 @@ on that database, whose figures are in `runs/signoff.csv`.
 | Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route3                   | yes  |
 | Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | sign-off `size`          | no   |
 | Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
-| Mutants caught                          | 85% of 30, 70% of 20    | passed, survivors 17 and 24       | sign-off `mutants`       | yes  |
+| Mutants caught                          | 85% of 30, 70% of 20    | 28 of 30 (93.3%), 20 of 20        | sign-off `mutants`, `b985241` | yes |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
@@ -76,9 +76,22 @@ The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
 "no other close waiting". The specification records this as a deviation.
 Two mutants survive, both in the order log's read overlay, which lays
-appends still queued over an allocation read. No case reaches them, and
-the reasoning that no port can show them is not complete. Open items stand in
-`signoff/pending` and in the specification's section on known limitations.
+appends still queued over an allocation read. Mutant 17 drops bit 55 (handle
+bit 23) of the fourth queue entry from read lane 1 of log 3, and mutant 24
+adds the oldest entry's record to that lane when the third entry holds the
+newest match. Neither can change a port. Every record of a closed batch has
+left its append queue before the batch's first allocation read, so a lane
+that a read takes from the queue belongs to the open batch and is masked by
+the allocation (specification, section 3.4). The argument is complete for
+the RTL as read, but it is not a formal proof, and the mutant check's own
+proof of each stopped undecided. Each mutation was also applied by hand to a
+copy of the RTL, where the twelve sign-off runs passed. A probe on that copy
+found no allocation read in those runs that took a lane of its own batch
+from a queue, and a directed sequence on a copy of the testbench met each
+mutant's condition on a lane outside the batch (17 three times, 24 thirteen
+times) with every fill correct. Neither the probe nor the sequence is kept
+in the repository. Open items stand in `signoff/pending` and in the
+specification's section on known limitations.
 
 ## Documents
 
