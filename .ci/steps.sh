@@ -57,7 +57,7 @@ mkdir -p build/signoff
 ( signoff_only build/signoff/ci_function --only lock,design,bench,mutants,coverage > build/signoff/ci_function.log 2>&1 ) &
 function_job=$!
 function_started=$SECONDS
-step "flow through global placement" make ci-place
+step "flow through global placement" make ci-place GP_MODE=quick
 step "early sign-off" signoff_only build/signoff/ci_early --early build/flow/results/asap7/fba_slice/base/3_3_place_gp.odb
 
 function_step() {

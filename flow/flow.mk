@@ -94,11 +94,19 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement
 # ============================================================================
 
+# CI places with GP_MODE = quick, without the timing- and routability-driven
+# passes, which take two thirds of the global placement. Its checks judge
+# constraints, macros, supplies, taps and chains, which those passes don't
+# change.
+GP_MODE         ?= full
+GP_SETTINGS_full =
+GP_SETTINGS_quick = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	$(call content_key, cat $(KEYS)/floorplan.key; sha256sum flow/scan_stitch.tcl)
+	$(call content_key, cat $(KEYS)/floorplan.key; $(if $(GP_SETTINGS_$(GP_MODE)),echo "$(GP_SETTINGS_$(GP_MODE))";) sha256sum flow/scan_stitch.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/place.key $(RESULTS)/2_floorplan.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(GP_SETTINGS_$(GP_MODE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The repair after resizing runs again without a new global placement.
 $(KEYS)/resize.key: $(KEYS)/place.key FORCE
