@@ -72,12 +72,17 @@ source $::env(CLOCK_TREE_SDC)
 eco_summary repair
 
 # Only new and resized cells move in legalisation, so that the rest keep
-# their wiring.
+# their wiring. The first ECO on route4 placed new cells against scan flops
+# whose SE pin then had no access point (DRT-1231), so the moving cells keep
+# one site free on each side.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dpl::set_padding_inst $inst 1 1
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -106,7 +111,29 @@ global_route -end_incremental
 # Detailed route and fill
 # ============================================================================
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# A pin left without an access point stops the router (DRT-1231), also on
+# nets that the repair didn't touch. Their wires go too, and the router runs
+# once more.
+utl::teeStringBegin
+set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} route_error]
+set route_log [utl::teeStringEnd]
+if {$route_failed} {
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$blocked eq ""} {
+    error $route_error
+  }
+  foreach {line pin} $blocked {
+    set pin  [string map {"\\" ""} $pin]
+    set cut  [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    set net  [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    utl::info FLW 971 "eco: [$net getName] rewired for pin $pin"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

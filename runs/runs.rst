@@ -24,12 +24,13 @@ place5  104b97d                          placement                  -7.4      -0
 route2  104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
 route3  104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
 grid1   104b97d                          placement                  -6.2      -0.13     -13.3      -         -       24,251      2026-12-24_grid1.rst
+route4  104b97d                          GDS                        -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
 width8  104b97d, uncross width 8 patch   synthesis                  -         -         -          -         -       20,039      2026-12-24_width8.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
 with estimated wire parasitics, and the DRC figure is the detailed router's
-violation count when the run was stopped. For route2 and route3 they are those of the
+violation count when the run was stopped. For route2 to route4 they are those of the
 flow's final report with extracted parasitics (setup at the slow corner,
 hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``. The width8
