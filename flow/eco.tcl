@@ -72,17 +72,12 @@ source $::env(CLOCK_TREE_SDC)
 eco_summary repair
 
 # Only new and resized cells move in legalisation, so that the rest keep
-# their wiring. The first ECO on route4 placed new cells against scan flops
-# whose SE pin then had no access point (DRT-1231), so the moving cells keep
-# one site free on each side.
+# their wiring.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dpl::set_padding_inst $inst 1 1
-    continue
-  }
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -123,10 +118,12 @@ if {$route_failed} {
     error $route_error
   }
   foreach {line pin} $blocked {
-    set pin  [string map {"\\" ""} $pin]
     set cut  [string last "/" $pin]
     set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    set net  [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for blocked pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
     utl::info FLW 971 "eco: [$net getName] rewired for pin $pin"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
