@@ -316,10 +316,17 @@ P3    The specification gave 12 % of the M7 tracks    minor     Corrected to 14 
 P4    The floorplan check allowed supplies only on    minor     The check now allows supplies on M7 and lands   Fixed     ``check-floorplan`` in
       M1, M2, M8 and M9, so CI would fail on the M7             with the grid change.                                     CI
       straps.
+P5    Scan flops under an M7 strap lose pin access    serious   None yet. Placement blockages under the         Open      Run eco1 (two
+      in an ECO. The rail-to-M7 stacks put M2 to M6             stacks, or removing the wires of every net                attempts)
+      cuts and pads over the cells beneath, and                 with a pin under a stack before the ECO's
+      with the other nets wired the router found no             router runs, are the candidates. Neither is
+      access point for two SE pins in its second                tried.
+      iteration (DRT-1231), which stopped the ECO.
 ====  ==============================================  ========  ==============================================  ========  ======================
 
-The drop of the rebuilt design is decided by ``signoff`` on the next routed
-database. Until then the ir row of ``signoff/pending`` stays.
+Row P5 was found by run eco1 after the review. Run route4 routed the design
+on the new grid with no router violation, so the access problem shows only
+when a router starts from a wired design.
 
 6. Coverage
 ===========

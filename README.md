@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route3](runs/route3_layout.png)
+![Routed layout, run route4](runs/route4_layout.png)
 
-*Routed layout of run route3 (cells only, fill left out): macros dark grey,
+*Routed layout of run route4 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal).*
 
@@ -24,46 +24,45 @@ test. The outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x
 157.680 um, 96,387 um2), the outline that 50% utilization and 4:1 give for
 the frozen RTL's synthesis.
 
-The frozen RTL has been placed, routed with no router violation, streamed
-to GDS and taken through one whole `signoff` run in both modes (run route3,
-flow of commit `c34a9c1`). That run ended SIGNOFF FAIL: the static IR drop
-fails (the M8 straps cut 14 rails off from their stacks, and the thin M8
-mesh spreads too little current), setup misses by 44.5 ps on 17 endpoints,
-hold by 28.3 ps on scan inputs, and 9 pins exceed the slew limit. The drc
-check failed only on a pending row that the grid fix of this run had made
-stale, and which was then removed. Every other miss stands in
-`signoff/pending`. The power grid has since been rebuilt (M7 straps under
-the M9 straps, 1.6 um M8 straps, commit `a0d78a5`) and the design placed
-on it (run grid1, sign-off `grid` passes), but it is not yet routed on
-it, so its drop is not judged. Rebuilt on route3's routed database and fed
-to the sign-off drop scripts, the new grid dropped at most 2.21% (VDD) and
-1.93% (VSS). The repair on the routed database (`make eco`) was not run,
-since the grid change sends the design back to the floorplan.
+The frozen RTL has been routed on the rebuilt power grid (M7 straps under
+the M9 straps, 1.6 um M8 straps) with no router violation and streamed to
+GDS (run route4, flow of commit `31a66e1`). The flow's own report gives setup
+-17.8 ps on 84 endpoints and hold -12.0 ps on 37, against -44.5 ps and
+-28.1 ps for route3 on the old grid. The timing ECO on that database
+(`make eco`, run eco1) repaired every miss with global-route parasitics but
+stopped twice in detailed route, on two scan-enable pins under an M7 strap
+that had no access point. The ECO database, and so its own sign-off
+configuration (`signoff/fba_slice_eco.toml`), does not exist yet, and
+`make signoff`, which signs off the ECO database, fails at the ECO. The
+whole `signoff` run of record is on route3 (SIGNOFF FAIL on ir and a stale
+drc row, with size, slack and electrical open); a whole run on route4 is
+under way and not yet recorded here.
 
 The targets of the specification are compared with measured results in the
-following table. The figures come from commit `104b97d` (RTL) with the flow
-of commit `c34a9c1` (run route3, see `runs/runs.rst`, which also lists run
-grid1 on the new grid) and the `signoff` run
-on that database, whose figures are in `runs/signoff.csv`.
+following table. Unless the row says otherwise, the figures come from commit
+`104b97d` (RTL) with the flow of commit `c34a9c1` (run route3, see
+`runs/runs.rst`) and the `signoff` run on that database, whose figures are in
+`runs/signoff.csv`. Route4 figures are the flow's own, on the flow of commit
+`31a66e1`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | WNS -9.4 ps placed, -44.5 ps routed (17 endpoints) | route3, sign-off `slack` | no |
-| Hold at every corner                    | WNS >= 0                | -28.3 ps, 6 scan inputs           | sign-off `slack`         | no   |
-| Slew                                    | <= 320 ps               | 9 pins over at SS (377 ps)        | sign-off `electrical`    | no   |
-| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS (old grid); new grid not routed yet | sign-off `ir` on route3 | no |
-| Routing                                 | no violation            | 0 router violations, no overflow  | route3, sign-off `routing` | yes |
-| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
-| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
-| Power on the workload                   | -                       | 124.5 mW (estimate, typical SRAM views) | sign-off `power`   | -    |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -44.5 ps routed (17 endpoints); route4: -17.8 ps (84) | route3 sign-off `slack`, route4 flow report | no |
+| Hold at every corner                    | WNS >= 0                | -28.3 ps, 6 scan inputs; route4: -12.0 ps (37) | route3 sign-off `slack`, route4 flow report | no |
+| Slew                                    | <= 320 ps               | 9 pins over at SS (377 ps)        | route3 sign-off `electrical` | no |
+| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS (old grid)     | route3 sign-off `ir`     | no   |
+| Routing                                 | no violation            | 0 router violations, no overflow  | route3 and route4, route3 sign-off `routing` | yes |
+| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | route3 sign-off `drc` | yes |
+| LVS                                     | clean                   | passed                            | route3 sign-off `lvs`    | yes  |
+| Power on the workload                   | -                       | 124.5 mW (estimate, typical SRAM views) | route3 sign-off `power` | - |
 | Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
-| SLVT share                              | <= 28% of cells         | 2.70% routed                      | route3                   | yes  |
-| Scan chain length                       | <= 400 flops            | 368 to 369                        | route3                   | yes  |
+| SLVT share                              | <= 28% of cells         | 2.72% routed                      | route4                   | yes  |
+| Scan chain length                       | <= 400 flops            | 368 to 369                        | route4                   | yes  |
 | Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` | yes |
-| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | route3                   | yes  |
-| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route3                   | yes  |
-| Size                                    | about 50,000 cells      | 178,817 cells at synthesis        | sign-off `size`          | no   |
+| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | route4                   | yes  |
+| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route4                   | yes  |
+| Size                                    | about 50,000 cells      | 178,817 cells at synthesis (161,473 at an uncross width of 8) | sign-off `size`, run width8 | no |
 | Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
 | Mutants caught                          | 85% of 30, 70% of 20    | 28 of 30 (93.3%), 20 of 20        | sign-off `mutants`, `b985241` | yes |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
@@ -71,6 +70,12 @@ on that database, whose figures are in `runs/signoff.csv`.
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
 | Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir, stale drc row)  | route3                   | no   |
 
+Three bench runs fail on the frozen RTL and are kept out of the sign-off
+runs as listed misses (`make bench-misses`): an order starved by on-time
+closes four cycles apart (review row C1), a ninth close after eight closes
+that fill the pending-clear store (row C4, 24 cycles against 21) and a
+close held behind an unallocated batch (row C8, 99 cycles). The
+specification's section on known limitations describes all three.
 The DRC deck runs on a sample of the die's windows (199 of 992 in route3).
 The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
@@ -138,13 +143,21 @@ beside them, and runs the early sign-off on the placed database.
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
 | `make bus-plan`          | bus plan table from the routed database                       |
-| `make signoff`           | the whole `signoff` run                                       |
+| `make eco-reports`       | utilization, SLVT share and floorplan check on the ECO database |
+| `make measurements`      | the ECO, its reports, scan shift, bus plan and the reset check |
+| `make signoff`           | the measurements and the whole `signoff` run on the ECO database |
+| `make signoff-base`      | the whole `signoff` run on the routed database before the ECO |
+| `make trial-width8`      | synthesis of the RTL patched to an uncross width of 8         |
 
-CI took 70 minutes on commit `1b91b10` (77 minutes on a clean clone of
-commit `7cd29a8` on this machine, with 4 flow threads), against an aim of
-20 minutes. Synthesis, the
-floorplan's timing repair and global placement of 186,000 cells take most
-of it.
+CI took 35 minutes on commit `937366b`, against an aim of 20 minutes.
+Synthesis (6 minutes), the floorplan's timing repair (4 to 5 minutes) and
+global placement take most of it. Since commit `3a2409a`, CI places with
+`GP_MODE=quick`, without the timing- and routability-driven passes, which
+took 15 of about 25 minutes of synthesis, floorplan and global placement at
+11 threads in run route4. On this machine the
+quick global placement took 8 minutes on 2 threads beside a detailed route,
+and the CI flow step and early sign-off then passed. How long the whole CI
+takes with it is not yet measured.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`) that
