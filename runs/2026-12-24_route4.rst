@@ -72,6 +72,15 @@ Standard cells                    185,829             185,651
 SLVT share                        2.70%               2.72%
 ================================  ==================  ==================
 
+The bus plan table (``make bus-plan`` on the routed database, committed as
+``route4_bus_plan.rst``) has every stage positive. Its two least stages
+have less slack than in route3 (87.2 and 134.1 ps).
+
+.. code-block:: text
+
+   bus_plan: Close descriptor Sequencer to uncross slots   336 ends  978 nets  longest 187.5 um  ...  slack  44.7 ps
+   bus_plan: Log append       P2 register to log append queues  544 ends  1572 nets  longest 208.9 um  ...  slack  75.1 ps
+
 3. Diagnosis
 ============
 
