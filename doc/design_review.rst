@@ -324,7 +324,9 @@ P5    Scan flops under an M7 strap lose pin access    serious   None yet. Placem
       iteration (DRT-1231), which stopped the ECO.
 ====  ==============================================  ========  ==============================================  ========  ======================
 
-Row P5 was found by run eco1 after the review. Run route4 routed the design
+The ``signoff`` run on route4, the first routed database on the new grid,
+gave a worst drop of 2.16 % on VDD and 2.01 % on VSS, and its drc and
+routing checks passed. Row P5 was found by run eco1 after the review. Run route4 routed the design
 on the new grid with no router violation, so the access problem shows only
 when a router starts from a wired design.
 

@@ -98,5 +98,39 @@ stock IR analysis (vectorless activity at the slow corner, 383 mW, fed from
 every M9 strap) was a worst drop of 39.5 mV (6.27%). That analysis is not
 the sign-off check, which uses the workload's activity and the bumps.
 
-The misses were handed to the ECO on this database (run eco1). No
-``signoff`` run was made on route4 itself.
+The misses were handed to the ECO on this database (run eco1), which did
+not finish.
+
+4. Sign-off checks
+==================
+
+``signoff run signoff/fba_slice.toml --record`` was run on this database in
+one command (both modes, slow, typical and fast corners, 65 minutes) and
+wrote ``runs/signoff.csv``. The tool gave these lines.
+
+.. code-block:: text
+
+   PASS  lock, structure, design, bench, placement, equiv, crossings, coverage, mutants,
+         gatesim (24 of 24), grid, power, rtl, drc, lvs, macros, parasitics, corners,
+         exceptions, constrained, clocks, sdc, routing, goals
+   OPEN  size         1 of 2 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row fba_slice:electrical: remove the row
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.017789 ns (at least 0), u_timer.close_req_instrument[0]$_SDFF_PP0_/QN
+                to u_ingress.close_tail[1]$_DFFE_PP_/D; 84 of 49495 endpoints miss, by 0.4666 ns in all
+           fail hold/func/SS: -0.018714 ns (at least 0), scan_in[3] to g_bank[0].u_bank.entry_word[1][57]$_DFFE_PP_/SI;
+                4 of 49495 endpoints miss
+           fail hold/func/FF: -0.017978 ns (at least 0), scan_in[3] to g_bank[0].u_bank.entry_word[1][57]$_DFFE_PP_/SI;
+                40 of 49495 endpoints miss
+           (the same hold misses in mode shift, and at TT)
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row fba_slice:ir: remove the row
+   SIGNOFF FAIL fba_slice (not signed off): 24 passed; failed: ir, electrical; open: size, slack
+
+The drop scripts of the ir check gave a worst drop of 15.1 mV (2.16%) on
+VDD and 14.1 mV (2.01%) on VSS, within the 3% limit, so the rebuilt grid
+passes. No pin breaks the slew limit. The ir and electrical checks failed
+only on their pending rows, which were then removed. The run was not
+repeated after that. The power check gave 125.8 mW on the workload, and the
+DRC deck found no judged rule broken in the 199 windows that it drew.

@@ -24,7 +24,7 @@ place5  104b97d                          placement                  -7.4      -0
 route2  104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
 route3  104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
 grid1   104b97d                          placement                  -6.2      -0.13     -13.3      -         -       24,251      2026-12-24_grid1.rst
-route4  104b97d                          GDS                        -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
+route4  104b97d                          GDS and sign-off           -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
 eco1    104b97d                          stopped in detailed route  +10.2     0.0       +10.0      -         305     -           2026-12-24_eco1.rst
 width8  104b97d, uncross width 8 patch   synthesis                  -         -         -          -         -       20,039      2026-12-24_width8.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================

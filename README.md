@@ -25,41 +25,40 @@ test. The outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x
 the frozen RTL's synthesis.
 
 The frozen RTL has been routed on the rebuilt power grid (M7 straps under
-the M9 straps, 1.6 um M8 straps) with no router violation and streamed to
-GDS (run route4, flow of commit `31a66e1`). The flow's own report gives setup
--17.8 ps on 84 endpoints and hold -12.0 ps on 37, against -44.5 ps and
--28.1 ps for route3 on the old grid. The timing ECO on that database
-(`make eco`, run eco1) repaired every miss with global-route parasitics but
-stopped twice in detailed route, on two scan-enable pins under an M7 strap
-that had no access point. The ECO database, and so its own sign-off
-configuration (`signoff/fba_slice_eco.toml`), does not exist yet, and
-`make signoff`, which signs off the ECO database, fails at the ECO. The
-whole `signoff` run of record is on route3 (SIGNOFF FAIL on ir and a stale
-drc row, with size, slack and electrical open); a whole run on route4 is
-under way and not yet recorded here.
+the M9 straps, 1.6 um M8 straps) with no router violation, streamed to GDS
+and taken through one whole `signoff` run in both modes (run route4, flow
+of commit `31a66e1`). That run ended SIGNOFF FAIL, but only because the ir
+and electrical checks found nothing under their pending rows: the static
+drop is now 2.16% (VDD) and 2.01% (VSS) against 3%, and no pin breaks the
+slew limit. Those rows were removed, and the run was not repeated. Open are
+size and slack: setup misses by 17.8 ps on 84 endpoints and hold by 18.7 ps
+on scan inputs. The timing ECO on that database (`make eco`, run eco1)
+repaired every miss with global-route parasitics but stopped twice in
+detailed route, on two scan-enable pins under an M7 strap that had no
+access point (review row P5). The ECO database, and so a run of its own
+sign-off configuration (`signoff/fba_slice_eco.toml`), does not exist yet,
+and `make signoff`, which signs off the ECO database, fails at the ECO.
 
 The targets of the specification are compared with measured results in the
-following table. Unless the row says otherwise, the figures come from commit
-`104b97d` (RTL) with the flow of commit `c34a9c1` (run route3, see
-`runs/runs.rst`) and the `signoff` run on that database, whose figures are in
-`runs/signoff.csv`. Route4 figures are the flow's own, on the flow of commit
-`31a66e1`.
+following table. The figures come from commit `104b97d` (RTL) with the flow
+of commit `31a66e1` (run route4, see `runs/runs.rst`) and the `signoff` run
+on that database, whose figures are in `runs/signoff.csv`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -44.5 ps routed (17 endpoints); route4: -17.8 ps (84) | route3 sign-off `slack`, route4 flow report | no |
-| Hold at every corner                    | WNS >= 0                | -28.3 ps, 6 scan inputs; route4: -12.0 ps (37) | route3 sign-off `slack`, route4 flow report | no |
-| Slew                                    | <= 320 ps               | 9 pins over at SS (377 ps)        | route3 sign-off `electrical` | no |
-| Static IR drop                          | <= 3% per rail          | 197% VDD, 217% VSS (old grid)     | route3 sign-off `ir`     | no   |
-| Routing                                 | no violation            | 0 router violations, no overflow  | route3 and route4, route3 sign-off `routing` | yes |
-| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | route3 sign-off `drc` | yes |
-| LVS                                     | clean                   | passed                            | route3 sign-off `lvs`    | yes  |
-| Power on the workload                   | -                       | 124.5 mW (estimate, typical SRAM views) | route3 sign-off `power` | - |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -6.1 ps placed, -17.8 ps routed (84 endpoints) | sign-off `slack` | no |
+| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs | sign-off `slack` | no |
+| Slew                                    | <= 320 ps               | no pin over                       | sign-off `electrical`    | yes  |
+| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS              | sign-off `ir`            | yes  |
+| Routing                                 | no violation            | 0 router violations, no overflow  | sign-off `routing`       | yes  |
+| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
+| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
+| Power on the workload                   | -                       | 125.8 mW (estimate, typical SRAM views) | sign-off `power`   | -    |
 | Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
 | Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
 | SLVT share                              | <= 28% of cells         | 2.72% routed                      | route4                   | yes  |
 | Scan chain length                       | <= 400 flops            | 368 to 369                        | route4                   | yes  |
-| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` | yes |
+| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` (not run on route4) | yes |
 | Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | route4                   | yes  |
 | Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route4                   | yes  |
 | Size                                    | about 50,000 cells      | 178,817 cells at synthesis (161,473 at an uncross width of 8) | sign-off `size`, run width8 | no |
@@ -68,7 +67,7 @@ following table. Unless the row says otherwise, the figures come from commit
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
-| Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir, stale drc row)  | route3                   | no   |
+| Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir and electrical on stale pending rows; size and slack open) | route4 | no |
 
 Three bench runs fail on the frozen RTL and are kept out of the sign-off
 runs as listed misses (`make bench-misses`): an order starved by on-time
@@ -76,7 +75,7 @@ closes four cycles apart (review row C1), a ninth close after eight closes
 that fill the pending-clear store (row C4, 24 cycles against 21) and a
 close held behind an unallocated batch (row C8, 99 cycles). The
 specification's section on known limitations describes all three.
-The DRC deck runs on a sample of the die's windows (199 of 992 in route3).
+The DRC deck runs on a sample of the die's windows (199 of 992 in route4).
 The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
 "no other close waiting". The specification records this as a deviation.
