@@ -27,7 +27,7 @@ the frozen RTL's synthesis.
 The frozen RTL has been routed on the rebuilt power grid (M7 straps under
 the M9 straps, 1.6 um M8 straps) with no router violation, streamed to GDS
 and taken through one whole `signoff` run in both modes (run route4, flow
-of commit `31a66e1`). That run ended SIGNOFF FAIL, but only because the ir
+of commit `e978b63`). That run ended SIGNOFF FAIL, but only because the ir
 and electrical checks found nothing under their pending rows: the static
 drop is now 2.16% (VDD) and 2.01% (VSS) against 3%, and no pin breaks the
 slew limit. Those rows were removed, and the run was not repeated. Open are
@@ -41,7 +41,7 @@ and `make signoff`, which signs off the ECO database, fails at the ECO.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
-of commit `31a66e1` (run route4, see `runs/runs.rst`) and the `signoff` run
+of commit `e978b63` (run route4, see `runs/runs.rst`) and the `signoff` run
 on that database, whose figures are in `runs/signoff.csv`.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
