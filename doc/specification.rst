@@ -1027,7 +1027,19 @@ copy of the bank tags and the stage for supply and demand per tick.
 9.1 Size and outline
 --------------------
 
-The planned size was about 50,000 cells. The trial synthesis of the whole
+The planned size of the slice is 175,000 cells at uncross width 16, and the
+specification's size limit is twice that. The first estimate was about
+50,000 cells. Both widths were synthesized by the flow from the frozen RTL
+(run record width8): 178,817 cells (23,577 flops) at width 16 and 161,473
+cells (21,602 flops) at width 8. Width 8 keeps every price and fill but
+misses the latency bound by three cycles, so width 16 stands and the planned
+size follows the measured design. The count is made up mainly of flops and
+the multiplexers that read them: the per-instrument state of the sequencer
+with its 64-way reads, the bank caches, pending clears and output registers
+16 times over, and the 16 uncross lanes with their 22-bit sums. The rest of
+this section gives the history of the estimate.
+
+The planned size was first about 50,000 cells. The trial synthesis of the whole
 RTL for size (Yosys with ABC onto ASAP7 LVT cells, before the pending-clear
 change) gave about 122,000 cells with 16,125 flops. The flow's own synthesis,
 which runs without ABC (``-noabc``), gave 175,995 cells and 43,832 um2,

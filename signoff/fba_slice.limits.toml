@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 cells
+cells = 350000                  # ceiling: twice the planned 175,000 cells at uncross width 16
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +65,9 @@ min = 500
 [[goal]]
 figure = "bench_close_to_result_max_cycles"
 max = 21
+
+# outline fixed at RTL freeze: die 611.280 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+min = 96380
+max = 96390
