@@ -7,7 +7,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/fba_slice.toml
 ECO_CONFIG := signoff/fba_slice_eco.toml
 
-.PHONY: all lint bench bench-misses mutants coverage ci signoff signoff-base measurements release clean
+.PHONY: all lint bench bench-misses rate-split mutants coverage ci signoff signoff-base measurements release clean
 
 all: place
 
@@ -34,7 +34,7 @@ bench:
 # check compiled, and the target fails while any of them fails.
 BENCH_BINARY  := build/signoff/bench/bench/obj/bench
 BENCH_SOURCES := design.json $(wildcard rtl/*.sv) tb/fba_model.sv tb/fba_slice_tb.sv
-BENCH_MISSES  := starved_order clear_store held_close
+BENCH_MISSES  := starved_order clear_store held_close burst_rate
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	$(MAKE) bench
@@ -50,6 +50,22 @@ bench-misses: $(BENCH_BINARY)
 	done; \
 	echo "bench-misses: $$failed of $(words $(BENCH_MISSES)) runs fail"; \
 	[ $$failed -eq 0 ]
+
+# Lost-cycle split of the rate_mix windows. The probe reads sequencer
+# signals by hierarchical reference, so it is bound only in this build and
+# never in the sign-off bench.
+RATE_SPLIT         := build/rate_split
+RATE_SPLIT_THREADS ?= 3
+
+rate-split: $(BENCH_SOURCES) tb/rate_probe.sv tb/sim_models.sv
+	mkdir -p $(RATE_SPLIT)
+	verilator --binary --timing -j $(RATE_SPLIT_THREADS) --top-module fba_slice_tb -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(RATE_SPLIT)/obj -o rate_split \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/sim_models.sv tb/fba_model.sv tb/fba_slice_tb.sv tb/rate_probe.sv > $(RATE_SPLIT)/build.log 2>&1
+	$(RATE_SPLIT)/obj/rate_split +verilator+seed+1 +test=rate_mix +period_ns=1 > $(RATE_SPLIT)/rate_mix.log 2>&1
+	grep -E '^(MIX|BENCH)' $(RATE_SPLIT)/rate_mix.log
+	grep -qx 'BENCH PASS' $(RATE_SPLIT)/rate_mix.log
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants

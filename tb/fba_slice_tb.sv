@@ -118,6 +118,14 @@ module fba_slice_tb;
   longint     sent_time [bit [31:0]];
   bit [63:0]  ack_word [bit [31:0]];
 
+  // Lost cycles of a rate window, counted only when make rate-split binds
+  // the rate probe: closes, close waits, banks, logs, rejects, other
+  bit         loss_probe;
+  bit         loss_window;
+  longint     loss_issued;
+  longint     loss_cycles [6];
+  int         rate_last;
+
   // ==========================================================================
   // Random numbers and packet generators
   // ==========================================================================
@@ -1267,6 +1275,9 @@ module fba_slice_tb;
     start_closes = model.results_checked;
     start_cycle  = cycle;
     start_orders = model.accepted_orders;
+    loss_issued  = 0;
+    foreach (loss_cycles[k]) loss_cycles[k] = 0;
+    loss_window  = 1;
     repeat (cycles) begin
       if (tx_queue.size() < 2) begin
         case (mix)
@@ -1281,9 +1292,27 @@ module fba_slice_tb;
       end
       step();
     end
-    $display("RATE %s orders_per_kcycle %0d closes %0d", label,
-             (model.accepted_orders - start_orders) * 1000 / (cycle - start_cycle),
-             model.results_checked - start_closes);
+    loss_window = 0;
+    rate_last   = int'((model.accepted_orders - start_orders) * 1000 / (cycle - start_cycle));
+    print_mix(label, cycle - start_cycle, model.results_checked - start_closes);
+  endtask
+
+  // One line per window in a fixed format. Lost cycles are given per 1000
+  // cycles of the window, and as dashes when no probe is bound.
+  task automatic print_mix(string label, longint window, longint closes);
+    string names [6] = '{"close", "wait", "bank", "log", "reject", "other"};
+    string  split;
+    longint counted;
+    split   = "";
+    counted = loss_issued;
+    foreach (loss_cycles[k]) counted += loss_cycles[k];
+    if (loss_probe && counted != window)
+      model.fail($sformatf("rate probe counted %0d cycles in a window of %0d", counted, window));
+    foreach (names[k])
+      split = {split, loss_probe ? $sformatf(" %s %4d", names[k], loss_cycles[k] * 1000 / window)
+                                 : $sformatf(" %s    -", names[k])};
+    $display("MIX %-34s range %-9s window %5d closes %4d orders_per_kcycle %4d lost_per_kcycle%s", label,
+             $sformatf("%0d-%0d", model.range_min, model.range_max), window, closes, rate_last, split);
   endtask
 
   // Instrument b keeps its words in ladder bank b at ticks 0, 16, 32 and 48
@@ -1357,6 +1386,21 @@ module fba_slice_tb;
     return total;
   endfunction
 
+  // Every mix with all 64 instruments enabled. The worst mix (instruments 0
+  // to 15 at ticks 32 - instrument, all in bank 0) comes last, and the
+  // mixes on three instruments are limited by their rings at these ranges.
+  task automatic measure_mixes(string range_name);
+    string names [6] = '{"spread", "common_reference", "rotation_0_15", "alternating_3_4_tick_32",
+                         "one_instrument_ticks_24_40", "bank_0_dirty_misses"};
+    int    mixes [6] = '{5, 0, 1, 2, 3, 4};
+    int    cycles [6] = '{5000, 4000, 4000, 3000, 3000, 4000};
+    watchdog_cycles = cycle + 40000;
+    foreach (mixes[k]) begin
+      measure_rate({names[k], "_", range_name}, cycles[k], mixes[k]);
+      $display("FIGURE rate_%s_%s_orders_per_kcycle %0d", names[k], range_name, rate_last);
+    end
+  endtask
+
   task automatic test_rate_mix();
     for (int i = 0; i < INSTRUMENTS; i++)
       configure(i, default_base(i), 16, 32);
@@ -1383,14 +1427,117 @@ module fba_slice_tb;
       if (i % 4 == 3) run(64);
     end
     run(200);
-    measure_rate("short_range_1024_1088", 5000, 5);
-    measure_rate("reference_centred", 3000, 0);
-    measure_rate("rotation_0_15", 3000, 1);
+    measure_mixes("short");
 
-    // Worst mix: instruments 0 to 15 at ticks 32 - instrument, all in bank 0
-    measure_rate("bank_0_dirty_misses", 3000, 4);
+    // The same mixes at the reset range, once every timer has drawn from it
+    // and the close rate has settled
+    send(make_range(next_tag(), 1024, 4095));
+    wait_acks();
+    measure_rate("warm_up_reset_range", 3500, 5);
+    measure_mixes("reset");
     quiesce();
     cache_replacement();
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Burst rate from idle
+  // ==========================================================================
+
+  // Orders rotate over instruments 0 to 63 at tick 32 from rings that stand
+  // at one position, so each bank sees one order in 16 cycles and each log
+  // one in four. The burst should then issue one order per cycle, less five
+  // cycles for each close issued during it, so the acknowledges of n orders
+  // span n - 1 + 5 x closes cycles. A close issued in cycle T publishes its
+  // result at T + 17 with res_ready high, which places it in the burst.
+  task automatic burst(string name, int rounds);
+    int         orders;
+    int         seen;
+    int         closes;
+    int         limit;
+    longint     first_accepted;
+    longint     first_ack;
+    longint     last_ack;
+    longint     span;
+    longint     expected;
+    longint     close_cycles [$];
+    bit [31:0]  first_tag;
+    bit [31:0]  last_tag;
+    bit [255:0] packet;
+
+    orders         = rounds * INSTRUMENTS;
+    first_accepted = model.accepted_orders;
+    seen           = results_total();
+    ack_timing     = 1;
+    for (int n = 0; n < orders; n++) begin
+      packet = order_at(n % INSTRUMENTS, random_range(0, 1), 32, random_range(1, 500));
+      if (n == 0) first_tag = packet[239:208];
+      last_tag = packet[239:208];
+      send(packet);
+    end
+
+    // Acknowledges, then the results of closes issued near the end
+    limit = 0;
+    while (tx_queue.size() > 0 || (ord_valid && !ord_taken) || model.pending_data.size() > 0 || limit < 40) begin
+      step();
+      while (seen < results_total()) begin
+        close_cycles.push_back(cycle - 17);
+        seen++;
+      end
+      if (tx_queue.size() == 0 && model.pending_data.size() == 0) limit++;
+    end
+    ack_timing = 0;
+
+    if (!ack_time.exists(first_tag) || !ack_time.exists(last_tag))
+      bench_fail($sformatf("burst %s: acknowledge of the first or last order missing", name));
+    if (model.accepted_orders - first_accepted != orders)
+      model.fail($sformatf("burst %s: %0d of %0d orders accepted", name, model.accepted_orders - first_accepted,
+                           orders));
+    first_ack = ack_time[first_tag];
+    last_ack  = ack_time[last_tag];
+    ack_time.delete();
+
+    // The acknowledge delay is unknown, so a close near either end would be
+    // counted by guesswork and fails the run instead.
+    closes = 0;
+    foreach (close_cycles[k]) begin
+      if ((close_cycles[k] > first_ack - 12 && close_cycles[k] < first_ack + 12) ||
+          (close_cycles[k] > last_ack - 12 && close_cycles[k] < last_ack + 12))
+        model.fail($sformatf("burst %s: close issued near cycle %0d, at an end of the burst", name,
+                             close_cycles[k] - model.epoch));
+      if (close_cycles[k] > first_ack && close_cycles[k] < last_ack) closes++;
+    end
+
+    span     = last_ack - first_ack;
+    expected = orders - 1 + 5 * closes;
+    $display("NOTE burst %s: %0d orders, %0d closes, acknowledges span %0d cycles, derivation %0d", name, orders,
+             closes, span, expected);
+    $display("FIGURE burst_%s_orders_per_kcycle %0d", name, orders * 1000 / (span + 1));
+    if (span != expected)
+      model.fail($sformatf("burst %s: %0d orders took %0d cycles with %0d closes, derivation %0d", name, orders,
+                           span + 1, closes, expected + 1));
+  endtask
+
+  // The first burst runs with every timer far off. In the second, instruments
+  // 0 to 7 expire 40 cycles apart, well inside the burst.
+  task automatic test_burst_rate();
+    for (int i = 0; i < INSTRUMENTS; i++)
+      configure(i, default_base(i), 16, 32);
+    send(make_range(next_tag(), 1500, 1500));
+    wait_acks();
+    for (int i = 0; i < 8; i++) begin
+      send(make_enable(i, next_tag(), 1'b1));
+      run(40);
+    end
+    send(make_range(next_tag(), 4095, 4095));
+    for (int i = 8; i < INSTRUMENTS; i++)
+      send(make_enable(i, next_tag(), 1'b1));
+    wait_acks();
+    run(20);
+
+    burst("idle", 8);
+    run(40);
+    burst("closes", 16);
     drain();
   endtask
 
@@ -2451,6 +2598,7 @@ module fba_slice_tb;
       "clear_store":  test_clear_store();
       "starved_order": test_starved_order();
       "held_close":   test_held_close();
+      "burst_rate":   test_burst_rate();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
