@@ -815,48 +815,104 @@ it in two cycles of every log.
 By these costs, one order every two cycles needs a mix in which no bank
 needs more than its 12 free port cycles in each 16 (a hit costs 1 and a miss
 4), no log more than its free head cycles, and no instrument more than 64
-orders in a batch, with little time lost to close waits. The testbench
-measures the accepted rate for the mixes given in the following table, with
-``ack_ready`` and ``fill_ready`` high and an order offered in every cycle.
-The workload window is 32,000 cycles and the rate_mix windows are 2,000 to
-5,000 cycles. All figures come from the sign-off bench check on the current
-RTL.
+orders in a batch, with little time lost to close waits.
 
-========  ======================================  ==============  =======  ========  =========
-Run       Mix                                     Batch range     Enabled  Orders    1 in 2
-                                                                           per 1000  cycles
-========  ======================================  ==============  =======  ========  =========
-workload  Every instrument, orders within 16      1,024 to 4,095  64       632       Sustained
-          ticks of the reference
-rate_mix  Instruments 3 and 4 alternating at      32              3        450       Not
-          tick 32                                                                    sustained
-rate_mix  Instrument 20, bids at tick 24 and      32              3        520       Sustained
-          asks at tick 40 (one bank)
-rate_mix  Every instrument, orders within 16      1,024 to 1,088  64       492       Not
-          ticks of the reference (short range)                                       sustained
-rate_mix  Every instrument within 2 ticks of a    1,024 to 1,088  64       495       Not
-          common reference at tick 32                                                sustained
-rate_mix  Rotation over instruments 0 to 15       1,024 to 1,088  64       491       Not
-                                                                                     sustained
-rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       187       Not
-          ``32 - instrument``, all in bank 0                                         sustained
-========  ======================================  ==============  =======  ========  =========
+The testbench measures the accepted rate of each mix with ``ack_ready`` and
+``fill_ready`` high and an order offered in every cycle. The workload run
+measures its mix over 32,000 cycles. The rate_mix run measures six mixes
+with all 64 instruments enabled, at the short range (1,024 to 1,088 cycles,
+a close about every 16.5 cycles) and at the reset range (1,024 to 4,095
+cycles, after 3,500 cycles of warm-up on the new lengths), over windows of
+3,000 to 5,000 cycles. It first measures two of the mixes with only three
+instruments enabled on 32-cycle batches, a close about every 11 cycles. Each
+window prints a ``MIX`` line, and the windows at both ranges also print a
+figure ``rate_<mix>_<range>_orders_per_kcycle``.
 
-The workload figure is ``sustained_orders_per_kcycle``. The first two
-rate_mix rows run with three instruments enabled on 32-cycle batches, a
-close about every 11 cycles. The last four run with a close about every 16
-cycles, near the fastest close rate that the reset range allows.
+Every cycle of a window in which P2 issues no order is counted once, under
+the first of these causes that applies:
 
-One order every two cycles is therefore sustained by the workload mix at the
-reset batch range and by one instrument alternating between two ticks of one
-bank. It is not sustained by two instruments alternating at one tick (450),
-nor, with a close every 16 cycles, by orders spread over every instrument
-(492), orders around a common reference (495), a rotation over instruments
-0 to 15 (491) or the worst mix (187). The three spread mixes miss by 1 % to
-2 %. None of these mixes has been measured at the reset range, where closes
-come less often, and the specification states the rate at the reset range
-only for the workload mix. The runs do not record where the missing cycles
-go.
+- close: a close issues in the cycle or issued in one of the four cycles
+  before (section 2.4);
+- wait: a close holds P2 while it waits for the banks (section 2.2);
+- bank: the bank of the order at P2 is not open, because of a miss issued
+  in one of the three cycles before (section 2.4);
+- log: the log of the order at P2 holds no append credit;
+- reject: P2 holds a packet that is not an accepted order, in these mixes
+  an order rejected with RING_FULL;
+- other: P2 is empty or the ack FIFO is full.
+
+The split comes from a probe that ``make rate-split`` binds into the
+sequencer. It reads ``p2_valid``, ``p2_order``, ``p2_issue_order``,
+``close_issue``, ``close_hold``, ``bank_open``, ``p2_bank_select``,
+``log_open``, ``p2_log_select`` and ``ack_room``, and the run fails unless
+the issued orders and the lost cycles add up to the window. The sign-off
+bench check has no probe, because a bench there must not reach inside the
+design, so its ``MIX`` lines show the rates with dashes for the split.
+
+The measured rates and the split are given in the following table, in
+orders and cycles per 1,000 cycles. The rates come from the sign-off bench
+check on commit ``ac2a8f5``, and the split from ``make rate-split`` on the
+same commit, which gave the same rates.
+
+==============================  ============  =====  =====  ====  ====  ===  ======  =====
+Mix                             Batch range   Rate   Close  Wait  Bank  Log  Reject  Other
+==============================  ============  =====  =====  ====  ====  ===  ======  =====
+Workload: every instrument,     1,024-4,095   632    n/a    n/a   n/a   n/a  n/a     n/a
+within 16 ticks of the
+reference (workload run)
+Spread: every instrument,       1,024-4,095   632    127    36    184   19   0       0
+within 16 ticks of the          1,024-1,088   492    286    69    140   10   0       0
+reference
+Common reference: every         1,024-4,095   636    131    31    177   24   0       0
+instrument within 2 ticks of    1,024-1,088   499    280    61    143   15   0       0
+tick 32
+Rotation over instruments       1,024-4,095   470    117    14    129   32   235     0
+0 to 15, within 2 ticks         1,024-1,088   476    276    48    198   0    0       0
+Instruments 3 and 4             32            450    422    0     121   0    1       5
+alternating at tick 32          1,024-4,095   74     108    0     2     0    814     0
+                                1,024-1,088   160    292    0     5     0    542     0
+Instrument 20, bids at tick     32            520    226    2     99    0    152     0
+24 and asks at tick 40          1,024-4,095   43     110    0     4     0    842     0
+(one bank)                      1,024-1,088   85     285    2     4     0    622     0
+Worst: instruments 0 to 15 at   1,024-4,095   223    124    17    632   0    2       0
+ticks ``32 - instrument``       1,024-1,088   186    284    41    487   0    0       0
+(bank 0)
+==============================  ============  =====  =====  ====  ====  ===  ======  =====
+
+The workload figure is ``sustained_orders_per_kcycle``, measured without a
+probe. The rows at 32 cycles run with three instruments enabled. The
+workload and spread mixes differ only in their windows and reach the same
+rate.
+
+At the reset range one order every two cycles is sustained by the spread
+mix (632), the common reference mix (636) and the workload (632). The
+rotation over instruments 0 to 15 reaches 470 there because the 16 rings
+fill. Sixteen instruments take at most 1,024 records per batch length, and
+235 of each 1,000 cycles go to orders rejected with RING_FULL. The mixes of
+one or two instruments are limited by their rings in the same way at both
+long ranges, and the worst mix reaches 223.
+
+At the short range no mix sustains the rate. The spread mixes reach 476 to
+499, so they miss by 0.2 % to 4.8 %. The causes are, per 1,000 cycles:
+
+- Closes take 276 to 286 cycles as slot and read cycles, five for each close
+  at one close every 16.5 cycles, as section 6.1 counts them.
+- Close waits take another 48 to 69 cycles, which section 6.1 does not
+  count. A close may issue only two cycles after the last update miss
+  (section 2.3), and P2 issues no order while the close waits for the banks
+  (section 2.2). With misses in most cycles, each close therefore costs
+  about one more cycle, 5.9 cycles in all for the spread mix.
+- Banks hold the order at P2 for 140 to 198 cycles. Most words of a spread
+  mix miss, because 64 instruments share two cache entries per bank, and
+  the rotation over 16 instruments near tick 32 brings about five different
+  words to each bank in turn.
+- Logs without a credit cost at most 15 cycles, and other causes none.
+
+Without the close waits the spread mixes would have 48 to 69 more cycles
+for orders and banks. One order every two cycles at the short range
+therefore needs closes that do not hold P2 while they wait for the banks,
+or fewer misses per order. The specification states the sustained rate at
+the reset range only (port interface, section 9).
 
 6.3 Worst mix
 -------------
@@ -874,10 +930,14 @@ close every C cycles on average the accepted rate is about::
 
 This gives 0.22 orders per cycle at the reset range's mean of one close per
 40 cycles and 0.174 at one close per 16.5 cycles. The rate_mix run measured
-187 orders per 1,000 cycles for this mix at the short range, where 64
-instruments on a mean length of 1,056 cycles close every 16.5 cycles. That
-is 7 % above the derivation, and the run does not record which close costs
-came out lower than the derivation assumes.
+223 orders per 1,000 cycles at the reset range and 186 at the short range
+(commit ``ac2a8f5``, section 6.2), 7 % and 2 % above the derivation. At
+the short range the bank holds P2 for 487 of 1,000 cycles, closes take 284
+and close waits 41. The 186 orders need 744 bank cycles, so with the 325
+close cycles the counts add up to more than the window. The difference is
+the overlap that the derivation leaves out: the busy cycles of the last miss
+before a close run on during the close's own slot and reads, so a close
+costs the bank less than five cycles of its own.
 
 6.4 Bursts
 ----------
@@ -892,7 +952,30 @@ stand at the same position, uses bank ``(32 + instrument) mod 16`` and a log
 that rotates with the instrument. Every bank then sees one order in 16
 cycles and every log one in four, so by the costs of section 6.1 the burst
 is accepted at one order per cycle, less five cycles for each close issued
-during it. No testbench run measures the burst rate.
+during it.
+
+The burst_rate run drives this burst twice and checks that the
+acknowledges of n orders span ``n - 1 + 5 x closes`` cycles. The results of
+the two bursts are given in the following table, from the run on the bench
+of commit ``ac2a8f5``.
+
+=======================  ======  ======  ============  ==========  ======================
+Burst                    Orders  Closes  Span, cycles  Derivation  Orders per 1000 cycles
+=======================  ======  ======  ============  ==========  ======================
+From idle, no close      512     0       511           511         1000
+With 8 closes, 40        1,024   8       1,079         1,063       948
+cycles apart
+=======================  ======  ======  ============  ==========  ======================
+
+The burst from idle is accepted at one order per cycle. With closes each
+close costs seven cycles instead of five. Every order of the burst misses,
+because each bank serves four words of tick group 2 in rotation with two
+cache entries, so an update miss issues in nearly every cycle. A close then
+waits two cycles for the banks to settle (section 2.3, second condition),
+and P2 issues no order in that wait (section 2.2). The derivation of five
+cycles per close holds only for closes that find no update miss in the two
+cycles before them. The burst_rate run fails on this and is kept out of the
+sign-off runs as a listed miss (section 11).
 
 7. Clocks, resets and modes
 ===========================
@@ -1325,9 +1408,9 @@ The routed run records the SLVT share.
 =====================
 
 The design as built misses the plan in the cases below. The testbench runs
-held_close, clear_store and starved_order drive the first three and fail.
-They stay out of the sign-off runs as listed misses, and ``make
-bench-misses`` runs them.
+held_close, clear_store and starved_order drive the first three, burst_rate
+drives the burst rate, and all four fail. They stay out of the sign-off runs
+as listed misses, and ``make bench-misses`` runs them.
 
 - **Latency conditions.** The third and fourth conditions of the port
   interface, section 9, narrow the latency requirement, whose only
@@ -1387,8 +1470,17 @@ bench-misses`` runs them.
   15 cycles or more after the previous issue.
 - **Size.** The slice synthesizes to 122,000 to 176,000 cells against the
   planned 50,000 (section 9.1), and the outline grows to match.
-- **Sustained rate.** Five of the seven measured mixes fall short of one
-  order every two cycles (section 6.2).
+- **Sustained rate.** At the short range (1,024 to 1,088 cycles) no
+  measured mix sustains one order every two cycles, and the spread mixes
+  reach 476 to 499 orders per 1,000 cycles. Close waits for the banks cost
+  48 to 69 cycles per 1,000 beyond the five cycles per close (section 6.2).
+  At the reset range the spread mixes reach 632 and 636, and the rotation
+  over 16 instruments is limited to 470 by its rings.
+- **Burst rate.** A close during a burst of update misses costs seven cycles
+  instead of five, because it waits two cycles for the last miss and holds
+  P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
+  8 closes against a derivation of 1,024 orders in 1,064 cycles (section
+  6.4).
 
 A full outcome queue holding a close is a condition of the latency bound
 (port interface, section 9) and not a limitation. The flop count fits the

@@ -69,11 +69,16 @@ on that database, whose figures are in `runs/signoff.csv`.
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
 | Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir and electrical on stale pending rows; size and slack open) | route4 | no |
 
-Three bench runs fail on the frozen RTL and are kept out of the sign-off
+Four bench runs fail on the frozen RTL and are kept out of the sign-off
 runs as listed misses (`make bench-misses`): an order starved by on-time
 closes four cycles apart (review row C1), a ninth close after eight closes
-that fill the pending-clear store (row C4, 24 cycles against 21) and a
-close held behind an unallocated batch (row C8, 99 cycles). The
+that fill the pending-clear store (row C4, 24 cycles against 21), a
+close held behind an unallocated batch (row C8, 99 cycles) and a burst
+with closes, where each close costs seven cycles against the five of the
+specification, section 6.4 (948 orders per 1,000 cycles).
+At the shortest batch lengths of the reset range (1,024 to 1,088 cycles)
+the spread order mixes reach 476 to 499 orders per 1,000 cycles against
+500 (bench run `rate_mix`, commit `ac2a8f5`, specification section 6.2). The
 specification's section on known limitations describes all three.
 The DRC deck runs on a sample of the die's windows (199 of 992 in route4).
 The close-to-result figure counts only closes that meet the conditions of
@@ -127,6 +132,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make lint`              | Verilator lint of the RTL                                     |
 | `make bench`             | `signoff` on the design description and the testbench         |
 | `make bench-misses`      | the bench runs listed as misses, which fail on the current RTL |
+| `make rate-split`        | rate_mix with a probe that splits the lost cycles by cause    |
 | `make mutants`           | `signoff` mutant check                                        |
 | `make coverage`          | `signoff` coverage check                                      |
 | `make synth`             | synthesis                                                     |
