@@ -30,8 +30,9 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Bench runs that fail on the current RTL, kept out of the sign-off runs and
-# listed as misses in the specification's known limitations. They use the bench that the bench
-# check compiled, and the target fails while any of them fails.
+# listed as misses in the specification's known limitations. They use the
+# bench that the bench check compiled, and the target fails while any of
+# them fails.
 BENCH_BINARY  := build/signoff/bench/bench/obj/bench
 BENCH_SOURCES := design.json $(wildcard rtl/*.sv) tb/fba_model.sv tb/fba_slice_tb.sv
 BENCH_MISSES  := starved_order clear_store held_close burst_rate
