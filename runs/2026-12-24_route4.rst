@@ -81,6 +81,25 @@ have less slack than in route3 (87.2 and 134.1 ps).
    bus_plan: Close descriptor Sequencer to uncross slots   336 ends  978 nets  longest 187.5 um  ...  slack  44.7 ps
    bus_plan: Log append       P2 register to log append queues  544 ends  1572 nets  longest 208.9 um  ...  slack  75.1 ps
 
+The table was made again on a read-only copy of this database with the
+sign-off extraction of each corner, setup at SS and hold at FF in sessions
+of their own, and with every stage from the first register of each bus to
+the last (26 stages in place of 13). Its stages now start at one station
+alone. The close descriptor's old stage started at every register of the
+sequencer and the timer that reaches the slot registers, not at the close
+register alone, and its 44.7 ps path was not named, so which register
+started it is not known. The close register itself reaches the uncross
+slots with 491.7 ps. The least setup slack is now -17.8 ps, in the
+stage into the close register, which holds the sign-off's worst path, and
+the least hold slack is -0.4 ps, from the ``ord_data`` pins into the skid
+buffer.
+
+.. code-block:: text
+
+   bus_plan: Close descriptor Instrument flops to close register    89 ends  11820 nets  longest 209.7 um  ...  setup -17.8 ps at SS
+   bus_plan: Close descriptor Close register to uncross slots      312 ends    731 nets  longest 133.7 um  ...  setup 491.7 ps at SS
+   bus_plan: Order input      West pins to skid buffer              hold    -0.4 ps at FF
+
 3. Diagnosis
 ============
 
