@@ -89,6 +89,7 @@ signoff-base: final
 measurements: eco
 	$(MAKE) --no-print-directory eco-reports reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-figures CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory bus-plan BUS_PLAN_DATABASE=$(ECO_RESULTS)/6_final.odb
 
 release: measurements

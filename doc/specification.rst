@@ -1000,6 +1000,35 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
+The tree of run route4 was measured on its routed database by ``make
+clock-figures``, with the sign-off extraction of each corner and one
+session for each mode and corner. Insertion delay is the clock arrival at
+the clock pins of the 23,577 registers and 22 macros, the least taken early
+and the greatest late, with the 5 % derates of the constraints. Global skew
+is the largest setup skew between the launch and capture clock pins of a
+timed path, as the timer reports it. Port skew is the spread of the late
+arrivals at the 795 port registers, which are the registers that a path
+from an input port ends at or a path to an output port starts from. The
+figures are given in the following table.
+
+=====  ======  =============  =============  ===========  =========  ======
+Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
+                                             (ps)         (ps)
+=====  ======  =============  =============  ===========  =========  ======
+func   SS      462.7          616.9          192.3        68.4       PASS
+func   FF      308.7          418.6          135.0        51.3       PASS
+shift  SS      470.6          616.9          192.3        68.4       FAIL
+shift  FF      311.4          418.6          135.0        51.3       FAIL
+=====  ======  =============  =============  ===========  =========  ======
+
+In the functional mode the least insertion delay is at an SRAM clock pin
+(order log 3), as the trunk taps of the macro gates intend, and the greatest
+at a register of order log 1. The shift rows fail, because the timer
+propagates no clock arrival through the 22 macro clock gates once
+``scan_en`` is held at 1, so the SRAM clock pins drop out and the least
+figure is that of a register. Their figures cover the registers alone. The
+port registers arrive within 39.0 ps of their mean at SS and 27.5 ps at FF.
+
 8. Scan
 =======
 
@@ -1128,42 +1157,123 @@ edges carry no signal pins.
 9.3 Wide buses
 --------------
 
-Every bus wider than 64 bits is listed in the following table. The routed run
-records each stage's routed length and worst slack in the bus plan.
+The buses of the RTL wider than 64 bits are planned in the following table,
+with every register station from the first register of the bus to the
+last. A macro counts as a station, because its inputs and outputs are
+registered inside it. The spans are taken from the regions of section 9.2
+on the fixed core of 606.96 um, in which the west logic ends at about
+86 um, the centre lies between about 189 and 276 um and the logs between
+about 395 and 564 um.
 
-=================  ===========  ======================  =============================  ===========
-Bus                Width        From, to                Stations                       Layers
-=================  ===========  ======================  =============================  ===========
-Order input        256          West pins, skid buffer  West port register             M4, M6
-Close descriptor   71           Sequencer, uncross      Close register, uncross slot   M4, M6
-                                                        registers
-Gather             704          Bank channels,          Bank output register, gather   M4, M6
-                   (2 x 352)    uncross                 station
-Log append         79           Sequencer, logs         Append register, log append    M4, M6
-                                                        queue
-Outcome            144          Uncross, allocation     Format register, outcome       M4, M6
-                                                        queue
-Log read           4 x 256      Logs, allocation        Log output register            Channels
-Fill               128          Allocation, east pins   Fill queue, east port          M4, M6
-                                                        register
-=================  ===========  ======================  =============================  ===========
+=================  ==========  ==============================================  ===============================  ========  =======
+Bus                Width       Stations, first to last                         Span                             Layers    Budget
+=================  ==========  ==============================================  ===============================  ========  =======
+Order input        256 pins,   West pins, skid buffer (port register), P1,     West logic                       M4, M6    None
+                   92 used     P2, append register
+Log append         79          Append register, append queue of each log,      West logic to the four logs,     M4, M6    None
+                               combining register, log macro                   310 to 480 um
+Close descriptor   71 and 24   Instrument flops and table, close register,     West logic to centre,            M4, M6    1
+                               uncross slot registers                          100 to 190 um
+Timer control      128         Instrument enable and block flags, timer        West logic                       M2 to M4  None
+Gather             704         Bank output register, gather station, first     Bank channels to centre,         M4, M6    2
+                   (2 x 352)   running-sum stage (the uncross lanes)           at most one ladder half
+Outcome            144         Format register, outcome queue, allocation      Centre to log channels,          M4, M6    None
+                               registers                                       120 to 370 um
+Log read           4 x 256     Log macro, log output register, beat buffer     Log channels                     M2 to M6  None
+Fill               128         Fill record, fill queue, east port register,    Log channels to east pins,       M4, M6    None
+                               east pins                                       up to 210 um
+=================  ==========  ==============================================  ===============================  ========  =======
 
-The gather bus is 16 lanes of the two 22-bit quantities of a ladder word.
-The order counts stay in the banks, because the allocation engine counts the
-orders of the clearing tick from the log records (section 4.2). The bus runs
-at most half the ladder region, from each bank channel into the street and
-on to the centre.
+The budget column counts the cycles that a bus spends on the close-to-result
+path of section 5.1. Only the close descriptor (the close register, T+2) and
+the gather (the bank output register and the gather station, T+7 and T+8)
+lie on it, with the 64-bit result, which goes from the format register in
+the centre to the res port register at the east edge in one cycle. The
+budget of section 5.1 comes to 20 cycles against the bound of 21, so one
+station can still be added to these three buses, and a second one costs a
+stage of arithmetic. The other buses carry no close-to-result latency. A
+station on the log append bus adds one cycle to the credit loop of
+section 2.4, so that a log's four credits carry it through five cycles
+instead of four. A station on the fill bus needs one more free entry behind
+``fill_room``, which now asks for two.
 
 Over a macro only M5 to M7 are free, and the power straps take 14 % of M7
-everywhere (section 10.2), so east-west buses use M4 and M6 in the street and
-M6 over the bank columns. Taking 60 um of the street as usable,
-it gives ``60 / 0.048 = 1,250`` M4 and ``60 / 0.064 = 937`` M6 tracks, and
-the two bank columns give ``2 x 42 / 0.064 = 1,312`` more M6 tracks, 3,499 in
-all. Over the east ladder the buses need about 680 tracks (gather half 352,
-outcome 144, log append 79, result 64, update 41), a fifth of the supply.
-The log append bus leaves the sequencer from the append register and gets a
-mid-strip station only if the routed length needs one. Such a station adds
-one cycle to the credit loop of section 2.4.
+everywhere (section 10.2), so east-west buses use M4 and M6 in the street
+and M6 over the bank columns. The street between the bank columns is
+``153.36 - 2 x 42 = 69.4 um`` high. Taking 60 um of it as usable, after the
+clock trunk and the macro halos, it gives ``60 / 0.048 = 1,250`` M4 and
+``60 / 0.064 = 937`` M6 tracks, and the two bank columns give
+``2 x 42 / 0.064 = 1,312`` more M6 tracks, 3,499 in all. Over the west
+ladder the buses need about 574 tracks (gather half 352, close descriptor
+95, log append 79, update 41, close broadcast 7). Over the east ladder they
+need about 680 (gather half 352, outcome 144, log append 79, result 64,
+update 41), a fifth of the supply.
+
+The routed design is measured by ``make bus-plan``. It finds each station
+in the routed database by the register names of the RTL, traces the nets
+between two stations, sums their routed wires by layer, and takes the worst
+setup slack at SS and the worst hold slack at FF, each in its own session
+with the sign-off extraction of that corner. The table of run route4 is
+kept with the run records. Its main figures are given in the following
+table, in which the length is that of the longest net of the stage, between
+two buffers, and not the length of a whole path.
+
+=========================================  ============  ============  ==========  ==========
+Stage                                      Longest (um)  M4 and M6     Setup SS    Hold FF
+                                                         share         (ps)        (ps)
+=========================================  ============  ============  ==========  ==========
+West pins to skid buffer                   34.4          22 %          279.2       -0.4
+P1 to P2                                   117.7         49 %          16.2        21.9
+P2 to append register                      144.9         85 %          57.3        30.3
+Append register to append queues           208.9         57 %          129.2       35.4
+Instrument flops to close register         209.7         35 %          -17.8       20.9
+Close register to uncross slots            133.7         88 %          491.7       21.4
+Banks 0 to 7 to gather station             117.0         27 %          451.8       49.6
+Banks 8 to 15 to gather station            99.6          22 %          488.7       32.2
+Gather station to uncross lanes            42.1          27 %          15.7        13.7
+Outcome queue to allocation                143.3         67 %          186.7       53.3
+Allocation to fill queue                   123.5         34 %          410.6       20.7
+=========================================  ============  ============  ==========  ==========
+
+The measurement found every station of the plan in the routed design, and
+each stage reaches from one station to the next. The routed design differs
+from the plan in the following points.
+
+- **No station is needed beyond the plan.** The architecture allowed a
+  mid-strip station on the log append bus. The append register reaches the
+  append queues of all four logs in one cycle with 129.2 ps to spare at SS,
+  so the station was not built and the credit loop keeps its four cycles.
+  The two crossings on the close-to-result path, close register to uncross
+  slots and bank output registers to the gather station, keep more than
+  450 ps, so the spare cycle of section 5.1 stays unused.
+- **The close descriptor misses setup before it crosses.** Its worst
+  path, -17.8 ps at SS, is the stage into the close register at the
+  sequencer, from the timer's close request through the 64-way read
+  multiplexers of the instrument flops. That stage lies within the west
+  logic, and the crossing behind it keeps 491.7 ps. A station would not
+  help, and the miss is left to the timing ECO.
+- **The gather runs mainly on M3 and M2.** The plan counted the gather on
+  M4 and M6 only. Each bank output register sits in its bank channel, so
+  the words first run north or south to the street, on the vertical M3. The
+  stage also holds the lane rotation, whose multiplexers cut the bus into
+  short nets (a mean of 6 um). M4 and M6 carry 22 % to 27 % of the
+  length, and the stage keeps more than 450 ps.
+- **Short stages are on the low layers.** The stages within one region
+  (the order input up to P1, the gather station to the uncross lanes, the
+  log reads and the fill queue) have mean net lengths of 2 to 6 um and run
+  mostly on M2 and M3, which the plan leaves free to the router. The
+  stages that leave a macro run on M5 for 21 % to 42 % of their length,
+  because the macro pins lie on M4 at the side edge of the macro and the
+  wires climb over it.
+- **The order input misses hold at FF by 0.4 ps.** The path runs from
+  the ``ord_data`` pins, which have an input delay of 0 ps for hold, into
+  the skid buffer near the west edge. Like the hold misses on the scan
+  inputs in the sign-off run of route4, it is a port path that a station
+  would not change, and it is left to the timing ECO.
+- **Two stages have little setup margin.** P1 to P2 (16.2 ps) holds the
+  checks of P1, and the gather station to the uncross lanes (15.7 ps) holds
+  the first carry-save step and its adder. Both stay within their region,
+  so their margin is set by logic depth and not by wire.
 
 9.4 Timing at placement
 -----------------------

@@ -1,18 +1,25 @@
 # ============================================================================
-# measure.mk : scan shift, reset four-state and bus plan measurements
+# measure.mk : scan, reset, clock tree and bus plan measurements
 # ============================================================================
 
 MEASURE_DIR       ?= $(FLOW_DIR)/measure
 MEASURE_THREADS   ?= 4
 SCAN_DATABASE     ?= $(RESULTS)/3_place.odb
 BUS_PLAN_DATABASE ?= $(RESULTS)/6_final.odb
+BUS_PLAN_SPEF_SS  ?= $(basename $(BUS_PLAN_DATABASE)).spef
+BUS_PLAN_SPEF_FF  ?= $(basename $(BUS_PLAN_DATABASE)).spef
 BUS_PLAN_FILE     ?= $(REPORTS)/bus_plan.rst
+BUS_PLAN_RUN      ?= $(notdir $(abspath $(dir $(BUS_PLAN_DATABASE))))
+CLOCK_DATABASE    ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_SS     ?= $(basename $(CLOCK_DATABASE)).spef
+CLOCK_SPEF_FF     ?= $(basename $(CLOCK_DATABASE)).spef
 
 MEASURE_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_MODELS   = tb/sim_models.sv
 SIM_CELLS    = fakeram_256x64 fakeram7_256x256 fakeram_32x46 ICGx1_ASAP7_75t_L
 
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad bus-plan bus-plan-bad
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad
+.PHONY: clock-figures clock-figures-bad bus-plan bus-plan-bad
 
 # A script runs in the ORFS environment like run_script in flow/flow.mk. Its
 # lines are reported also when it stops with an error, and it has passed only
@@ -114,11 +121,54 @@ reset-xcheck-bad: $(RESET_DIR)/reset_xcheck.vvp
 	@echo "reset-xcheck-bad: the check failed on the short reset, as it must"
 
 # ============================================================================
+# Clock tree figures
+# ============================================================================
+
+# One session per mode and corner, each with the corner's extracted
+# parasitics. The flow's own extraction stands in for both corners until a
+# sign-off run has made the corner files.
+CLOCK_SESSIONS = func_ss func_ff shift_ss shift_ff
+
+# Every session runs, and the target fails after them if any failed.
+clock-figures: $(CLOCK_DATABASE)
+	-$(MAKE) --no-print-directory -k -f flow/flow.mk -f scripts/measure.mk $(addprefix clock-figures-,$(CLOCK_SESSIONS))
+	@for session in $(CLOCK_SESSIONS); do \
+	  grep -qx 'clock_figures: PASS' $(REPORTS)/clock_figures_$$session.rpt || { echo "clock-figures: $$session failed"; exit 1; }; \
+	done
+
+clock-figures-func_%:
+	$(call measure_script,clock_figures,$(CLOCK_DATABASE),clock_figures_func_$*,MEASURE_MODE=func MEASURE_CORNER=$(call upper,$*) MEASURE_SPEF=$(abspath $(CLOCK_SPEF_$(call upper,$*))))
+
+clock-figures-shift_%:
+	$(call measure_script,clock_figures,$(CLOCK_DATABASE),clock_figures_shift_$*,MEASURE_MODE=shift MEASURE_CORNER=$(call upper,$*) MEASURE_SPEF=$(abspath $(CLOCK_SPEF_$(call upper,$*))))
+
+upper = $(subst s,S,$(subst f,F,$(1)))
+
+# The SS parasitics are missing, so no figure can be taken.
+clock-figures-bad: $(CLOCK_DATABASE)
+	! $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/measure.mk clock-figures-bad-run
+	@grep -qx 'clock_figures: FAIL' $(REPORTS)/clock_figures_bad.rpt
+	@echo "clock-figures-bad: the figures failed without parasitics, as they must"
+
+.PHONY: clock-figures-bad-run
+clock-figures-bad-run:
+	$(call measure_script,clock_figures,$(CLOCK_DATABASE),clock_figures_bad,MEASURE_MODE=func MEASURE_CORNER=SS MEASURE_SPEF=$(abspath $(MEASURE_DIR))/missing.spef)
+
+# ============================================================================
 # Bus plan
 # ============================================================================
 
+# Setup is taken in the SS session and hold in the FF session, and the
+# table joins their rows.
+BUS_PLAN_ROWS = $(abspath $(MEASURE_DIR))/bus_plan
+
 bus-plan: $(BUS_PLAN_DATABASE)
-	$(call measure_script,bus_plan,$<,bus_plan,BUS_PLAN_FILE=$(abspath $(BUS_PLAN_FILE)))
+	@mkdir -p $(MEASURE_DIR)
+	$(call measure_script,bus_plan,$<,bus_plan_ss,MEASURE_CORNER=SS MEASURE_SPEF=$(abspath $(BUS_PLAN_SPEF_SS)) BUS_PLAN_ROWS=$(BUS_PLAN_ROWS)_ss.tsv)
+	$(call measure_script,bus_plan,$<,bus_plan_ff,MEASURE_CORNER=FF MEASURE_SPEF=$(abspath $(BUS_PLAN_SPEF_FF)) BUS_PLAN_ROWS=$(BUS_PLAN_ROWS)_ff.tsv)
+	tclsh scripts/bus_plan_table.tcl $(BUS_PLAN_ROWS)_ss.tsv $(BUS_PLAN_ROWS)_ff.tsv $(abspath $(BUS_PLAN_FILE)) $< $(BUS_PLAN_RUN) \
+	  | tee $(REPORTS)/bus_plan_table.rpt
+	@grep -qx 'bus_plan_table: DONE' $(REPORTS)/bus_plan_table.rpt
 
 # tests/cases/bad_bus_station.tcl renames the east port registers, so one
 # station of the fill bus is missing.
@@ -129,4 +179,5 @@ bus-plan-bad: $(BUS_PLAN_DATABASE)
 
 .PHONY: bus-plan-bad-run
 bus-plan-bad-run:
-	$(call measure_script,bus_plan,$(BUS_PLAN_DATABASE),bus_plan_bad,BUS_PLAN_FILE=$(abspath $(MEASURE_DIR))/bus_plan_bad.rst FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_bus_station.tcl)
+	@mkdir -p $(MEASURE_DIR)
+	$(call measure_script,bus_plan,$(BUS_PLAN_DATABASE),bus_plan_bad,MEASURE_CORNER=SS MEASURE_SPEF=$(abspath $(BUS_PLAN_SPEF_SS)) BUS_PLAN_ROWS=$(BUS_PLAN_ROWS)_bad.tsv FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_bus_station.tcl)

@@ -95,7 +95,10 @@ from a queue, and a directed sequence on a copy of the testbench met each
 mutant's condition on a lane outside the batch (17 three times, 24 thirteen
 times) with every fill correct. Neither the probe nor the sequence is kept
 in the repository. Open items stand in `signoff/pending` and in the
-specification's section on known limitations.
+specification's section on known limitations. The clock tree figures of
+route4 (`make clock-figures`, specification section 7.4) pass in the
+functional mode and fail in shift mode, where the 22 SRAM clock pins get no
+clock arrival through their gates with `scan_en` at 1.
 
 ## Documents
 
@@ -141,9 +144,10 @@ beside them, and runs the early sign-off on the placed database.
 | `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC     |
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
-| `make bus-plan`          | bus plan table from the routed database                       |
+| `make clock-figures`     | insertion delay and skew of the clock tree, SS and FF, both modes |
+| `make bus-plan`          | bus plan table from the routed database, setup at SS and hold at FF |
 | `make eco-reports`       | utilization, SLVT share and floorplan check on the ECO database |
-| `make measurements`      | the ECO, its reports, scan shift, bus plan and the reset check |
+| `make measurements`      | the ECO, its reports, scan shift, clock figures, bus plan and the reset check |
 | `make signoff`           | the measurements and the whole `signoff` run on the ECO database |
 | `make signoff-base`      | the whole `signoff` run on the routed database before the ECO |
 | `make trial-width8`      | synthesis of the RTL patched to an uncross width of 8         |
@@ -159,7 +163,8 @@ and the CI flow step and early sign-off then passed. How long the whole CI
 takes with it is not yet measured.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
-`check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`) that
+`check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
+`bus-plan-bad`) that
 runs it on a damaged input from `tests/cases/` and passes only when the
 check fails there.
 
