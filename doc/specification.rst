@@ -1184,6 +1184,14 @@ Fill               128         Fill record, fill queue, east port register,    L
                                east pins                                       up to 210 um
 =================  ==========  ==============================================  ===============================  ========  =======
 
+The gather bus is 16 lanes of the two 22-bit quantities of a ladder word.
+The order counts stay in the banks, because the allocation engine counts the
+orders of the clearing tick from the log records (section 4.2). The result
+(64 bits), the acknowledge (64 bits) and the update bus (41 bits) are not
+wider than 64 bits and are left out. The register stages inside the uncross
+engine and the allocation engine also carry more than 64 bits, but they stay
+within their region and are not planned as buses.
+
 The budget column counts the cycles that a bus spends on the close-to-result
 path of section 5.1. Only the close descriptor (the close register, T+2) and
 the gather (the bank output register and the gather station, T+7 and T+8)
