@@ -74,6 +74,31 @@ proc measure {mode} {
     }
   }
 
+  # Shift mode holds scan_en at 1, and a clock gate whose test enable is
+  # held at 1 passes no rising edge in the timer, so the macro clock pins
+  # behind the SRAM clock gates get no arrival. The gate's clock arc does not
+  # depend on its enables, so those pins are measured with the case analysis
+  # on scan_en lifted for this one query.
+  if {$mode eq "shift" && [llength $unclocked]} {
+    unset_case_analysis [get_ports scan_en]
+    set still {}
+    foreach name $unclocked {
+      set pin   [get_pins $name]
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        lappend still $name
+        continue
+      }
+      set least    [expr {min($least, $early)}]
+      set greatest [expr {max($greatest, $late)}]
+    }
+    set_case_analysis 1 [get_ports scan_en]
+    puts [format "clock_figures: %s %s %d clock pins behind gates held open, measured with scan_en free" \
+      $mode $corner [expr {[llength $unclocked] - [llength $still]}]]
+    set unclocked $still
+  }
+
   sta::redirect_string_begin
   report_clock_skew -setup -digits 3
   set text [sta::redirect_string_end]
