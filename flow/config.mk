@@ -55,6 +55,7 @@ export IO_CONSTRAINTS     = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 0.54
 export PDN_TCL            = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_DIR)/flow/strap_keepout.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7

@@ -39,6 +39,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # A run that has not converged by then is written out with its markers
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# The strap keep-outs of placement go before the fillers close the rows
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill_keepout.tcl
+
 # ============================================================================
 # Finishing
 # ============================================================================

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
@@ -57,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source [file join $flow_dir strap_keepout.tcl]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # The rerouted nets' extracted delay can exceed the global-route estimate
@@ -131,6 +133,7 @@ if {$route_failed} {
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
+source [file join $flow_dir fill_keepout.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -44,7 +44,7 @@ define content_key
 endef
 
 RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/strap_keepout.tcl flow/scan_swap.tcl
 
 .PHONY: synth floorplan place ci-place flow-reports final-reports check-floorplan check-floorplan-bad check-flow-bad check-outline-bad FORCE
 FORCE:
@@ -186,7 +186,7 @@ GRT_HOOKS      = $(wildcard flow/route_*.tcl)
 FINAL_HOOKS    = flow/final_pre.tcl flow/final_timing.tcl
 CTS_SETTINGS   = CTS|CLOCK_TREE|SHIFT_SDC|HOLD_SLACK
 GRT_SETTINGS   = GLOBAL_ROUTE|INCREMENTAL_REPAIR|ANTENNA|LAYER_ADJUST
-ROUTE_SETTINGS = DETAIL|DRT|FILL_CELLS
+ROUTE_SETTINGS = DETAIL|DRT|FILL_CELLS|FILLCELL
 FINAL_SETTINGS = FINAL|USE_FILL|GDS
 
 settings_of = grep -E '^export +[A-Z_]*($(1))' flow/config_route.mk || true
@@ -212,7 +212,7 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 
 $(KEYS)/route.key: $(KEYS)/grt.key FORCE
-	$(call content_key, cat $(KEYS)/grt.key; $(call settings_of,$(ROUTE_SETTINGS)))
+	$(call content_key, cat $(KEYS)/grt.key; sha256sum flow/fill_keepout.tcl; $(call settings_of,$(ROUTE_SETTINGS)))
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key $(RESULTS)/5_1_grt.odb
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -241,7 +241,7 @@ ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
 
 .PHONY: eco eco-reports
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_keepout.tcl flow/fill_keepout.tcl
 	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
 	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log

@@ -65,9 +65,15 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 
+# The M1 and M2 rails overlap along their whole length, and a dense cut
+# array there gave 7.4 million V1 shapes, which every detailed-route worker
+# loads: route4's router peaked at 48.7 GB. One cut every 0.54 um leaves
+# 0.8 million and took the router's memory at half of its first pass from
+# 38 to 24 GB on route4's database.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
+
 # Rail stacks are at most two cuts wide to leave the signal layers their
 # tracks (V5 gets one)
-add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -50,6 +50,22 @@ route_repair_report "after design repair"
 
 repair_timing_helper -setup -max_iterations $route_repair_setup_iterations
 repair_timing_helper -hold
+
+# The hold of a scan input counts from the mean clock arrival to the first
+# flop of its chain, and that skew moves between global route and the
+# extracted design. Route4 left this repair at +0.1 ps, and its sign-off found
+# the scan inputs 18.7 ps short at SS and 18.0 ps at FF. The scan inputs are
+# therefore repaired 20 ps beyond the hold margin, by an earlier minimum
+# input delay in this session only. The constraints are then read again.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]
+estimate_parasitics -global_routing
+puts "route_repair: scan inputs, 20 ps early"
+report_worst_slack -min -digits 1
+repair_timing_helper -hold
+source $::env(CLOCK_TREE_SDC)
+estimate_parasitics -global_routing
 route_repair_legalise timing
 
 global_connect
