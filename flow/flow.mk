@@ -262,24 +262,103 @@ eco-reports: $(ECO_RESULTS)/6_final.gds
 # Hand-off views
 # ============================================================================
 
-# GDS, netlist, parasitics and constraints of the routed run, a LEF
-# abstract with the pin order, and a Liberty model for each corner
-HANDOFF     = $(FLOW_DIR)/handoff
-MODEL_FILES = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SPEF=$(abspath $(RESULTS))/6_final.spef \
-              HANDOFF_SDC=$(abspath $(HANDOFF))/fba_slice_model.sdc
+# The views come from the database folder HANDOFF_RESULTS (by default the
+# ECO run, which is the one handed off) and from the parasitics that its
+# sign-off run extracted at each corner. HANDOFF_COMMIT names the commit
+# whose flow made that database, by default the last one that changed the
+# RTL, the constraints or the flow.
+HANDOFF             = build/handoff
+HANDOFF_WORK        = build/handoff_work
+HANDOFF_RESULTS    ?= $(ECO_RESULTS)
+HANDOFF_PARASITICS ?= build/signoff/fba_slice_eco/parasitics
+HANDOFF_COMMIT     ?= $(shell git log -1 --format=%h -- design.json rtl constraints flow)
+HANDOFF_DATABASE    = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_CORNERS     = SS TT FF
+HANDOFF_SCRIPTS     = scripts/handoff_abstract.tcl scripts/handoff_model.tcl scripts/scan_shift_chains.tcl
+HANDOFF_CHECKS      = scripts/handoff_check.tcl scripts/handoff_readback.tcl scripts/handoff_gds.py
+HANDOFF_ENV         = HANDOFF_DIR=$(abspath $(HANDOFF))
 
-.PHONY: handoff
+.PHONY: handoff handoff-bad handoff-bad-run
 
-$(HANDOFF)/fba_slice_model.sdc: constraints/fba_slice_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# The key holds the checksums of every input, so the views are made again
+# only when content changes.
+$(KEYS)/handoff.key: $(HANDOFF_RESULTS)/6_final.gds FORCE
+	@test -d $(HANDOFF_PARASITICS) || { echo "handoff: no parasitics folder $(HANDOFF_PARASITICS); run signoff or set HANDOFF_PARASITICS"; exit 1; }
+	$(call content_key, echo "$(abspath $(HANDOFF_RESULTS)) $(HANDOFF_COMMIT)"; \
+	  sha256sum $(HANDOFF_DATABASE) $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef) \
+	  constraints/*.sdc $(HANDOFF_SCRIPTS))
 
-handoff: $(RESULTS)/6_final.gds $(HANDOFF)/fba_slice_model.sdc
-	cp $(RESULTS)/6_final.gds  $(HANDOFF)/fba_slice.gds
-	cp $(RESULTS)/6_final.v    $(HANDOFF)/fba_slice.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/fba_slice.spef
-	cp $(RESULTS)/6_final.sdc  $(HANDOFF)/fba_slice_routed.sdc
+$(HANDOFF)/manifest.txt: $(KEYS)/handoff.key
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/fba_slice.gds
+	cp $(HANDOFF_RESULTS)/6_final.v   $(HANDOFF)/fba_slice.v
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/fba_slice_$$corner.spef; done
 	cp constraints/fba_slice_func.sdc constraints/fba_slice_shift.sdc $(HANDOFF)/
-	$(call run_script,handoff_abstract,$(RESULTS)/6_final.odb,6_handoff_abstract,HANDOFF_DIR=$(abspath $(HANDOFF)))
-	$(call run_script,handoff_model,$(RESULTS)/6_final.odb,6_handoff_model_slow,HANDOFF_CORNER=slow $(MODEL_FILES))
-	$(call run_script,handoff_model,$(RESULTS)/6_final.odb,6_handoff_model_fast,HANDOFF_CORNER=fast $(MODEL_FILES))
+	grep -v '^set_driving_cell' constraints/fba_slice_func.sdc > $(HANDOFF_WORK)/fba_slice_model.sdc
+	$(call run_script,handoff_abstract,$(HANDOFF_DATABASE),6_handoff_abstract,$(HANDOFF_ENV))
+	$(call run_script,scan_shift_chains,$(HANDOFF_DATABASE),6_handoff_chains,MEASURE_DIR=$(abspath $(HANDOFF_WORK))/chains)
+	@grep -q ' 0 broken$$' $(REPORTS)/6_handoff_chains.rpt
+	cp $(HANDOFF_WORK)/chains/scan_chains.txt $(HANDOFF)/fba_slice_scan_chains.txt
+	$(call run_script,handoff_model,$(HANDOFF_DATABASE),6_handoff_model_slow,$(HANDOFF_ENV) HANDOFF_CORNER=slow \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF))/fba_slice_SS.spef HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/fba_slice_model.sdc)
+	$(call run_script,handoff_model,$(HANDOFF_DATABASE),6_handoff_model_fast,$(HANDOFF_ENV) HANDOFF_CORNER=fast \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF))/fba_slice_FF.spef HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/fba_slice_model.sdc)
+	{ echo "# fba_slice hand-off views, written by make handoff"; \
+	  echo "database   $(abspath $(HANDOFF_DATABASE))"; \
+	  echo "database   sha256 $$(sha256sum $(HANDOFF_DATABASE) | cut -d' ' -f1)"; \
+	  echo "database   made by the flow of commit $(HANDOFF_COMMIT)"; \
+	  echo "parasitics $(abspath $(HANDOFF_PARASITICS))"; \
+	  echo "views      written by the scripts of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(HANDOFF_SCRIPTS) flow/flow.mk || echo ', with local changes')"; \
+	  echo "# view                         sha256                                                            made from"; \
+	  view() { printf '%-30s %s  %s\n' $$1 $$(sha256sum $(HANDOFF)/$$1 | cut -d' ' -f1) "$$2"; }; \
+	  view fba_slice.gds              "6_final.gds, merged with the kit's cells"; \
+	  view fba_slice.lef              "6_final.odb, scripts/handoff_abstract.tcl"; \
+	  view fba_slice.v                "6_final.v"; \
+	  view fba_slice_scan_chains.txt  "6_final.odb, scripts/scan_shift_chains.tcl"; \
+	  view fba_slice_slow.lib         "6_final.odb, SS parasitics, scripts/handoff_model.tcl (estimate)"; \
+	  view fba_slice_fast.lib         "6_final.odb, FF parasitics, scripts/handoff_model.tcl (estimate)"; \
+	  for corner in $(HANDOFF_CORNERS); do view fba_slice_$$corner.spef "sign-off parasitics $$corner.spef"; done; \
+	  view fba_slice_func.sdc         "constraints/fba_slice_func.sdc"; \
+	  view fba_slice_shift.sdc        "constraints/fba_slice_shift.sdc"; \
+	} > $@.new
+	mv $@.new $@
+
+# Each view is read back once, with the tool that an integrator would use,
+# and the abstract's pin table must equal the one in the integration notes.
+# The checks run through measure_script of scripts/measure.mk, which keeps
+# their lines when they fail.
+$(HANDOFF_WORK)/readback.txt: $(HANDOFF)/manifest.txt doc/integration_pins.rst $(HANDOFF_CHECKS)
+	$(call measure_script,handoff_check,$(HANDOFF_DATABASE),6_handoff_check,$(HANDOFF_ENV) \
+	  HANDOFF_PIN_TABLE=$(abspath $(HANDOFF_WORK))/integration_pins.rst)
+	@if cmp -s $(HANDOFF_WORK)/integration_pins.rst doc/integration_pins.rst; then \
+	  echo "handoff_check: pin table equals doc/integration_pins.rst" | tee -a $(REPORTS)/6_handoff_check.rpt; \
+	else \
+	  echo "handoff_check: pin table differs from doc/integration_pins.rst, see $(HANDOFF_WORK)/integration_pins.rst"; exit 1; \
+	fi
+	$(call measure_script,handoff_readback,$(HANDOFF_DATABASE),6_handoff_readback,$(HANDOFF_ENV))
+	klayout -b -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/fba_slice.gds \
+	  -rd size="$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(HANDOFF)/fba_slice.lef)" > $(HANDOFF_WORK)/gds.log
+	@grep -E '^handoff_gds:' $(HANDOFF_WORK)/gds.log > $(REPORTS)/6_handoff_gds.rpt
+	@grep -qx 'handoff_gds: PASS' $(REPORTS)/6_handoff_gds.rpt
+	cat $(REPORTS)/6_handoff_abstract.rpt $(REPORTS)/6_handoff_check.rpt $(REPORTS)/6_handoff_readback.rpt \
+	  $(REPORTS)/6_handoff_gds.rpt > $@
+
+handoff: $(HANDOFF_WORK)/readback.txt
+	@grep -v '^#' $(HANDOFF)/manifest.txt | sed 's/^/handoff: /'
+	@cat $<
+
+# tests/cases/bad_abstract.tcl swaps two west pins of the abstract and moves
+# one east pin to the west edge. The check must fail on both.
+handoff-bad: $(HANDOFF)/manifest.txt
+	! $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/measure.mk handoff-bad-run
+	@grep -qx 'handoff_check: FAIL' $(REPORTS)/6_handoff_bad_check.rpt
+	@grep -q '^handoff_check: fault: ord_data\[1\] is west M4 at' $(REPORTS)/6_handoff_bad_check.rpt
+	@grep -q '^handoff_check: fault: res_valid is west M4 at' $(REPORTS)/6_handoff_bad_check.rpt
+	@grep -q '^handoff_check: fault: west order differs' $(REPORTS)/6_handoff_bad_check.rpt
+	@echo "handoff-bad: the check failed on the damaged abstract, as it must"
+
+handoff-bad-run:
+	$(call measure_script,handoff_check,$(HANDOFF_DATABASE),6_handoff_bad_check,$(HANDOFF_ENV) \
+	  HANDOFF_PIN_TABLE=$(abspath $(HANDOFF_WORK))/integration_pins_bad.rst FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_abstract.tcl)

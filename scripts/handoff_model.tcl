@@ -19,5 +19,25 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name fba_slice_$corner -cell_name fba_slice $::env(HANDOFF_DIR)/fba_slice_$corner.lib
+set model $::env(HANDOFF_DIR)/fba_slice_$corner.lib
+write_timing_model -library_name fba_slice_$corner -cell_name fba_slice $model
+
+# ============================================================================
+# Estimate mark
+# ============================================================================
+
+# The SRAM views are typical only. The mark takes the place of the empty
+# comment attribute of the library group, where every Liberty reader keeps it.
+set file [open $model]
+set text [read $file]
+close $file
+set mark "comment : \"Estimate: SRAM arcs rest on typical-only fakeram views with a 10% derate, $corner corner, parasitics [file tail $::env(HANDOFF_SPEF)]\";"
+if {![regsub {\n  comment +: "";\n} $text "\n  $mark\n" text]} {
+  utl::error FLW 972 "handoff_model: no empty library comment in $model"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
+puts "handoff_model: $corner model written"
 puts "handoff_model: DONE"

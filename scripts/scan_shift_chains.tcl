@@ -52,12 +52,14 @@ proc next_stages {net} {
 # Every SDFH stage inverts, because the cell has only QN. A chain is broken
 # when a stage leads to no scan input, to more than one, or to the wrong port.
 set table [open $output_dir/chains.txt w]
+set members {}
 set broken 0
 set longest 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set inversions 0
+  set flops {}
   set fault ""
   while {$fault eq ""} {
     if {$net eq "NULL"} {
@@ -79,6 +81,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     incr length
     incr inversions
+    lappend flops [$object getName]
     if {$length > $max_chain * 2} {
       set fault "no end after $length flops"
       break
@@ -87,15 +90,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {$fault ne ""} {
     incr broken
+    lappend members [list $chain broken $fault]
     puts $table "$chain -1 -1"
     puts [format "scan_shift_chains: chain %2d broken, %s" $chain $fault]
     continue
   }
   set longest [expr {max($longest, $length)}]
+  lappend members [list $chain traced $flops]
   puts $table "$chain $length [expr {$inversions % 2}]"
   puts [format "scan_shift_chains: chain %2d %3d flops, %3d inversions" $chain $length $inversions]
 }
 close $table
+
+# ============================================================================
+# Chain description
+# ============================================================================
+
+# Flops are listed from the scan input to the scan output
+set description [open $output_dir/scan_chains.txt w]
+puts $description "# fba_slice scan chains, traced from [file tail $::env(FLOW_DATABASE)] by scan_shift_chains.tcl"
+puts $description "# Shift with scan_en high. Every stage inverts, because SDFH has only QN."
+puts $description "# chain  edge  input         output        flops"
+foreach entry $members {
+  lassign $entry chain state detail
+  set edge  [expr {$chain < $chains / 2 ? "west" : "east"}]
+  set ports [format "%-12s  %-12s" "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$state eq "broken"} {
+    puts $description [format "chain %2d  %-4s  %s  broken, %s" $chain $edge $ports $detail]
+    continue
+  }
+  puts $description [format "chain %2d  %-4s  %s  %d" $chain $edge $ports [llength $detail]]
+  foreach flop $detail {
+    puts $description "  $flop"
+  }
+}
+close $description
 
 # ============================================================================
 # Netlist and cell libraries

@@ -1,0 +1,317 @@
+.. ===========================================================================
+.. integration.rst : integration notes of fba_slice for the chip
+.. ===========================================================================
+
+======================================
+Traunsee-FBA slice: integration notes
+======================================
+
+The slice ``fba_slice`` is a flat hard block in ASAP7 at 1.0 GHz. The chip
+holds 16 slices, stacked as strips between the order spine on the west and
+the publisher spine on the east, with sibling slices abutting north and
+south. Each slice takes orders and configuration on its west edge and
+publishes batch results and fills on its east edge, as the port interface
+specifies. These notes give what the chip needs to place, supply, time and
+test the slices.
+
+Every figure here comes from run route4 (RTL of commit ``104b97d``, flow of
+commit ``e978b63``) and its sign-off run, unless another run is named. Run
+route4 is not signed off. It misses setup by 17.8 ps on 84 endpoints and
+hold by 18.7 ps on scan inputs, and its views carry these misses. The
+hand-off database is that of the timing ECO on route4, which does not exist
+yet. ``make handoff`` writes the same views from it once it does. The ECO
+must keep the ports, pins and outline (its sign-off configuration holds
+them frozen), so only the timing and power figures can change.
+
+1. Outline and placement
+========================
+
+1.1 Outline
+-----------
+
+The outline of run route4 is given in the following table. Coordinates are
+in um from the south-west corner of the die.
+
+=======================  ========================  =====================
+Item                     Size (um)                 Lower left (um)
+=======================  ========================  =====================
+Die (abstract SIZE)      611.280 x 157.680         0.000, 0.000
+Core rows                606.960 x 153.360         2.160, 2.160
+M9 supply straps         1.600 wide, 153.378 long  y from 2.151
+=======================  ========================  =====================
+
+The 16 slices stack at a pitch of 157.680 um, so the stack is 2,522.880 um
+tall and 611.280 um wide. Every slice must be placed R0, at the same x. The
+abstract declares no symmetry, because a mirrored slice would reverse its
+pin order against the spines and move its M8 straps.
+
+1.2 Abutment north and south
+----------------------------
+
+The north and south edges carry no signal pins, so sibling slices abut with
+no channel between them. The core rows stop 2.160 um short of those
+edges. The abstract obstructs M1 to M7 over the whole die, so the chip
+routes no signal across a slice. Every signal of a slice enters at its own
+west or east edge.
+
+1.3 Supply straps across the abutment
+-------------------------------------
+
+The slice's grid ends in M9 straps that run north to south over the whole
+core, 1.6 um wide, in VDD and VSS pairs 1.0 um apart at a pitch of 10.8 um
+(specification, section 10.2). They are the supply pins of the abstract, 56
+for each net. M8 straps run east to west under them, 14 for each net, and
+stand in the abstract as obstructions on M8. The M9 straps are given in the
+following table.
+
+====  =================  ===========  ======  =====================
+Net   First centre x     Pitch        Count   y extent
+====  =================  ===========  ======  =====================
+VSS   10.880 um          10.800 um    56      2.151 to 155.529 um
+VDD   13.480 um          10.800 um    56      2.151 to 155.529 um
+====  =================  ===========  ======  =====================
+
+Because every slice is placed R0 at the same x, the M9 straps of sibling
+slices lie on the same lines. Each strap stops 2.151 um short of the north
+and south edges, so at every abutment a gap of 4.302 um is left between the
+strap ends. The chip may bridge it with M9 of the same net, width and x,
+since the abstract does not obstruct M9. The M8 straps run parallel to the
+abutment and need not line up. Their pattern starts 5.360 um above the
+south edge (VDD) and ends 7.720 um below the north edge (VSS), so the
+spacing of M8 straps across an abutment is 14.680 um centre to centre
+against 10.8 um inside a slice.
+
+1.4 Bump array
+--------------
+
+The static drop was analysed with a modelled bump array of 50 um pitch for
+each net (``signoff/fba_slice.bumps.toml``, made by
+``signoff/bump_sources.tcl``). VDD and VSS bumps alternate 25 um apart along
+three rows at y = 28.840, 78.840 and 128.840 um, 12 bumps for each net in a
+row, and each bump feeds the nearest M9 strap of its net. The pattern is
+centred on the core, because the chip's array was not known.
+
+The slice pitch of 157.680 um is not a multiple of 50 um, so a chip-wide
+array at a 50 um pitch lie 7.680 um lower in each slice than in the slice
+below it. A slice then gets three or four rows of each net, and the
+row nearest an edge can lie up to 50 um from it, against 28.840 um in the
+model. Along x, the bumps of a 50 um array can't all stand over a strap of
+their own net, because the straps of each net repeat every 10.8 um. The
+model feeds each bump into the nearest strap of its net, at most 5.4 um
+away, so the chip's path from a bump to its strap must be as short. All
+slices share the same x, so an alignment along x that suits one slice
+suits all 16. The drop figures of section 5 hold for the modelled
+array only, and the chip must rerun the analysis with its own bumps.
+
+2. Pins
+=======
+
+Signal pins stand on the west and east edges only. Stream and control pins
+are on M4 (0.240 x 0.024 um), scan pins on M6 (0.240 x 0.032 um), each on a
+track of its layer. The west edge carries, from north to south, the
+acknowledge stream, the upper half of the order stream, ``clk``, ``rst_n``
+and ``scan_en``, and the lower half of the order stream, with scan chains 0
+to 31 on M6 over the same span. The east edge carries the result stream,
+then the fill stream, with scan chains 32 to 63 on M6. The pin order of the
+routed database and its abstract is given in the following table, in which
+y is the pin's centre in um.
+
+.. include:: integration_pins.rst
+
+``make handoff`` generates this table from the database and the abstract,
+checks every pin's side, layer and place in the abstract against the
+database, and fails when the table differs from the committed one. The
+abstract lists the pins in the same order. Ports and their protocol are
+specified in the port interface, section 1.
+
+3. Timing
+=========
+
+3.1 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the slice's port
+registers, so the chip must time the spine registers against a clock that
+arrives with the insertion delay of section 3.2. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs are loaded with 10 fF. The budgets by
+mode are given in the following table. The external delay is the part of
+the period that the chip may use outside the slice, and the minimum
+external delay is 0 on every port.
+
+=========================================  =====  ======  ========  ========
+Ports                                      Mode   Period  External  Internal
+=========================================  =====  ======  ========  ========
+``ord_*``, ``ack_*``, ``rst_n``,           func   1.0 ns  400 ps    570 ps
+``scan_en``, scan chains 0 to 31
+``fill_*``, ``res_*``, scan chains 32      func   1.0 ns  450 ps    520 ps
+to 63
+All ports but ``clk``                      shift  5.0 ns  2,000 ps  2,970 ps
+=========================================  =====  ======  ========  ========
+
+The internal budget is the period less the external delay and the setup
+uncertainty of 30 ps. Hold uncertainty is 8 ps, and OCV is 5 % on cells and
+nets. Functional mode holds ``scan_en`` at 0 and shift mode at 1. The
+constraints of each mode are handed off as used for sign-off. They source
+the sign-off tool's ``at_mean_arrival`` procedure for the clock reference,
+which the chip's own constraints must replace with the insertion delay of
+section 3.2.
+
+3.2 Clock insertion delay
+-------------------------
+
+The clock enters at ``clk`` on the west edge (M4, y = 63.372 um) and runs on
+the slice's own trunk and tree (specification, section 7.4). The chip
+balances its spine registers against the figures of the sign-off run on
+route4, given in the following table. Latency is the mean arrival at the
+register clock pins, measured from ``clk``.
+
+=====================================  =========  =========  =========
+Figure (run route4, func mode)         SS         TT         FF
+=====================================  =========  =========  =========
+Mean register clock latency            550.96 ps  435.95 ps  368.60 ps
+Port register skew (limit 50 ps)       45.47 ps   38.35 ps   34.00 ps
+=====================================  =========  =========  =========
+
+The skew across all registers (``clock_skew_ns``) is 73.2 ps at SS, and the
+clock slew is at most 28.5 ps at TT. Shift mode has the same tree and the
+same figures.
+
+3.3 Timing models
+-----------------
+
+The Liberty models ``fba_slice_slow.lib`` (SS, with the slow Liberty views)
+and ``fba_slice_fast.lib`` (FF, with the fast views) model the functional
+mode. Each was written in a session of its own, with the sign-off
+parasitics of its corner and with the functional constraints less
+``set_driving_cell``, so that neither the other corner nor the port
+driver is counted into the arcs. Both are marked as estimates in their
+library ``comment``, because every SRAM arc rests on the typical-only
+fakeram views with a 10 % derate. The sign-off extraction uses one set of
+RC rules, so the SPEF of the three corners are equal and the models differ
+by cell delay alone.
+
+Every arc refers to the edge at ``clk``, so the slice's insertion delay
+stands in the arcs, as given in the following table for run route4.
+
+===================================  =====================  =====================
+Arc                                  Slow model (SS)        Fast model (FF)
+===================================  =====================  =====================
+Clock tree path, min to max          479.9 to 624.8 ps      321.2 to 422.7 ps
+Input setup                          -437.6 to -122.3 ps    -300.3 to -108.9 ps
+Input hold                           386.2 to 487.9 ps      276.0 to 330.4 ps
+===================================  =====================  =====================
+
+An input therefore must stay steady for 0.28 to 0.49 ns after the edge at
+``clk``, which a spine register clocked with the insertion delay of section
+3.2 provides. Some pins have no arc in functional mode: ``scan_en``, which
+the mode holds at 0, the 164 bits of ``ord_data`` that no packet kind reads,
+and the constant outputs ``ack_data[49:48]``, ``fill_data[15]`` and
+``fill_data[7]``.
+
+3.4 Reset
+---------
+
+``rst_n`` is synchronous to ``clk``, active low, and timed like a west
+input. The chip's reset controller must hold it low for at least 16
+consecutive rising edges of ``clk`` (port interface, section 2). The slice
+clears every flop through a two-stage register tree by edge 2 of the reset
+(specification, section 7.2), and the minimum covers the tree with margin.
+After ``rst_n`` is sampled high, the ladder sweep keeps ``ord_ready`` low,
+and it first rises 256 to 272 cycles later. The chip's reset net must meet
+the west input budget of section 3.1 at every slice.
+
+4. Scan
+=======
+
+Every flop is a scan flop. The slice has 64 chains, stitched by location,
+which hold 23,577 flops in run route4. The chains are given in the
+following table.
+
+======  ====  ===========================  ==================  ==========
+Chains  Edge  Ports                        Flops each          Layer
+======  ====  ===========================  ==================  ==========
+0-31    west  ``scan_in``, ``scan_out``    368 or 369          M6
+32-63   east  ``scan_in``, ``scan_out``    368 or 369          M6
+======  ====  ===========================  ==================  ==========
+
+In shift mode ``scan_en`` is held at 1 and ``clk`` runs at 200 MHz, so a
+chain of 369 flops loads in 1.845 us. Every stage inverts, because the
+ASAP7 scan flop has only an inverted output, so a chain of odd length
+delivers its data inverted at ``scan_out``. Each chain has a buffer at
+each of its ports. The chain description ``fba_slice_scan_chains.txt``
+lists each chain's ports, length and flops from the scan input to the scan
+output, traced from the routed database. The shift simulation through
+every chain passed on run route3 and was not run on route4.
+
+5. Power and IR drop
+====================
+
+The static drop of run route4 is given in the following table against the
+specification's limit of 3 % per rail, which is the chip's whole budget
+from the bumps to the cells. The drops of the chip's levels add, so the
+share left above the slice's M9 straps is the difference.
+
+=====  ==================  ================  =================
+Rail   Slice drop          Share of the 3 %  Left for the chip
+=====  ==================  ================  =================
+VDD    2.16 % (15.1 mV)    72 %              0.84 %
+VSS    2.01 % (14.1 mV)    67 %              0.99 %
+=====  ==================  ================  =================
+
+The worst drops lie at the instrument tables near the west end
+(``u_table_even`` and ``u_table_odd``). The analysis held the modelled bumps
+of section 1.4 at the ideal supply.
+
+The power on the sustained bench workload, in functional mode at TT, is
+125.8 mW in run route4. Of this, 89.0 mW comes from the Liberty views with
+the simulated activity (66.6 mW internal, 19.3 mW switching, 3.1 mW
+leakage), and 36.8 mW from the specification's full-load figures for the
+22 macros. The clock takes 30.2 mW of it. Glitch power is left out,
+because the activity comes from a simulation without cell delays.
+
+6. Hand-off views
+=================
+
+``make handoff`` writes every view into ``build/handoff`` from one routed
+database, named by ``HANDOFF_RESULTS`` (by default the ECO run's) and its
+sign-off parasitics, named by ``HANDOFF_PARASITICS``. The views are listed
+in the following table.
+
+==============================  ==================================================
+File                            Content
+==============================  ==================================================
+``fba_slice.gds``               Layout, merged with the kit's cells
+``fba_slice.lef``               Abstract: pins, M9 supply pins, obstructions
+``fba_slice.v``                 Scan-inserted netlist
+``fba_slice_scan_chains.txt``   Chain ports, lengths and flop order
+``fba_slice_slow.lib``          Timing model at SS, functional mode (estimate)
+``fba_slice_fast.lib``          Timing model at FF, functional mode (estimate)
+``fba_slice_SS.spef``           Sign-off parasitics, SS
+``fba_slice_TT.spef``           Sign-off parasitics, TT
+``fba_slice_FF.spef``           Sign-off parasitics, FF
+``fba_slice_func.sdc``          Functional mode constraints
+``fba_slice_shift.sdc``         Scan shift mode constraints
+``manifest.txt``                Source database, commits and SHA-256 of each view
+==============================  ==================================================
+
+Each view is then read back once: the abstract, the models, the netlist and
+the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
+abstract check on a copy with two pins swapped and one moved to the other
+edge, and passes only when the check fails there.
+
+The kit has no layout for the fakeram SRAMs, so their cells in the GDS are
+empty, as the flow allows. The chip must take them from the kit's
+abstracts. The abstract carries no antenna figures for its pins.
+
+7. Estimates
+============
+
+The following figures are estimates, for the reasons given.
+
+==================================  ==================================================
+Figure                              Reason
+==================================  ==================================================
+SRAM paths, timing models           Typical-only fakeram views with a 10 % derate
+Power on the workload               Typical-only views, macro full-load figures
+IR drop                             Macro full-load figures, modelled bump array
+==================================  ==================================================

@@ -38,6 +38,9 @@ detailed route, on two scan-enable pins under an M7 strap that had no
 access point (review row P5). The ECO database, and so a run of its own
 sign-off configuration (`signoff/fba_slice_eco.toml`), does not exist yet,
 and `make signoff`, which signs off the ECO database, fails at the ECO.
+The hand-off views were written from route4's database with `make handoff`
+and each was read back (`doc/integration.rst`, section 6). They are not
+committed, and the ECO database will replace route4's as their source.
 
 The targets of the specification are compared with measured results in the
 following table. The figures come from commit `104b97d` (RTL) with the flow
@@ -105,6 +108,9 @@ specification's section on known limitations.
   from.
 - `doc/design_review.rst`: the review findings, their fixes and the runs
   that cover them.
+- `doc/integration.rst`: integration notes for the chip: outline and
+  abutment, pin order, port budgets, clock insertion delay, reset, scan,
+  IR-drop share, power and the hand-off views, from run route4.
 - `runs/runs.rst`: the table of implementation runs, with a record of each
   run that decided something.
 
@@ -138,7 +144,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make final`             | fill, final timing report at both corners, GDS                |
 | `make final-reports`     | utilization, SLVT share and floorplan check on the routed database |
 | `make eco`               | setup and hold repair on the routed database                  |
-| `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC     |
+| `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, scan chains, SPEF, SDC and manifest in `build/handoff`, each read back |
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
 | `make bus-plan`          | bus plan table from the routed database                       |
@@ -159,7 +165,8 @@ and the CI flow step and early sign-off then passed. How long the whole CI
 takes with it is not yet measured.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
-`check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`) that
+`check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `bus-plan-bad`,
+`handoff-bad`) that
 runs it on a damaged input from `tests/cases/` and passes only when the
 check fails there.
 
