@@ -39,29 +39,19 @@ if {$scan_flops == 0 || $macros != 22} {
 # Parasitics, one corner at a time
 # ============================================================================
 
-# Loads on the net of a driver pin or port, pins and output ports. A port's
-# net carries the port's name.
+# Loads on the net of a driver pin or port, or -1 for a name not found.
+# Exact lookups, because pattern searches over the whole netlist made this
+# loop take minutes.
 proc loads {name} {
-  if {[string first / $name] >= 0} {
-    set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  } else {
-    set nets [get_nets -quiet $name]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return -1
   }
-  if {![llength $nets]} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
     return 0
   }
-  set count 0
-  foreach pin [get_pins -quiet -of_objects $nets] {
-    if {[get_property $pin direction] eq "input"} {
-      incr count
-    }
-  }
-  foreach port [get_ports -quiet -of_objects $nets] {
-    if {[get_property $port direction] eq "output"} {
-      incr count
-    }
-  }
-  return $count
+  return [llength [sta::net_load_pins $net]]
 }
 
 # A driver with no load has no wire to annotate (unread inputs, the tree's
@@ -80,10 +70,18 @@ foreach corner {SS TT FF} {
   }
   set listed [regexp -all -inline -line {^ (\S+)$} $text]
   set loaded 0
+  set lost 0
   foreach {- name} $listed {
-    if {[loads $name] > 0} {
+    set count [loads $name]
+    if {$count > 0} {
       incr loaded
+    } elseif {$count < 0} {
+      incr lost
     }
+  }
+  if {$lost} {
+    puts "handoff_readback: spef $corner $lost listed drivers not found in the netlist"
+    set failed 1
   }
   if {[llength $listed] / 2 != $unannotated + $partial} {
     puts "handoff_readback: spef $corner lists [expr {[llength $listed] / 2}] drivers, not [expr {$unannotated + $partial}]"
