@@ -299,6 +299,15 @@ the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
 abstract check on a copy with two pins swapped and one moved to the other
 edge, and passes only when the check fails there.
 
+On the views of run route4 every read-back passed. The abstract's 651
+signal pins (391 west, 260 east) matched the database in side, layer and
+place, and both models hold a port for each of them. The netlist linked
+with 185,673 instances, 23,577 scan flops and 22 macros. Each SPEF left
+2,484 drivers unannotated, all of them without a load: the 164 unread bits
+of ``ord_data``, 2,288 dummy loads of the clock tree and 32 unused SRAM
+output bits of the instrument tables. The GDS holds one top cell,
+``fba_slice``, with no empty cell but the three SRAM placeholders.
+
 The kit has no layout for the fakeram SRAMs, so their cells in the GDS are
 empty, as the flow allows. The chip must take them from the kit's
 abstracts. The abstract carries no antenna figures for its pins.
