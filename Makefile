@@ -94,23 +94,38 @@ $(REPORTS)/%_layout.png: $(RESULTS)/%.odb scripts/dump_placement.tcl scripts/lay
 ci:
 	bash .ci/steps.sh
 
-# The ECO database is the one handed off, so the whole sign-off run and the
-# project's own measurements are made on it. The base run's sign-off is kept
-# as a target of its own.
-signoff: measurements
-	$(SIGNOFF) run $(ECO_CONFIG)
+# The ECO database is the one handed off. Sign-off runs on it first, so that
+# the clock figures and the bus plan take its extraction of each corner and
+# the hand-off views its parasitics. The measurements and the views are made
+# whatever the verdict, and the target fails if anything failed. The base
+# run's sign-off is kept as a target of its own.
+SIGNOFF_PARASITICS = build/signoff/fba_slice_eco/parasitics
+ECO_MEASURES = SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb \
+  CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb \
+  CLOCK_SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
+  BUS_PLAN_DATABASE=$(ECO_RESULTS)/6_final.odb \
+  BUS_PLAN_SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef BUS_PLAN_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef
+
+signoff: eco
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) --record || status=$$?; \
+	$(MAKE) --no-print-directory measurements handoff $(ECO_MEASURES) || status=1; \
+	exit $$status
+
+release: eco
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) --release || status=$$?; \
+	$(MAKE) --no-print-directory measurements handoff $(ECO_MEASURES) || status=1; \
+	exit $$status
 
 signoff-base: final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/fba_slice_base
 
 measurements: eco
 	$(MAKE) --no-print-directory eco-reports reset-xcheck
-	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory clock-figures CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory bus-plan BUS_PLAN_DATABASE=$(ECO_RESULTS)/6_final.odb
-
-release: measurements
-	$(SIGNOFF) run $(ECO_CONFIG) --release
+	$(MAKE) --no-print-directory scan-shift $(ECO_MEASURES)
+	$(MAKE) --no-print-directory clock-figures $(ECO_MEASURES)
+	$(MAKE) --no-print-directory bus-plan $(ECO_MEASURES)
 
 clean:
 	rm -rf build/flow build/signoff
