@@ -155,10 +155,11 @@ effect of every packet accepted before it.
 - ENABLE with enable 1 enables the instrument and starts its batch timer with
   a newly drawn length. This also applies to a disabled instrument whose timer
   has expired and whose close has not been issued yet, so its open batch then
-  runs for the new length. Enabling an instrument that is already enabled
-  changes nothing. ENABLE with enable 0 disables the instrument at once, so later
-  orders are rejected. Its open batch still closes when its timer expires and
-  is published as usual, and the timer then stops.
+  runs for the new length (section 10 gives the exact outcome). Enabling an
+  instrument that is already enabled changes nothing. ENABLE with enable 0
+  disables the instrument at once, so later orders are rejected. Its open
+  batch still closes when its timer expires and is published as usual, and
+  the timer then stops.
 - RANGE sets the shortest and longest batch length. It applies from the next
   length that is drawn.
 - TIERS sets the three size-tier bounds. An order's size tier is the number
@@ -217,8 +218,9 @@ A configuration packet is rejected with BAD_CONFIG in the following cases.
   price is above 16,777,152 so that tick 63 would not fit in 24 bits.
 - REFERENCE: the tick field is above 63, or the instrument is written and the
   new reference with its band reaches beyond the ladder.
-- RANGE: the shortest length is below 16, or the longest is below the
-  shortest.
+- RANGE: the shortest length is below 321, or the longest is below the
+  shortest. The shortest length bounds how long closes can hold an order
+  (section 9).
 - TIERS: the bounds are not in order (bound 1 above bound 2, or bound 2 above
   bound 3).
 - SEED: the seed is 0.
@@ -317,10 +319,14 @@ gives that batch's number. Batch numbers count from 0 after reset and step by
 one at every close of the instrument.
 
 A close is held, and its timer stays expired with the batch open, while the
-instrument's previous batch has not been fully allocated, or while the queues
-behind the uncross have no room for another close. Back-pressure on the east
-ports therefore lengthens batches, and orders keep joining the open batch
-until the close is issued.
+queues behind the uncross have no room for another close: a result entry
+while earlier results wait at ``res_data``, and an outcome entry while 8
+closed batches wait for allocation. Back-pressure on the east ports
+therefore lengthens batches, and orders keep joining the open batch until
+the close is issued. A close is not held while the instrument's previous
+batch waits for allocation. Each closed batch keeps its own records in the
+ring (section 8), and batches are allocated in close order, so the fill
+records of one instrument's batches still leave in batch order.
 
 The stamp in the batch result is the value of the close time counter in the
 cycle in which the timer expired.
@@ -339,7 +345,7 @@ configured range, from the shortest to the longest length inclusive.
 ===========
 
 Each instrument keeps its accepted orders in a ring of 64 records that its
-closed batch and its open batch share. A record enters the ring when its
+closed batches that wait for allocation and its open batch share. A record enters the ring when its
 order is accepted. The records of a closed batch leave the ring when the
 batch's allocation ends. That happens after the batch's result has been
 formed and no later than the cycle in which its last fill record is taken at
@@ -358,14 +364,25 @@ the following are true in every cycle from the expiry to the result:
 - no other batch whose timer expired earlier, or in the same cycle, is still
   waiting for its close;
 - ``res_ready`` is high and no earlier result is waiting at ``res_data``;
-- fewer than 8 batches whose timers expired earlier are still unallocated;
-- the instrument's previous batch is allocated.
+- fewer than 8 batches whose timers expired earlier are still unallocated.
 
 Batches are allocated in close order. A batch with orders is allocated in the
 cycle in which its last fill record is taken. An empty batch is allocated once
 its result is published and every batch published before it is allocated.
 
 The bound includes the wait for a close that is already reading the ladder.
+The first condition is the requirement's own. The other two follow from the
+finite queues behind the uncross under east back-pressure that may last any
+number of cycles. An earlier batch of the same instrument that waits for
+allocation counts toward the 8 like any other.
+
+Closes never hold a packet for good. While ``ack_ready`` is high, an
+accepted order that waits only for closes issues within 320 cycles, and
+within 5n cycles when only n instruments have a running or expired timer.
+Every other packet waits for closes at most one cycle in four. A packet
+behind a waiting order moves on once the order has issued. The
+specification, section 2.8, derives these figures from the shortest batch
+length of section 4.2.
 
 With ``ack_ready`` and ``fill_ready`` high and the batch length range at its
 reset value, the slice accepts one order every two cycles sustained while
@@ -395,8 +412,38 @@ A close and a close still reading the ladder      The later close waits until th
                                                   the ladder. Its result counts its latency from its expiry.
 A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.
 An order for an instrument just disabled          Rejected with DISABLED if the ENABLE packet came first.
-An update and a pending clear on one ladder word  The update starts from zero, and its write-back cancels the
-                                                  clear.
+An update and a ladder word of a closed batch     The update starts from zero, so no quantity of a closed
+                                                  batch reaches a later result.
 An append and an allocation read on one log word  The read returns the word with every append issued before
                                                   it.
+A close and the allocation of the instrument's    The close does not wait. Its result may leave before the
+previous batch                                    previous batch's last fill record. The fill records of the
+                                                  two batches leave in batch order.
+ENABLE with enable 1 and the close of the same    The sequencer orders them, and they never apply in one
+disabled instrument after its timer expired       cycle, because a close that can issue takes the cycle
+                                                  first. Let S be the cycle in which the ENABLE applies. A
+                                                  close issued before S closes the batch, whose result
+                                                  carries the stamp of that expiry. The
+                                                  timer stopped at that close, and the ENABLE starts it, so
+                                                  the next batch closes L cycles after S. Otherwise the
+                                                  close never issues and no result is published for that
+                                                  expiry. The open batch keeps its number, takes the orders
+                                                  accepted after S and closes L cycles after S. The ENABLE
+                                                  is accepted in both cases.
+ENABLE with enable 0 and the close of the same    A close issued before the ENABLE applies restarts the
+instrument                                        timer. The next batch takes orders until the ENABLE
+                                                  applies, closes when that timer expires, and its close
+                                                  stops the timer. A close issued after the ENABLE applies
+                                                  is the last, and the timer stops at its issue.
 ================================================  ==============================================================
+
+The ENABLE rows can be checked cycle by cycle from the ports. A packet taken
+at ``ord_data`` in cycle A, with no packet ahead of it in the slice, applies
+in S = A+3, or in A+4 if a close issues in A+1, A+2 or A+3. Its acknowledge
+is at ``ack_data`` from S+2 when no earlier acknowledge waits. When no order
+issued in the two cycles before, a close with no other close waiting
+issues in the first cycle from its expiry that is at least four cycles
+after the previous close issue and in which it holds a result credit. A
+result credit comes back two cycles after ``res_ready`` takes a result, and
+the five credits are all free when no result is in the slice. The result is
+at ``res_data`` 17 cycles after the issue when no earlier result waits.

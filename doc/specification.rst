@@ -59,7 +59,11 @@ Outcome queue           8       ``OUTCOME_DEPTH``
 Credit counters         4 bit   ``CREDIT_BITS``, counts up to 15
 Fill queue              4       Plus the fill port register
 Append queue            4       Per order log
-Pending clears          8       Per ladder bank, one per instrument
+Stale flags             64      Per ladder bank, one per instrument
+Zero-write entries      2       Per ladder bank
+Closed-batch list       8       ``OUTCOME_DEPTH``, one per batch between its
+                                close and the end of its allocation
+Shortest batch          321     ``MIN_BATCH_LENGTH``, cycles (section 2.8)
 Cache entries           2       Per ladder bank
 Quantity                16 bit  Order field of the port interface, section 3.2
 Aggregate quantity      24 bit  Ladder word field, 255 orders of 65,535 fit
@@ -90,12 +94,13 @@ Unit               Instances  Function
 ingress_parser     1          West skid buffer, sequencer P0 to P2, instrument
                               flops, global configuration, credits, ack FIFO,
                               instrument table control, ladder sweep counter,
-                              copy of the bank cache tags, request registers
+                              copy of the bank cache tags, request registers,
+                              closed-batch list
 batch_timer        1          64 expiry times on a shared time counter,
                               length generator, close queue
 sram_32x46         2          Instrument tables, even and odd instruments
-ladder_bank        16         Ladder bank with write-back cache, pending clears
-                              and output register
+ladder_bank        16         Ladder bank with write-back cache, stale flags,
+                              zero writes and output register
 uncross_engine     1          Gather station, running sums, supply and demand
                               per tick, clearing tick, run bounds, result and
                               outcome records
@@ -149,9 +154,9 @@ The sequencer follows these rules.
   so it is the second close to pass that order. A late close that would be
   the third waits until the order has issued, as long as the order waits for
   nothing but its bank. A close that is not late always holds P2 and never
-  waits for the turn. The turn ends the starvation in
-  which late closes four cycles apart keep every bank busy with reads. It
-  does not help when on-time closes come four cycles apart (section 11).
+  waits for the turn. The turn lets an order pass a run of late closes
+  after two of them. A run of on-time closes is bounded by the shortest
+  batch length instead (section 2.8).
 - In the cycle in which a close issues, P2 issues nothing and P0 takes no
   packet, because the close uses the slot, the table port and the timer's
   single length draw.
@@ -167,12 +172,14 @@ in cycle T when all of the following hold:
    close issued in T-4 or earlier;
 2. no update miss issued in T-2 or T-1, so that every miss has reached its
    add when the close arrives at the banks (``banks_settled``, section 2.4);
-3. every bank has a free pending-clear entry, as shown by ``clear_room``
-   (section 3.3);
-4. a result credit and an outcome credit are free (section 2.5);
-5. the instrument's previous batch is allocated. The timer does not present
-   the head until it is, and every close behind the head waits with it;
-6. a late close does not wait for the order turn of section 2.2.
+3. a result credit and an outcome credit are free (section 2.5);
+4. a late close does not wait for the order turn of section 2.2.
+
+A close does not wait for the banks to clear the ladder, because a close
+only sets the stale flag of its instrument in each bank (section 3.3). Nor
+does it wait for its instrument's previous batch. That batch keeps its own
+outcome entry and ring range, and allocation stays in close order
+(section 2.6).
 
 Every term of the issue decision is a register of the sequencer or of the
 timer, so the decision is a few gates on flags and no signal from the banks
@@ -182,12 +189,6 @@ from the issue history of the three cycles before T, and the second one
 from the misses of the two cycles before T. The credit flags are registered
 from the next values of the credit counters, so a credit returned in one
 cycle can be used in the next.
-
-``clear_room`` is the AND of every bank's registered free-entry flag over
-one half of the ladder, registered again near the bank columns, so the
-sequencer sees each bank's pending-clear store two cycles late. Only a close
-takes an entry, and closes issue at least four cycles apart, so the flag
-that a close sees already counts the entry that the previous close took.
 
 The timer marks a request as late (``close_req_late``) when the close
 expired before the previous close issued, so that an earlier close was
@@ -206,12 +207,32 @@ never taken as late.
 
 On issue the sequencer returns ``close_grant`` to the timer and loads the
 close register, which drives ``close_valid`` and ``close_instrument`` to the
-banks and the close descriptor to the uncross engine in T+1. The descriptor
-holds the instrument, the lit reference from the flops, the total buy
-quantity (read out and cleared), the stamp, the batch number, and the ring
-head and tail. The base price follows in T+2 from the instrument table. The
-batch number then steps by one and the instrument is marked as not
-allocated.
+banks and the first part of the close descriptor to the uncross engine in
+T+1. That part holds the instrument, the total buy quantity (read out and
+cleared), the stamp and the batch number, and the batch number then steps
+by one. The rest of the descriptor is read in T+1 from the registered
+``close_instrument`` and reaches the uncross engine in T+2, with the base
+price from the instrument table. It holds the lit reference from the flops,
+the batch's first record ``close_start`` and its end ``close_tail``, as
+given in the following table.
+
+===============  =====  ======================================================
+Field            Width  Value read in T+1
+===============  =====  ======================================================
+close_reference  6      ``reference[close_instrument]``
+close_start      7      ``end`` of the youngest closed-batch list entry of the
+                        instrument, else ``head[close_instrument]``
+close_tail       7      ``tail[close_instrument]``
+===============  =====  ======================================================
+
+No order, REFERENCE packet or close changes these registers of the closing
+instrument in T, so their values in T+1 are those of cycle T. Reading them
+one cycle late takes 20 of the 58 bits of 64-way multiplexing off
+``close_req_instrument``, among them the endpoint of the slowest setup path
+of run route4 (``close_req_instrument`` to ``close_tail``). The total buy
+quantity and the batch number stay in T, because the sequencer clears and
+steps them in the issue cycle. Their multiplexers are as deep as the one
+for the tail, so the issue path loses load but not depth.
 
 2.4 Batch membership and the order of updates and closes
 --------------------------------------------------------
@@ -302,18 +323,55 @@ reference           6      32            Lit reference tick
 batch               16     0             Number of the open batch
 head                7      0             First live record of the ring
 tail                7      0             Next free record of the ring
-allocated           1      1             Previous batch fully allocated
 total_buy           22     0             Bid quantity of the open batch
 ==================  =====  ============  ======================================
 
-The 64 instruments take 3,904 flops. The lit reference is kept here and not
+The 64 instruments take 3,840 flops. The lit reference is kept here and not
 in the instrument table, so a REFERENCE packet is accepted at any time and
-applies at P2. The close samples the reference in its own cycle T, which is
-the reference in force at the close.
+applies at P2. The close reads the reference in T+1, and because no
+REFERENCE packet applies in T, this is the reference in force in the issue
+cycle.
 
-The ring's live count is ``tail - head`` in 7 bits. The ring is full at 64.
-On ``alloc_done`` the sequencer sets ``head`` to the batch's end and marks
-the instrument allocated again.
+An instrument can have several closed batches that wait for allocation
+besides its open batch, so the ring holds ``[head, tail)`` as a sequence of
+batch ranges. The ring's live count is ``tail - head`` in 7 bits and counts
+the records of every one of them, so RING_FULL and BUSY (port interface,
+section 4.1) cover the closed batches too. The ring is full at 64. The
+first record of the open batch is the end of the instrument's youngest
+closed batch that is not yet allocated, or ``head`` if there is none.
+
+The sequencer finds that record in a closed-batch list, which holds one
+entry for every batch from its close to the end of its allocation, in close
+order. Its registers are given in the following table.
+
+==================  =====  ============  ======================================
+Register            Width  Reset value   Use
+==================  =====  ============  ======================================
+closed_instrument   6 x 8  -             Instrument of the entry
+closed_end          7 x 8  -             Ring end of the batch (its tail)
+closed_write        3      0             Next entry to fill
+closed_read         3      0             Oldest entry, the batch that
+                                         allocation works on
+closed_count        4      0             Live entries, 0 to 8
+==================  =====  ============  ======================================
+
+The list takes 114 flops. An entry is filled in T+1 of every close, with
+``close_instrument`` and the tail read in that cycle, and the oldest entry
+is freed in the cycle of ``alloc_done``, when the sequencer also sets
+``head[alloc_instrument]`` to ``alloc_end``. Allocation finishes batches in
+close order, so ``alloc_instrument`` and ``alloc_end`` always equal the
+oldest entry, which an assertion checks. The list never overflows, because
+a close holds an outcome credit from T until ``outcome_pop``, which comes
+in the same cycle as ``alloc_done``, and there are eight credits.
+
+In T+1 the list is searched for ``close_instrument`` over the entries that
+were live at the start of T+1. The youngest match, counted back from
+``closed_write``, gives ``close_start``. Without a match ``close_start`` is
+``head[close_instrument]`` read in T+1, which already includes an
+``alloc_done`` of cycle T. An ``alloc_done`` in T+1 frees its entry only at
+the end of T+1, so the search still finds it, and its end equals the head
+that the same cycle writes. The entry of the close itself is filled at the
+end of T+1 and is not searched.
 
 2.7 Batch timer
 ---------------
@@ -349,19 +407,40 @@ The match is taken three cycles before the expiry, one cycle to register
 the match, one to load the head and one to register the request. The
 request therefore rises in the expiry cycle itself, and a close that finds
 the sequencer free issues in that cycle, so a batch lasts exactly its drawn
-length. A head whose previous batch is not allocated is not presented,
-and every close behind it waits. The timer takes ``close_grant`` one cycle
+length. The timer presents the head whatever the state of the instrument's
+earlier batches (section 2.3). The timer takes ``close_grant`` one cycle
 after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
 because closes are at least four cycles apart. At the grant the timer
 reloads with a new length if the instrument is enabled, and stops otherwise.
 
-An ENABLE that restarts an expired timer (port interface, section 3.3)
-clears the instrument's queued flag and leaves its queue entry stale. The
-head drops a stale entry one cycle after loading it, and the request of a
-head whose instrument restarts is withdrawn from the cycle after the
-restart.
+An accepted ENABLE with enable 1 starts the timer only of an instrument that
+is disabled, and it starts it in the cycle S in which it applies at P2
+(``timer_start``). The close issue takes the slot ahead of P2, so a close
+and an ENABLE never apply in one cycle, and an ENABLE never delays a close.
+Where the ENABLE meets the instrument's close, the outcome depends only on
+whether the close issued before S:
+
+- Close issued in T < S. The batch closed in T. The instrument was
+  disabled at the grant, so the timer stopped there without a draw. The
+  ENABLE finds a stopped timer and starts it, so the next batch runs for
+  the length drawn in S and expires in S + L.
+- No close issued before S. The timer restarts, the pending expiry is
+  cancelled and no close issues for it, and the open batch stays open and
+  expires in S + L. This holds in every state of the expiry: timer still
+  running, match taken in S-3 to S-1, expired and waiting, queued, at the
+  head, or presented with ``close_req`` high and held by a condition of
+  section 2.3.
+
+The timer implements the second case as follows. In S the start clears
+``running`` and ``waiting`` and keeps a match of S out of ``expired``, in
+S+1 it clears ``queued``, so the queue entry goes stale, and
+``head_request`` is low in S, so ``close_req`` is low from S+1 and the head
+drops the stale entry. An ENABLE with enable 0 only clears ``enabled``. A
+close granted before it therefore reloads the timer, and the next batch
+closes once more and stops its timer at that grant. A close granted after
+it stops the timer at once.
 
 Lengths come from a 32-bit Galois LFSR with taps ``0x80200003``. The register
 shifts right and is XORed with the taps when bit 0 was 1. A draw uses the
@@ -372,6 +451,56 @@ register's current value and advances it once::
 At most one length is drawn per cycle, because ENABLE and a close both use
 the sequencer slot. The draw passes four register stages (operands, partial
 products, scaled offset, expiry time).
+
+2.8 Forward progress of orders
+------------------------------
+
+A configuration packet or a rejected packet at P2 waits only for ack room
+and for a cycle without a close issue, and closes issue at least four
+cycles apart. An accepted order also needs its bank open, and a bank is
+closed to orders in the four cycles after every close issue (section 2.4).
+A close that can issue takes the slot ahead of P2, and any other close that
+waits holds P2 only while it waits for the banks. An accepted order that
+holds its log credit and ack room therefore issues in the first cycle X in
+which no close issues and none issued in X-4 to X-1.
+
+Closes whose issues follow each other by at most five cycles form a run,
+and the order issues five cycles after the last close of the run in
+progress. Two closes of one instrument in a run are at least one batch
+length apart, because the timer restarts at the issue of a close, and no
+ENABLE or RANGE packet applies while the order holds P2. A run of 65
+closes lasts at most ``5 x 64 = 320`` cycles and must contain two closes of
+one instrument, so a shortest batch length of ``MIN_BATCH_LENGTH = 321``
+cycles limits every run to 64 closes, or to n closes when only n
+instruments have a running or expired timer.
+
+Let A be the first cycle in which the order at P2 holds its log credit and
+ack room and no earlier miss still holds its bank. Nothing but the order
+can issue to a bank or a log while it waits, so these stay true. The
+closes that keep it waiting issue from A-4 on, the first no later than A
+and each at most five cycles after the one before. The order
+therefore issues by ``A + 5 x 64 = A + 320``, or by A + 5n with n
+instruments timed. The bound holds for on-time and late closes alike and
+moves no close's issue, so every close keeps the latency of section 5.1.
+The order turn of section 2.2 shortens the wait behind late closes and is
+kept. Each configuration packet behind the order then applies within
+three cycles of the packet ahead of it, plus one cycle for each close
+issued meanwhile.
+
+The bound rests on the shortest length because no rule can let the order
+issue ahead of a close that is ready without breaking the latency bound.
+After a close issued in I, an order can issue in I+5 at the earliest. If
+it misses, condition 2 of section 2.3 keeps the next close out until I+8,
+and a hit still takes the slot in I+5. Seven instruments at a batch length
+of 25 cycles close four cycles apart for good, each expiring one cycle
+after the previous issue and issuing three cycles after its expiry, with
+its result 20 cycles after expiry and no other close waiting. An order
+that went first would delay such a close to I+8 (24 cycles) after a miss or
+to I+6 (22 cycles) after a hit.
+
+The RANGE check rejects a shortest length below 321 with BAD_CONFIG (port
+interface, section 4.2). The reset range of 1,024 to 4,095 cycles is above
+it.
 
 3. Memories
 ===========
@@ -439,8 +568,8 @@ base       [23:0]       Base price
 3.3 Ladder bank
 ---------------
 
-Each bank keeps a two-entry write-back cache of ladder words, a store of eight
-pending clears ``{instrument, mask[3:0]}`` and an output register. An update
+Each bank keeps a two-entry write-back cache of ladder words, one stale flag
+per instrument, two zero-write entries and an output register. An update
 that hits a cached word is registered with its entry, side and quantity, and
 is added into the entry in the following cycle. The add therefore sees only
 registers, and the update port bus stays off its carry path. A bank takes
@@ -454,7 +583,7 @@ cycles.
 Cycle  Miss state
 =====  ==============================================================
 t      Update taken, address compare misses both entries
-t+1    SRAM read of the word, skipped when the word's clear is pending
+t+1    SRAM read of the word, skipped when the instrument was stale in t
 t+2    Write-back of the victim, fill of the entry with the word read
        (or with zero)
 t+3    Add of the update into the entry
@@ -465,48 +594,90 @@ entry is dirty, because each fill is followed by its add, so a miss into a
 full cache always writes back. A miss therefore uses the SRAM for one or two
 cycles, and the bank takes the next update in t+4 at the earliest.
 
+A close does not clear the ladder words of its instrument. It sets the
+instrument's stale flag instead, and a stale instrument's words read as
+zero until the bank has made its SRAM words valid again. The bank does
+that when the next batch first touches the instrument, with zero writes
+that fit in the free SRAM cycles of that update's own miss. The registers
+for this are given in the following table.
+
+===============  =====  ===========  ==========================================
+Register         Width  Reset value  Use
+===============  =====  ===========  ==========================================
+stale            64     0            Instrument's SRAM words are not valid and
+                                     read as zero
+zero_instrument  6 x 2  -            Instrument of a zero-write entry
+zero_mask        4 x 2  0            Words of that instrument still to be
+                                     zeroed, an entry is live while nonzero
+zero_oldest      1      0            Entry whose words are written first
+read_stale       1      -            Stale flag of the closing instrument in C
+miss_zero        1      -            Stale flag of the missing word's
+                                     instrument in t
+===============  =====  ===========  ==========================================
+
 Every read sees the newest value of a word, in this order of precedence:
 
 1. a cached word on an address match;
-2. zero, if the word's clear is pending;
+2. zero, if its instrument is stale;
 3. the SRAM.
 
-A close that arrives in cycle C (T+1 for a close issued in T) reads group g
-in cycle C+1+g. It takes a cached copy and invalidates the entry without a
-write-back. It then sets the pending clear of all four groups of the
-instrument. A bank holds at most one entry per instrument, and a close of an
-instrument that still has an entry merges into it and sets its mask again.
-The close reads use the mask that the entry held before the merge. A close
-read that returns an all-zero word from the SRAM drops that group's clear in
-the next cycle, because the zero write would change nothing, so the entries
-of a sparse book are free as soon as the reads end. SRAM cycles that no
-sweep, close read, miss read or write-back uses write zero for one waiting
-entry, lowest group first, one word per cycle, and an entry is free when its
-mask is empty. A close needs a free entry in every bank even when it would
-merge.
+The flags change as follows.
 
-The store keeps no age matrix. A rotating pointer marks the entry after the
-newest allocation, and both the next free entry and the next entry to drain
-are found in ring order from it. The oldest clear therefore drains first,
-except where a merge or a cancelled clear has bent the order.
+- A close that arrives in cycle C (T+1 for a close issued in T) loads
+  ``read_stale`` with the instrument's flag in C, sets the flag and clears
+  the zero-write entry of the instrument, if there is one. It reads group g
+  in cycle C+1+g, from a cached copy, which it takes and invalidates
+  without a write-back, else as zero if ``read_stale`` is set, else from
+  the SRAM. A stale read uses no SRAM cycle.
+- An update that misses loads ``miss_zero`` with its instrument's flag in
+  its first cycle t and fills its entry with zero if it is set. If the
+  instrument is stale and has no zero-write entry, the update allocates one
+  with the other three words of the instrument in ``zero_mask``. If it
+  already has one, the update takes its own word out of the mask, because
+  that word is now in the cache.
+- Each SRAM cycle that no sweep, close read, miss read or write-back uses
+  writes zero to one word of the oldest live entry, lowest word first. When
+  an entry's mask becomes empty, by a zero write or by a miss, the entry is
+  freed and the instrument's stale flag is cleared in the same cycle. A
+  close in the same cycle sets the flag, and the set wins.
 
-A write-back of a word whose clear is pending cancels that clear in the same
-cycle, because the SRAM then holds the word's newest value. A word that enters
-the cache from a pending clear starts from zero, and its clear is cancelled
-when it is written back. Without this rule a delayed zero write would erase
-quantity of the next batch.
+While an instrument is stale, every one of its words that is not cached
+reads as zero, whether or not its zero write has been done. Once the flag
+is clear, every uncached word of the instrument holds its value in the
+SRAM. A cached word is never read from the SRAM, so a word that entered
+the cache from zero needs no zero write.
+
+The zero writes always finish in time. A write-back must not write a word
+of a stale instrument, because a later read would then take the zero of
+the flag over the new value. Every write-back falls in the third cycle
+(t+2) of a miss, and the first cycle t of that miss, like every cycle in
+which an update is taken, uses no SRAM and can write zero. A miss of a
+stale instrument leaves t+1 free (its read is
+skipped) and t+3 free (the add), so it writes at least two of its at most
+three words there. A close can arrive in t+3 at the earliest and read in
+t+4 to t+7, and the next update is then taken in t+8 at the earliest. At
+most one word is therefore left over when the next update is taken, and
+that cycle writes it, before the next write-back. Two entries suffice,
+because a miss can allocate an entry in the cycle in which the left-over
+word of the other entry is written. Two assertions check this: no
+write-back to a stale instrument, and no allocation without a free entry.
+
+A stale flag costs no cycle of a close, so a close never waits for the
+banks to clear the ladder. Closes of any number of instruments, any number
+of cycles apart, find their banks ready. A close of an instrument whose
+flag is still set from its previous close reads four zeros without the
+SRAM.
 
 The bank sends no ready flag for updates or closes, because the sequencer
 models its busy cycles (section 2.4). Assertions in the bank check that an
 update arrives only when no miss is in progress and no close reads, and that
-a close arrives only when no miss still uses the SRAM or fills the cache, no
-read goes on beyond that cycle and an entry is free. The registered outputs
-of the bank are given in the following table.
+a close arrives only when no miss still uses the SRAM or fills the cache and
+no read goes on beyond that cycle. The registered outputs of the bank are
+given in the following table.
 
 ================  ========================================================
 Signal            High when
 ================  ========================================================
-``clear_room``    A pending-clear entry is free
 ``rd_valid``      Group g word in the output register, cycle C+3+g
 ================  ========================================================
 
@@ -728,9 +899,9 @@ The three-cycle wait covers the following cases.
   expired before the previous close issued, so the first condition of the
   port interface, section 9, excludes it from the bound.
 
-With the default batch range, the previous batch of an instrument closed at
-least 1,024 cycles earlier and has been allocated unless ``fill_ready`` was
-held low.
+A close waits neither for the banks to clear the ladder nor for its
+instrument's previous batch to be allocated (section 2.3), so no other wait
+enters the budget.
 
 5.3 Measured latency
 --------------------
@@ -746,28 +917,11 @@ close expires from one cycle before to four cycles after the second close
 issues, held every counted result within 21 cycles. In its phase with a stale
 queue entry ahead of the close, 12 counted closes gave at most 21 cycles,
 and in its phase of eight closes four cycles apart the ninth close gave 21.
-Section 11 gives the cases that can still exceed the bound, two of which
-the clear_store and held_close runs drive.
 
-5.4 Deviation from the requirement
-----------------------------------
-
-The latency requirement of the slice bounds the result at 21 cycles whenever
-no other close is waiting. The port interface, section 9, states the bound
-under four conditions, and its third and fourth conditions narrow the
-requirement. This narrowing is a deviation from the requirement.
-
-For example, an instrument closes a batch of 20 orders while ``fill_ready``
-is held low for 60 cycles, and no other instrument is enabled. Its next
-batch expires 16 cycles later with no other close waiting, but the close is
-not presented until the previous batch is allocated (section 2.3), so the
-result comes more than 60 cycles after the expiry. The third condition
-follows from finite queues behind the uncross under unbounded east
-back-pressure. The fourth is not forced by the storage, because outcomes are
-allocated in close order and a second closed batch of one instrument would
-need only its own outcome entry and ring range. Letting a close issue while
-its instrument's previous batch waits for allocation would remove the
-fourth condition. The held_close run drives this example (section 11).
+These figures were measured on the frozen RTL (commit ``104b97d``), before
+the changes of sections 2.3, 2.6, 2.8 and 3.3. Several of those runs drive
+batch lengths below the shortest length that RANGE now accepts, and none of
+them has been run on the changed design.
 
 6. Throughput
 =============
@@ -786,19 +940,34 @@ Event                                   Slots  Bank port  Bank SRAM  Log cycles
 Order, ladder hit                       1      1          0
 Order, ladder miss, free entry          1      4          0 or 1
 Order, ladder miss, full cache          1      4          1 or 2
+Order, first miss of a stale            1      4          3 or 4
+instrument
 Order, append                                                        1 to 3
 Rejected packet                         1
 Configuration packet                    3
-Close                                   5      4          4 + 4
+Close                                   5      4          0 to 4
 Allocation of a batch of w words                                     2 x ceil(w/4)
 ======================================  =====  =========  =========  =============
 
 A close takes the slot in T and blocks orders in T+1 to T+4 (section 2.4).
-In every bank it reads four words and later writes four zeros in idle SRAM
-cycles, so each close costs every bank up to eight SRAM cycles, of which
-only the four reads hold the update port. A read that finds a zero word
-drops that word's zero write (section 3.3). A miss whose word has a pending clear skips
-its read. Allocation reads go to every log, ahead of appends.
+In every bank it reads at most four words, none of them for a stale
+instrument, and it writes nothing, so it costs every bank at most four SRAM
+cycles, all inside the four port cycles that it holds. Under the earlier
+pending-clear store a close cost up to eight SRAM cycles, four of them
+zero writes after the port cycles. The zero writes now fall to the first
+miss of the instrument's next batch in each bank. That miss skips its read
+and writes three zeros, two in its own free SRAM cycles and at most one in
+the cycle that takes the next update, so its port cost stays at four
+cycles. Allocation reads go to every log, ahead of appends.
+
+No slot or port cost changes, so the derivations of the rest of this
+section stand. The changes remove two close waits (for a free
+pending-clear entry and for an unallocated previous batch), and they leave
+each bank's SRAM more free cycles. The shortest batch length of 321
+cycles limits the close rate to 64 closes in 321 cycles. When every
+instrument draws that length, the closes take 320 of every 321 slots, so
+the sustained rate is stated only for the ranges of section 6.2, and
+section 2.8 bounds the wait of an order in every case.
 
 6.2 Sustained rate
 ------------------
@@ -845,7 +1014,11 @@ rate_mix  Instruments 0 to 15 at ticks            1,024 to 1,088  64       187  
 The workload figure is ``sustained_orders_per_kcycle``. The first two
 rate_mix rows run with three instruments enabled on 32-cycle batches, a
 close about every 11 cycles. The last four run with a close about every 16
-cycles, near the fastest close rate that the reset range allows.
+cycles, near the fastest close rate that the reset range allows. The table
+was measured on the frozen RTL. A batch length of 32 cycles is below the
+shortest length that RANGE accepts since section 2.8, so the first two
+mixes must be driven at 321 cycles or more on the changed design, with a
+close about every 107 cycles.
 
 One order every two cycles is therefore sustained by the workload mix at the
 reset batch range and by one instrument alternating between two ticks of one
@@ -955,7 +1128,8 @@ State                      After reset
 =========================  ===================================================
 Pipelines, queues, FIFOs   Empty, all credits free
 Instrument flops           Values of section 2.6
-Ladder banks               Caches and pending clears empty, words swept to zero
+Ladder banks               Caches, stale flags and zero writes empty, words
+                           swept to zero
 Order logs                 Contents kept, unread because every ring is empty
 Instrument tables          Contents kept, every instrument unwritten
 Timers and generator       Stopped, seed ``0xACE12468``, close counter 0
@@ -1020,6 +1194,28 @@ pointer in place of an age matrix and 7-bit order counts in the uncross
 engine. Taking the order counts out of the uncross pipeline (section 4.1)
 then saved about 1,250 flops, which paid for the request registers, the
 copy of the bank tags and the stage for supply and demand per tick.
+
+The stale flags and the closed-batch list (sections 3.3 and 2.6) change the
+count as given in the following table. The figures are counted from the
+register tables of this document and have not been synthesized.
+
+==========================================================  ===========
+Change                                                      Flops
+==========================================================  ===========
+Pending-clear store, pointer, entry indices, room flag      -94 x 16
+and read mask, per bank
+Stale flags, zero-write entries and ``read_stale``, per     +86 x 16
+bank
+Room flags of the two ladder halves at the top              -2
+Instrument ``allocated`` flags                              -64
+Closed-batch list                                           +114
+Total                                                       -80
+==========================================================  ===========
+
+The RTL then holds about 23,811 flops, at most 373 per chain. One stale
+flag per ladder word, 256 per bank, would have added 2,656 flops and passed
+the 25,600 that the 64 chains hold, which is why the flag is kept per
+instrument and the zero writes remain.
 
 9. Floorplan
 ============
@@ -1220,7 +1416,9 @@ the banks, logs and tables          for the log queues (section 2.4), so no flag
 Issue decision to the far banks     Updates, appends and closes leave from the
 and logs                            update, append and close registers
 Pending-clear room of 16 banks      One registered AND per half of the ladder,
-into the close issue                placed near its bank columns (section 2.3)
+into the close issue                placed near its bank columns. The stale
+                                    flags (section 3.3) later removed the
+                                    room flag and this path
 Timer to uncross, through the       The descriptor is loaded into the close
 descriptor multiplexers             register at the sequencer
 Uncross per-tick stage              Supply and demand per tick get a stage of
@@ -1324,61 +1522,20 @@ The routed run records the SLVT share.
 11. Known limitations
 =====================
 
-The design as built misses the plan in the cases below. The testbench runs
-held_close, clear_store and starved_order drive the first three and fail.
-They stay out of the sign-off runs as listed misses, and ``make
-bench-misses`` runs them.
+The design misses the plan, or narrows what the requirements allow, in the
+cases below.
 
-- **Latency conditions.** The third and fourth conditions of the port
-  interface, section 9, narrow the latency requirement, whose only
-  condition is that no other close is waiting. Section 5.4 records this as
-  a deviation. The held_close run drives the example of section 5.4, with
-  ``fill_ready`` low until 60 cycles after the expiry, and the result came
-  99 cycles after the expiry.
-- **Pending clears after a run of closes.** Closes issued four cycles apart
-  leave a bank no idle SRAM cycle, so closes of eight different instruments
-  that each leave a nonzero word in one bank fill its eight pending-clear
-  entries. A ninth close that expires four cycles after the eighth issued
-  waits for the eighth close's reads, for the four zero writes of the
-  oldest entry and for the two cycles in which ``clear_room`` reaches the
-  sequencer. It issues seven cycles after its expiry, and its result
-  arrives 24 cycles after expiry with every condition of the port
-  interface, section 9, met. A repeat close of one of the eight waits in
-  the same way, because a close needs a free entry even when it would merge
-  (section 3.3). A word that a close reads as zero needs no entry, so a
-  sparse book rarely fills the store. One pending bit per ladder word (256
-  per bank) would remove the case. At the reset range, eight closes four
-  cycles apart can occur by chance among 64 instruments. The clear_store
-  run drives the case with four nonzero words per instrument in ladder bank
-  12, for a ninth instrument and for a repeat close, and both results came
-  24 cycles after expiry. With one nonzero word per instrument the oldest
-  entry needs a single zero write, and the close_pairs run gave 21 cycles
-  for both. The tied_book run drives bursts of eight closes four cycles
-  apart, the first followed by two more, on books within three ticks of the
-  reference, and all of those closes met the bound.
-- **Order starved by on-time closes.** On-time closes four cycles apart
-  keep every bank closed to orders, and a close that is not late holds P2
-  and does not give way to the order turn (section 2.2). Seven instruments
-  at a batch length of 28 cycles, each close merging into its own
-  pending-clear entry, keep this up for good, so the order at P2 never
-  issues and the packets behind it, a RANGE or ENABLE meant to end the
-  pattern included, wait until a reset. A bound on how long the P2 order
-  can wait was tried and taken out, because it made a close in the rate_mix
-  run miss the latency bound, with its result 122 cycles after expiry. Late
-  closes four cycles apart no longer starve P2, because the third close to
-  pass a waiting order waits for the order turn. The close_order run drives
-  such a run of late closes. The starved_order run drives the pattern of
-  on-time closes and offers an order with a RANGE and an ENABLE behind it.
-  Under the order turn an order waits for at most two closes, about 12
-  cycles at one close every four, so the run allows one round of the
-  pattern (28 cycles) for the order and a second for the packets behind it,
-  56 cycles from the offer. None of the three was acknowledged within 600
-  cycles.
+- **Shortest batch length.** RANGE rejects a shortest length below 321
+  cycles (section 2.8), a limit that the requirements do not set. It is
+  the price of a bound on the wait of an order behind closes, which can
+  still reach 320 cycles when all 64 instruments close four to five cycles
+  apart.
 - **Late mark on 7-bit times.** A late close that expired 111 cycles or
   more (modulo 128) before the previous issue, or that reached the head 15
   cycles or more after it, is taken as on time (section 2.3). It then holds
   P2 and does not wait for the order turn, so in a long backlog the order
-  at P2 can wait for more than one close. A stale queue entry no longer
+  at P2 can wait for more than two closes, though never beyond the bound
+  of section 2.8. A stale queue entry no longer
   causes a late mark, because lateness is judged against the previous issue
   and not against the time at which the head loads. The close_pairs run
   drives a stale entry ahead of a close that expires 0 to 7 cycles after the
