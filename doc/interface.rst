@@ -345,8 +345,8 @@ configured range, from the shortest to the longest length inclusive.
 ===========
 
 Each instrument keeps its accepted orders in a ring of 64 records that its
-closed batches that wait for allocation and its open batch share. A record enters the ring when its
-order is accepted. The records of a closed batch leave the ring when the
+closed batches that wait for allocation and its open batch share. A record
+enters the ring when its order is accepted. The records of a closed batch leave the ring when the
 batch's allocation ends. That happens after the batch's result has been
 formed and no later than the cycle in which its last fill record is taken at
 ``fill_data``. An order that finds 64 records in its instrument's ring is
@@ -423,9 +423,9 @@ ENABLE with enable 1 and the close of the same    The sequencer orders them, and
 disabled instrument after its timer expired       cycle, because a close that can issue takes the cycle
                                                   first. Let S be the cycle in which the ENABLE applies. A
                                                   close issued before S closes the batch, whose result
-                                                  carries the stamp of that expiry. The
-                                                  timer stopped at that close, and the ENABLE starts it, so
-                                                  the next batch closes L cycles after S. Otherwise the
+                                                  carries the stamp of that expiry. The timer stopped at
+                                                  that close, and the ENABLE starts it, so the next batch
+                                                  closes L cycles after S. Otherwise the
                                                   close never issues and no result is published for that
                                                   expiry. The open batch keeps its number, takes the orders
                                                   accepted after S and closes L cycles after S. The ENABLE
