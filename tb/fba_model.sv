@@ -16,6 +16,7 @@ package fba_model_pkg;
   localparam int LATENCY_BOUND = 21;
   localparam int ENGINE_ROOM   = 8;
   localparam int LENGTH_SLACK  = 2;
+  localparam int MIN_BATCH     = 321;
 
   localparam bit [3:0] OP_ORDER     = 4'h1;
   localparam bit [3:0] OP_TABLE     = 4'h2;
@@ -257,6 +258,21 @@ package fba_model_pkg;
     longint    order_checked;
 
     // ------------------------------------------------------------------------
+    // ENABLE against the close, with S the cycle in which the ENABLE applies
+    // ------------------------------------------------------------------------
+
+    bit        restart_open     [INSTRUMENTS];
+    longint    restart_first    [INSTRUMENTS];
+    longint    restart_last     [INSTRUMENTS];
+    int        restart_floor    [INSTRUMENTS];
+    int        restart_ceiling  [INSTRUMENTS];
+    bit        stop_open        [INSTRUMENTS];
+    longint    stop_last        [INSTRUMENTS];
+    int        stop_closes      [INSTRUMENTS];
+    longint    restarts_judged;
+    longint    stops_judged;
+
+    // ------------------------------------------------------------------------
     // Construction and reset
     // ------------------------------------------------------------------------
 
@@ -277,6 +293,8 @@ package fba_model_pkg;
       latency_max          = 0;
       stamp_window_checked = 0;
       order_checked        = 0;
+      restarts_judged      = 0;
+      stops_judged         = 0;
       for (int i = 0; i < INSTRUMENTS; i++) begin
         base[i] = '0;
         band[i] = 0;
@@ -315,6 +333,9 @@ package fba_model_pkg;
         timer_high[i]      = 0;
         reference_count[i] = 0;
         latest_log[i]      = -1;
+        restart_open[i]    = 0;
+        stop_open[i]       = 0;
+        stop_closes[i]     = 0;
         for (int s = 0; s < SLOTS; s++) clear_slot(i, s, -1);
       end
       check_instrument.delete();
@@ -466,7 +487,7 @@ package fba_model_pkg;
       packets_in++;
       if (p[255:252] == OP_RANGE) begin
         range_pending++;
-        if (p[171:160] >= 16 && p[187:176] >= p[171:160] && p[171:160] < length_floor)
+        if (p[171:160] >= MIN_BATCH && p[187:176] >= p[171:160] && p[171:160] < length_floor)
           length_floor = p[171:160];
       end
     endfunction
@@ -496,7 +517,7 @@ package fba_model_pkg;
             return ST_BAD_CONFIG;
         end
         OP_RANGE: begin
-          if (p[171:160] < 16 || p[187:176] < p[171:160]) return ST_BAD_CONFIG;
+          if (p[171:160] < MIN_BATCH || p[187:176] < p[171:160]) return ST_BAD_CONFIG;
         end
         OP_TIERS: begin
           if (p[175:160] > p[191:176] || p[191:176] > p[207:192]) return ST_BAD_CONFIG;
@@ -662,11 +683,17 @@ package fba_model_pkg;
                 reenabled[i] = 1;
                 restart_low.push_back(timer_low[i] + length_floor - LENGTH_SLACK);
                 restart_high.push_back(ack_cycle);
+                open_restart(i, t, ack_cycle);
               end
-              enabled[i] = 1;
+              enabled[i]   = 1;
+              stop_open[i] = 0;
             end
-          end else
-            enabled[i] = 0;
+          end else if (enabled[i]) begin
+            enabled[i]     = 0;
+            stop_open[i]   = 1;
+            stop_last[i]   = ack_cycle - 1;
+            stop_closes[i] = 0;
+          end
         end
         OP_RANGE: begin
           range_min = p[171:160];
@@ -721,6 +748,40 @@ package fba_model_pkg;
     // Batch result
     // ------------------------------------------------------------------------
 
+    // S lies from three cycles after the transfer to two before the
+    // acknowledge, and one cycle more on each side is allowed.
+    function void open_restart(int i, longint t, longint ack_cycle);
+      restart_open[i]    = 1;
+      restart_first[i]   = t + 2;
+      restart_last[i]    = ack_cycle - 1;
+      restart_floor[i]   = length_floor;
+      restart_ceiling[i] = length_ceiling;
+    endfunction
+
+    // A restarting ENABLE leaves two outcomes. A close issued before S
+    // publishes its old expiry, which lies before S. Otherwise no close
+    // issues for that expiry and the open batch expires one drawn length
+    // after S. No result can therefore carry an expiry from S to S plus the
+    // shortest length. A disabled timer stops at the first close issued
+    // after the ENABLE 0 applies, so at most one expiry follows it.
+    function void judge_restart(int i, int k, longint expiry);
+      if (restart_open[i] && expiry > restart_last[i]) begin
+        restarts_judged++;
+        if (expiry < restart_first[i] + restart_floor[i] - LENGTH_SLACK ||
+            expiry > restart_last[i] + restart_ceiling[i] + LENGTH_SLACK)
+          fail($sformatf("instrument %0d batch %0d expired at %0d, neither before its restart at %0d to %0d nor one length after it",
+                         i, k, expiry - epoch, restart_first[i] - epoch, restart_last[i] - epoch));
+        restart_open[i] = 0;
+      end
+      if (stop_open[i] && expiry > stop_last[i]) begin
+        stops_judged++;
+        stop_closes[i]++;
+        if (stop_closes[i] > 1)
+          fail($sformatf("instrument %0d batch %0d expired at %0d, the second expiry after its disable at %0d",
+                         i, k, expiry - epoch, stop_last[i] - epoch));
+      end
+    endfunction
+
     function bit fixed_length(int i);
       return range_min == range_max && range_pending == 0 && range_ack <= timer_low[i] && !reenabled[i];
     endfunction
@@ -759,6 +820,13 @@ package fba_model_pkg;
       if (fixed_length(i) && timer_high[i] + range_max + LENGTH_SLACK < high)
         high = timer_high[i] + range_max + LENGTH_SLACK;
       expiry = high - ((high - epoch - stamp) % 128 + 128) % 128;
+
+      // After a restart a stamp later than S belongs to the restarted timer,
+      // which started no earlier than S. A result held for 128 cycles or
+      // more after S is misread.
+      if (restart_open[i] && expiry > restart_last[i] &&
+          restart_first[i] + restart_floor[i] - LENGTH_SLACK > low)
+        low = restart_first[i] + restart_floor[i] - LENGTH_SLACK;
       if (high < low)
         fail($sformatf("instrument %0d batch %0d closed before %0d, earliest expiry %0d",
                        i, k, high - epoch, low - epoch));
@@ -769,6 +837,7 @@ package fba_model_pkg;
                          i, k, stamp, low - epoch, high - epoch));
       end
       slot_expiry[i][s] = expiry;
+      if (high - low < 128) judge_restart(i, k, expiry);
 
       // Packets acknowledged by the expiry were issued before the close. A
       // stamp that the window can't resolve falls back to the window's lower
@@ -1151,14 +1220,15 @@ package fba_model_pkg;
     // every condition held from its expiry E to its result R:
     //   res_ready high in every cycle from E - 1 to R - 1, so no earlier
     //   result waited at res_data;
-    //   the instrument's previous batch was allocated by E;
     //   every batch that expired before E, or at E, had its close issued by
     //   E, shown by its result, by the acknowledge of its next batch's first
     //   order or by its next expiry less the shortest length that can have
     //   been drawn, and no restarting ENABLE may have ended such a wait at or
     //   after E;
     //   fewer than ENGINE_ROOM batches that expired before E were still
-    //   unallocated at E.
+    //   unallocated at E, earlier batches of the same instrument included.
+    // The close does not wait for its instrument's previous batch, so that
+    // batch's allocation is no condition of its own.
     // A batch with orders is allocated at the edge that takes its last fill.
     // Batches are allocated in close order, so an empty one is allocated once
     // its result is out and every batch published before it is allocated.
@@ -1191,11 +1261,6 @@ package fba_model_pkg;
         seen     = close_seen[x];
         clear    = close_port_clear[x];
         previous = close_previous[x];
-
-        // Previous batch of the instrument
-        if (previous == -2) clear = 0;
-        if (clear && previous >= 0)
-          if (allocated[previous] < 0 || allocated[previous] > expiry) clear = 0;
 
         // Earlier and same-cycle expiries still waiting for their close
         for (int y = x - 1; clear && y >= 0 && close_seen[y] - 1 > expiry; y--)

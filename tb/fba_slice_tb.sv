@@ -577,9 +577,10 @@ module fba_slice_tb;
   // ==========================================================================
 
   // Instruments 0 to 7 stand on references that put their busiest ticks in
-  // one ladder bank, so next-batch updates meet pending clears and evictions.
+  // one ladder bank, so the first misses of each next batch find the stale
+  // flags of the close and meet evictions.
   task automatic test_close_order();
-    int lengths [5] = '{40, 57, 64, 97, 48};
+    int lengths [5] = '{MIN_BATCH, MIN_BATCH + 17, MIN_BATCH + 24, MIN_BATCH + 57, MIN_BATCH + 8};
     for (int i = 0; i < 10; i++)
       configure(i, default_base(i), 6, 40 - i);
     wait_acks();
@@ -616,10 +617,12 @@ module fba_slice_tb;
     run(40);
   endtask
 
-  // Batches of 16 cycles on instruments that share ladder banks and differ
-  // in bits 4 and 5, with an order offered in every cycle. Closes then come
-  // back to back, repeat closes find their own clears still pending, and
-  // updates and write-backs meet those clears. The ticks are picked so that
+  // Batches of the shortest length on instruments that share ladder banks
+  // and differ in bits 4 and 5, with an order offered in every cycle. The
+  // ENABLEs of a round apply three cycles apart, so the closes come back to
+  // back in every round, repeat closes find stale flags of the banks that
+  // took no order since, and first misses and write-backs meet those flags
+  // and the zero writes. The ticks are picked so that
   // each order lands in ladder bank 4, 7 or 12 (bank = tick + instrument,
   // modulo 16) and in any of the four words of that bank.
   task automatic close_storm();
@@ -627,7 +630,7 @@ module fba_slice_tb;
     int banks   [3] = '{4, 7, 12};
     int count;
     for (int n = 0; n < 8; n++) configure(members[n], default_base(members[n]), 31, 31);
-    send(make_range(next_tag(), 16, 16));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     wait_acks();
     for (int round = 0; round < 4; round++) begin
       count = (round == 0) ? 4 : 8;
@@ -647,17 +650,17 @@ module fba_slice_tb;
     end
   endtask
 
-  // Eight instruments enabled together close in a burst, so the last of
-  // them finds the older clear entries of every bank still waiting.
-  // Instrument 3 keeps cycling through the four words of one bank, so each
-  // order misses and writes back the word used two orders before while the
-  // clears of the burst drain. Sells at the lowest word cross the buys above.
+  // Eight instruments enabled together close in a burst and leave their
+  // stale flags in every bank. Instrument 3 keeps cycling through the four
+  // words of one bank, so each order misses and writes back the word used
+  // two orders before while its own first misses after each close write
+  // the zeros. Sells at the lowest word cross the buys above.
   task automatic clear_race();
     int members [8] = '{19, 35, 51, 0, 16, 12, 28, 3};
     int banks   [3] = '{12, 4, 7};
     int turn;
     for (int n = 0; n < 8; n++) configure(members[n], default_base(members[n]), 31, 31);
-    send(make_range(next_tag(), 100, 100));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     wait_acks();
     turn = 0;
     foreach (banks[b]) begin
@@ -677,29 +680,26 @@ module fba_slice_tb;
     end
   endtask
 
-  // Nine closes back to back fill every pending-clear store before any clear
-  // drains. Instruments 24 to 27 close just before 8 to 11, which differ from
-  // them only in bit 4, so each later close meets its twin's waiting entry.
+  // Nine closes back to back, written for the pending-clear store that the
+  // stale flags replaced. Instruments 24 to 27 close just before 8 to 11,
+  // which differ from them only in bit 4, so each twin must keep a flag of
+  // its own.
   // Asks of 8 to 11 lie in three words of ladder bank 4, the top word written
   // back before the close, against a large bid, so every ask counts in the
   // volume. After the burst, 11 and 10 cycle through the four words of bank 4
-  // while their own clears still wait, so write-backs meet pending clears of
-  // the same and of other words. A burst moves the store's allocation point,
-  // so the rounds place the instruments at every entry.
+  // while they are stale, so their first misses, zero writes and write-backs
+  // meet in one bank.
   // Instruments 24 to 27 hold asks in the lowest and top words of bank 4,
-  // written back before their close. Their reads then find nonzero words, so
-  // their clears still wait when 8 to 11 close, and a twin that took such an
-  // entry as its own would read those words of its book as zero.
-  // In bank 15 the filler and 24 to 27 each leave a top word, while 8 to 10
-  // leave none and free their entries at once. The close of 11 then finds
-  // five waiting entries from the allocation point and the sixth free, and
-  // its own top word of bank 15 lies written back in the SRAM.
+  // written back before their close, and a twin that took their flag as its
+  // own would read those words of its book as zero. In bank 15 the filler
+  // and 24 to 27 each leave a top word, and the top word of 11 lies written
+  // back in the SRAM when it closes.
   task automatic clear_burst();
     int twins [4] = '{8, 9, 10, 11};
     int filler;
     int seen [4];
     filler = 40;
-    send(make_range(next_tag(), 150, 150));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     configure(filler, default_base(filler), 31, 31);
     for (int n = 0; n < 4; n++) begin
       configure(twins[n], default_base(twins[n]), 31, 31);
@@ -777,7 +777,7 @@ module fba_slice_tb;
       run(100 - pair);
     end
 
-    // Five closes four cycles apart, so that pending clears pile up
+    // Five closes four cycles apart
     for (int i = 18; i < 23; i++) begin
       send(make_enable(i, next_tag(), 1'b1));
       step();
@@ -808,7 +808,7 @@ module fba_slice_tb;
   // instrument 33 keeps an order waiting at P2. Its orders either miss in
   // ladder bank 1 through ticks 16, 32 and 48 or hit at tick 32.
   // Configuration packets take three cycles each, so the ENABLEs apply six
-  // cycles apart and lengths of 200, 198 and 192 + offset give those
+  // cycles apart and lengths of 400, 398 and 392 + offset give those
   // expiries. Each expiry is found from its stamp within the window of its
   // ENABLE. A close is taken to issue 17 cycles before its result reaches
   // the port, which holds while res_ready is high and no result waits.
@@ -866,7 +866,7 @@ module fba_slice_tb;
 
     if (hits) kind = "hit";
     else      kind = "miss";
-    lengths = '{200, 198, 192 + offset};
+    lengths = '{400, 398, 392 + offset};
     foreach (members[n]) batches[n] = model.results_seen[members[n]];
 
     // Stream instrument closes well after the three
@@ -1021,16 +1021,18 @@ module fba_slice_tb;
   // Stale queue entry ahead of a close
   // ==========================================================================
 
-  // The close of instrument 44 waits at the head of the close queue, because
-  // fill_ready holds its previous batch unallocated. Instrument 45 expires
-  // behind it while disabled, and an ENABLE restarts it, which leaves its
-  // queue entry stale. Instrument 46 then expires behind the stale entry
-  // while instrument 33 keeps an order that misses in ladder bank 1 waiting
-  // at P2. Over the rounds fill_ready rises at eight different cycles and
-  // 46 takes two lengths, so that 44 issues from several cycles before to
-  // several cycles after 46 expires. When 44 has issued by that expiry, no
-  // close waits ahead of 46, and its result must come within the 21-cycle
-  // bound.
+  // The close of instrument 44 waits at the head of the close queue for a
+  // result credit, because instruments 34 to 38 close just before it with
+  // res_ready low and their results take all five credits. Instrument 45
+  // expires behind it while disabled, and an ENABLE restarts it, which
+  // leaves its queue entry stale. Instrument 46 then expires behind the
+  // stale entry while instrument 33 keeps an order that misses in ladder
+  // bank 1 waiting at P2. Over the rounds res_ready rises at nine different
+  // cycles and 46 takes two lengths, so that 44 issues from several cycles
+  // before to several cycles after 46 expires. When 44 has issued by that
+  // expiry, no close waits ahead of 46, and its result must come within the
+  // 21-cycle bound.
+  localparam int CREDIT_FILLERS = 5;
   task automatic stale_entry_cases();
     int held;
     int stale;
@@ -1053,12 +1055,13 @@ module fba_slice_tb;
     configure(held, default_base(held), 31, 32);
     configure(stale, default_base(stale), 31, 32);
     configure(timed, default_base(timed), 31, 32);
+    for (int n = 0; n < CREDIT_FILLERS; n++) configure(34 + n, default_base(34 + n), 8, 32);
     wait_acks();
 
     ack_timing = 1;
     for (int extra = 0; extra <= 2; extra += 2)
-      for (int lead = 8; lead <= 15; lead++)
-        stale_entry_round(held, stale, timed, stream, lead, 40 + extra, reached, counted, worst);
+      for (int lead = -5; lead <= 3; lead++)
+        stale_entry_round(held, stale, timed, stream, lead, MIN_BATCH + extra, reached, counted, worst);
     ack_timing = 0;
     ack_time.delete();
     sent_time.delete();
@@ -1094,28 +1097,25 @@ module fba_slice_tb;
     stale_batch = model.results_seen[stale];
     timed_batch = model.results_seen[timed];
 
-    // A batch of 44 whose fills wait, and its next batch held behind it.
-    // Allocation can end once the last fill is queued, so the batch holds
-    // more orders than the fill queue and the port register.
-    set_ready(100, 0, 100);
-    send(make_range(next_tag(), 40, 40));
+    // Five results wait at res_data, and the close of 44 behind them
+    set_ready(100, 100, 0);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
+    for (int n = 0; n < CREDIT_FILLERS; n++) send(make_enable(34 + n, next_tag(), 1'b1));
     send(make_enable(held, next_tag(), 1'b1));
-    for (int n = 0; n < 16; n++) send(order_at(held, n % 2, 32, 10));
-    wait_acks();
-    wait_result(held, held_batch);
+    for (int n = 0; n < 4; n++) send(order_at(held, n % 2, 32, 10));
+    for (int n = 0; n < CREDIT_FILLERS; n++) send(make_enable(34 + n, next_tag(), 1'b0));
     send(make_enable(held, next_tag(), 1'b0));
 
     // 45 expires while disabled, behind the held close
-    send(make_range(next_tag(), 30, 30));
     packet    = make_enable(stale, next_tag(), 1'b1);
     stale_tag = packet[239:208];
     send(packet);
     send(make_enable(stale, next_tag(), 1'b0));
     wait_acks();
-    wait_until(ack_time[stale_tag] + 30 + LENGTH_SLACK + 4);
+    wait_until(ack_time[stale_tag] + MIN_BATCH + LENGTH_SLACK + 4);
 
     // Restart of 45, then 46 behind its stale entry
-    send(make_range(next_tag(), 100, 100));
+    send(make_range(next_tag(), MIN_BATCH + 60, MIN_BATCH + 60));
     packet      = make_enable(stale, next_tag(), 1'b1);
     restart_tag = packet[239:208];
     send(packet);
@@ -1134,11 +1134,11 @@ module fba_slice_tb;
       return;
     end
 
-    // Order misses at P2 around the expiry of 46, and fill_ready rising
-    rise = sent_time[timed_tag] + 40 - lead;
+    // Order misses at P2 around the expiry of 46, and res_ready rising
+    rise = sent_time[timed_tag] + length - lead;
     turn = 0;
     while (cycle < sent_time[timed_tag] + length + 30) begin
-      if (cycle >= rise) fill_percent = 100;
+      if (cycle >= rise) res_percent = 100;
       if (tx_queue.size() < 2 && cycle >= sent_time[timed_tag] + 10) begin
         send(order_at(stream, turn % 2, 16 * (1 + turn % 3), random_range(1, 500)));
         turn++;
@@ -1147,7 +1147,7 @@ module fba_slice_tb;
     end
     send(make_enable(stream, next_tag(), 1'b0));
     wait_acks();
-    wait_result(held, held_batch + 1);
+    wait_result(held, held_batch);
     wait_result(timed, timed_batch);
     wait_result(stale, stale_batch);
     wait_allocated("stale entry");
@@ -1156,15 +1156,15 @@ module fba_slice_tb;
     // The restart ran the open batch of 45 for its new length
     if (ack_time[restart_tag] >= sent_time[timed_tag] + length - LENGTH_SLACK)
       model.fail("stale entry: restart of instrument 45 acknowledged after 46 could expire");
-    if (!model.stamp_within(stale, stale_batch, sent_time[restart_tag] + 100 - LENGTH_SLACK,
-                            ack_time[restart_tag] + 100 + LENGTH_SLACK))
-      model.fail($sformatf("stale entry: instrument 45 batch %0d did not close 100 cycles after its restart",
+    if (!model.stamp_within(stale, stale_batch, sent_time[restart_tag] + MIN_BATCH + 60 - LENGTH_SLACK,
+                            ack_time[restart_tag] + MIN_BATCH + 60 + LENGTH_SLACK))
+      model.fail($sformatf("stale entry: instrument 45 batch %0d did not close one length after its restart",
                            stale_batch));
 
     // Expiry of 46 against the issue of the held close
     seen    = result_cycle(timed, timed_batch);
     expiry  = stamp_expiry(timed, timed_batch, seen - 1);
-    issue   = result_cycle(held, held_batch + 1) - ISSUE_TO_PORT;
+    issue   = result_cycle(held, held_batch) - ISSUE_TO_PORT;
     offset  = int'(expiry - issue);
     latency = int'(seen - expiry);
     if (expiry < sent_time[timed_tag] + length - LENGTH_SLACK || expiry > ack_time[timed_tag] + length + LENGTH_SLACK) begin
@@ -1174,7 +1174,7 @@ module fba_slice_tb;
     clear = offset >= 0 && model.res_ready_low < expiry - 1;
     if (clear) note = "";
     else       note = ", not counted";
-    $display("NOTE stale entry: length %0d, fill_ready lead %0d, instrument 46 expired %0d cycles after the held issue, result after %0d cycles%s",
+    $display("NOTE stale entry: length %0d, res_ready lead %0d, instrument 46 expired %0d cycles after the held issue, result after %0d cycles%s",
              length, lead, offset, latency, note);
     if (!clear) return;
     counted++;
@@ -1190,7 +1190,7 @@ module fba_slice_tb;
   // ==========================================================================
 
   task automatic test_tied_book();
-    send(make_range(next_tag(), 300, 300));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     configure(5, 100000, 11, 11);
     configure(6, 200000, 10, 30);
     wait_acks();
@@ -1215,7 +1215,7 @@ module fba_slice_tb;
     send(make_enable(5, next_tag(), 1'b0));
     send(make_enable(6, next_tag(), 1'b0));
     send(make_tiers(next_tag(), 10, 20, 30));
-    send(make_range(next_tag(), 80, 80));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     for (int i = 8; i < 16; i++) configure(i, default_base(i), 4, random_range(8, 55));
     for (int i = 8; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
     wait_acks();
@@ -1404,10 +1404,10 @@ module fba_slice_tb;
   task automatic test_rate_mix();
     for (int i = 0; i < INSTRUMENTS; i++)
       configure(i, default_base(i), 16, 32);
-    send(make_range(next_tag(), 32, 32));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     wait_acks();
 
-    // Worst mixes on short batches
+    // Worst mixes on the shortest batches
     send(make_enable(3, next_tag(), 1'b1));
     send(make_enable(4, next_tag(), 1'b1));
     send(make_enable(20, next_tag(), 1'b1));
@@ -1569,16 +1569,22 @@ module fba_slice_tb;
     send(make_tiers(next_tag(), 16'd7, 16'd7, 16'd7));
     send(make_seed(next_tag(), 32'd0));
     send(make_seed(next_tag(), 32'd1));
+
+    // Shortest length at its limit of 321 cycles
     send(make_range(next_tag(), 12'd15, 12'd100));
-    send(make_range(next_tag(), 12'd100, 12'd99));
+    send(make_range(next_tag(), 12'd400, 12'd399));
     send(make_range(next_tag(), 12'd16, 12'd16));
+    send(make_range(next_tag(), 12'd320, 12'd320));
+    send(make_range(next_tag(), 12'd320, 12'd4095));
+    send(make_range(next_tag(), 12'd321, 12'd320));
+    send(make_range(next_tag(), 12'd321, 12'd321));
     send(make_range(next_tag(), 12'd4095, 12'd4095));
     begin
       bit [255:0] p;
       p = make_seed(next_tag(), 32'h1234_5678);
       p[247:240] = 8'd250;
       send(p);
-      p = make_range(next_tag(), 12'd100, 12'd300);
+      p = make_range(next_tag(), 12'd400, 12'd600);
       p[247:240] = 8'd99;
       send(p);
     end
@@ -1655,10 +1661,11 @@ module fba_slice_tb;
     enable_restart();
     stop_timers();
     restart_presented();
+    enable_race();
     restart_repeats();
 
     // Random configuration mixed with orders
-    send(make_range(next_tag(), 40, 200));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH + 160));
     for (int i = 0; i < 16; i++) configure(i, default_base(i), random_range(2, 8), random_range(10, 50));
     for (int i = 0; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
     wait_acks();
@@ -1674,7 +1681,8 @@ module fba_slice_tb;
         else if (pick < 760) send(make_reference(i, next_tag(), random_range(0, 66)));
         else if (pick < 800) send(make_table(i, next_tag(), default_base(i), random_range(0, 12)));
         else if (pick < 850) send(make_enable(i, next_tag(), chance(70)));
-        else if (pick < 870) send(make_range(next_tag(), random_range(10, 120), random_range(10, 260)));
+        else if (pick < 870) send(make_range(next_tag(), random_range(MIN_BATCH - 20, MIN_BATCH + 100),
+                                             random_range(MIN_BATCH - 20, MIN_BATCH + 240)));
         else if (pick < 890) begin
           int b1;
           b1 = random_range(0, 2000);
@@ -1693,9 +1701,10 @@ module fba_slice_tb;
   endtask
 
   // Instrument 9 is disabled while its next timer runs and the fill port is
-  // stopped, so its close is held once that timer expires. ENABLE then
-  // restarts the timer with a length of 300. Allocation may still have ended
-  // with the fills queued, so the close may have gone out at the old expiry.
+  // stopped. A close no longer waits for the allocation of the previous
+  // batch, so batch 1 closes at its expiry and the timer stops, and the
+  // ENABLE then starts a batch of 400 cycles. A close held until allocation,
+  // as the pending-clear design did, would instead restart the open batch.
   // The order sent after ENABLE tells which, and each case has its stamp.
   task automatic enable_restart();
     longint enable_sent;
@@ -1705,7 +1714,7 @@ module fba_slice_tb;
     longint accepted;
     int     s;
 
-    send(make_range(next_tag(), 100, 100));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     configure(9, default_base(9), 8, 32);
     wait_acks();
     set_ready(100, 0, 100);
@@ -1714,14 +1723,14 @@ module fba_slice_tb;
     wait_acks();
     wait_result(9, 0);
     s        = model.find_slot(9, 0);
-    old_low  = model.slot_expiry[9][s] + 100 - LENGTH_SLACK;
-    old_high = model.slot_result_seen[9][s] - 1 + 100 + LENGTH_SLACK;
+    old_low  = model.slot_expiry[9][s] + MIN_BATCH - LENGTH_SLACK;
+    old_high = model.slot_result_seen[9][s] - 1 + MIN_BATCH + LENGTH_SLACK;
     send(make_enable(9, next_tag(), 1'b0));
     wait_acks();
-    run(150);
+    run(MIN_BATCH + 50);
 
     // Batch 1 expired by now: its timer started before the result of batch 0
-    send(make_range(next_tag(), 300, 300));
+    send(make_range(next_tag(), 400, 400));
     flush();
     enable_sent = cycle;
     send(make_enable(9, next_tag(), 1'b1));
@@ -1734,8 +1743,8 @@ module fba_slice_tb;
       model.fail("order after the restarting ENABLE of instrument 9 was not accepted");
     else if (model.last_batch[9] == 1) begin
       wait_result(9, 1);
-      if (!model.stamp_within(9, 1, enable_sent + 300 - LENGTH_SLACK, enable_done + 300 + LENGTH_SLACK))
-        model.fail($sformatf("instrument 9 batch 1 restarted at %0d to %0d with length 300, stamp %0d",
+      if (!model.stamp_within(9, 1, enable_sent + 400 - LENGTH_SLACK, enable_done + 400 + LENGTH_SLACK))
+        model.fail($sformatf("instrument 9 batch 1 restarted at %0d to %0d with length 400, stamp %0d",
                              enable_sent - model.epoch, enable_done - model.epoch,
                              model.slot_result_data[9][model.find_slot(9, 1)][6:0]));
       $display("NOTE enable restart: held close of instrument 9 batch 1 restarted");
@@ -1745,8 +1754,8 @@ module fba_slice_tb;
         model.fail($sformatf("instrument 9 batch 1 closed at its old expiry, stamp %0d outside %0d to %0d",
                              model.slot_result_data[9][model.find_slot(9, 1)][6:0], old_low - model.epoch,
                              old_high - model.epoch));
-      if (!model.stamp_within(9, 2, enable_sent + 300 - LENGTH_SLACK, enable_done + 300 + LENGTH_SLACK))
-        model.fail($sformatf("instrument 9 batch 2 started at %0d to %0d with length 300, stamp %0d",
+      if (!model.stamp_within(9, 2, enable_sent + 400 - LENGTH_SLACK, enable_done + 400 + LENGTH_SLACK))
+        model.fail($sformatf("instrument 9 batch 2 started at %0d to %0d with length 400, stamp %0d",
                              enable_sent - model.epoch, enable_done - model.epoch,
                              model.slot_result_data[9][model.find_slot(9, 2)][6:0]));
       $display("NOTE enable restart: close of instrument 9 batch 1 was not held, no restart seen");
@@ -1807,7 +1816,7 @@ module fba_slice_tb;
 
     batch = model.results_seen[target];
     set_ready(100, 100, 0);
-    send(make_range(next_tag(), 40, 40));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b1));
     packet    = make_enable(target, next_tag(), 1'b1);
     first_tag = packet[239:208];
@@ -1815,9 +1824,9 @@ module fba_slice_tb;
     send(order_at(target, 1'b0, 32, 20));
     foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b0));
     send(make_enable(target, next_tag(), 1'b0));
-    send(make_range(next_tag(), 60, 60));
+    send(make_range(next_tag(), MIN_BATCH + 20, MIN_BATCH + 20));
     wait_acks();
-    wait_until(ack_time[first_tag] + 40 + LENGTH_SLACK + 8);
+    wait_until(ack_time[first_tag] + MIN_BATCH + LENGTH_SLACK + 8);
 
     // Restart offered at start + 8, res_ready rising at start + 8 + lead
     start       = cycle;
@@ -1851,9 +1860,9 @@ module fba_slice_tb;
     end
     if (joined == batch) begin
       restarted++;
-      if (!model.stamp_within(target, batch, sent_time[restart_tag] + 60 - LENGTH_SLACK,
-                              ack_time[restart_tag] + 60 + LENGTH_SLACK))
-        model.fail($sformatf("restart while presented: instrument %0d batch %0d restarted but did not close 60 cycles after the restart",
+      if (!model.stamp_within(target, batch, sent_time[restart_tag] + MIN_BATCH + 20 - LENGTH_SLACK,
+                              ack_time[restart_tag] + MIN_BATCH + 20 + LENGTH_SLACK))
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d restarted but did not close one length after the restart",
                              target, batch));
       if (model.results_seen[target] != batch + 1)
         model.fail($sformatf("restart while presented: instrument %0d has %0d results, expected %0d",
@@ -1863,13 +1872,13 @@ module fba_slice_tb;
       if (held_at_ack)
         model.fail($sformatf("restart while presented: instrument %0d batch %0d closed before a restart acknowledged while res_ready was low",
                              target, batch));
-      if (!model.stamp_within(target, batch, sent_time[first_tag] + 40 - LENGTH_SLACK,
-                              ack_time[first_tag] + 40 + LENGTH_SLACK))
+      if (!model.stamp_within(target, batch, sent_time[first_tag] + MIN_BATCH - LENGTH_SLACK,
+                              ack_time[first_tag] + MIN_BATCH + LENGTH_SLACK))
         model.fail($sformatf("restart while presented: instrument %0d batch %0d closed first but not at its old expiry",
                              target, batch));
-      if (!model.stamp_within(target, batch + 1, sent_time[restart_tag] + 60 - LENGTH_SLACK,
-                              ack_time[restart_tag] + 60 + LENGTH_SLACK))
-        model.fail($sformatf("restart while presented: instrument %0d batch %0d did not close 60 cycles after its ENABLE",
+      if (!model.stamp_within(target, batch + 1, sent_time[restart_tag] + MIN_BATCH + 20 - LENGTH_SLACK,
+                              ack_time[restart_tag] + MIN_BATCH + 20 + LENGTH_SLACK))
+        model.fail($sformatf("restart while presented: instrument %0d batch %0d did not close one length after its ENABLE",
                              target, batch + 1));
     end else
       model.fail($sformatf("restart while presented: order joined batch %0d of instrument %0d, expected %0d or %0d",
@@ -1880,8 +1889,169 @@ module fba_slice_tb;
              lead, ack_time[restart_tag] - (start + 8), outcome);
   endtask
 
-  // The close of instrument 26 waits at the head of the close queue while
-  // fill_ready holds its previous batch. Instrument 27 expires behind it,
+  // ENABLE against a close that waits for a result credit, in every cycle
+  // of the handshake. Instruments 20 to 24 close with res_ready low, and the
+  // close of 25 behind them is presented and held. res_ready rises so that
+  // the first result is taken in R, and the close then issues in T = R + 2
+  // (port interface, section 10). The ENABLE is taken in A = T + d for d
+  // from -7 to 2 and applies in S = A + 3, or in A + 4 when the close issues
+  // in A + 1 to A + 3. With enable 1 on the disabled 25, a close before S
+  // publishes the old expiry and the next batch expires in S + L, and
+  // otherwise no close issues and the open batch, which the order behind the
+  // ENABLE joins, expires in S + L. With enable 0 on the enabled 25, a close
+  // before S reloads the timer, so one more batch expires in T + L, and
+  // otherwise the close is the last.
+  localparam int RACE_LENGTH = MIN_BATCH + 20;
+
+  task automatic enable_race();
+    int fillers [5] = '{20, 21, 22, 23, 24};
+    int outcomes [2][2];
+    set_ready(100, 100, 100);
+    foreach (fillers[n]) configure(fillers[n], default_base(fillers[n]), 8, 32);
+    configure(25, default_base(25), 8, 32);
+    wait_acks();
+    ack_timing = 1;
+    outcomes   = '{'{0, 0}, '{0, 0}};
+    for (int enable = 0; enable <= 1; enable++)
+      for (int d = -7; d <= 2; d++)
+        enable_race_round(fillers, 25, enable, d, outcomes[enable]);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    foreach (outcomes[e])
+      if (outcomes[e][0] == 0 || outcomes[e][1] == 0)
+        model.fail($sformatf("enable race: enable %0d reached %0d rounds with S before T and %0d after", e,
+                             outcomes[e][0], outcomes[e][1]));
+  endtask
+
+  task automatic enable_race_round(int fillers [5], int target, int enable, int d, inout int outcomes [2]);
+    int         batch;
+    int         joined;
+    int         expected;
+    bit [255:0] packet;
+    bit [31:0]  first_tag;
+    bit [31:0]  race_tag;
+    bit [31:0]  order_tag;
+    longint     rise;
+    longint     taken;
+    longint     issue;
+    longint     applied;
+    longint     expiry;
+    longint     next_expiry;
+    bit         early;
+    string      outcome;
+
+    batch = model.results_seen[target];
+    set_ready(100, 100, 0);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
+    foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b1));
+    packet    = make_enable(target, next_tag(), 1'b1);
+    first_tag = packet[239:208];
+    send(packet);
+    send(order_at(target, 1'b0, 32, 20));
+    foreach (fillers[n]) send(make_enable(fillers[n], next_tag(), 1'b0));
+    if (enable) send(make_enable(target, next_tag(), 1'b0));
+    send(make_range(next_tag(), RACE_LENGTH, RACE_LENGTH));
+    wait_acks();
+    wait_until(ack_time[first_tag] + MIN_BATCH + LENGTH_SLACK + 8);
+
+    // The port interface names a transfer by the cycle in which valid and
+    // ready are high, one less than the edge that sent_time records. So
+    // res_ready set in rise takes a result in R = rise + 1, the close issues
+    // in T = rise + 3, and the ENABLE is taken in A = T + d at edge A + 1.
+    rise  = cycle + 10;
+    issue = rise + 3;
+    taken = issue + d + 1;
+    packet   = make_enable(target, next_tag(), enable[0]);
+    race_tag = packet[239:208];
+    while (cycle <= rise || cycle <= taken - 2) begin
+      if (cycle == taken - 2) begin
+        send(packet);
+        if (enable) begin
+          packet    = order_at(target, 1'b1, 32, 20);
+          order_tag = packet[239:208];
+          send(packet);
+          send(make_enable(target, next_tag(), 1'b0));
+        end
+      end
+      if (cycle >= rise) res_percent = 100;
+      step();
+    end
+    wait_acks();
+    wait_result(target, batch);
+    run(RACE_LENGTH + 100);
+    wait_allocated("enable race");
+    run(40);
+
+    // Cycles from the ports
+    if (!sent_time.exists(race_tag) || sent_time[race_tag] != taken) begin
+      model.fail($sformatf("enable race: ENABLE taken at %0d, planned %0d",
+                           sent_time.exists(race_tag) ? sent_time[race_tag] - model.epoch : -1, taken - model.epoch));
+      return;
+    end
+    early   = taken - 1 + 3 < issue;
+    applied = (issue >= taken && issue <= taken + 2) ? taken + 3 : taken + 2;
+    outcomes[early ? 0 : 1]++;
+
+    // Outcome against the port interface, section 10
+    if (enable && early) begin
+      outcome  = "close withdrawn";
+      expected = batch;
+      expiry   = stamp_expiry(target, batch, result_cycle(target, batch) - 1);
+      if (expiry != applied + RACE_LENGTH)
+        model.fail($sformatf("enable race: enable 1, d %0d: batch %0d expired at %0d, expected S + L = %0d",
+                             d, batch, expiry - model.epoch, applied + RACE_LENGTH - model.epoch));
+      if (model.results_seen[target] != batch + 1)
+        model.fail($sformatf("enable race: enable 1, d %0d: %0d results, expected 1", d,
+                             model.results_seen[target] - batch));
+    end else if (enable) begin
+      outcome  = "close issued first";
+      expected = batch + 1;
+      next_expiry = stamp_expiry(target, batch + 1, result_cycle(target, batch + 1) - 1);
+      if (result_cycle(target, batch) - ISSUE_TO_PORT != issue)
+        model.fail($sformatf("enable race: enable 1, d %0d: close issued at %0d, expected T = %0d", d,
+                             result_cycle(target, batch) - ISSUE_TO_PORT - model.epoch, issue - model.epoch));
+      if (next_expiry != applied + RACE_LENGTH)
+        model.fail($sformatf("enable race: enable 1, d %0d: batch %0d expired at %0d, expected S + L = %0d",
+                             d, batch + 1, next_expiry - model.epoch, applied + RACE_LENGTH - model.epoch));
+      if (model.results_seen[target] != batch + 2)
+        model.fail($sformatf("enable race: enable 1, d %0d: %0d results, expected 2", d,
+                             model.results_seen[target] - batch));
+    end else begin
+      expected = -1;
+      if (result_cycle(target, batch) - ISSUE_TO_PORT != issue)
+        model.fail($sformatf("enable race: enable 0, d %0d: close issued at %0d, expected T = %0d", d,
+                             result_cycle(target, batch) - ISSUE_TO_PORT - model.epoch, issue - model.epoch));
+      if (early) begin
+        outcome = "last close";
+        if (model.results_seen[target] != batch + 1)
+          model.fail($sformatf("enable race: enable 0, d %0d: %0d results, expected 1", d,
+                               model.results_seen[target] - batch));
+      end else begin
+        outcome = "one more batch";
+        next_expiry = stamp_expiry(target, batch + 1, result_cycle(target, batch + 1) - 1);
+        if (model.results_seen[target] != batch + 2)
+          model.fail($sformatf("enable race: enable 0, d %0d: %0d results, expected 2", d,
+                               model.results_seen[target] - batch));
+        else if (next_expiry != issue + RACE_LENGTH)
+          model.fail($sformatf("enable race: enable 0, d %0d: batch %0d expired at %0d, expected T + L = %0d",
+                               d, batch + 1, next_expiry - model.epoch, issue + RACE_LENGTH - model.epoch));
+      end
+    end
+    if (enable) begin
+      joined = ack_word[order_tag][47:32];
+      if (ack_word[order_tag][63:60] != ST_ACCEPTED || joined != expected)
+        model.fail($sformatf("enable race: enable 1, d %0d: order behind the ENABLE got status %0d batch %0d, expected batch %0d",
+                             d, ack_word[order_tag][63:60], joined, expected));
+    end
+    $display("NOTE enable race: enable %0d, A - T = %0d, S - T = %0d, %s, %0d results", enable, d,
+             applied - issue, outcome, model.results_seen[target] - batch);
+  endtask
+
+  // The close of instrument 26 waits at the head of the close queue for a
+  // result credit, behind the results of 20 to 24 held by res_ready low.
+  // Instrument 27 expires behind it,
   // disabled, and is restarted 20 times, expiring again after each restart,
   // so stale entries fill the 16-entry queue. Instruments 28 to 30 expire
   // among the restarts. Once fill_ready rises, every close must be published
@@ -1907,6 +2077,7 @@ module fba_slice_tb;
     repeated = 27;
     fresh    = 31;
     set_ready(100, 100, 100);
+    for (int n = 0; n < CREDIT_FILLERS; n++) configure(20 + n, default_base(20 + n), 8, 32);
     configure(held, default_base(held), 8, 32);
     configure(repeated, default_base(repeated), 8, 32);
     foreach (others[j]) configure(others[j], default_base(others[j]), 8, 32);
@@ -1918,26 +2089,26 @@ module fba_slice_tb;
     fresh_batch    = model.results_seen[fresh];
     foreach (others[j]) other_batches[j] = model.results_seen[others[j]];
 
-    // Held close of 26
-    set_ready(100, 0, 100);
-    send(make_range(next_tag(), 40, 40));
-    send(make_enable(held, next_tag(), 1'b1));
+    // Held close of 26, behind five results
+    set_ready(100, 100, 0);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
+    for (int n = 0; n < CREDIT_FILLERS; n++) send(make_enable(20 + n, next_tag(), 1'b1));
+    packet = make_enable(held, next_tag(), 1'b1);
+    send(packet);
     for (int n = 0; n < 16; n++) send(order_at(held, n % 2, 32, 10));
-    wait_acks();
-    wait_result(held, held_batch);
+    for (int n = 0; n < CREDIT_FILLERS; n++) send(make_enable(20 + n, next_tag(), 1'b0));
     send(make_enable(held, next_tag(), 1'b0));
     wait_acks();
-    wait_until(result_cycle(held, held_batch) - ISSUE_TO_PORT + 40 + LENGTH_SLACK + 2);
+    wait_until(ack_time[packet[239:208]] + MIN_BATCH + LENGTH_SLACK + 2);
 
     // 27 expires behind it and is restarted again and again
-    send(make_range(next_tag(), 16, 16));
     packet      = make_enable(repeated, next_tag(), 1'b1);
     restart_tag = packet[239:208];
     send(packet);
     send(make_enable(repeated, next_tag(), 1'b0));
     wait_acks();
     for (int r = 0; r < 20; r++) begin
-      wait_until(ack_time[restart_tag] + 16 + LENGTH_SLACK + 2);
+      wait_until(ack_time[restart_tag] + MIN_BATCH + LENGTH_SLACK + 2);
       packet      = make_enable(repeated, next_tag(), 1'b1);
       restart_tag = packet[239:208];
       send(packet);
@@ -1950,28 +2121,28 @@ module fba_slice_tb;
       end
       wait_acks();
     end
-    wait_until(ack_time[restart_tag] + 16 + LENGTH_SLACK + 2);
+    wait_until(ack_time[restart_tag] + MIN_BATCH + LENGTH_SLACK + 2);
 
     // Release and publish
     set_ready(100, 100, 100);
-    wait_result(held, held_batch + 1);
+    wait_result(held, held_batch);
     wait_result(repeated, repeated_batch);
     foreach (others[j]) wait_result(others[j], other_batches[j]);
     wait_allocated("repeated restarts");
     run(80);
-    if (!model.stamp_within(repeated, repeated_batch, sent_time[restart_tag] + 16 - LENGTH_SLACK,
-                            ack_time[restart_tag] + 16 + LENGTH_SLACK))
+    if (!model.stamp_within(repeated, repeated_batch, sent_time[restart_tag] + MIN_BATCH - LENGTH_SLACK,
+                            ack_time[restart_tag] + MIN_BATCH + LENGTH_SLACK))
       model.fail($sformatf("repeated restarts: instrument %0d batch %0d did not close at the expiry after its last restart",
                            repeated, repeated_batch));
     if (model.results_seen[repeated] != repeated_batch + 1)
       model.fail($sformatf("repeated restarts: instrument %0d has %0d results, expected %0d",
                            repeated, model.results_seen[repeated], repeated_batch + 1));
-    if (model.results_seen[held] != held_batch + 2)
+    if (model.results_seen[held] != held_batch + 1)
       model.fail($sformatf("repeated restarts: instrument %0d has %0d results, expected %0d",
-                           held, model.results_seen[held], held_batch + 2));
+                           held, model.results_seen[held], held_batch + 1));
     foreach (others[j]) begin
-      if (!model.stamp_within(others[j], other_batches[j], sent_time[other_tags[j]] + 16 - LENGTH_SLACK,
-                              ack_time[other_tags[j]] + 16 + LENGTH_SLACK))
+      if (!model.stamp_within(others[j], other_batches[j], sent_time[other_tags[j]] + MIN_BATCH - LENGTH_SLACK,
+                              ack_time[other_tags[j]] + MIN_BATCH + LENGTH_SLACK))
         model.fail($sformatf("repeated restarts: instrument %0d batch %0d stamp outside its expiry window",
                              others[j], other_batches[j]));
       if (model.results_seen[others[j]] != other_batches[j] + 1)
@@ -1980,7 +2151,6 @@ module fba_slice_tb;
     end
 
     // A close with nothing waiting after the backlog
-    send(make_range(next_tag(), 30, 30));
     packet    = make_enable(fresh, next_tag(), 1'b1);
     fresh_tag = packet[239:208];
     send(packet);
@@ -1989,7 +2159,7 @@ module fba_slice_tb;
     wait_result(fresh, fresh_batch);
     seen   = result_cycle(fresh, fresh_batch);
     expiry = stamp_expiry(fresh, fresh_batch, seen - 1);
-    if (expiry < sent_time[fresh_tag] + 30 - LENGTH_SLACK || seen - expiry > LATENCY_BOUND)
+    if (expiry < sent_time[fresh_tag] + MIN_BATCH - LENGTH_SLACK || seen - expiry > LATENCY_BOUND)
       model.fail($sformatf("repeated restarts: instrument %0d expired at %0d, result after %0d cycles",
                            fresh, expiry - model.epoch, seen - expiry));
     $display("NOTE repeated restarts: 20 restarts behind a held close, later close result after %0d cycles",
@@ -2014,7 +2184,7 @@ module fba_slice_tb;
   endtask
 
   task automatic test_backpressure();
-    send(make_range(next_tag(), 60, 120));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH + 80));
     for (int i = 0; i < INSTRUMENTS; i++) configure(i, default_base(i), 8, random_range(10, 50));
     wait_acks();
     for (int i = 0; i < 16; i++) send(make_enable(i, next_tag(), 1'b1));
@@ -2058,8 +2228,8 @@ module fba_slice_tb;
   // waits at P2 for room rather than for its bank. Instruments 40 to 45
   // expire in one cycle, because each RANGE and ENABLE pair takes six
   // sequencer cycles and the lengths fall by six, so their third and later
-  // closes are late. A close is held only for allocation or for room behind
-  // the uncross (port interface, section 7.1), so every result must reach
+  // closes are late. A close is held only for room behind the uncross (port
+  // interface, section 7.1), so every result must reach
   // the port while ack_ready is still low, each within 21 cycles of its
   // expiry plus 4 for every close of the burst published before it.
   localparam int CLOSE_SPACING = 4;
@@ -2088,10 +2258,10 @@ module fba_slice_tb;
     ack_timing      = 1;
     foreach (members[n]) batches[n] = model.results_seen[members[n]];
 
-    send(make_range(next_tag(), 400, 400));
+    send(make_range(next_tag(), 600, 600));
     send(make_enable(stream, next_tag(), 1'b1));
     foreach (members[n]) begin
-      send(make_range(next_tag(), 200 - 6 * n, 200 - 6 * n));
+      send(make_range(next_tag(), 400 - 6 * n, 400 - 6 * n));
       packet = make_enable(members[n], next_tag(), 1'b1);
       if (n == 0) first_tag = packet[239:208];
       send(packet);
@@ -2100,7 +2270,7 @@ module fba_slice_tb;
     wait_acks();
 
     // Orders behind a full acknowledge FIFO from 40 cycles before the burst
-    burst   = ack_time[first_tag] + 200;
+    burst   = ack_time[first_tag] + 400;
     port_open = burst + 150;
     wait_until(burst - 40);
     ack_percent = 0;
@@ -2166,17 +2336,20 @@ module fba_slice_tb;
   endtask
 
   // ==========================================================================
-  // Close held for the allocation of the previous batch
+  // Close while the previous batch waits for allocation
   // ==========================================================================
 
   // Instrument 47 closes a batch of 20 orders with fill_ready low, and its
-  // next batch expires 40 cycles after that close is issued, with no other
-  // close waiting. The close is held until the previous batch is allocated
-  // (port interface, section 7.1), so orders sent after the expiry join the
-  // held batch, whose stamp still gives the expiry. fill_ready rises 60
-  // cycles after the expiry. The port interface, section 9, leaves this
-  // close out of the latency bound, but the requirement bounds it at 21
-  // cycles. With strict set, the case holds the block to the requirement.
+  // next batch expires one shortest length after that close is issued, with
+  // no other close waiting. The close does not wait for the previous batch
+  // (port interface, section 10), so its result must come within 21 cycles
+  // while fill_ready is still low, and orders sent after the expiry join the
+  // batch after it. fill_ready rises 60 cycles after the expiry, and the fill
+  // records of the three batches must then leave in batch order, which the
+  // model checks. The backpressure run drives the case without strict, which
+  // prints the outcome but does not judge it.
+  localparam int FILL_HOLD = 60;
+
   task automatic held_close_case(bit strict);
     int         held;
     int         batch;
@@ -2186,6 +2359,7 @@ module fba_slice_tb;
     longint     expiry;
     longint     seen;
     longint     allocated;
+    int         joined;
 
     held = 47;
     set_ready(100, 0, 100);
@@ -2193,15 +2367,15 @@ module fba_slice_tb;
     ord_gap_percent = 0;
     ack_timing      = 1;
     batch           = model.results_seen[held];
-    send(make_range(next_tag(), 40, 40));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     send(make_enable(held, next_tag(), 1'b1));
     for (int n = 0; n < 20; n++) send(order_near(held, 8, random_range(1, 3000)));
     wait_acks();
     wait_result(held, batch);
     issue = result_cycle(held, batch) - ISSUE_TO_PORT;
 
-    // Orders after the expiry of the held batch
-    wait_until(issue + 40 + LENGTH_SLACK + 4);
+    // Orders after the expiry of the next batch
+    wait_until(issue + MIN_BATCH + LENGTH_SLACK + 4);
     foreach (late_tags[k]) begin
       packet       = order_near(held, 8, random_range(1, 3000));
       late_tags[k] = packet[239:208];
@@ -2209,30 +2383,34 @@ module fba_slice_tb;
     end
     send(make_enable(held, next_tag(), 1'b0));
     wait_acks();
-    wait_until(issue + 40 + 60);
+    wait_until(issue + MIN_BATCH + FILL_HOLD);
+    seen = result_cycle(held, batch + 1);
     fill_percent = 100;
     wait_result(held, batch + 1);
     wait_allocated("held close");
     run(40);
 
-    seen      = result_cycle(held, batch + 1);
+    if (seen < 0) seen = result_cycle(held, batch + 1);
     expiry    = stamp_expiry(held, batch + 1, seen - 1);
     allocated = allocated_edge(held, batch);
-    foreach (late_tags[k])
-      if (ack_word[late_tags[k]][63:60] != ST_ACCEPTED || ack_word[late_tags[k]][47:32] != batch + 1)
-        model.fail($sformatf("held close: order sent after the expiry got status %0d batch %0d, expected batch %0d",
-                             ack_word[late_tags[k]][63:60], ack_word[late_tags[k]][47:32], batch + 1));
-    if (expiry < issue + 40 - LENGTH_SLACK || expiry > issue + 40 + LENGTH_SLACK)
+    joined    = ack_word[late_tags[0]][47:32];
+    if (expiry < issue + MIN_BATCH - LENGTH_SLACK || expiry > issue + MIN_BATCH + LENGTH_SLACK)
       model.fail($sformatf("held close: stamp gives expiry %0d, expected %0d", expiry - model.epoch,
-                           issue + 40 - model.epoch));
-    if (allocated < 0 || seen <= allocated)
-      model.fail($sformatf("held close: result at %0d before the previous batch was allocated at %0d",
-                           seen - model.epoch, allocated - model.epoch));
-    $display("NOTE held close: result %0d cycles after the expiry, %0d after the previous batch was allocated",
-             seen - expiry, seen - allocated);
-    if (strict && seen - expiry > LATENCY_BOUND)
-      model.fail($sformatf("held close: instrument %0d batch %0d result %0d cycles after its expiry with no other close waiting, bound %0d",
-                           held, batch + 1, seen - expiry, LATENCY_BOUND));
+                           issue + MIN_BATCH - model.epoch));
+    $display("NOTE held close: result %0d cycles after the expiry, %0d after the previous batch was allocated, late orders joined batch %0d",
+             seen - expiry, seen - allocated, joined);
+    if (strict) begin
+      foreach (late_tags[k])
+        if (ack_word[late_tags[k]][63:60] != ST_ACCEPTED || ack_word[late_tags[k]][47:32] != batch + 2)
+          model.fail($sformatf("held close: order sent after the expiry got status %0d batch %0d, expected batch %0d",
+                               ack_word[late_tags[k]][63:60], ack_word[late_tags[k]][47:32], batch + 2));
+      if (allocated < 0 || seen >= allocated)
+        model.fail($sformatf("held close: result at %0d not before the previous batch was allocated at %0d",
+                             seen - model.epoch, allocated - model.epoch));
+      if (seen - expiry > LATENCY_BOUND)
+        model.fail($sformatf("held close: instrument %0d batch %0d result %0d cycles after its expiry with no other close waiting, bound %0d",
+                             held, batch + 1, seen - expiry, LATENCY_BOUND));
+    end
     ack_timing = 0;
     ack_time.delete();
     sent_time.delete();
@@ -2272,7 +2450,7 @@ module fba_slice_tb;
     int lengths [4] = '{16, 16, 23, 16};
     for (int i = 8; i < INSTRUMENTS; i++) send(make_table(i, next_tag(), default_base(i), 8));
     for (int round = 0; round < 4; round++) begin
-      send(make_range(next_tag(), 60, 100));
+      send(make_range(next_tag(), MIN_BATCH, MIN_BATCH + 40));
       for (int i = 0; i < 8; i++) configure(i, default_base(i), 8, random_range(10, 50));
       for (int i = 0; i < 8; i++) send(make_enable(i, next_tag(), 1'b1));
       set_ready(80, 70, 70);
@@ -2302,7 +2480,7 @@ module fba_slice_tb;
     end
 
     // One last round of traffic, then a clean end
-    send(make_range(next_tag(), 60, 100));
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH + 40));
     for (int i = 0; i < 8; i++) configure(i, default_base(i), 8, random_range(10, 50));
     for (int i = 0; i < 8; i++) send(make_enable(i, next_tag(), 1'b1));
     traffic(1000, 8, 90);
@@ -2328,69 +2506,87 @@ module fba_slice_tb;
 
   // Eight instruments close four cycles apart, and each leaves sells in one
   // or in all four words of ladder bank 12 (bank = tick + instrument, modulo
-  // 16). The reads leave that bank no idle cycle, so its eight pending-clear
-  // entries fill. A ninth close, of instrument 56 or a repeat of 48 that
-  // would merge into its own entry, expires four cycles after the eighth
-  // issued. Every condition of the latency bound holds for it (port
-  // interface, section 9), so its result must come within 21 cycles.
-  localparam int CLEAR_BANK = 12;
+  // 16). A ninth close expires four cycles after the eighth issued: of
+  // instrument 56 behind the train of 48 to 55, or a repeat of 48 one
+  // shortest length after its first close, behind a second train of 24 to
+  // 31 that ends four cycles before it. The repeat finds the stale flags of
+  // its first close in every bank. Every condition of the latency bound holds
+  // for the ninth close (port interface, section 9), so its result must come
+  // within 21 cycles. The case was written for the pending-clear store,
+  // whose eight entries such a train filled.
+  localparam int CLEAR_BANK  = 12;
+  localparam int CHAIN_FIRST = 400;
 
   task automatic clear_store_case(int words, bit repeat_close);
+    int        first [9];
+    int        second [9];
     int        members [9];
     int        batches [9];
     bit [31:0] tags [9];
     longint    expiry [9];
     longint    seen [9];
-    int        distinct;
     int        unallocated;
+    int        worst;
     string     kind;
 
-    for (int n = 0; n < 9; n++) members[n] = 48 + n;
-    if (repeat_close) members[8] = members[0];
-    distinct = repeat_close ? 8 : 9;
-    if (repeat_close) kind = $sformatf("%0d of 4 words, repeat close of 48", words);
-    else              kind = $sformatf("%0d of 4 words, ninth instrument 56", words);
+    for (int n = 0; n < 9; n++) first[n] = 48 + n;
+    for (int n = 0; n < 9; n++) second[n] = 24 + n;
+    if (repeat_close) begin
+      for (int n = 0; n < 8; n++) members[n] = second[n];
+      members[8] = first[0];
+      kind = $sformatf("%0d of 4 words, repeat close of 48", words);
+    end else begin
+      members = first;
+      kind    = $sformatf("%0d of 4 words, ninth instrument 56", words);
+    end
     set_ready(100, 100, 100);
     hold_percent    = 0;
     ord_gap_percent = 0;
     ack_timing      = 1;
-    for (int n = 0; n < distinct; n++) batches[n] = model.results_seen[members[n]];
-    if (repeat_close) batches[8] = batches[0] + 1;
+    foreach (members[n]) batches[n] = model.results_seen[members[n]];
+    if (repeat_close) batches[8] = batches[8] + 1;
 
-    // Chain, sells in the bank and a redraw of 32 cycles at each close
-    send_chain(members, distinct, 200, tags);
-    send(make_range(next_tag(), 32, 32));
-    for (int n = 0; n < distinct; n++)
-      for (int w = 0; w < words; w++)
-        send(order_at(members[n], 1'b1, (CLEAR_BANK - members[n] % 16 + 16) % 16 + 16 * w, 10));
-    for (int n = repeat_close ? 1 : 0; n < distinct; n++) send(make_enable(members[n], next_tag(), 1'b0));
+    // Trains, sells in the bank and a redraw of the shortest length. Each
+    // RANGE and ENABLE pair takes six cycles, so the second train starts 48
+    // cycles after the first and needs 641 cycles to end its run four cycles
+    // before the repeat of 48.
+    send_chain(first, repeat_close ? 8 : 9, CHAIN_FIRST, tags);
+    if (repeat_close) send_chain(second, 8, CHAIN_FIRST + MIN_BATCH - 32 - 48, tags);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
+    foreach (members[n])
+      if (n < 8 || !repeat_close)
+        for (int w = 0; w < words; w++)
+          send(order_at(members[n], 1'b1, (CLEAR_BANK - members[n] % 16 + 16) % 16 + 16 * w, 10));
+    for (int n = repeat_close ? 1 : 0; n < 9; n++) send(make_enable(first[n], next_tag(), 1'b0));
+    if (repeat_close)
+      for (int n = 0; n < 8; n++) send(make_enable(second[n], next_tag(), 1'b0));
     wait_acks();
     if (repeat_close) begin
-      wait_result(members[0], batches[0]);
-      send(make_enable(members[0], next_tag(), 1'b0));
+      wait_result(first[0], batches[8] - 1);
+      send(make_enable(first[0], next_tag(), 1'b0));
     end
     foreach (members[n]) wait_result(members[n], batches[n]);
-    wait_allocated("pending clears");
+    wait_allocated("clear store");
     run(40);
     ack_timing = 0;
     ack_time.delete();
     sent_time.delete();
     ack_word.delete();
 
-    // Chain as planned, each close issued in its expiry cycle
+    // Train as planned, each close issued in its expiry cycle
     foreach (members[n]) begin
       seen[n]   = result_cycle(members[n], batches[n]);
       expiry[n] = stamp_expiry(members[n], batches[n], seen[n] - 1);
     end
     for (int n = 0; n < 8; n++)
       if (expiry[n] != expiry[0] + CLOSE_SPACING * n || seen[n] - ISSUE_TO_PORT != expiry[n]) begin
-        model.fail($sformatf("pending clears (%s): close %0d of the chain expired at %0d and issued at %0d, planned %0d",
+        model.fail($sformatf("clear store (%s): close %0d of the train expired at %0d and issued at %0d, planned %0d",
                              kind, n, expiry[n] - model.epoch, seen[n] - ISSUE_TO_PORT - model.epoch,
                              expiry[0] + CLOSE_SPACING * n - model.epoch));
         return;
       end
     if (expiry[8] != expiry[7] + CLOSE_SPACING) begin
-      model.fail($sformatf("pending clears (%s): ninth close expired %0d cycles after the eighth issued, planned %0d",
+      model.fail($sformatf("clear store (%s): ninth close expired %0d cycles after the eighth issued, planned %0d",
                            kind, expiry[8] - expiry[7], CLOSE_SPACING));
       return;
     end
@@ -2400,44 +2596,46 @@ module fba_slice_tb;
     for (int n = 0; n < 8; n++)
       if (allocated_edge(members[n], batches[n]) < 0 || allocated_edge(members[n], batches[n]) > expiry[8])
         unallocated++;
-    if (unallocated >= ENGINE_ROOM || model.res_ready_low >= expiry[0] - 1 ||
-        (repeat_close && (allocated_edge(members[0], batches[0]) < 0 ||
-                          allocated_edge(members[0], batches[0]) > expiry[8]))) begin
-      model.fail($sformatf("pending clears (%s): ninth close does not meet the latency conditions, %0d batches unallocated",
+    if (unallocated >= ENGINE_ROOM || model.res_ready_low >= expiry[0] - 1) begin
+      model.fail($sformatf("clear store (%s): ninth close does not meet the latency conditions, %0d batches unallocated",
                            kind, unallocated));
       return;
     end
-    $display("NOTE pending clears (%s): chain results after %0d cycles, ninth result %0d cycles after its expiry, %0d batches unallocated",
-             kind, seen[0] - expiry[0], seen[8] - expiry[8], unallocated);
+    worst = 0;
+    for (int n = 0; n < 8; n++)
+      if (seen[n] - expiry[n] > worst) worst = int'(seen[n] - expiry[n]);
+    $display("NOTE clear store (%s): train results after at most %0d cycles, ninth result %0d cycles after its expiry, %0d batches unallocated",
+             kind, worst, seen[8] - expiry[8], unallocated);
     if (seen[8] - expiry[8] > LATENCY_BOUND)
-      model.fail($sformatf("pending clears (%s): instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d",
+      model.fail($sformatf("clear store (%s): instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d",
                            kind, members[8], batches[8], seen[8] - expiry[8], expiry[8] - model.epoch, LATENCY_BOUND));
   endtask
 
   task automatic clear_store_cases(int words);
     for (int i = 48; i <= 56; i++) configure(i, default_base(i), 31, 32);
+    for (int i = 24; i <= 31; i++) configure(i, default_base(i), 31, 32);
     wait_acks();
     clear_store_case(words, 1'b0);
     clear_store_case(words, 1'b1);
   endtask
 
-  // With four words in the bank, the oldest entry needs four zero writes
+  // Four nonzero words per instrument in the bank
   task automatic test_clear_store();
     clear_store_cases(4);
     drain();
   endtask
 
-  // Seven instruments on batches of 28 cycles close four cycles apart in
-  // every round, each on time and each merging into its own pending-clear
-  // entry, so no bank is ever open to an order. Once the pattern has run
-  // five rounds, an order of instrument 60 is offered with a RANGE and an
-  // ENABLE behind it that would end the pattern. The order turn lets at most two
-  // late closes pass a waiting order, which puts its issue within a dozen
-  // cycles of the first close that passes it. The bound asks the same of
-  // on-time closes with room to spare: one round of the pattern for the
-  // order and a second for the two packets behind it.
-  localparam int PATTERN_LENGTH = 28;
-  localparam int STARVE_BOUND   = 2 * PATTERN_LENGTH;
+  // Seven instruments at the shortest length close four cycles apart in
+  // every round, each on time, so no bank is open to an order for 28
+  // cycles. In the fifth round an order of instrument 60 is taken in the
+  // cycle in which the first close issues, with a RANGE and an ENABLE
+  // behind it. The shortest length bounds such a train at seven closes, so
+  // the order issues five cycles after the last of them and the two packets
+  // within a few cycles of it (specification, section 2.8). The run allows
+  // twice the length of the train from the offer. RANGE 28 and 320, which
+  // would let the train repeat for good, must be rejected first.
+  localparam int TRAIN_LENGTH = 28;
+  localparam int STARVE_BOUND = 2 * TRAIN_LENGTH;
 
   task automatic test_starved_order();
     int         members [9];
@@ -2448,6 +2646,7 @@ module fba_slice_tb;
     int         stream;
     longint     previous;
     longint     offered;
+    longint     train;
     int         acknowledged;
     bit         reached;
 
@@ -2455,25 +2654,26 @@ module fba_slice_tb;
     for (int n = 0; n < 9; n++) members[n] = 48 + n;
     for (int n = 0; n < 7; n++) configure(members[n], default_base(members[n]), 31, 32);
     configure(stream, default_base(stream), 31, 32);
+    send(make_range(next_tag(), TRAIN_LENGTH, TRAIN_LENGTH));
+    send(make_range(next_tag(), MIN_BATCH - 1, MIN_BATCH - 1));
     wait_acks();
     ack_timing = 1;
     for (int n = 0; n < 7; n++) batches[n] = model.results_seen[members[n]];
     send(make_range(next_tag(), 2000, 2000));
     send(make_enable(stream, next_tag(), 1'b1));
-    send_chain(members, 7, 200, tags);
-    send(make_range(next_tag(), PATTERN_LENGTH, PATTERN_LENGTH));
+    send_chain(members, 7, CHAIN_FIRST, tags);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
     for (int n = 0; n < 7; n++) send(order_at(members[n], 1'b1, 20 + n, 10));
     wait_acks();
 
-    // The first batches take longer to allocate than the closes take to
-    // issue, which delays the second round and makes some of the third
-    // late. From the fourth round on, the issues must come four cycles apart
-    // and every close must be on time, expired no earlier than the issue
-    // before it.
-    wait_result(members[6], batches[6] + 4);
-    previous = result_cycle(members[6], batches[6] + 2) - ISSUE_TO_PORT;
-    reached  = 1;
-    for (int round = 3; round <= 4; round++)
+    // From the second round on, the issues must come four cycles apart and
+    // every close must be on time, expired no earlier than the issue before
+    // it.
+    wait_result(members[6], batches[6] + 3);
+    reached = 1;
+    train   = -1;
+    for (int round = 1; round <= 3; round++) begin
+      previous = -1;
       for (int n = 0; n < 7; n++) begin
         longint seen;
         longint expiry;
@@ -2481,24 +2681,30 @@ module fba_slice_tb;
         seen   = result_cycle(members[n], batches[n] + round);
         expiry = stamp_expiry(members[n], batches[n] + round, seen - 1);
         issue  = seen - ISSUE_TO_PORT;
-        if (reached && (issue - previous != CLOSE_SPACING || expiry < previous)) begin
+        if (n == 0) train = issue;
+        if (reached && ((previous >= 0 && issue - previous != CLOSE_SPACING) || expiry != issue)) begin
           model.fail($sformatf("starved order: close of instrument %0d in round %0d expired at %0d and issued at %0d, previous issue %0d",
                                members[n], round, expiry - model.epoch, issue - model.epoch, previous - model.epoch));
           reached = 0;
         end
         previous = issue;
       end
+    end
 
-    // Order with a RANGE and an ENABLE behind it
+    // Order taken in the first issue cycle of round 5, with a RANGE and an
+    // ENABLE behind it
+    train += 2 * MIN_BATCH;
+    wait_until(train - 2);
     packet     = order_at(stream, 1'b0, 32, 10);
     waiting[0] = packet[239:208];
     send(packet);
-    packet     = make_range(next_tag(), 200, 200);
+    packet     = make_range(next_tag(), 400, 400);
     waiting[1] = packet[239:208];
     send(packet);
     packet     = make_enable(members[0], next_tag(), 1'b0);
     waiting[2] = packet[239:208];
     send(packet);
+    step();
     offered = cycle + 1;
     acknowledged = 0;
     while (cycle <= offered + STARVE_BOUND && acknowledged < 3) begin
@@ -2506,9 +2712,18 @@ module fba_slice_tb;
       acknowledged = 0;
       foreach (waiting[k]) if (ack_time.exists(waiting[k])) acknowledged++;
     end
+    if (!sent_time.exists(waiting[0]) || sent_time[waiting[0]] != train)
+      model.fail($sformatf("starved order: order taken at %0d, planned at the first issue %0d of the train",
+                           sent_time.exists(waiting[0]) ? sent_time[waiting[0]] - model.epoch : -1, train - model.epoch));
+    if (result_cycle(members[0], batches[0] + 5) - ISSUE_TO_PORT != train)
+      model.fail($sformatf("starved order: round 5 did not start at %0d", train - model.epoch));
     if (acknowledged == 3) begin
       $display("NOTE starved order: order and packets behind it acknowledged %0d cycles after the offer",
                ack_time[waiting[2]] - offered);
+      foreach (waiting[k])
+        if (ack_time[waiting[k]] - offered > STARVE_BOUND)
+          model.fail($sformatf("starved order: packet %0d behind the offer acknowledged %0d cycles after it, bound %0d",
+                               k, ack_time[waiting[k]] - offered, STARVE_BOUND));
       for (int n = 0; n < 7; n++) send(make_enable(members[n], next_tag(), 1'b0));
       send(make_enable(stream, next_tag(), 1'b0));
     end else begin
@@ -2575,7 +2790,7 @@ module fba_slice_tb;
     ack_timing      = 0;
     reset_edges     = 0;
     void_transfers  = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     set_ready(100, 100, 100);
 
     // Power-up reset at the minimum length
@@ -2602,10 +2817,11 @@ module fba_slice_tb;
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("SUMMARY test=%s cycles=%0d accepted=%0d rejected=%0d results=%0d fills=%0d ring_full=%0d busy=%0d reference_ambiguous=%0d stamp_windows=%0d latency_counted=%0d order_pairs=%0d void_transfers=%0d",
+    $display("SUMMARY test=%s cycles=%0d accepted=%0d rejected=%0d results=%0d fills=%0d ring_full=%0d busy=%0d reference_ambiguous=%0d stamp_windows=%0d latency_counted=%0d order_pairs=%0d restarts=%0d stops=%0d void_transfers=%0d",
              test_name, cycle, model.accepted_orders, model.rejected_packets, model.results_checked,
              model.fills_checked, model.ring_full_seen, model.busy_seen, model.reference_ambiguous,
-             model.stamp_window_checked, model.latency_counted, model.order_checked, void_transfers);
+             model.stamp_window_checked, model.latency_counted, model.order_checked, model.restarts_judged,
+             model.stops_judged, void_transfers);
     if (model.errors > 0) $display("BENCH FAIL %0d mismatches", model.errors);
     else                  $display("BENCH PASS");
     $finish;
