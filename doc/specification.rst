@@ -923,6 +923,26 @@ the changes of sections 2.3, 2.6, 2.8 and 3.3. Several of those runs drive
 batch lengths below the shortest length that RANGE now accepts, and none of
 them has been run on the changed design.
 
+5.4 Deviation from the requirement
+----------------------------------
+
+The latency requirement of the slice bounds the result at 21 cycles whenever
+no other close is waiting. The port interface, section 9, states the bound
+under three conditions, and its second and third conditions narrow the
+requirement: no earlier result may wait at ``res_data`` with ``res_ready``
+high, and fewer than eight batches that expired earlier may be unallocated.
+This narrowing is a deviation from the requirement.
+
+Both conditions are forced by finite storage under east back-pressure that
+may last any number of cycles. For example, ``fill_ready`` is held low while
+instruments 0 to 7 each close a batch of one order, so all eight outcome
+credits are in use. Instrument 8 then expires with ``res_ready`` high and no
+other close waiting, but its close is held for an outcome credit until the
+first batch is allocated, after ``fill_ready`` rises, and its result comes
+later than 21 cycles after the expiry. The result queue holds a close in the
+same way while results wait at ``res_data``. The earlier condition that an
+instrument's previous batch be allocated is gone (section 2.3).
+
 6. Throughput
 =============
 
@@ -1525,6 +1545,12 @@ The routed run records the SLVT share.
 The design misses the plan, or narrows what the requirements allow, in the
 cases below.
 
+- **Latency conditions.** The second and third conditions of the port
+  interface, section 9, narrow the latency requirement, whose only
+  condition is that no other close is waiting. A result that waits at
+  ``res_data``, or eight closed batches that wait for allocation, hold the
+  next close, because the result and outcome queues are finite and east
+  back-pressure is not. Section 5.4 records this as a deviation.
 - **Shortest batch length.** RANGE rejects a shortest length below 321
   cycles (section 2.8), a limit that the requirements do not set. It is
   the price of a bound on the wait of an order behind closes, which can
@@ -1547,6 +1573,5 @@ cases below.
 - **Sustained rate.** Five of the seven measured mixes fall short of one
   order every two cycles (section 6.2).
 
-A full outcome queue holding a close is a condition of the latency bound
-(port interface, section 9) and not a limitation. The flop count fits the
-64 scan chains since the size reduction of section 8.
+The flop count fits the 64 scan chains since the size reduction of
+section 8.
