@@ -439,11 +439,18 @@ instrument                                        timer. The next batch takes or
 
 The ENABLE rows can be checked cycle by cycle from the ports. A packet taken
 at ``ord_data`` in cycle A, with no packet ahead of it in the slice, applies
-in S = A+3, or in A+4 if a close issues in A+1, A+2 or A+3. Its acknowledge
-is at ``ack_data`` from S+2 when no earlier acknowledge waits. When no order
-issued in the two cycles before, a close with no other close waiting
-issues in the first cycle from its expiry that is at least four cycles
-after the previous close issue and in which it holds a result credit. A
-result credit comes back two cycles after ``res_ready`` takes a result, and
-the five credits are all free when no result is in the slice. The result is
-at ``res_data`` 17 cycles after the issue when no earlier result waits.
+in S = A+3, or in A+4 if a close issues in A+1, A+2 or A+3, because a close
+holds the packet for one cycle wherever it is in the slice. Its
+acknowledge is at ``ack_data`` from S+2 when no earlier acknowledge waits.
+When no order issued in the two cycles before, a close with no other close
+waiting issues in the first cycle from its expiry that is at least four
+cycles after the previous close issue and in which it holds a result
+credit and an outcome credit, the latter while fewer than 8 closed batches
+are unallocated. A close that expired before the previous close issued may
+also wait for an order that two closes have already passed. A result
+credit comes back two cycles after ``res_ready`` takes a result, and the
+five credits are all free when no result is in the slice. The result is at
+``res_data`` 17 cycles after the issue when no earlier result waits.
+An ENABLE that applies in the cycle after the close of its instrument
+issues still starts the timer, and the next batch closes L cycles after
+S.

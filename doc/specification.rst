@@ -157,9 +157,11 @@ The sequencer follows these rules.
   waits for the turn. The turn lets an order pass a run of late closes
   after two of them. A run of on-time closes is bounded by the shortest
   batch length instead (section 2.8).
-- In the cycle in which a close issues, P2 issues nothing and P0 takes no
-  packet, because the close uses the slot, the table port and the timer's
-  single length draw.
+- In the cycle in which a close issues, every stage holds: P2 issues
+  nothing, P1 does not pass its packet to P2, and P0 takes no packet,
+  because the close uses the slot, the table port and the timer's single
+  length draw. A packet therefore reaches P2 one cycle later for each close
+  issued while it is in P0, P1 or P2.
 
 2.3 Close issue
 ---------------
