@@ -1235,7 +1235,8 @@ Total                                                       -80
 ==========================================================  ===========
 
 The RTL then holds about 23,811 flops, at most 373 per chain. One stale
-flag per ladder word, 256 per bank, would have added 2,656 flops and passed
+flag per ladder word, 256 per bank, would have added 2,590 flops
+(16 x (256 - 94), less the two room flags at the top) and passed
 the 25,600 that the 64 chains hold, which is why the flag is kept per
 instrument and the zero writes remain.
 
