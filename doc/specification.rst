@@ -877,8 +877,9 @@ treats it as on time (section 2.3), so it holds P2 and meets the bound. The clos
 supply and demand per tick each added a cycle to the earlier plan of 19.
 One of these was paid for by loading a result straight into the res port
 register when the result queue is empty, which the conditions of the bound
-make the normal case. One cycle is left spare for a bus station that the
-routed design proves necessary, and any further station must be paid for by
+make the normal case. The worst on-time close, which expires in the cycle
+of the previous issue, uses all 21 cycles, so no cycle is spare. Any bus
+station that the routed design proves necessary must be paid for by
 removing a stage of arithmetic. At uncross width 8 the reads and the worst
 wait each grow by four cycles, to 28 cycles against a bound of 25, so width
 8 is accepted only with a budget that closes.
