@@ -414,8 +414,10 @@ earlier batches (section 2.3). The timer takes ``close_grant`` one cycle
 after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
-because closes are at least four cycles apart. At the grant the timer
-reloads with a new length if the instrument is enabled, and stops otherwise.
+because closes are at least four cycles apart. The length of the next
+batch is drawn in the issue cycle T itself if the instrument is enabled in
+T, and otherwise the timer stops. The grant taken in T+1 only drops the
+head and clears the instrument's queued flag, and it writes no timer state.
 
 An accepted ENABLE with enable 1 starts the timer only of an instrument that
 is disabled, and it starts it in the cycle S in which it applies at P2
@@ -443,6 +445,13 @@ drops the stale entry. An ENABLE with enable 0 only clears ``enabled``. A
 close granted before it therefore reloads the timer, and the next batch
 closes once more and stops its timer at that grant. A close granted after
 it stops the timer at once.
+
+A timer start wins over a grant of the same instrument in the same cycle.
+This happens when the ENABLE applies in S = T+1, the cycle in which the
+timer takes the grant of a close issued in T. The grant writes no timer
+state, so the timer runs on the length that the start draws in S and the
+next batch expires in S + L. An assertion in the timer checks that such a
+start loads its length four cycles later and leaves the timer running.
 
 Lengths come from a 32-bit Galois LFSR with taps ``0x80200003``. The register
 shifts right and is XORed with the taps when bit 0 was 1. A draw uses the
