@@ -105,8 +105,6 @@ module fba_slice
   logic [7:0]          upd_addr;
   logic                upd_side;
   logic [15:0]         upd_quantity;
-  logic [BANKS-1:0]    clear_room;
-  logic [1:0]          clear_room_half;
   logic                close_valid;
   logic [5:0]          close_instrument;
   logic [BANKS-1:0]    bank_rd_valid;
@@ -186,7 +184,6 @@ module fba_slice
     .upd_addr               (upd_addr),
     .upd_side               (upd_side),
     .upd_quantity           (upd_quantity),
-    .clear_room             (clear_room_half),
     .close_valid            (close_valid),
     .close_instrument       (close_instrument),
     .close_reference        (close_reference),
@@ -266,19 +263,9 @@ module fba_slice
       .upd_quantity     (upd_quantity),
       .close_valid      (close_valid),
       .close_instrument (close_instrument),
-      .clear_room       (clear_room[b]),
       .rd_valid         (bank_rd_valid[b]),
       .rd_data          (bank_rd_data[b])
     );
-  end
-
-  // Pending-clear room of each half of the ladder, registered near its bank
-  // columns. It reaches the sequencer two cycles after the bank state that
-  // it shows, which is safe because closes issue at least four cycles apart
-  // and only a close takes an entry.
-  always_ff @(posedge clk) begin
-    clear_room_half[0] <= &clear_room[BANKS/2-1:0];
-    clear_room_half[1] <= &clear_room[BANKS-1:BANKS/2];
   end
 
   // ==========================================================================

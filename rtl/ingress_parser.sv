@@ -50,7 +50,6 @@ module ingress_parser
   output logic [7:0]          upd_addr,
   output logic                upd_side,
   output logic [15:0]         upd_quantity,
-  input  logic [1:0]          clear_room,
   output logic                close_valid,
   output logic [5:0]          close_instrument,
 
@@ -221,7 +220,7 @@ module ingress_parser
   // apart keep every bank busy with reads and would starve P2 for good. A
   // close that is not late never gives way, so it keeps its latency bound.
   assign close_wanted = close_req & close_quiet & result_credit_free & outcome_credit_free;
-  assign close_go     = banks_settled & clear_room[0] & clear_room[1] & ~(close_req_late & turn_pending);
+  assign close_go     = banks_settled & ~(close_req_late & turn_pending);
   assign close_issue  = close_wanted & close_go;
   assign close_hold   = close_wanted & ~close_go & ~(order_turn & close_req_late);
   assign close_grant  = close_issue;

@@ -1,5 +1,5 @@
 // ============================================================================
-// ladder_bank.sv : ladder bank with update cache and clears
+// ladder_bank.sv : ladder bank with update cache and stale flags
 // ============================================================================
 
 module ladder_bank
@@ -21,7 +21,6 @@ module ladder_bank
 
   input  logic        close_valid,
   input  logic [5:0]  close_instrument,
-  output logic        clear_room,
 
   output logic        rd_valid,
   output logic [63:0] rd_data
@@ -31,9 +30,8 @@ module ladder_bank
   // State
   // ==========================================================================
 
-  localparam int ENTRIES     = 2;
-  localparam int CLEARS      = 8;
-  localparam int CLEAR_INDEX = $clog2(CLEARS);
+  localparam int ENTRIES = 2;
+  localparam int ZEROS   = 2;
 
   typedef enum logic [1:0] {
     MISS_IDLE,
@@ -66,22 +64,19 @@ module ladder_bank
   logic         [1:0]               read_group;
   logic         [1:0]               read_group_next;
   logic         [5:0]               read_instrument;
-  logic         [3:0]               read_pending;
-  logic         [CLEAR_INDEX-1:0]   read_entry;
+  logic                             read_stale;
 
-  // Pending-clear store
-  logic         [5:0]               clear_instrument [CLEARS];
-  logic         [3:0]               clear_mask       [CLEARS];
-  logic         [3:0]               clear_mask_held  [CLEARS];
-  logic         [3:0]               clear_mask_next  [CLEARS];
-  logic         [CLEAR_INDEX-1:0]   clear_start;
+  // Stale flags and zero writes
+  logic         [63:0]              stale;
+  logic         [5:0]               zero_instrument  [ZEROS];
+  logic         [3:0]               zero_mask        [ZEROS];
+  logic         [3:0]               zero_mask_next   [ZEROS];
+  logic                             zero_oldest;
 
   // Output stage
   logic                             stage_valid;
   logic                             stage_from_sram;
   logic         [ENTRIES-1:0]       stage_take;
-  logic         [1:0]               stage_group;
-  logic         [CLEAR_INDEX-1:0]   stage_entry;
   ladder_word_t                     stage_cache_word;
 
   // SRAM port
@@ -160,27 +155,16 @@ module ladder_bank
   end
 
   // ==========================================================================
-  // Pending-clear lookup
+  // Stale lookups
   // ==========================================================================
 
   logic [7:0] read_addr;
-  logic       read_cleared;
-  logic       miss_cleared;
+  logic       upd_stale;
+  logic       close_stale;
 
-  assign read_addr = {read_instrument, read_group};
-
-  // A close read uses the mask its entry held before the close set it,
-  // because a close merges into an entry that may still hold older clears
-  assign read_cleared = read_pending[read_group];
-
-  always_comb begin
-    miss_cleared = 1'b0;
-    for (int e = 0; e < CLEARS; e++) begin
-      if ((clear_instrument[e] == miss_addr[7:2]) && clear_mask[e][miss_addr[1:0]]) begin
-        miss_cleared = 1'b1;
-      end
-    end
-  end
+  assign read_addr   = {read_instrument, read_group};
+  assign upd_stale   = stale[upd_addr[7:2]];
+  assign close_stale = stale[close_instrument];
 
   // ==========================================================================
   // Close read
@@ -200,7 +184,7 @@ module ladder_bank
   end
 
   assign read_cached = |read_take;
-  assign read_sram   = read_active & ~read_cached & ~read_cleared;
+  assign read_sram   = read_active & ~read_cached & ~read_stale;
 
   assign read_active_next = close_fire | (read_active & (read_group != 2'd3));
   assign read_group_next  = close_fire ? 2'd0 : read_group + 2'd1;
@@ -216,7 +200,7 @@ module ladder_bank
   ladder_word_t       fill_word;
 
   // Every valid entry is dirty, because each fill is followed by its update
-  assign miss_read      = (miss_state == MISS_READ) & ~miss_cleared;
+  assign miss_read      = (miss_state == MISS_READ) & ~miss_zero;
   assign writeback      = (miss_state == MISS_WRITE) & entry_valid[apply_entry];
   assign writeback_addr = entry_addr[apply_entry];
   assign fill_word      = miss_zero ? '0 : ladder_word_t'(sram_rdata);
@@ -243,114 +227,69 @@ module ladder_bank
   end
 
   // ==========================================================================
-  // Clear write
+  // Zero writes
   // ==========================================================================
 
-  logic [CLEARS-1:0]      clear_waiting;
-  logic [CLEARS-1:0]      clear_free;
-  logic [CLEARS-1:0]      clear_match;
-  logic [CLEAR_INDEX-1:0] clear_entry;
-  logic [1:0]             clear_group;
-  logic [CLEAR_INDEX-1:0] free_entry;
-  logic [CLEAR_INDEX-1:0] match_entry;
-  logic [CLEAR_INDEX-1:0] close_entry;
-  logic                   close_merge;
-  logic                   clear_fire;
-  logic                   clear_free_next;
+  logic [ZEROS-1:0] zero_live;
+  logic [ZEROS-1:0] zero_match_update;
+  logic [ZEROS-1:0] zero_match_close;
+  logic [ZEROS-1:0] zero_empty;
+  logic             zero_select;
+  logic [1:0]       zero_word;
+  logic             zero_fire;
+  logic             zero_allocate;
+  logic             zero_target;
+  logic [3:0]       upd_word_bit;
 
   always_comb begin
-    for (int e = 0; e < CLEARS; e++) begin
-      clear_waiting[e] = |clear_mask[e];
-      clear_free[e]    = ~clear_waiting[e];
-      clear_match[e]   = clear_waiting[e] & (clear_instrument[e] == close_instrument);
+    for (int e = 0; e < ZEROS; e++) begin
+      zero_live[e]         = |zero_mask[e];
+      zero_match_update[e] = zero_live[e] & (zero_instrument[e] == upd_addr[7:2]);
+      zero_match_close[e]  = zero_live[e] & (zero_instrument[e] == close_instrument);
     end
   end
 
-  // Free entries are taken, and waiting ones drained, in ring order from the
-  // entry after the newest allocation. This drains the oldest clear first
-  // without an age matrix. A merge or a cancelled entry only bends the order.
-  logic [CLEARS-1:0]      waiting_turned;
-  logic [CLEARS-1:0]      free_turned;
-  logic [CLEAR_INDEX-1:0] waiting_offset;
-  logic [CLEAR_INDEX-1:0] free_offset;
-
-  assign waiting_turned = CLEARS'({clear_waiting, clear_waiting} >> clear_start);
-  assign free_turned    = CLEARS'({clear_free, clear_free} >> clear_start);
+  // Oldest live entry first, lowest word first
+  assign zero_select = zero_live[zero_oldest] ? zero_oldest : ~zero_oldest;
 
   always_comb begin
-    waiting_offset = '0;
-    free_offset    = '0;
-    match_entry    = '0;
-    for (int e = CLEARS - 1; e >= 0; e--) begin
-      if (waiting_turned[e]) begin
-        waiting_offset = CLEAR_INDEX'(e);
-      end
-      if (free_turned[e]) begin
-        free_offset = CLEAR_INDEX'(e);
-      end
-      if (clear_match[e]) begin
-        match_entry = CLEAR_INDEX'(e);
+    zero_word = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (zero_mask[zero_select][w]) begin
+        zero_word = 2'(w);
       end
     end
   end
 
-  assign clear_entry = clear_start + waiting_offset;
-  assign free_entry  = clear_start + free_offset;
+  assign zero_fire = ~sweep_valid & ~read_active & ~miss_read & ~writeback & (|zero_live);
 
-  // Close of an instrument with clears still waiting reuses its entry
-  assign close_merge = |clear_match;
-  assign close_entry = close_merge ? match_entry : free_entry;
+  // The first miss of a stale instrument zeroes its other three words
+  assign upd_word_bit  = 4'b0001 << upd_addr[1:0];
+  assign zero_allocate = miss_start & upd_stale & ~|zero_match_update;
+  assign zero_target   = zero_live[0];
 
   always_comb begin
-    clear_group = 2'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (clear_mask[clear_entry][g]) begin
-        clear_group = 2'(g);
+    for (int e = 0; e < ZEROS; e++) begin
+      zero_mask_next[e] = zero_mask[e];
+      if (zero_fire && (zero_select == 1'(e))) begin
+        zero_mask_next[e][zero_word] = 1'b0;
+      end
+      if (miss_start && zero_match_update[e]) begin
+        zero_mask_next[e] = zero_mask_next[e] & ~upd_word_bit;
+      end
+      if (zero_allocate && (zero_target == 1'(e))) begin
+        zero_mask_next[e] = ~upd_word_bit;
+      end
+      if (close_fire && zero_match_close[e]) begin
+        zero_mask_next[e] = 4'b0000;
       end
     end
   end
 
-  assign clear_fire = ~sweep_valid & ~read_active & ~miss_read & ~writeback & (|clear_waiting);
-
-  // A close read that finds a zero word in the SRAM drops that word's
-  // clear, because the zero write would change nothing. Sparse books then
-  // free their entries as soon as the reads end.
-  logic zero_read;
-
-  assign zero_read = stage_valid & stage_from_sram & (sram_rdata == '0);
-
-  // Clear done, write-back cancels and zero reads
+  // An entry that empties makes its instrument's SRAM words valid again
   always_comb begin
-    for (int e = 0; e < CLEARS; e++) begin
-      clear_mask_held[e] = clear_mask[e];
-      if (clear_fire && (clear_entry == CLEAR_INDEX'(e))) begin
-        clear_mask_held[e][clear_group] = 1'b0;
-      end
-      if (writeback && (clear_instrument[e] == writeback_addr[7:2])) begin
-        clear_mask_held[e][writeback_addr[1:0]] = 1'b0;
-      end
-      if (zero_read && (stage_entry == CLEAR_INDEX'(e))) begin
-        clear_mask_held[e][stage_group] = 1'b0;
-      end
-    end
-  end
-
-  // Close allocates or merges
-  always_comb begin
-    for (int e = 0; e < CLEARS; e++) begin
-      clear_mask_next[e] = clear_mask_held[e];
-    end
-    if (close_fire) begin
-      clear_mask_next[close_entry] = 4'b1111;
-    end
-  end
-
-  always_comb begin
-    clear_free_next = 1'b0;
-    for (int e = 0; e < CLEARS; e++) begin
-      if (clear_mask_next[e] == 4'b0000) begin
-        clear_free_next = 1'b1;
-      end
+    for (int e = 0; e < ZEROS; e++) begin
+      zero_empty[e] = zero_live[e] & (zero_mask_next[e] == 4'b0000);
     end
   end
 
@@ -358,8 +297,8 @@ module ladder_bank
   // SRAM port
   // ==========================================================================
 
-  assign sram_ce = sweep_valid | read_sram | miss_read | writeback | clear_fire;
-  assign sram_we = sweep_valid | writeback | clear_fire;
+  assign sram_ce = sweep_valid | read_sram | miss_read | writeback | zero_fire;
+  assign sram_we = sweep_valid | writeback | zero_fire;
 
   always_comb begin
     if (sweep_valid) begin
@@ -371,7 +310,7 @@ module ladder_bank
     end else if (writeback) begin
       sram_addr = writeback_addr;
     end else begin
-      sram_addr = {clear_instrument[clear_entry], clear_group};
+      sram_addr = {zero_instrument[zero_select], zero_word};
     end
   end
 
@@ -402,12 +341,12 @@ module ladder_bank
       read_group   <= 2'd0;
       stage_valid  <= 1'b0;
       rd_valid     <= 1'b0;
-      for (int e = 0; e < CLEARS; e++) begin
-        clear_mask[e] <= 4'b0000;
+      stale        <= '0;
+      for (int e = 0; e < ZEROS; e++) begin
+        zero_mask[e] <= 4'b0000;
       end
-      clear_start  <= '0;
+      zero_oldest  <= 1'b0;
       apply_hit    <= 1'b0;
-      clear_room   <= 1'b0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (read_take[k]) begin
@@ -425,18 +364,27 @@ module ladder_bank
       miss_state  <= miss_state_next;
       read_active <= read_active_next;
       read_group  <= read_group_next;
-      for (int e = 0; e < CLEARS; e++) begin
-        clear_mask[e] <= clear_mask_next[e];
+      for (int e = 0; e < ZEROS; e++) begin
+        zero_mask[e] <= zero_mask_next[e];
       end
 
-      if (close_fire && !close_merge) begin
-        clear_start <= free_entry + CLEAR_INDEX'(1);
+      // A new entry is the oldest unless the other one stays live
+      if (zero_allocate) begin
+        zero_oldest <= zero_live[~zero_target] & ~zero_empty[~zero_target] ? ~zero_target : zero_target;
+      end
+
+      // A close sets its flag over an entry that empties in the same cycle
+      for (int e = 0; e < ZEROS; e++) begin
+        if (zero_empty[e]) begin
+          stale[zero_instrument[e]] <= 1'b0;
+        end
+      end
+      if (close_fire) begin
+        stale[close_instrument] <= 1'b1;
       end
 
       stage_valid <= read_active;
       rd_valid    <= stage_valid;
-
-      clear_room  <= clear_free_next;
     end
   end
 
@@ -462,15 +410,14 @@ module ladder_bank
     end
     if (miss_start) begin
       miss_addr <= upd_addr;
-    end
-    if (miss_state == MISS_READ) begin
-      miss_zero <= miss_cleared;
+      miss_zero <= upd_stale;
     end
     if (close_fire) begin
-      read_instrument               <= close_instrument;
-      read_pending                  <= clear_mask_held[close_entry];
-      read_entry                    <= close_entry;
-      clear_instrument[close_entry] <= close_instrument;
+      read_instrument <= close_instrument;
+      read_stale      <= close_stale;
+    end
+    if (zero_allocate) begin
+      zero_instrument[zero_target] <= upd_addr[7:2];
     end
   end
 
@@ -490,8 +437,6 @@ module ladder_bank
     if (read_active) begin
       stage_from_sram <= read_sram;
       stage_take      <= read_take;
-      stage_group     <= read_group;
-      stage_entry     <= read_entry;
     end
     if (stage_valid) begin
       rd_data <= stage_from_sram ? sram_rdata : stage_cache_word;
@@ -502,36 +447,23 @@ module ladder_bank
   // Assertions
   // ==========================================================================
 
-  logic [4:0]        access;
-  logic              entry_same;
-  logic [CLEARS-1:0] clear_twin;
+  logic [4:0] access;
+  logic       entry_same;
 
-  assign access     = {sweep_valid, read_sram, miss_read, writeback, clear_fire};
+  assign access     = {sweep_valid, read_sram, miss_read, writeback, zero_fire};
   assign entry_same = (entry_addr[0] == entry_addr[1]);
-
-  always_comb begin
-    for (int e = 0; e < CLEARS; e++) begin
-      clear_twin[e] = 1'b0;
-      for (int j = 0; j < CLEARS; j++) begin
-        if ((j != e) && clear_waiting[e] && clear_waiting[j] && (clear_instrument[e] == clear_instrument[j])) begin
-          clear_twin[e] = 1'b1;
-        end
-      end
-    end
-  end
 
   a_one_access : assert property (@(posedge clk) disable iff (rst)
     (access & (access - 5'd1)) == 5'd0);
 
   // An update finds no miss in progress and no close read. A close finds
-  // no miss that still uses the SRAM or fills the cache, no read beyond
-  // this cycle and a free pending-clear entry.
+  // no miss that still uses the SRAM or fills the cache and no read beyond
+  // this cycle.
   logic update_allowed;
   logic close_allowed;
 
   assign update_allowed = ~read_active & (miss_state == MISS_IDLE);
-  assign close_allowed  = ~(read_active & (read_group != 2'd3)) & ((miss_state == MISS_IDLE) | (miss_state == MISS_APPLY)) &
-                          (|clear_free);
+  assign close_allowed  = ~(read_active & (read_group != 2'd3)) & ((miss_state == MISS_IDLE) | (miss_state == MISS_APPLY));
 
   a_update_ready : assert property (@(posedge clk) disable iff (rst)
     !upd_valid || update_allowed);
@@ -545,17 +477,21 @@ module ladder_bank
   a_sweep_alone : assert property (@(posedge clk) disable iff (rst)
     !sweep_valid || (!upd_valid && !close_valid && !read_active && (miss_state == MISS_IDLE)));
 
-  a_clear_room : assert property (@(posedge clk) disable iff (rst)
-    !close_fire || (|clear_free));
+  // A write-back of a stale word would later read as zero
+  a_writeback_valid : assert property (@(posedge clk) disable iff (rst)
+    !writeback || !stale[writeback_addr[7:2]]);
 
-  a_clear_unique : assert property (@(posedge clk) disable iff (rst)
-    clear_twin == '0);
+  a_zero_room : assert property (@(posedge clk) disable iff (rst)
+    !zero_allocate || !zero_live[zero_target]);
 
-  a_match_single : assert property (@(posedge clk) disable iff (rst)
-    (clear_match & (clear_match - 1'b1)) == '0);
+  a_zero_unique : assert property (@(posedge clk) disable iff (rst)
+    !(&zero_live) || (zero_instrument[0] != zero_instrument[1]));
 
-  a_clears_still : assert property (@(posedge clk) disable iff (rst)
-    !read_active || (!clear_fire && !writeback));
+  a_zero_stale : assert property (@(posedge clk) disable iff (rst)
+    (!zero_live[0] || stale[zero_instrument[0]]) && (!zero_live[1] || stale[zero_instrument[1]]));
+
+  a_zero_still : assert property (@(posedge clk) disable iff (rst)
+    !read_active || (!zero_fire && !writeback));
 
   a_cache_unique : assert property (@(posedge clk) disable iff (rst)
     !(&entry_valid) || !entry_same);
