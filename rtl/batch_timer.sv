@@ -16,7 +16,6 @@ module batch_timer
   input  logic        timer_start,
   input  logic [5:0]  timer_start_instrument,
   input  logic [63:0] instrument_enabled,
-  input  logic [63:0] instrument_blocked,
 
   output logic        close_req,
   output logic [5:0]  close_req_instrument,
@@ -418,16 +417,14 @@ module batch_timer
   // Close request
   // ==========================================================================
 
-  // The head waits while its previous batch is unallocated, and every close
-  // behind it waits too. The request drops for two cycles after a grant,
-  // which costs nothing because closes issue at least four cycles apart.
+  // The request drops for two cycles after a grant, which costs nothing
+  // because closes issue at least four cycles apart.
   logic       head_request;
   logic [6:0] head_stamp;
   logic [6:0] head_lead;
   logic       head_late;
 
-  assign head_request = head_valid & head_live & ~grant_taken & ~instrument_blocked[head.instrument] &
-                        ~start_mask[head.instrument];
+  assign head_request = head_valid & head_live & ~grant_taken & ~start_mask[head.instrument];
 
   // A close is late when it expired before the previous close issued, so
   // that close was still waiting in the expiry cycle. A head loads no more

@@ -91,7 +91,6 @@ module fba_slice
   logic                timer_start;
   logic [5:0]          timer_start_instrument;
   logic [63:0]         instrument_enabled;
-  logic [63:0]         instrument_blocked;
   logic                close_req;
   logic [5:0]          close_req_instrument;
   logic [6:0]          close_req_stamp;
@@ -115,7 +114,7 @@ module fba_slice
   logic [21:0]         close_total_buy;
   logic [6:0]          close_stamp;
   logic [15:0]         close_batch;
-  logic [6:0]          close_head;
+  logic [6:0]          close_start;
   logic [6:0]          close_tail;
   logic [23:0]         close_base;
 
@@ -172,7 +171,6 @@ module fba_slice
     .timer_start            (timer_start),
     .timer_start_instrument (timer_start_instrument),
     .instrument_enabled     (instrument_enabled),
-    .instrument_blocked     (instrument_blocked),
     .close_req              (close_req),
     .close_req_instrument   (close_req_instrument),
     .close_req_stamp        (close_req_stamp),
@@ -190,7 +188,7 @@ module fba_slice
     .close_total_buy        (close_total_buy),
     .close_stamp            (close_stamp),
     .close_batch            (close_batch),
-    .close_head             (close_head),
+    .close_start            (close_start),
     .close_tail             (close_tail),
     .close_base             (close_base),
     .app_valid              (app_valid),
@@ -238,7 +236,6 @@ module fba_slice
     .timer_start            (timer_start),
     .timer_start_instrument (timer_start_instrument),
     .instrument_enabled     (instrument_enabled),
-    .instrument_blocked     (instrument_blocked),
     .close_req              (close_req),
     .close_req_instrument   (close_req_instrument),
     .close_req_stamp        (close_req_stamp),
@@ -303,7 +300,7 @@ module fba_slice
     .close_total_buy  (close_total_buy),
     .close_stamp      (close_stamp),
     .close_batch      (close_batch),
-    .close_head       (close_head),
+    .close_start      (close_start),
     .close_tail       (close_tail),
     .close_base       (close_base),
     .bank_rd_valid    (bank_rd_valid),

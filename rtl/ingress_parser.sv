@@ -37,7 +37,6 @@ module ingress_parser
   output logic                timer_start,
   output logic [5:0]          timer_start_instrument,
   output logic [63:0]         instrument_enabled,
-  output logic [63:0]         instrument_blocked,
   input  logic                close_req,
   input  logic [5:0]          close_req_instrument,
   input  logic [6:0]          close_req_stamp,
@@ -57,7 +56,7 @@ module ingress_parser
   output logic [21:0]         close_total_buy,
   output logic [6:0]          close_stamp,
   output logic [15:0]         close_batch,
-  output logic [6:0]          close_head,
+  output logic [6:0]          close_start,
   output logic [6:0]          close_tail,
   output logic [23:0]         close_base,
 
@@ -130,7 +129,6 @@ module ingress_parser
 
   logic [63:0] written;
   logic [63:0] enabled;
-  logic [63:0] blocked;
   logic [5:0]  reference [INSTRUMENTS];
   logic [15:0] batch     [INSTRUMENTS];
   logic [6:0]  head      [INSTRUMENTS];
@@ -138,7 +136,6 @@ module ingress_parser
   logic [21:0] total_buy [INSTRUMENTS];
 
   assign instrument_enabled = enabled;
-  assign instrument_blocked = blocked;
 
   // Global configuration
   logic [15:0] tier_bound1;
@@ -251,11 +248,78 @@ module ingress_parser
     if (close_issue) begin
       close_instrument <= close_req_instrument;
       close_stamp      <= close_req_stamp;
-      close_reference  <= reference[close_req_instrument];
       close_total_buy  <= total_buy[close_req_instrument];
       close_batch      <= issue_batch;
-      close_head       <= head[close_req_instrument];
-      close_tail       <= tail[close_req_instrument];
+    end
+  end
+
+  // ==========================================================================
+  // Closed-batch list
+  // ==========================================================================
+
+  // One entry per batch from its close to the end of its allocation, in
+  // close order. The rest of the descriptor is read in T+1 from the
+  // registered close_instrument, to keep these multiplexers off the issue
+  // path. No order, REFERENCE packet or close changes them in T.
+  localparam int CLOSED_DEPTH = OUTCOME_DEPTH;
+
+  logic [5:0]              closed_instrument [CLOSED_DEPTH];
+  logic [6:0]              closed_end        [CLOSED_DEPTH];
+  logic [2:0]              closed_write;
+  logic [2:0]              closed_read;
+  logic [3:0]              closed_count;
+  logic [CLOSED_DEPTH-1:0] closed_match;
+  logic [CLOSED_DEPTH-1:0] closed_turned;
+  logic [2:0]              closed_youngest;
+  logic [6:0]              descriptor_start;
+  logic [6:0]              descriptor_tail;
+
+  always_comb begin
+    for (int e = 0; e < CLOSED_DEPTH; e++) begin
+      closed_match[e] = ({1'b0, 3'(e) - closed_read} < closed_count) & (closed_instrument[e] == close_instrument);
+    end
+  end
+
+  // Youngest match, counted back from the write pointer. The entry of this
+  // close is written only at the end of T+1 and is not searched.
+  assign closed_turned = CLOSED_DEPTH'({closed_match, closed_match} >> closed_write);
+
+  always_comb begin
+    closed_youngest = 3'd0;
+    for (int j = 0; j < CLOSED_DEPTH; j++) begin
+      if (closed_turned[j]) begin
+        closed_youngest = 3'(j);
+      end
+    end
+  end
+
+  assign descriptor_start = (|closed_match) ? closed_end[closed_write + closed_youngest] : head[close_instrument];
+  assign descriptor_tail  = tail[close_instrument];
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      close_reference <= reference[close_instrument];
+      close_start     <= descriptor_start;
+      close_tail      <= descriptor_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      closed_instrument[closed_write] <= close_instrument;
+      closed_end[closed_write]        <= descriptor_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_write <= 3'd0;
+      closed_read  <= 3'd0;
+      closed_count <= 4'd0;
+    end else begin
+      closed_write <= closed_write + {2'd0, close_valid};
+      closed_read  <= closed_read + {2'd0, alloc_done};
+      closed_count <= closed_count + {3'd0, close_valid} - {3'd0, alloc_done};
     end
   end
 
@@ -930,15 +994,11 @@ module ingress_parser
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        batch[i]   <= 16'd0;
-        blocked[i] <= 1'b0;
-        head[i]    <= 7'd0;
+        batch[i] <= 16'd0;
+        head[i]  <= 7'd0;
       end else begin
         if (at_close) begin
-          batch[i]   <= issue_batch + 16'd1;
-          blocked[i] <= 1'b1;
-        end else if (at_alloc) begin
-          blocked[i] <= 1'b0;
+          batch[i] <= issue_batch + 16'd1;
         end
         if (at_alloc) begin
           head[i] <= alloc_end;
@@ -1038,10 +1098,16 @@ module ingress_parser
     assert property (@(posedge clk) disable iff (rst) log_credit[x] <= LOG_CREDIT_BITS'(APPEND_DEPTH));
   end
 
-  // Close only for an allocated instrument, with credits
-  assert property (@(posedge clk) disable iff (rst) !close_issue || !blocked[close_req_instrument]);
+  // Credits and the closed-batch list
   assert property (@(posedge clk) disable iff (rst) result_credit <= CREDIT_BITS'(RESULT_CREDITS));
   assert property (@(posedge clk) disable iff (rst) outcome_credit <= CREDIT_BITS'(OUTCOME_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) closed_count <= 4'(CLOSED_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !close_valid || (closed_count != 4'(CLOSED_DEPTH)) || alloc_done);
+
+  // Allocation finishes batches in close order
+  assert property (@(posedge clk) disable iff (rst)
+    !alloc_done || ((closed_count != 4'd0) && (closed_instrument[closed_read] == alloc_instrument) &&
+                    (closed_end[closed_read] == alloc_end)));
 
   // Forwarded P2 reads match the register file
   logic [15:0] batch_at_p2;

@@ -8,14 +8,14 @@ module uncross_engine
   input  logic                        clk,
   input  logic                        rst,
 
-  // Close descriptor, cycle T (base price from T+1)
+  // Close descriptor, cycle T (reference, ring range and base price from T+1)
   input  logic                        close_valid,
   input  logic [5:0]                  close_instrument,
   input  logic [5:0]                  close_reference,
   input  logic [VOLUME_BITS-1:0]      close_total_buy,
   input  logic [STAMP_BITS-1:0]       close_stamp,
   input  logic [BATCH_BITS-1:0]       close_batch,
-  input  logic [6:0]                  close_head,
+  input  logic [6:0]                  close_start,
   input  logic [6:0]                  close_tail,
   input  logic [PRICE_BITS-1:0]       close_base,
 
@@ -200,7 +200,6 @@ module uncross_engine
   // Close descriptors
   // ==========================================================================
 
-  descriptor_t                        arriving;
   descriptor_t [SLOTS-1:0]            slot;
   logic [SLOTS-1:0][PRICE_BITS-1:0]   slot_base;
   volume_t [1:0]                      slot_total;
@@ -208,22 +207,22 @@ module uncross_engine
   logic [5:0]                         close_delay;
   logic [1:0]                         gather_slot;
 
-  assign arriving.instrument     = close_instrument;
-  assign arriving.reference_tick = close_reference;
-  assign arriving.stamp          = close_stamp;
-  assign arriving.batch          = close_batch;
-  assign arriving.head           = close_head;
-  assign arriving.tail           = close_tail;
-
   // The total buy quantity is read in T+5, before the next close but one
-  // arrives, so two entries hold it.
+  // arrives, so two entries hold it. The reference is first used at the
+  // level stage and the ring range only in the outcome, so both are taken
+  // with the base price.
   always_ff @(posedge clk) begin
     if (close_valid) begin
-      slot[slot_write]          <= arriving;
-      slot_total[slot_write[0]] <= close_total_buy;
+      slot[slot_write].instrument <= close_instrument;
+      slot[slot_write].stamp      <= close_stamp;
+      slot[slot_write].batch      <= close_batch;
+      slot_total[slot_write[0]]   <= close_total_buy;
     end
     if (close_delay[1]) begin
-      slot_base[slot_write - 2'd1] <= close_base;
+      slot[slot_write - 2'd1].reference_tick <= close_reference;
+      slot[slot_write - 2'd1].head           <= close_start;
+      slot[slot_write - 2'd1].tail           <= close_tail;
+      slot_base[slot_write - 2'd1]           <= close_base;
     end
   end
 
