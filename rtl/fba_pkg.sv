@@ -53,6 +53,10 @@ package fba_pkg;
   localparam logic [5:0]  DEFAULT_REFERENCE = 6'd32;
   localparam logic [11:0] DEFAULT_MIN_LEN   = 12'd1024;
   localparam logic [11:0] DEFAULT_MAX_LEN   = 12'd4095;
+
+  // Shortest accepted batch length. A run of closes at most five cycles
+  // apart then holds at most 64 closes, which bounds the wait of an order.
+  localparam logic [11:0] MIN_BATCH_LENGTH  = 12'd321;
   localparam logic [15:0] DEFAULT_TIER1     = 16'd100;
   localparam logic [15:0] DEFAULT_TIER2     = 16'd1000;
   localparam logic [15:0] DEFAULT_TIER3     = 16'd10000;

@@ -600,7 +600,7 @@ module ingress_parser
   logic        seed_bad;
 
   assign reference_bad = (new_reference > 8'd63) | (p1_written & p1_reference_beyond);
-  assign range_bad     = (p1_payload[11:0] < 12'd16) | (p1_payload[27:16] < p1_payload[11:0]);
+  assign range_bad     = (p1_payload[11:0] < MIN_BATCH_LENGTH) | (p1_payload[27:16] < p1_payload[11:0]);
   assign tiers_bad     = (p1_payload[15:0] > p1_payload[31:16]) | (p1_payload[31:16] > p1_payload[47:32]);
   assign seed_bad      = p1_payload[31:0] == 32'd0;
 
