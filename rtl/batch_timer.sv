@@ -464,6 +464,24 @@ module batch_timer
   assert property (@(posedge clk) disable iff (rst) !(close_grant && grant_taken));
   assert property (@(posedge clk) disable iff (rst) !grant_taken || (head_valid && (head.instrument == grant_instrument)));
 
+  // A start in the cycle that takes a grant of the same instrument wins.
+  // The grant there only pops the head and clears queued, and the timer
+  // runs on the length that the start draws.
+  logic [4:0] start_watch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_watch <= 5'd0;
+    end else begin
+      start_watch <= {start_watch[3:0], timer_start & grant_taken & (timer_start_instrument == grant_instrument)};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    !start_watch[3] || (load_valid && (load_instrument == $past(timer_start_instrument, 4))));
+  assert property (@(posedge clk) disable iff (rst)
+    !start_watch[4] || running[$past(timer_start_instrument, 5)]);
+
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));
 
