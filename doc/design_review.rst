@@ -12,7 +12,8 @@ and against its budgets. A second review of the plan, also by reading, worked
 five further cases through it. The changes made during integration were
 reviewed by reading in the same way (section 3). Nothing was run in those
 reviews. The later change to the sequencer was reviewed and run (section
-4). Every finding of section 1 held for the plan as reviewed, and
+4), and so was the change that answers rows C1, C3, C4 and C8 (section 6).
+Every finding of section 1 held for the plan as reviewed, and
 its fix is now part of *Traunsee-FBA slice: specification*.
 
 1. Findings
@@ -160,14 +161,13 @@ is judged as in section 1.
 ====  ==============================================  ========  ==============================================  ========  ======================
 ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
 ====  ==============================================  ========  ==============================================  ========  ======================
-C1    On-time closes four cycles apart (seven         serious   None. A bound on the wait of the P2 order was   Open      starved_order, a
-      instruments at a batch length of 28, each                 tried and taken out, because a close in the               listed miss. It needs
-      close merging into its own pending-clear                  rate_mix run then missed the latency bound,               the order and the
-      entry) keep ``upd_ready`` low in every bank.              with its result 122 cycles after expiry.                  RANGE and ENABLE
-      The order turn applies only to late closes,               Listed in the specification, section 11.                  behind it acknowledged
-      so the order at P2 never issues and only a                                                                          within 56 cycles. None
-      reset ends the pattern.                                                                                             was acknowledged in
-                                                                                                                          600
+C1    On-time closes four cycles apart (seven         serious   The shortest batch length is now 321 cycles     Open      starved_order, a
+      instruments at a batch length of 28, each                 (MIN_BATCH_LENGTH), so a run of closes at most            listed miss on the
+      close merging into its own pending-clear                  five cycles apart holds at most 64 closes, and            earlier RTL. The case
+      entry) keep ``upd_ready`` low in every bank.              an order that waits only for closes issues                at a length of 321 is
+      The order turn applies only to late closes,               within 320 cycles (specification, section                 not yet run
+      so the order at P2 never issues and only a                2.8). RANGE below 321 is BAD_CONFIG.
+      reset ends the pattern.
 C2    A stale queue entry ahead of a close costs the  serious   Lateness is now judged from the expiry          Fixed     close_pairs, phase of
       head register one cycle. The close reaches                against the previous issue (row T1), so a                 the stale entry. 12
       the head after its expiry and is marked late              close with no other close waiting is on time              counted closes expired
@@ -175,21 +175,19 @@ C2    A stale queue entry ahead of a close costs the  serious   Lateness is now 
       takes its turn, and the result comes 23                                                                             the held issue, the
       cycles after expiry.                                                                                                worst result 21 cycles
                                                                                                                           after expiry
-C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      config, both seeds: a
-      capacity. A restarted instrument re-expires               wait in the expired set, so capacity is no                restart while the
-      while its old entry waits, repeated restarts              longer at risk. The port interface, section               close is held for
-      add entries to a fixed queue, and a restart               10, now promises expiry order only among                  room, and 20 restarts
-      can apply while the instrument's close is                 closes from one expiry cycle. A restart that              behind a held close.
-      presented.                                                applies while the close is presented has no               Both pass. The port
-                                                                outcome in the port interface yet.                        interface gives no
-                                                                                                                          outcome for the race
-                                                                                                                          yet
-C4    Closes of eight instruments four cycles apart   serious   None. Recorded as a known limitation in the     Open      close_pairs, one word
-      fill every bank's pending-clear store. A                  specification, section 11. One pending bit                per instrument: 21
-      ninth close waits for zero writes, and its                per ladder word would remove it.                          cycles. clear_store, a
-      result comes 24 cycles after expiry with all                                                                        listed miss, four
-      four conditions of the port interface,                                                                              words per instrument:
-      section 9, met. A repeat close that would                                                                           24 cycles against 21
+C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      config, both seeds,
+      capacity. A restarted instrument re-expires               wait in the expired set. The port interface,              for capacity. The
+      while its old entry waits, repeated restarts              section 10, now gives the outcome of ENABLE 1             cases at the two
+      add entries to a fixed queue, and a restart               and ENABLE 0 against the instrument's close,              boundary cycles of the
+      can apply while the instrument's close is                 and the specification, section 2.7, the                   ENABLE rows are not
+      presented.                                                precedence of a start over a grant (row D6).              yet run
+                                                                The RTL needed only the assertion of row D6.
+C4    Closes of eight instruments four cycles apart   serious   A close sets a stale flag per instrument in     Open      clear_store, a listed
+      fill every bank's pending-clear store. A                  each bank and writes nothing, and the first               miss on the earlier
+      ninth close waits for zero writes, and its                miss of the next batch zeroes the other words             RTL. The case at
+      result comes 24 cycles after expiry with all              (specification, section 3.3). No close waits              lengths of 321 and
+      four conditions of the port interface,                    for the banks.                                            more is not yet run
+      section 9, met. A repeat close that would
       merge waits in the same way.
 C5    A late close behind an order that cannot        minor     Documentation. The hold reasons of the port     Resolved  backpressure, both
       issue while ``ack_ready`` holds the ack FIFO              interface, section 7.1, and the order turn of             seeds. Four late
@@ -205,13 +203,13 @@ C7    The result-queue change was stated with a       minor     The design has `
       depth of 6 and the specification gave 8. A                ``RESULT_DEPTH + 1`` = 5 result credits,                  result queue's overflow
       queue shallower than the credits admit                    because the res port register counts as a                 assertion in every run
       overflows while ``res_ready`` is low.                     slot (specification, section 2.5).
-C8    The latency requirement's only condition is     minor     None in the design. The narrowing is recorded   Open      backpressure, the hold
-      that no other close is waiting. Conditions 3              as a deviation in the specification, section              of the port interface,
-      and 4 of the port interface, section 9,                   5.4. Dropping condition 4 needs a close to                section 7.1.
-      narrow it: with ``fill_ready`` low, a close               issue before its previous batch is allocated.             held_close, a listed
-      waits for its previous batch's allocation                                                                           miss: 99 cycles
-      while no other close waits.                                                                                         against the
-                                                                                                                          requirement's 21
+C8    The latency requirement's only condition is     minor     A close no longer waits for its previous        Open      held_close, a listed
+      that no other close is waiting. Conditions 3              batch, and a closed-batch list gives the open             miss on the earlier
+      and 4 of the port interface, section 9,                   batch's first record (specification, section              RTL, whose check must
+      narrow it: with ``fill_ready`` low, a close               2.6). Conditions 2 and 3 of the port                      now expect the result
+      waits for its previous batch's allocation                 interface, section 9, remain and are recorded             before the previous
+      while no other close waits.                               as a deviation in the specification, section              batch's allocation.
+                                                                5.4 (row D1).                                             Not yet run
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 Rows C2 and C5 were traced on the specification's wording of the order turn.
@@ -224,15 +222,18 @@ The cases of rows C1 to C5 and C8 were written from the port interface and
 the specification. Each sets up its pattern and checks from the results that
 the pattern arose as planned before it judges the outcome, and each check
 that judges an outcome was seen to fail once with its expected outcome
-altered. Three runs fail on the committed RTL: starved_order (row C1),
-clear_store (row C4) and held_close (row C8). They are listed misses, kept
-out of the sign-off runs, and ``make bench-misses`` runs them on the bench
-that the sign-off bench check compiles. After each failed, the RTL was read,
-and each failure is the design's behaviour as the specification, sections
-5.4 and 11, describes it, not a fault of the bench. A close that is not late
-never waits for the order turn, a close needs a free pending-clear entry
-even when it would merge, and the timer does not present a close whose
-previous batch is unallocated.
+altered. Three runs failed on the RTL before the change of section 6:
+starved_order (row C1), clear_store (row C4) and held_close (row C8). They
+are listed misses, kept out of the sign-off runs, and ``make bench-misses``
+runs them on the bench that the sign-off bench check compiles. After each
+failed, the RTL was read, and each failure was the design's behaviour as the
+specification then described it, not a fault of the bench. A close that is
+not late never waited for the order turn, a close needed a free
+pending-clear entry even when it would merge, and the timer did not present
+a close whose previous batch was unallocated. The change of section 6
+removes the last two of these causes and bounds the first by the shortest
+batch length, and the three cases must be rebuilt at lengths of 321 cycles
+or more before they can show it.
 
 4. Review of the sequencer and pipeline change
 ==============================================
@@ -330,7 +331,75 @@ routing checks passed. Row P5 was found by run eco1 after the review. Run route4
 on the new grid with no router violation, so the access problem shows only
 when a router starts from a wired design.
 
-6. Coverage
+6. Review of the stale flag and closed-batch change
+===================================================
+
+The change of the specification, sections 2.3, 2.6, 2.8 and 3.3, and of the
+port interface, sections 4.2, 7 to 10, answers rows C1, C3, C4 and C8 of
+section 3. Its parts and the failing case that each fixes are given in the
+following table.
+
+====  ==============================================  ==============================================
+Row   Failing case                                    Change
+====  ==============================================  ==============================================
+C4    A ninth close after eight that fill a bank's    One stale flag per instrument in each bank
+      pending-clear store waits for zero writes,      replaces the store. A close sets the flag and
+      24 cycles after expiry.                         writes nothing. The first miss of the next
+                                                      batch zeroes the instrument's other words in
+                                                      SRAM cycles that its own miss leaves free.
+C8    A close waits for its instrument's previous     The close no longer waits for allocation. A
+      batch to be allocated, 99 cycles after expiry   closed-batch list of eight entries gives the
+      with ``fill_ready`` low.                        open batch's first record in T+1.
+C1    On-time closes four cycles apart starve the     The shortest batch length is 321 cycles, so
+      order at P2 for good.                           an order that waits only for closes issues
+                                                      within 320 cycles.
+C3    An ENABLE that applies while the instrument's   The port interface, section 10, gives the
+      close is presented has no stated outcome.       outcome of ENABLE 1 and ENABLE 0 against the
+                                                      close, and the port timing to check it.
+====  ==============================================  ==============================================
+
+The change was reviewed by a reviewer with no part in it, from the
+requirements and the change. The review was done by reading and with a
+one-bank model of the reviewer's own, cycle by cycle under the access rules
+of the specification, sections 2.3, 2.4 and 3.3, which checked one SRAM
+access per cycle, every close read against a reference ladder, no
+write-back to a stale instrument and no allocation without a free
+zero-write entry. Over 100 seeds, three close rates and 20,000 cycles each
+it found no failure, and two mutants of it (no zero write in a take cycle,
+and a close that ignores ``read_stale``) failed. The RTL and the testbench
+were not read in that review. No serious fault was found. The findings,
+all in the documents, are given in the following table. Severity is judged
+as in section 1.
+
+====  ==============================================  ========  ==============================================  ========
+ID    Failing case                                    Severity  Fix                                             Status
+====  ==============================================  ========  ==============================================  ========
+D1    The change removed the deviation record,        minor     The specification, sections 5.4 and 11, again   Fixed
+      although a full outcome queue or a result                 records conditions 2 and 3 of the port
+      waiting at ``res_data`` still holds a close               interface, section 9, as a deviation forced by
+      with no other close waiting beyond 21 cycles.             finite storage under east back-pressure.
+D2    The port timing of section 10 of the port       minor     The paragraph now names the outcome credit      Fixed
+      interface left out the outcome credit, so a               and the order turn of a late close.
+      bench built from it would predict an issue
+      that the slice holds.
+D3    The specification said a close stalls P2 and    minor     The specification, section 2.2, states that a   Fixed
+      P0, and the port interface that a close in                close holds P0, P1 and P2 for its cycle, as
+      A+2 delays a packet taken in A. The two                   the RTL does, which agrees with the port
+      disagreed for a close in A+2.                             interface.
+D4    One stale flag per ladder word was said to      minor     Corrected to 2,590 flops, 16 x (256 - 94) less  Fixed
+      add 2,656 flops.                                          the two room flags.
+D5    One cycle was said to be spare for a bus        minor     The specification, section 5.1, states that     Fixed
+      station, but a close that expires in the                  the worst on-time close uses all 21 cycles, so
+      cycle of the previous issue uses all 21. This             a station must replace an arithmetic stage.
+      predates the change.
+D6    An ENABLE that applies in the cycle in which    minor     The specification, section 2.7, states that     Fixed
+      the timer takes the grant of its instrument's             the start wins and the grant writes no timer
+      close had no stated precedence. If the grant              state. The RTL already behaved so, and an
+      won, the timer would stay stopped.                        assertion in the timer now checks that such a
+                                                                start loads its length and runs.
+====  ==============================================  ========  ==============================================  ========
+
+7. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs
@@ -342,14 +411,14 @@ Two cases that hold a close beyond its latency budget were found while the
 budgets of the specification were derived, after the reviews of the plan. A
 full outcome queue is now a condition of the latency bound in the port
 interface, section 9. The other case, a run of closes that fills the
-pending-clear entries, is narrowed by row I4, is row C4 of section 3 and
-remains in the specification, section 11.
+pending-clear entries, was narrowed by row I4, became row C4 of section 3
+and is removed by the stale flags of section 6.
 
-Every row of section 3 now names its bench case. The sign-off runs hold the
+Every row of section 3 names its bench case. The sign-off runs hold the
 latency bound under the conditions of the port interface, section 9. The
-listed misses starved_order, clear_store and held_close drive the patterns
-of rows C1, C4 and C8 and fail, and the specification, section 11, lists
-them.
+listed misses starved_order, clear_store and held_close drove the patterns
+of rows C1, C4 and C8 on the RTL before the change of section 6, and none
+of them has yet been rebuilt for it.
 
 Row I5 names workload and rate_mix for the append queue, which both runs
 load. The overlay of queued appends on an allocation read, which is part of
