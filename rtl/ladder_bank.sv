@@ -70,6 +70,7 @@ module ladder_bank
   logic         [63:0]              stale;
   logic         [5:0]               zero_instrument  [ZEROS];
   logic         [3:0]               zero_mask        [ZEROS];
+  logic         [3:0]               zero_mask_held   [ZEROS];
   logic         [3:0]               zero_mask_next   [ZEROS];
   logic                             zero_oldest;
 
@@ -233,7 +234,7 @@ module ladder_bank
   logic [ZEROS-1:0] zero_live;
   logic [ZEROS-1:0] zero_match_update;
   logic [ZEROS-1:0] zero_match_close;
-  logic [ZEROS-1:0] zero_empty;
+  logic [ZEROS-1:0] zero_drained;
   logic             zero_select;
   logic [1:0]       zero_word;
   logic             zero_fire;
@@ -268,28 +269,38 @@ module ladder_bank
   assign zero_allocate = miss_start & upd_stale & ~|zero_match_update;
   assign zero_target   = zero_live[0];
 
+  // Zero write done and word taken by a miss
   always_comb begin
     for (int e = 0; e < ZEROS; e++) begin
-      zero_mask_next[e] = zero_mask[e];
+      zero_mask_held[e] = zero_mask[e];
       if (zero_fire && (zero_select == 1'(e))) begin
-        zero_mask_next[e][zero_word] = 1'b0;
+        zero_mask_held[e][zero_word] = 1'b0;
       end
       if (miss_start && zero_match_update[e]) begin
-        zero_mask_next[e] = zero_mask_next[e] & ~upd_word_bit;
+        zero_mask_held[e] = zero_mask_held[e] & ~upd_word_bit;
       end
+    end
+  end
+
+  // An entry that drains makes its instrument's SRAM words valid again. A
+  // close that cancels an entry sets the same flag, so the cancel is kept
+  // out of this term and the close bus stays off the 64 flag inputs.
+  always_comb begin
+    for (int e = 0; e < ZEROS; e++) begin
+      zero_drained[e] = zero_live[e] & (zero_mask_held[e] == 4'b0000);
+    end
+  end
+
+  // Allocation and close
+  always_comb begin
+    for (int e = 0; e < ZEROS; e++) begin
+      zero_mask_next[e] = zero_mask_held[e];
       if (zero_allocate && (zero_target == 1'(e))) begin
         zero_mask_next[e] = ~upd_word_bit;
       end
       if (close_fire && zero_match_close[e]) begin
         zero_mask_next[e] = 4'b0000;
       end
-    end
-  end
-
-  // An entry that empties makes its instrument's SRAM words valid again
-  always_comb begin
-    for (int e = 0; e < ZEROS; e++) begin
-      zero_empty[e] = zero_live[e] & (zero_mask_next[e] == 4'b0000);
     end
   end
 
@@ -370,12 +381,12 @@ module ladder_bank
 
       // A new entry is the oldest unless the other one stays live
       if (zero_allocate) begin
-        zero_oldest <= zero_live[~zero_target] & ~zero_empty[~zero_target] ? ~zero_target : zero_target;
+        zero_oldest <= zero_live[~zero_target] & ~zero_drained[~zero_target] ? ~zero_target : zero_target;
       end
 
-      // A close sets its flag over an entry that empties in the same cycle
+      // A close sets its flag over an entry that drains in the same cycle
       for (int e = 0; e < ZEROS; e++) begin
-        if (zero_empty[e]) begin
+        if (zero_drained[e]) begin
           stale[zero_instrument[e]] <= 1'b0;
         end
       end
@@ -410,6 +421,11 @@ module ladder_bank
     end
     if (miss_start) begin
       miss_addr <= upd_addr;
+    end
+
+    // Loaded on every update, so that only the flag lookup lies between the
+    // arriving update bus and this register. A hit leaves the miss idle.
+    if (upd_fire) begin
       miss_zero <= upd_stale;
     end
     if (close_fire) begin
