@@ -594,7 +594,7 @@ cycles.
 Cycle  Miss state
 =====  ==============================================================
 t      Update taken, address compare misses both entries
-t+1    SRAM read of the word, skipped when the instrument was stale in t
+t+1    SRAM read of the word, skipped when the instrument is stale
 t+2    Write-back of the victim, fill of the entry with the word read
        (or with zero)
 t+3    Add of the update into the entry
@@ -623,7 +623,7 @@ zero_mask        4 x 2  0            Words of that instrument still to be
 zero_oldest      1      0            Entry whose words are written first
 read_stale       1      -            Stale flag of the closing instrument in C
 miss_zero        1      -            Stale flag of the missing word's
-                                     instrument in t
+                                     instrument in t+1
 ===============  =====  ===========  ==========================================
 
 Every read sees the newest value of a word, in this order of precedence:
@@ -640,12 +640,19 @@ The flags change as follows.
   in cycle C+1+g, from a cached copy, which it takes and invalidates
   without a write-back, else as zero if ``read_stale`` is set, else from
   the SRAM. A stale read uses no SRAM cycle.
-- An update that misses loads ``miss_zero`` with its instrument's flag in
-  its first cycle t and fills its entry with zero if it is set. If the
-  instrument is stale and has no zero-write entry, the update allocates one
-  with the other three words of the instrument in ``zero_mask``. If it
-  already has one, the update takes its own word out of the mask, because
-  that word is now in the cache.
+- An update that misses looks up its instrument's flag in its second
+  cycle t+1, from its own registered address, so that no flag lookup sits
+  on the arriving update bus. It loads ``miss_zero`` with the flag, skips
+  its SRAM read and fills its entry with zero if the flag is set. If the
+  instrument is stale and has no zero-write entry, the miss allocates one
+  in t+1 with the other three words of the instrument in ``zero_mask``.
+  When no older entry is live, t+1 writes the first of them at once and
+  the entry keeps the other two, so the SRAM cycles are those of an entry
+  taken in t. If the instrument already has an entry, the miss takes its
+  own word out of the mask, because that word is now in the cache. The
+  flag can change between t and t+1 only when the instrument's own entry
+  drains in t, and its words are then valid, so the read in t+1 goes to
+  the SRAM.
 - Each SRAM cycle that no sweep, close read, miss read or write-back uses
   writes zero to one word of the oldest live entry, lowest word first. When
   an entry's mask becomes empty, by a zero write or by a miss, the entry is

@@ -159,12 +159,15 @@ module ladder_bank
   // Stale lookups
   // ==========================================================================
 
+  // A miss looks up its flag in t+1 from its own registered address, so
+  // the update bus arrives at the tag compare alone. A close looks up its
+  // flag as it arrives, before it sets it.
   logic [7:0] read_addr;
-  logic       upd_stale;
+  logic       miss_stale;
   logic       close_stale;
 
   assign read_addr   = {read_instrument, read_group};
-  assign upd_stale   = stale[upd_addr[7:2]];
+  assign miss_stale  = stale[miss_addr[7:2]];
   assign close_stale = stale[close_instrument];
 
   // ==========================================================================
@@ -201,7 +204,7 @@ module ladder_bank
   ladder_word_t       fill_word;
 
   // Every valid entry is dirty, because each fill is followed by its update
-  assign miss_read      = (miss_state == MISS_READ) & ~miss_zero;
+  assign miss_read      = (miss_state == MISS_READ) & ~miss_stale;
   assign writeback      = (miss_state == MISS_WRITE) & entry_valid[apply_entry];
   assign writeback_addr = entry_addr[apply_entry];
   assign fill_word      = miss_zero ? '0 : ladder_word_t'(sram_rdata);
@@ -232,7 +235,7 @@ module ladder_bank
   // ==========================================================================
 
   logic [ZEROS-1:0] zero_live;
-  logic [ZEROS-1:0] zero_match_update;
+  logic [ZEROS-1:0] zero_match_miss;
   logic [ZEROS-1:0] zero_match_close;
   logic [ZEROS-1:0] zero_drained;
   logic             zero_select;
@@ -240,12 +243,15 @@ module ladder_bank
   logic             zero_fire;
   logic             zero_allocate;
   logic             zero_target;
-  logic [3:0]       upd_word_bit;
+  logic             zero_direct;
+  logic [1:0]       direct_word;
+  logic [3:0]       miss_word_bit;
+  logic [3:0]       allocate_mask;
 
   always_comb begin
     for (int e = 0; e < ZEROS; e++) begin
       zero_live[e]         = |zero_mask[e];
-      zero_match_update[e] = zero_live[e] & (zero_instrument[e] == upd_addr[7:2]);
+      zero_match_miss[e]   = zero_live[e] & (zero_instrument[e] == miss_addr[7:2]);
       zero_match_close[e]  = zero_live[e] & (zero_instrument[e] == close_instrument);
     end
   end
@@ -264,10 +270,16 @@ module ladder_bank
 
   assign zero_fire = ~sweep_valid & ~read_active & ~miss_read & ~writeback & (|zero_live);
 
-  // The first miss of a stale instrument zeroes its other three words
-  assign upd_word_bit  = 4'b0001 << upd_addr[1:0];
-  assign zero_allocate = miss_start & upd_stale & ~|zero_match_update;
+  // The first miss of a stale instrument zeroes its other three words. The
+  // entry is filled in t+1, and with no older entry live t+1 writes the
+  // first of them directly, which gives the same SRAM cycles as an entry
+  // taken in t.
+  assign miss_word_bit = 4'b0001 << miss_addr[1:0];
+  assign zero_allocate = (miss_state == MISS_READ) & miss_stale & ~|zero_match_miss;
   assign zero_target   = zero_live[0];
+  assign zero_direct   = zero_allocate & ~|zero_live;
+  assign direct_word   = (miss_addr[1:0] == 2'd0) ? 2'd1 : 2'd0;
+  assign allocate_mask = ~miss_word_bit & ~(zero_direct ? (4'b0001 << direct_word) : 4'b0000);
 
   // Zero write done and word taken by a miss
   always_comb begin
@@ -276,8 +288,8 @@ module ladder_bank
       if (zero_fire && (zero_select == 1'(e))) begin
         zero_mask_held[e][zero_word] = 1'b0;
       end
-      if (miss_start && zero_match_update[e]) begin
-        zero_mask_held[e] = zero_mask_held[e] & ~upd_word_bit;
+      if ((miss_state == MISS_READ) && zero_match_miss[e]) begin
+        zero_mask_held[e] = zero_mask_held[e] & ~miss_word_bit;
       end
     end
   end
@@ -296,7 +308,7 @@ module ladder_bank
     for (int e = 0; e < ZEROS; e++) begin
       zero_mask_next[e] = zero_mask_held[e];
       if (zero_allocate && (zero_target == 1'(e))) begin
-        zero_mask_next[e] = ~upd_word_bit;
+        zero_mask_next[e] = allocate_mask;
       end
       if (close_fire && zero_match_close[e]) begin
         zero_mask_next[e] = 4'b0000;
@@ -308,8 +320,8 @@ module ladder_bank
   // SRAM port
   // ==========================================================================
 
-  assign sram_ce = sweep_valid | read_sram | miss_read | writeback | zero_fire;
-  assign sram_we = sweep_valid | writeback | zero_fire;
+  assign sram_ce = sweep_valid | read_sram | miss_read | writeback | zero_fire | zero_direct;
+  assign sram_we = sweep_valid | writeback | zero_fire | zero_direct;
 
   always_comb begin
     if (sweep_valid) begin
@@ -320,6 +332,8 @@ module ladder_bank
       sram_addr = miss_addr;
     end else if (writeback) begin
       sram_addr = writeback_addr;
+    end else if (zero_direct) begin
+      sram_addr = {miss_addr[7:2], direct_word};
     end else begin
       sram_addr = {zero_instrument[zero_select], zero_word};
     end
@@ -422,18 +436,15 @@ module ladder_bank
     if (miss_start) begin
       miss_addr <= upd_addr;
     end
-
-    // Loaded on every update, so that only the flag lookup lies between the
-    // arriving update bus and this register. A hit leaves the miss idle.
-    if (upd_fire) begin
-      miss_zero <= upd_stale;
+    if (miss_state == MISS_READ) begin
+      miss_zero <= miss_stale;
     end
     if (close_fire) begin
       read_instrument <= close_instrument;
       read_stale      <= close_stale;
     end
     if (zero_allocate) begin
-      zero_instrument[zero_target] <= upd_addr[7:2];
+      zero_instrument[zero_target] <= miss_addr[7:2];
     end
   end
 
@@ -463,14 +474,14 @@ module ladder_bank
   // Assertions
   // ==========================================================================
 
-  logic [4:0] access;
+  logic [5:0] access;
   logic       entry_same;
 
-  assign access     = {sweep_valid, read_sram, miss_read, writeback, zero_fire};
+  assign access     = {sweep_valid, read_sram, miss_read, writeback, zero_fire, zero_direct};
   assign entry_same = (entry_addr[0] == entry_addr[1]);
 
   a_one_access : assert property (@(posedge clk) disable iff (rst)
-    (access & (access - 5'd1)) == 5'd0);
+    (access & (access - 6'd1)) == 6'd0);
 
   // An update finds no miss in progress and no close read. A close finds
   // no miss that still uses the SRAM or fills the cache and no read beyond
@@ -498,7 +509,7 @@ module ladder_bank
     !writeback || !stale[writeback_addr[7:2]]);
 
   a_zero_room : assert property (@(posedge clk) disable iff (rst)
-    !zero_allocate || !zero_live[zero_target]);
+    !zero_allocate || (!zero_live[zero_target] && !close_fire));
 
   a_zero_unique : assert property (@(posedge clk) disable iff (rst)
     !(&zero_live) || (zero_instrument[0] != zero_instrument[1]));
@@ -507,7 +518,7 @@ module ladder_bank
     (!zero_live[0] || stale[zero_instrument[0]]) && (!zero_live[1] || stale[zero_instrument[1]]));
 
   a_zero_still : assert property (@(posedge clk) disable iff (rst)
-    !read_active || (!zero_fire && !writeback));
+    !read_active || (!zero_fire && !zero_direct && !writeback));
 
   a_cache_unique : assert property (@(posedge clk) disable iff (rst)
     !(&entry_valid) || !entry_same);
