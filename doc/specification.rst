@@ -212,9 +212,11 @@ close register, which drives ``close_valid`` and ``close_instrument`` to the
 banks and the first part of the close descriptor to the uncross engine in
 T+1. That part holds the instrument, the total buy quantity (read out and
 cleared), the stamp and the batch number, and the batch number then steps
-by one. The rest of the descriptor is read in T+1 from the registered
-``close_instrument`` and reaches the uncross engine in T+2, with the base
-price from the instrument table. It holds the lit reference from the flops,
+by one. The rest of the descriptor is read in T+1 from
+``descriptor_instrument``, a copy of ``close_instrument`` that synthesis
+must keep, so that the close broadcast to the banks drives none of these
+reads. It reaches the uncross engine in T+2, with the base price from the
+instrument table. It holds the lit reference from the flops,
 the batch's first record ``close_start`` and its end ``close_tail``, as
 given in the following table.
 

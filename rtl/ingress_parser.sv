@@ -258,10 +258,21 @@ module ingress_parser
   // ==========================================================================
 
   // One entry per batch from its close to the end of its allocation, in
-  // close order. The rest of the descriptor is read in T+1 from the
-  // registered close_instrument, to keep these multiplexers off the issue
-  // path. No order, REFERENCE packet or close changes them in T.
+  // close order. The rest of the descriptor is read in T+1 from a copy of
+  // close_instrument, to keep these multiplexers off the issue path. No
+  // order, REFERENCE packet or close changes them in T.
   localparam int CLOSED_DEPTH = OUTCOME_DEPTH;
+
+  // The copy is marked keep, because synthesis would otherwise merge it
+  // with the close broadcast register, and the broadcast to the far banks
+  // would then also drive these 64-way multiplexers.
+  logic [5:0] descriptor_instrument;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (close_issue) begin
+      descriptor_instrument <= close_req_instrument;
+    end
+  end
 
   logic [5:0]              closed_instrument [CLOSED_DEPTH];
   logic [6:0]              closed_end        [CLOSED_DEPTH];
@@ -276,7 +287,7 @@ module ingress_parser
 
   always_comb begin
     for (int e = 0; e < CLOSED_DEPTH; e++) begin
-      closed_match[e] = ({1'b0, 3'(e) - closed_read} < closed_count) & (closed_instrument[e] == close_instrument);
+      closed_match[e] = ({1'b0, 3'(e) - closed_read} < closed_count) & (closed_instrument[e] == descriptor_instrument);
     end
   end
 
@@ -293,12 +304,12 @@ module ingress_parser
     end
   end
 
-  assign descriptor_start = (|closed_match) ? closed_end[closed_write + closed_youngest] : head[close_instrument];
-  assign descriptor_tail  = tail[close_instrument];
+  assign descriptor_start = (|closed_match) ? closed_end[closed_write + closed_youngest] : head[descriptor_instrument];
+  assign descriptor_tail  = tail[descriptor_instrument];
 
   always_ff @(posedge clk) begin
     if (close_valid) begin
-      close_reference <= reference[close_instrument];
+      close_reference <= reference[descriptor_instrument];
       close_start     <= descriptor_start;
       close_tail      <= descriptor_tail;
     end
@@ -306,7 +317,7 @@ module ingress_parser
 
   always_ff @(posedge clk) begin
     if (close_valid) begin
-      closed_instrument[closed_write] <= close_instrument;
+      closed_instrument[closed_write] <= descriptor_instrument;
       closed_end[closed_write]        <= descriptor_tail;
     end
   end
