@@ -399,6 +399,14 @@ D6    An ENABLE that applies in the cycle in which    minor     The specificatio
                                                                 start loads its length and runs.
 ====  ==============================================  ========  ==============================================  ========
 
+Two details of the RTL were settled after the review and were not part of
+it. A miss looks up its stale flag in t+1 from its own registered address
+and, with no older entry live, writes its first zero word in t+1 directly,
+which keeps the flag lookup off the arriving update bus and gives the SRAM
+cycles of the reviewed rule. The descriptor reads of T+1 use a kept copy of
+``close_instrument``. Both are described in the specification, sections
+2.3 and 3.3.
+
 7. Coverage
 ===========
 

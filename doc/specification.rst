@@ -1482,6 +1482,16 @@ placement. The first pass through the clock tree and routing (run route1)
 was made on the RTL of place3, before these changes, and was stopped in
 detailed routing, whose memory had grown to that of the machine.
 
+The stale flags and the closed-batch list (sections 3.3 and 2.6) add logic
+behind two registers that cross the strip. The close broadcast loads
+``read_stale`` in each bank through a 64-way lookup of the stale flags and
+sets one flag through a decoder, in place of the eight-entry compare of the
+pending-clear store. The update bus still reaches only the tag compare,
+because a miss looks up its flag in t+1 from its own registered address,
+and no term of the update bus reaches the 64 flag inputs. The descriptor
+reads of T+1 hang on a kept copy of ``close_instrument`` in the sequencer
+and not on the broadcast. None of these paths has been placed yet.
+
 9.5 RTL freeze and routed run
 -----------------------------
 
