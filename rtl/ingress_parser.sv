@@ -244,9 +244,14 @@ module ingress_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (close_issue) begin
       close_instrument <= close_req_instrument;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_issue) begin
       close_stamp      <= close_req_stamp;
       close_total_buy  <= total_buy[close_req_instrument];
       close_batch      <= issue_batch;
@@ -263,9 +268,9 @@ module ingress_parser
   // order, REFERENCE packet or close changes them in T.
   localparam int CLOSED_DEPTH = OUTCOME_DEPTH;
 
-  // The copy is marked keep, because synthesis would otherwise merge it
-  // with the close broadcast register, and the broadcast to the far banks
-  // would then also drive these 64-way multiplexers.
+  // The copy and the broadcast register are both marked keep, because
+  // synthesis would otherwise merge them, and the broadcast to the far
+  // banks would then also drive these 64-way multiplexers.
   logic [5:0] descriptor_instrument;
 
   (* keep *) always_ff @(posedge clk) begin
