@@ -1238,7 +1238,7 @@ copy of the bank tags and the stage for supply and demand per tick.
 
 The stale flags and the closed-batch list (sections 3.3 and 2.6) change the
 count as given in the following table. The figures are counted from the
-register tables of this document and have not been synthesized.
+register tables of this document.
 
 ==========================================================  ===========
 Change                                                      Flops
@@ -1250,10 +1250,15 @@ bank
 Room flags of the two ladder halves at the top              -2
 Instrument ``allocated`` flags                              -64
 Closed-batch list                                           +114
-Total                                                       -80
+Kept copy of ``close_instrument`` for the descriptor reads  +6
+Total                                                       -74
 ==========================================================  ===========
 
-The RTL then holds about 23,811 flops, at most 373 per chain. One stale
+The RTL then holds about 23,817 flops by the count of this section. The
+flow's synthesis of the changed RTL (``make synth``, commit ``e8b2fcd``)
+reports 23,477 flops and 176,370 standard cells of 21,788 um2, so a chain
+holds at most 367 flops. The split over the units in section 9.1 predates
+the change. One stale
 flag per ladder word, 256 per bank, would have added 2,590 flops
 (16 x (256 - 94), less the two room flags at the top) and passed
 the 25,600 that the 64 chains hold, which is why the flag is kept per
