@@ -157,9 +157,11 @@ The sequencer follows these rules.
   waits for the turn. The turn lets an order pass a run of late closes
   after two of them. A run of on-time closes is bounded by the shortest
   batch length instead (section 2.8).
-- In the cycle in which a close issues, P2 issues nothing and P0 takes no
-  packet, because the close uses the slot, the table port and the timer's
-  single length draw.
+- In the cycle in which a close issues, every stage holds: P2 issues
+  nothing, P1 does not pass its packet to P2, and P0 takes no packet,
+  because the close uses the slot, the table port and the timer's single
+  length draw. A packet therefore reaches P2 one cycle later for each close
+  issued while it is in P0, P1 or P2.
 
 2.3 Close issue
 ---------------
@@ -210,9 +212,11 @@ close register, which drives ``close_valid`` and ``close_instrument`` to the
 banks and the first part of the close descriptor to the uncross engine in
 T+1. That part holds the instrument, the total buy quantity (read out and
 cleared), the stamp and the batch number, and the batch number then steps
-by one. The rest of the descriptor is read in T+1 from the registered
-``close_instrument`` and reaches the uncross engine in T+2, with the base
-price from the instrument table. It holds the lit reference from the flops,
+by one. The rest of the descriptor is read in T+1 from
+``descriptor_instrument``, a copy of ``close_instrument`` that synthesis
+must keep, so that the close broadcast to the banks drives none of these
+reads. It reaches the uncross engine in T+2, with the base price from the
+instrument table. It holds the lit reference from the flops,
 the batch's first record ``close_start`` and its end ``close_tail``, as
 given in the following table.
 
@@ -412,8 +416,10 @@ earlier batches (section 2.3). The timer takes ``close_grant`` one cycle
 after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
-because closes are at least four cycles apart. At the grant the timer
-reloads with a new length if the instrument is enabled, and stops otherwise.
+because closes are at least four cycles apart. The length of the next
+batch is drawn in the issue cycle T itself if the instrument is enabled in
+T, and otherwise the timer stops. The grant taken in T+1 only drops the
+head and clears the instrument's queued flag, and it writes no timer state.
 
 An accepted ENABLE with enable 1 starts the timer only of an instrument that
 is disabled, and it starts it in the cycle S in which it applies at P2
@@ -441,6 +447,13 @@ drops the stale entry. An ENABLE with enable 0 only clears ``enabled``. A
 close granted before it therefore reloads the timer, and the next batch
 closes once more and stops its timer at that grant. A close granted after
 it stops the timer at once.
+
+A timer start wins over a grant of the same instrument in the same cycle.
+This happens when the ENABLE applies in S = T+1, the cycle in which the
+timer takes the grant of a close issued in T. The grant writes no timer
+state, so the timer runs on the length that the start draws in S and the
+next batch expires in S + L. An assertion in the timer checks that such a
+start loads its length four cycles later and leaves the timer running.
 
 Lengths come from a 32-bit Galois LFSR with taps ``0x80200003``. The register
 shifts right and is XORed with the taps when bit 0 was 1. A draw uses the
@@ -583,7 +596,7 @@ cycles.
 Cycle  Miss state
 =====  ==============================================================
 t      Update taken, address compare misses both entries
-t+1    SRAM read of the word, skipped when the instrument was stale in t
+t+1    SRAM read of the word, skipped when the instrument is stale
 t+2    Write-back of the victim, fill of the entry with the word read
        (or with zero)
 t+3    Add of the update into the entry
@@ -612,7 +625,7 @@ zero_mask        4 x 2  0            Words of that instrument still to be
 zero_oldest      1      0            Entry whose words are written first
 read_stale       1      -            Stale flag of the closing instrument in C
 miss_zero        1      -            Stale flag of the missing word's
-                                     instrument in t
+                                     instrument in t+1
 ===============  =====  ===========  ==========================================
 
 Every read sees the newest value of a word, in this order of precedence:
@@ -629,12 +642,19 @@ The flags change as follows.
   in cycle C+1+g, from a cached copy, which it takes and invalidates
   without a write-back, else as zero if ``read_stale`` is set, else from
   the SRAM. A stale read uses no SRAM cycle.
-- An update that misses loads ``miss_zero`` with its instrument's flag in
-  its first cycle t and fills its entry with zero if it is set. If the
-  instrument is stale and has no zero-write entry, the update allocates one
-  with the other three words of the instrument in ``zero_mask``. If it
-  already has one, the update takes its own word out of the mask, because
-  that word is now in the cache.
+- An update that misses looks up its instrument's flag in its second
+  cycle t+1, from its own registered address, so that no flag lookup sits
+  on the arriving update bus. It loads ``miss_zero`` with the flag, skips
+  its SRAM read and fills its entry with zero if the flag is set. If the
+  instrument is stale and has no zero-write entry, the miss allocates one
+  in t+1 with the other three words of the instrument in ``zero_mask``.
+  When no older entry is live, t+1 writes the first of them at once and
+  the entry keeps the other two, so the SRAM cycles are those of an entry
+  taken in t. If the instrument already has an entry, the miss takes its
+  own word out of the mask, because that word is now in the cache. The
+  flag can change between t and t+1 only when the instrument's own entry
+  drains in t, and its words are then valid, so the read in t+1 goes to
+  the SRAM.
 - Each SRAM cycle that no sweep, close read, miss read or write-back uses
   writes zero to one word of the oldest live entry, lowest word first. When
   an entry's mask becomes empty, by a zero write or by a miss, the entry is
@@ -875,8 +895,9 @@ treats it as on time (section 2.3), so it holds P2 and meets the bound. The clos
 supply and demand per tick each added a cycle to the earlier plan of 19.
 One of these was paid for by loading a result straight into the res port
 register when the result queue is empty, which the conditions of the bound
-make the normal case. One cycle is left spare for a bus station that the
-routed design proves necessary, and any further station must be paid for by
+make the normal case. The worst on-time close, which expires in the cycle
+of the previous issue, uses all 21 cycles, so no cycle is spare. Any bus
+station that the routed design proves necessary must be paid for by
 removing a stage of arithmetic. At uncross width 8 the reads and the worst
 wait each grow by four cycles, to 28 cycles against a bound of 25, so width
 8 is accepted only with a budget that closes.
@@ -922,6 +943,26 @@ These figures were measured on the frozen RTL (commit ``104b97d``), before
 the changes of sections 2.3, 2.6, 2.8 and 3.3. Several of those runs drive
 batch lengths below the shortest length that RANGE now accepts, and none of
 them has been run on the changed design.
+
+5.4 Deviation from the requirement
+----------------------------------
+
+The latency requirement of the slice bounds the result at 21 cycles whenever
+no other close is waiting. The port interface, section 9, states the bound
+under three conditions, and its second and third conditions narrow the
+requirement: no earlier result may wait at ``res_data`` with ``res_ready``
+high, and fewer than eight batches that expired earlier may be unallocated.
+This narrowing is a deviation from the requirement.
+
+Both conditions are forced by finite storage under east back-pressure that
+may last any number of cycles. For example, ``fill_ready`` is held low while
+instruments 0 to 7 each close a batch of one order, so all eight outcome
+credits are in use. Instrument 8 then expires with ``res_ready`` high and no
+other close waiting, but its close is held for an outcome credit until the
+first batch is allocated, after ``fill_ready`` rises, and its result comes
+later than 21 cycles after the expiry. The result queue holds a close in the
+same way while results wait at ``res_data``. The earlier condition that an
+instrument's previous batch be allocated is gone (section 2.3).
 
 6. Throughput
 =============
@@ -1311,7 +1352,7 @@ copy of the bank tags and the stage for supply and demand per tick.
 
 The stale flags and the closed-batch list (sections 3.3 and 2.6) change the
 count as given in the following table. The figures are counted from the
-register tables of this document and have not been synthesized.
+register tables of this document.
 
 ==========================================================  ===========
 Change                                                      Flops
@@ -1323,11 +1364,17 @@ bank
 Room flags of the two ladder halves at the top              -2
 Instrument ``allocated`` flags                              -64
 Closed-batch list                                           +114
-Total                                                       -80
+Kept copy of ``close_instrument`` for the descriptor reads  +6
+Total                                                       -74
 ==========================================================  ===========
 
-The RTL then holds about 23,811 flops, at most 373 per chain. One stale
-flag per ladder word, 256 per bank, would have added 2,656 flops and passed
+The RTL then holds about 23,817 flops by the count of this section. The
+flow's synthesis of the changed RTL (``make synth``, commit ``e8b2fcd``)
+reports 23,477 flops and 176,370 standard cells of 21,788 um2, so a chain
+holds at most 367 flops. The split over the units in section 9.1 predates
+the change. One stale
+flag per ladder word, 256 per bank, would have added 2,590 flops
+(16 x (256 - 94), less the two room flags at the top) and passed
 the 25,600 that the 64 chains hold, which is why the flag is kept per
 instrument and the zero writes remain.
 
@@ -1655,6 +1702,16 @@ placement. The first pass through the clock tree and routing (run route1)
 was made on the RTL of place3, before these changes, and was stopped in
 detailed routing, whose memory had grown to that of the machine.
 
+The stale flags and the closed-batch list (sections 3.3 and 2.6) add logic
+behind two registers that cross the strip. The close broadcast loads
+``read_stale`` in each bank through a 64-way lookup of the stale flags and
+sets one flag through a decoder, in place of the eight-entry compare of the
+pending-clear store. The update bus still reaches only the tag compare,
+because a miss looks up its flag in t+1 from its own registered address,
+and no term of the update bus reaches the 64 flag inputs. The descriptor
+reads of T+1 hang on a kept copy of ``close_instrument`` in the sequencer
+and not on the broadcast. None of these paths has been placed yet.
+
 9.5 RTL freeze and routed run
 -----------------------------
 
@@ -1742,6 +1799,12 @@ cases below. The testbench run burst_rate drives the burst rate and fails.
 It stays out of the sign-off runs as a listed miss, and ``make
 bench-misses`` runs it.
 
+- **Latency conditions.** The second and third conditions of the port
+  interface, section 9, narrow the latency requirement, whose only
+  condition is that no other close is waiting. A result that waits at
+  ``res_data``, or eight closed batches that wait for allocation, hold the
+  next close, because the result and outcome queues are finite and east
+  back-pressure is not. Section 5.4 records this as a deviation.
 - **Shortest batch length.** RANGE rejects a shortest length below 321
   cycles (section 2.8), a limit that the requirements do not set. It is
   the price of a bound on the wait of an order behind closes, which can
@@ -1771,6 +1834,5 @@ bench-misses`` runs it.
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
 
-A full outcome queue holding a close is a condition of the latency bound
-(port interface, section 9) and not a limitation. The flop count fits the
-64 scan chains since the size reduction of section 8.
+The flop count fits the 64 scan chains since the size reduction of
+section 8.

@@ -16,7 +16,6 @@ module batch_timer
   input  logic        timer_start,
   input  logic [5:0]  timer_start_instrument,
   input  logic [63:0] instrument_enabled,
-  input  logic [63:0] instrument_blocked,
 
   output logic        close_req,
   output logic [5:0]  close_req_instrument,
@@ -418,16 +417,14 @@ module batch_timer
   // Close request
   // ==========================================================================
 
-  // The head waits while its previous batch is unallocated, and every close
-  // behind it waits too. The request drops for two cycles after a grant,
-  // which costs nothing because closes issue at least four cycles apart.
+  // The request drops for two cycles after a grant, which costs nothing
+  // because closes issue at least four cycles apart.
   logic       head_request;
   logic [6:0] head_stamp;
   logic [6:0] head_lead;
   logic       head_late;
 
-  assign head_request = head_valid & head_live & ~grant_taken & ~instrument_blocked[head.instrument] &
-                        ~start_mask[head.instrument];
+  assign head_request = head_valid & head_live & ~grant_taken & ~start_mask[head.instrument];
 
   // A close is late when it expired before the previous close issued, so
   // that close was still waiting in the expiry cycle. A head loads no more
@@ -466,6 +463,24 @@ module batch_timer
   assert property (@(posedge clk) disable iff (rst) !close_grant || (head_valid && (head.instrument == close_req_instrument)));
   assert property (@(posedge clk) disable iff (rst) !(close_grant && grant_taken));
   assert property (@(posedge clk) disable iff (rst) !grant_taken || (head_valid && (head.instrument == grant_instrument)));
+
+  // A start in the cycle that takes a grant of the same instrument wins.
+  // The grant there only pops the head and clears queued, and the timer
+  // runs on the length that the start draws.
+  logic [4:0] start_watch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_watch <= 5'd0;
+    end else begin
+      start_watch <= {start_watch[3:0], timer_start & grant_taken & (timer_start_instrument == grant_instrument)};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    !start_watch[3] || (load_valid && (load_instrument == $past(timer_start_instrument, 4))));
+  assert property (@(posedge clk) disable iff (rst)
+    !start_watch[4] || running[$past(timer_start_instrument, 5)]);
 
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));

@@ -91,7 +91,6 @@ module fba_slice
   logic                timer_start;
   logic [5:0]          timer_start_instrument;
   logic [63:0]         instrument_enabled;
-  logic [63:0]         instrument_blocked;
   logic                close_req;
   logic [5:0]          close_req_instrument;
   logic [6:0]          close_req_stamp;
@@ -105,8 +104,6 @@ module fba_slice
   logic [7:0]          upd_addr;
   logic                upd_side;
   logic [15:0]         upd_quantity;
-  logic [BANKS-1:0]    clear_room;
-  logic [1:0]          clear_room_half;
   logic                close_valid;
   logic [5:0]          close_instrument;
   logic [BANKS-1:0]    bank_rd_valid;
@@ -117,7 +114,7 @@ module fba_slice
   logic [21:0]         close_total_buy;
   logic [6:0]          close_stamp;
   logic [15:0]         close_batch;
-  logic [6:0]          close_head;
+  logic [6:0]          close_start;
   logic [6:0]          close_tail;
   logic [23:0]         close_base;
 
@@ -174,7 +171,6 @@ module fba_slice
     .timer_start            (timer_start),
     .timer_start_instrument (timer_start_instrument),
     .instrument_enabled     (instrument_enabled),
-    .instrument_blocked     (instrument_blocked),
     .close_req              (close_req),
     .close_req_instrument   (close_req_instrument),
     .close_req_stamp        (close_req_stamp),
@@ -186,14 +182,13 @@ module fba_slice
     .upd_addr               (upd_addr),
     .upd_side               (upd_side),
     .upd_quantity           (upd_quantity),
-    .clear_room             (clear_room_half),
     .close_valid            (close_valid),
     .close_instrument       (close_instrument),
     .close_reference        (close_reference),
     .close_total_buy        (close_total_buy),
     .close_stamp            (close_stamp),
     .close_batch            (close_batch),
-    .close_head             (close_head),
+    .close_start            (close_start),
     .close_tail             (close_tail),
     .close_base             (close_base),
     .app_valid              (app_valid),
@@ -241,7 +236,6 @@ module fba_slice
     .timer_start            (timer_start),
     .timer_start_instrument (timer_start_instrument),
     .instrument_enabled     (instrument_enabled),
-    .instrument_blocked     (instrument_blocked),
     .close_req              (close_req),
     .close_req_instrument   (close_req_instrument),
     .close_req_stamp        (close_req_stamp),
@@ -266,19 +260,9 @@ module fba_slice
       .upd_quantity     (upd_quantity),
       .close_valid      (close_valid),
       .close_instrument (close_instrument),
-      .clear_room       (clear_room[b]),
       .rd_valid         (bank_rd_valid[b]),
       .rd_data          (bank_rd_data[b])
     );
-  end
-
-  // Pending-clear room of each half of the ladder, registered near its bank
-  // columns. It reaches the sequencer two cycles after the bank state that
-  // it shows, which is safe because closes issue at least four cycles apart
-  // and only a close takes an entry.
-  always_ff @(posedge clk) begin
-    clear_room_half[0] <= &clear_room[BANKS/2-1:0];
-    clear_room_half[1] <= &clear_room[BANKS-1:BANKS/2];
   end
 
   // ==========================================================================
@@ -316,7 +300,7 @@ module fba_slice
     .close_total_buy  (close_total_buy),
     .close_stamp      (close_stamp),
     .close_batch      (close_batch),
-    .close_head       (close_head),
+    .close_start      (close_start),
     .close_tail       (close_tail),
     .close_base       (close_base),
     .bank_rd_valid    (bank_rd_valid),
