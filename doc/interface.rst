@@ -404,10 +404,8 @@ An order and a close of the same instrument       Sequencer order decides: an or
                                                   next batch. The acknowledge states which.
 Two timers that expire in one cycle               Both batches close in that cycle. The sequencer issues one
                                                   close at a time, and the order between the two is free.
-                                                  While the waiting closes come from one expiry cycle, they
-                                                  are issued in expiry order. With expiries from several
-                                                  cycles waiting, a close may pass one that expired a few
-                                                  cycles earlier.
+A close and a close that expired in an earlier    The earlier close issues first, except in the two cases
+cycle                                             given below the table.
 A close and a close still reading the ladder      The later close waits until the earlier one has read all of
                                                   the ladder. Its result counts its latency from its expiry.
 A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.
@@ -436,6 +434,36 @@ instrument                                        timer. The next batch takes or
                                                   stops the timer. A close issued after the ENABLE applies
                                                   is the last, and the timer stops at its issue.
 ================================================  ==============================================================
+
+Closes issue in the order in which they enter the close queue. The queue
+holds the close presented to the sequencer and up to 16 entries behind it.
+An entry is a close that waits for its issue, or a stale entry. A stale
+entry is left by an ENABLE that restarts an instrument whose close has
+entered, and it keeps its room until it reaches the head, where it is
+dropped. An instrument has at most one entry, live or stale. At most one
+close enters the queue in each cycle, and none enters in a cycle in which
+16 entries stand behind the head. A close enters in its expiry cycle when
+the queue has room, its instrument has no entry and no close of an
+earlier expiry that could enter waits. Otherwise it waits in the expired
+set.
+While the expired set holds a close whose instrument has no entry, the one
+of these with the lowest instrument index enters, and no close that
+expires in that cycle does.
+
+A close therefore passes a close that expired in an earlier cycle only in
+the following two cases:
+
+- Both wait in the expired set, and the passing close has the lower
+  instrument index. The earlier close has waited there since its expiry
+  because the queue was full or another close entered in each cycle.
+- The earlier close waits for the stale entry of its own instrument to
+  leave the head. Its restart came at least one shortest batch length
+  before its expiry, so this happens only behind a close that is held for
+  that long, such as a close that waits for a credit.
+
+Closes therefore issue in expiry order while no stale entry is queued,
+fewer than 16 entries stand behind the head and no two timers expire in
+one cycle.
 
 The ENABLE rows can be checked cycle by cycle from the ports. A packet taken
 at ``ord_data`` in cycle A, with no packet ahead of it in the slice, applies

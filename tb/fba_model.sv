@@ -17,6 +17,8 @@ package fba_model_pkg;
   localparam int ENGINE_ROOM   = 8;
   localparam int LENGTH_SLACK  = 2;
   localparam int MIN_BATCH     = 321;
+  localparam int QUEUE_ENTRIES = 17;
+  localparam int QUEUE_MARGIN  = 4;
 
   localparam bit [3:0] OP_ORDER     = 4'h1;
   localparam bit [3:0] OP_TABLE     = 4'h2;
@@ -255,7 +257,11 @@ package fba_model_pkg;
     int        latest_log       [INSTRUMENTS];
     longint    restart_low      [$];
     longint    restart_high     [$];
+    int        restart_instrument [$];
+    longint    restart_start    [$];
+    longint    restart_gone     [$];
     longint    order_checked;
+    longint    passes_judged;
 
     // ------------------------------------------------------------------------
     // ENABLE against the close, with S the cycle in which the ENABLE applies
@@ -293,6 +299,7 @@ package fba_model_pkg;
       latency_max          = 0;
       stamp_window_checked = 0;
       order_checked        = 0;
+      passes_judged        = 0;
       restarts_judged      = 0;
       stops_judged         = 0;
       for (int i = 0; i < INSTRUMENTS; i++) begin
@@ -683,6 +690,8 @@ package fba_model_pkg;
                 reenabled[i] = 1;
                 restart_low.push_back(timer_low[i] + length_floor - LENGTH_SLACK);
                 restart_high.push_back(ack_cycle);
+                restart_instrument.push_back(i);
+                restart_start.push_back(t + 2);
                 open_restart(i, t, ack_cycle);
               end
               enabled[i]   = 1;
@@ -1299,18 +1308,24 @@ package fba_model_pkg;
         end
       end
 
-      // Results leave in expiry order; ties and neighbours are free
+      // Close queue order. Same-cycle expiries are free, and any other pass
+      // must follow the rule of the expired set.
+      restart_gone.delete();
+      foreach (restart_start[n]) begin
+        restart_gone.push_back(-1);
+        for (int y = 0; y < total && restart_gone[n] < 0; y++)
+          if (close_instrument[y] == restart_instrument[n] && close_seen[y] > restart_start[n])
+            restart_gone[n] = close_issue_high[y];
+      end
       for (int y = 1; y < total; y++)
         if (close_resolved[y])
           for (int x = y - 1; x >= 0 && close_seen[x] > close_expiry[y]; x--)
             if (close_resolved[x]) begin
               order_checked++;
-              if (close_expiry[x] >= close_expiry[y] + 2)
-                fail($sformatf("instrument %0d batch %0d expired at %0d and its result came at %0d, after the result of instrument %0d batch %0d that expired at %0d",
-                               close_instrument[y], close_batch[y], close_expiry[y] - epoch, close_seen[y] - epoch,
-                               close_instrument[x], close_batch[x], close_expiry[x] - epoch));
+              if (close_expiry[x] > close_expiry[y]) judge_pass(x, y);
             end
 
+      restart_gone.delete();
       close_instrument.delete();
       close_batch.delete();
       close_expiry.delete();
@@ -1323,10 +1338,90 @@ package fba_model_pkg;
       close_fill_edge.delete();
       restart_low.delete();
       restart_high.delete();
+      restart_instrument.delete();
+      restart_start.delete();
       for (int i = 0; i < INSTRUMENTS; i++) begin
         latest_log[i] = -1;
         for (int s = 0; s < SLOTS; s++) slot_log[i][s] = -1;
       end
+    endfunction
+
+    // Close x issued ahead of close y, which expired earlier. Closes enter
+    // the close queue one per cycle and issue in queue order, so y must have
+    // been kept out in every cycle from its expiry to that of x, either by a
+    // stale entry of its own instrument, by a full queue or by another close
+    // entering. Queue room is judged from the ports: an entry counts from its
+    // expiry to QUEUE_MARGIN cycles after the latest cycle in which its close
+    // can have issued, and a restart leaves at most one stale entry per
+    // instrument until that instrument's next close issues. The margin covers
+    // the cycles from the timer match to the request and from the grant to
+    // the head. A close withdrawn by a restart can have entered unseen, so
+    // each restart in the span counts as one more close that may have
+    // entered.
+    function void judge_pass(int x, int y);
+      longint first;
+      longint last;
+      int     instrument;
+      int     open_cycles;
+      int     entrants;
+      int     outranked;
+      int     previous;
+      first      = close_expiry[y];
+      last       = close_expiry[x];
+      instrument = close_instrument[y];
+      previous   = close_previous[y];
+      passes_judged++;
+
+      // Kept out by a stale entry of its own instrument
+      foreach (restart_start[n])
+        if (restart_instrument[n] == instrument && restart_start[n] < first &&
+            (previous < 0 || restart_start[n] + QUEUE_MARGIN >= close_expiry[previous]))
+          return;
+
+      // The expired set drains by lowest index
+      if (close_instrument[x] > instrument) begin
+        fail($sformatf("instrument %0d batch %0d expired at %0d and its result came at %0d, after the result of instrument %0d batch %0d that expired at %0d and has the higher index",
+                       instrument, close_batch[y], first - epoch, close_seen[y] - epoch,
+                       close_instrument[x], close_batch[x], last - epoch));
+        return;
+      end
+
+      // Cycles of the span in which the queue cannot have been full
+      open_cycles = 0;
+      for (longint c = first; c <= last; c++) begin
+        int held;
+        bit stale [INSTRUMENTS];
+        held = 0;
+        for (int z = y - 1; z >= 0 && close_seen[z] + QUEUE_MARGIN > first; z--)
+          if ((!close_resolved[z] || close_expiry[z] <= c) && close_issue_high[z] + QUEUE_MARGIN >= c)
+            held++;
+        foreach (stale[i]) stale[i] = 0;
+        foreach (restart_start[n])
+          if (restart_start[n] <= c && (restart_gone[n] < 0 || restart_gone[n] + QUEUE_MARGIN >= c))
+            stale[restart_instrument[n]] = 1;
+        foreach (stale[i]) held += stale[i];
+        if (held < QUEUE_ENTRIES) open_cycles++;
+      end
+
+      // Closes that can have entered in the span: a lower index, or at the
+      // first cycle one close that expired no later than y
+      entrants  = 0;
+      outranked = 0;
+      for (int z = y - 1; z >= 0 && close_seen[z] + QUEUE_MARGIN > first; z--)
+        if (z != x && close_issue_high[z] + QUEUE_MARGIN >= first) begin
+          if (!close_resolved[z] || (close_expiry[z] <= last && close_instrument[z] < instrument))
+            entrants++;
+          else if (close_expiry[z] <= first)
+            outranked = 1;
+        end
+      entrants += outranked;
+      foreach (restart_low[n])
+        if (restart_low[n] <= last && restart_high[n] >= first) entrants++;
+
+      if (entrants < open_cycles)
+        fail($sformatf("instrument %0d batch %0d expired at %0d and its result came at %0d, after the result of instrument %0d batch %0d that expired at %0d, with the queue not full in %0d cycles between and %0d closes that could enter",
+                       instrument, close_batch[y], first - epoch, close_seen[y] - epoch,
+                       close_instrument[x], close_batch[x], last - epoch, open_cycles, entrants));
     endfunction
 
     // True when the stamp of a batch's result names a cycle in the window

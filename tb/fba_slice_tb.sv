@@ -2817,11 +2817,11 @@ module fba_slice_tb;
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("SUMMARY test=%s cycles=%0d accepted=%0d rejected=%0d results=%0d fills=%0d ring_full=%0d busy=%0d reference_ambiguous=%0d stamp_windows=%0d latency_counted=%0d order_pairs=%0d restarts=%0d stops=%0d void_transfers=%0d",
+    $display("SUMMARY test=%s cycles=%0d accepted=%0d rejected=%0d results=%0d fills=%0d ring_full=%0d busy=%0d reference_ambiguous=%0d stamp_windows=%0d latency_counted=%0d order_pairs=%0d passes=%0d restarts=%0d stops=%0d void_transfers=%0d",
              test_name, cycle, model.accepted_orders, model.rejected_packets, model.results_checked,
              model.fills_checked, model.ring_full_seen, model.busy_seen, model.reference_ambiguous,
-             model.stamp_window_checked, model.latency_counted, model.order_checked, model.restarts_judged,
-             model.stops_judged, void_transfers);
+             model.stamp_window_checked, model.latency_counted, model.order_checked, model.passes_judged,
+             model.restarts_judged, model.stops_judged, void_transfers);
     if (model.errors > 0) $display("BENCH FAIL %0d mismatches", model.errors);
     else                  $display("BENCH PASS");
     $finish;
