@@ -35,7 +35,7 @@ bench:
 # them fails.
 BENCH_BINARY  := build/signoff/bench/bench/obj/bench
 BENCH_SOURCES := design.json $(wildcard rtl/*.sv) tb/fba_model.sv tb/fba_slice_tb.sv
-BENCH_MISSES  := starved_order clear_store held_close burst_rate
+BENCH_MISSES  := burst_rate
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	$(MAKE) bench

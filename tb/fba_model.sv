@@ -690,8 +690,13 @@ package fba_model_pkg;
                 reenabled[i] = 1;
                 restart_low.push_back(timer_low[i] + length_floor - LENGTH_SLACK);
                 restart_high.push_back(ack_cycle);
-                restart_instrument.push_back(i);
-                restart_start.push_back(t + 2);
+
+                // Only a timer that had not stopped at a close can leave a
+                // stale queue entry
+                if (!(stop_open[i] && stop_closes[i] > 0)) begin
+                  restart_instrument.push_back(i);
+                  restart_start.push_back(t + 2);
+                end
                 open_restart(i, t, ack_cycle);
               end
               enabled[i]   = 1;

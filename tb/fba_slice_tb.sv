@@ -600,6 +600,8 @@ module fba_slice_tb;
     close_storm();
     clear_race();
     clear_burst();
+    quiesce();
+    starved_order();
     drain();
   endtask
 
@@ -797,6 +799,7 @@ module fba_slice_tb;
     late_close_cases();
     stale_entry_cases();
     clear_store_cases(1);
+    clear_store_cases(4);
     drain();
   endtask
 
@@ -2215,8 +2218,54 @@ module fba_slice_tb;
     set_ready(30, 30, 30);
     traffic(1500, 64, 90);
     ack_stopped_closes();
-    held_close_case(1'b0);
+    held_close_case(1'b1);
+    expired_set_drain();
     drain();
+  endtask
+
+  // ==========================================================================
+  // Expired set drained by index
+  // ==========================================================================
+
+  // Instruments 63 down to 39 start three cycles apart at the shortest
+  // length, highest index first, while res_ready is low. Five closes issue
+  // on the result credits, the sixth waits at the head and sixteen fill the
+  // queue behind it, so 41 to 39 wait in the expired set. Once res_ready
+  // rises they enter lowest index first, each passing those of the set that
+  // expired before it, and the model judges every pass against the rule of
+  // the port interface, section 10. The hold ends a few cycles after the
+  // last expiry, so every result comes within 128 cycles of its expiry and
+  // every stamp resolves.
+  localparam int DRAIN_FIRST = 39;
+  localparam int DRAIN_HOLD  = 3 * (INSTRUMENTS - DRAIN_FIRST) + 6;
+
+  task automatic expired_set_drain();
+    int     batches [INSTRUMENTS];
+    longint passes;
+    longint first;
+    quiesce();
+    run(model.length_ceiling + 40);
+    send(make_range(next_tag(), MIN_BATCH, MIN_BATCH));
+    wait_acks();
+    model.judge_closes();
+    passes = model.passes_judged;
+    foreach (batches[i]) batches[i] = model.results_seen[i];
+
+    // Each close is the last of its instrument
+    set_ready(100, 100, 0);
+    first = cycle;
+    for (int i = INSTRUMENTS - 1; i >= DRAIN_FIRST; i--) send(make_enable(i, next_tag(), 1'b1));
+    wait_acks();
+    for (int i = INSTRUMENTS - 1; i >= DRAIN_FIRST; i--) send(make_enable(i, next_tag(), 1'b0));
+    wait_acks();
+    wait_until(first + MIN_BATCH + DRAIN_HOLD);
+    set_ready(100, 100, 100);
+    for (int i = INSTRUMENTS - 1; i >= DRAIN_FIRST; i--) wait_result(i, batches[i]);
+    run(40);
+    model.judge_closes();
+    $display("NOTE expired set: %0d closes passed one that expired earlier", model.passes_judged - passes);
+    if (model.passes_judged == passes)
+      model.fail("expired set: no close passed one that expired earlier");
   endtask
 
   // ==========================================================================
@@ -2346,8 +2395,8 @@ module fba_slice_tb;
   // while fill_ready is still low, and orders sent after the expiry join the
   // batch after it. fill_ready rises 60 cycles after the expiry, and the fill
   // records of the three batches must then leave in batch order, which the
-  // model checks. The backpressure run drives the case without strict, which
-  // prints the outcome but does not judge it.
+  // model checks. Without strict the case prints the outcome but does not
+  // judge it.
   localparam int FILL_HOLD = 60;
 
   task automatic held_close_case(bit strict);
@@ -2619,12 +2668,6 @@ module fba_slice_tb;
     clear_store_case(words, 1'b1);
   endtask
 
-  // Four nonzero words per instrument in the bank
-  task automatic test_clear_store();
-    clear_store_cases(4);
-    drain();
-  endtask
-
   // Seven instruments at the shortest length close four cycles apart in
   // every round, each on time, so no bank is open to an order for 28
   // cycles. In the fifth round an order of instrument 60 is taken in the
@@ -2637,7 +2680,7 @@ module fba_slice_tb;
   localparam int TRAIN_LENGTH = 28;
   localparam int STARVE_BOUND = 2 * TRAIN_LENGTH;
 
-  task automatic test_starved_order();
+  task automatic starved_order();
     int         members [9];
     int         batches [9];
     bit [31:0]  tags [9];
@@ -2748,14 +2791,6 @@ module fba_slice_tb;
     ack_time.delete();
     sent_time.delete();
     ack_word.delete();
-    drain();
-  endtask
-
-  task automatic test_held_close();
-    configure(47, default_base(47), 8, 32);
-    wait_acks();
-    held_close_case(1'b1);
-    drain();
   endtask
 
   // ==========================================================================
@@ -2810,9 +2845,6 @@ module fba_slice_tb;
       "backpressure": test_backpressure();
       "ring_wrap":    test_ring_wrap();
       "resets":       test_resets();
-      "clear_store":  test_clear_store();
-      "starved_order": test_starved_order();
-      "held_close":   test_held_close();
       "burst_rate":   test_burst_rate();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
