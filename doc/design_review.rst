@@ -161,13 +161,14 @@ is judged as in section 1.
 ====  ==============================================  ========  ==============================================  ========  ======================
 ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
 ====  ==============================================  ========  ==============================================  ========  ======================
-C1    On-time closes four cycles apart (seven         serious   The shortest batch length is now 321 cycles     Open      starved_order, a
-      instruments at a batch length of 28, each                 (MIN_BATCH_LENGTH), so a run of closes at most            listed miss on the
-      close merging into its own pending-clear                  five cycles apart holds at most 64 closes, and            earlier RTL. The case
-      entry) keep ``upd_ready`` low in every bank.              an order that waits only for closes issues                at a length of 321 is
-      The order turn applies only to late closes,               within 320 cycles (specification, section                 not yet run
-      so the order at P2 never issues and only a                2.8). RANGE below 321 is BAD_CONFIG.
-      reset ends the pattern.
+C1    On-time closes four cycles apart (seven         serious   The shortest batch length is now 321 cycles     Fixed     close_order, phase
+      instruments at a batch length of 28, each                 (MIN_BATCH_LENGTH), so a run of closes at most            starved_order. RANGE
+      close merging into its own pending-clear                  five cycles apart holds at most 64 closes, and            28 and 320 are
+      entry) keep ``upd_ready`` low in every bank.              an order that waits only for closes issues                rejected, and the
+      The order turn applies only to late closes,               within 320 cycles (specification, section                 order and the two
+      so the order at P2 never issues and only a                2.8). RANGE below 321 is BAD_CONFIG.                      packets behind it are
+      reset ends the pattern.                                                                                             acknowledged 35 cycles
+                                                                                                                          after the offer
 C2    A stale queue entry ahead of a close costs the  serious   Lateness is now judged from the expiry          Fixed     close_pairs, phase of
       head register one cycle. The close reaches                against the previous issue (row T1), so a                 the stale entry. 12
       the head after its expiry and is marked late              close with no other close waiting is on time              counted closes expired
@@ -175,19 +176,21 @@ C2    A stale queue entry ahead of a close costs the  serious   Lateness is now 
       takes its turn, and the result comes 23                                                                             the held issue, the
       cycles after expiry.                                                                                                worst result 21 cycles
                                                                                                                           after expiry
-C3    Stale entries against expiry order and queue    serious   Instruments that find the 16-entry queue full   Open      config, both seeds,
-      capacity. A restarted instrument re-expires               wait in the expired set. The port interface,              for capacity. The
-      while its old entry waits, repeated restarts              section 10, now gives the outcome of ENABLE 1             cases at the two
-      add entries to a fixed queue, and a restart               and ENABLE 0 against the instrument's close,              boundary cycles of the
-      can apply while the instrument's close is                 and the specification, section 2.7, the                   ENABLE rows are not
-      presented.                                                precedence of a start over a grant (row D6).              yet run
-                                                                The RTL needed only the assertion of row D6.
-C4    Closes of eight instruments four cycles apart   serious   A close sets a stale flag per instrument in     Open      clear_store, a listed
-      fill every bank's pending-clear store. A                  each bank and writes nothing, and the first               miss on the earlier
-      ninth close waits for zero writes, and its                miss of the next batch zeroes the other words             RTL. The case at
-      result comes 24 cycles after expiry with all              (specification, section 3.3). No close waits              lengths of 321 and
-      four conditions of the port interface,                    for the banks.                                            more is not yet run
-      section 9, met. A repeat close that would
+C3    Stale entries against expiry order and queue    serious   Each instrument has at most one queue entry,    Fixed     config, both seeds,
+      capacity. A restarted instrument re-expires               live or stale, so a stale entry can no longer             and backpressure, both
+      while its old entry waits, repeated restarts              pass as live and restarts of one instrument               seeds, phase of the
+      add entries to a fixed queue, and a restart               fill at most one ring slot (specification,                expired set. The model
+      can apply while the instrument's close is                 section 2.7). The port interface, section 10,             judges every pass
+      presented.                                                states when a close may pass one that expired             against the port
+                                                                earlier, and gives the outcome of ENABLE 1 and            interface, section 10
+                                                                ENABLE 0 against the instrument's close. A
+                                                                start wins over a grant (row D6).
+C4    Closes of eight instruments four cycles apart   serious   A close sets a stale flag per instrument in     Fixed     close_pairs, phases of
+      fill every bank's pending-clear store. A                  each bank and writes nothing, and the first               the ninth close at one
+      ninth close waits for zero writes, and its                miss of the next batch zeroes the other words             and four words. Every
+      result comes 24 cycles after expiry with all              (specification, section 3.3). No close waits              ninth result comes 17
+      four conditions of the port interface,                    for the banks.                                            cycles after its
+      section 9, met. A repeat close that would                                                                           expiry
       merge waits in the same way.
 C5    A late close behind an order that cannot        minor     Documentation. The hold reasons of the port     Resolved  backpressure, both
       issue while ``ack_ready`` holds the ack FIFO              interface, section 7.1, and the order turn of             seeds. Four late
@@ -203,13 +206,13 @@ C7    The result-queue change was stated with a       minor     The design has `
       depth of 6 and the specification gave 8. A                ``RESULT_DEPTH + 1`` = 5 result credits,                  result queue's overflow
       queue shallower than the credits admit                    because the res port register counts as a                 assertion in every run
       overflows while ``res_ready`` is low.                     slot (specification, section 2.5).
-C8    The latency requirement's only condition is     minor     A close no longer waits for its previous        Open      held_close, a listed
-      that no other close is waiting. Conditions 3              batch, and a closed-batch list gives the open             miss on the earlier
-      and 4 of the port interface, section 9,                   batch's first record (specification, section              RTL, whose check must
-      narrow it: with ``fill_ready`` low, a close               2.6). Conditions 2 and 3 of the port                      now expect the result
-      waits for its previous batch's allocation                 interface, section 9, remain and are recorded             before the previous
-      while no other close waits.                               as a deviation in the specification, section              batch's allocation.
-                                                                5.4 (row D1).                                             Not yet run
+C8    The latency requirement's only condition is     minor     A close no longer waits for its previous        Fixed     backpressure, both
+      that no other close is waiting. Conditions 3              batch, and a closed-batch list gives the open             seeds, phase of the
+      and 4 of the port interface, section 9,                   batch's first record (specification, section              held close. The result
+      narrow it: with ``fill_ready`` low, a close               2.6). Conditions 2 and 3 of the port                      comes 17 cycles after
+      waits for its previous batch's allocation                 interface, section 9, remain and are recorded             expiry, 66 cycles
+      while no other close waits.                               as a deviation in the specification, section              before the previous
+                                                                5.4 (row D1).                                             batch is allocated
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 Rows C2 and C5 were traced on the specification's wording of the order turn.
@@ -223,17 +226,29 @@ the specification. Each sets up its pattern and checks from the results that
 the pattern arose as planned before it judges the outcome, and each check
 that judges an outcome was seen to fail once with its expected outcome
 altered. Three runs failed on the RTL before the change of section 6:
-starved_order (row C1), clear_store (row C4) and held_close (row C8). They
-are listed misses, kept out of the sign-off runs, and ``make bench-misses``
-runs them on the bench that the sign-off bench check compiles. After each
-failed, the RTL was read, and each failure was the design's behaviour as the
-specification then described it, not a fault of the bench. A close that is
-not late never waited for the order turn, a close needed a free
+starved_order (row C1), clear_store (row C4) and held_close (row C8). After
+each failed, the RTL was read, and each failure was the design's behaviour
+as the specification then described it, not a fault of the bench. A close
+that is not late never waited for the order turn, a close needed a free
 pending-clear entry even when it would merge, and the timer did not present
 a close whose previous batch was unallocated. The change of section 6
 removes the last two of these causes and bounds the first by the shortest
-batch length, and the three cases must be rebuilt at lengths of 321 cycles
-or more before they can show it.
+batch length. The three cases now run at lengths of 321 cycles or more as
+phases of the sign-off runs close_order, close_pairs and backpressure, and
+they pass. The held close phase was seen to fail with its expectations
+altered to the batch of the close for the late orders and to a result after
+the previous batch's allocation.
+
+The config run failed on both seeds on the RTL before the close queue
+change of row Q1 (section 6), with three closes out of expiry order.
+Instruments 28, 29 and 30 had waited 5,621, 3,635 and 1,649 cycles in the
+expired set behind a ring filled by stale entries of instrument 27, and
+27's next close passed them. The model now checks every pass against the
+rule of the port interface, section 10, which allows none of the three, so
+all three failed the check on that RTL. Before, the model allowed any pass
+of a close that expired one cycle earlier and no other. The backpressure
+run drains an expired set of three closes by index behind a full queue,
+and each of its three passes meets the rule.
 
 4. Review of the sequencer and pipeline change
 ==============================================
@@ -424,9 +439,8 @@ and is removed by the stale flags of section 6.
 
 Every row of section 3 names its bench case. The sign-off runs hold the
 latency bound under the conditions of the port interface, section 9. The
-listed misses starved_order, clear_store and held_close drove the patterns
-of rows C1, C4 and C8 on the RTL before the change of section 6, and none
-of them has yet been rebuilt for it.
+cases of rows C1, C4 and C8 are phases of the sign-off runs, and the only
+listed miss is burst_rate (specification, section 11).
 
 Row I5 names workload and rate_mix for the append queue, which both runs
 load. The overlay of queued appends on an allocation read, which is part of
