@@ -180,16 +180,18 @@ module batch_timer
   //   expired  registered match, high for one cycle
   //   waiting  expired in an earlier cycle and not yet queued
   //   queued   in the close queue (or its head) and not restarted since
+  //   entered  has an entry in the ring or the head, live or stale
   logic [63:0]       running;
   logic [63:0]       expired;
   logic [63:0]       waiting;
   logic [63:0]       queued;
-  logic [63:0]       ticket;
+  logic [63:0]       entered;
   logic [11:0]       expiry [INSTRUMENTS];
   logic [63:0]       start_mask;
   logic [63:0]       grant_mask;
   logic [63:0]       load_mask;
   logic [63:0]       push_mask;
+  logic [63:0]       leave_mask;
 
   // The queue sees a grant one cycle late, so that the close issue logic in
   // the ingress does not reach the queue. The head keeps the granted
@@ -248,7 +250,7 @@ module batch_timer
         expired[i] <= 1'b0;
         waiting[i] <= 1'b0;
         queued[i]  <= 1'b0;
-        ticket[i]  <= 1'b0;
+        entered[i] <= 1'b0;
       end else begin
         expired[i] <= match & ~start_mask[i] & ~load_mask[i];
         if (load_mask[i]) begin
@@ -263,7 +265,9 @@ module batch_timer
           queued[i] <= 1'b1;
         end
         if (push_mask[i]) begin
-          ticket[i] <= ~ticket[i];
+          entered[i] <= 1'b1;
+        end else if (leave_mask[i]) begin
+          entered[i] <= 1'b0;
         end
       end
     end
@@ -282,21 +286,26 @@ module batch_timer
 
   // One instrument enters the queue per cycle. Timers that expired in an
   // earlier cycle go ahead of those expiring now, and the lowest index goes
-  // first among them. Closes therefore leave in expiry order, ties by index,
+  // first among them. An instrument whose earlier entry is still in the ring
+  // waits until that entry leaves the head, so no instrument ever has two
+  // entries and queued alone tells a live entry from a stale one. Closes therefore leave in expiry order, ties by index,
   // whenever the waiting set holds timers of a single expiry cycle. That is
   // the case for every close that meets the latency conditions, because no
   // earlier close is then waiting. Once the waiting set holds timers of
   // several expiry cycles (the queue is full, or several timers expired in
   // each of a run of cycles), it drains by index alone, and a timer can pass
   // one that expired a few cycles before it.
+  logic [63:0] waiting_free;
+  logic [63:0] expired_free;
   logic [63:0] push_pool;
   logic [63:0] push_select;
   logic [5:0]  push_instrument;
-  logic        push_ticket;
   logic        push_any;
   logic        push;
 
-  assign push_pool = (|waiting) ? waiting : expired;
+  assign waiting_free = waiting & ~entered;
+  assign expired_free = expired & ~entered;
+  assign push_pool    = (|waiting_free) ? waiting_free : expired_free;
   assign push_any  = |push_pool;
 
   // Lowest index first, as eight groups of eight with one-hot selects
@@ -332,8 +341,6 @@ module batch_timer
 
   assign push_instrument = {group_index, member_chosen};
 
-  assign push_ticket = |(push_select & ~ticket);
-
   // ==========================================================================
   // Close queue
   // ==========================================================================
@@ -343,14 +350,9 @@ module batch_timer
   // A stale entry (restarted since it was queued) is dropped at the head.
   // Timers that find the ring full stay in the waiting set, so the ring needs
   // far fewer entries than there are instruments.
-  typedef struct packed {
-    logic [5:0] instrument;
-    logic       ticket;
-  } queue_entry_t;
-
   localparam int QUEUE_DEPTH = 16;
 
-  queue_entry_t queue [QUEUE_DEPTH];
+  logic [5:0]   queue [QUEUE_DEPTH];
   logic [3:0]   queue_write;
   logic [3:0]   queue_read;
   logic [4:0]   queue_count;
@@ -359,15 +361,13 @@ module batch_timer
   logic         queue_pop;
 
   logic         head_valid;
-  queue_entry_t head;
-  queue_entry_t push_entry;
+  logic [5:0]   head_instrument;
   logic         head_live;
   logic         head_pop;
   logic         head_free;
   logic         head_load;
 
-  assign push_entry = '{instrument: push_instrument, ticket: push_ticket};
-  assign head_live  = queued[head.instrument] & (ticket[head.instrument] == head.ticket);
+  assign head_live  = queued[head_instrument];
   assign head_pop   = head_valid & (grant_taken | ~head_live);
   assign head_free  = ~head_valid | head_pop;
   assign queue_full = queue_count == 5'(QUEUE_DEPTH);
@@ -378,10 +378,11 @@ module batch_timer
   assign queue_pop  = head_free & (queue_count != 5'd0);
   assign queue_push = push & ~(head_free & (queue_count == 5'd0));
   assign push_mask  = push ? push_select : 64'd0;
+  assign leave_mask = head_pop ? (64'd1 << head_instrument) : 64'd0;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_write] <= push_entry;
+      queue[queue_write] <= push_instrument;
     end
   end
 
@@ -408,8 +409,8 @@ module batch_timer
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head        <= (queue_count != 5'd0) ? queue[queue_read] : push_entry;
-      head_recent <= grant_age != 4'd15;
+      head_instrument <= (queue_count != 5'd0) ? queue[queue_read] : push_instrument;
+      head_recent     <= grant_age != 4'd15;
     end
   end
 
@@ -424,7 +425,7 @@ module batch_timer
   logic [6:0] head_lead;
   logic       head_late;
 
-  assign head_request = head_valid & head_live & ~grant_taken & ~start_mask[head.instrument];
+  assign head_request = head_valid & head_live & ~grant_taken & ~start_mask[head_instrument];
 
   // A close is late when it expired before the previous close issued, so
   // that close was still waiting in the expiry cycle. A head loads no more
@@ -432,7 +433,7 @@ module batch_timer
   // expired 0 to 17 cycles after the last issue, a lead of 0 or 111 to 127
   // (modulo 128). An older head, or a wait of 111 cycles or more (modulo
   // 128), is taken as on time, which at worst costs an order its turn.
-  assign head_stamp = expiry[head.instrument][6:0];
+  assign head_stamp = expiry[head_instrument][6:0];
   assign head_lead  = grant_time - head_stamp;
   assign head_late  = head_recent & (head_lead != 7'd0) & (head_lead < 7'd111);
 
@@ -444,7 +445,7 @@ module batch_timer
       close_req_late       <= 1'b0;
     end else begin
       close_req            <= head_request & ~close_grant;
-      close_req_instrument <= head.instrument;
+      close_req_instrument <= head_instrument;
       close_req_stamp      <= head_stamp;
       close_req_late       <= head_late;
     end
@@ -460,9 +461,9 @@ module batch_timer
 
   // Grants only for a presented request, at the head
   assert property (@(posedge clk) disable iff (rst) !close_grant || close_req);
-  assert property (@(posedge clk) disable iff (rst) !close_grant || (head_valid && (head.instrument == close_req_instrument)));
+  assert property (@(posedge clk) disable iff (rst) !close_grant || (head_valid && (head_instrument == close_req_instrument)));
   assert property (@(posedge clk) disable iff (rst) !(close_grant && grant_taken));
-  assert property (@(posedge clk) disable iff (rst) !grant_taken || (head_valid && (head.instrument == grant_instrument)));
+  assert property (@(posedge clk) disable iff (rst) !grant_taken || (head_valid && (head_instrument == grant_instrument)));
 
   // A start in the cycle that takes a grant of the same instrument wins.
   // The grant there only pops the head and clears queued, and the timer
@@ -484,6 +485,42 @@ module batch_timer
 
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) (queued & ~entered) == 64'd0);
+
+  // Push serial numbers, kept for the grant check only. The ring and head
+  // carry the serial of each entry, and every instrument the serial of its
+  // newest push. Fewer than 17 pushes follow an entry while it is queued, so
+  // eight bits cannot wrap onto an older entry.
+  logic [7:0] push_serial;
+  logic [7:0] newest_serial [INSTRUMENTS];
+  logic [7:0] queue_serial [QUEUE_DEPTH];
+  logic [7:0] head_serial;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_serial <= 8'd0;
+    end else if (push) begin
+      push_serial <= push_serial + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      newest_serial[push_instrument] <= push_serial;
+    end
+    if (queue_push) begin
+      queue_serial[queue_write] <= push_serial;
+    end
+    if (head_load) begin
+      head_serial <= (queue_count != 5'd0) ? queue_serial[queue_read] : push_serial;
+    end
+  end
+
+  // A granted close is its instrument's newest entry, whose expiry was not
+  // cancelled by a start and whose timer has not been reloaded
+  assert property (@(posedge clk) disable iff (rst)
+    !close_grant || (queued[close_req_instrument] && !running[close_req_instrument]
+                     && (head_serial == newest_serial[close_req_instrument])));
 
   // Expiry flags are exclusive
   assert property (@(posedge clk) disable iff (rst) ((running & (expired | waiting)) == 64'd0) && ((expired & waiting) == 64'd0));
