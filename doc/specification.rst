@@ -390,22 +390,45 @@ stored expiry allows for that delay. Lengths stay below 4,096 cycles, so a
 the close stamp (port interface, section 7.1).
 
 The close queue is a 16-entry ring behind a head register, and the close
-request is registered from the head. Expired instruments enter it one per
-cycle. Instruments that expired in an earlier cycle and are not queued yet
-(the expired set) go first, and only when that set is empty does an
-instrument that expires in this cycle enter. Within either group the lowest
-instrument index goes first. An instrument that finds the ring full stays
-in the expired set, so the ring needs far fewer entries than there are
-instruments.
+request is registered from the head. An entry holds an instrument number.
+Expired instruments enter the queue one per cycle. Instruments that expired
+in an earlier cycle and are not queued yet (the expired set) go first, and
+only when that set is empty does an instrument that expires in this cycle
+enter. Within either group the lowest instrument index goes first. An
+instrument that finds the ring full stays in the expired set, so the ring
+needs far fewer entries than there are instruments.
+
+A timer start (an ENABLE, below) cancels a queued expiry by clearing the
+instrument's ``queued`` flag and leaves its entry in the queue as a stale
+entry. A stale entry leaves the ring only through the head, which drops it
+in the cycle after loading it. Each instrument has at most one entry in the
+ring and the head together, live or stale, which its ``entered`` flag
+records from the push until the entry leaves the head. An instrument that
+expires while its earlier entry is still queued stays in the expired set
+until that entry leaves the head. An entry is therefore live exactly when
+its instrument's ``queued`` flag is set, and a stale entry can never be
+taken for a live one.
 
 Closes therefore leave in expiry order while the waiting closes come from
 one expiry cycle, which is the case for every close that meets the
-conditions of the port interface, section 9. Once the expired set holds
-instruments of several expiry cycles, it drains by index alone, and a close
-can pass one that expired a few cycles earlier. The port interface,
-section 10, allows exactly this. It leaves free the order between closes
-whose timers expire in one cycle, so verification must not depend on the
-lowest-index rule.
+conditions of the port interface, section 9. Expiry order is lost in two
+cases:
+
+- Once the expired set holds instruments of several expiry cycles, it
+  drains by index alone, and a close can pass one that expired earlier.
+- An instrument kept in the expired set by its own stale entry can be
+  passed by closes that expire after it. Its stale entry has then been
+  queued for at least the shortest batch length, 321 cycles, since the
+  restart, which happens only while a close is held at the head for that
+  long, as when it waits for a credit (section 2.5).
+
+Stale entries hold ring room until they reach the head, at most one per
+instrument. Behind a held close the ring can therefore be full while fewer
+than 16 closes wait, and in the extreme it holds 16 stale entries of 16
+restarted instruments. Expired instruments then wait in the expired set and
+drain by index once room frees. The port interface, section 10, leaves free
+the order between closes whose timers expire in one cycle, so verification
+must not depend on the lowest-index rule.
 
 The match is taken three cycles before the expiry, one cycle to register
 the match, one to load the head and one to register the request. The
@@ -1263,6 +1286,13 @@ flag per ladder word, 256 per bank, would have added 2,590 flops
 (16 x (256 - 94), less the two room flags at the top) and passed
 the 25,600 that the 64 chains hold, which is why the flag is kept per
 instrument and the zero writes remain.
+
+The close queue of section 2.7 keeps one entry per instrument. Its 64
+``entered`` flags replace the 64 ticket flags that told live entries from
+stale ones, and each of the 16 ring entries and the head loses its ticket
+bit, 17 flops fewer in all. The flow's synthesis of that RTL (``make
+synth``, commit ``9814a19``) reports 23,460 flops and 174,836 standard
+cells of 21,662 um2, so a chain holds at most 367 flops.
 
 9. Floorplan
 ============
