@@ -407,6 +407,29 @@ cycles of the reviewed rule. The descriptor reads of T+1 use a kept copy of
 ``close_instrument``. Both are described in the specification, sections
 2.3 and 3.3.
 
+After the review, the config run of the testbench found the fault given in
+the following table in the timer's close queue, which the review did not
+cover. Severity is judged as in section 1.
+
+====  ==============================================  ========  ==============================================  ========  ======================
+ID    Failing case                                    Severity  Fix                                             Status    Covered by
+====  ==============================================  ========  ==============================================  ========  ======================
+Q1    ``res_ready`` is low for about 7,000 cycles     serious   An instrument keeps at most one entry in the    Fixed     config, both seeds.
+      and the close of instrument 26 waits at the               ring and the head, live or stale, and an                  The grant assertion
+      head. Instrument 27 is restarted by ENABLE                instrument that expires while its stale entry             fails in both with the
+      several times after its expiry was queued,                is queued waits in the expired set until the              1-bit ticket
+      and each restart leaves a stale entry. Each               entry leaves the head. The ``queued`` flag
+      entry carried a 1-bit ticket that flipped on              alone then marks a live entry, and the ticket
+      every push. When 26 issues, 27's last expiry              is removed. Stale entries take at most one
+      enters again, the head drops two stale                    slot per instrument. An assertion checks that
+      entries of 27 and takes a third, whose ticket             every grant is its instrument's newest entry,
+      matches, as live. Instrument 27 then issues               with a live expiry (specification, section
+      ahead of 28 and 29, which were queued ahead               2.7).
+      of its real entry. Stale entries also filled
+      the ring with far fewer than 16 closes
+      waiting.
+====  ==============================================  ========  ==============================================  ========  ======================
+
 7. Coverage
 ===========
 
