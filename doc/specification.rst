@@ -428,7 +428,8 @@ than 16 closes wait, and in the extreme it holds 16 stale entries of 16
 restarted instruments. Expired instruments then wait in the expired set and
 drain by index once room frees. The port interface, section 10, leaves free
 the order between closes whose timers expire in one cycle, so verification
-must not depend on the lowest-index rule.
+may rely on the lowest-index rule only for closes that wait in the expired
+set.
 
 The match is taken three cycles before the expiry, one cycle to register
 the match, one to load the head and one to register the request. The
