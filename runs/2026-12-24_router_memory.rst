@@ -85,7 +85,9 @@ the cells along it.
 =======================
 
 The sparse cut array is part of the grid from the next run on, together
-with the strap keep-outs of review row P5. The next run's own detailed
-route gives the peak of a whole run, with the thread count pinned. The
+with the strap keep-outs of review row P5. Run route5, the first whole
+detailed route with it (12 threads), peaked at 36.6 GB by the router's
+own count and 37.5 GB for the process, against 48.7 GB in route4, which
+leaves about 9.5 GB of the machine free. The
 static drop of the changed grid is measured by the sign-off ir check of
 that run. The probes' databases and logs are not kept.

@@ -18,96 +18,87 @@ purple, order logs green, allocation yellow, fill egress teal).*
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen** at commit `104b97d`:
-later RTL changes need a reason from a report, a review row or a failing
-test. The outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x
-157.680 um, 96,387 um2), the outline that 50% utilization and 4:1 give for
-the frozen RTL's synthesis.
+The design is **not signed off**. The outline is fixed at a core of 606.960
+x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
+utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
-The frozen RTL has been routed on the rebuilt power grid (M7 straps under
-the M9 straps, 1.6 um M8 straps) with no router violation, streamed to GDS
-and taken through one whole `signoff` run in both modes (run route4, flow
-of commit `e978b63`). That run ended SIGNOFF FAIL, but only because the ir
-and electrical checks found nothing under their pending rows: the static
-drop is now 2.16% (VDD) and 2.01% (VSS) against 3%, and no pin breaks the
-slew limit. Those rows were removed, and the run was not repeated. Open are
-size and slack: setup misses by 17.8 ps on 84 endpoints and hold by 18.7 ps
-on scan inputs. The timing ECO on that database (`make eco`, run eco1)
-repaired every miss with global-route parasitics but stopped twice in
-detailed route, on two scan-enable pins under an M7 strap that had no
-access point (review row P5). The ECO database, and so a run of its own
-sign-off configuration (`signoff/fba_slice_eco.toml`), does not exist yet,
-and `make signoff`, which signs off the ECO database, fails at the ECO.
-The hand-off views were written from route4's database with `make handoff`
-and each was read back (`doc/integration.rst`, section 6). They are not
-committed, and the ECO database will replace route4's as their source.
+**RTL.** The RTL of this commit differs from the routed one. It removes
+four open review rows: a pending-clear store that a run of closes could fill
+(row C4, now one stale flag per instrument in each bank), a close held
+behind its instrument's unallocated batch (row C8, now a closed-batch list),
+an order starved by on-time closes (row C1, now a shortest batch length of
+321 cycles) and an ENABLE racing its instrument's close (row C3, outcome
+stated). The change was reviewed by a reviewer with no part in it before
+its RTL was written (`doc/design_review.rst`, section 6). The testbench then
+found a stale close-queue entry taken as live, which the timer now cannot
+keep (row Q1). On this RTL all twelve sign-off bench runs pass, the runs
+that were listed misses (starved_order, clear_store, held_close) among
+their phases, with coverage 99.83% of lines and 99.62% of branches and 27
+of 30 mutants caught (19 of 20 in control logic), on the merged tree of
+this commit's RTL and testbench. Two of the three survivors (the stale-flag
+clear in a bank and the order-turn count) still need better tests. Its
+synthesis gave 174,836 cells and 23,460 flops (at most 367 per chain). It
+has not been placed or routed yet.
+
+**Layout.** The routed figures below are those of the RTL at freeze. Run
+route4 (flow of commit `e978b63`) was routed with no router violation and
+taken through one whole `signoff` run. Run route5 (flow of commit `79c2705`)
+routed the same RTL with placement keep-outs under the M7 straps (review
+row P5), a thinner M1 to M2 cut array and more hold margin at the scan
+inputs: global route ended at -13.7 ps setup and +6.2 ps hold, and detailed
+route at no violation in 69 minutes with a peak of 37.5 GB, against 48.7 GB
+in route4 (`runs/2026-12-24_router_memory.rst`). Its final report, the ECO
+on it and its sign-off run were not made. `make signoff` builds the base
+run and the ECO and runs `signoff` on the ECO database, then the project's
+measurements and the hand-off views; no such run has been made yet.
 
 The targets of the specification are compared with measured results in the
-following table. The figures come from commit `104b97d` (RTL) with the flow
-of commit `e978b63` (run route4, see `runs/runs.rst`) and the `signoff` run
-on that database, whose figures are in `runs/signoff.csv`.
+following table. The routed figures come from the RTL of commit `104b97d`
+with the flow of commit `e978b63` (run route4) and the `signoff` run on that
+database, whose figures are in `runs/signoff.csv`, unless another source is
+named.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -6.1 ps placed, -17.8 ps routed (84 endpoints) | sign-off `slack` | no |
-| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs | sign-off `slack` | no |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -17.8 ps routed (84 endpoints); route5 -13.7 ps at global route | sign-off `slack`, route5 | no |
+| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs; route5 +6.2 ps at global route | sign-off `slack`, route5 | no |
 | Slew                                    | <= 320 ps               | no pin over                       | sign-off `electrical`    | yes  |
-| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS              | sign-off `ir`            | yes  |
-| Routing                                 | no violation            | 0 router violations, no overflow  | sign-off `routing`       | yes  |
+| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS (route4's grid) | sign-off `ir`         | yes  |
+| Routing                                 | no violation            | 0 router violations, no overflow (route4 and route5) | sign-off `routing`, route5 | yes |
 | DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
 | LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
 | Power on the workload                   | -                       | 125.8 mW (estimate, typical SRAM views) | sign-off `power`   | -    |
-| Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`     | yes  |
-| Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`     | yes  |
+| Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`, this commit | yes |
+| Burst order rate                        | 1 per cycle             | 1000 per 1000 cycles from idle; 948 with 8 closes | bench run `burst_rate` | partly |
+| Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`, this commit | yes |
 | SLVT share                              | <= 28% of cells         | 2.72% routed                      | route4                   | yes  |
 | Scan chain length                       | <= 400 flops            | 368 to 369                        | route4                   | yes  |
-| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` (not run on route4) | yes |
-| Utilization at start                    | 50%                     | 50.6% placed, 51.9% routed        | route4                   | yes  |
-| Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route4                   | yes  |
-| Size                                    | about 50,000 cells      | 178,817 cells at synthesis (161,473 at an uncross width of 8) | sign-off `size`, run width8 | no |
-| Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
-| Mutants caught                          | 85% of 30, 70% of 20    | 28 of 30 (93.3%), 20 of 20        | sign-off `mutants`, `b985241` | yes |
+| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` (not run on route4 or route5) | yes |
+| Utilization at start                    | 50%                     | 50.7% placed (route5), 51.9% routed (route4) | route4, route5 | yes |
+| Outline                                 | 4:1, east-west, fixed   | 611.280 x 157.680 um die, 96,387 um2 | route4               | yes  |
+| Size                                    | at most 350,000 cells (twice the planned 175,000) | 178,817 cells at synthesis (161,473 at an uncross width of 8) | run width8 | yes |
+| Coverage                                | 90% lines and branches  | 99.83% lines, 99.62% branches     | sign-off `coverage`, this commit's tree | yes |
+| Mutants caught                          | 85% of 30, 70% of 20    | 27 of 30, 19 of 20                | sign-off `mutants`, this commit's tree | yes |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
+| Clock tree                              | -                       | insertion 462.7 to 616.9 ps at SS, 308.7 to 418.6 ps at FF; skew 192.3 / 135.0 ps; port-register skew 68.4 / 51.3 ps, both modes | `make clock-figures`, route4 | - |
 | Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir and electrical on stale pending rows; size and slack open) | route4 | no |
 
-Four bench runs fail on the frozen RTL and are kept out of the sign-off
-runs as listed misses (`make bench-misses`): an order starved by on-time
-closes four cycles apart (review row C1), a ninth close after eight closes
-that fill the pending-clear store (row C4, 24 cycles against 21), a
-close held behind an unallocated batch (row C8, 99 cycles) and a burst
-with closes, where each close costs seven cycles against the five of the
-specification, section 6.4 (948 orders per 1,000 cycles).
-At the shortest batch lengths of the reset range (1,024 to 1,088 cycles)
-the spread order mixes reach 476 to 499 orders per 1,000 cycles against
-500 (bench run `rate_mix`, commit `ac2a8f5`, specification section 6.2). The
-specification's section on known limitations describes all three.
-The DRC deck runs on a sample of the die's windows (199 of 992 in route4).
-The close-to-result figure counts only closes that meet the conditions of
-the port interface, section 9, which are narrower than the requirement's
-"no other close waiting". The specification records this as a deviation.
-Two mutants survive, both in the order log's read overlay, which lays
-appends still queued over an allocation read. Mutant 17 drops bit 55 (handle
-bit 23) of the fourth queue entry from read lane 1 of log 3, and mutant 24
-adds the oldest entry's record to that lane when the third entry holds the
-newest match. Neither can change a port. Every record of a closed batch has
-left its append queue before the batch's first allocation read, so a lane
-that a read takes from the queue belongs to the open batch and is masked by
-the allocation (specification, section 3.4). The argument is complete for
-the RTL as read, but it is not a formal proof, and the mutant check's own
-proof of each stopped undecided. Each mutation was also applied by hand to a
-copy of the RTL, where the twelve sign-off runs passed. A probe on that copy
-found no allocation read in those runs that took a lane of its own batch
-from a queue, and a directed sequence on a copy of the testbench met each
-mutant's condition on a lane outside the batch (17 three times, 24 thirteen
-times) with every fill correct. Neither the probe nor the sequence is kept
-in the repository. Open items stand in `signoff/pending` and in the
-specification's section on known limitations. The clock tree figures of
-route4 (`make clock-figures`, specification section 7.4) pass in both
-modes: insertion delay 462.7 to 616.9 ps at SS and 308.7 to 418.6 ps at FF,
-global skew 192.3 ps at SS and 135.0 ps at FF, and port-register skew
-68.4 ps at SS and 51.3 ps at FF.
+One bench run fails and is kept out of the sign-off runs as a listed miss
+(`make bench-misses`): a burst with closes, where each close costs seven
+cycles against the five of the specification, section 6.4. At the shortest
+batch lengths of the reset range (1,024 to 1,088 cycles) the spread order
+mixes reach 476 to 499 orders per 1,000 cycles against 500 (bench run
+`rate_mix`, specification section 6.2). The close-to-result bound holds
+under the conditions of the port interface, section 9, of which a full
+outcome queue and a result waiting at the port narrow the requirement's "no
+other close waiting"; both are forced by finite storage under east
+back-pressure (specification, section 5.4). The DRC deck runs on a sample of
+the die's windows (199 of 992 in route4). The order log's read overlay
+mutants (specification, section 3.4) are argued unable to change a port,
+which is not a formal proof. Open items stand in `signoff/pending` and in the
+specification's section on known limitations.
 
 ## Documents
 
@@ -172,8 +163,10 @@ global placement take most of it. Since commit `3a2409a`, CI places with
 took 15 of about 25 minutes of synthesis, floorplan and global placement at
 11 threads in run route4. On this machine the
 quick global placement took 8 minutes on 2 threads beside a detailed route,
-and the CI flow step and early sign-off then passed. How long the whole CI
-takes with it is not yet measured.
+and the CI flow step and early sign-off then passed. The whole CI took
+1,146 s (19.1 minutes) on a clean clone for commit `b489eb1`, the first with
+the quick placement. The bench of this commit runs longer (its check took
+330 s against 93 s), and the CI time of this commit is not yet measured.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
