@@ -24,6 +24,9 @@ three ways.
   hold margin, because route4's sign-off found them 18.7 ps short at SS
   after this repair had left them at +0.1 ps.
 
+.. image:: route5_layout.png
+   :width: 100%
+
 Placement, clock tree and global route ran with 8 threads, detailed route
 with 12. A first placement stopped in legalisation, because the tap cells
 under the keep-outs counted as off their rows (``DPL-0004``, 418 cells).
@@ -53,6 +56,8 @@ The stages gave the following lines.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 11:05:43, elapsed time = 01:03:04, memory = 29401.91 (MB), peak = 36599.14 (MB)
    Elapsed time: 1:09:14[h:]min:sec. ... Peak memory: 37477516KB.
+   final_timing: setup WNS -40.6 ps, TNS -156.5 ps, 32 violating endpoints
+   final_timing: hold  WNS -1.9 ps, TNS -3.4 ps, 3 violating endpoints
 
 The stages are compared with run route4 in the following table.
 
@@ -67,6 +72,10 @@ Hold WNS at global route          +0.1                +6.2
 Global-route overflow             0                   0
 Detailed route                    80 min, 48.7 GB     69 min, 37.5 GB
 Router violations at the end      0                   0
+Routed setup WNS                  -17.8 ps            -40.6 ps
+Routed setup endpoints missed     84                  32
+Routed hold WNS                   -12.0 ps            -1.9 ps
+Routed hold endpoints missed      37                  3
 ================================  ==================  ==================
 
 3. Diagnosis
@@ -78,11 +87,20 @@ better, with hold positive. Detailed route converged in eight iterations
 to no violation. Its peak of 37.5 GB leaves about 9.5 GB of the 47 GB
 machine free, against swap in route4.
 
+The routed hold misses fell from 37 endpoints to 3 and from -12.0 to
+-1.9 ps, so the scan-input margin held. Setup is worse at its worst and
+better in its count: the worst path again runs from the timer's close
+request to the ingress close queue (``u_timer.close_req_instrument[1]``
+to ``u_ingress.close_head[3]``), the 64-way read of the descriptor in the
+issue cycle. The changed RTL reads the descriptor one cycle later from a
+kept copy of the close register, so this path no longer exists there
+(specification, section 2.3); the ECO would have to mend it here.
+
 4. What was not done
 ====================
 
-The final report and GDS of this database were started at the end of the
-session and are not recorded here. The ECO stage, the sign-off run, the
+The final report above and the GDS were made, and the layout picture is
+``route5_layout.png``. The ECO stage, the sign-off run, the
 clock figures and the bus plan were not run on it, so review row P5 (pins
 under the stacks in the ECO's router) is not yet shown fixed, and the
 static drop of the thinned M1 to M2 cut array is not measured.

@@ -27,18 +27,16 @@ grid1   104b97d                          placement                  -6.2      -0
 route4  104b97d                          GDS and sign-off           -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
 eco1    104b97d                          stopped in detailed route  +10.2     0.0       +10.0      -         305     -           2026-12-24_eco1.rst
 width8  104b97d, uncross width 8 patch   synthesis                  -         -         -          -         -       20,039      2026-12-24_width8.rst
-route5  104b97d                          detailed route             -13.7     -         +6.2       0         0       24,296      2026-12-24_route5.rst
+route5  104b97d                          GDS                        -40.6     -0.16     -1.9       0         0       24,296      2026-12-24_route5.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
 with estimated wire parasitics, and the DRC figure is the detailed router's
-violation count when the run was stopped. For route2 to route4 they are those of the
+violation count when the run was stopped. For route2 to route5 they are those of the
 flow's final report with extracted parasitics (setup at the slow corner,
 hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``. The width8
 run is a trial synthesis of a patched copy of the RTL, and its area is the
-synthesized standard-cell area. For route5 the slack figures are those of the repair at global route,
-with global-route parasitics, and the area is the placed standard-cell
-area. For eco1 the slack figures are the repair's
+synthesized standard-cell area. For route5 the area is the placed standard-cell area. For eco1 the slack figures are the repair's
 own, with global-route parasitics on the changed nets, and the DRC figure
 is the router's count after its last finished iteration.

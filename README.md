@@ -10,11 +10,12 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route4](runs/route4_layout.png)
+![Routed layout, run route5](runs/route5_layout.png)
 
-*Routed layout of run route4 (cells only, fill left out): macros dark grey,
+*Routed layout of run route5 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
-purple, order logs green, allocation yellow, fill egress teal).*
+purple, order logs green, allocation yellow, fill egress teal). The empty
+vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
@@ -47,8 +48,10 @@ routed the same RTL with placement keep-outs under the M7 straps (review
 row P5), a thinner M1 to M2 cut array and more hold margin at the scan
 inputs: global route ended at -13.7 ps setup and +6.2 ps hold, and detailed
 route at no violation in 69 minutes with a peak of 37.5 GB, against 48.7 GB
-in route4 (`runs/2026-12-24_router_memory.rst`). Its final report, the ECO
-on it and its sign-off run were not made. `make signoff` builds the base
+in route4 (`runs/2026-12-24_router_memory.rst`). Its final report gave setup
+-40.6 ps on 32 endpoints, on the descriptor read that the changed RTL moves
+one cycle later, and hold -1.9 ps on 3 endpoints. The ECO on it and its
+sign-off run were not made. `make signoff` builds the base
 run and the ECO and runs `signoff` on the ECO database, then the project's
 measurements and the hand-off views; no such run has been made yet.
 
@@ -60,8 +63,8 @@ named.
 
 | Target                                  | Limit                   | Measured                          | Source                   | Met  |
 |-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -17.8 ps routed (84 endpoints); route5 -13.7 ps at global route | sign-off `slack`, route5 | no |
-| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs; route5 +6.2 ps at global route | sign-off `slack`, route5 | no |
+| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -17.8 ps routed (84 endpoints); route5 -40.6 ps (32 endpoints) | sign-off `slack`, route5 | no |
+| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs; route5 -1.9 ps (3 endpoints) | sign-off `slack`, route5 | no |
 | Slew                                    | <= 320 ps               | no pin over                       | sign-off `electrical`    | yes  |
 | Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS (route4's grid) | sign-off `ir`         | yes  |
 | Routing                                 | no violation            | 0 router violations, no overflow (route4 and route5) | sign-off `routing`, route5 | yes |
