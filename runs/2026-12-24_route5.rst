@@ -100,7 +100,18 @@ kept copy of the close register, so this path no longer exists there
 ====================
 
 The final report above and the GDS were made, and the layout picture is
-``route5_layout.png``. The ECO stage, the sign-off run, the
-clock figures and the bus plan were not run on it, so review row P5 (pins
-under the stacks in the ECO's router) is not yet shown fixed, and the
-static drop of the thinned M1 to M2 cut array is not measured.
+``route5_layout.png``. The sign-off ir check alone was run on the routed database
+(``signoff run signoff/fba_slice.toml --only ir``, 14 minutes) and passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 835 s
+   VDD  Worstcase IR drop: 1.96e-02 V   (2.80 %)
+   VSS  Worstcase IR drop: 1.72e-02 V   (2.46 %)
+
+The drop rose from route4's 2.16 % and 2.01 %, which leaves 0.2 points of
+the 3 % limit on VDD. The thinner M1 to M2 cut array is the likely cause,
+as it is the grid's only change, but the placement also differs, and no run
+separates the two. The ECO stage, the whole sign-off run, the clock figures
+and the bus plan were not run on this database, so review row P5 (pins
+under the stacks in the ECO's router) is not yet shown fixed.

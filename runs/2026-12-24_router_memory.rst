@@ -89,5 +89,5 @@ with the strap keep-outs of review row P5. Run route5, the first whole
 detailed route with it (12 threads), peaked at 36.6 GB by the router's
 own count and 37.5 GB for the process, against 48.7 GB in route4, which
 leaves about 9.5 GB of the machine free. The
-static drop of the changed grid is measured by the sign-off ir check of
-that run. The probes' databases and logs are not kept.
+sign-off ir check on route5 gave 2.80 % on VDD and 2.46 % on VSS, within
+the 3 % limit but up from route4's 2.16 % and 2.01 % (run record route5). The probes' databases and logs are not kept.

@@ -66,7 +66,7 @@ named.
 | Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -17.8 ps routed (84 endpoints); route5 -40.6 ps (32 endpoints) | sign-off `slack`, route5 | no |
 | Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs; route5 -1.9 ps (3 endpoints) | sign-off `slack`, route5 | no |
 | Slew                                    | <= 320 ps               | no pin over                       | sign-off `electrical`    | yes  |
-| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS (route4's grid) | sign-off `ir`         | yes  |
+| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS; route5 2.80% VDD, 2.46% VSS | sign-off `ir`, route5 | yes |
 | Routing                                 | no violation            | 0 router violations, no overflow (route4 and route5) | sign-off `routing`, route5 | yes |
 | DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
 | LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
