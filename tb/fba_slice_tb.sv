@@ -797,6 +797,7 @@ module fba_slice_tb;
     $display("NOTE pair latency max %0d over %0d counted closes", model.latency_max, model.latency_counted);
 
     late_close_cases();
+    late_close_run();
     stale_entry_cases();
     clear_store_cases(1);
     clear_store_cases(4);
@@ -968,6 +969,133 @@ module fba_slice_tb;
       step();
       if (++limit > 2000) bench_fail("late close: stream batch never finished");
     end
+    run(40);
+  endtask
+
+  // ==========================================================================
+  // Run of late closes past a waiting order
+  // ==========================================================================
+
+  // Instruments 56 to 61 expire in one cycle E while instrument 55 keeps an
+  // order that hits at tick 32 waiting at P2. The first two closes issue on
+  // time in E and E + 4, and every later one is late. A late close that
+  // would be the third to pass the waiting order must wait until the order
+  // has issued, so an order of 55 issues between every late close and the
+  // close two before it. Orders issue two cycles before their acknowledge
+  // and closes ISSUE_TO_PORT cycles before their result.
+  task automatic late_close_run();
+    int         members [6] = '{56, 57, 58, 59, 60, 61};
+    int         stream;
+    int         batches [6];
+    bit [31:0]  tags [6];
+    bit [31:0]  orders [$];
+    longint     issue [6];
+    longint     expiry [6];
+    longint     order_issue [$];
+    longint     first_expiry;
+    int         rank [6];
+    int         judged;
+    int         turn;
+    bit [255:0] packet;
+
+    stream = 55;
+    set_ready(100, 100, 100);
+    hold_percent    = 0;
+    ord_gap_percent = 0;
+    configure(stream, default_base(stream), 31, 32);
+    foreach (members[n]) configure(members[n], default_base(members[n]), 31, 32);
+    wait_acks();
+    foreach (members[n]) batches[n] = model.results_seen[members[n]];
+
+    // ENABLEs six cycles apart, each with a length six cycles shorter
+    ack_timing = 1;
+    send(make_range(next_tag(), 700, 700));
+    send(make_enable(stream, next_tag(), 1'b1));
+    send(order_at(stream, 1'b0, 32, 10));
+    foreach (members[n]) begin
+      send(make_range(next_tag(), 400 - 6 * n, 400 - 6 * n));
+      packet  = make_enable(members[n], next_tag(), 1'b1);
+      tags[n] = packet[239:208];
+      send(packet);
+    end
+    foreach (members[n]) send(make_enable(members[n], next_tag(), 1'b0));
+    wait_acks();
+    foreach (members[n])
+      if (!ack_time.exists(tags[n]) || ack_time[tags[n]] - ack_time[tags[0]] != 6 * n) begin
+        model.fail($sformatf("late run: ENABLE of instrument %0d not acknowledged %0d cycles after the first",
+                             members[n], 6 * n));
+        ack_timing = 0;
+        return;
+      end
+    first_expiry = ack_time[tags[0]] - 2 + 400;
+
+    // Orders of 55 from shortly before E until the run has ended
+    while (cycle < first_expiry - 12) step();
+    turn = 0;
+    while (cycle < first_expiry + 45) begin
+      if (tx_queue.size() < 2) begin
+        packet = order_at(stream, turn % 2, 32, random_range(1, 500));
+        orders.push_back(packet[239:208]);
+        send(packet);
+        turn++;
+      end
+      step();
+    end
+    send(make_enable(stream, next_tag(), 1'b0));
+    wait_acks();
+    foreach (members[n]) wait_result(members[n], batches[n]);
+
+    // Issue and expiry of each close, in issue order
+    foreach (members[n]) begin
+      issue[n]  = result_cycle(members[n], batches[n]) - ISSUE_TO_PORT;
+      expiry[n] = stamp_expiry(members[n], batches[n], issue[n]);
+      if (issue[n] < 0 || expiry[n] != first_expiry) begin
+        model.fail($sformatf("late run: instrument %0d batch %0d expired at %0d, planned at %0d",
+                             members[n], batches[n], expiry[n] - model.epoch, first_expiry - model.epoch));
+        ack_timing = 0;
+        return;
+      end
+    end
+    foreach (rank[n]) rank[n] = n;
+    rank.sort() with (issue[item]);
+    foreach (orders[k]) begin
+      if (!ack_word.exists(orders[k])) begin
+        model.fail("late run: acknowledge of an order of instrument 55 missing");
+        continue;
+      end
+      if (ack_word[orders[k]][63:60] != 4'd0)
+        model.fail($sformatf("late run: order of instrument 55 rejected with %0d", ack_word[orders[k]][63:60]));
+      order_issue.push_back(ack_time[orders[k]] - 2);
+    end
+
+    // Every late close from the third on finds an order issued since the
+    // close two before it
+    judged = 0;
+    for (int k = 2; k < 6; k++) begin
+      longint earlier;
+      longint current;
+      int     between;
+      earlier = issue[rank[k - 2]];
+      current = issue[rank[k]];
+      if (expiry[rank[k]] >= issue[rank[k - 1]]) continue;
+      between = 0;
+      foreach (order_issue[m]) if (order_issue[m] > earlier && order_issue[m] < current) between++;
+      judged++;
+      if (between == 0)
+        model.fail($sformatf("late run: close of instrument %0d issued at %0d as the third to pass a waiting order, after issues at %0d and %0d",
+                             members[rank[k]], current - model.epoch, earlier - model.epoch,
+                             issue[rank[k - 1]] - model.epoch));
+    end
+    if (judged < 3)
+      model.fail($sformatf("late run: only %0d late closes judged, expected at least 3", judged));
+    $display("NOTE late run: closes issued at %0d to %0d after E, %0d late closes judged",
+             issue[rank[0]] - first_expiry, issue[rank[5]] - first_expiry, judged);
+
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    wait_allocated("late run");
     run(40);
   endtask
 
