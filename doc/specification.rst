@@ -701,10 +701,22 @@ skipped) and t+3 free (the add), so it writes at least two of its at most
 three words there. A close can arrive in t+3 at the earliest and read in
 t+4 to t+7, and the next update is then taken in t+8 at the earliest. At
 most one word is therefore left over when the next update is taken, and
-that cycle writes it, before the next write-back. Two entries suffice,
-because a miss can allocate an entry in the cycle in which the left-over
-word of the other entry is written. Two assertions check this: no
-write-back to a stale instrument, and no allocation without a free entry.
+that cycle writes it, before the next write-back. Two assertions check
+this: no write-back to a stale instrument, and no allocation without a free
+entry.
+
+The second zero-write entry is never allocated. A miss allocates in t+1,
+and entry 1 is taken only when entry 0 is still live then. Entry 0 was
+allocated in t0+1 of an earlier miss with two words, because no other
+entry was live and t0+1 wrote one word at once. Cycle t0+3 writes another,
+since it is the add and no close can read yet (a close arrives in t0+3 at
+the earliest), so at most one word is left in t0+4. The next update is
+taken in t >= t0+4, and that cycle uses no SRAM and writes the left-over
+word, so entry 0 has drained before t+1. The logic of entry 1, and with it
+the stale flag clear at its drain, therefore never changes a port. This
+rests on the update and close timing that the sequencer keeps (section
+2.4) and that the bank's assertions check in simulation. It is not a
+formal proof.
 
 A stale flag costs no cycle of a close, so a close never waits for the
 banks to clear the ladder. Closes of any number of instruments, any number
