@@ -66,7 +66,7 @@ on that database, whose figures are in `runs/signoff.csv`.
 | Outline                                 | 4:1, east-west          | 606.96 x 153.36 um core (3.96:1)  | route4                   | yes  |
 | Size                                    | about 50,000 cells      | 178,817 cells at synthesis (161,473 at an uncross width of 8) | sign-off `size`, run width8 | no |
 | Coverage                                | 90% lines and branches  | passed                            | sign-off `coverage`      | yes  |
-| Mutants caught                          | 85% of 30, 70% of 20    | 28 of 30 (93.3%), 20 of 20        | sign-off `mutants`, `b985241` | yes |
+| Mutants caught                          | 85% of 30, 70% of 20    | 27 of 30 (90.0%), 20 of 20        | sign-off `mutants`, `f385442` | yes |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
@@ -87,9 +87,9 @@ The DRC deck runs on a sample of the die's windows (199 of 992 in route4).
 The close-to-result figure counts only closes that meet the conditions of
 the port interface, section 9, which are narrower than the requirement's
 "no other close waiting". The specification records this as a deviation.
-Two mutants survive, both in the order log's read overlay, which lays
-appends still queued over an allocation read. Mutant 17 drops bit 55 (handle
-bit 23) of the fourth queue entry from read lane 1 of log 3, and mutant 24
+Three mutants survive. Two lie in the order log's read overlay, which lays
+appends still queued over an allocation read. Mutant 18 (17 in earlier
+draws) drops bit 55 (handle bit 23) of the fourth queue entry from read lane 1 of log 3, and mutant 24
 adds the oldest entry's record to that lane when the third entry holds the
 newest match. Neither can change a port. Every record of a closed batch has
 left its append queue before the batch's first allocation read, so a lane
@@ -100,9 +100,13 @@ proof of each stopped undecided. Each mutation was also applied by hand to a
 copy of the RTL, where the twelve sign-off runs passed. A probe on that copy
 found no allocation read in those runs that took a lane of its own batch
 from a queue, and a directed sequence on a copy of the testbench met each
-mutant's condition on a lane outside the batch (17 three times, 24 thirteen
+mutant's condition on a lane outside the batch (18 three times, 24 thirteen
 times) with every fill correct. Neither the probe nor the sequence is kept
-in the repository. Open items stand in `signoff/pending` and in the
+in the repository. Mutant 30 inverts the stale flag of instrument 41 in
+ladder bank 12 when the bank's second zero-write entry drains, and that
+entry is never allocated (specification, section 3.3). The hand-applied
+mutation passed the twelve sign-off runs, and a proof of the bank alone
+under its input assertions found the entry never live. Open items stand in `signoff/pending` and in the
 specification's section on known limitations. The clock tree figures of
 route4 (`make clock-figures`, specification section 7.4) pass in both
 modes: insertion delay 462.7 to 616.9 ps at SS and 308.7 to 418.6 ps at FF,
