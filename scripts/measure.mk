@@ -85,12 +85,13 @@ scan-shift-bad: $(SCAN_DATABASE)
 # Icarus can't read the RTL's named assignment patterns, so Yosys elaborates
 # the RTL into word-level Verilog first. Its multiplexers pass X from an
 # unknown select, which is more pessimistic than an if statement in the RTL.
-# Assertions are removed because they see the unknown state before reset.
+# Assertions are left out because they see the unknown state before reset,
+# and read_slang can't elaborate the ones that index a memory.
 RESET_DIR = $(MEASURE_DIR)/reset_xcheck
 
 $(RESET_DIR)/fba_slice_rtl.v: $(MEASURE_RTL) $(SIM_MODELS)
 	@mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/elaborate.log -p "read_slang --best-effort-hierarchy --top fba_slice \
+	TMPDIR=/tmp yosys -q -l $(@D)/elaborate.log -p "read_slang --best-effort-hierarchy --ignore-assertions --top fba_slice \
 	  $(foreach cell,$(SIM_CELLS),--blackboxed-module $(cell)) $(MEASURE_RTL) $(SIM_MODELS); \
 	  chformal -remove; bwmuxmap; write_verilog -noattr $@"
 
