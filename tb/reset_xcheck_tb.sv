@@ -56,7 +56,7 @@ module reset_xcheck_tb;
   localparam int MIN_RESET_EDGES = 16;
   localparam int POWER_UP_EDGES  = 4;
   localparam int SWEEP_LIMIT     = 300;
-  localparam int TRAFFIC_LIMIT   = 400;
+  localparam int TRAFFIC_LIMIT   = 800;
 
   localparam int INSTRUMENT = 5;
   localparam int BASE_PRICE = 1000;
@@ -213,7 +213,7 @@ module reset_xcheck_tb;
     if (ord_ready === 1'b1) begin
       send(packet(4'h1, INSTRUMENT, 1, {1'b0, 7'd0, 24'(BASE_PRICE + 32), 16'd10}));
       send(packet(4'h2, INSTRUMENT, 2, {8'd0, 24'(BASE_PRICE), 2'd0, 6'd8, 8'd0}));
-      send(packet(4'h5, 0, 3, {4'd0, 12'd16, 4'd0, 12'd16}));
+      send(packet(4'h5, 0, 3, {4'd0, 12'd321, 4'd0, 12'd321}));
       send(packet(4'h4, INSTRUMENT, 4, {47'd0, 1'b1}));
       send(packet(4'h1, INSTRUMENT, 5, {1'b0, 7'd0, 24'(BASE_PRICE + 32), 16'd10}));
       send(packet(4'h1, INSTRUMENT, 6, {1'b1, 7'd0, 24'(BASE_PRICE + 30), 16'd7}));
