@@ -332,12 +332,12 @@ P3    The specification gave 12 % of the M7 tracks    minor     Corrected to 14 
 P4    The floorplan check allowed supplies only on    minor     The check now allows supplies on M7 and lands   Fixed     ``check-floorplan`` in
       M1, M2, M8 and M9, so CI would fail on the M7             with the grid change.                                     CI
       straps.
-P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Open      Run eco1 (two
-      in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  attempts). Run route5
-      cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             routed with the keep-
-      with the other nets wired the router found no             cell pin lies under a stack. The ECO also                 outs; the ECO on it is
-      access point for two SE pins in its second                rewires the nets of any pin left without an               not yet run
-      iteration (DRT-1231), which stopped the ECO.              access point and routes again.
+P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Fixed     Run eco1 (two
+      in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  attempts). Run route6:
+      cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             the ECO rewired 1,010
+      with the other nets wired the router found no             cell pin lies under a stack. The ECO also                 nets and routed them
+      access point for two SE pins in its second                rewires the nets of any pin left without an               to no violation, with
+      iteration (DRT-1231), which stopped the ECO.              access point and routes again.                            no DRT-1231
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 The ``signoff`` run on route4, the first routed database on the new grid,

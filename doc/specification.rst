@@ -1340,14 +1340,14 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route4 was measured on its routed database by ``make
+The tree of run route6 was measured on its ECO database by ``make
 clock-figures``, with the sign-off extraction of each corner and one
 session for each mode and corner. Insertion delay is the clock arrival at
-the clock pins of the 23,577 registers and 22 macros, the least taken early
+the 23,482 clock pins of the registers and macros, the least taken early
 and the greatest late, with the 5 % derates of the constraints. Global skew
 is the largest setup skew between the launch and capture clock pins of a
 timed path, as the timer reports it. Port skew is the spread of the late
-arrivals at the 795 port registers, which are the registers that a path
+arrivals at the 777 port registers, which are the registers that a path
 from an input port ends at or a path to an output port starts from. The
 figures are given in the following table.
 
@@ -1355,20 +1355,21 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      462.7          616.9          192.3        68.4       PASS
-func   FF      308.7          418.6          135.0        51.3       PASS
-shift  SS      462.7          616.9          192.3        68.4       PASS
-shift  FF      308.7          418.6          135.0        51.3       PASS
+func   SS      477.7          647.1          209.9        36.6       PASS
+func   FF      315.0          446.3          153.4        27.6       PASS
+shift  SS      477.7          647.1          209.9        36.6       PASS
+shift  FF      315.0          446.3          153.4        27.6       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
-The least insertion delay is at an SRAM clock pin (order log 3), as the
-trunk taps of the macro gates intend, and the greatest at a register of
+The least insertion delay is at an SRAM clock pin (``u_table_odd``), as
+the trunk taps of the macro gates intend, and the greatest at a register of
 order log 1. In shift mode the timer propagates no clock edge through the
 22 macro clock gates while ``scan_en`` is held at 1, so those pins are
 measured with that case analysis lifted for the one query. The gate's clock
 arc does not depend on its enables, so both modes give the same figures.
-The port registers arrive within 39.0 ps of their mean at SS and 27.5 ps at
-FF.
+The port registers arrive within 18.4 ps of their mean at SS and 16.3 ps at
+FF. Run route4 gave 462.7 to 616.9 ps at SS with a global skew of 192.3 ps
+and a port skew of 68.4 ps.
 
 8. Scan
 =======

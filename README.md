@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route5](runs/route5_layout.png)
+![Routed layout, run route6](runs/route6_layout.png)
 
-*Routed layout of run route5 (cells only, fill left out): macros dark grey,
+*Routed layout of the ECO database of run route6 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal). The empty
 vertical strips are the keep-outs under the M7 supply straps.*
@@ -23,69 +23,67 @@ The design is **not signed off**. The outline is fixed at a core of 606.960
 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
 utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
-**RTL.** The RTL of this commit differs from the routed one. It removes
-four open review rows: a pending-clear store that a run of closes could fill
-(row C4, now one stale flag per instrument in each bank), a close held
-behind its instrument's unallocated batch (row C8, now a closed-batch list),
-an order starved by on-time closes (row C1, now a shortest batch length of
-321 cycles) and an ENABLE racing its instrument's close (row C3, outcome
-stated). The change was reviewed by a reviewer with no part in it before
-its RTL was written (`doc/design_review.rst`, section 6). The testbench then
-found a stale close-queue entry taken as live, which the timer now cannot
-keep (row Q1). On this RTL all twelve sign-off bench runs pass, the runs
-that were listed misses (starved_order, clear_store, held_close) among
-their phases, with coverage 99.83% of lines and 99.62% of branches (merged tree of this
-RTL) and 27 of 30 mutants caught, 20 of 20 in control logic (commit
-`f385442`, after a new phase killed the order-turn mutant). Its
-synthesis gave 174,836 cells and 23,460 flops (at most 367 per chain). It
-has not been placed or routed yet.
+**RTL.** The RTL removes four review rows: a pending-clear store that a run
+of closes could fill (row C4, now one stale flag per instrument in each
+bank), a close held behind its instrument's unallocated batch (row C8, now
+a closed-batch list), an order starved by on-time closes (row C1, now a
+shortest batch length of 321 cycles) and an ENABLE racing its instrument's
+close (row C3, outcome stated). The change was reviewed by a reviewer with
+no part in it before its RTL was written (`doc/design_review.rst`, section
+6). The testbench then found a stale close-queue entry taken as live, which
+the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
+the runs that were listed misses (starved_order, clear_store, held_close)
+among their phases, with coverage 99.83% of lines and 99.62% of branches
+and 27 of 30 mutants caught, 20 of 20 in control logic.
 
-**Layout.** The routed figures below are those of the RTL at freeze. Run
-route4 (flow of commit `e978b63`) was routed with no router violation and
-taken through one whole `signoff` run. Run route5 (flow of commit `79c2705`)
-routed the same RTL with placement keep-outs under the M7 straps (review
-row P5), a thinner M1 to M2 cut array and more hold margin at the scan
-inputs: global route ended at -13.7 ps setup and +6.2 ps hold, and detailed
-route at no violation in 69 minutes with a peak of 37.5 GB, against 48.7 GB
-in route4 (`runs/2026-12-24_router_memory.rst`). Its final report gave setup
--40.6 ps on 32 endpoints, on the descriptor read that the changed RTL moves
-one cycle later, and hold -1.9 ps on 3 endpoints. The ECO on it and its
-sign-off run were not made. `make signoff` builds the base
-run and the ECO and runs `signoff` on the ECO database, then the project's
-measurements and the hand-off views; no such run has been made yet.
+**Layout.** Run route6 took this RTL (commit `db61027`) through one
+`make signoff` from an empty build folder on a clean clone: synthesis
+(174,858 cells), the base flow with the strap keep-outs, the ECO and the
+`signoff` run on the ECO database (`runs/2026-12-24_route6.rst`). Detailed
+route ended at no violation in 77 minutes with a peak of 37.0 GB. The ECO
+repaired hold and every setup path but one group and routed its 1,010
+rewired nets to no violation, with no pin short of an access point (review
+row P5). `signoff` gave **SIGNOFF FAIL on slack alone**: setup -98.5 ps at
+SS on 37 endpoints, the worst four in the uncross engine's first
+running-sum stage, where synthesis mapped a 22-bit add as a chain of 26
+cells. Every other check passed, hold included (+5.7 ps). The fix in the
+RTL, a kept Kogge-Stone adder for each uncross add, placed at -4.7 ps in
+a trial and is not yet routed or on this branch. The make command stopped
+in the measurements on the reset check, which was fixed, and the
+measurements and hand-off views were then run from the same build folder.
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from the RTL of commit `104b97d`
-with the flow of commit `e978b63` (run route4) and the `signoff` run on that
-database, whose figures are in `runs/signoff.csv`, unless another source is
-named.
+following table. The routed figures come from run route6 (commit
+`db61027`) and the `signoff` run on its ECO database, whose figures are in
+`runs/signoff.csv`, unless another source is named.
 
-| Target                                  | Limit                   | Measured                          | Source                   | Met  |
-|-----------------------------------------|-------------------------|-----------------------------------|--------------------------|------|
-| Clock at SS, 0.63 V, 100 C              | 1.0 GHz, WNS >= 0       | -17.8 ps routed (84 endpoints); route5 -40.6 ps (32 endpoints) | sign-off `slack`, route5 | no |
-| Hold at every corner                    | WNS >= 0                | -18.7 ps at SS, -18.0 ps at FF, scan inputs; route5 -1.9 ps (3 endpoints) | sign-off `slack`, route5 | no |
-| Slew                                    | <= 320 ps               | no pin over                       | sign-off `electrical`    | yes  |
-| Static IR drop                          | <= 3% per rail          | 2.16% VDD, 2.01% VSS; route5 2.80% VDD, 2.46% VSS | sign-off `ir`, route5 | yes |
-| Routing                                 | no violation            | 0 router violations, no overflow (route4 and route5) | sign-off `routing`, route5 | yes |
-| DRC                                     | no class beyond a stock block's | no judged rule broken in the windows drawn | sign-off `drc` | yes |
-| LVS                                     | clean                   | passed                            | sign-off `lvs`           | yes  |
-| Power on the workload                   | -                       | 125.8 mW (estimate, typical SRAM views) | sign-off `power`   | -    |
-| Sustained order rate                    | >= 500 per 1000 cycles  | 632                               | bench run `workload`, this commit | yes |
-| Burst order rate                        | 1 per cycle             | 1000 per 1000 cycles from idle; 948 with 8 closes | bench run `burst_rate` | partly |
-| Close to result, no other close waiting | <= 21 cycles            | 19                                | bench run `workload`, this commit | yes |
-| SLVT share                              | <= 28% of cells         | 2.72% routed                      | route4                   | yes  |
-| Scan chain length                       | <= 400 flops            | 368 to 369                        | route4                   | yes  |
-| Scan shift through all 64 chains        | every bit shifts        | PASS, 0 chains failed             | route3, `make scan-shift` (not run on route4 or route5) | yes |
-| Utilization at start                    | 50%                     | 50.7% placed (route5), 51.9% routed (route4) | route4, route5 | yes |
-| Outline                                 | 4:1, east-west, fixed   | 611.280 x 157.680 um die, 96,387 um2 | route4               | yes  |
-| Size                                    | at most 350,000 cells (twice the planned 175,000) | 178,817 cells at synthesis (161,473 at an uncross width of 8) | run width8 | yes |
-| Coverage                                | 90% lines and branches  | 99.83% lines, 99.62% branches     | sign-off `coverage`, this commit's tree | yes |
-| Mutants caught                          | 85% of 30, 70% of 20    | 27 of 30, 20 of 20                | sign-off `mutants`, `f385442` | yes |
-| Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
-| Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
-| Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
-| Clock tree                              | -                       | insertion 462.7 to 616.9 ps at SS, 308.7 to 418.6 ps at FF; skew 192.3 / 135.0 ps; port-register skew 68.4 / 51.3 ps, both modes | `make clock-figures`, route4 | - |
-| Sign-off in both modes at all corners   | SIGNOFF PASS            | SIGNOFF FAIL (ir and electrical on stale pending rows; size and slack open) | route4 | no |
+| Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
+|------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -98.5 ps (37 of 49,261 endpoints)                        | sign-off `slack`        | no      |
+| Hold at every corner                     | WNS >= 0                                          | +5.7 ps                                                  | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | no pin over                                              | sign-off `electrical`   | yes     |
+| Static IR drop                           | <= 3% per rail                                    | 2.16% VDD, 2.10% VSS                                     | sign-off `ir`           | yes     |
+| Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
+| DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
+| LVS                                      | clean                                             | passed                                                   | sign-off `lvs`          | yes     |
+| Power on the workload                    | -                                                 | 125.8 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
+| Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
+| Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes        | bench run `burst_rate`  | partly  |
+| Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
+| SLVT share                               | <= 28% of cells                                   | 2.84%                                                    | `make eco-reports`      | yes     |
+| Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
+| Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                                | `make scan-shift`       | yes |
+| Four-state reset                         | outputs known after reset                         | PASS                                                     | `make reset-xcheck`     | yes     |
+| Utilization at start                     | 50%                                               | 51.3% routed after the ECO                               | `make eco-reports`      | yes     |
+| Outline                                  | 4:1, east-west, fixed                             | 611.280 x 157.680 um die, 96,387 um2                     | sign-off `goals`        | yes     |
+| Size                                     | at most 350,000 cells (twice the planned 175,000) | 174,858 cells at synthesis; 158,767 counted by `signoff` | sign-off `size`         | yes     |
+| Coverage                                 | 90% lines and branches                            | 99.83% lines, 99.62% branches                            | sign-off `coverage`     | yes     |
+| Mutants caught                           | 85% of 30, 70% of 20                              | 27 of 30, 20 of 20                                       | sign-off `mutants`      | yes     |
+| Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
+| Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
+| Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
+| Clock tree                               | -                                                 | insertion 477.7 to 647.1 ps at SS, 315.0 to 446.3 ps at FF; skew 209.9 / 153.4 ps; port-register skew 36.6 / 27.6 ps, both modes                                                 | `make clock-figures`    | -       |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route6        | no      |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -97,7 +95,7 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route4). Three mutants survive. Two (18 and 24) lie in the order log's read overlay
+the die's windows (199 of 992 in route6). Three mutants survive. Two (18 and 24) lie in the order log's read overlay
 and are argued unable to change a port (specification, section 3.4), which
 is not a formal proof. The third (30) inverts a stale flag when the second
 zero-write entry of a bank drains, and that entry is never allocated while
@@ -171,8 +169,9 @@ took 15 of about 25 minutes of synthesis, floorplan and global placement at
 quick global placement took 8 minutes on 2 threads beside a detailed route,
 and the CI flow step and early sign-off then passed. The whole CI took
 1,146 s (19.1 minutes) on a clean clone for commit `b489eb1`, the first with
-the quick placement. The bench of this commit runs longer (its check took
-330 s against 93 s), and the CI time of this commit is not yet measured.
+the quick placement. With the longer bench of the changed RTL (its check took
+330 s against 93 s), CI passed in 1,380 s (23.0 minutes) on a clean clone for
+commit `db61027`.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
