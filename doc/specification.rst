@@ -1632,6 +1632,11 @@ Outcome queue to allocation                143.3         67 %          186.7    
 Allocation to fill queue                   123.5         34 %          410.6       20.7
 =========================================  ============  ============  ==========  ==========
 
+Run route6 was measured the same way on its ECO database (table kept with
+the run records). Every stage has positive setup slack at SS and hold
+slack at FF there. The least setup slack is 9.7 ps, from the instrument
+flops to the close register, and the order input's hold slack is 30.0 ps.
+
 The measurement found every station of the plan in the routed design, and
 each stage reaches from one station to the next. The routed design differs
 from the plan in the following points.

@@ -160,8 +160,7 @@ asked for 16-cycle batches that the changed RTL rejects. Both were fixed
 (commits ``831f7db`` and ``098012c``), and the reset check, scan shift,
 clock figures, bus plan and hand-off views were then run from the same
 build folder, so the run is not one command from end to end. Their
-results are given in section 5 where they finished before this record was
-written.
+results are given in section 5.
 
 The slack miss is open. The RTL with kept adders was not routed, and the
 ECO's router memory (42.1 GB) is above the 39 GB that leaves 8 GB free.
@@ -169,8 +168,9 @@ ECO's router memory (42.1 GB) is above the 39 GB that leaves 8 GB free.
 5. Measurements after the fix
 =============================
 
-The reset check (commit ``098012c``), scan shift and clock figures were
-run on the ECO database and its sign-off extraction, and gave these lines.
+The reset check (commit ``098012c``), scan shift, clock figures, bus plan
+and hand-off views were run on the ECO database and its sign-off
+extraction from the same build folder, and gave these lines.
 
 .. code-block:: text
 
@@ -182,3 +182,21 @@ run on the ECO database and its sign-off extraction, and gave these lines.
    clock_figures: func FF insertion min 315.0 ps max 446.3 ps skew 153.4 ps port_skew 27.6 ps
    clock_figures: shift SS insertion min 477.7 ps max 647.1 ps skew 209.9 ps port_skew 36.6 ps
    clock_figures: shift FF insertion min 315.0 ps max 446.3 ps skew 153.4 ps port_skew 27.6 ps
+   bus_plan_table: 26 stages written (runs/route6_bus_plan.rst)
+   handoff_check: liberty slow 653 ports, 651 of 651 abstract pins, estimate mark present
+   handoff_check: liberty fast 653 ports, 651 of 651 abstract pins, estimate mark present
+   handoff_check: pin table equals doc/integration_pins.rst
+   handoff_check: PASS
+   handoff_readback: netlist 182732 instances, 23460 scan flops, 22 macros, 651 ports
+   handoff_readback: PASS
+   handoff_gds: 193 cells, 0 other empty, outline 611.280 x 157.680 um
+   handoff_gds: PASS
+
+Every bus-plan stage has positive setup slack at SS and hold slack at FF
+(``route6_bus_plan.rst``). The least setup slack is 9.7 ps, from the
+instrument flops to the close register, which missed by 17.8 ps in run
+route4, and its longest net is 196.1 um. The gather station to the uncross
+lanes keeps 11.5 ps. The hand-off views were written from the ECO database
+and its sign-off parasitics. The three SPEF files are equal, because one
+set of RC rules serves every corner in the sign-off extraction. The views
+come from a database that is not signed off, so no release was made.

@@ -49,8 +49,12 @@ running-sum stage, where synthesis mapped a 22-bit add as a chain of 26
 cells. Every other check passed, hold included (+5.7 ps). The fix in the
 RTL, a kept Kogge-Stone adder for each uncross add, placed at -4.7 ps in
 a trial and is not yet routed or on this branch. The make command stopped
-in the measurements on the reset check, which was fixed, and the
-measurements and hand-off views were then run from the same build folder.
+in the measurements on the reset check, which was fixed (commit
+`098012c`). The reset check, scan shift, clock figures, bus plan
+(`runs/route6_bus_plan.rst`, every stage positive) and the hand-off views
+with their read-backs were then run from the same build folder and passed.
+The views come from a database that is not signed off, so no release was
+made.
 
 The targets of the specification are compared with measured results in the
 following table. The routed figures come from run route6 (commit
