@@ -1887,6 +1887,13 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
+- **Setup at the slow corner.** Run route6 misses setup by 98.5 ps on 37
+  endpoints after the ECO. The worst four end at the first running-sum
+  stage of the uncross engine, where synthesis mapped a 22-bit
+  carry-propagate add as a chain of 26 cells. The same code placed at
+  -12.0 ps in run route5, so the mapping is not stable. Adders kept as
+  modules of their own are the planned fix and have only been placed in a
+  trial.
 
 The flop count fits the 64 scan chains since the size reduction of
 section 8.
