@@ -10,6 +10,7 @@
     "rtl/ingress_parser.sv",
     "rtl/ladder_bank.sv",
     "rtl/order_log.sv",
+    "rtl/prefix_adder.sv",
     "rtl/uncross_engine.sv",
     "rtl/allocation_engine.sv",
     "rtl/fill_egress.sv",

@@ -842,7 +842,9 @@ running values are themselves one adder deep, so the loop from one group to
 the next holds a single adder. The stage after forms ``S - D`` and ``D - S``
 side by side, and the sign of the first picks the volume and the
 imbalance. No stage therefore subtracts two full sums in series behind a
-carry-save step.
+carry-save step. Every adder of these stages is a Kogge-Stone adder that
+synthesis keeps as a module of its own, so that its depth does not depend
+on the logic around it.
 
 Volume is non-decreasing and then non-increasing over the ticks, because
 supply only rises and demand only falls, so the ticks of greatest volume form

@@ -311,14 +311,49 @@ module uncross_engine
       assign sell_four  = carry_save(sell_three.sum, sell_three.carry, gather_word[4*q+3].sell, 1'b0);
       assign buy_four   = carry_save(buy_three.sum, buy_three.carry, gather_word[4*q+3].buy, 1'b0);
 
-      assign prefix_next[4*q].sell   = gather_word[4*q].sell;
-      assign prefix_next[4*q].buy    = gather_word[4*q].buy;
-      assign prefix_next[4*q+1].sell = gather_word[4*q].sell + gather_word[4*q+1].sell;
-      assign prefix_next[4*q+1].buy  = gather_word[4*q].buy + gather_word[4*q+1].buy;
-      assign prefix_next[4*q+2].sell = sell_three.sum + sell_three.carry;
-      assign prefix_next[4*q+2].buy  = buy_three.sum + buy_three.carry;
-      assign prefix_next[4*q+3].sell = sell_four.sum + sell_four.carry;
-      assign prefix_next[4*q+3].buy  = buy_four.sum + buy_four.carry;
+      // A carry word's bit 0 is zero, so bit 0 of its sum bypasses the adder
+      assign prefix_next[4*q].sell      = gather_word[4*q].sell;
+      assign prefix_next[4*q].buy       = gather_word[4*q].buy;
+      assign prefix_next[4*q+2].sell[0] = sell_three.sum[0];
+      assign prefix_next[4*q+2].buy[0]  = buy_three.sum[0];
+      assign prefix_next[4*q+3].sell[0] = sell_four.sum[0];
+      assign prefix_next[4*q+3].buy[0]  = buy_four.sum[0];
+
+      prefix_adder #(.WIDTH(VOLUME_BITS)) u_sell_two (
+        .a   (gather_word[4*q].sell),
+        .b   (gather_word[4*q+1].sell),
+        .sum (prefix_next[4*q+1].sell)
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS)) u_buy_two (
+        .a   (gather_word[4*q].buy),
+        .b   (gather_word[4*q+1].buy),
+        .sum (prefix_next[4*q+1].buy)
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_sell_three (
+        .a   (sell_three.sum[VOLUME_BITS-1:1]),
+        .b   (sell_three.carry[VOLUME_BITS-1:1]),
+        .sum (prefix_next[4*q+2].sell[VOLUME_BITS-1:1])
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_buy_three (
+        .a   (buy_three.sum[VOLUME_BITS-1:1]),
+        .b   (buy_three.carry[VOLUME_BITS-1:1]),
+        .sum (prefix_next[4*q+2].buy[VOLUME_BITS-1:1])
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_sell_four (
+        .a   (sell_four.sum[VOLUME_BITS-1:1]),
+        .b   (sell_four.carry[VOLUME_BITS-1:1]),
+        .sum (prefix_next[4*q+3].sell[VOLUME_BITS-1:1])
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_buy_four (
+        .a   (buy_four.sum[VOLUME_BITS-1:1]),
+        .b   (buy_four.carry[VOLUME_BITS-1:1]),
+        .sum (prefix_next[4*q+3].buy[VOLUME_BITS-1:1])
+      );
     end
   endgenerate
 
@@ -354,8 +389,17 @@ module uncross_engine
         assign group_sum_next[i].sell = quad_prefix[i].sell;
         assign group_sum_next[i].buy  = quad_prefix[i].buy;
       end else if (i < 8) begin : g_second
-        assign group_sum_next[i].sell = quad_prefix[3].sell + quad_prefix[i].sell;
-        assign group_sum_next[i].buy  = quad_prefix[3].buy + quad_prefix[i].buy;
+        prefix_adder #(.WIDTH(VOLUME_BITS)) u_sell (
+          .a   (quad_prefix[3].sell),
+          .b   (quad_prefix[i].sell),
+          .sum (group_sum_next[i].sell)
+        );
+
+        prefix_adder #(.WIDTH(VOLUME_BITS)) u_buy (
+          .a   (quad_prefix[3].buy),
+          .b   (quad_prefix[i].buy),
+          .sum (group_sum_next[i].buy)
+        );
       end else begin : g_later
         carry_save_t sell_lane;
         carry_save_t buy_lane;
@@ -367,8 +411,21 @@ module uncross_engine
           assign sell_lane = carry_save(sell_before.sum, sell_before.carry, quad_prefix[i].sell, 1'b0);
           assign buy_lane  = carry_save(buy_before.sum, buy_before.carry, quad_prefix[i].buy, 1'b0);
         end
-        assign group_sum_next[i].sell = sell_lane.sum + sell_lane.carry;
-        assign group_sum_next[i].buy  = buy_lane.sum + buy_lane.carry;
+
+        assign group_sum_next[i].sell[0] = sell_lane.sum[0];
+        assign group_sum_next[i].buy[0]  = buy_lane.sum[0];
+
+        prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_sell (
+          .a   (sell_lane.sum[VOLUME_BITS-1:1]),
+          .b   (sell_lane.carry[VOLUME_BITS-1:1]),
+          .sum (group_sum_next[i].sell[VOLUME_BITS-1:1])
+        );
+
+        prefix_adder #(.WIDTH(VOLUME_BITS-1)) u_buy (
+          .a   (buy_lane.sum[VOLUME_BITS-1:1]),
+          .b   (buy_lane.carry[VOLUME_BITS-1:1]),
+          .sum (group_sum_next[i].buy[VOLUME_BITS-1:1])
+        );
       end
     end
   endgenerate
@@ -397,6 +454,7 @@ module uncross_engine
   volume_t                            supply_in;
   volume_t                            demand_in;
   volume_t                            group_total;
+  volume_t                            demand_after;
   level_t [LANES-1:0]                 level_next;
   level_t [LANES-1:0]                 level;
   stage_tag_t                         level_tag;
@@ -406,24 +464,41 @@ module uncross_engine
   // counts down from the top.
   assign group_total = slot_total[prefix_tag.slot[0]];
 
+  // Demand at the first tick of the next group
+  prefix_adder #(.WIDTH(VOLUME_BITS), .CARRY_IN(1'b1)) u_demand_after (
+    .a   (demand_in),
+    .b   (~group_prefix[LANES-1].buy),
+    .sum (demand_after)
+  );
+
+  // Lane 15's supply adder also gives the supply below the next group
   always_ff @(posedge clk) begin
     if (prefix_tag.group == 2'd0) begin
       supply_in <= '0;
       demand_in <= group_total;
     end else begin
-      supply_in <= supply_in + group_prefix[LANES-1].sell;
-      demand_in <= demand_in - group_prefix[LANES-1].buy;
+      supply_in <= level_next[LANES-1].supply;
+      demand_in <= demand_after;
     end
   end
 
   // Demand at lane i excludes the buys below it, at lanes 0 to i-1
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_level
-      assign level_next[i].supply = supply_in + group_prefix[i].sell;
+      prefix_adder #(.WIDTH(VOLUME_BITS)) u_supply (
+        .a   (supply_in),
+        .b   (group_prefix[i].sell),
+        .sum (level_next[i].supply)
+      );
+
       if (i == 0) begin : g_first
         assign level_next[i].demand = demand_in;
       end else begin : g_later
-        assign level_next[i].demand = demand_in - group_prefix[i-1].buy;
+        prefix_adder #(.WIDTH(VOLUME_BITS), .CARRY_IN(1'b1)) u_demand (
+          .a   (demand_in),
+          .b   (~group_prefix[i-1].buy),
+          .sum (level_next[i].demand)
+        );
       end
     end
   endgenerate
@@ -455,15 +530,25 @@ module uncross_engine
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_tick
       balance_t   excess;
-      balance_t   shortfall;
+      volume_t    shortfall;
       logic [5:0] tick;
 
-      assign excess    = {1'b0, level[i].supply} - {1'b0, level[i].demand};
-      assign shortfall = {1'b0, level[i].demand} - {1'b0, level[i].supply};
-      assign tick      = {level_tag.group, 4'(i)};
+      prefix_adder #(.WIDTH(VOLUME_BITS+1), .CARRY_IN(1'b1)) u_excess (
+        .a   ({1'b0, level[i].supply}),
+        .b   (~{1'b0, level[i].demand}),
+        .sum (excess)
+      );
+
+      prefix_adder #(.WIDTH(VOLUME_BITS), .CARRY_IN(1'b1)) u_shortfall (
+        .a   (level[i].demand),
+        .b   (~level[i].supply),
+        .sum (shortfall)
+      );
+
+      assign tick = {level_tag.group, 4'(i)};
 
       assign tick_next[i].rank.volume    = excess[VOLUME_BITS] ? level[i].supply : level[i].demand;
-      assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall[VOLUME_BITS-1:0] : excess[VOLUME_BITS-1:0];
+      assign tick_next[i].rank.imbalance = excess[VOLUME_BITS] ? shortfall : excess[VOLUME_BITS-1:0];
       assign tick_next[i].rank.distance  = (tick >= reference_tick) ? tick - reference_tick : reference_tick - tick;
       assign tick_next[i].supply_short   = excess[VOLUME_BITS];
       assign tick_next[i].tick           = tick;
