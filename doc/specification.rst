@@ -1884,5 +1884,18 @@ bench-misses`` runs it.
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
 
+- **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches
+  28 of 30 mutants, and 20 of 20 in control logic. The two survivors (20
+  and 26) change only the data of a queued append that a read lays over its
+  word in order log 3, lane 1. Section 3.4 argues that such an append is a
+  record of the open batch, which the allocation masks, so neither can
+  change a port. This is an argument and not a proof. The tied_book run
+  drives books of 64 orders whose supply, buy sums below the clearing tick
+  and buy total pass 2^21. One book holds 64 orders of 65,535, the largest
+  batch (section 1.2), with a buy total of 4,128,705. No book aims at a
+  supply that exceeds its tick's demand by more than 2^21. A lost carry
+  into bit 21 of such a supply leaves the volume unchanged and can move the
+  result only through the imbalance key, which no run is built to show.
+
 The flop count fits the 64 scan chains since the size reduction of
 section 8.

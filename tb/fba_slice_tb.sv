@@ -1366,6 +1366,7 @@ module fba_slice_tb;
       end
     end
     large_bids();
+    large_books();
     drain();
   endtask
 
@@ -1391,6 +1392,145 @@ module fba_slice_tb;
     wait_acks();
     wait_result(1, 0);
     wait_result(2, 0);
+  endtask
+
+  // Books of 64 orders whose sums pass 2^21. Each book puts the large sum
+  // into the supply or demand of the ticks where it crosses, so a lost carry
+  // in an upper bit of a running sum or a level moves the reported tick,
+  // volume or imbalance.
+  //   kind 0: supply at the clearing tick of 2^21 or more, from sells within
+  //           the group or below it, the clearing tick often at lane 13
+  //   kind 1: buys of 2^21 or more below the clearing tick, so demand there
+  //           is the total less a buy sum past 2^21
+  //   kind 2: 63 buys of 65,535 and one sell, a batch total of 4,194,240
+  localparam int LARGE_SUM = 1 << 21;
+
+  typedef struct {
+    bit side;
+    int tick;
+    int quantity;
+  } book_order_t;
+
+  function automatic int book_pivot(int lane);
+    int pivot;
+    pivot = 16 * random_range(0, 3) + lane;
+    return (pivot > 61) ? 61 : pivot;
+  endfunction
+
+  function automatic void book_add(ref book_order_t book [$], input bit side, int tick, int quantity);
+    book_order_t entry;
+    entry.side     = side;
+    entry.tick     = tick;
+    entry.quantity = quantity;
+    book.push_back(entry);
+  endfunction
+
+  function automatic longint book_supply(book_order_t book [$], int tick);
+    longint total;
+    total = 0;
+    foreach (book[k])
+      if (book[k].side && book[k].tick <= tick) total += book[k].quantity;
+    return total;
+  endfunction
+
+  function automatic longint book_buys(book_order_t book [$], int low, int high);
+    longint total;
+    total = 0;
+    foreach (book[k])
+      if (!book[k].side && book[k].tick >= low && book[k].tick <= high) total += book[k].quantity;
+    return total;
+  endfunction
+
+  function automatic bit sell_book(ref book_order_t book [$], input int pivot, bit spread);
+    int     buys;
+    int     low;
+    longint demand;
+    longint below;
+
+    book.delete();
+    buys = random_range(22, 31);
+    for (int k = 0; k < buys; k++)
+      book_add(book, 1'b0, (k == 0) ? pivot : random_range(pivot, 62), random_range(50000, 65535));
+    demand = book_buys(book, 0, 63);
+
+    low   = spread ? ((pivot > 24) ? pivot - 24 : 0) : 16 * (pivot / 16);
+    below = 0;
+    while (book.size() < 61 && pivot > low) begin
+      int quantity;
+      quantity = random_range(50000, 65535);
+      if (below + quantity >= demand) break;
+      book_add(book, 1'b1, random_range(low, pivot - 1), quantity);
+      below += quantity;
+    end
+    while (book.size() < 64)
+      book_add(book, 1'b1, pivot, random_range(60000, 65535));
+
+    return book_supply(book, pivot) >= LARGE_SUM && book_supply(book, pivot - 1) < demand;
+  endfunction
+
+  function automatic bit buy_book(ref book_order_t book [$], input int pivot, bit one_tick);
+    int     low;
+    int     dead;
+    int     sells;
+
+    book.delete();
+    low  = 16 * (pivot / 16);
+    dead = random_range(33, 40);
+    for (int k = 0; k < dead; k++)
+      book_add(book, 1'b0, one_tick ? low : random_range(low, pivot - 1), random_range(58000, 65535));
+    sells = (64 - dead) / 2;
+    for (int k = 0; k < sells; k++)
+      book_add(book, 1'b1, (k == 0) ? pivot : random_range(low, pivot), random_range(1000, 65535));
+    while (book.size() < 64)
+      book_add(book, 1'b0, (book.size() == dead + sells) ? pivot : random_range(pivot, 62), random_range(1000, 65535));
+
+    return book_buys(book, 0, pivot - 1) >= LARGE_SUM;
+  endfunction
+
+  task automatic large_books();
+    book_order_t book [$];
+
+    for (int i = 16; i < 28; i++) configure(i, default_base(i), 31, 31);
+    wait_acks();
+
+    for (int i = 16; i < 28; i++) begin
+      int kind;
+      int pivot;
+      int tries;
+      bit built;
+
+      kind  = (i - 16) % 3;
+      tries = 0;
+      built = 1'b0;
+      while (!built) begin
+        if (++tries > 200) bench_fail($sformatf("no large book built for instrument %0d", i));
+        case (kind)
+          0: begin
+            pivot = book_pivot(((i - 16) % 2 == 0) ? 13 : random_range(1, 15));
+            built = sell_book(book, pivot, chance(50));
+          end
+          1: begin
+            pivot = book_pivot(((i - 16) % 2 == 0) ? 14 : random_range(2, 15));
+            built = buy_book(book, pivot, chance(25));
+          end
+          default: begin
+            pivot = book_pivot(random_range(1, 15));
+            book.delete();
+            for (int k = 0; k < 63; k++)
+              book_add(book, 1'b0, (k < 62) ? random_range(16 * (pivot / 16), pivot - 1) : pivot, 65535);
+            book_add(book, 1'b1, pivot, 65535);
+            built = 1'b1;
+          end
+        endcase
+      end
+
+      send(make_enable(i, next_tag(), 1'b1));
+      foreach (book[k]) send(order_at(i, book[k].side, book[k].tick, book[k].quantity));
+      send(make_enable(i, next_tag(), 1'b0));
+      wait_acks();
+    end
+
+    for (int i = 16; i < 28; i++) wait_result(i, 0);
   endtask
 
   // ==========================================================================

@@ -35,8 +35,8 @@ found a stale close-queue entry taken as live, which the timer now cannot
 keep (row Q1). On this RTL all twelve sign-off bench runs pass, the runs
 that were listed misses (starved_order, clear_store, held_close) among
 their phases, with coverage 99.83% of lines and 99.62% of branches (merged tree of this
-RTL) and 27 of 30 mutants caught, 20 of 20 in control logic (commit
-`f385442`, after a new phase killed the order-turn mutant). Its
+RTL) and 28 of 30 mutants caught, 20 of 20 in control logic (RTL of
+commit `d5ea2bb`, with the testbench of this commit). Its
 synthesis gave 174,836 cells and 23,460 flops (at most 367 per chain). It
 has not been placed or routed yet.
 
@@ -80,7 +80,7 @@ named.
 | Outline                                 | 4:1, east-west, fixed   | 611.280 x 157.680 um die, 96,387 um2 | route4               | yes  |
 | Size                                    | at most 350,000 cells (twice the planned 175,000) | 178,817 cells at synthesis (161,473 at an uncross width of 8) | run width8 | yes |
 | Coverage                                | 90% lines and branches  | 99.83% lines, 99.62% branches     | sign-off `coverage`, this commit's tree | yes |
-| Mutants caught                          | 85% of 30, 70% of 20    | 27 of 30, 20 of 20                | sign-off `mutants`, `f385442` | yes |
+| Mutants caught                          | 85% of 30, 70% of 20    | 28 of 30, 20 of 20                | sign-off `mutants`, RTL of `d5ea2bb`, this commit's testbench | yes |
 | Final netlist structure                 | no latch, loop, ...     | passed                            | sign-off `structure`     | yes  |
 | Final netlist equal to RTL and synthesis | proof                  | passed                            | sign-off `rtl`, `equiv`  | yes  |
 | Gate-level bench                        | every run passes        | 24 of 24                          | sign-off `gatesim`       | yes  |
@@ -97,14 +97,22 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route4). Three mutants survive. Two (18 and 24) lie in the order log's read overlay
-and are argued unable to change a port (specification, section 3.4), which
-is not a formal proof. The third (30) inverts a stale flag when the second
-zero-write entry of a bank drains, and that entry is never allocated while
-the sequencer keeps the bank's timing (specification, section 3.3, with a
-bank-alone proof and a probe that are not kept in the repository), so the
-entry is logic that serves no function and is an open item. Open items stand in `signoff/pending` and in the
-specification's section on known limitations.
+the die's windows (199 of 992 in route4).
+
+Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
+change only the data of a queued append that a read lays over its word in
+order log 3, lane 1, and are argued unable to change a port (specification,
+section 3.4), which is not a formal proof. Mutant 16 (a lost carry into bit
+21 of a group's running sell sum) survived the bench of `d5ea2bb`, whose
+batches never brought a sum to 2^21. It is caught since the tied_book run
+drives books of 64 orders whose supply at the clearing tick, buy sums below
+it and buy total pass 2^21. The draw of `f385442` left a stale-flag mutant (30) in
+the second zero-write entry of a bank, which is never allocated while the
+sequencer keeps the bank's timing (specification, section 3.3, with a
+bank-alone proof and a probe that are not kept in the repository). That
+entry is logic that serves no function and is an open item. Open items
+stand in `signoff/pending` and in the specification's section on known
+limitations.
 
 ## Documents
 
