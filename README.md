@@ -34,7 +34,11 @@ no part in it before its RTL was written (`doc/design_review.rst`, section
 the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
 the runs that were listed misses (starved_order, clear_store, held_close)
 among their phases, with coverage 99.83% of lines and 99.62% of branches
-and 27 of 30 mutants caught, 20 of 20 in control logic.
+and 27 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
+`db61027`. Since then every uncross add is a kept Kogge-Stone adder
+(`rtl/prefix_adder.sv`), the cause of route6's setup miss; on that RTL
+(commit `d5ea2bb`) the bench passes and 28 of 30 mutants are caught, 20 of
+20 in control logic.
 
 **Layout.** Run route6 took this RTL (commit `db61027`) through one
 `make signoff` from an empty build folder on a clean clone: synthesis
@@ -99,12 +103,19 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6). Three mutants survive. Two (18 and 24) lie in the order log's read overlay
-and are argued unable to change a port (specification, section 3.4), which
-is not a formal proof. The third (30) inverts a stale flag when the second
-zero-write entry of a bank drains, and that entry is never allocated while
-the sequencer keeps the bank's timing (specification, section 3.3, with a
-bank-alone proof and a probe that are not kept in the repository), so the
+the die's windows (199 of 992 in route6).
+
+Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
+change only the data of a queued append that a read lays over its word in
+order log 3, lane 1, and are argued unable to change a port (specification,
+section 3.4), which is not a formal proof. Mutant 16 (a lost carry into bit
+21 of a group's running sell sum) survived the bench of `d5ea2bb`, whose
+batches never brought a sum to 2^21. It is caught since the tied_book run
+drives books of 64 orders whose supply at the clearing tick, buy sums below
+it and buy total pass 2^21. The draw of `f385442` left a stale-flag mutant (30) in
+the second zero-write entry of a bank, which is never allocated while the
+sequencer keeps the bank's timing (specification, section 3.3, with a
+bank-alone proof and a probe that are not kept in the repository). That
 entry is logic that serves no function and is an open item. Open items stand in `signoff/pending` and in the
 specification's section on known limitations.
 
