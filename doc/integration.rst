@@ -14,14 +14,21 @@ publishes batch results and fills on its east edge, as the port interface
 specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
-Every figure here comes from run route4 (RTL of commit ``104b97d``, flow of
-commit ``e978b63``) and its sign-off run, unless another run is named. Run
-route4 is not signed off. It misses setup by 17.8 ps on 84 endpoints and
-hold by 18.7 ps on scan inputs, and its views carry these misses. The
-hand-off database is that of the timing ECO on route4, which does not exist
-yet. ``make handoff`` writes the same views from it once it does. The ECO
-must keep the ports, pins and outline (its sign-off configuration holds
-them frozen), so only the timing and power figures can change.
+Every figure here comes from run route6 and the sign-off run on its ECO
+database, unless another run is named. Run route6 took the RTL and flow of
+commit ``db61027`` from an empty build folder through one ``make signoff``,
+and the hand-off database is that of its timing ECO. Run route6 is not
+signed off. Its sign-off gave SIGNOFF FAIL on slack alone, because setup
+misses by 98.5 ps on 37 of 49,261 endpoints at SS. Hold is met, by 5.7 ps
+at FF. The views carry the setup miss. The ECO kept the ports, pins and
+outline of the routed database, which its sign-off configuration holds
+frozen.
+
+The RTL has changed since run route6. Every add of the uncross engine is
+now a kept prefix adder, which is the fix for route6's setup miss, and that
+RTL has not been routed yet. The change lies inside the uncross engine, so
+the ports and the fixed outline stay as given here, but every figure of
+these notes will be replaced by those of the next clean run.
 
 1. Outline and placement
 ========================
@@ -29,7 +36,7 @@ them frozen), so only the timing and power figures can change.
 1.1 Outline
 -----------
 
-The outline of run route4 is given in the following table. Coordinates are
+The outline of run route6 is given in the following table. Coordinates are
 in um from the south-west corner of the die.
 
 =======================  ========================  =====================
@@ -162,19 +169,21 @@ section 3.2.
 The clock enters at ``clk`` on the west edge (M4, y = 63.372 um) and runs on
 the slice's own trunk and tree (specification, section 7.4). The chip
 balances its spine registers against the figures of the sign-off run on
-route4, given in the following table. Latency is the mean arrival at the
+route6, given in the following table. Latency is the mean arrival at the
 register clock pins, measured from ``clk``.
 
 =====================================  =========  =========  =========
-Figure (run route4, func mode)         SS         TT         FF
+Figure (run route6, func mode)         SS         TT         FF
 =====================================  =========  =========  =========
-Mean register clock latency            550.96 ps  435.95 ps  368.60 ps
-Port register skew (limit 50 ps)       45.47 ps   38.35 ps   34.00 ps
+Mean register clock latency            557.63 ps  441.66 ps  373.72 ps
+Port register skew (limit 50 ps)       25.49 ps   21.75 ps   19.37 ps
 =====================================  =========  =========  =========
 
-The skew across all registers (``clock_skew_ns``) is 73.2 ps at SS, and the
-clock slew is at most 28.5 ps at TT. Shift mode has the same tree and the
-same figures.
+The skew across all registers (``clock_skew_ns``) is 80.2 ps at SS, and the
+clock slew is at most 41.5 ps at TT. Shift mode has the same tree and the
+same figures. With the 5 % derates of the constraints,
+``make clock-figures`` gives an insertion delay of 477.7 to 647.1 ps at SS
+and 315.0 to 446.3 ps at FF on route6 (specification, section 7.4).
 
 3.3 Timing models
 -----------------
@@ -191,22 +200,27 @@ RC rules, so the SPEF of the three corners are equal and the models differ
 by cell delay alone.
 
 Every arc refers to the edge at ``clk``, so the slice's insertion delay
-stands in the arcs, as given in the following table for run route4.
+stands in the arcs, as given in the following table for run route6. Each
+range runs from the least to the greatest value of the arc's rise and fall
+tables over every pin.
 
 ===================================  =====================  =====================
 Arc                                  Slow model (SS)        Fast model (FF)
 ===================================  =====================  =====================
-Clock tree path, min to max          479.9 to 624.8 ps      321.2 to 422.7 ps
-Input setup                          -437.6 to -122.3 ps    -300.3 to -108.9 ps
-Input hold                           386.2 to 487.9 ps      276.0 to 330.4 ps
+Clock tree path, min to max          495.6 to 656.5 ps      327.9 to 452.5 ps
+Input setup                          -393.6 to -129.2 ps    -280.4 to -101.1 ps
+Input hold                           367.3 to 437.8 ps      273.3 to 308.2 ps
 ===================================  =====================  =====================
 
-An input therefore must stay steady for 0.28 to 0.49 ns after the edge at
-``clk``, which a spine register clocked with the insertion delay of section
-3.2 provides. Some pins have no arc in functional mode: ``scan_en``, which
-the mode holds at 0, the 164 bits of ``ord_data`` that no packet kind reads,
-and the constant outputs ``ack_data[49:48]``, ``fill_data[15]`` and
-``fill_data[7]``.
+For the rising edge of ``clk``, which clocks every register, the clock tree
+path is 495.6 ps (min) and 607.6 ps (max) in the slow model, and 327.9 ps
+and 420.6 ps in the fast model. The upper ends of the table's clock tree
+path ranges belong to the falling edge. An input therefore must stay steady
+for 0.27 to 0.44 ns after the edge at ``clk``, which a spine register
+clocked with the insertion delay of section 3.2 provides. Some pins have no
+arc in functional mode: ``scan_en``, which the mode holds at 0, the 164 bits
+of ``ord_data`` that no packet kind reads, and the constant outputs
+``ack_data[49:48]``, ``fill_data[15]`` and ``fill_data[7]``.
 
 3.4 Reset
 ---------
@@ -224,29 +238,31 @@ the west input budget of section 3.1 at every slice.
 =======
 
 Every flop is a scan flop. The slice has 64 chains, stitched by location,
-which hold 23,577 flops in run route4. The chains are given in the
+which hold 23,460 flops in run route6. The chains are given in the
 following table.
 
 ======  ====  ===========================  ==================  ==========
 Chains  Edge  Ports                        Flops each          Layer
 ======  ====  ===========================  ==================  ==========
-0-31    west  ``scan_in``, ``scan_out``    368 or 369          M6
-32-63   east  ``scan_in``, ``scan_out``    368 or 369          M6
+0-31    west  ``scan_in``, ``scan_out``    366 or 367          M6
+32-63   east  ``scan_in``, ``scan_out``    366 or 367          M6
 ======  ====  ===========================  ==================  ==========
 
-In shift mode ``scan_en`` is held at 1 and ``clk`` runs at 200 MHz, so a
-chain of 369 flops loads in 1.845 us. Every stage inverts, because the
-ASAP7 scan flop has only an inverted output, so a chain of odd length
-delivers its data inverted at ``scan_out``. Each chain has a buffer at
-each of its ports. The chain description ``fba_slice_scan_chains.txt``
-lists each chain's ports, length and flops from the scan input to the scan
-output, traced from the routed database. The shift simulation through
-every chain passed on run route3 and was not run on route4.
+On each edge 14 chains hold 366 flops and 18 hold 367. In shift mode
+``scan_en`` is held at 1 and ``clk`` runs at 200 MHz, so a chain of 367
+flops loads in 1.835 us. Every stage inverts, because the ASAP7 scan flop
+has only an inverted output, so a chain of odd length delivers its data
+inverted at ``scan_out``. Each chain has a buffer at each of its ports. The
+chain description ``fba_slice_scan_chains.txt`` lists each chain's ports,
+length and flops from the scan input to the scan output, traced from the ECO
+database. The shift simulation through every chain of the ECO database's
+netlist passed on run route6 (64 chains, 0 failed), with the 367-flop chains
+inverting and the 366-flop chains not.
 
 5. Power and IR drop
 ====================
 
-The static drop of run route4 is given in the following table against the
+The static drop of run route6 is given in the following table against the
 specification's limit of 3 % per rail, which is the chip's whole budget
 from the bumps to the cells. The drops of the chip's levels add, so the
 share left above the slice's M9 straps is the difference.
@@ -254,19 +270,20 @@ share left above the slice's M9 straps is the difference.
 =====  ==================  ================  =================
 Rail   Slice drop          Share of the 3 %  Left for the chip
 =====  ==================  ================  =================
-VDD    2.16 % (15.1 mV)    72 %              0.84 %
-VSS    2.01 % (14.1 mV)    67 %              0.99 %
+VDD    2.155 % (15.1 mV)   72 %              0.845 %
+VSS    2.097 % (14.7 mV)   70 %              0.903 %
 =====  ==================  ================  =================
 
-The worst drops lie at the instrument tables near the west end
-(``u_table_even`` and ``u_table_odd``). The analysis held the modelled bumps
-of section 1.4 at the ideal supply.
+The worst drop on VDD lies at a clock load cell at x = 85.5 um,
+y = 116.9 um, and the worst on VSS at a clock buffer at x = 276.4 um,
+y = 114.5 um. The analysis held the modelled bumps of section 1.4 at the
+ideal supply.
 
 The power on the sustained bench workload, in functional mode at TT, is
-125.8 mW in run route4. Of this, 89.0 mW comes from the Liberty views with
-the simulated activity (66.6 mW internal, 19.3 mW switching, 3.1 mW
+125.8 mW in run route6. Of this, 89.0 mW comes from the Liberty views with
+the simulated activity (65.9 mW internal, 20.0 mW switching, 3.1 mW
 leakage), and 36.8 mW from the specification's full-load figures for the
-22 macros. The clock takes 30.2 mW of it. Glitch power is left out,
+22 macros. The clock takes 31.0 mW of it. Glitch power is left out,
 because the activity comes from a simulation without cell delays.
 
 6. Hand-off views
@@ -299,14 +316,23 @@ the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
 abstract check on a copy with two pins swapped and one moved to the other
 edge, and passes only when the check fails there.
 
-On the views of run route4 every read-back passed. The abstract's 651
-signal pins (391 west, 260 east) matched the database in side, layer and
-place, and both models hold a port for each of them. The netlist linked
-with 185,673 instances, 23,577 scan flops and 22 macros. Each SPEF left
-2,484 drivers unannotated, all of them without a load: the 164 unread bits
-of ``ord_data``, 2,288 dummy loads of the clock tree and 32 unused SRAM
-output bits of the instrument tables. The GDS holds one top cell,
-``fba_slice``, with no empty cell but the three SRAM placeholders.
+The views of run route6 were written from its ECO database and the
+sign-off parasitics of each corner, after the run, from the same build
+folder. Their manifest names commit ``41ccf07`` for the flow, which is the
+last commit before ``db61027`` that changed the RTL, constraints or flow,
+and commit ``098012c`` for the scripts, which differs from ``db61027`` in
+the reset check alone.
+
+On the views of run route6 every read-back passed. The abstract's 651 signal
+pins (391 west, 260 east) matched the database in side, layer and place, its
+pin table equals that of section 2, and both models hold a port for each of
+them. The netlist linked with 182,732 instances, 23,460 scan flops and 22
+macros. Each SPEF left 2,515 drivers unannotated, none of them with a load.
+The read-back gives only their number. Counted in the netlist, the 164
+unread bits of ``ord_data``, 2,319 dummy loads of the clock tree and 32
+unused SRAM output bits of the instrument tables add up to it. The GDS holds
+one top cell, ``fba_slice``, and 193 cells in all, with no empty cell but
+the three SRAM placeholders, and its outline is 611.280 x 157.680 um.
 
 The kit has no layout for the fakeram SRAMs, so their cells in the GDS are
 empty, as the flow allows. The chip must take them from the kit's
