@@ -104,46 +104,10 @@ foreach net [$block getNets] {
 utl::info FLW 970 "eco: $touched nets rewired"
 global_route -end_incremental
 
-# ============================================================================
-# Detailed route and fill
-# ============================================================================
-
-# A pin left without an access point stops the router (DRT-1231), also on
-# nets that the repair didn't touch. Their wires go too, and the router runs
-# once more.
-utl::teeStringBegin
-set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} route_error]
-set route_log [utl::teeStringEnd]
-if {$route_failed} {
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$blocked eq ""} {
-    error $route_error
-  }
-  foreach {line pin} $blocked {
-    set cut  [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for blocked pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    utl::info FLW 971 "eco: [$net getName] rewired for pin $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-source [file join $flow_dir fill_keepout.tcl]
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The final report of this variant reads 6_1_fill, and the GDS and the
-# sign-off take the constraints as 6_final.sdc.
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_summary after
+# The router runs in a session of its own, which holds no timing data or
+# parasitics, so that its peak stays that of the base run's router. The
+# guides of the incremental global route are kept in the database.
+write_db  $::env(RESULTS_DIR)/6_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
 puts "eco: DONE"
+

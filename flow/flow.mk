@@ -241,11 +241,19 @@ ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
 
 .PHONY: eco eco-reports
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_keepout.tcl flow/fill_keepout.tcl
+$(ECO_RESULTS)/6_eco_grt.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_keepout.tcl
 	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
 	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log
 	@grep -qx 'eco: DONE' $(ECO_LOGS)/6_eco.log
+
+# The router gets a session of its own, without the timing data and
+# parasitics of the repair, to keep its memory peak at the base run's.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_grt.odb flow/eco_route.tcl flow/fill_keepout.tcl
+	$(ROUTE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route > /dev/null
+	@grep -E 'DRT-0199|DRT-0267|FLW-097|^eco_route:' $(ECO_LOGS)/6_eco_route.log | tail -6
+	@grep -qx 'eco_route: DONE' $(ECO_LOGS)/6_eco_route.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
