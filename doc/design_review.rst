@@ -332,7 +332,7 @@ P3    The specification gave 12 % of the M7 tracks    minor     Corrected to 14 
 P4    The floorplan check allowed supplies only on    minor     The check now allows supplies on M7 and lands   Fixed     ``check-floorplan`` in
       M1, M2, M8 and M9, so CI would fail on the M7             with the grid change.                                     CI
       straps.
-P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Fixed     Run eco1 (two
+P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Open      Run eco1 (two
       in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  attempts). Run route6:
       cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             the ECO rewired 1,010
       with the other nets wired the router found no             cell pin lies under a stack. The ECO also                 nets and routed them
@@ -345,6 +345,14 @@ gave a worst drop of 2.16 % on VDD and 2.01 % on VSS, and its drc and
 routing checks passed. Row P5 was found by run eco1 after the review. Run route4 routed the design
 on the new grid with no router violation, so the access problem shows only
 when a router starts from a wired design.
+
+Row P5 is open again. In run route7 the ECO's first detailed route stopped
+with ``DRT-1231`` on the SE pin of ``u_uncross.out_record[17]$_DFF_P_``, a
+flop that no repair had touched. The ECO's fallback removed the wires of
+that pin's net and started the router again, but the machine was shut down
+during that route, so whether the fallback recovers was not seen, and
+whether the pin lies under an M7 strap was not checked
+(``runs/2026-12-25_route7.rst``).
 
 6. Review of the stale flag and closed-batch change
 ===================================================

@@ -51,8 +51,16 @@ row P5). `signoff` gave **SIGNOFF FAIL on slack alone**: setup -98.5 ps at
 SS on 37 endpoints, the worst four in the uncross engine's first
 running-sum stage, where synthesis mapped a 22-bit add as a chain of 26
 cells. Every other check passed, hold included (+5.7 ps). The fix in the
-RTL, a kept Kogge-Stone adder for each uncross add, placed at -4.7 ps in
-a trial and is not yet routed or on this branch. The make command stopped
+RTL, a kept Kogge-Stone adder for each uncross add, is on this branch since
+commit `8553e39`. Run route7 took that commit through the base flow
+(`runs/2026-12-25_route7.rst`): placement at -4.7 ps, no global-route
+overflow, and a routed setup WNS of -40.2 ps before the ECO, now in the
+ingress (a long net and clock-tap skew) rather than the uncross engine. The
+machine was shut down during route7's ECO detailed route, which had stopped
+once on a pin without an access point (review row P5, open again) and been
+started again by the ECO's fallback, so that run has no sign-off. Since commit `a404a29` the ECO's router runs in an OpenROAD
+session of its own, which brought its peak from 42.1 to 35.2 GB on route6's
+database (`runs/2026-12-24_eco2.rst`). The make command stopped
 in the measurements on the reset check, which was fixed (commit
 `098012c`). The reset check, scan shift, clock figures, bus plan
 (`runs/route6_bus_plan.rst`, every stage positive) and the hand-off views
