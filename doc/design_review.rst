@@ -346,13 +346,23 @@ routing checks passed. Row P5 was found by run eco1 after the review. Run route4
 on the new grid with no router violation, so the access problem shows only
 when a router starts from a wired design.
 
-Row P5 is open again. In run route7 the ECO's first detailed route stopped
-with ``DRT-1231`` on the SE pin of ``u_uncross.out_record[17]$_DFF_P_``, a
-flop that no repair had touched. The ECO's fallback removed the wires of
-that pin's net and started the router again, but the machine was shut down
-during that route, so whether the fallback recovers was not seen, and
-whether the pin lies under an M7 strap was not checked
-(``runs/2026-12-25_route7.rst``).
+Row P5 is open again. In runs route7 and route8 (the same base database)
+the ECO's first detailed route stopped after about nine minutes with
+``DRT-1231`` on the SE pin of ``u_uncross.out_record[17]$_DFF_P_``, a flop
+that no repair had touched. The flop does not lie under a strap: it sits
+in the 2.05 um gap between a VSS strap's keep-out (x 453.408 to 453.952 um)
+and a VDD strap's (456.008 to 456.552 um), and the pin's east M1 shape ends
+0.13 um from the footprint of the VDD strap's M2 to M6 stack, which runs
+through the cell's row on the rail. The keep-outs cover the strap
+footprints alone, not a margin beside them. In route8 the ECO's fallback
+removed the wires of the pin's net and started the router again, which
+passed its first iteration and stopped in its second on the SI pin of
+``g_bank[9].u_bank.rd_data[43]$_DFFE_PP_``. That pin lies 1.5 um from the
+nearest stack, beside a clock buffer and a dummy clock load of the tree, so
+not every stop is a strap's (``runs/2026-12-25_route8.rst``). The ECO's
+router now starts again after each stop, up to six routes. The fix at the
+cause, which would let a router that starts from a wired design reach every
+pin, is not made.
 
 6. Review of the stale flag and closed-batch change
 ===================================================
