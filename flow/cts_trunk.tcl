@@ -210,11 +210,18 @@ foreach iterm $gates {
 # With -clk_nets the tree builder buffers only the nets named and leaves
 # the trunk as built. A net behind a clock gate gets a tree only when it is
 # named too, which a gate with a single SRAM behind it does not need.
+#
+# The obstruction-aware mode is off. It moved the branch points of tap 6's
+# tree, whose south half lies over order logs 1 to 3, into the 18 um channel
+# between logs 2 and 3, up to 110 um from their leaves, and that tap's late
+# branches came about 50 ps after the rest of it. Without the mode the
+# legaliser moves the buffers that land on a macro by at most 18.5 um, and
+# the tree step needed 637 fewer hold buffers (runs/2026-12-25_cts1.rst).
 set roots {}
 foreach net [concat $tap_nets $gate_nets $gated_nets] {
   lappend roots [$net getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -clk_nets [join $roots " "]]
 
