@@ -92,6 +92,7 @@ Global route, before repair     -52.5 ps, -17.3 ps  -55.3 ps, -6.6 ps
 Setup TNS before repair         -15.68 ns           -18.12 ns
 Global-route hold buffers       1,334 and 107       732 and 188
 Global route, after repair      -0.4 ps, -15.4 ps   -4.5 ps, -1.0 ps
+Setup TNS after repair          -0.4 ps             -19.7 ps
 Global-route overflow           0                   0
 M2 and M3 usage                 37.9%, 28.6%        37.7%, 28.6%
 ==============================  ==================  ==================

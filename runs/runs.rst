@@ -31,6 +31,7 @@ route5  104b97d                          GDS                        -40.6     -0
 route6  db61027                          ECO, GDS and sign-off      -98.5     -0.37     +5.7       0         0       24,925      2026-12-24_route6.rst
 eco2    db61027, ECO in two sessions     ECO detailed route         -         -         -          -         0       -           2026-12-24_eco2.rst
 route7  8553e39                          stopped in ECO route       -40.2     -0.94     -21.0      0         0       -           2026-12-25_route7.rst
+cts1    bf3e948, tree without obstr.     global route               -4.5      -0.02     -1.0       0         -       -           2026-12-25_cts1.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
@@ -40,6 +41,6 @@ flow's final report with extracted parasitics (setup at the slow corner,
 hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``. The width8
 run is a trial synthesis of a patched copy of the RTL, and its area is the
-synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database. For route7 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; its area was not recorded before the run was lost. For eco1 the slack figures are the repair's
+synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database. For cts1 the figures are those of the global-route repair's own report, with global-route parasitics. For route7 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; its area was not recorded before the run was lost. For eco1 the slack figures are the repair's
 own, with global-route parasitics on the changed nets, and the DRC figure
 is the router's count after its last finished iteration.
