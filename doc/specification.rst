@@ -1327,7 +1327,16 @@ middle of the strip, where the trunk splits in two at each of three levels.
 Each of the eight taps then lies the same wire length from the pin and
 serves the registers of one eighth of the strip. The tree builder works
 only below the taps, with ``BUFx4`` to ``BUFx12`` buffers and the clock wire
-model of M5, and leaves the trunk as built.
+model of M5, and leaves the trunk as built. It runs without its
+obstruction-aware mode. With that mode, the branch points of the tree of
+tap 6, whose south half lies over order logs 1 to 3, were moved into the
+18 um channel between logs 2 and 3, up to 110 um from their leaves, and
+that tap's late branches arrived about 50 ps after the rest of it. Without
+the mode, on the same placement, the registers' clocks at SS spread over
+548 to 612 ps in place of 568 to 649 ps, the legaliser moved the buffers
+that landed on a macro by at most 18.5 um, and the tree step and global
+route needed 1,158 fewer hold buffers (run cts1). That tree has not yet
+been routed.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
