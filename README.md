@@ -23,6 +23,17 @@ The design is **not signed off**. The outline is fixed at a core of 606.960
 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
 utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
+What is closed and what is open, in short: the function, the bench runs of
+the sign-off set, coverage, mutants, size, outline, IR drop, DRC, LVS and
+routing checks passed on the last signed-off database (route6). Open are
+setup slack (no run of the current RTL has reached sign-off), review row
+P5 (the ECO's router stops on pins without an access point), the listed
+burst-rate miss, spread order mixes below 500 at the shortest reset-range
+batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
+and 26, which are argued and not proven unable to change a port. The
+figures below come from run route6 (commit `db61027`) unless another run
+is named.
+
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
 bank), a close held behind its instrument's unallocated batch (row C8, now
@@ -40,33 +51,45 @@ and 27 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
 (commit `d5ea2bb`) the bench passes and 28 of 30 mutants are caught, 20 of
 20 in control logic.
 
-**Layout.** Run route6 took this RTL (commit `db61027`) through one
-`make signoff` from an empty build folder on a clean clone: synthesis
-(174,858 cells), the base flow with the strap keep-outs, the ECO and the
-`signoff` run on the ECO database (`runs/2026-12-24_route6.rst`). Detailed
-route ended at no violation in 77 minutes with a peak of 37.0 GB. The ECO
-repaired hold and every setup path but one group and routed its 1,010
-rewired nets to no violation, with no pin short of an access point (review
-row P5). `signoff` gave **SIGNOFF FAIL on slack alone**: setup -98.5 ps at
-SS on 37 endpoints, the worst four in the uncross engine's first
-running-sum stage, where synthesis mapped a 22-bit add as a chain of 26
-cells. Every other check passed, hold included (+5.7 ps). The fix in the
-RTL, a kept Kogge-Stone adder for each uncross add, is on this branch since
-commit `8553e39`. Run route7 took that commit through the base flow
-(`runs/2026-12-25_route7.rst`): placement at -4.7 ps, no global-route
-overflow, and a routed setup WNS of -40.2 ps before the ECO, now in the
-ingress (a long net and clock-tap skew) rather than the uncross engine. The
-machine was shut down during route7's ECO detailed route, which had stopped
-once on a pin without an access point (review row P5, open again) and been
-started again by the ECO's fallback, so that run has no sign-off. Since commit `a404a29` the ECO's router runs in an OpenROAD
-session of its own, which brought its peak from 42.1 to 35.2 GB on route6's
-database (`runs/2026-12-24_eco2.rst`). The make command stopped
-in the measurements on the reset check, which was fixed (commit
-`098012c`). The reset check, scan shift, clock figures, bus plan
-(`runs/route6_bus_plan.rst`, every stage positive) and the hand-off views
-with their read-backs were then run from the same build folder and passed.
-The views come from a database that is not signed off, so no release was
-made.
+**Layout.** The last run with a sign-off is route6, which took the RTL of
+commit `db61027` through one `make signoff` from an empty build folder on
+a clean clone: synthesis (174,858 cells), the base flow with the strap
+keep-outs, the ECO and the `signoff` run on the ECO database
+(`runs/2026-12-24_route6.rst`). `signoff` gave **SIGNOFF FAIL on slack
+alone**: setup -98.5 ps at SS on 37 endpoints, the worst four in the
+uncross engine's first running-sum stage, where synthesis mapped a 22-bit
+add as a chain of 26 cells. Every other check passed, hold included
+(+5.7 ps). The make command stopped in the measurements on the reset check,
+which was fixed (commit `098012c`); the reset check, scan shift, clock
+figures, bus plan (`runs/route6_bus_plan.rst`, every stage positive) and
+the hand-off views with their read-backs were then run from the same build
+folder and passed. The views come from a database that is not signed off,
+so no release was made.
+
+The fix in the RTL, a kept Kogge-Stone adder for each uncross add, is in
+since commit `8553e39`, and the ECO's router runs in an OpenROAD session
+of its own since commit `a404a29` (peak 42.1 to 35.2 GB on route6's
+database, `runs/2026-12-24_eco2.rst`). Runs route7 (commit `8553e39`, lost
+when the machine was shut down) and route8 (one clean `make signoff` of
+commit `bf3e948`) took that RTL through the same base flow with the same
+figures: placement at -4.7 ps, no global-route overflow, detailed route to
+no violation in 67 minutes at a peak of 37.2 GB, and a routed setup WNS of
+-40.2 ps and hold WNS of -21.0 ps before the ECO, now wire and clock skew
+in the ingress and a scan input rather than the uncross engine
+(`runs/2026-12-25_route7.rst`, `runs/2026-12-25_route8.rst`). The ECO
+repaired both to +10 ps on its estimate, but its router stopped twice on a
+pin without an access point (review row P5, open again), and route8 ended
+there without a sign-off. The router now starts again after each such stop,
+up to six routes (commit `8d3faa6`).
+
+Clock tree trials on route8's placement (`runs/2026-12-25_cts1.rst`) found
+the cause of the clock skew and of most hold buffers: the tree builder's
+obstruction-aware mode moved the branch points of the tap over order logs 1
+to 3 into the channel between logs 2 and 3, up to 110 um from their leaves.
+Without that mode (commit `f7b055a`) the tree step and global route needed
+1,158 fewer hold buffers, and global route ended with hold at -1.0 ps in
+place of -15.4 ps and setup at -4.5 ps in place of -0.4 ps. That flow has
+not yet been routed.
 
 The targets of the specification are compared with measured results in the
 following table. The routed figures come from run route6 (commit
