@@ -360,9 +360,13 @@ passed its first iteration and stopped in its second on the SI pin of
 ``g_bank[9].u_bank.rd_data[43]$_DFFE_PP_``. That pin lies 1.5 um from the
 nearest stack, beside a clock buffer and a dummy clock load of the tree, so
 not every stop is a strap's (``runs/2026-12-25_route8.rst``). The ECO's
-router now starts again after each stop, up to six routes. The fix at the
-cause, which would let a router that starts from a wired design reach every
-pin, is not made.
+router now starts again after each stop, up to six routes. The ECO's
+database holds one access point for each of the two pins, written by the
+base route; the ECO's router computes pin access again with the other
+nets' wires in place and finds none. The fix at the cause, which would let
+a router that starts from a wired design reach every pin, is not made:
+neither a margin beside the keep-outs nor the router's ``-no_pin_access``,
+which would keep the stored access points, has been tried.
 
 6. Review of the stale flag and closed-batch change
 ===================================================
