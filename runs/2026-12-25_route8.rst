@@ -89,3 +89,31 @@ The router now starts again after each such stop, up to six routes
 (commit ``8d3faa6``). With that change the same build folder was taken
 through ``make signoff`` again from the ECO's router; that is no longer
 one clean run, and its results are given in section 4 when they exist.
+
+4. The ECO's router again, with a route after each stop
+=======================================================
+
+At 05:49 ``make signoff NUM_CORES=12`` was started again in the same clone
+and build folder, after a pull of commit ``8d3faa6``; the content keys
+left every stage before the ECO's router as it was. The router gave these
+lines by 07:05.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_uncross.out_record\[17\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0971] eco_route: net29992 rewired for pin u_uncross.out_record\[17\]$_DFF_P_/SE
+                                                         (and the flop's D, SI and QN nets)
+   [INFO DRT-0199]   Number of violations = 3554.
+   [INFO DRT-0199]   Number of violations = 1799.
+   [ERROR DRT-1231] Pin g_bank\[9\].u_bank.rd_data\[43\]$_DFFE_PP_/SI does not have access point
+   [INFO FLW-0971] eco_route: _016596_ rewired for pin g_bank\[9\].u_bank.rd_data\[43\]$_DFFE_PP_/SI
+                                                         (and the flop's other three signal nets)
+   [INFO DRT-0199]   Number of violations = 3803.
+   [INFO DRT-0267] cpu time = 02:25:49, elapsed time = 00:13:30, memory = 32687.83 (MB), peak = 36607.44 (MB)
+
+The first two routes stopped on the same pins as before, about 10 and 30
+minutes in, and the third passed its first iteration. Each route starts
+about 2 GB above the one before (22.9, 24.2 and 26.2 GB after pin
+access), and the peak stayed at 36.6 GB. The third route was still
+running when this record was written, so whether it ends without a
+violation, and the sign-off of its database, are not known.

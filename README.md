@@ -80,7 +80,11 @@ in the ingress and a scan input rather than the uncross engine
 repaired both to +10 ps on its estimate, but its router stopped twice on a
 pin without an access point (review row P5, open again), and route8 ended
 there without a sign-off. The router now starts again after each such stop,
-up to six routes (commit `8d3faa6`).
+up to six routes (commit `8d3faa6`). With that change route8's build folder
+was taken through the ECO's router again: its first two routes stopped on
+the same two pins and the third passed its first iteration, but had not
+ended when this was written, so whether it routes clean and what its
+sign-off gives are not known (`runs/2026-12-25_route8.rst`, section 4).
 
 Clock tree trials on route8's placement (`runs/2026-12-25_cts1.rst`) found
 the cause of the clock skew and of most hold buffers: the tree builder's
