@@ -360,7 +360,9 @@ passed its first iteration and stopped in its second on the SI pin of
 ``g_bank[9].u_bank.rd_data[43]$_DFFE_PP_``. That pin lies 1.5 um from the
 nearest stack, beside a clock buffer and a dummy clock load of the tree, so
 not every stop is a strap's (``runs/2026-12-25_route8.rst``). The ECO's
-router now starts again after each stop, up to six routes. The ECO's
+router now starts again after each stop, up to six routes; on route8's
+database the third route stopped on a third pin (``u_alloc.buffer[314]``,
+SE), so that alone does not close the row. The ECO's
 database holds one access point for each of the two pins, written by the
 base route; the ECO's router computes pin access again with the other
 nets' wires in place and finds none. The fix at the cause, which would let

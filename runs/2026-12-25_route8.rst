@@ -112,8 +112,11 @@ lines by 07:05.
    [INFO DRT-0267] cpu time = 02:25:49, elapsed time = 00:13:30, memory = 32687.83 (MB), peak = 36607.44 (MB)
 
 The first two routes stopped on the same pins as before, about 10 and 30
-minutes in, and the third passed its first iteration. Each route starts
-about 2 GB above the one before (22.9, 24.2 and 26.2 GB after pin
-access), and the peak stayed at 36.6 GB. The third route was still
-running when this record was written, so whether it ends without a
-violation, and the sign-off of its database, are not known.
+minutes in. The third passed its first iteration and stopped in its second,
+at 07:20, on a third pin, the SE pin of ``u_alloc.buffer[314]$_DFFE_PP_``,
+and a fourth route began. Each route starts about 2 GB above the one
+before (22.9, 24.2 and 26.2 GB after pin access), and the peak stayed at
+36.6 GB. A route after each stop finds one new pin about every 30 minutes,
+so it does not answer row P5; the run was stopped in its fourth route and
+has no sign-off. The cause lies in the router's pin access on a wired
+design (``doc/design_review.rst``, row P5).

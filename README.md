@@ -82,9 +82,10 @@ pin without an access point (review row P5, open again), and route8 ended
 there without a sign-off. The router now starts again after each such stop,
 up to six routes (commit `8d3faa6`). With that change route8's build folder
 was taken through the ECO's router again: its first two routes stopped on
-the same two pins and the third passed its first iteration, but had not
-ended when this was written, so whether it routes clean and what its
-sign-off gives are not known (`runs/2026-12-25_route8.rst`, section 4).
+the same two pins and the third on a new one, so a route after each stop
+finds one new pin about every 30 minutes and does not answer row P5. That
+run was stopped in its fourth route, without a sign-off
+(`runs/2026-12-25_route8.rst`, section 4).
 
 Clock tree trials on route8's placement (`runs/2026-12-25_cts1.rst`) found
 the cause of the clock skew and of most hold buffers: the tree builder's
