@@ -11,48 +11,26 @@ set block [ord::get_db_block]
 # Detailed route and fill
 # ============================================================================
 
-# A pin left without an access point stops the router (DRT-1231), also on
-# nets that the repair didn't touch. In run route8 the router stopped on one
-# pin in its first route and on another in its second, so the router runs
-# again after each stop, up to eco_route_rounds times. Before each new
-# route, the wires go of each named pin's net and of the other signal nets
-# on its instance; the clock nets of the tree keep theirs.
-set eco_route_rounds 6
-set round 1
-while 1 {
-  utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} route_error]
-  set route_log [utl::teeStringEnd]
-  if {!$route_failed} {
-    utl::info FLW 974 "eco_route: route $round ended"
-    break
-  }
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$blocked eq ""} {
-    error $route_error
-  }
-  if {$round >= $eco_route_rounds} {
-    error "eco_route: pins without an access point after $round routes"
-  }
-  foreach {line pin} $blocked {
-    set cut  [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_route: no instance for blocked pin $pin"
-    }
-    set pin_net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {$net ne $pin_net && [$net getSigType] eq "CLOCK"} continue
-      utl::info FLW 971 "eco_route: [$net getName] rewired for pin $pin"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  incr round
+# The router stopped with DRT-1231 (a pin without an access point) when it
+# started from the wired design: in runs route7 and route8 on nets that no
+# repair had touched, and on a new pin after each restart. The router's own
+# pin access, run alone on route8's ECO database, gave every one of the
+# 682,009 signal pins a preferred access point with the wires in place and
+# without them, so the stop comes from the routing of a wired design and not
+# from the placement. A fresh route from guides did not stop in any run, so
+# the wires of every net go and the guides of the incremental global route
+# stay; the router then routes the whole design from its guides.
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rewired
 }
+utl::info FLW 975 "eco_route: wires of $rewired nets removed, guides kept"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+utl::info FLW 976 "eco_route: route ended"
 source [file join $flow_dir fill_keepout.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
