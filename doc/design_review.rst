@@ -335,9 +335,9 @@ P4    The floorplan check allowed supplies only on    minor     The check now al
 P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Open      Run eco1 (two
       in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  attempts). Run route6:
       cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             the ECO rewired 1,010
-      with the other nets wired the router found no             cell pin lies under a stack. The ECO also                 nets and routed them
-      access point for two SE pins in its second                rewires the nets of any pin left without an               to no violation, with
-      iteration (DRT-1231), which stopped the ECO.              access point and routes again.                            no DRT-1231
+      with the other nets wired the router found no             cell pin lies under a stack. The ECO's router             nets and routed them
+      access point for two SE pins in its second                removes every wire and routes the whole                   to no violation, with
+      iteration (DRT-1231), which stopped the ECO.              design from the guides.                                   no DRT-1231. Run eco3
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 The ``signoff`` run on route4, the first routed database on the new grid,
@@ -360,15 +360,22 @@ passed its first iteration and stopped in its second on the SI pin of
 ``g_bank[9].u_bank.rd_data[43]$_DFFE_PP_``. That pin lies 1.5 um from the
 nearest stack, beside a clock buffer and a dummy clock load of the tree, so
 not every stop is a strap's (``runs/2026-12-25_route8.rst``). The ECO's
-router now starts again after each stop, up to six routes; on route8's
+router then started again after each stop, up to six routes; on route8's
 database the third route stopped on a third pin (``u_alloc.buffer[314]``,
-SE), so that alone does not close the row. The ECO's
-database holds one access point for each of the two pins, written by the
-base route; the ECO's router computes pin access again with the other
-nets' wires in place and finds none. The fix at the cause, which would let
-a router that starts from a wired design reach every pin, is not made:
-neither a margin beside the keep-outs nor the router's ``-no_pin_access``,
-which would keep the stored access points, has been tried.
+SE), so that alone did not close the row.
+
+Run eco3 (``runs/2026-12-25_eco3.rst``) ran the router's pin access alone
+on route8's ECO database, with the wires in place and with them removed.
+Both gave every one of the 682,009 signal pins a preferred access point,
+the three stopped pins included, so the earlier reading of this row (pin
+access finds none with the other nets wired) was wrong, and neither the
+placement nor the grid takes the pins' access. The router stops later,
+when it reroutes such a pin's net beside other nets' kept wires; the
+condition inside the router was not found. A route of the whole design
+from the ECO's guides, with every wire removed, ended on that database
+with no violation and no ``DRT-1231`` in 75 minutes at 35.7 GB. The ECO's
+router now does that. The row stays open until a clean run shows it on its
+own ECO (run route9).
 
 6. Review of the stale flag and closed-batch change
 ===================================================

@@ -1,0 +1,80 @@
+# ============================================================================
+# pin_access_count.tcl : the router's pin access alone on a database
+# ============================================================================
+#
+# Counts the signal pins of the standard cells that hold no preferred access
+# point, before and after the router's own pin access (pin_access). With
+# PA_MODE = nowire, the wires of every net are removed first, as for a route
+# from guides; with PA_MODE = wired they stay, as for an ECO route. Pins named
+# in PA_PINS (one per line, in a file) are reported one by one. Run as
+#   PA_DB=... PA_MODE=wired PA_PINS=... openroad -threads 6 -no_init -exit \
+#     trials/pin_access_count.tcl
+# The pins without an access point after the access step go to
+# pin_access_<mode>.txt in the working folder.
+
+foreach name {PA_DB PA_MODE} {
+  if {![info exists ::env($name)]} {
+    error "pin_access_count: $name is not set"
+  }
+}
+set mode $::env(PA_MODE)
+if {$mode ni {wired nowire}} {
+  error "pin_access_count: PA_MODE is $mode, not wired or nowire"
+}
+read_db $::env(PA_DB)
+set block [ord::get_db_block]
+
+proc pins_without_access {block tag} {
+  set count 0
+  set total 0
+  set names {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      incr total
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        incr count
+        lappend names [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {$total == 0} {
+    error "pin_access_count: no signal pin found"
+  }
+  puts "pin_access_count: $tag: $count of $total signal pins without a preferred access point"
+  return $names
+}
+
+pins_without_access $block "before access"
+if {$mode eq "nowire"} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+  puts "pin_access_count: wires of $removed nets removed"
+}
+pin_access -verbose 1
+set missing [pins_without_access $block "after access"]
+set out [open pin_access_$mode.txt w]
+puts $out [join $missing \n]
+close $out
+
+if {[info exists ::env(PA_PINS)]} {
+  set in [open $::env(PA_PINS)]
+  foreach pin [split [string trim [read $in]] \n] {
+    set state [expr {[lsearch -exact $missing $pin] >= 0 ? "no access point" : "has an access point"}]
+    if {[$block findITerm $pin] eq "NULL"} {
+      error "pin_access_count: no pin $pin"
+    }
+    puts "pin_access_count: $pin $state"
+  }
+  close $in
+}
