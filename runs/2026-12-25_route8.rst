@@ -118,5 +118,7 @@ and a fourth route began. Each route starts about 2 GB above the one
 before (22.9, 24.2 and 26.2 GB after pin access), and the peak stayed at
 36.6 GB. A route after each stop finds one new pin about every 30 minutes,
 so it does not answer row P5; the run was stopped in its fourth route and
-has no sign-off. The cause lies in the router's pin access on a wired
-design (``doc/design_review.rst``, row P5).
+has no sign-off. The cause was then taken to lie in the router's pin
+access on a wired design; run eco3 (``runs/2026-12-25_eco3.rst``) showed
+that pin access finds every pin there, and that the stop comes in the
+routing of a wired design (``doc/design_review.rst``, row P5).
