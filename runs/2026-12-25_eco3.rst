@@ -17,12 +17,16 @@ incremental global route) looked for the cause, in a scratch folder beside
 run route9:
 
 - **Pin access alone.** The router's own pin access (``pin_access``) was
-  run on the database twice, once with every wire in place and once with
-  every wire removed, with 6 threads each. Before and after it, each
-  signal pin of the standard cells was counted as having or lacking a
-  preferred access point in the database. The script that ran was a
-  scratch copy of ``trials/pin_access_count.tcl``; the committed script is
-  the same count with its inputs checked, and was run only on bad inputs.
+  run on the database with every wire in place, by
+  ``trials/pin_access_count.tcl`` with 3 threads: it counts each signal
+  pin of the standard cells that holds no preferred access point, clears
+  the access points that the base route stored, runs the access step and
+  counts again, and reports the pins of ``trials/eco_stopped_pins.txt``
+  one by one. A first, scratch version of the count (without the clearing,
+  and whose per-pin lookup did not match the escaped instance names) ran
+  with the wires in place and with them removed, and gave the same totals.
+  The committed script was run with ``PA_MODE=wired``; its run with
+  ``PA_MODE=nowire`` is in section 4.
 - **Route from guides.** Every wire of the 188,680 routed nets was removed,
   the guides of the incremental global route were kept, and
   ``detailed_route -verbose 1`` routed the whole design, with 10 threads
@@ -31,22 +35,27 @@ run route9:
 2. Results
 ==========
 
-Pin access gave the same counts with the wires in place and without them:
+Pin access with the wires in place gave these lines:
 
 .. code-block:: text
 
-   before access: 547 of 682009 signal pins without a preferred access point
+   pin_access_count: before access: 547 of 682009 signal pins without a preferred access point
+   pin_access_count: before access: u_uncross.out_record\[17\]$_DFF_P_/SE 1 preferred access points
+   pin_access_count: stored access points of 681462 pins cleared
+   pin_access_count: after clearing: 682009 of 682009 signal pins without a preferred access point
    #unique  instances     = 423
    #stdCellPinNoAp        = 0
-   after access: 0 of 682009 signal pins without a preferred access point
-   u_uncross.out_record[17]$_DFF_P_/SE       has an access point
-   g_bank[9].u_bank.rd_data[43]$_DFFE_PP_/SI has an access point
-   u_alloc.buffer[314]$_DFFE_PP_/SE          has an access point
+   [INFO DRT-0267] cpu time = 00:50:37, elapsed time = 00:16:54, memory = 2554.58 (MB), peak = 2567.79 (MB)
+   pin_access_count: after access: 0 of 682009 signal pins without a preferred access point
+   pin_access_count: after access: u_uncross.out_record\[17\]$_DFF_P_/SE 1 preferred access points
+   pin_access_count: after access: g_bank\[9\].u_bank.rd_data\[43\]$_DFFE_PP_/SI 1 preferred access points
+   pin_access_count: after access: u_alloc.buffer\[314\]$_DFFE_PP_/SE 1 preferred access points
 
-The 547 pins without an access point before the step are those of cells
-that the ECO added or resized, which the base route never saw. The three
-pins on which route8's ECO router stopped have an access point in both
-cases.
+The count does not name the 547 pins that held no access point before the
+step; the ECO had added 262 hold buffers and resized 144 cells since the
+base route stored its access points. The three
+pins on which route8's ECO router stopped get one access point each from
+the step, with the other nets' wires in place.
 
 The route from guides gave these lines:
 
@@ -66,12 +75,18 @@ at a peak of 35.7 GB.
 
 The row's earlier reading, that the ECO's router computes pin access again
 with the other nets' wires in place and finds none, is wrong: pin access
-finds an access point for every pin with the wires in place. The stop
-comes later, while the router reroutes a net whose pin lies in a worker
-next to other nets' kept wires, and only when it starts from a wired
-design; the base routes and this route from guides never stopped. The
-exact condition inside the router was not found, since its source is not
-on this machine. The ECO's router therefore routes the whole design from
+finds an access point for every pin with the wires in place, those three
+included. The stops came in the router's iterations, and only in routes
+that started from the wired design; the base routes and this route from
+guides never stopped. The condition inside the router that raises the
+error was not found, since the router's source is not on this machine.
+The ECO's router therefore routes the whole design from
 its guides (commit ``b0d7ce1``), at the cost of a full detailed route
 (about 70 minutes in place of 15 to 40). Timing after this route was not
 extracted in this trial; run route9 gives it.
+
+4. Pin access without wires
+===========================
+
+The run of ``trials/pin_access_count.tcl`` with ``PA_MODE=nowire`` was
+not finished when this record was written.

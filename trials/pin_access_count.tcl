@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # Counts the signal pins of the standard cells that hold no preferred access
-# point, before and after the router's own pin access (pin_access). With
+# point, before and after the router's own pin access (pin_access). The
+# access points stored by an earlier route are cleared ahead of the step. With
 # PA_MODE = nowire, the wires of every net are removed first, as for a route
 # from guides; with PA_MODE = wired they stay, as for an ECO route. Pins named
 # in PA_PINS (one per line, in a file) are reported one by one. Run as
@@ -49,7 +50,30 @@ proc pins_without_access {block tag} {
   return $names
 }
 
+# Preferred access points of each pin named in PA_PINS
+proc report_pins {block tag} {
+  if {![info exists ::env(PA_PINS)]} return
+  set in [open $::env(PA_PINS)]
+  foreach pin [split [string trim [read $in]] \n] {
+    # Instance names hold their brackets escaped, as the router prints them
+    set cut  [string last "/" $pin]
+    set name [string map {\[ \\\[ \] \\\]} [string range $pin 0 [expr {$cut - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "pin_access_count: no instance $name"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "pin_access_count: no pin $pin"
+    }
+    set points [llength [$iterm getPrefAccessPoints]]
+    puts "pin_access_count: $tag: $name/[[$iterm getMTerm] getName] $points preferred access points"
+  }
+  close $in
+}
+
 pins_without_access $block "before access"
+report_pins $block "before access"
 if {$mode eq "nowire"} {
   set removed 0
   foreach net [$block getNets] {
@@ -61,20 +85,22 @@ if {$mode eq "nowire"} {
   }
   puts "pin_access_count: wires of $removed nets removed"
 }
+# The access points that an earlier route stored are cleared, so that every
+# one counted after the step comes from it.
+set cleared 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] == 0} continue
+    $iterm clearPrefAccessPoints
+    incr cleared
+  }
+}
+puts "pin_access_count: stored access points of $cleared pins cleared"
+pins_without_access $block "after clearing"
 pin_access -verbose 1
 set missing [pins_without_access $block "after access"]
 set out [open pin_access_$mode.txt w]
 puts $out [join $missing \n]
 close $out
 
-if {[info exists ::env(PA_PINS)]} {
-  set in [open $::env(PA_PINS)]
-  foreach pin [split [string trim [read $in]] \n] {
-    set state [expr {[lsearch -exact $missing $pin] >= 0 ? "no access point" : "has an access point"}]
-    if {[$block findITerm $pin] eq "NULL"} {
-      error "pin_access_count: no pin $pin"
-    }
-    puts "pin_access_count: $pin $state"
-  }
-  close $in
-}
+report_pins $block "after access"
