@@ -25,8 +25,8 @@ run route9:
   one by one. A first, scratch version of the count (without the clearing,
   and whose per-pin lookup did not match the escaped instance names) ran
   with the wires in place and with them removed, and gave the same totals.
-  The committed script was run with ``PA_MODE=wired``; its run with
-  ``PA_MODE=nowire`` is in section 4.
+  The committed script was run with ``PA_MODE=wired`` and, in section 4,
+  with ``PA_MODE=nowire``.
 - **Route from guides.** Every wire of the 188,680 routed nets was removed,
   the guides of the incremental global route were kept, and
   ``detailed_route -verbose 1`` routed the whole design, with 10 threads
@@ -88,5 +88,13 @@ extracted in this trial; run route9 gives it.
 4. Pin access without wires
 ===========================
 
-The run of ``trials/pin_access_count.tcl`` with ``PA_MODE=nowire`` was
-not finished when this record was written.
+The same script with ``PA_MODE=nowire`` removed every wire before the
+step, as for a route from guides, and gave the same counts:
+
+.. code-block:: text
+
+   pin_access_count: wires of 188680 nets removed
+   pin_access_count: after access: 0 of 682009 signal pins without a preferred access point
+   pin_access_count: after access: u_uncross.out_record\[17\]$_DFF_P_/SE 1 preferred access points
+   pin_access_count: after access: g_bank\[9\].u_bank.rd_data\[43\]$_DFFE_PP_/SI 1 preferred access points
+   pin_access_count: after access: u_alloc.buffer\[314\]$_DFFE_PP_/SE 1 preferred access points

@@ -79,13 +79,15 @@ in the ingress and a scan input rather than the uncross engine
 (`runs/2026-12-25_route7.rst`, `runs/2026-12-25_route8.rst`). The ECO
 repaired both to +10 ps on its estimate, but its router stopped twice on a
 pin without an access point (review row P5, open again), and route8 ended
-there without a sign-off. The router now starts again after each such stop,
-up to six routes (commit `8d3faa6`). With that change route8's build folder
-was taken through the ECO's router again: its first two routes stopped on
-the same two pins and the third on a new one, so a route after each stop
-finds one new pin about every 30 minutes and does not answer row P5. That
-run was stopped in its fourth route, without a sign-off
-(`runs/2026-12-25_route8.rst`, section 4).
+there without a sign-off. A restart of the router after each stop found a
+new pin about every 30 minutes (`runs/2026-12-25_route8.rst`, section 4).
+Run eco3 (`runs/2026-12-25_eco3.rst`) then ran the router's pin access
+alone on route8's wired ECO database: every one of its 682,009 signal pins
+got an access point, the stopped pins included, so the stop comes from
+routing a wired design and not from the placement or the grid. A route of
+the whole design from the ECO's guides, with every wire removed, ended
+there with no violation and no stop (75 minutes, 35.7 GB), and the ECO's
+router does that since commit `b0d7ce1`.
 
 Clock tree trials on route8's placement (`runs/2026-12-25_cts1.rst`) found
 the cause of the clock skew and of most hold buffers: the tree builder's
