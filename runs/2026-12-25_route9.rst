@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. 2026-12-25_route9.rst : tree without obstruction-aware mode and ECO route from guides, one clean make signoff
+.. ===========================================================================
+
+========================================================================
+Run record: the cts1 tree and the ECO's route from guides, one clean run
+========================================================================
+
+1. Run
+======
+
+``make signoff NUM_CORES=12`` was started once, at 08:09 on 2026-12-25, on
+a clean clone of commit ``b0d7ce1`` with an empty build folder. The commit
+holds route8's RTL (every uncross add a kept Kogge-Stone adder), the clock
+tree without the tree builder's obstruction-aware mode (run cts1), and the
+ECO's router that removes every wire and routes the whole design from the
+incremental guides (run eco3). Synthesis, placement, clock tree and global
+route ran with 12 threads beside the trials of run eco3 (10 threads in
+detailed route, then 3 in pin access); detailed route ran with 12 threads
+beside pin access on 3.
+
+2. Base flow
+============
+
+The stages gave the following lines.
+
+.. code-block:: text
+
+   183910 4.48E+04 cells                                    (synthesis, top level)
+   [INFO FLW-0961] strap_keepout: 112 keep-outs under the M7 straps
+   [INFO FLW-0963] strap_keepout: 418 tap cells moved out of the keep-outs
+   worst slack max -4.67                                    (detailed placement, ideal clocks)
+   tns max -11.16
+   worst slack max -62.1                                    (tree built, before its repair)
+   worst slack min -66.1
+   [INFO RSZ-0032] Inserted 3654 hold buffers.
+   worst slack max -0.4                                     (after the tree's repair)
+   worst slack min -0.1
+   route_repair: before repair
+   worst slack max -55.3
+   worst slack min -6.6
+   [INFO RSZ-0032] Inserted 732 hold buffers.
+   route_repair: scan inputs, 20 ps early
+   [INFO RSZ-0032] Inserted 188 hold buffers.
+   route_repair: after timing repair
+   worst slack max -4.5
+   worst slack min -1.0
+   tns max -19.7
+   [INFO DRT-0199]   Number of violations = 0.              (after 60523, 8389, 5496, 219, 10, 1, 1)
+   [INFO DRT-0267] cpu time = 12:21:29, elapsed time = 01:08:44, memory = 30227.82 (MB), peak = 37039.15 (MB)
+   final_timing: setup WNS -74.6 ps, TNS -1577.9 ps, 107 violating endpoints
+   final_timing: hold  WNS -10.9 ps, TNS -126.7 ps, 35 violating endpoints
+
+Synthesis and placement equal route8's. The tree step took 9 minutes,
+global route 39 (peak 6.2 GB) and detailed route 75 (router 69 minutes,
+peak 37.9 GB for the step, about 9 GB below the machine's 47 GB). The
+tree step and global route gave run cts1's figures to the tenth of a
+picosecond, with 4,574 hold buffers against route8's 5,732.
+
+The worst routed setup path before the ECO runs from
+``u_ingress.descriptor_instrument[1]`` to ``u_ingress.close_reference[0]``
+(-74.6 ps at SS). Its launch clock reaches the flop at 620.7 ps through
+tap 2 and its capture clock at 508.5 ps through tap 5, so 112.2 ps of skew,
+less 27.1 ps of reconvergence credit, stands against it; at the tap
+outputs the difference is already 79.3 ps (434.5 against 355.2 ps). The
+trunk is symmetric in buffers and in length: each level-1 branch is one
+relay and one node 152 um apart. The global route's guides and the routed
+wires put the west half of it on M4 and the east half on M6 (read from
+``5_1_grt.odb`` and ``6_final.odb`` with the OpenROAD Python API):
+
+========================  ===================================  ===================================
+Trunk net driven by       Guides (um by layer)                 Routed wire (um by layer)
+========================  ===================================  ===================================
+clk_trunk_1_0_relay_1     M4 79.2, M5 5.7                      M4 75.9, M5 3.7
+clk_trunk_1_0             M4 50.7, M5 28.5, M6 104.9           M4 48.6, M5 23.4, M6 99.7
+clk_trunk_1_1_relay_1     M6 76.4                              M6 75.5
+clk_trunk_1_1             M6 153.3                             M6 149.1
+clk_trunk_2_1             M4 41.0, M5 26.8, M6 39.3            M4 37.5, M5 22.9, M6 38.4
+clk_trunk_2_2             M4 94.6, M5 62.1, M6 2.9             M4 87.3, M5 57.5, M6 2.3
+========================  ===================================  ===================================
+
+The stage delays on the path follow the layers: 53.4 and 59.2 ps for the
+west relay and node against 45.3 and 35.9 ps east. The tree step
+balances the trunk with one wire model (``set_wire_rc -clock -layer M5``),
+and the trunk nets carry no non-default rule or layer range, so the
+router's layer choice sets the trunk's skew. The table leaves out
+the short pieces on M1 to M3 under the pins, and the cuts.
+Whether the global-route repair saw this skew was not checked: its
+worst slack was -4.5 ps, 70 ps better than the routed design's.
+
+3. ECO
+======
+
+The ECO gave these lines.
+
+.. code-block:: text
+
+   eco: before setup WNS -74.6 ps, TNS -1577.9 ps, 107 violating; hold WNS -10.9 ps, TNS -126.7 ps, 36 violating
+   [INFO RSZ-0051] Resized 187 instances: 37 up, 0 up match, 0 down, 150 VT
+   [INFO RSZ-0032] Inserted 284 hold buffers.
+   eco: repair setup WNS 10.0 ps, TNS 0.0 ps, 0 violating; hold WNS 10.0 ps, TNS 0.0 ps, 0 violating
+   [INFO FLW-0970] eco: 1015 nets rewired
+   eco: DONE
+   [INFO FLW-0975] eco_route: wires of 187392 nets removed, guides kept
+   [INFO DRT-0199]   Number of violations = 0.              (after 61107, 8547, 5513, 145, 2)
+   [INFO DRT-0267] cpu time = 14:29:47, elapsed time = 01:20:56, memory = 28480.32 (MB), peak = 35882.40 (MB)
+   [INFO FLW-0976] eco_route: route ended
+   eco_route: DONE
+   final_timing: setup WNS -21.3 ps, TNS -97.0 ps, 10 violating endpoints
+   final_timing: hold  WNS 7.7 ps, TNS 0.0 ps, 0 violating endpoints
+
+The ECO's router raised no ``DRT-1231``: routed from its guides with every
+wire removed, the repaired design reached no violation in 81 minutes at a
+peak of 35.9 GB, with 12 threads. Review row P5 is thereby shown on the
+ECO of a clean run. Hold is met at +7.7 ps. Setup misses by 21.3 ps on 10
+endpoints, against the repair's estimate of +10.0 ps. The worst path,
+``u_ingress.closed_read[2]`` to ``u_ingress.close_start[5]``, is launched
+through tap 2 at 619.3 ps and captured through tap 4 at about 508 ps at
+SS, so the trunk's skew of section 2 stands against it as before.
