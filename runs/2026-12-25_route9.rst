@@ -59,14 +59,38 @@ picosecond, with 4,574 hold buffers against route8's 5,732.
 
 The worst routed setup path before the ECO runs from
 ``u_ingress.descriptor_instrument[1]`` to ``u_ingress.close_reference[0]``
-(-74.6 ps at SS). Its launch clock reaches the flop at 620.7 ps through
-tap 2 and its capture clock at 508.5 ps through tap 5, so 112.2 ps of skew,
-less 27.1 ps of reconvergence credit, stands against it; at the tap
-outputs the difference is already 79.3 ps (434.5 against 355.2 ps). The
-trunk is symmetric in buffers and in length: each level-1 branch is one
-relay and one node 152 um apart. The global route's guides and the routed
-wires put the west half of it on M4 and the east half on M6 (read from
-``5_1_grt.odb`` and ``6_final.odb`` with the OpenROAD Python API):
+(-74.6 ps at SS). Its launch clock reaches the flop at 620.7 ps (late)
+through tap 2 and its capture clock at 508.5 ps (early) through tap 5, so
+112.2 ps, less 27.1 ps of reconvergence credit, stands against it. The two
+flops share the clock path only up to the trunk root (219 ps), and the
+±5% derate of the constraints acts on the rest of both paths. The
+arrivals at the tap outputs (late, SS, one corner loaded, read with
+``report_arrival`` on ``5_1_grt.odb`` with global-route parasitics and on
+``6_final.odb`` with its extraction) are given in the following table.
+
+=====  ===================  ==================
+Tap    Global route (ps)    Routed (ps)
+=====  ===================  ==================
+0      423.3                421.4
+1      425.7                424.5
+2      427.6                434.5
+3      425.0                431.4
+4      414.7                398.8
+5      420.5                405.3
+6      405.9                396.8
+7      410.2                404.8
+=====  ===================  ==================
+
+At global route the taps lie within 21.7 ps, and the west half (taps 0 to
+3) arrives 2.8 to 21.7 ps after the east half (taps 4 to 7). Routed and
+extracted, the west half arrives 16.1 to 37.7 ps after the east half, and
+tap 2 29.2 ps after tap 5 (7.1 ps at global route).
+
+The trunk is symmetric in buffers and in length: each level-1 branch is
+one relay and one node 152 um apart. The global route's guides
+and the routed wires put the west half of it on M4 and the east half on
+M6 (read from ``5_1_grt.odb`` and ``6_final.odb`` with the OpenROAD Python
+API):
 
 ========================  ===================================  ===================================
 Trunk net driven by       Guides (um by layer)                 Routed wire (um by layer)
@@ -79,14 +103,17 @@ clk_trunk_2_1             M4 41.0, M5 26.8, M6 39.3            M4 37.5, M5 22.9,
 clk_trunk_2_2             M4 94.6, M5 62.1, M6 2.9             M4 87.3, M5 57.5, M6 2.3
 ========================  ===================================  ===================================
 
-The stage delays on the path follow the layers: 53.4 and 59.2 ps for the
-west relay and node against 45.3 and 35.9 ps east. The tree step
+The tree step
 balances the trunk with one wire model (``set_wire_rc -clock -layer M5``),
 and the trunk nets carry no non-default rule or layer range, so the
-router's layer choice sets the trunk's skew. The table leaves out
+router's layer choice sets part of the trunk's skew, and the global-route
+estimate (the platform's layer resistances) shows less of it than the
+extraction. The table leaves out
 the short pieces on M1 to M3 under the pins, and the cuts.
-Whether the global-route repair saw this skew was not checked: its
-worst slack was -4.5 ps, 70 ps better than the routed design's.
+The global-route repair saw 7.1 ps of the routed 29.2 ps between taps 2
+and 5; its worst slack was -4.5 ps, 70 ps better than the routed design's.
+How much of the remaining loss comes from data wires rather than the clock
+was not split out.
 
 3. ECO
 ======
@@ -116,4 +143,5 @@ ECO of a clean run. Hold is met at +7.7 ps. Setup misses by 21.3 ps on 10
 endpoints, against the repair's estimate of +10.0 ps. The worst path,
 ``u_ingress.closed_read[2]`` to ``u_ingress.close_start[5]``, is launched
 through tap 2 at 619.3 ps and captured through tap 4 at about 508 ps at
-SS, so the trunk's skew of section 2 stands against it as before.
+SS, so the trunk's skew and the derate of section 2 stand against it as
+before (tap 4 at 398.8 ps late against tap 2 at 434.5 ps).
