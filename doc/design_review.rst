@@ -332,12 +332,13 @@ P3    The specification gave 12 % of the M7 tracks    minor     Corrected to 14 
 P4    The floorplan check allowed supplies only on    minor     The check now allows supplies on M7 and lands   Fixed     ``check-floorplan`` in
       M1, M2, M8 and M9, so CI would fail on the M7             with the grid change.                                     CI
       straps.
-P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Open      Run eco1 (two
-      in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  attempts). Run route6:
-      cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             the ECO rewired 1,010
-      with the other nets wired the router found no             cell pin lies under a stack. The ECO's router             nets and routed them
-      access point for two SE pins in its second                removes every wire and routes the whole                   to no violation, with
-      iteration (DRT-1231), which stopped the ECO.              design from the guides.                                   no DRT-1231. Run eco3
+P5    Scan flops under an M7 strap lose pin access    serious   Hard placement keep-outs cover every M7 strap   Fixed     Runs eco3 and route9:
+      in an ECO. The rail-to-M7 stacks put M2 to M6             footprint from the grid step to detailed                  the ECO's router,
+      cuts and pads over the cells beneath, and                 route, in the base flow and in the ECO, so no             routing the whole
+      with the other nets wired the router found no             cell pin lies under a stack. The ECO's router             design from its
+      access point for two SE pins in its second                removes every wire and routes the whole                   guides, ended with no
+      iteration (DRT-1231), which stopped the ECO.              design from the guides.                                   violation and no
+                                                                                                                          DRT-1231
 ====  ==============================================  ========  ==============================================  ========  ======================
 
 The ``signoff`` run on route4, the first routed database on the new grid,
@@ -374,8 +375,11 @@ when it reroutes such a pin's net beside other nets' kept wires; the
 condition inside the router was not found. A route of the whole design
 from the ECO's guides, with every wire removed, ended on that database
 with no violation and no ``DRT-1231`` in 75 minutes at 35.7 GB. The ECO's
-router now does that. The row stays open until a clean run shows it on its
-own ECO (run route9).
+router now does that. In run route9, one clean ``make signoff``, the ECO's
+router routed the repaired design from its guides to no violation in 81
+minutes at 35.9 GB, with no ``DRT-1231`` (``runs/2026-12-25_route9.rst``),
+and the row is closed. The pins' reach from a router that starts from a
+wired design is not answered: the ECO no longer starts from one.
 
 6. Review of the stale flag and closed-batch change
 ===================================================
