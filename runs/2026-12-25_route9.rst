@@ -145,3 +145,46 @@ endpoints, against the repair's estimate of +10.0 ps. The worst path,
 through tap 2 at 619.3 ps and captured through tap 4 at about 508 ps at
 SS, so the trunk's skew and the derate of section 2 stand against it as
 before (tap 4 at 398.8 ps late against tap 2 at 434.5 ps).
+
+4. Sign-off
+===========
+
+``signoff run signoff/fba_slice_eco.toml --record`` on the ECO database
+took 49 minutes and gave these lines (notes shortened to those that bear
+on a figure).
+
+.. code-block:: text
+
+   signoff 1.6d: fba_slice_eco (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 83 s
+           note: the design has 167633 of the 350000 cells planned
+   PASS  bench        15 of 15 items passed, 179 s
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 483 s
+           note: survivor 20 (all): rtl/order_log.sv:215: g_log[3].u_log.g_read_lane[1].take[3] stuck at 0 ...
+           note: survivor 26 (all): rtl/order_log.sv:207: bit 0 of a constant inverted in 'take = DEPTH'(1) << e;' ...
+   PASS  coverage     3 of 3 items passed, 503 s
+   PASS  gatesim      24 of 24 items passed, 755 s
+   PASS  lvs          7 of 7 items passed, 882 s
+   PASS  power        3 of 3 items passed, 1089 s
+   PASS  drc          3 of 3 items passed, 1211 s
+           note: the deck ran on 199 of the die's 992 windows; --seed draws others
+   PASS  rtl          6 of 6 items passed, 1213 s
+   PASS  electrical   13 of 13 items passed, 1354 s
+   FAIL  slack        35 of 36 items passed, 1359 s
+           fail setup/func/SS: -0.021289 ns (at least 0), u_ingress.closed_read[2]$_SDFF_PP0_/QN to u_ingress.close_start[5]$_DFFE_PP_/D; 10 of 49261 endpoints miss, by 0.09699 ns in all
+   PASS  ir           2 of 2 items passed, 2306 s
+   PASS  routing      5 of 5 items passed, 2920 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL fba_slice_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The other passed checks (grid, structure, design, placement, frozen,
+crossings, macros, parasitics, corners, exceptions, constrained, clocks,
+sdc) are in the run's report and not repeated here. The ir check's worst
+drops were 17.1 mV on VDD (2.441 %) and 16.5 mV on VSS (2.364 %). Hold
+slack was +7.7 ps, power 125.0 mW on the workload, standard-cell area
+25,619.5 um2 and routed wire 1,452,070 um. The run wrote 26 figures to
+``runs/signoff.csv``, which is copied from the clone. Sign-off's setup
+figure equals the flow's final report on the ECO database to the tenth of
+a picosecond.
