@@ -1335,8 +1335,18 @@ that tap's late branches arrived about 50 ps after the rest of it. Without
 the mode, on the same placement, the registers' clocks at SS spread over
 548 to 612 ps in place of 568 to 649 ps, the legaliser moved the buffers
 that landed on a macro by at most 18.5 um, and the tree step and global
-route needed 1,158 fewer hold buffers (run cts1). That tree has not yet
-been routed.
+route needed 1,158 fewer hold buffers (run cts1). Run route9 routed that
+tree.
+
+The trunk is symmetric in buffers and in length, but its nets carry no
+non-default rule or layer range, and the tree builder balances it with the
+M5 wire model. In run route9 the router put the west half of the trunk on
+M4 and the east half on M6. Extracted, the west taps arrive 16 to 38 ps
+after the east ones at SS, against 3 to 22 ps with global-route
+parasitics, and the paths between the halves, which share the clock only
+up to the trunk root, also carry the 5 % derate over the rest of both
+clock paths. That is the cause of route9's setup miss (section 11), and
+it is not yet fixed.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
@@ -1351,7 +1361,7 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route6 was measured on its ECO database by ``make
+The tree of run route9 was measured on its ECO database by ``make
 clock-figures``, with the sign-off extraction of each corner and one
 session for each mode and corner. Insertion delay is the clock arrival at
 the 23,482 clock pins of the registers and macros, the least taken early
@@ -1366,21 +1376,22 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      477.7          647.1          209.9        36.6       PASS
-func   FF      315.0          446.3          153.4        27.6       PASS
-shift  SS      477.7          647.1          209.9        36.6       PASS
-shift  FF      315.0          446.3          153.4        27.6       PASS
+func   SS      459.0          624.5          205.8        66.5       PASS
+func   FF      305.2          424.5          145.0        51.5       PASS
+shift  SS      459.0          624.5          205.8        66.5       PASS
+shift  FF      305.2          424.5          145.0        51.5       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
-The least insertion delay is at an SRAM clock pin (``u_table_odd``), as
-the trunk taps of the macro gates intend, and the greatest at a register of
-order log 1. In shift mode the timer propagates no clock edge through the
-22 macro clock gates while ``scan_en`` is held at 1, so those pins are
-measured with that case analysis lifted for the one query. The gate's clock
-arc does not depend on its enables, so both modes give the same figures.
-The port registers arrive within 18.4 ps of their mean at SS and 16.3 ps at
-FF. Run route4 gave 462.7 to 616.9 ps at SS with a global skew of 192.3 ps
-and a port skew of 68.4 ps.
+In func mode the least insertion delay is at an SRAM clock pin (order log
+3), as the trunk taps of the macro gates intend, and the greatest at a
+register of the uncross engine. In shift mode the timer propagates no
+clock edge through the 22 macro clock gates while ``scan_en`` is held at
+1, so those pins are measured with that case analysis lifted for the one
+query. The gate's clock arc does not depend on its enables, so both modes
+give the same figures. The port registers arrive within 43.1 ps of their
+mean at SS and 32.6 ps at FF. Run route6 gave 477.7 to 647.1 ps at SS,
+a global skew of 209.9 ps and a port skew of 36.6 ps, and run route4 462.7
+to 616.9 ps, 192.3 ps and 68.4 ps.
 
 8. Scan
 =======
@@ -1898,13 +1909,12 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
-- **Setup at the slow corner.** Run route6 misses setup by 98.5 ps on 37
-  endpoints after the ECO. The worst four end at the first running-sum
-  stage of the uncross engine, where synthesis mapped a 22-bit
-  carry-propagate add as a chain of 26 cells. The same code placed at
-  -12.0 ps in run route5, so the mapping is not stable. Adders kept as
-  modules of their own are the planned fix and have only been placed in a
-  trial.
+- **Setup at the slow corner.** Run route9 misses setup by 21.3 ps on 10
+  endpoints after the ECO, all between the west and east halves of the
+  clock trunk, whose halves the router put on different layers (section
+  7.4). Run route6 missed by 98.5 ps in the uncross engine's first
+  running-sum stage, where synthesis had mapped a 22-bit add as a chain of
+  26 cells; each uncross add is now a kept Kogge-Stone adder.
 
 - **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches
   28 of 30 mutants, and 20 of 20 in control logic. The two survivors (20

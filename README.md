@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route6](runs/route6_layout.png)
+![Routed layout, run route9](runs/route9_layout.png)
 
-*Routed layout of the ECO database of run route6 (cells only, fill left out): macros dark grey,
+*Routed layout of the ECO database of run route9 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal). The empty
 vertical strips are the keep-outs under the M7 supply straps.*
@@ -23,16 +23,19 @@ The design is **not signed off**. The outline is fixed at a core of 606.960
 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
 utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
-What is closed and what is open, in short: the function, the bench runs of
-the sign-off set, coverage, mutants, size, outline, IR drop, DRC, LVS and
-routing checks passed on the last signed-off database (route6). Open are
-setup slack (no run of the current RTL has reached sign-off), review row
-P5 (the ECO's router stops on pins without an access point), the listed
-burst-rate miss, spread order mixes below 500 at the shortest reset-range
-batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
-and 26, which are argued and not proven unable to change a port. The
-figures below come from run route6 (commit `db61027`) unless another run
-is named.
+What is closed and what is open, in short: on run route9, one clean
+`make signoff` of commit `b0d7ce1`, the function, the bench runs of the
+sign-off set, coverage, mutants, size, outline, hold, IR drop, DRC, LVS,
+routing and every other `signoff` check passed, and setup slack alone
+failed, at -21.3 ps on 10 endpoints. Review row P5 (the ECO's router
+stopping on pins without an access point) is closed: the ECO's router now
+routes the whole design from its guides, and route9's did so with no stop.
+Open are setup slack (caused by the clock trunk, whose west half the router
+put on M4 and east half on M6), the listed burst-rate miss, spread order
+mixes below 500 at the shortest reset-range batch lengths, the dead
+zero-write entry behind mutant 30, and mutants 20 and 26, which are argued
+and not proven unable to change a port. The figures below come from run
+route9 (commit `b0d7ce1`) unless another run is named.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -51,85 +54,70 @@ and 27 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
 (commit `d5ea2bb`) the bench passes and 28 of 30 mutants are caught, 20 of
 20 in control logic.
 
-**Layout.** The last run with a sign-off is route6, which took the RTL of
-commit `db61027` through one `make signoff` from an empty build folder on
-a clean clone: synthesis (174,858 cells), the base flow with the strap
-keep-outs, the ECO and the `signoff` run on the ECO database
-(`runs/2026-12-24_route6.rst`). `signoff` gave **SIGNOFF FAIL on slack
-alone**: setup -98.5 ps at SS on 37 endpoints, the worst four in the
-uncross engine's first running-sum stage, where synthesis mapped a 22-bit
-add as a chain of 26 cells. Every other check passed, hold included
-(+5.7 ps). The make command stopped in the measurements on the reset check,
-which was fixed (commit `098012c`); the reset check, scan shift, clock
-figures, bus plan (`runs/route6_bus_plan.rst`, every stage positive) and
-the hand-off views with their read-backs were then run from the same build
-folder and passed. The views come from a database that is not signed off,
-so no release was made.
+**Layout.** The last run with a sign-off is route9, which took the RTL of
+commit `b0d7ce1` (every uncross add a kept Kogge-Stone adder) through one
+`make signoff NUM_CORES=12` from an empty build folder on a clean clone:
+synthesis (183,910 cells), the base flow with the strap keep-outs and the
+clock tree without the tree builder's obstruction-aware mode, the ECO, and
+the `signoff` run on the ECO database (`runs/2026-12-25_route9.rst`).
+The routed base design missed setup by 74.6 ps and hold by 10.9 ps; the
+ECO repaired both on its estimate and its router routed the whole design
+from the guides to no violation in 81 minutes at 35.9 GB, with no stop.
+`signoff` gave **SIGNOFF FAIL on slack alone**: setup -21.3 ps at SS on 10
+of 49,261 endpoints, hold +7.7 ps, and every other check passed.
 
-The fix in the RTL, a kept Kogge-Stone adder for each uncross add, is in
-since commit `8553e39`, and the ECO's router runs in an OpenROAD session
-of its own since commit `a404a29` (peak 42.1 to 35.2 GB on route6's
-database, `runs/2026-12-24_eco2.rst`). Runs route7 (commit `8553e39`, lost
-when the machine was shut down) and route8 (one clean `make signoff` of
-commit `bf3e948`) took that RTL through the same base flow with the same
-figures: placement at -4.7 ps, no global-route overflow, detailed route to
-no violation in 67 minutes at a peak of 37.2 GB, and a routed setup WNS of
--40.2 ps and hold WNS of -21.0 ps before the ECO, now wire and clock skew
-in the ingress and a scan input rather than the uncross engine
-(`runs/2026-12-25_route7.rst`, `runs/2026-12-25_route8.rst`). The ECO
-repaired both to +10 ps on its estimate, but its router stopped twice on a
-pin without an access point (review row P5, open again), and route8 ended
-there without a sign-off. A restart of the router after each stop found a
-new pin about every 30 minutes (`runs/2026-12-25_route8.rst`, section 4).
-Run eco3 (`runs/2026-12-25_eco3.rst`) then ran the router's pin access
-alone on route8's wired ECO database: every one of its 682,009 signal pins
-got an access point, the stopped pins included, so the stop comes from
-routing a wired design and not from the placement or the grid. A route of
-the whole design from the ECO's guides, with every wire removed, ended
-there with no violation and no stop (75 minutes, 35.7 GB), and the ECO's
-router does that since commit `b0d7ce1`.
-
-Clock tree trials on route8's placement (`runs/2026-12-25_cts1.rst`) found
-the cause of the clock skew and of most hold buffers: the tree builder's
-obstruction-aware mode moved the branch points of the tap over order logs 1
-to 3 into the channel between logs 2 and 3, up to 110 um from their leaves.
-Without that mode (commit `f7b055a`) the tree step and global route needed
-1,158 fewer hold buffers, and global route ended with hold at -1.0 ps in
-place of -15.4 ps and setup at -4.5 ps in place of -0.4 ps. That flow has
-not yet been routed.
+The worst paths run between the west and east halves of the clock trunk.
+The trunk is symmetric in buffers and length, but the router put its west
+half on M4 and its east half on M6, so after extraction the west taps
+arrive 16 to 38 ps after the east ones, against 3 to 22 ps at global route;
+the ±5% derate then acts on the whole clock path below the trunk root for
+such paths. That cause is not yet fixed. Route6 (commit `db61027`) missed
+by 98.5 ps in the uncross engine's adders, which the kept adders removed
+(`runs/2026-12-24_route6.rst`); runs route7 and route8 of the kept adders
+stopped in the ECO's router (`runs/2026-12-25_route7.rst`,
+`runs/2026-12-25_route8.rst`). Run eco3 (`runs/2026-12-25_eco3.rst`) ran
+the router's pin access alone on route8's wired ECO database: every one of
+its 682,009 signal pins got an access point, the stopped pins included, so
+the stops came from routing a wired design and not from the placement or
+the grid; a route of the whole design from the guides ended clean there
+too, and the ECO's router does that since commit `b0d7ce1`. Clock tree
+trials (`runs/2026-12-25_cts1.rst`) found that the tree builder's
+obstruction-aware mode put one tap's branch points in a channel between
+order logs; without it route9's tree needed 4,574 hold buffers through
+global route against route8's 5,732.
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from run route6 (commit
-`db61027`) and the `signoff` run on its ECO database, whose figures are in
+following table. The routed figures come from run route9 (commit
+`b0d7ce1`) and the `signoff` run on its ECO database, whose figures are in
 `runs/signoff.csv`, unless another source is named.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -98.5 ps (37 of 49,261 endpoints)                        | sign-off `slack`        | no      |
-| Hold at every corner                     | WNS >= 0                                          | +5.7 ps                                                  | sign-off `slack`        | yes     |
-| Slew                                     | <= 320 ps                                         | no pin over                                              | sign-off `electrical`   | yes     |
-| Static IR drop                           | <= 3% per rail                                    | 2.16% VDD, 2.10% VSS                                     | sign-off `ir`           | yes     |
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -21.3 ps (10 of 49,261 endpoints)                        | sign-off `slack`        | no      |
+| Hold at every corner                     | WNS >= 0                                          | +7.7 ps                                                  | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | no pin over (worst 314.9 ps)                             | sign-off `electrical`   | yes     |
+| Static IR drop                           | <= 3% per rail                                    | 2.44% VDD, 2.36% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
 | LVS                                      | clean                                             | passed                                                   | sign-off `lvs`          | yes     |
-| Power on the workload                    | -                                                 | 125.8 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
+| Power on the workload                    | -                                                 | 125.0 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
 | Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
 | Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes        | bench run `burst_rate`  | partly  |
 | Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
-| SLVT share                               | <= 28% of cells                                   | 2.84%                                                    | `make eco-reports`      | yes     |
+| SLVT share                               | <= 28% of cells                                   | 0.40%                                                    | `make eco-reports`      | yes     |
 | Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
 | Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                                | `make scan-shift`       | yes |
 | Four-state reset                         | outputs known after reset                         | PASS                                                     | `make reset-xcheck`     | yes     |
-| Utilization at start                     | 50%                                               | 51.3% routed after the ECO                               | `make eco-reports`      | yes     |
+| Utilization at start                     | 50%                                               | 52.1% routed after the ECO                               | `make eco-reports`      | yes     |
 | Outline                                  | 4:1, east-west, fixed                             | 611.280 x 157.680 um die, 96,387 um2                     | sign-off `goals`        | yes     |
-| Size                                     | at most 350,000 cells (twice the planned 175,000) | 174,858 cells at synthesis; 158,767 counted by `signoff` | sign-off `size`         | yes     |
+| Size                                     | at most 350,000 cells (twice the planned 175,000) | 183,910 cells at synthesis; 167,633 counted by `signoff` | sign-off `size`         | yes     |
 | Coverage                                 | 90% lines and branches                            | 99.83% lines, 99.62% branches                            | sign-off `coverage`     | yes     |
-| Mutants caught                           | 85% of 30, 70% of 20                              | 27 of 30, 20 of 20                                       | sign-off `mutants`      | yes     |
+| Mutants caught                           | 85% of 30, 70% of 20                              | 28 of 30, 20 of 20                                       | sign-off `mutants`      | yes     |
 | Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
 | Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
-| Clock tree                               | -                                                 | insertion 477.7 to 647.1 ps at SS, 315.0 to 446.3 ps at FF; skew 209.9 / 153.4 ps; port-register skew 36.6 / 27.6 ps, both modes                                                 | `make clock-figures`    | -       |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route6        | no      |
+| Clock tree                               | -                                                 | insertion 459.0 to 624.5 ps at SS, 305.2 to 424.5 ps at FF; skew 205.8 / 145.0 ps; port-register skew 66.5 / 51.5 ps, both modes | `make clock-figures`    | -       |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route9        | no      |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -141,7 +129,7 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6).
+the die's windows (199 of 992 in route6 and route9).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
