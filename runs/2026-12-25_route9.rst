@@ -188,3 +188,53 @@ slack was +7.7 ps, power 125.0 mW on the workload, standard-cell area
 ``runs/signoff.csv``, which is copied from the clone. Sign-off's setup
 figure equals the flow's final report on the ECO database to the tenth of
 a picosecond.
+
+5. Measurements and hand-off views
+==================================
+
+After sign-off the make command ran the measurements and the hand-off
+views on the ECO database and its sign-off extraction, which gave these
+lines (chain and bus lines shortened).
+
+.. code-block:: text
+
+   utilization: utilization                  52.1 %
+   slvt_share: SLVT share 0.40% of 188462 logic cells, limit 28%
+   check_floorplan: ok   chain_length       flops per chain 366 to 367 (at most 400)
+   reset_xcheck: PASS
+   scan_shift: 64 chains, longest 367 flops, 750 shift cycles, 0 failed
+   scan_shift: PASS
+   clock_figures: func SS insertion min 459.0 ps max 624.5 ps skew 205.8 ps port_skew 66.5 ps
+   clock_figures: func FF insertion min 305.2 ps max 424.5 ps skew 145.0 ps port_skew 51.5 ps
+   clock_figures: shift SS insertion min 459.0 ps max 624.5 ps skew 205.8 ps port_skew 66.5 ps
+   clock_figures: shift FF insertion min 305.2 ps max 424.5 ps skew 145.0 ps port_skew 51.5 ps
+   bus_plan_table: 26 stages written
+   handoff_check: PASS
+   handoff_check: pin table equals doc/integration_pins.rst
+   handoff_readback: netlist 188484 instances, 23460 scan flops, 22 macros, 651 ports
+   handoff_readback: PASS
+   handoff_gds: 177 cells, 0 other empty, outline 611.280 x 157.680 um
+   handoff_gds: PASS
+   make: *** [Makefile:110: signoff] Error 1
+
+The make command failed only on the verdict of sign-off; every
+measurement and hand-off check passed. Every bus-plan stage has positive
+setup slack at SS and hold slack at FF (``route9_bus_plan.rst``, made from
+the run's measurement files by ``scripts/bus_plan_table.tcl``). The least
+setup slack is 10.4 ps, from the instrument flops to the close register,
+and then 10.6 ps from P1 to P2 of the order input. The hand-off views come
+from a database that is not signed off, so no release was made.
+
+The listed miss ``burst_rate`` was run again on the RTL of this run
+(``make bench-misses``, in the working copy, not in the clone) and still
+fails: 1,000 orders per 1,000 cycles from idle, and 1,024 orders with 8
+closes in 1,080 cycles against the 1,064 of the derivation (948 per
+1,000 cycles).
+
+6. What was not done
+====================
+
+The trunk's layer skew is not fixed; a fix needs the trunk's nets routed
+on fixed layers or the trunk balanced against extracted wires, and then a
+new base run. The run's wall-clock time from start to the end of the
+hand-off views was 5 hours 53 minutes.
