@@ -64,7 +64,11 @@ The routed base design missed setup by 74.6 ps and hold by 10.9 ps; the
 ECO repaired both on its estimate and its router routed the whole design
 from the guides to no violation in 81 minutes at 35.9 GB, with no stop.
 `signoff` gave **SIGNOFF FAIL on slack alone**: setup -21.3 ps at SS on 10
-of 49,261 endpoints, hold +7.7 ps, and every other check passed.
+of 49,261 endpoints, hold +7.7 ps, and every other check passed. The
+measurements (scan shift, reset check, clock figures, bus plan in
+`runs/route9_bus_plan.rst`) and the hand-off views with their read-backs
+then passed in the same command; the views come from a database that is
+not signed off, so no release was made.
 
 The worst paths run between the west and east halves of the clock trunk.
 The trunk is symmetric in buffers and length, but the router put its west
