@@ -221,7 +221,9 @@ adders), run at the lowest CPU priority beside a 12-thread `make signoff`,
 CI passed in 1,443 s (24.1 minutes): flow step 1,286 s, early sign-off
 149 s, and the function checks beside them, ended 339 s after their start
 (coverage 99.83% of lines and 99.62% of branches, 28 of 30 mutants caught,
-20 of 20 in control logic).
+20 of 20 in control logic). On a clean clone of commit `8e9a67b`, with
+no other run on the machine, CI passed in 1,327 s (22.1 minutes): flow
+step 1,194 s, early sign-off 121 s, and the function checks beside them.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
