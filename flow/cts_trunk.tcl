@@ -21,6 +21,20 @@ set leaf_count 8
 # where M5 has 19, which overstates the tree's delay.
 set_wire_rc -clock -layer M5
 
+# Clock nets are routed on M5 (vertical) and M6 (horizontal) only. With the
+# platform's range of M4 to M7 the global router put the west half of the
+# trunk on M4 and the east half on M6, which has 0.58 of M4's resistance
+# per um, and after extraction the west taps came 16 to 38 ps after the east
+# ones at the slow corner (runs/2026-12-25_route9.rst, section 2). On the
+# same tree, global routes with M5 to M6 put every trunk stage on M6 and
+# the taps within 5.4 ps of each other, against 13.1 ps with M4 to M7 and
+# 8.1 ps with M4 to M5 (runs/2026-12-25_clk56.rst). The range is kept in
+# the database, so the global route and the ECO's route read it from there.
+set_routing_layers -clock M5-M6
+if {[$block getMinLayerForClock] != 5 || [$block getMaxLayerForClock] != 6} {
+  utl::error FLW 964 "cts_trunk: clock layer range is [$block getMinLayerForClock] to [$block getMaxLayerForClock], expected M5 to M6"
+}
+
 # A clock buffer placed at x, y in um and driven by the given net. The
 # legaliser after the tree moves it to the nearest free site.
 proc trunk_buffer {name input x y {master BUFx16f_ASAP7_75t_L}} {
