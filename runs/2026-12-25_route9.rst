@@ -238,3 +238,25 @@ The trunk's layer skew is not fixed; a fix needs the trunk's nets routed
 on fixed layers or the trunk balanced against extracted wires, and then a
 new base run. The run's wall-clock time from start to the end of the
 hand-off views was 5 hours 53 minutes.
+
+7. Scan-input hold on the routed base database
+==============================================
+
+After the run, ``signoff run signoff/fba_slice.toml --only timing`` was run
+on the routed base database (``base/6_final.odb``, before the ECO) with an
+output folder of its own, at commit ``b0d7ce1``. It gave setup -74.6 ps and
+hold -10.9 ps (36 endpoints, all at SRAM data inputs of bank 9), as in
+section 2, and slew over its limit on up to 36 pins (0.346 ns against
+0.32 ns at FF), which the ECO repairs. The hold slacks of the 64 paths from
+``scan_in`` in its per-endpoint table are these:
+
+.. code-block:: text
+
+   func/SS   64 endpoints, worst +8.2 ps  at g_bank[2].u_bank.apply_quantity[15]$_DFFE_PP_/SI from scan_in[3]
+   func/TT   64 endpoints, worst +3.5 ps
+   func/FF   64 endpoints, worst -0.2 ps  (same path)
+   shift/*   same figures as func
+
+So the base flow's repair leaves one scan input 0.16 ps short of hold at FF
+on the routed database, against misses of up to 18.7 ps in run route4; the
+ECO repairs it (sign-off hold +7.7 ps).
