@@ -245,8 +245,8 @@ hand-off views was 5 hours 53 minutes.
 After the run, ``signoff run signoff/fba_slice.toml --only timing`` was run
 on the routed base database (``base/6_final.odb``, before the ECO) with an
 output folder of its own, at commit ``b0d7ce1``. It gave setup -74.6 ps and
-hold -10.9 ps (36 endpoints, all at SRAM data inputs of bank 9), as in
-section 2, and slew over its limit on up to 36 pins (0.346 ns against
+hold -10.9 ps on 36 endpoints (the worst five at SRAM data inputs of
+bank 9; the flow's report of section 2 counted 35), and slew over its limit on up to 36 pins (0.346 ns against
 0.32 ns at FF), which the ECO repairs. The hold slacks of the 64 paths from
 ``scan_in`` in its per-endpoint table are these:
 
