@@ -35,7 +35,7 @@ route8  bf3e948                          stopped in ECO route       -40.2     -0
 cts1    bf3e948, tree without obstr.     global route               -4.5      -0.02     -1.0       0         -       -           2026-12-25_cts1.rst
 eco3    bf3e948, ECO route from guides   ECO detailed route         -         -         -          -         0       -           2026-12-25_eco3.rst
 route9  b0d7ce1                          ECO, GDS and sign-off      -21.3     -0.10     +7.7       0         0       25,620      2026-12-25_route9.rst
-clk56   b0d7ce1, clock layer ranges     global route, no repair    -46.2     -15.1     +17.6      0         -       -           2026-12-25_clk56.rst
+clk56   b0d7ce1, clock layer ranges      global route, no repair    -46.2     -15.1     +17.6      0         -       -           2026-12-25_clk56.rst
 ======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
