@@ -156,6 +156,26 @@ for {set level 1} {$level <= $levels} {incr level} {
   set nodes $children
 }
 
+# Each trunk net keeps its neighbours at three times the minimum spacing on
+# M5 and M6, so that no signal wire runs on the tracks next to it. In run
+# route10 both trunk halves ran on M6, yet the west half's wires carried 8
+# to 13 fF more coupling capacitance than the east half's (15.3 against
+# 2.5 fF on the level-1 relay nets), and the west taps arrived 17 to 34 ps
+# after the east ones at SS (runs/2026-12-25_route10.rst, section 2.2). A
+# global route of route10's tree with this rule put every trunk stage on
+# M6 with no overflow; its effect on the routed coupling is not yet
+# measured.
+create_ndr -name clk_trunk_spacing -spacing {M5:M6 *3}
+set spaced 0
+foreach inst [$block getInsts] {
+  if {![string match clk_trunk_* [$inst getName]]} continue
+  assign_ndr -ndr clk_trunk_spacing -net [[[$inst findITerm Y] getNet] getName]
+  incr spaced
+}
+if {$spaced == 0} {
+  utl::error FLW 965 "cts_trunk: no trunk net for the spacing rule"
+}
+
 # ============================================================================
 # Register sinks
 # ============================================================================

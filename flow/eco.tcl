@@ -61,10 +61,12 @@ remove_fillers
 source [file join $flow_dir strap_keepout.tcl]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-# The rerouted nets' extracted delay can exceed the global-route estimate
-# (route3 lost 20 ps from global to detailed route), so setup is repaired to
-# a 10 ps margin.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The route after the repair rewires every net, and the routed setup slack
+# came 31.3 ps (route9) and 37.3 ps (route10) below the repair's estimate of
+# +10 ps. Setup is repaired to a 45 ps margin, which the repair reached up to
+# +31.8 ps on route10's routed database (runs/2026-12-25_route10.rst,
+# section 6).
+repair_timing -setup -setup_margin 45 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Shift mode

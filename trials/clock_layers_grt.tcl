@@ -8,7 +8,8 @@
 # range to M2-M7 with the platform's adjustment of 0.25, routes globally,
 # and reports for each trunk stage the length of its route guides by layer,
 # then the arrival at each trunk tap and the worst slacks with global-route
-# parasitics. No timing repair runs. Run as
+# parasitics. No timing repair runs. CL_NDR, when set, gives the trunk nets
+# a non-default spacing rule first. Run as
 #   CL_DB=.../4_cts.odb CL_SDC=.../4_cts.sdc CL_LAYERS=M5-M6 \
 #   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
 #     openroad -threads 3 -no_init -exit trials/clock_layers_grt.tcl
@@ -36,6 +37,18 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7
 set_routing_layers -clock $::env(CL_LAYERS)
+# With CL_NDR set (for example "M5:M6 *3"), the trunk nets get a
+# non-default rule with that spacing before the route.
+if {[info exists ::env(CL_NDR)]} {
+  create_ndr -name trunk_spacing -spacing $::env(CL_NDR)
+  set assigned 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_trunk_* [$inst getName]]} continue
+    assign_ndr -ndr trunk_spacing -net [[[$inst findITerm Y] getNet] getName]
+    incr assigned
+  }
+  puts "clock_layers: rule trunk_spacing ($::env(CL_NDR)) on $assigned trunk nets"
+}
 puts "clock_layers: signal [$block getMinRoutingLayer]-[$block getMaxRoutingLayer], clock [$block getMinLayerForClock]-[$block getMaxLayerForClock]"
 global_route -congestion_iterations 30 -verbose
 
