@@ -1335,18 +1335,24 @@ that tap's late branches arrived about 50 ps after the rest of it. Without
 the mode, on the same placement, the registers' clocks at SS spread over
 548 to 612 ps in place of 568 to 649 ps, the legaliser moved the buffers
 that landed on a macro by at most 18.5 um, and the tree step and global
-route needed 1,158 fewer hold buffers (run cts1). Run route9 routed that
-tree.
+route needed 1,158 fewer hold buffers (run cts1). Runs route9 and route10
+routed that tree.
 
-The trunk is symmetric in buffers and in length, but its nets carry no
-non-default rule or layer range, and the tree builder balances it with the
-M5 wire model. In run route9 the router put the west half of the trunk on
-M4 and the east half on M6. Extracted, the west taps arrive 16 to 38 ps
-after the east ones at SS, against 3 to 22 ps with global-route
-parasitics, and the paths between the halves, which share the clock only
-up to the trunk root, also carry the 5 % derate over the rest of both
-clock paths. That is the cause of route9's setup miss (section 11), and
-it is not yet fixed.
+The trunk is symmetric in buffers and in length, and the tree builder
+balances it with the M5 wire model. Clock nets are routed on M5 and M6
+only. With the platform's range of M4 to M7, the router of run route9 put
+the west half of the trunk on M4 and the east half on M6. With M5 and M6
+(run route10) both halves run on M6 and the global route's taps lie
+within 10.3 ps, yet after extraction the west taps still arrive 17 to
+34 ps after the east ones at SS: the west half's wires carry 8 to 13 fF
+more coupling capacitance, from signal wires on the adjacent M6 tracks,
+which the global route does not see. Paths between the halves share the
+clock only up to the trunk root, so they also carry the 5 % derate over
+the rest of both clock paths. This skew is one cause of the setup misses
+of route9 and route10 (section 11). Since run route10 the trunk nets carry
+a non-default rule of three times the minimum spacing on M5 and M6, which
+keeps signal wires off the tracks beside them; it has been tried at global
+route only.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
@@ -1909,10 +1915,14 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
-- **Setup at the slow corner.** Run route9 misses setup by 21.3 ps on 10
-  endpoints after the ECO, all between the west and east halves of the
-  clock trunk, whose halves the router put on different layers (section
-  7.4). Run route6 missed by 98.5 ps in the uncross engine's first
+- **Setup at the slow corner.** Run route10 misses setup by 27.3 ps on 228
+  endpoints after the ECO (route9: 21.3 ps on 10). Two causes are found.
+  The west half of the clock trunk arrives 17 to 34 ps late after
+  extraction, from coupling capacitance on its wires (section 7.4), and
+  the ECO's route, which rewires every net, ends 31 to 37 ps below the
+  repair's estimate. The flow now spaces the trunk's wires and repairs
+  setup to 45 ps in the ECO; neither change has been through a detailed
+  route. Run route6 missed by 98.5 ps in the uncross engine's first
   running-sum stage, where synthesis had mapped a 22-bit add as a chain of
   26 cells; each uncross add is now a kept Kogge-Stone adder.
 

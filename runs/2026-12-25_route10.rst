@@ -1,0 +1,215 @@
+.. ===========================================================================
+.. 2026-12-25_route10.rst : clock nets on M5 and M6, one clean make signoff
+.. ===========================================================================
+
+==============================================================
+Run record: clock nets on M5 and M6, one clean make signoff
+==============================================================
+
+1. Run
+======
+
+``make signoff NUM_CORES=12`` was started once, at 15:13 on 2026-12-25, on
+a clean clone of commit ``db54bf6`` with an empty build folder. The commit
+holds route9's RTL and flow with one change: the clock tree hook sets the
+clock nets' layer range to M5 to M6 (run clk56). At 15:41, during
+placement, the clone was fast-forwarded to commit ``0d6900f``, which
+differs from ``db54bf6`` only in ``runs/`` and in ``signoff/pending``
+(route9's slack row removed, since a row under which nothing fails fails
+its check). No file that the flow, the constraints or the scripts read
+differs between the two commits, and ``signoff`` read the later one.
+Synthesis, placement, clock tree and global route ran with 12 threads
+beside the three 3-thread trials of run clk56 (during synthesis and
+floorplan) and ``signoff --only timing`` on route9's base database (during
+placement); detailed route ran with 12 threads and one 1-thread timing
+session.
+
+2. Base flow
+============
+
+The stages gave the following lines.
+
+.. code-block:: text
+
+   [INFO FLW-0961] strap_keepout: 112 keep-outs under the M7 straps
+   [INFO FLW-0963] strap_keepout: 418 tap cells moved out of the keep-outs
+   worst slack max -62.1                                    (tree built, before its repair)
+   worst slack min -66.1
+   [INFO RSZ-0032] Inserted 3654 hold buffers.
+   worst slack max -0.4                                     (after the tree's repair)
+   worst slack min -0.1
+   route_repair: before repair
+   worst slack max -51.4
+   worst slack min -14.0
+   [INFO RSZ-0032] Inserted 886 hold buffers.
+   route_repair: scan inputs, 20 ps early
+   [INFO RSZ-0032] Inserted 109 hold buffers.
+   route_repair: after timing repair
+   worst slack max -2.8
+   worst slack min 0.8
+   [INFO DRT-0199]   Number of violations = 0.              (after 59761, 7892, 5325, 189, 8)
+   [INFO DRT-0267] cpu time = 11:21:26, elapsed time = 01:02:55, memory = 30367.64 (MB), peak = 37024.59 (MB)
+   final_timing: setup WNS -64.9 ps, TNS -2127.6 ps, 184 violating endpoints
+   final_timing: hold  WNS -13.2 ps, TNS -239.4 ps, 41 violating endpoints
+
+Synthesis, placement and the tree step equal route9's (the tree step's
+figures to the tenth of a picosecond). Global route took 33 minutes (peak
+6.1 GB) and ended at -2.8 / +0.8 ps after its repair, against route9's
+-4.5 / -1.0 ps. Detailed route took 69 minutes (router 63), with a step
+peak of 37.9 GB.
+
+2.1 Trunk layers
+----------------
+
+Every trunk stage from the clock port to the taps is guided and routed on
+M6, with M5 for the jogs between buffer rows. The routed wire of the level-1
+halves, read from ``6_final.odb`` with the OpenROAD Python API (pieces under
+3 um on M2 to M4 left out), is:
+
+.. code-block:: text
+
+   clk_trunk_1_0_relay_1 (west)   M5 4.2   M6 75.2
+   clk_trunk_1_0         (west)   M5 21.7  M6 150.3
+   clk_trunk_1_1_relay_1 (east)   M5 0.2   M6 75.5
+   clk_trunk_1_1         (east)   M5 0.8   M6 149.1
+
+2.2 Tap arrivals and the routed skew
+------------------------------------
+
+The late arrivals at the tap outputs at SS (one corner loaded, read with
+``report_arrival`` on ``5_1_grt.odb`` with global-route parasitics and on
+``6_final.odb`` with its extraction) are given in the following table.
+
+==========  ===================  ==================
+Tap         Global route (ps)    Routed (ps)
+==========  ===================  ==================
+0           393.5                414.9
+1           395.0                414.2
+2           388.6                408.0
+3           388.1                408.2
+4           389.9                381.0
+5           392.8                384.4
+6           384.7                384.5
+7           388.5                390.9
+macro 0     390.7                410.6
+macro 1     377.1                398.1
+macro 2     382.3                373.0
+macro 3     383.6                383.8
+==========  ===================  ==================
+
+At global route the eight taps lie within 10.3 ps, with no split between
+the halves (route9: 21.7 ps, west late). Routed and extracted, the west
+taps (0 to 3) still arrive 17 to 34 ps after the east ones (4 to 7), as
+in route9, although both halves now run on M6. So the layer split that
+route9's record named was not the whole cause.
+
+The extraction (``base/6_final.spef``) gives the trunk nets these
+capacitances, split into capacitance to ground and coupling capacitance to
+other nets (route9's in brackets):
+
+.. code-block:: text
+
+   net                          total fF        ground fF      coupling fF     R ohm
+   clk_trunk_1_0_relay_1 (west) 19.89 (17.47)    4.59 (3.85)   15.30 (13.62)   1301 (1772)
+   clk_trunk_1_1_relay_1 (east) 11.10 (11.37)    8.58 (9.26)    2.52 (2.10)    1058 (1058)
+   clk_trunk_1_0         (west) 34.16 (35.18)   17.27 (11.90)  16.89 (23.28)   2553 (3412)
+   clk_trunk_1_1         (east) 25.80 (25.31)   12.90 (13.76)  12.90 (11.56)   2389 (2381)
+
+The west half's wires carry 8 to 13 fF more coupling capacitance than the
+east half's of the same length and layer: its M6 neighbours run beside it
+on the adjacent tracks for most of its length, where the east half's
+tracks are mostly free. In route9 the west half had both this coupling and
+M4's higher resistance. Global route sees neither neighbour, so its
+repair balanced a tree that extraction then skews. On the worst path of
+the routed base design (``u_ingress.descriptor_instrument[1]`` to
+``u_ingress.close_reference[0]``, -64.9 ps, launched through tap 2 and
+captured through tap 5) the west stages take 50.1, 56.6 and 49.2 ps late
+against 37.3, 35.7 and 40.2 ps early on the east, and the data path takes
+939 ps from the launch clock pin, 490 ps of it in seven buffers along the
+wires between the two halves.
+
+3. ECO
+======
+
+The ECO gave these lines.
+
+.. code-block:: text
+
+   eco: before setup WNS -64.9 ps, TNS -2127.6 ps, 184 violating; hold WNS -13.2 ps, TNS -241.3 ps, 43 violating
+   [INFO RSZ-0051] Resized 235 instances: 39 up, 0 up match, 0 down, 196 VT
+   [INFO RSZ-0032] Inserted 397 hold buffers.
+   eco: repair setup WNS 10.0 ps, TNS 0.0 ps, 0 violating; hold WNS 10.0 ps, TNS 0.0 ps, 0 violating
+   [INFO FLW-0970] eco: 1372 nets rewired
+   [INFO DRT-0199]   Number of violations = 0.              (after 59371, 7925, 5264, 156, 5, 1, 1)
+   [INFO DRT-0267] cpu time = 09:46:51, elapsed time = 00:54:36, memory = 30134.41 (MB), peak = 36097.86 (MB)
+   [INFO FLW-0976] eco_route: route ended
+   eco_route: DONE
+   final_timing: setup WNS -27.3 ps, TNS -2208.5 ps, 228 violating endpoints
+   final_timing: hold  WNS 8.8 ps, TNS 0.0 ps, 0 violating endpoints
+
+The ECO's router routed the whole design from its guides to no violation
+in 55 minutes at a peak of 36.1 GB, with no ``DRT-1231``. Hold is met at
++8.8 ps. Setup misses by 27.3 ps on 228 endpoints against the repair's
+estimate of +10.0 ps, a loss of 37.3 ps (route9: 31.3 ps on 10
+endpoints). The tap arrivals on the ECO database (414.7, 413.9, 407.2,
+407.5, 380.7, 384.0, 383.7 and 390.2 ps late at SS for taps 0 to 7) are
+within 0.7 ps of the base database's, so the trunk kept its wires through
+the ECO's route and the loss lies in the rewired data and leaf nets. The
+worst path, ``u_timer.close_req_instrument[0]`` to
+``u_ingress.batch[49][13]``, runs inside the west half (tap 1 to tap 3):
+the launch clock comes through ``clk_trunk_2_0`` (56.3 ps late), the data
+path takes 936 ps through 22 cells (five of them buffers, and a run of
+six AND3 gates), and the reconvergence credit is 38.6 ps.
+
+6. Trials after the run
+=======================
+
+Three trials ran on route10's databases while its sign-off ran, each in
+a folder of its own and with 1 to 3 threads.
+
+**ECO setup margin.** ``flow/eco.tcl`` with a setup margin of 45 ps in
+place of 10 ps ran its repair on route10's routed base database (3
+threads, without the route that follows):
+
+.. code-block:: text
+
+   eco: repair setup WNS 31.8 ps, TNS 0.0 ps, 0 violating; hold WNS 10.0 ps, TNS 0.0 ps, 0 violating
+   [INFO RSZ-0051] Resized 2025 instances: 164 up, 0 up match, 0 down, 1861 VT
+   [INFO RSZ-0032] Inserted 397 hold buffers.
+   [INFO FLW-0970] eco: 5384 nets rewired
+
+The repair stops at +31.8 ps on its estimate, 21.8 ps above the 10 ps
+repair of the run. Whether the routed result keeps that gain was not
+measured: the ECO's route loses 31 to 37 ps, so the routed slack would lie
+near -5 ps if the loss stayed the same.
+
+**Wire capacitance, estimate against extraction.**
+``trials/parasitic_correlation.tcl`` wrote the wire capacitance at SS of
+every 20th net from the global route's estimate on ``5_1_grt.odb`` and from
+the extraction of ``6_final.odb``, and ``trials/parasitic_correlation.py``
+compared them:
+
+.. code-block:: text
+
+   nets: 9419 estimated, 9419 extracted, 9416 in both
+   wire capacitance: estimate 14242.6 fF, extraction 12416.5 fF, ratio 0.872
+   estimate 1 to 5 fF: 1545 nets, ratio median 0.860, quartiles 0.752 to 0.972
+   estimate 5 to 20 fF: 688 nets, ratio median 0.961, quartiles 0.859 to 1.057
+   estimate 20 to 1e+09 fF: 76 nets, ratio median 1.002, quartiles 0.905 to 1.068
+
+The estimate does not understate wire capacitance on the whole, so the
+loss from the global route's -2.8 ps to the routed -64.9 ps is not a
+general capacitance error. The trunk's coupling (section 2.2) is one part
+of it that the sample's spread hides; wire resistance was not compared.
+
+**Trunk spacing rule at global route.** ``trials/clock_layers_grt.tcl``
+with ``CL_NDR="M5:M6 *3"`` gave the 13 trunk nets a rule of three times
+the minimum spacing on M5 and M6 and routed route10's tree globally with
+clock nets on M5 to M6: no overflow, every trunk stage on M6, and the
+taps within 7.3 ps (379.1 to 386.4 ps late at SS with global-route
+parasitics). The rule's effect on the routed coupling needs a detailed
+route and was not measured.
+
+Both changes are in the flow since commit ``dd3d3db``: the spacing rule
+in ``flow/cts_trunk.tcl`` and the 45 ps setup margin in ``flow/eco.tcl``.
+Neither has been through a detailed route.
