@@ -1367,7 +1367,7 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route9 was measured on its ECO database by ``make
+The tree of run route10 was measured on its ECO database by ``make
 clock-figures``, with the sign-off extraction of each corner and one
 session for each mode and corner. Insertion delay is the clock arrival at
 the 23,482 clock pins of the registers and macros, the least taken early
@@ -1382,20 +1382,22 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      459.0          624.5          205.8        66.5       PASS
-func   FF      305.2          424.5          145.0        51.5       PASS
-shift  SS      459.0          624.5          205.8        66.5       PASS
-shift  FF      305.2          424.5          145.0        51.5       PASS
+func   SS      446.1          603.5          199.7        54.1       PASS
+func   FF      292.7          414.0          140.4        39.7       PASS
+shift  SS      446.1          603.5          199.7        54.1       PASS
+shift  FF      292.7          414.0          140.4        39.7       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
 In func mode the least insertion delay is at an SRAM clock pin (order log
-3), as the trunk taps of the macro gates intend, and the greatest at a
-register of the uncross engine. In shift mode the timer propagates no
+3), as the trunk taps of the macro gates intend, and the greatest at the
+SRAM clock pin of ladder bank 3. In shift mode the timer propagates no
 clock edge through the 22 macro clock gates while ``scan_en`` is held at
 1, so those pins are measured with that case analysis lifted for the one
 query. The gate's clock arc does not depend on its enables, so both modes
-give the same figures. The port registers arrive within 43.1 ps of their
-mean at SS and 32.6 ps at FF. Run route6 gave 477.7 to 647.1 ps at SS,
+give the same figures. The port registers arrive within 27.1 ps of their
+mean at SS and 20.8 ps at FF. Run route9 gave 459.0 to 624.5 ps at SS, a
+global skew of 205.8 ps and a port skew of 66.5 ps, run route6 477.7 to
+647.1 ps at SS,
 a global skew of 209.9 ps and a port skew of 36.6 ps, and run route4 462.7
 to 616.9 ps, 192.3 ps and 68.4 ps.
 

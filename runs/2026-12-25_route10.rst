@@ -161,6 +161,94 @@ the launch clock comes through ``clk_trunk_2_0`` (56.3 ps late), the data
 path takes 936 ps through 22 cells (five of them buffers, and a run of
 six AND3 gates), and the reconvergence credit is 38.6 ps.
 
+4. Sign-off
+===========
+
+``signoff run signoff/fba_slice_eco.toml --record`` on the ECO database
+took 44 minutes and gave these lines (notes shortened to those that bear
+on a figure).
+
+.. code-block:: text
+
+   signoff 1.6d: fba_slice_eco (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 67 s
+           note: the design has 167633 of the 350000 cells planned
+   PASS  bench        15 of 15 items passed, 179 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 437 s
+           note: survivor 20 (all): rtl/order_log.sv:215: g_log[3].u_log.g_read_lane[1].take[3] stuck at 0 ...
+           note: survivor 26 (all): rtl/order_log.sv:207: bit 0 of a constant inverted in 'take = DEPTH'(1) << e;' ...
+   PASS  coverage     3 of 3 items passed, 463 s
+   PASS  gatesim      24 of 24 items passed, 674 s
+   PASS  lvs          7 of 7 items passed, 704 s
+   PASS  rtl          6 of 6 items passed, 971 s
+   PASS  drc          3 of 3 items passed, 1022 s
+           note: the deck ran on 199 of the die's 992 windows; --seed draws others
+   PASS  electrical   13 of 13 items passed, 1091 s
+   FAIL  slack        35 of 36 items passed, 1095 s
+           fail setup/func/SS: -0.027337 ns (at least 0), u_timer.close_req_instrument[0]$_SDFF_PP0_/QN to u_ingress.batch[49][13]$_SDFFCE_PN0P_/D; 228 of 49261 endpoints miss, by 2.209 ns in all
+   PASS  power        3 of 3 items passed, 1998 s
+   PASS  ir           2 of 2 items passed, 2259 s
+   PASS  routing      5 of 5 items passed, 2648 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL fba_slice_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The other passed checks (structure, design, placement, grid, crossings,
+frozen, parasitics, macros, corners, exceptions, clocks, constrained, sdc)
+are in the run's report and not repeated here. The ir check's worst drops
+were 17.2 mV on VDD (2.453 %) and 16.6 mV on VSS (2.367 %); the worst
+slew was 302.2 ps at FF against 320 ps. Hold slack was +8.8 ps, power
+124.9 mW on the workload, standard-cell area 25,631.9 um2 and routed wire
+1,453,050 um. The run wrote 26 figures to ``runs/signoff.csv``, which is
+copied from the clone. Sign-off's setup figure equals the flow's final
+report on the ECO database. The routing check's note on non-default rules
+concerns 44 clock nets to which the tree builder gave rules of its own
+(``CTS_NDR_0`` to ``CTS_NDR_11``), read from the ECO database.
+
+5. Measurements and hand-off views
+==================================
+
+After sign-off the make command ran the measurements and the hand-off
+views on the ECO database and its sign-off extraction, which gave these
+lines (chain and bus lines shortened).
+
+.. code-block:: text
+
+   utilization: utilization                  52.1 %
+   slvt_share: SLVT share 0.40% of 188631 logic cells, limit 28%
+   check_floorplan: ok   chain_length       flops per chain 366 to 367 (at most 400)
+   check_floorplan: PASS
+   reset_xcheck: PASS
+   scan_shift: 64 chains, longest 367 flops, 750 shift cycles, 0 failed
+   scan_shift: PASS
+   clock_figures: func SS insertion min 446.1 ps max 603.5 ps skew 199.7 ps port_skew 54.1 ps
+   clock_figures: func FF insertion min 292.7 ps max 414.0 ps skew 140.4 ps port_skew 39.7 ps
+   clock_figures: shift SS insertion min 446.1 ps max 603.5 ps skew 199.7 ps port_skew 54.1 ps
+   clock_figures: shift FF insertion min 292.7 ps max 414.0 ps skew 140.4 ps port_skew 39.7 ps
+   bus_plan_table: 26 stages written
+   handoff_check: PASS
+   handoff_check: pin table equals doc/integration_pins.rst
+   handoff_readback: netlist 188653 instances, 23460 scan flops, 22 macros, 651 ports
+   handoff_readback: spef SS 2503 unannotated and 0 partially annotated drivers, 0 of them loaded
+   handoff_readback: PASS
+   handoff_gds: 175 cells, 0 other empty, outline 611.280 x 157.680 um
+   handoff_gds: PASS
+   make: *** [Makefile:110: signoff] Error 1
+
+The make command failed only on the verdict of sign-off; every
+measurement and hand-off check passed. The clock figures are 10 to 21 ps
+lower than route9's, and the port registers' greatest deviation from their
+mean is 27.1 ps at SS (route9: 43.1 ps). Every bus-plan stage has positive
+setup slack at SS and hold slack at FF (``route10_bus_plan.rst``, made from
+the run's measurement files by ``scripts/bus_plan_table.tcl``). The least
+setup slack is 12.6 ps, from P1 to P2 of the order input, and then 18.1 ps
+from the instrument flops to the close register. The hand-off views come
+from a database that is not signed off, so no release was made. The run's
+wall-clock time from start to the end of the hand-off views was 5 hours
+58 minutes.
+
 6. Trials after the run
 =======================
 
@@ -213,3 +301,14 @@ route and was not measured.
 Both changes are in the flow since commit ``dd3d3db``: the spacing rule
 in ``flow/cts_trunk.tcl`` and the 45 ps setup margin in ``flow/eco.tcl``.
 Neither has been through a detailed route.
+
+7. What was not done
+====================
+
+Setup is not met. The trunk spacing rule and the ECO's 45 ps setup margin
+are in the flow since commit ``dd3d3db``, each tried short of a detailed
+route, and no clean run has used them. The worst path of the ECO database
+runs inside the west half from the timer to the ingress batch registers;
+whether its logic depth or its wires should give way was not read
+further. The listed miss ``burst_rate`` was not run again; the RTL is that
+of route9.

@@ -12,31 +12,32 @@ standard-cell area without macros, taps or fill. A dash marks a figure that
 the stage does not produce. Each run that decided something has a record
 beside this table.
 
-======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
-Run     RTL                              Stage                      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)  Record
-======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
-place1  before the timing and size pass  placement                  -281.2    -592.7    -12.5      -         -       26,288      2026-12-22_place1.rst
-place2  6a0ad07                          placement                  -137.9    -484.6    -13.0      -         -       25,372      2026-12-22_place2.rst
-place3  aef24f8                          placement                  -125.1    -101.5    -12.9      -         -       25,319      2026-12-23_place3.rst
-place4  5790394                          placement                  -7.7      -0.14     -13.2      -         -       24,197      2026-12-23_place4.rst
-route1  aef24f8                          stopped in detailed route  -123.9    -240.4    +9.3       0         30,388  -           2026-12-23_route1.rst
-place5  104b97d                          placement                  -7.4      -0.10     -13.4      -         -       24,246      2026-12-23_place5.rst
-route2  104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
-route3  104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
-grid1   104b97d                          placement                  -6.2      -0.13     -13.3      -         -       24,251      2026-12-24_grid1.rst
-route4  104b97d                          GDS and sign-off           -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
-eco1    104b97d                          stopped in detailed route  +10.2     0.0       +10.0      -         305     -           2026-12-24_eco1.rst
-width8  104b97d, uncross width 8 patch   synthesis                  -         -         -          -         -       20,039      2026-12-24_width8.rst
-route5  104b97d                          GDS                        -40.6     -0.16     -1.9       0         0       24,296      2026-12-24_route5.rst
-route6  db61027                          ECO, GDS and sign-off      -98.5     -0.37     +5.7       0         0       24,925      2026-12-24_route6.rst
-eco2    db61027, ECO in two sessions     ECO detailed route         -         -         -          -         0       -           2026-12-24_eco2.rst
-route7  8553e39                          stopped in ECO route       -40.2     -0.94     -21.0      0         0       -           2026-12-25_route7.rst
-route8  bf3e948                          stopped in ECO route       -40.2     -0.94     -21.0      0         0       -           2026-12-25_route8.rst
-cts1    bf3e948, tree without obstr.     global route               -4.5      -0.02     -1.0       0         -       -           2026-12-25_cts1.rst
-eco3    bf3e948, ECO route from guides   ECO detailed route         -         -         -          -         0       -           2026-12-25_eco3.rst
-route9  b0d7ce1                          ECO, GDS and sign-off      -21.3     -0.10     +7.7       0         0       25,620      2026-12-25_route9.rst
-clk56   b0d7ce1, clock layer ranges      global route, no repair    -46.2     -15.1     +17.6      0         -       -           2026-12-25_clk56.rst
-======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+=======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+Run      RTL                              Stage                      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)  Record
+=======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
+place1   before the timing and size pass  placement                  -281.2    -592.7    -12.5      -         -       26,288      2026-12-22_place1.rst
+place2   6a0ad07                          placement                  -137.9    -484.6    -13.0      -         -       25,372      2026-12-22_place2.rst
+place3   aef24f8                          placement                  -125.1    -101.5    -12.9      -         -       25,319      2026-12-23_place3.rst
+place4   5790394                          placement                  -7.7      -0.14     -13.2      -         -       24,197      2026-12-23_place4.rst
+route1   aef24f8                          stopped in detailed route  -123.9    -240.4    +9.3       0         30,388  -           2026-12-23_route1.rst
+place5   104b97d                          placement                  -7.4      -0.10     -13.4      -         -       24,246      2026-12-23_place5.rst
+route2   104b97d                          GDS                        -77.2     -14.6     -34.5      0         0       25,434      2026-12-23_route2.rst
+route3   104b97d                          GDS and sign-off           -44.5     -0.24     -28.1      0         0       25,440      2026-12-23_route3.rst
+grid1    104b97d                          placement                  -6.2      -0.13     -13.3      -         -       24,251      2026-12-24_grid1.rst
+route4   104b97d                          GDS and sign-off           -17.8     -0.47     -12.0      0         0       25,434      2026-12-24_route4.rst
+eco1     104b97d                          stopped in detailed route  +10.2     0.0       +10.0      -         305     -           2026-12-24_eco1.rst
+width8   104b97d, uncross width 8 patch   synthesis                  -         -         -          -         -       20,039      2026-12-24_width8.rst
+route5   104b97d                          GDS                        -40.6     -0.16     -1.9       0         0       24,296      2026-12-24_route5.rst
+route6   db61027                          ECO, GDS and sign-off      -98.5     -0.37     +5.7       0         0       24,925      2026-12-24_route6.rst
+eco2     db61027, ECO in two sessions     ECO detailed route         -         -         -          -         0       -           2026-12-24_eco2.rst
+route7   8553e39                          stopped in ECO route       -40.2     -0.94     -21.0      0         0       -           2026-12-25_route7.rst
+route8   bf3e948                          stopped in ECO route       -40.2     -0.94     -21.0      0         0       -           2026-12-25_route8.rst
+cts1     bf3e948, tree without obstr.     global route               -4.5      -0.02     -1.0       0         -       -           2026-12-25_cts1.rst
+eco3     bf3e948, ECO route from guides   ECO detailed route         -         -         -          -         0       -           2026-12-25_eco3.rst
+route9   b0d7ce1                          ECO, GDS and sign-off      -21.3     -0.10     +7.7       0         0       25,620      2026-12-25_route9.rst
+clk56    b0d7ce1, clock layer ranges      global route, no repair    -46.2     -15.1     +17.6      0         -       -           2026-12-25_clk56.rst
+route10  0d6900f, clock on M5 and M6      ECO, GDS and sign-off      -27.3     -2.21     +8.8       0         0       25,632      2026-12-25_route10.rst
+=======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
 with estimated wire parasitics, and the DRC figure is the detailed router's
@@ -45,6 +46,6 @@ flow's final report with extracted parasitics (setup at the slow corner,
 hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``. The width8
 run is a trial synthesis of a patched copy of the RTL, and its area is the
-synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database, and for eco3 on route8's ECO database, routed from its guides with every wire removed. For cts1 the figures are those of the global-route repair's own report, with global-route parasitics. For clk56 the figures are those of its M5 to M6 trial, before any repair, with global-route parasitics. For route9 the slack figures are those of the ``signoff`` run on the ECO database (equal to the flow's final report there), and the area is its standard-cell area. For route7 and route8 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; route7's area was not recorded before the run was lost, and route8 stopped before its area was reported. For eco1 the slack figures are the repair's
+synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database, and for eco3 on route8's ECO database, routed from its guides with every wire removed. For cts1 the figures are those of the global-route repair's own report, with global-route parasitics. For clk56 the figures are those of its M5 to M6 trial, before any repair, with global-route parasitics. For route10 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For route9 the slack figures are those of the ``signoff`` run on the ECO database (equal to the flow's final report there), and the area is its standard-cell area. For route7 and route8 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; route7's area was not recorded before the run was lost, and route8 stopped before its area was reported. For eco1 the slack figures are the repair's
 own, with global-route parasitics on the changed nets, and the DRC figure
 is the router's count after its last finished iteration.

@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route9](runs/route9_layout.png)
+![Routed layout, run route10](runs/route10_layout.png)
 
-*Routed layout of the ECO database of run route9 (cells only, fill left out): macros dark grey,
+*Routed layout of the ECO database of run route10 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal). The empty
 vertical strips are the keep-outs under the M7 supply straps.*
@@ -23,19 +23,21 @@ The design is **not signed off**. The outline is fixed at a core of 606.960
 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
 utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
-What is closed and what is open, in short: on run route9, one clean
-`make signoff` of commit `b0d7ce1`, the function, the bench runs of the
-sign-off set, coverage, mutants, size, outline, hold, IR drop, DRC, LVS,
-routing and every other `signoff` check passed, and setup slack alone
-failed, at -21.3 ps on 10 endpoints. Review row P5 (the ECO's router
-stopping on pins without an access point) is closed: the ECO's router now
-routes the whole design from its guides, and route9's did so with no stop.
-Open are setup slack (caused by the clock trunk, whose west half the router
-put on M4 and east half on M6), the listed burst-rate miss, spread order
-mixes below 500 at the shortest reset-range batch lengths, the dead
-zero-write entry behind mutant 30, and mutants 20 and 26, which are argued
-and not proven unable to change a port. The figures below come from run
-route9 (commit `b0d7ce1`) unless another run is named.
+What is closed and what is open, in short: on run route10, one clean
+`make signoff` of commit `0d6900f` (the flow of `db54bf6`), the function,
+the bench runs of the sign-off set, coverage, mutants, size, outline, hold,
+IR drop, DRC, LVS, routing and every other `signoff` check passed, and
+setup slack alone failed, at -27.3 ps on 228 endpoints (route9: -21.3 ps on
+10). Review row P5 (the ECO's router stopping on pins without an access
+point) is closed: the ECO's router routes the whole design from its
+guides, and did so in route9 and route10 with no stop. Open are setup
+slack, the listed burst-rate miss, spread order mixes below 500 at the
+shortest reset-range batch lengths, the dead zero-write entry behind
+mutant 30, and mutants 20 and 26, which are argued and not proven unable
+to change a port. The figures below come from run route10 (commit
+`0d6900f`) unless another run is named. The flow has changed since
+(commit `dd3d3db`: a spacing rule on the clock trunk's wires and a 45 ps
+setup margin in the ECO's repair); no clean run has used those changes.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -54,59 +56,61 @@ and 27 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
 (commit `d5ea2bb`) the bench passes and 28 of 30 mutants are caught, 20 of
 20 in control logic.
 
-**Layout.** The last run with a sign-off is route9, which took the RTL of
-commit `b0d7ce1` (every uncross add a kept Kogge-Stone adder) through one
+**Layout.** The last run with a sign-off is route10, which took the RTL of
+commit `b0d7ce1` (every uncross add a kept Kogge-Stone adder) and the flow
+of `db54bf6` (clock nets routed on M5 and M6 only) through one
 `make signoff NUM_CORES=12` from an empty build folder on a clean clone:
-synthesis (183,910 cells), the base flow with the strap keep-outs and the
-clock tree without the tree builder's obstruction-aware mode, the ECO, and
-the `signoff` run on the ECO database (`runs/2026-12-25_route9.rst`).
-The routed base design missed setup by 74.6 ps and hold by 10.9 ps; the
-ECO repaired both on its estimate and its router routed the whole design
-from the guides to no violation in 81 minutes at 35.9 GB, with no stop.
-`signoff` gave **SIGNOFF FAIL on slack alone**: setup -21.3 ps at SS on 10
-of 49,261 endpoints, hold +7.7 ps, and every other check passed. The
-measurements (scan shift, reset check, clock figures, bus plan in
-`runs/route9_bus_plan.rst`) and the hand-off views with their read-backs
-then passed in the same command; the views come from a database that is
-not signed off, so no release was made.
+synthesis (183,910 cells), the base flow, the ECO, and the `signoff` run
+on the ECO database (`runs/2026-12-25_route10.rst`). The clone was moved
+to `0d6900f` during placement; that commit differs only in `runs/` and in
+`signoff/pending`, which no stage of the flow reads. The routed base design
+missed setup by 64.9 ps and hold by 13.2 ps; the ECO repaired both to
++10 ps on its estimate, and its router routed the whole design from the
+guides to no violation in 55 minutes at 36.1 GB. `signoff` gave **SIGNOFF
+FAIL on slack alone**: setup -27.3 ps at SS on 228 of 49,261 endpoints,
+hold +8.8 ps, and every other check passed. The measurements (scan shift,
+reset check, clock figures, bus plan in `runs/route10_bus_plan.rst`) and
+the hand-off views with their read-backs then ran in the same command
+(section 5 of the record); the views come from a database that is not
+signed off, so no release was made.
 
-The worst paths run between the west and east halves of the clock trunk.
-The trunk is symmetric in buffers and length, but the router put its west
-half on M4 and its east half on M6, so after extraction the west taps
-arrive 16 to 38 ps after the east ones, against 3 to 22 ps at global route;
-the ±5% derate then acts on the whole clock path below the trunk root for
-such paths. That cause is not yet fixed. Route6 (commit `db61027`) missed
-by 98.5 ps in the uncross engine's adders, which the kept adders removed
-(`runs/2026-12-24_route6.rst`); runs route7 and route8 of the kept adders
-stopped in the ECO's router (`runs/2026-12-25_route7.rst`,
-`runs/2026-12-25_route8.rst`). Run eco3 (`runs/2026-12-25_eco3.rst`) ran
-the router's pin access alone on route8's wired ECO database: every one of
-its 682,009 signal pins got an access point, the stopped pins included, so
-the stops came from routing a wired design and not from the placement or
-the grid; a route of the whole design from the guides ended clean there
-too, and the ECO's router does that since commit `b0d7ce1`. Clock tree
-trials (`runs/2026-12-25_cts1.rst`) found that the tree builder's
-obstruction-aware mode put one tap's branch points in a channel between
-order logs; without it route9's tree needed 4,574 hold buffers through
-global route against route8's 5,732.
+Two causes of the setup miss are found. First, the clock trunk: route9's
+router put the trunk's west half on M4 and its east half on M6, and route10
+keeps clock nets on M5 and M6, so both halves run on M6 and the global
+route's eight taps lie within 10.3 ps. After extraction, though, the west
+taps still arrive 17 to 34 ps after the east ones at SS, because the west
+half's wires carry 8 to 13 fF more coupling capacitance from signal wires
+on the adjacent M6 tracks, which the global route does not see; paths
+between the halves also carry the ±5% derate over the unshared clock path.
+Second, the ECO: its route rewires every net and ends 31 to 37 ps below
+the repair's +10 ps estimate (route9 and route10), and route10's worst path
+lies inside the west half. The flow since commit `dd3d3db` gives the trunk
+nets a rule of three times the minimum spacing on M5 and M6, tried at
+global route only, and repairs setup in the ECO to a 45 ps margin, which
+reached +31.8 ps on route10's routed database before any route
+(`runs/2026-12-25_route10.rst`, section 6). Route6 (commit `db61027`)
+missed by 98.5 ps in the uncross engine's adders, which the kept adders
+removed (`runs/2026-12-24_route6.rst`); runs route7 and route8 of the kept
+adders stopped in the ECO's router, and run eco3 found why
+(`runs/2026-12-25_eco3.rst`).
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from run route9 (commit
-`b0d7ce1`) and the `signoff` run on its ECO database, whose figures are in
+following table. The routed figures come from run route10 (commit
+`0d6900f`) and the `signoff` run on its ECO database, whose figures are in
 `runs/signoff.csv`, unless another source is named.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -21.3 ps (10 of 49,261 endpoints)                        | sign-off `slack`        | no      |
-| Hold at every corner                     | WNS >= 0                                          | +7.7 ps                                                  | sign-off `slack`        | yes     |
-| Slew                                     | <= 320 ps                                         | no pin over (worst 314.9 ps)                             | sign-off `electrical`   | yes     |
-| Static IR drop                           | <= 3% per rail                                    | 2.44% VDD, 2.36% VSS                                     | sign-off `ir`           | yes     |
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -27.3 ps (228 of 49,261 endpoints)                       | sign-off `slack`        | no      |
+| Hold at every corner                     | WNS >= 0                                          | +8.8 ps                                                  | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | no pin over (worst 302.2 ps, FF)                         | sign-off `electrical`   | yes     |
+| Static IR drop                           | <= 3% per rail                                    | 2.45% VDD, 2.37% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
 | LVS                                      | clean                                             | passed                                                   | sign-off `lvs`          | yes     |
-| Power on the workload                    | -                                                 | 125.0 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
+| Power on the workload                    | -                                                 | 124.9 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
 | Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
-| Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes        | bench run `burst_rate`  | partly  |
+| Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes (`make bench-misses` after route9, same RTL) | bench run `burst_rate`  | partly  |
 | Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
 | SLVT share                               | <= 28% of cells                                   | 0.40%                                                    | `make eco-reports`      | yes     |
 | Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
@@ -120,8 +124,8 @@ following table. The routed figures come from run route9 (commit
 | Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
 | Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
-| Clock tree                               | -                                                 | insertion 459.0 to 624.5 ps at SS, 305.2 to 424.5 ps at FF; skew 205.8 / 145.0 ps; port-register skew 66.5 / 51.5 ps, both modes | `make clock-figures`    | -       |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route9        | no      |
+| Clock tree                               | -                                                 | insertion 446.1 to 603.5 ps at SS, 292.7 to 414.0 ps at FF; skew 199.7 / 140.4 ps; port-register skew 54.1 / 39.7 ps, both modes | `make clock-figures`    | -       |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route10       | no      |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -133,7 +137,7 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6 and route9).
+the die's windows (199 of 992 in route6, route9 and route10).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
