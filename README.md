@@ -163,7 +163,7 @@ specification's section on known limitations.
   that cover them.
 - `doc/integration.rst`: integration notes for the chip: outline and
   abutment, pin order, port budgets, clock insertion delay, reset, scan,
-  IR-drop share, power and the hand-off views, from run route6.
+  IR-drop share, power and the hand-off views, from run route10.
 - `runs/runs.rst`: the table of implementation runs, with a record of each
   run that decided something.
 
