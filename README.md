@@ -227,7 +227,10 @@ CI passed in 1,443 s (24.1 minutes): flow step 1,286 s, early sign-off
 (coverage 99.83% of lines and 99.62% of branches, 28 of 30 mutants caught,
 20 of 20 in control logic). On a clean clone of commit `8e9a67b`, with
 no other run on the machine, CI passed in 1,327 s (22.1 minutes): flow
-step 1,194 s, early sign-off 121 s, and the function checks beside them.
+step 1,194 s, early sign-off 121 s, and the function checks beside them. On a clean clone of commit `9e720cf`, run at the lowest CPU priority
+beside a 10-thread detailed-route trial, CI passed in 1,436 s (23.9
+minutes): flow step 1,289 s, early sign-off 137 s, and the function checks
+beside them.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
