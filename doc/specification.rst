@@ -1351,8 +1351,9 @@ clock only up to the trunk root, so they also carry the 5 % derate over
 the rest of both clock paths. This skew is one cause of the setup misses
 of route9 and route10 (section 11). Since run route10 the trunk nets carry
 a non-default rule of three times the minimum spacing on M5 and M6, which
-keeps signal wires off the tracks beside them; it has been tried at global
-route only.
+keeps signal wires off the tracks beside them. In a trial route of
+route10's database with the rule the west taps lagged by 12 to 19 ps;
+no clean run has used it yet.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
@@ -1923,9 +1924,9 @@ bench-misses`` runs it.
   extraction, from coupling capacitance on its wires (section 7.4), and
   the ECO's route, which rewires every net, ends 31 to 37 ps below the
   repair's estimate. The flow now spaces the trunk's wires and repairs
-  setup to 45 ps in the ECO; neither change has been through a detailed
-  route. Run route6 missed by 98.5 ps in the uncross engine's first
-  running-sum stage, where synthesis had mapped a 22-bit add as a chain of
+  setup to 45 ps in the ECO; the spacing rule was routed in a trial, and
+  no clean run has used either change. Run route6 missed by 98.5 ps in
+  the uncross engine's first running-sum stage, where synthesis had mapped a 22-bit add as a chain of
   26 cells; each uncross add is now a kept Kogge-Stone adder.
 
 - **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches

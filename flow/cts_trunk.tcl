@@ -163,8 +163,8 @@ for {set level 1} {$level <= $levels} {incr level} {
 # 2.5 fF on the level-1 relay nets), and the west taps arrived 17 to 34 ps
 # after the east ones at SS (runs/2026-12-25_route10.rst, section 2.2). A
 # global route of route10's tree with this rule put every trunk stage on
-# M6 with no overflow; its effect on the routed coupling is not yet
-# measured.
+# M6 with no overflow, and a detailed route of route10's database with it
+# cut the west taps' lag to 12 to 19 ps (same record, section 6).
 create_ndr -name clk_trunk_spacing -spacing {M5:M6 *3}
 set spaced 0
 foreach inst [$block getInsts] {

@@ -253,7 +253,7 @@ wall-clock time from start to the end of the hand-off views was 5 hours
 =======================
 
 Three trials ran on route10's databases while its sign-off ran, each in
-a folder of its own and with 1 to 3 threads.
+a folder of its own and with 1 to 3 threads, and a fourth after the run.
 
 **ECO setup margin.** ``flow/eco.tcl`` with a setup margin of 45 ps in
 place of 10 ps ran its repair on route10's routed base database (3
@@ -298,16 +298,57 @@ taps within 7.3 ps (379.1 to 386.4 ps late at SS with global-route
 parasitics). The rule's effect on the routed coupling needs a detailed
 route and was not measured.
 
+**Trunk spacing rule in detailed route.** After the run,
+``trials/trunk_spacing_route.tcl`` gave the 13 trunk nets of route10's
+global-routed database (``5_1_grt.odb``, its guides kept) the rule, routed
+the whole design in detail with 10 threads (beside CI at the lowest
+priority) and extracted it with the platform's rules. A second session
+renamed the nets that share a name with an instance, as
+``flow/final_pre.tcl`` does (with the shared names the SPEF reader took the
+trunk's nodes for pins), extracted again and read the tap arrivals with
+the constraints of ``5_1_grt.sdc``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.              (after 60100, 7984, 5433, 164, 9, 4, 4)
+   [INFO DRT-0267] cpu time = 10:56:23, elapsed time = 01:11:49, memory = 27363.75 (MB), peak = 35139.54 (MB)
+   late arrival at taps 0 to 7, SS:  387.8 389.0 389.7 388.9   371.9 375.8 370.5 373.8
+   worst slack max -59.1
+   tns max -871.2
+
+Route10's own routed base database gave 414.9 414.2 408.0 408.2 and
+381.0 384.4 384.5 390.9 ps, so the rule narrows the lag of the west taps
+from 17 to 34 ps to 12 to 19 ps and lowers their arrival by about 25 ps.
+The trunk nets' capacitance in the trial's extraction (route10's in
+brackets):
+
+.. code-block:: text
+
+   net                          total fF        coupling fF     R ohm
+   clk_trunk_1_0_relay_1 (west) 13.02 (19.89)    5.25 (15.30)   2101 (1301)
+   clk_trunk_1_1_relay_1 (east)  9.97 (11.10)    1.27 (2.52)    1415 (1058)
+   clk_trunk_1_0         (west) 26.66 (34.16)    8.68 (16.89)   4044 (2553)
+   clk_trunk_1_1         (east) 22.14 (25.80)    8.46 (12.90)   2778 (2389)
+
+The west half still carries more coupling capacitance and resistance than
+the east half; the resistances of both halves are higher than in the
+run's extraction, which was not explained. The slack figures are those of
+the routed base design without the ECO, read with the global-route stage's
+constraints, and are not comparable to the flow's final report. The router
+reached no violation in 72 minutes, so the rule does not keep the design
+from routing.
+
 Both changes are in the flow since commit ``dd3d3db``: the spacing rule
 in ``flow/cts_trunk.tcl`` and the 45 ps setup margin in ``flow/eco.tcl``.
-Neither has been through a detailed route.
+The margin has not been through the ECO's route, and neither has been
+through a clean run.
 
 7. What was not done
 ====================
 
 Setup is not met. The trunk spacing rule and the ECO's 45 ps setup margin
-are in the flow since commit ``dd3d3db``, each tried short of a detailed
-route, and no clean run has used them. The worst path of the ECO database
+are in the flow since commit ``dd3d3db``; the rule was routed in a trial
+(section 6) and the margin only repaired, and no clean run has used them. The worst path of the ECO database
 runs inside the west half from the timer to the ingress batch registers;
 whether its logic depth or its wires should give way was not read
 further. The listed miss ``burst_rate`` was not run again; the RTL is that

@@ -85,8 +85,9 @@ between the halves also carry the ±5% derate over the unshared clock path.
 Second, the ECO: its route rewires every net and ends 31 to 37 ps below
 the repair's +10 ps estimate (route9 and route10), and route10's worst path
 lies inside the west half. The flow since commit `dd3d3db` gives the trunk
-nets a rule of three times the minimum spacing on M5 and M6, tried at
-global route only, and repairs setup in the ECO to a 45 ps margin, which
+nets a rule of three times the minimum spacing on M5 and M6, which in a
+trial route of route10's database cut the west taps' lag to 12 to 19 ps,
+and repairs setup in the ECO to a 45 ps margin, which
 reached +31.8 ps on route10's routed database before any route
 (`runs/2026-12-25_route10.rst`, section 6). Route6 (commit `db61027`)
 missed by 98.5 ps in the uncross engine's adders, which the kept adders
