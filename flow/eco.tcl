@@ -60,6 +60,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 source [file join $flow_dir strap_keepout.tcl]
 global_route -start_incremental
+
+# The nets that the repair changes lose their extracted parasitics. Without
+# an estimate the timer gave them no wire at all (EST-0027, wire load
+# models): in route10 217 of the 228 failing endpoints ran through one such
+# net, a 51-load net on which the repair had swapped the inputs of three
+# loads; routed, its far load's pin came 69 ps after its driver
+# (runs/2026-12-25_route11.rst, section 6). The global
+# route's estimate is made for every net, and the extraction is then read
+# again over it, so that the changed nets, and only they, get their
+# parasitics from the incremental global route.
+eco_summary extracted
+estimate_parasitics -global_routing
+eco_summary estimate
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+eco_summary re-read
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # The route after the repair rewires every net, and the routed setup slack
 # came 31.3 ps (route9) and 37.3 ps (route10) below the repair's estimate of
