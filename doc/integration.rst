@@ -14,21 +14,13 @@ publishes batch results and fills on its east edge, as the port interface
 specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
-Every figure here comes from run route10 and the sign-off run on its ECO
-database, unless another run is named. Run route10 took the RTL of commit
-``b0d7ce1`` and the flow of commit ``db54bf6`` from an empty build folder
+Every figure here comes from run route11 and the sign-off run on its ECO
+database, unless another run is named. Run route11 took the RTL of commit
+``b0d7ce1`` and the flow of commit ``4b67a0c`` from an empty build folder
 through one ``make signoff``, and the hand-off database is that of its
-timing ECO. Run route10 is not signed off. Its sign-off gave SIGNOFF FAIL
-on slack alone, because setup misses by 27.3 ps on 228 of 49,261
-endpoints at SS. Hold is met, by 8.8 ps. The views carry the setup miss.
-The ECO kept the ports, pins and outline of the routed database, which its
-sign-off configuration holds frozen.
-
-The flow has changed since run route10 (a spacing rule on the clock
-trunk's wires and a larger setup margin in the ECO), and those changes have
-not been through a clean run. They leave the ports and the fixed outline
-as given here, but the timing figures of these notes will be replaced by
-those of the next clean run.
+timing ECO. Its sign-off gave SIGNOFF PASS: setup is met by 13.8 ps and
+hold by 6.2 ps. The ECO kept the ports, pins and outline of the routed
+database, which its sign-off configuration holds frozen.
 
 1. Outline and placement
 ========================
@@ -36,7 +28,7 @@ those of the next clean run.
 1.1 Outline
 -----------
 
-The outline of run route10 is given in the following table. Coordinates are
+The outline of run route11 is given in the following table. Coordinates are
 in um from the south-west corner of the die.
 
 =======================  ========================  =====================
@@ -169,21 +161,21 @@ section 3.2.
 The clock enters at ``clk`` on the west edge (M4, y = 63.372 um) and runs on
 the slice's own trunk and tree (specification, section 7.4). The chip
 balances its spine registers against the figures of the sign-off run on
-route10, given in the following table. Latency is the mean arrival at the
+route11, given in the following table. Latency is the mean arrival at the
 register clock pins, measured from ``clk``.
 
 =====================================  =========  =========  =========
-Figure (run route10, func mode)        SS         TT         FF
+Figure (run route11, func mode)        SS         TT         FF
 =====================================  =========  =========  =========
-Mean register clock latency            535.80 ps  419.61 ps  352.13 ps
-Port register skew (limit 50 ps)       33.39 ps   27.02 ps   23.02 ps
+Mean register clock latency            509.26 ps  398.81 ps  335.05 ps
+Port register skew (limit 50 ps)       24.92 ps   20.30 ps   17.08 ps
 =====================================  =========  =========  =========
 
-The skew across all registers (``clock_skew_ns``) is 72.3 ps at SS, and the
-clock slew is at most 27.8 ps at TT. Shift mode has the same tree and the
+The skew across all registers (``clock_skew_ns``) is 58.9 ps at SS, and the
+clock slew is at most 28.0 ps at TT. Shift mode has the same tree and the
 same figures. With the 5 % derates of the constraints,
-``make clock-figures`` gives an insertion delay of 446.1 to 603.5 ps at SS
-and 292.7 to 414.0 ps at FF on route10 (specification, section 7.4).
+``make clock-figures`` gives an insertion delay of 430.4 to 567.6 ps at SS
+and 285.0 to 391.4 ps at FF on route11 (specification, section 7.4).
 
 3.3 Timing models
 -----------------
@@ -200,23 +192,23 @@ RC rules, so the SPEF of the three corners are equal and the models differ
 by cell delay alone.
 
 Every arc refers to the edge at ``clk``, so the slice's insertion delay
-stands in the arcs, as given in the following table for run route10. Each
+stands in the arcs, as given in the following table for run route11. Each
 range runs from the least to the greatest value of the arc's rise and fall
 tables over every pin.
 
 ===================================  =====================  =====================
 Arc                                  Slow model (SS)        Fast model (FF)
 ===================================  =====================  =====================
-Clock tree path, min to max          462.1 to 603.1 ps      304.2 to 412.2 ps
-Input setup                          -371.0 to -107.8 ps    -258.7 to -103.4 ps
-Input hold                           345.7 to 422.8 ps      249.2 to 287.4 ps
+Clock tree path, min to max          445.6 to 571.5 ps      296.2 to 387.7 ps
+Input setup                          -342.2 to -86.6 ps     -240.4 to -87.7 ps
+Input hold                           324.2 to 401.3 ps      235.2 to 276.6 ps
 ===================================  =====================  =====================
 
 For the rising edge of ``clk``, which clocks every register, the clock tree
-path is 462.1 ps (min) and 565.8 ps (max) in the slow model, and 304.2 ps
-and 389.8 ps in the fast model. The upper ends of the table's clock tree
+path is 445.6 ps (min) and 531.7 ps (max) in the slow model, and 296.2 ps
+and 368.3 ps in the fast model. The upper ends of the table's clock tree
 path ranges belong to the falling edge. An input therefore must stay steady
-for 0.25 to 0.42 ns after the edge at ``clk``, which a spine register
+for 0.24 to 0.40 ns after the edge at ``clk``, which a spine register
 clocked with the insertion delay of section 3.2 provides. Some pins have no
 arc in functional mode: ``scan_en``, which the mode holds at 0, the 164 bits
 of ``ord_data`` that no packet kind reads, and the constant outputs
@@ -238,7 +230,7 @@ the west input budget of section 3.1 at every slice.
 =======
 
 Every flop is a scan flop. The slice has 64 chains, stitched by location,
-which hold 23,460 flops in run route10. The chains are given in the
+which hold 23,460 flops in run route11. The chains are given in the
 following table.
 
 ======  ====  ===========================  ==================  ==========
@@ -256,13 +248,13 @@ inverted at ``scan_out``. Each chain has a buffer at each of its ports. The
 chain description ``fba_slice_scan_chains.txt`` lists each chain's ports,
 length and flops from the scan input to the scan output, traced from the ECO
 database. The shift simulation through every chain of the ECO database's
-netlist passed on run route10 (64 chains, 0 failed), with the 367-flop chains
+netlist passed on run route11 (64 chains, 0 failed), with the 367-flop chains
 inverting and the 366-flop chains not.
 
 5. Power and IR drop
 ====================
 
-The static drop of run route10 is given in the following table against the
+The static drop of run route11 is given in the following table against the
 specification's limit of 3 % per rail, which is the chip's whole budget
 from the bumps to the cells. The drops of the chip's levels add, so the
 share left above the slice's M9 straps is the difference.
@@ -270,17 +262,17 @@ share left above the slice's M9 straps is the difference.
 =====  ==================  ================  =================
 Rail   Slice drop          Share of the 3 %  Left for the chip
 =====  ==================  ================  =================
-VDD    2.453 % (17.2 mV)   82 %              0.547 %
-VSS    2.367 % (16.6 mV)   79 %              0.633 %
+VDD    2.520 % (17.6 mV)   84 %              0.480 %
+VSS    2.379 % (16.7 mV)   79 %              0.621 %
 =====  ==================  ================  =================
 
-The worst drop on VDD lies at a hold buffer at x = 2.6 um,
-y = 111.5 um, and the worst on VSS at a flop of the ingress skid buffer at
-x = 3.5 um, y = 103.1 um, both at the west edge. The analysis held the modelled bumps of section 1.4 at the
+The worst drop on VDD lies at the buffer of an input port at x = 2.7 um,
+y = 111.5 um, and the worst on VSS at a hold buffer at x = 2.4 um,
+y = 103.1 um, both at the west edge. The analysis held the modelled bumps of section 1.4 at the
 ideal supply.
 
 The power on the sustained bench workload, in functional mode at TT, is
-124.9 mW in run route10. Of this, 88.1 mW comes from the Liberty views
+124.9 mW in run route11. Of this, 88.1 mW comes from the Liberty views
 with the simulated activity (65.5 mW internal, 19.5 mW switching, 3.1 mW
 leakage), and 36.8 mW from the specification's full-load figures for the
 22 macros. The clock takes 29.9 mW of it. Glitch power is left out,
@@ -316,21 +308,20 @@ the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
 abstract check on a copy with two pins swapped and one moved to the other
 edge, and passes only when the check fails there.
 
-The views of run route10 were written from its ECO database and the
+The views of run route11 were written from its ECO database and the
 sign-off parasitics of each corner by the same ``make signoff``, from the
-same build folder. Their manifest names commit ``db54bf6`` for the flow
-and commit ``0d6900f`` for the scripts, which differs from ``db54bf6`` only
-in ``runs/`` and ``signoff/pending``.
+same build folder. Their manifest names commit ``4b67a0c`` for the flow
+and for the scripts.
 
-On the views of run route10 every read-back passed. The abstract's 651
+On the views of run route11 every read-back passed. The abstract's 651
 signal pins (391 west, 260 east) matched the database in side, layer and
 place, its pin table equals that of section 2, and both models hold a port
-for each of them. The netlist linked with 188,653 instances, 23,460 scan
+for each of them. The netlist linked with 188,780 instances, 23,460 scan
 flops and 22 macros. Each SPEF left 2,503 drivers unannotated, none of them
 with a load. The read-back gives only their number; for route6's 2,515 the
 netlist held 164 unread bits of ``ord_data``, 2,319 dummy loads of the
-clock tree and 32 unused SRAM output bits, which route10's count was not
-split into. The GDS holds one top cell, ``fba_slice``, and 175 cells in
+clock tree and 32 unused SRAM output bits, which route11's count was not
+split into. The GDS holds one top cell, ``fba_slice``, and 184 cells in
 all, with no empty cell but the three SRAM placeholders, and its outline is
 611.280 x 157.680 um.
 

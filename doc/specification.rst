@@ -1335,25 +1335,25 @@ that tap's late branches arrived about 50 ps after the rest of it. Without
 the mode, on the same placement, the registers' clocks at SS spread over
 548 to 612 ps in place of 568 to 649 ps, the legaliser moved the buffers
 that landed on a macro by at most 18.5 um, and the tree step and global
-route needed 1,158 fewer hold buffers (run cts1). Runs route9 and route10
-routed that tree.
+route needed 1,158 fewer hold buffers (run cts1). Runs route9, route10
+and route11 routed that tree.
 
 The trunk is symmetric in buffers and in length, and the tree builder
 balances it with the M5 wire model. Clock nets are routed on M5 and M6
 only. With the platform's range of M4 to M7, the router of run route9 put
 the west half of the trunk on M4 and the east half on M6. With M5 and M6
 (run route10) both halves run on M6 and the global route's taps lie
-within 10.3 ps, yet after extraction the west taps still arrive 17 to
-34 ps after the east ones at SS: the west half's wires carry 8 to 13 fF
+within 10.3 ps, yet after extraction the west taps still arrived 17 to
+34 ps after the east ones at SS: the west half's wires carried 8 to 13 fF
 more coupling capacitance, from signal wires on the adjacent M6 tracks,
 which the global route does not see. Paths between the halves share the
 clock only up to the trunk root, so they also carry the 5 % derate over
-the rest of both clock paths. This skew is one cause of the setup misses
-of route9 and route10 (section 11). Since run route10 the trunk nets carry
-a non-default rule of three times the minimum spacing on M5 and M6, which
-keeps signal wires off the tracks beside them. In a trial route of
-route10's database with the rule the west taps lagged by 12 to 19 ps;
-no clean run has used it yet.
+the rest of both clock paths. This skew was one cause of the setup misses
+of route9 and route10 (section 11). The 13 trunk nets therefore carry a
+non-default rule of three times the minimum spacing on M5 and M6, which
+keeps signal wires off the tracks beside them. In run route11 the routed
+and extracted west taps arrive 4 to 10 ps after the east ones, and every
+tap 15 to 42 ps earlier than in route10.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
@@ -1368,7 +1368,7 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route10 was measured on its ECO database by ``make
+The tree of run route11 was measured on its ECO database by ``make
 clock-figures``, with the sign-off extraction of each corner and one
 session for each mode and corner. Insertion delay is the clock arrival at
 the 23,482 clock pins of the registers and macros, the least taken early
@@ -1383,24 +1383,23 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      446.1          603.5          199.7        54.1       PASS
-func   FF      292.7          414.0          140.4        39.7       PASS
-shift  SS      446.1          603.5          199.7        54.1       PASS
-shift  FF      292.7          414.0          140.4        39.7       PASS
+func   SS      430.4          567.6          180.1        40.2       PASS
+func   FF      285.0          391.4          124.9        29.3       PASS
+shift  SS      430.4          567.6          180.1        40.2       PASS
+shift  FF      285.0          391.4          124.9        29.3       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
 In func mode the least insertion delay is at an SRAM clock pin (order log
-3), as the trunk taps of the macro gates intend, and the greatest at the
+2), as the trunk taps of the macro gates intend, and the greatest at the
 SRAM clock pin of ladder bank 3. In shift mode the timer propagates no
 clock edge through the 22 macro clock gates while ``scan_en`` is held at
 1, so those pins are measured with that case analysis lifted for the one
 query. The gate's clock arc does not depend on its enables, so both modes
-give the same figures. The port registers arrive within 27.1 ps of their
-mean at SS and 20.8 ps at FF. Run route9 gave 459.0 to 624.5 ps at SS, a
-global skew of 205.8 ps and a port skew of 66.5 ps, run route6 477.7 to
-647.1 ps at SS,
-a global skew of 209.9 ps and a port skew of 36.6 ps, and run route4 462.7
-to 616.9 ps, 192.3 ps and 68.4 ps.
+give the same figures. The port registers arrive within 23.8 ps of their
+mean at SS and 16.6 ps at FF. Run route10 gave 446.1 to 603.5 ps at SS, a
+global skew of 199.7 ps and a port skew of 54.1 ps, run route9 459.0 to
+624.5 ps, 205.8 ps and 66.5 ps, run route6 477.7 to 647.1 ps, 209.9 ps and
+36.6 ps, and run route4 462.7 to 616.9 ps, 192.3 ps and 68.4 ps.
 
 8. Scan
 =======
@@ -1641,8 +1640,9 @@ The routed design is measured by ``make bus-plan``. It finds each station
 in the routed database by the register names of the RTL, traces the nets
 between two stations, sums their routed wires by layer, and takes the worst
 setup slack at SS and the worst hold slack at FF, each in its own session
-with the sign-off extraction of that corner. The table of run route4 is
-kept with the run records. Its main figures are given in the following
+with the sign-off extraction of that corner. The table of run route11,
+made from its hand-off database, is kept with the run records
+(``route11_bus_plan.rst``). Its main figures are given in the following
 table, in which the length is that of the longest net of the stage, between
 two buffers, and not the length of a whole path.
 
@@ -1650,23 +1650,26 @@ two buffers, and not the length of a whole path.
 Stage                                      Longest (um)  M4 and M6     Setup SS    Hold FF
                                                          share         (ps)        (ps)
 =========================================  ============  ============  ==========  ==========
-West pins to skid buffer                   34.4          22 %          279.2       -0.4
-P1 to P2                                   117.7         49 %          16.2        21.9
-P2 to append register                      144.9         85 %          57.3        30.3
-Append register to append queues           208.9         57 %          129.2       35.4
-Instrument flops to close register         209.7         35 %          -17.8       20.9
-Close register to uncross slots            133.7         88 %          491.7       21.4
-Banks 0 to 7 to gather station             117.0         27 %          451.8       49.6
-Banks 8 to 15 to gather station            99.6          22 %          488.7       32.2
-Gather station to uncross lanes            42.1          27 %          15.7        13.7
-Outcome queue to allocation                143.3         67 %          186.7       53.3
-Allocation to fill queue                   123.5         34 %          410.6       20.7
+West pins to skid buffer                   14.9          17 %          290.2       10.6
+P1 to P2                                   144.4         42 %          39.4        26.5
+P2 to append register                      158.7         82 %          54.1        23.4
+Append register to append queues           171.5         59 %          123.9       36.2
+Instrument flops to close register         169.7         37 %          18.0        27.2
+Close register to uncross slots            155.1         84 %          272.3       18.6
+Banks 0 to 7 to gather station             120.5         23 %          451.3       50.1
+Banks 8 to 15 to gather station            118.2         16 %          484.5       51.3
+Gather station to uncross lanes            62.0          27 %          247.3       16.1
+Outcome queue to allocation                135.9         56 %          215.9       55.4
+Allocation to fill queue                   160.8         33 %          643.0       18.4
 =========================================  ============  ============  ==========  ==========
 
-Run route6 was measured the same way on its ECO database (table kept with
-the run records). Every stage has positive setup slack at SS and hold
-slack at FF there. The least setup slack is 9.7 ps, from the instrument
-flops to the close register, and the order input's hold slack is 30.0 ps.
+Every one of the table's 26 stages has positive setup slack at SS and hold
+slack at FF. The least setup slack is 18.0 ps, from the instrument flops to
+the close register, and the least hold slack 8.1 ps, from the log's
+combining registers to the log macros. Runs route4, route6, route9 and
+route10 were measured the same way (tables kept with the run records); in
+route4 the close descriptor's first stage missed setup by 17.8 ps and the
+order input's first stage missed hold at FF by 0.4 ps.
 
 The measurement found every station of the plan in the routed design, and
 each stage reaches from one station to the next. The routed design differs
@@ -1674,39 +1677,33 @@ from the plan in the following points.
 
 - **No station is needed beyond the plan.** The architecture allowed a
   mid-strip station on the log append bus. The append register reaches the
-  append queues of all four logs in one cycle with 129.2 ps to spare at SS,
+  append queues of all four logs in one cycle with 123.9 ps to spare at SS,
   so the station was not built and the credit loop keeps its four cycles.
   The two crossings on the close-to-result path, close register to uncross
   slots and bank output registers to the gather station, keep more than
-  450 ps, so the spare cycle of section 5.1 stays unused.
-- **The close descriptor misses setup before it crosses.** Its worst
-  path, -17.8 ps at SS, is the stage into the close register at the
+  270 ps, so the spare cycle of section 5.1 stays unused.
+- **The close descriptor has the least margin before it crosses.** Its
+  first stage, 18.0 ps at SS, runs into the close register at the
   sequencer, from the timer's close request through the 64-way read
   multiplexers of the instrument flops. That stage lies within the west
-  logic, and the crossing behind it keeps 491.7 ps. A station would not
-  help, and the miss is left to the timing ECO.
+  logic, and the crossing behind it keeps 272.3 ps, so a station would not
+  help.
 - **The gather runs mainly on M3 and M2.** The plan counted the gather on
   M4 and M6 only. Each bank output register sits in its bank channel, so
   the words first run north or south to the street, on the vertical M3. The
   stage also holds the lane rotation, whose multiplexers cut the bus into
-  short nets (a mean of 6 um). M4 and M6 carry 22 % to 27 % of the
+  short nets (a mean of 5 to 6 um). M4 and M6 carry 16 % to 23 % of the
   length, and the stage keeps more than 450 ps.
 - **Short stages are on the low layers.** The stages within one region
   (the order input up to P1, the gather station to the uncross lanes, the
-  log reads and the fill queue) have mean net lengths of 2 to 6 um and run
+  log reads and the fill queue) have mean net lengths of 1.7 to 4.9 um and run
   mostly on M2 and M3, which the plan leaves free to the router. The
-  stages that leave a macro run on M5 for 21 % to 42 % of their length,
+  stages that leave a macro run on M5 for 26 % to 32 % of their length,
   because the macro pins lie on M4 at the side edge of the macro and the
   wires climb over it.
-- **The order input misses hold at FF by 0.4 ps.** The path runs from
-  the ``ord_data`` pins, which have an input delay of 0 ps for hold, into
-  the skid buffer near the west edge. Like the hold misses on the scan
-  inputs in the sign-off run of route4, it is a port path that a station
-  would not change, and it is left to the timing ECO.
-- **Two stages have little setup margin.** P1 to P2 (16.2 ps) holds the
-  checks of P1, and the gather station to the uncross lanes (15.7 ps) holds
-  the first carry-save step and its adder. Both stay within their region,
-  so their margin is set by logic depth and not by wire.
+- **The west logic sets the least margins.** Into the close register
+  (18.0 ps) and from P1 to P2 (39.4 ps) the stages stay within the west
+  logic, so their margin is set by logic depth and not by a crossing.
 
 9.4 Timing at placement
 -----------------------
@@ -1918,16 +1915,17 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
-- **Setup at the slow corner.** Run route10 misses setup by 27.3 ps on 228
-  endpoints after the ECO (route9: 21.3 ps on 10). Two causes are found.
-  The west half of the clock trunk arrives 17 to 34 ps late after
-  extraction, from coupling capacitance on its wires (section 7.4), and
-  the ECO's route, which rewires every net, ends 31 to 37 ps below the
-  repair's estimate. The flow now spaces the trunk's wires and repairs
-  setup to 45 ps in the ECO; the spacing rule was routed in a trial, and
-  no clean run has used either change. Run route6 missed by 98.5 ps in
-  the uncross engine's first running-sum stage, where synthesis had mapped a 22-bit add as a chain of
-  26 cells; each uncross add is now a kept Kogge-Stone adder.
+- **Setup at the slow corner** was met in run route11 (+13.8 ps at
+  sign-off), after misses in route10 (27.3 ps on 228 endpoints), route9
+  (21.3 ps) and route6 (98.5 ps, in the uncross engine's first running-sum
+  stage, where synthesis had mapped a 22-bit add as a chain of 26 cells;
+  each uncross add is now a kept Kogge-Stone adder). The margin rests on
+  the ECO: the routed base design of route11 misses by 36.6 ps, because the
+  global route's estimate, against which the base flow repairs, lies on
+  average 24 ps above the extraction on the worst paths of a routed design
+  (the extraction puts the coupling capacitance of a long straight wire on
+  its far node). The ECO repairs on the extraction to a 45 ps margin, and
+  its route from the guides lost 28 to 37 ps of it in every run.
 
 - **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches
   28 of 30 mutants, and 20 of 20 in control logic. The two survivors (20

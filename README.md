@@ -10,34 +10,34 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route10](runs/route10_layout.png)
+![Routed layout, run route11](runs/route11_layout.png)
 
-*Routed layout of the ECO database of run route10 (cells only, fill left out): macros dark grey,
+*Routed layout of the ECO database of run route11 (cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
 purple, order logs green, allocation yellow, fill egress teal). The empty
 vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
-The design is **not signed off**. The outline is fixed at a core of 606.960
-x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline that 50%
-utilization and 4:1 gave for the RTL at its freeze (commit `104b97d`).
+The design is **signed off** on run route11: one clean `make signoff` of
+the flow of commit `4b67a0c` gave **SIGNOFF PASS** on the hand-off (ECO)
+database, and the project's own scripts (scan shift through every chain,
+four-state reset check, floorplan check, utilization, SLVT share, clock
+figures, bus plan) and every hand-off view with its read-back passed in the
+same command (`runs/2026-12-25_route11.rst`). The outline is fixed at a
+core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
+outline that 50% utilization and 4:1 gave for the RTL at its freeze
+(commit `104b97d`).
 
-What is closed and what is open, in short: on run route10, one clean
-`make signoff` of commit `0d6900f` (the flow of `db54bf6`), the function,
-the bench runs of the sign-off set, coverage, mutants, size, outline, hold,
-IR drop, DRC, LVS, routing and every other `signoff` check passed, and
-setup slack alone failed, at -27.3 ps on 228 endpoints (route9: -21.3 ps on
-10). Review row P5 (the ECO's router stopping on pins without an access
-point) is closed: the ECO's router routes the whole design from its
-guides, and did so in route9 and route10 with no stop. Open are setup
-slack, the listed burst-rate miss, spread order mixes below 500 at the
-shortest reset-range batch lengths, the dead zero-write entry behind
-mutant 30, and mutants 20 and 26, which are argued and not proven unable
-to change a port. The figures below come from run route10 (commit
-`0d6900f`) unless another run is named. The flow has changed since
-(commit `dd3d3db`: a spacing rule on the clock trunk's wires and a 45 ps
-setup margin in the ECO's repair); no clean run has used those changes.
+What is closed and what is open, in short: every `signoff` check passed
+(29), with nothing pending; antenna, rebuilt, levels, faults and record had
+nothing to judge. Setup is met by 13.8 ps and hold by 6.2 ps. Open are items
+of the function that the sign-off set does not hold: the listed burst-rate
+miss, spread order mixes below 500 at the shortest reset-range batch
+lengths, the dead zero-write entry behind mutant 30, and mutants 20 and 26,
+which are argued and not proven unable to change a port. The figures below
+come from run route11 unless another run is named; the RTL is that of
+commit `b0d7ce1`, unchanged since route9.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -50,62 +50,55 @@ no part in it before its RTL was written (`doc/design_review.rst`, section
 the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
 the runs that were listed misses (starved_order, clear_store, held_close)
 among their phases, with coverage 99.83% of lines and 99.62% of branches
-and 27 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
-`db61027`. Since then every uncross add is a kept Kogge-Stone adder
-(`rtl/prefix_adder.sv`), the cause of route6's setup miss; on that RTL
-(commit `d5ea2bb`) the bench passes and 28 of 30 mutants are caught, 20 of
-20 in control logic.
+and 28 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
+route11. Every uncross add is a kept Kogge-Stone adder
+(`rtl/prefix_adder.sv`), which removed route6's setup miss.
 
-**Layout.** The last run with a sign-off is route10, which took the RTL of
-commit `b0d7ce1` (every uncross add a kept Kogge-Stone adder) and the flow
-of `db54bf6` (clock nets routed on M5 and M6 only) through one
-`make signoff NUM_CORES=12` from an empty build folder on a clean clone:
-synthesis (183,910 cells), the base flow, the ECO, and the `signoff` run
-on the ECO database (`runs/2026-12-25_route10.rst`). The clone was moved
-to `0d6900f` during placement; that commit differs only in `runs/` and in
-`signoff/pending`, which no stage of the flow reads. The routed base design
-missed setup by 64.9 ps and hold by 13.2 ps; the ECO repaired both to
-+10 ps on its estimate, and its router routed the whole design from the
-guides to no violation in 55 minutes at 36.1 GB. `signoff` gave **SIGNOFF
-FAIL on slack alone**: setup -27.3 ps at SS on 228 of 49,261 endpoints,
-hold +8.8 ps, and every other check passed. The measurements (scan shift,
-reset check, clock figures, bus plan in `runs/route10_bus_plan.rst`) and
-the hand-off views with their read-backs then ran in the same command
-(section 5 of the record); the views come from a database that is not
-signed off, so no release was made.
+**Layout.** Run route11 took the RTL of commit `b0d7ce1` through one
+`make signoff NUM_CORES=12` from an empty build folder on a clean clone,
+started on commit `371105a` and fast-forwarded during global route to
+`4b67a0c`, which changes only the ECO's script (`flow/eco.tcl`): synthesis
+(183,888 cells), the base flow, the ECO, the `signoff` run on the ECO
+database, the measurements and the hand-off views, in 4 hours 58 minutes.
+The routed base design missed setup by 36.6 ps on 48 endpoints and hold by
+3.6 ps; the ECO repaired both on its estimate (+41.8 / +10.0 ps), its
+router routed the whole design from the guides to no violation in 63
+minutes at 36.2 GB, and the routed ECO database met setup by 13.8 ps and
+hold by 6.2 ps at sign-off.
 
-Two causes of the setup miss are found. First, the clock trunk: route9's
-router put the trunk's west half on M4 and its east half on M6, and route10
-keeps clock nets on M5 and M6, so both halves run on M6 and the global
-route's eight taps lie within 10.3 ps. After extraction, though, the west
-taps still arrive 17 to 34 ps after the east ones at SS, because the west
-half's wires carry 8 to 13 fF more coupling capacitance from signal wires
-on the adjacent M6 tracks, which the global route does not see; paths
-between the halves also carry the ±5% derate over the unshared clock path.
-Second, the ECO: its route rewires every net and ends 31 to 37 ps below
-the repair's +10 ps estimate (route9 and route10), and route10's worst path
-lies inside the west half. The flow since commit `dd3d3db` gives the trunk
-nets a rule of three times the minimum spacing on M5 and M6, which in a
-trial route of route10's database cut the west taps' lag to 12 to 19 ps,
-and repairs setup in the ECO to a 45 ps margin, which
-reached +31.8 ps on route10's routed database before any route
-(`runs/2026-12-25_route10.rst`, section 6). Route6 (commit `db61027`)
-missed by 98.5 ps in the uncross engine's adders, which the kept adders
-removed (`runs/2026-12-24_route6.rst`); runs route7 and route8 of the kept
-adders stopped in the ECO's router, and run eco3 found why
-(`runs/2026-12-25_eco3.rst`).
+Three changes since route10 closed setup, each fixed at a cause found in the
+routed databases. First, the clock trunk: route10 routed both halves of
+the trunk on M6, but its west half carried 8 to 13 fF more coupling
+capacitance from signal wires on the adjacent tracks, so its taps arrived
+17 to 34 ps after the east ones once extracted. The trunk nets now carry a
+rule of three times the minimum spacing on M5 and M6; in route11 the west
+taps lag by 4 to 10 ps, every tap arrives 15 to 42 ps earlier, and the
+routed base design missed by 36.6 ps against route10's 64.9 ps. Second, the
+ECO's estimate: the nets that the repair changed lost their extracted
+parasitics and were timed with no wire, and 217 of route10's 228 failing
+endpoints ran through one such net (a 51-load net whose loads' input pins
+the repair had swapped). The changed nets now take the global route's
+estimate and the others keep the extraction. Third, the ECO repairs setup
+to a 45 ps margin (route10: 10 ps), since its route from the guides lost 28
+to 37 ps against the estimate in every run (route11: 28.0 ps). The global
+route's estimate still lies above the extraction on the worst paths of a
+routed design, by 23.8 ps on average on route10's 300 worst endpoints: the
+extraction puts the coupling capacitance of a long straight wire on its far
+node (`runs/2026-12-25_route11.rst`, section 6). Route10 (commit `0d6900f`)
+missed setup by 27.3 ps, route9 by 21.3 ps and route6 by 98.5 ps
+(`runs/runs.rst`).
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from run route10 (commit
-`0d6900f`) and the `signoff` run on its ECO database, whose figures are in
+following table. The routed figures come from run route11 (flow of commit
+`4b67a0c`) and the `signoff` run on its ECO database, whose figures are in
 `runs/signoff.csv`, unless another source is named.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | -27.3 ps (228 of 49,261 endpoints)                       | sign-off `slack`        | no      |
-| Hold at every corner                     | WNS >= 0                                          | +8.8 ps                                                  | sign-off `slack`        | yes     |
-| Slew                                     | <= 320 ps                                         | no pin over (worst 302.2 ps, FF)                         | sign-off `electrical`   | yes     |
-| Static IR drop                           | <= 3% per rail                                    | 2.45% VDD, 2.37% VSS                                     | sign-off `ir`           | yes     |
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | +13.8 ps, no endpoint failing                            | sign-off `slack`        | yes     |
+| Hold at every corner                     | WNS >= 0                                          | +6.2 ps                                                  | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | no pin over (worst 290.4 ps, SS)                         | sign-off `electrical`   | yes     |
+| Static IR drop                           | <= 3% per rail                                    | 2.52% VDD, 2.38% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
 | LVS                                      | clean                                             | passed                                                   | sign-off `lvs`          | yes     |
@@ -113,20 +106,21 @@ following table. The routed figures come from run route10 (commit
 | Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
 | Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes (`make bench-misses` after route9, same RTL) | bench run `burst_rate`  | partly  |
 | Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
-| SLVT share                               | <= 28% of cells                                   | 0.40%                                                    | `make eco-reports`      | yes     |
+| SLVT share                               | <= 28% of cells                                   | 1.14%                                                    | `make eco-reports`      | yes     |
 | Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
 | Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                                | `make scan-shift`       | yes |
 | Four-state reset                         | outputs known after reset                         | PASS                                                     | `make reset-xcheck`     | yes     |
 | Utilization at start                     | 50%                                               | 52.1% routed after the ECO                               | `make eco-reports`      | yes     |
 | Outline                                  | 4:1, east-west, fixed                             | 611.280 x 157.680 um die, 96,387 um2                     | sign-off `goals`        | yes     |
-| Size                                     | at most 350,000 cells (twice the planned 175,000) | 183,910 cells at synthesis; 167,633 counted by `signoff` | sign-off `size`         | yes     |
+| Size                                     | at most 350,000 cells (twice the planned 175,000) | 183,888 cells at synthesis; 167,633 counted by `signoff` | sign-off `size`         | yes     |
 | Coverage                                 | 90% lines and branches                            | 99.83% lines, 99.62% branches                            | sign-off `coverage`     | yes     |
 | Mutants caught                           | 85% of 30, 70% of 20                              | 28 of 30, 20 of 20                                       | sign-off `mutants`      | yes     |
 | Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
 | Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
-| Clock tree                               | -                                                 | insertion 446.1 to 603.5 ps at SS, 292.7 to 414.0 ps at FF; skew 199.7 / 140.4 ps; port-register skew 54.1 / 39.7 ps, both modes | `make clock-figures`    | -       |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF FAIL on slack alone                              | sign-off, route10       | no      |
+| Clock tree                               | -                                                 | insertion 430.4 to 567.6 ps at SS, 285.0 to 391.4 ps at FF; skew 180.1 / 124.9 ps; port-register skew 40.2 / 29.3 ps, both modes | `make clock-figures`    | -       |
+| Bus plan                                 | every stage met                                   | 26 stages; least setup 18.0 ps at SS, least hold 8.1 ps at FF (`runs/route11_bus_plan.rst`) | `make bus-plan`         | yes     |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS                                             | sign-off, route11       | yes     |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -138,7 +132,7 @@ under the conditions of the port interface, section 9, of which a full
 outcome queue and a result waiting at the port narrow the requirement's "no
 other close waiting"; both are forced by finite storage under east
 back-pressure (specification, section 5.4). The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6, route9 and route10).
+the die's windows (199 of 992 in route6, route9, route10 and route11).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
@@ -151,8 +145,8 @@ it and buy total pass 2^21. The draw of `f385442` left a stale-flag mutant (30) 
 the second zero-write entry of a bank, which is never allocated while the
 sequencer keeps the bank's timing (specification, section 3.3, with a
 bank-alone proof and a probe that are not kept in the repository). That
-entry is logic that serves no function and is an open item. Open items stand in `signoff/pending` and in the
-specification's section on known limitations.
+entry is logic that serves no function and is an open item. Open items stand in the specification's section on known
+limitations; `signoff/pending` is removed, since nothing is pending.
 
 ## Documents
 
@@ -164,7 +158,7 @@ specification's section on known limitations.
   that cover them.
 - `doc/integration.rst`: integration notes for the chip: outline and
   abutment, pin order, port budgets, clock insertion delay, reset, scan,
-  IR-drop share, power and the hand-off views, from run route10.
+  IR-drop share, power and the hand-off views, from run route11.
 - `runs/runs.rst`: the table of implementation runs, with a record of each
   run that decided something.
 
@@ -207,6 +201,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make eco-reports`       | utilization, SLVT share and floorplan check on the ECO database |
 | `make measurements`      | the ECO, its reports, scan shift, clock figures, bus plan and the reset check |
 | `make signoff`           | the measurements and the whole `signoff` run on the ECO database |
+| `make release`           | `signoff --release` on the ECO database, then the measurements and the hand-off views |
 | `make signoff-base`      | the whole `signoff` run on the routed database before the ECO |
 | `make trial-width8`      | synthesis of the RTL patched to an uncross width of 8         |
 
