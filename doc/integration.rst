@@ -311,7 +311,10 @@ edge, and passes only when the check fails there.
 The views of run route11 were written from its ECO database and the
 sign-off parasitics of each corner by the same ``make signoff``, from the
 same build folder. Their manifest names commit ``4b67a0c`` for the flow
-and for the scripts.
+and for the scripts. Release 1.0 (commit ``f358d4e``) wrote the views again
+from the same database, after its own sign-off; every view has the same
+checksum as before except the three SPEF files, which that sign-off
+extracted again.
 
 On the views of run route11 every read-back passed. The abstract's 651
 signal pins (391 west, 260 east) matched the database in side, layer and

@@ -295,3 +295,45 @@ global route's estimate still lies about 24 ps above the extraction on the
 worst paths of a routed design (section 6); the ECO's margin covers it in
 this run, and the flow does not correct the estimate. The trunk's west
 half still arrives 4 to 10 ps after the east half once extracted.
+
+8. Release
+==========
+
+After the run, the clone was moved to commit ``f358d4e``, which differs
+from ``4b67a0c`` only in ``runs/signoff.csv`` (the figures that the run's
+``--record`` wrote), and ``make release NUM_CORES=12`` was started at
+02:57 in the same build folder. No stage of the flow ran again: the
+command ran ``signoff run signoff/fba_slice_eco.toml --release`` on the
+ECO database, then the measurements and the hand-off views. It gave these
+lines (notes left out).
+
+.. code-block:: text
+
+   signoff 1.6d: fba_slice_eco (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  bench        15 of 15 items passed, 190 s
+   PASS  mutants      2 of 2 items passed, 425 s
+   PASS  coverage     3 of 3 items passed, 452 s
+   PASS  gatesim      24 of 24 items passed, 672 s
+   PASS  slack        36 of 36 items passed, 1181 s
+   PASS  routing      5 of 5 items passed, 2549 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fba_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The measurements and the hand-off views then gave the same lines as in
+section 5 (utilization 52.1 %, SLVT share 1.14 %, reset check and scan
+shift passed, the same clock figures, 26 bus-plan stages, every hand-off
+check and read-back passed, GDS 184 cells), and the command ended with
+status 0 at 03:59. The record check compared 28 figures with
+``runs/signoff.csv`` and found each within its bound. The manifest names
+the database of commit ``4b67a0c``, with the same SHA-256 as in the run,
+and the scripts of commit ``f358d4e``. Every view has the checksum of the
+run's views except the three SPEF files, which the release's sign-off
+extracted again; the Liberty models made from them are equal to the run's,
+but the SPEF files themselves were not compared beyond their checksums.
+
+Release 1.0 is therefore commit ``f358d4e``: from it, the clean run
+route11 (``make signoff``, started on ``371105a`` and carried to
+``4b67a0c``) and then ``make release`` give SIGNOFF PASS with the release
+bars and nothing open, with every hand-off view built and read back.

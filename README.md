@@ -24,7 +24,14 @@ the flow of commit `4b67a0c` gave **SIGNOFF PASS** on the hand-off (ECO)
 database, and the project's own scripts (scan shift through every chain,
 four-state reset check, floorplan check, utilization, SLVT share, clock
 figures, bus plan) and every hand-off view with its read-back passed in the
-same command (`runs/2026-12-25_route11.rst`). The outline is fixed at a
+same command (`runs/2026-12-25_route11.rst`). **Release 1.0 is commit
+`f358d4e`**: in the same build folder, `make release` on that commit (which
+adds only the run's `runs/signoff.csv`) gave SIGNOFF PASS with the release
+bars and nothing open (30 checks passed, record 28 of 28 figures within
+bounds), and rebuilt and read back every hand-off view (record, section 8).
+The figures of this README come from run route11; the documents were
+brought up to date after it, with no change to the RTL, the flow or the
+constraints. The outline is fixed at a
 core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
 outline that 50% utilization and 4:1 gave for the RTL at its freeze
 (commit `104b97d`).
