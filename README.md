@@ -233,7 +233,9 @@ no other run on the machine, CI passed in 1,327 s (22.1 minutes): flow
 step 1,194 s, early sign-off 121 s, and the function checks beside them. On a clean clone of commit `9e720cf`, run at the lowest CPU priority
 beside a 10-thread detailed-route trial, CI passed in 1,436 s (23.9
 minutes): flow step 1,289 s, early sign-off 137 s, and the function checks
-beside them.
+beside them. On a clean clone of commit `7af07dd` (release 1.0's documents), with no
+other run on the machine, CI passed in 1,157 s (19.3 minutes): flow step
+1,021 s, early sign-off 125 s, and the function checks beside them.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
