@@ -16,9 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Shift mode holds the scan enable high, which selects the scan input of
-# every scan flop and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free in this mode, so that its paths from the port
+# to the SE pin of every scan flop and the test-enable pin of every macro
+# clock gate are timed for setup and hold at both corners. Both edges of
+# scan_en are therefore timed: its fall after the last shift and its rise
+# after a capture. The port takes the 2,000 ps budget of every shift-mode
+# input below, and the chip holds it high while it shifts.
 
 # ============================================================================
 # Ports: drive and load

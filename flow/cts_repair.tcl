@@ -36,18 +36,28 @@ report_tns -digits 1
 repair_timing_helper -setup -max_iterations 1500
 repair_timing_helper -hold
 
-# Shift mode is repaired for hold too, with the shift constraints loaded
-# alone, and the functional constraints are then read again for the stages
-# that follow. In run route2 this pass found nothing: the scan inputs' hold
-# check in the cell's Liberty view does not depend on the scan enable, so
-# the functional pass had already repaired them. Buffers on a scan input
-# lie on no functional path.
+# Shift mode is repaired too, with the shift constraints loaded alone, and
+# the functional constraints are then read again for the stages that follow.
+# The shift constraints leave scan_en free, so this pass repairs the
+# scan-enable tree, which the functional constraints hold constant: its
+# slew and capacitance, and hold at the SE and clock-gate test-enable pins.
+# The scan inputs' hold check in the cell's Liberty view does not depend on
+# the scan enable, so the functional pass has already repaired them (run
+# route2 found nothing more). Buffers on a scan input or on the scan-enable
+# tree lie on no functional path.
+# Sourced over the functional constraints, the shift file would keep their
+# case analysis on scan_en, so it is lifted here.
 source $::env(SHIFT_SDC)
-puts "cts_repair: shift mode, before hold repair"
+unset_case_analysis [get_ports scan_en]
+puts "cts_repair: shift mode, before repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+puts "cts_repair: shift mode slew violations [sta::max_slew_violation_count]"
+puts "cts_repair: shift mode capacitance violations [sta::max_capacitance_violation_count]"
+report_checks -path_delay min -corner fast -through [get_ports scan_en] -format end -group_path_count 5 -digits 1
+repair_design -verbose
 repair_timing_helper -hold
-puts "cts_repair: shift mode, after hold repair"
+puts "cts_repair: shift mode, after repair"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 source $::env(CLOCK_TREE_SDC)

@@ -86,9 +86,16 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 45 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Shift mode
+# Shift mode, with scan_en free: the scan-enable tree's slew, capacitance
+# and hold at the SE and clock-gate test-enable pins. The functional
+# constraints' case analysis is lifted, since the shift file is sourced
+# over them.
 source $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+eco_summary shift
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_summary shift-repaired
 source $::env(CLOCK_TREE_SDC)
 eco_summary repair
 

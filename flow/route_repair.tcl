@@ -64,6 +64,21 @@ estimate_parasitics -global_routing
 puts "route_repair: scan inputs, 20 ps early"
 report_worst_slack -min -digits 1
 repair_timing_helper -hold
+
+# Shift mode, with scan_en free, which the functional constraints hold
+# constant: the scan-enable tree's slew and capacitance against its global
+# routes, and hold at the SE and clock-gate test-enable pins. The shift file
+# is sourced over the functional constraints, so their case analysis is
+# lifted.
+source $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+route_repair_report "shift mode, before repair"
+repair_design -verbose \
+  -slew_margin $route_repair_slew_margin \
+  -cap_margin $route_repair_cap_margin
+repair_timing_helper -hold
+route_repair_report "shift mode, after repair"
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -global_routing
 route_repair_legalise timing
