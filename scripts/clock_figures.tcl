@@ -74,31 +74,6 @@ proc measure {mode} {
     }
   }
 
-  # Shift mode holds scan_en at 1, and a clock gate whose test enable is
-  # held at 1 passes no rising edge in the timer, so the macro clock pins
-  # behind the SRAM clock gates get no arrival. The gate's clock arc does not
-  # depend on its enables, so those pins are measured with the case analysis
-  # on scan_en lifted for this one query.
-  if {$mode eq "shift" && [llength $unclocked]} {
-    unset_case_analysis [get_ports scan_en]
-    set still {}
-    foreach name $unclocked {
-      set pin   [get_pins $name]
-      set early [get_property $pin arrival_min_rise]
-      set late  [get_property $pin arrival_max_rise]
-      if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-        lappend still $name
-        continue
-      }
-      set least    [expr {min($least, $early)}]
-      set greatest [expr {max($greatest, $late)}]
-    }
-    set_case_analysis 1 [get_ports scan_en]
-    puts [format "clock_figures: %s %s %d clock pins behind gates held open, measured with scan_en free" \
-      $mode $corner [expr {[llength $unclocked] - [llength $still]}]]
-    set unclocked $still
-  }
-
   sta::redirect_string_begin
   report_clock_skew -setup -digits 3
   set text [sta::redirect_string_end]
@@ -139,6 +114,71 @@ proc measure {mode} {
 }
 
 # ============================================================================
+# Scan-enable tree
+# ============================================================================
+
+# Shift mode leaves scan_en free. Its insertion delay is the arrival at the
+# SE pin of every scan flop and macro clock gate less the port's own
+# arrival, early for the least and late for the greatest, over both edges,
+# with the derates of the constraints and the port's driving cell. An SE pin
+# that scan_en does not reach fails the figures.
+proc scan_enable {corner} {
+  # The port's own arrival is that of the first point of a path from it,
+  # since get_property on a port's arrival crashes the timer.
+  set port [get_ports scan_en]
+  foreach side {min max} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      fail "shift $corner: no $side path from scan_en"
+    }
+    set slack($side) [get_property [lindex $paths 0] slack]
+    set start($side) [get_property [lindex [get_property [lindex $paths 0] points] 0] arrival]
+  }
+  set port_early $start(min)
+  set port_late  $start(max)
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  if {![llength $pins]} {
+    fail "shift $corner: no SE pin"
+  }
+  set least {}
+  set greatest {}
+  set flops 0
+  set gates 0
+  set unreached {}
+  foreach pin $pins {
+    set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+    set late  [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6} {
+      lappend unreached [get_full_name $pin]
+      continue
+    }
+    set early [expr {$early - $port_early}]
+    set late  [expr {$late - $port_late}]
+    if {$least eq "" || $early < $least} {
+      set least $early
+      set least_pin [get_full_name $pin]
+    }
+    if {$greatest eq "" || $late > $greatest} {
+      set greatest $late
+      set greatest_pin [get_full_name $pin]
+    }
+    if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+    } else {
+      incr flops
+    }
+  }
+  if {[llength $unreached]} {
+    fail "shift $corner: [llength $unreached] of [llength $pins] SE pins have no arrival from scan_en, such as [lindex $unreached 0]"
+  }
+  puts [format "clock_figures: shift %s scan_en reaches %d scan flops and %d clock gates, least at %s, greatest at %s" \
+    $corner $flops $gates $least_pin $greatest_pin]
+
+  puts [format "clock_figures: shift %s scan_en insertion min %.1f ps max %.1f ps setup slack %.1f ps hold slack %.1f ps" \
+    $corner $least $greatest $slack(max) $slack(min)]
+}
+
+# ============================================================================
 # Mode
 # ============================================================================
 
@@ -150,5 +190,8 @@ set ::clock_tree_built 1
 read_sdc $constraints
 read_spef -corner $corner $spef
 measure $mode
+if {$mode eq "shift"} {
+  scan_enable $corner
+}
 
 puts "clock_figures: PASS"

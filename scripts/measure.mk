@@ -19,7 +19,7 @@ SIM_MODELS   = tb/sim_models.sv
 SIM_CELLS    = fakeram_256x64 fakeram7_256x256 fakeram_32x46 ICGx1_ASAP7_75t_L
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad
-.PHONY: clock-figures clock-figures-bad bus-plan bus-plan-bad
+.PHONY: clock-figures clock-figures-bad clock-figures-scan-enable-bad bus-plan bus-plan-bad
 
 # A script runs in the ORFS environment like run_script in flow/flow.mk. Its
 # lines are reported also when it stops with an error, and it has passed only
@@ -144,6 +144,18 @@ clock-figures-shift_%:
 	$(call measure_script,clock_figures,$(CLOCK_DATABASE),clock_figures_shift_$*,MEASURE_MODE=shift MEASURE_CORNER=$(call upper,$*) MEASURE_SPEF=$(abspath $(CLOCK_SPEF_$(call upper,$*))))
 
 upper = $(subst s,S,$(subst f,F,$(1)))
+
+# tests/cases/bad_scan_enable.tcl cuts one scan flop's SE pin from the
+# scan-enable tree, so the shift session's scan-enable figures must fail.
+clock-figures-scan-enable-bad: $(CLOCK_DATABASE)
+	! $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/measure.mk clock-figures-scan-enable-bad-run
+	@grep -q '^clock_figures: shift SS 1 of .* SE pins have no arrival from scan_en' $(REPORTS)/clock_figures_scan_enable_bad.rpt
+	@grep -qx 'clock_figures: FAIL' $(REPORTS)/clock_figures_scan_enable_bad.rpt
+	@echo "clock-figures-scan-enable-bad: the figures failed on the cut SE pin, as they must"
+
+.PHONY: clock-figures-scan-enable-bad-run
+clock-figures-scan-enable-bad-run:
+	$(call measure_script,clock_figures,$(CLOCK_DATABASE),clock_figures_scan_enable_bad,MEASURE_MODE=shift MEASURE_CORNER=SS MEASURE_SPEF=$(abspath $(CLOCK_SPEF_SS)) FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_scan_enable.tcl)
 
 # The SS parasitics are missing, so no figure can be taken.
 clock-figures-bad: $(CLOCK_DATABASE)
