@@ -91,9 +91,11 @@ Random seed          0xACE12468
 Close time counter   0
 ===================  ==========================================================
 
-The close time counter counts rising edges of ``clk`` modulo 128, starting
-from 0 at the first edge at which ``rst_n`` is sampled high. It is used only
-for the close stamp in the batch result.
+The close time counter counts rising edges of ``clk`` modulo 128. It is 0 in
+the cycle that starts at the first edge at which ``rst_n`` is sampled high, so
+a timer that expires in the cycle ending at the k-th edge after that one
+carries stamp k - 1 modulo 128. It is used only for the close stamp in the
+batch result.
 
 3. Packets on ord_data
 ======================
@@ -208,6 +210,13 @@ Code  Name            Packets                        Condition
                       TIERS, SEED
 ====  ==============  =============================  ============================================================
 
+RING_FULL and BUSY count every order accepted ahead of the packet, and the
+records of every closed batch not allocated (section 9) before the cycle in
+which the packet looks at the ring. That cycle can be any from the cycle
+after the packet's transfer to the second cycle before the packet applies. A
+packet held behind acknowledges can therefore be rejected although the ring
+emptied while it waited.
+
 4.2 Configuration limits
 ------------------------
 
@@ -320,13 +329,13 @@ one at every close of the instrument.
 
 A close is held, and its timer stays expired with the batch open, while the
 queues behind the uncross have no room for another close: a result entry
-while earlier results wait at ``res_data``, and an outcome entry while 8
-closed batches wait for allocation. Back-pressure on the east ports
-therefore lengthens batches, and orders keep joining the open batch until
-the close is issued. A close is not held while the instrument's previous
-batch waits for allocation. Each closed batch keeps its own records in the
-ring (section 8), and batches are allocated in close order, so the fill
-records of one instrument's batches still leave in batch order.
+while five earlier results are still in the slice, and an outcome entry
+while 8 closed batches are not yet allocated (section 9). Back-pressure on
+the east ports therefore lengthens batches, and orders keep joining the open
+batch until the close is issued. A close is not held while the instrument's
+previous batch is not yet allocated. Each closed batch keeps its own
+records in the ring (section 8), and batches are allocated in close order,
+so the fill records of one instrument's batches still leave in batch order.
 
 The stamp in the batch result is the value of the close time counter in the
 cycle in which the timer expired.
@@ -345,13 +354,12 @@ configured range, from the shortest to the longest length inclusive.
 ===========
 
 Each instrument keeps its accepted orders in a ring of 64 records that its
-closed batches that wait for allocation and its open batch share. A record
-enters the ring when its order is accepted. The records of a closed batch leave the ring when the
-batch's allocation ends. That happens after the batch's result has been
-formed and no later than the cycle in which its last fill record is taken at
-``fill_data``. An order that finds 64 records in its instrument's ring is
-rejected with RING_FULL, and a TABLE packet that finds any record there is
-rejected with BUSY.
+unallocated closed batches and its open batch share. A record enters the
+ring when its order is accepted. The records of a closed batch leave the
+ring in the cycle in which the batch is allocated (section 9). An order that
+finds 64 records in its instrument's ring is rejected with RING_FULL, and a
+TABLE packet that finds any record there is rejected with BUSY. Section 4.1
+gives the cycle in which a packet looks.
 
 9. Latency and rate
 ===================
@@ -362,19 +370,29 @@ in which ``res_valid`` is high with that result. The bound holds when all of
 the following are true in every cycle from the expiry to the result:
 
 - no other batch whose timer expired earlier, or in the same cycle, is still
-  waiting for its close;
-- ``res_ready`` is high and no earlier result is waiting at ``res_data``;
-- fewer than 8 batches whose timers expired earlier are still unallocated.
+  waiting for its close (a close waits from its expiry to the cycle before
+  its issue);
+- ``res_ready`` is high;
+- fewer than 8 other batches whose timers expired in the same cycle or
+  earlier are still unallocated;
+- no stale entry stands in the close queue (section 10), which must also
+  hold in the two cycles before the expiry.
 
 Batches are allocated in close order. A batch with orders is allocated in the
-cycle in which its last fill record is taken. An empty batch is allocated once
-its result is published and every batch published before it is allocated.
+cycle in which its last fill record enters the fill queue. That is after its
+result is formed and no later than the cycle in which the record is taken.
+With ``fill_ready`` low the fill queue and the ``fill_data`` register hold
+four fill records, or five when the last two enter in consecutive cycles. An
+empty batch is allocated once its result is formed and every batch closed
+before it is allocated. It does not wait for its result to be taken.
 
 The bound includes the wait for a close that is already reading the ladder.
-The first condition is the requirement's own. The other two follow from the
-finite queues behind the uncross under east back-pressure that may last any
-number of cycles. An earlier batch of the same instrument that waits for
-allocation counts toward the 8 like any other.
+The first condition is the requirement's own. The second and third follow
+from the finite queues behind the uncross under east back-pressure that may
+last any number of cycles. The fourth follows from the close queue, where a
+stale entry keeps its place until it reaches the head and then costs a
+cycle. An earlier batch of the same instrument that is not yet allocated
+counts toward the 8 like any other.
 
 Closes never hold a packet for good. While ``ack_ready`` is high, an
 accepted order that waits only for closes issues within 320 cycles, and
@@ -436,19 +454,34 @@ instrument                                        timer. The next batch takes or
 ================================================  ==============================================================
 
 Closes issue in the order in which they enter the close queue. The queue
-holds the close presented to the sequencer and up to 16 entries behind it.
-An entry is a close that waits for its issue, or a stale entry. A stale
-entry is left by an ENABLE that restarts an instrument whose close has
-entered, and it keeps its room until it reaches the head, where it is
-dropped. An instrument has at most one entry, live or stale. At most one
-close enters the queue in each cycle, and none enters in a cycle in which
-16 entries stand behind the head. A close enters in its expiry cycle when
-the queue has room, its instrument has no entry and no close of an
+holds a head, whose close is presented to the sequencer, and up to 16
+entries behind it. An entry is a close that waits for its issue, or a stale
+entry. A stale entry is left by an ENABLE that restarts an instrument whose
+close has entered, and it keeps its room until it reaches the head. An
+instrument has at most one entry, live or stale. At most one close enters
+the queue in each cycle, and none enters in a cycle in which 16 entries
+stand behind the head. A close whose timer expires in cycle E enters in E-2
+when the queue has room, its instrument has no entry and no close of an
 earlier expiry that could enter waits. Otherwise it waits in the expired
-set.
-While the expired set holds a close whose instrument has no entry, the one
-of these with the lowest instrument index enters, and no close that
-expires in that cycle does.
+set. While the expired set holds a close whose instrument has no entry, the
+one of these with the lowest instrument index enters, and no close due to
+enter on time in that cycle does.
+
+The queue moves by the following rules, which place a close that enters an
+empty queue in E-2 at the head in E-1 and present it in E:
+
+- The head leaves in the cycle after its close issues. A stale entry is
+  dropped in the cycle in which it reaches the head, and a head that goes
+  stale is dropped in the cycle after its ENABLE applies.
+- The entry behind the head moves to the head in the cycle after the head
+  leaves, and from that cycle a close can take the freed place. A close
+  that enters while no entry stands behind the head, and the head is empty
+  or leaves in that cycle, moves to the head in the next cycle.
+- A live head is presented from its second cycle at the head.
+
+For a close issued in T, the entry behind it moves to the head, and a close
+can take the freed place, from cycle T+2. A live entry there is presented
+from T+3.
 
 A close therefore passes a close that expired in an earlier cycle only in
 the following two cases:
@@ -473,12 +506,15 @@ acknowledge is at ``ack_data`` from S+2 when no earlier acknowledge waits.
 When no order issued in the two cycles before, a close with no other close
 waiting issues in the first cycle from its expiry that is at least four
 cycles after the previous close issue and in which it holds a result
-credit and an outcome credit, the latter while fewer than 8 closed batches
-are unallocated. A close that expired before the previous close issued may
-also wait for an order that two closes have already passed. A result
-credit comes back two cycles after ``res_ready`` takes a result, and the
-five credits are all free when no result is in the slice. The result is at
-``res_data`` 17 cycles after the issue when no earlier result waits.
+credit and an outcome credit. A close that expired before the previous
+close issued may also wait for an order that two closes have already
+passed. A result credit can be used again two cycles after ``res_ready``
+takes a result, and the five credits are all free when no result is in the
+slice. An outcome credit can be used again in the cycle after its batch is
+allocated (section 9), and the eight credits are all free when every closed
+batch is allocated. The result is at ``res_data`` 17 cycles after the issue
+when, in the cycle before, no earlier result is queued and ``res_data`` is
+empty or taken.
 An ENABLE that applies in the cycle after the close of its instrument
 issues still starts the timer, and the next batch closes L cycles after
 S.

@@ -142,7 +142,10 @@ The sequencer follows these rules.
   each.
 - The checks at P1 use the ring tail and live count forwarded from P2 for the
   same instrument, so that back-to-back orders take consecutive records and
-  the RING_FULL and BUSY checks count every order ahead of them.
+  the RING_FULL and BUSY checks count every order ahead of them. The ring
+  head is read at P0 and not forwarded, so these checks miss an allocation
+  that ends in or after the cycle in which P0 takes the packet (port
+  interface, section 4.1).
 - While a close request holds both credits and waits only for the banks
   (section 2.3), P2 issues no order. This bounds the close's wait for update
   misses in flight (section 5.2). A close that waits for a credit does not
@@ -306,11 +309,13 @@ result beyond the four queue entries. The queue and the port register
 therefore hold every result that a credit admits, also while ``res_ready``
 is low.
 
-An outcome entry is held from T until allocation has finished the batch.
-Allocation gives one fill per cycle, so a batch of n orders holds the
-allocation engine for at least n cycles. A close that finds all eight
-outcome entries in use is held, and the port interface, section 9, excludes
-this case from the latency bound.
+An outcome entry is held from T until allocation has finished the batch,
+which is the cycle in which its last fill enters the fill queue (section
+4.2), and the credit can be used again in the next cycle. Allocation gives
+one fill per cycle, so a batch of n orders holds the allocation engine for
+at least n cycles. A close that finds all eight outcome entries in use is
+held, and the port interface, section 9, excludes this case from the
+latency bound.
 
 2.6 Instrument state
 --------------------
@@ -336,7 +341,7 @@ applies at P2. The close reads the reference in T+1, and because no
 REFERENCE packet applies in T, this is the reference in force in the issue
 cycle.
 
-An instrument can have several closed batches that wait for allocation
+An instrument can have several closed batches that are not yet allocated
 besides its open batch, so the ring holds ``[head, tail)`` as a sequence of
 batch ranges. The ring's live count is ``tail - head`` in 7 bits and counts
 the records of every one of them, so RING_FULL and BUSY (port interface,
@@ -440,10 +445,16 @@ earlier batches (section 2.3). The timer takes ``close_grant`` one cycle
 after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
-because closes are at least four cycles apart. The length of the next
-batch is drawn in the issue cycle T itself if the instrument is enabled in
-T, and otherwise the timer stops. The grant taken in T+1 only drops the
-head and clears the instrument's queued flag, and it writes no timer state.
+because closes are at least four cycles apart. For a close issued in T the
+head is dropped in T+1 and the next entry loaded, which is at the head in
+T+2 and presents its request in T+3. The ring count falls at the end of
+T+1, and a push in T+1 still sees a full ring, so a full ring takes its
+next entry in T+2. An instrument pushes in E-2 at the earliest, E being its
+expiry cycle, because that is the cycle of its registered match. The length
+of the next batch is drawn in the issue cycle T itself if the instrument is
+enabled in T, and otherwise the timer stops. The grant taken in T+1 only
+drops the head and clears the instrument's queued flag, and it writes no
+timer state.
 
 An accepted ENABLE with enable 1 starts the timer only of an instrument that
 is disabled, and it starts it in the cycle S in which it applies at P2
@@ -892,9 +903,15 @@ Pass 2 reads the words again and gives each record its fill in ring order.
 Asks below ``lo`` and bids above ``hi`` fill in full. A record at its side's
 rationed tick takes the smaller of its quantity and what is left of its
 tier's amount. Other records fill 0. Fills go into the fill queue one per
-cycle while ``fill_room`` is high (at least two entries free). At the end the
-engine signals ``alloc_done`` with the batch's tail as the new ring head and
-pops the outcome entry.
+cycle while ``fill_room`` is high (at least two of its four entries free).
+``fill_room`` is registered, so a fill enters only when the queue held at
+most two in the cycle before. With ``fill_ready`` low the queue therefore
+stops at three entries behind the port register, or at four when the last
+two fills enter in consecutive cycles. In the cycle in which the batch's
+last fill enters the queue, the engine signals ``alloc_done`` with the
+batch's tail as the new ring head and pops the outcome entry. An empty batch
+is finished in the cycle after it reaches the head of the outcome queue,
+whatever the state of the result port.
 
 5. Latency
 ==========
@@ -956,8 +973,17 @@ The three-cycle wait covers the following cases.
   issues in E+2 at the latest and arrives in E+3, because P2 issues no order
   while the close waits for the banks. No miss issues while a close reads,
   so the two waits do not add.
-- With five result credits and ``res_ready`` high, a close never waits for
-  a result credit (section 2.5).
+- With ``res_ready`` high from the expiry, a close that finds all five
+  result credits in use gets one by E+2, because the oldest result has
+  then reached ``res_data`` by E and is taken there (section 2.5). The one
+  exception is a close issued in E that took the fifth credit, and that
+  close holds the next one to E+4 anyway. An update miss issued during a
+  credit wait holds the close two more cycles, to E+4 at most.
+- A close can enter the close queue from E-2 and be presented from E
+  (section 2.7). Each stale entry that stands ahead of it costs a cycle at
+  the head, and a stale entry of its own instrument keeps it out of the
+  queue, so a close that expires later can enter first. The fourth
+  condition of the port interface, section 9, excludes both cases.
 - A close that is not late keeps its hold on P2 and never waits for the
   order turn (section 2.2), so the turn never adds to its wait. A late close
   expired before the previous close issued, so the first condition of the
@@ -992,20 +1018,32 @@ them has been run on the changed design.
 
 The latency requirement of the slice bounds the result at 21 cycles whenever
 no other close is waiting. The port interface, section 9, states the bound
-under three conditions, and its second and third conditions narrow the
-requirement: no earlier result may wait at ``res_data`` with ``res_ready``
-high, and fewer than eight batches that expired earlier may be unallocated.
-This narrowing is a deviation from the requirement.
+under four conditions, and its second to fourth conditions narrow the
+requirement: ``res_ready`` must be high, fewer than eight other batches that
+expired in the same cycle or earlier may be unallocated, and no stale entry
+may stand in the close queue. This narrowing is a deviation from the
+requirement.
 
-Both conditions are forced by finite storage under east back-pressure that
-may last any number of cycles. For example, ``fill_ready`` is held low while
-instruments 0 to 7 each close a batch of one order, so all eight outcome
-credits are in use. Instrument 8 then expires with ``res_ready`` high and no
-other close waiting, but its close is held for an outcome credit until the
-first batch is allocated, after ``fill_ready`` rises, and its result comes
-later than 21 cycles after the expiry. The result queue holds a close in the
-same way while results wait at ``res_data``. The earlier condition that an
-instrument's previous batch be allocated is gone (section 2.3).
+The second and third conditions are forced by finite storage under east
+back-pressure that may last any number of cycles. For example,
+``fill_ready`` is held low while instruments 0 to 7 each close a batch of
+six orders. The fill queue and the fill port register hold at most five
+fills (section 4.2), so none of these batches is allocated and all eight
+outcome credits are in use. Instrument 8 then expires with ``res_ready``
+high and no other close waiting, but its close is held for an outcome
+credit until the first batch is allocated, after ``fill_ready`` rises, and
+its result comes later than 21 cycles after the expiry. With batches of
+five orders or fewer, some of the eight are allocated while ``fill_ready``
+is low, because their fills fit behind the fill port. The result queue
+holds a close in the same way while ``res_ready`` is low.
+
+The fourth condition comes from the close queue, where a stale entry keeps
+its place until it reaches the head. For example, a close held at the head
+for a credit issues six cycles before the expiry of the next close, with
+eight stale entries between them. They leave the head one per cycle, so
+the next close reaches the head in E+4, issues in E+5 and gives 22 cycles.
+The earlier condition that an instrument's previous batch be allocated is
+gone (section 2.3).
 
 6. Throughput
 =============
@@ -1304,8 +1342,9 @@ Timers and generator       Stopped, seed ``0xACE12468``, close counter 0
 =========================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset or in the
-ladder sweep. The close time counter is aligned to the first edge at which
-``rst_n`` is sampled high, so it allows for the delay of the reset tree.
+ladder sweep. The close time counter reads 0 in the cycle that starts at
+the first edge at which ``rst_n`` is sampled high, so it allows for the
+delay of the reset tree.
 
 7.3 Clock gating
 ----------------
@@ -1881,12 +1920,14 @@ cases below. The testbench run burst_rate drives the burst rate and fails.
 It stays out of the sign-off runs as a listed miss, and ``make
 bench-misses`` runs it.
 
-- **Latency conditions.** The second and third conditions of the port
+- **Latency conditions.** The second to fourth conditions of the port
   interface, section 9, narrow the latency requirement, whose only
-  condition is that no other close is waiting. A result that waits at
-  ``res_data``, or eight closed batches that wait for allocation, hold the
-  next close, because the result and outcome queues are finite and east
-  back-pressure is not. Section 5.4 records this as a deviation.
+  condition is that no other close is waiting. ``res_ready`` held low,
+  eight other closed batches not yet allocated, or stale entries in the
+  close queue can hold the next close. The first two come from the finite
+  result and outcome queues, because east back-pressure can last any
+  number of cycles, and the last from ENABLE restarts of instruments whose
+  close had entered the queue. Section 5.4 records this as a deviation.
 - **Shortest batch length.** RANGE rejects a shortest length below 321
   cycles (section 2.8), a limit that the requirements do not set. It is
   the price of a bound on the wait of an order behind closes, which can
