@@ -243,9 +243,24 @@ other run on the machine, CI passed in 1,157 s (19.3 minutes): flow step
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
-`bus-plan-bad`, `handoff-bad`) that
+`clock-figures-scan-enable-bad`, `bus-plan-bad`, `handoff-bad`) that
 runs it on a damaged input from `tests/cases/` and passes only when the
 check fails there.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 run again when the content of its inputs changes.
+
+### Trials
+
+`trials/` holds the scripts and the patch of earlier trials and ECO
+diagnoses. No flow target, `make signoff` or CI reads them. Each ran on the
+database or RTL of the commit given in the following table, and its record
+gives the command.
+
+| File                                   | Ran on                                              | Record                          |
+|----------------------------------------|-----------------------------------------------------|---------------------------------|
+| `uncross_width8.patch`, `trials.mk`    | RTL of `104b97d` (`make trial-width8`)              | `runs/2026-12-24_width8.rst`    |
+| `pin_access_count.tcl`, `eco_stopped_pins.txt` | ECO database of `bf3e948`                   | `runs/2026-12-25_eco3.rst`      |
+| `clock_layers_grt.tcl`                 | clock tree of `b0d7ce1` (route9) and `db54bf6` (route10) | `runs/2026-12-25_clk56.rst`, `runs/2026-12-25_route10.rst` |
+| `parasitic_correlation.tcl`, `.py`     | global-routed and routed databases of `db54bf6` (route10) | `runs/2026-12-25_route10.rst` |
+| `trunk_spacing_route.tcl`              | global-routed database of `db54bf6` (route10)       | `runs/2026-12-25_route10.rst`   |
