@@ -93,6 +93,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 eco_summary shift
+
+# The scan-enable chain is rebuilt as a tree (scan_enable_tree.tcl). Its new
+# and changed nets have no global route yet, so every net is estimated from
+# placement and the extraction is read again over the unchanged ones.
+source [file join $flow_dir scan_enable_tree.tcl]
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+eco_summary shift-tree
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_summary shift-repaired

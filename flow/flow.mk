@@ -241,7 +241,7 @@ ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
 
 .PHONY: eco eco-reports
 
-$(ECO_RESULTS)/6_eco_grt.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_keepout.tcl
+$(ECO_RESULTS)/6_eco_grt.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/scan_enable_tree.tcl flow/strap_keepout.tcl
 	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
 	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log
