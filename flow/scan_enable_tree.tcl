@@ -4,7 +4,7 @@
 
 # repair_design builds the scan_en net as a daisy chain of load buffers, each
 # driving about 25 SE pins and the next buffer. In run route12 the chain was
-# about 100 buffers deep and reached its last SE pin 4.1 ns after the port at
+# 85 buffers deep and reached its last SE pin 4.1 ns after the port at
 # SS, while the port itself drove one SE pin, 90 ps too early for hold. Every
 # buffer of the chain keeps its SE pins as a leaf, and a tree of a fanout of
 # at most 12, built by recursive bisection of the leaves' places, drives the
