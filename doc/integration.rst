@@ -20,7 +20,10 @@ database, unless another run is named. Run route11 took the RTL of commit
 through one ``make signoff``, and the hand-off database is that of its
 timing ECO. Its sign-off gave SIGNOFF PASS: setup is met by 13.8 ps and
 hold by 6.2 ps. The ECO kept the ports, pins and outline of the routed
-database, which its sign-off configuration holds frozen.
+database, which its sign-off configuration holds frozen. That sign-off held
+``scan_en`` at 1 in shift mode. The current constraints time it there, and
+route11's scan-enable net misses them (section 4), so the views of route11
+are not signed off under the current constraints.
 
 1. Outline and placement
 ========================
@@ -137,19 +140,24 @@ mode are given in the following table. The external delay is the part of
 the period that the chip may use outside the slice, and the minimum
 external delay is 0 on every port.
 
-=========================================  =====  ======  ========  ========
-Ports                                      Mode   Period  External  Internal
-=========================================  =====  ======  ========  ========
-``ord_*``, ``ack_*``, ``rst_n``,           func   1.0 ns  400 ps    570 ps
-``scan_en``, scan chains 0 to 31
-``fill_*``, ``res_*``, scan chains 32      func   1.0 ns  450 ps    520 ps
+=========================================  =====  ======  =========  =========
+Ports                                      Mode   Period  External   Internal
+=========================================  =====  ======  =========  =========
+``ord_*``, ``ack_*``, ``rst_n``, scan      func   1.0 ns  400 ps     570 ps
+chains 0 to 31
+``fill_*``, ``res_*``, scan chains 32      func   1.0 ns  450 ps     520 ps
 to 63
-All ports but ``clk``                      shift  5.0 ns  2,000 ps  2,970 ps
-=========================================  =====  ======  ========  ========
+``scan_en``                                func   1.0 ns  Held at 0  Not timed
+All ports but ``clk``                      shift  5.0 ns  2,000 ps   2,970 ps
+=========================================  =====  ======  =========  =========
 
 The internal budget is the period less the external delay and the setup
 uncertainty of 30 ps. Hold uncertainty is 8 ps, and OCV is 5 % on cells and
-nets. Functional mode holds ``scan_en`` at 0 and shift mode at 1. The
+nets. Functional mode holds ``scan_en`` at 0 by case analysis, so no path
+from it is timed in that mode, and the chip must keep it low and steady
+while the slice carries traffic. Shift mode leaves ``scan_en`` free and
+times both of its edges like any other input, to the SE pin of every scan
+flop and the test enable of every macro clock gate (section 4). The
 constraints of each mode are handed off as used for sign-off. They source
 the sign-off tool's ``at_mean_arrival`` procedure for the clock reference,
 which the chip's own constraints must replace with the insertion delay of
@@ -241,8 +249,8 @@ Chains  Edge  Ports                        Flops each          Layer
 ======  ====  ===========================  ==================  ==========
 
 On each edge 14 chains hold 366 flops and 18 hold 367. In shift mode
-``scan_en`` is held at 1 and ``clk`` runs at 200 MHz, so a chain of 367
-flops loads in 1.835 us. Every stage inverts, because the ASAP7 scan flop
+``clk`` runs at 200 MHz and ``scan_en`` is high while the chains shift, so a
+chain of 367 flops loads in 1.835 us. Every stage inverts, because the ASAP7 scan flop
 has only an inverted output, so a chain of odd length delivers its data
 inverted at ``scan_out``. Each chain has a buffer at each of its ports. The
 chain description ``fba_slice_scan_chains.txt`` lists each chain's ports,
@@ -250,6 +258,24 @@ length and flops from the scan input to the scan output, traced from the ECO
 database. The shift simulation through every chain of the ECO database's
 netlist passed on run route11 (64 chains, 0 failed), with the 367-flop chains
 inverting and the 366-flop chains not.
+
+``scan_en`` reaches the SE pins of the scan flops and the test enables of
+the 22 macro clock gates through a buffer tree (specification, section 8).
+Its insertion delay is the arrival at those pins less the port's own
+arrival, with the port's driving cell and the 5 % derates, the least taken
+early and the greatest late over both edges, and ``make clock-figures``
+reports it in shift mode at SS and FF. No routed database with the tree
+has been measured yet (run route12 stopped in the ECO's route), so the
+figures are given with the first signed-off run of the current flow. On
+route12's clock-tree database with placement parasitics, the tree met
+shift-mode setup by 2,055.4 ps at SS and hold by 292.9 ps at SS and 188.6
+ps at FF. Route11's hand-off database still has the chain that the tree
+replaces, whose insertion delay runs from 93.5 to 4,644.0 ps at SS
+on route12's routed base database, whose chain the same flow steps built.
+
+The chip's scan-enable source must settle within the 2,000 ps external
+budget of section 3.1 after the edge at ``clk``, for the fall after the
+last shift as well as for the rise after a capture.
 
 5. Power and IR drop
 ====================

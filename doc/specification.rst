@@ -1281,12 +1281,13 @@ sign-off runs as a listed miss (section 11).
 
 There is one clock, ``clk``. The modes are given in the following table.
 
-=====  ======  =======  ======================
-Mode   Period  scan_en  Use
-=====  ======  =======  ======================
-func   1.0 ns  0        Functional traffic
-shift  5.0 ns  1        Scan shift, 200 MHz
-=====  ======  =======  ======================
+=====  ======  ==========================  ======================
+Mode   Period  scan_en                     Use
+=====  ======  ==========================  ======================
+func   1.0 ns  0 (case analysis)           Functional traffic
+shift  5.0 ns  Timed, with 2,000 ps input  Scan shift and capture,
+                                           200 MHz
+=====  ======  ==========================  ======================
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, in both modes at both
 corners, with 5 % OCV on cells and nets and an uncertainty of 30 ps for setup
@@ -1430,11 +1431,10 @@ shift  FF      285.0          391.4          124.9        29.3       PASS
 
 In func mode the least insertion delay is at an SRAM clock pin (order log
 2), as the trunk taps of the macro gates intend, and the greatest at the
-SRAM clock pin of ladder bank 3. In shift mode the timer propagates no
-clock edge through the 22 macro clock gates while ``scan_en`` is held at
-1, so those pins are measured with that case analysis lifted for the one
-query. The gate's clock arc does not depend on its enables, so both modes
-give the same figures. The port registers arrive within 23.8 ps of their
+SRAM clock pin of ladder bank 3. Shift mode leaves ``scan_en`` free, so
+the clock reaches the macro clock pins through their gates in both modes.
+The gate's clock arc does not depend on its enables, and both modes give
+the same figures. The port registers arrive within 23.8 ps of their
 mean at SS and 16.6 ps at FF. Run route10 gave 446.1 to 603.5 ps at SS, a
 global skew of 199.7 ps and a port skew of 54.1 ps, run route9 459.0 to
 624.5 ps, 205.8 ps and 66.5 ps, run route6 477.7 to 647.1 ps, 209.9 ps and
@@ -1495,6 +1495,20 @@ stale ones, and each of the 16 ring entries and the head loses its ticket
 bit, 17 flops fewer in all. The flow's synthesis of that RTL (``make
 synth``, commit ``9814a19``) reports 23,460 flops and 174,836 standard
 cells of 21,662 um2, so a chain holds at most 367 flops.
+
+The scan enable drives the SE pin of every scan flop and the test enable of
+the 22 macro clock gates. After placement, ``repair_design`` buffers this
+net as a daisy chain of load buffers, each of which drives about 25 SE pins
+and the next buffer. In run route12 the chain was 85 buffers deep
+and reached its last SE pin about 4 ns after the port at SS, while the
+port itself drove one SE pin directly. After global route, shift mode
+missed setup by 1,984.5 ps and hold by 64.4 ps. The ECO therefore keeps each
+buffer of the chain, with its SE pins, as a leaf and drives the leaves from
+the port through a tree of fanout 12, which is built by recursive bisection
+of the leaves' places. Shift mode leaves ``scan_en`` free, so the tree is
+timed for setup and hold at both corners against the 2,000 ps input budget
+of the mode. Its insertion delay is given in the integration notes,
+section 4.
 
 9. Floorplan
 ============

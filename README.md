@@ -19,26 +19,34 @@ vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
-The design is **signed off** on run route11: one clean `make signoff` of
-the flow of commit `4b67a0c` gave **SIGNOFF PASS** on the hand-off (ECO)
-database, and the project's own scripts (scan shift through every chain,
-four-state reset check, floorplan check, utilization, SLVT share, clock
-figures, bus plan) and every hand-off view with its read-back passed in the
-same command (`runs/2026-12-25_route11.rst`). **Release 1.0 is commit
-`f358d4e`**: in the same build folder, `make release` on that commit (which
-adds only the run's `runs/signoff.csv`) gave SIGNOFF PASS with the release
-bars and nothing open (30 checks passed, record 28 of 28 figures within
-bounds), and rebuilt and read back every hand-off view (record, section 8).
-The figures of this README come from run route11; the documents were
-brought up to date after it, with no change to the RTL, the flow or the
-constraints. The outline is fixed at a
-core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
-outline that 50% utilization and 4:1 gave for the RTL at its freeze
-(commit `104b97d`).
+The design is **not signed off** under the current constraints, which time
+`scan_en` in shift mode. **Release 1.0 is commit `f358d4e`**: one clean
+`make signoff` (run route11) and `make release` on it gave **SIGNOFF PASS**
+(`runs/2026-12-25_route11.rst`), but the shift constraints of that commit
+held `scan_en` at 1, so no path from the port to the SE pins of the 23,460
+scan flops or to the test enables of the 22 macro clock gates was timed in
+either mode. Under the current shift constraints that layout misses setup:
+`repair_design` buffers the scan-enable net as a daisy chain 85 buffers
+deep, about 4 ns from the port to its last SE pin at SS, and run route12,
+whose base flow equals route11's up to its shift-mode passes, missed
+shift-mode setup by 1,984.5 ps and hold by 64.4 ps after global route. The
+ECO now rebuilds the chain as a tree of fanout 12
+(`flow/scan_enable_tree.tcl`), which on route12's clock-tree database with
+placement parasitics met shift-mode setup by 2,055.4 ps and hold by 188.6
+ps at FF. Run route12, one clean `make signoff` of this flow (commit `0234898`),
+completed the base flow and the ECO's repair
+(`runs/2026-12-26_route12.rst`), which turned shift-mode setup from
+-1,802.3 to +2,307.4 ps on its estimate, with hold at +10.0 ps. The run was stopped with the session
+during the ECO's detailed route, so it has no sign-off verdict, and the
+integration notes give no routed scan-enable insertion delay yet. The miss stands in `signoff/pending`. The outline is
+fixed at a core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387
+um2), the outline that 50% utilization and 4:1 gave for the RTL at its
+freeze (commit `104b97d`).
 
-What is closed and what is open, in short: every `signoff` check passed
-(29), with nothing pending; antenna, rebuilt, levels, faults and record had
-nothing to judge. Setup is met by 13.8 ps and hold by 6.2 ps. Open are items
+What is closed and what is open, in short: on route11's ECO database under
+the constraints of release 1.0, every `signoff` check passed (29), with
+setup met by 13.8 ps and hold by 6.2 ps in functional mode. Open are
+shift-mode timing of `scan_en` under the current constraints (above), and items
 of the function that the sign-off set does not hold: the listed burst-rate
 miss, spread order mixes below 500 at the shortest reset-range batch
 lengths, the dead zero-write entry behind mutant 30, and mutants 20 and 26,
@@ -127,7 +135,8 @@ following table. The routed figures come from run route11 (flow of commit
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
 | Clock tree                               | -                                                 | insertion 430.4 to 567.6 ps at SS, 285.0 to 391.4 ps at FF; skew 180.1 / 124.9 ps; port-register skew 40.2 / 29.3 ps, both modes | `make clock-figures`    | -       |
 | Bus plan                                 | every stage met                                   | 26 stages; least setup 18.0 ps at SS, least hold 8.1 ps at FF (`runs/route11_bus_plan.rst`) | `make bus-plan`         | yes     |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS                                             | sign-off, route11       | yes     |
+| Scan enable, shift mode                  | setup and hold met at SS and FF                   | route11 not timed (`scan_en` held at 1); route12 after global route -1,984.5 ps setup, -64.4 ps hold, before the ECO's tree | `runs/2026-12-26_route12.rst` | no |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS on route11 under release 1.0's constraints; not yet run under the current ones | sign-off, route11       | no      |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -157,7 +166,7 @@ the second zero-write entry of a bank, which is never allocated while the
 sequencer keeps the bank's timing (specification, section 3.3, with a
 bank-alone proof and a probe that are not kept in the repository). That
 entry is logic that serves no function and is an open item. Open items stand in the specification's section on known
-limitations; `signoff/pending` is removed, since nothing is pending.
+limitations; `signoff/pending` holds the shift-mode slack row.
 
 ## Documents
 
@@ -207,7 +216,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, scan chains, SPEF, SDC and manifest in `build/handoff`, each read back |
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
-| `make clock-figures`     | insertion delay and skew of the clock tree, SS and FF, both modes |
+| `make clock-figures`     | insertion delay and skew of the clock tree, SS and FF, both modes, and of the scan-enable tree in shift mode |
 | `make bus-plan`          | bus plan table from the routed database, setup at SS and hold at FF |
 | `make eco-reports`       | utilization, SLVT share and floorplan check on the ECO database |
 | `make measurements`      | the ECO, its reports, scan shift, clock figures, bus plan and the reset check |
@@ -216,30 +225,15 @@ beside them, and runs the early sign-off on the placed database.
 | `make signoff-base`      | the whole `signoff` run on the routed database before the ECO |
 | `make trial-width8`      | synthesis of the RTL patched to an uncross width of 8         |
 
-CI took 35 minutes on commit `937366b`, against an aim of 20 minutes.
-Synthesis (6 minutes), the floorplan's timing repair (4 to 5 minutes) and
-global placement take most of it. Since commit `3a2409a`, CI places with
-`GP_MODE=quick`, without the timing- and routability-driven passes, which
-took 15 of about 25 minutes of synthesis, floorplan and global placement at
-11 threads in run route4. On this machine the
-quick global placement took 8 minutes on 2 threads beside a detailed route,
-and the CI flow step and early sign-off then passed. The whole CI took
-1,146 s (19.1 minutes) on a clean clone for commit `b489eb1`, the first with
-the quick placement. With the longer bench of the changed RTL (its check took
-330 s against 93 s), CI passed in 1,380 s (23.0 minutes) on a clean clone for
-commit `db61027`. On a clean clone of commit `bf3e948` (the kept uncross
-adders), run at the lowest CPU priority beside a 12-thread `make signoff`,
-CI passed in 1,443 s (24.1 minutes): flow step 1,286 s, early sign-off
-149 s, and the function checks beside them, ended 339 s after their start
-(coverage 99.83% of lines and 99.62% of branches, 28 of 30 mutants caught,
-20 of 20 in control logic). On a clean clone of commit `8e9a67b`, with
-no other run on the machine, CI passed in 1,327 s (22.1 minutes): flow
-step 1,194 s, early sign-off 121 s, and the function checks beside them. On a clean clone of commit `9e720cf`, run at the lowest CPU priority
-beside a 10-thread detailed-route trial, CI passed in 1,436 s (23.9
-minutes): flow step 1,289 s, early sign-off 137 s, and the function checks
-beside them. On a clean clone of commit `7af07dd` (release 1.0's documents), with no
-other run on the machine, CI passed in 1,157 s (19.3 minutes): flow step
-1,021 s, early sign-off 125 s, and the function checks beside them.
+CI aims at 20 minutes. Synthesis, the floorplan's timing repair and global
+placement take most of it, so CI places with `GP_MODE=quick`, without the
+timing- and routability-driven passes. On a clean clone of commit `7af07dd`
+(release 1.0's documents), with no other run on the machine, CI passed in
+1,157 s (19.3 minutes): flow step 1,021 s, early sign-off 125 s, and the
+function checks beside them. On a clean clone of commit `0234898` (the
+flow of run route12), at the lowest CPU priority beside route12's detailed
+route, CI passed in 2,055 s (34.3 minutes): flow step 1,871 s, early
+sign-off 170 s, and the function checks beside them.
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
