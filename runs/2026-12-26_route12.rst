@@ -166,8 +166,8 @@ route11's route took 63 minutes to reach none.
 4. Sign-off
 ===========
 
-``make signoff`` had not reached its verdict when the session's time for
-landing ran out, and the run was stopped with the session at about 00:20, during the ECO's detailed route. No
+The run could not reach sign-off before the session's landing time, and it
+was stopped at 23:55, in the second pass of the ECO's detailed route. No
 ``signoff`` run was made on route12's ECO database, so ``runs/signoff.csv``
 still holds route11's figures, and the miss stays in ``signoff/pending``.
 

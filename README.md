@@ -36,8 +36,9 @@ placement parasitics met shift-mode setup by 2,055.4 ps and hold by 188.6
 ps at FF. Run route12, one clean `make signoff` of this flow (commit `0234898`),
 completed the base flow and the ECO's repair
 (`runs/2026-12-26_route12.rst`), which turned shift-mode setup from
--1,802.3 to +2,307.4 ps on its estimate, with hold at +10.0 ps. The run was stopped with the session
-during the ECO's detailed route, so it has no sign-off verdict, and the
+-1,802.3 to +2,307.4 ps on its estimate, with hold at +10.0 ps. The run could not finish
+within the session and was stopped during the ECO's detailed route, so it
+has no sign-off verdict, and the
 integration notes give no routed scan-enable insertion delay yet. The miss stands in `signoff/pending`. The outline is
 fixed at a core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387
 um2), the outline that 50% utilization and 4:1 gave for the RTL at its
