@@ -15,15 +15,21 @@ specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
 Every figure here comes from run route11 and the sign-off run on its ECO
-database, unless another run is named. Run route11 took the RTL of commit
-``b0d7ce1`` and the flow of commit ``4b67a0c`` from an empty build folder
-through one ``make signoff``, and the hand-off database is that of its
-timing ECO. Its sign-off gave SIGNOFF PASS: setup is met by 13.8 ps and
-hold by 6.2 ps. The ECO kept the ports, pins and outline of the routed
-database, which its sign-off configuration holds frozen. That sign-off held
-``scan_en`` at 1 in shift mode. The current constraints time it there, and
-route11's scan-enable net misses them (section 4), so the views of route11
-are not signed off under the current constraints.
+database, unless run route12 is named. Run route11 took the RTL of commit
+``b0d7ce1`` and the flow of commit ``4b67a0c`` through one ``make
+signoff``; its sign-off gave SIGNOFF PASS, with setup met by 13.8 ps and
+hold by 6.2 ps, under shift constraints that held ``scan_en`` at 1. The
+current constraints time ``scan_en`` in shift mode, which route11's
+scan-enable net misses (section 4), so route11's views are not signed off
+under them. Run route12 took the same RTL and the current flow (commit
+``e6dbcad``) through ``make signoff``; its sign-off gave SIGNOFF FAIL on
+two items: functional setup misses by 0.9 ps at one endpoint at SS, and
+one pin, the input of the scan-enable tree's root buffer, passes the 320
+ps slew limit (324.7 ps at SS). Hold is met by 6.0 ps, and shift mode by
+2,226.9 ps of setup. Route12's measurements and hand-off views are not yet
+entered in these notes. The ECO of either run kept the ports, pins and
+outline of its routed database, which its sign-off configuration holds
+frozen.
 
 1. Outline and placement
 ========================
@@ -260,18 +266,20 @@ netlist passed on run route11 (64 chains, 0 failed), with the 367-flop chains
 inverting and the 366-flop chains not.
 
 ``scan_en`` reaches the SE pins of the scan flops and the test enables of
-the 22 macro clock gates through a buffer tree (specification, section 8).
-Its insertion delay is the arrival at those pins less the port's own
-arrival, with the port's driving cell and the 5 % derates, the least taken
-early and the greatest late over both edges, and ``make clock-figures``
-reports it in shift mode at SS and FF. No routed database with the tree
-has been measured yet (run route12 stopped in the ECO's route), so the
-figures are given with the first signed-off run of the current flow. On
-route12's clock-tree database with placement parasitics, the tree met
-shift-mode setup by 2,055.4 ps at SS and hold by 292.9 ps at SS and 188.6
-ps at FF. Route11's hand-off database still has the chain that the tree
-replaces, whose insertion delay runs from 93.5 to 4,644.0 ps at SS
-on route12's routed base database, whose chain the same flow steps built.
+the 22 macro clock gates through a buffer tree of fanout 12 (specification,
+section 8), which the ECO builds over the leaf buffers of the daisy chain
+that ``repair_design`` makes. Shift mode times the port against its 2,000
+ps budget (section 3.1), and functional mode holds it at 0. In run route12
+the tree has 953 leaf buffers and 147 buffers above them in 4 levels, and
+its sign-off met shift-mode setup by 2,226.9 ps at SS and 2,427.3 ps at FF
+and hold by 6.0 ps. Its insertion delay is the arrival at those pins less
+the port's own arrival, with the port's driving cell and the 5 % derates,
+the least taken early and the greatest late over both edges, as ``make
+clock-figures`` reports it in shift mode at SS and FF. Route12's figures
+are not entered yet, since its measurements had not run when these notes
+were written. Route11's hand-off database has the daisy chain instead, whose
+insertion delay ran from 93.5 to 4,644.0 ps at SS on route12's routed
+base database, which the same flow steps built.
 
 The chip's scan-enable source must settle within the 2,000 ps external
 budget of section 3.1 after the edge at ``clk``, for the fall after the

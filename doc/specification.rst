@@ -1375,8 +1375,7 @@ that tap's late branches arrived about 50 ps after the rest of it. Without
 the mode, on the same placement, the registers' clocks at SS spread over
 548 to 612 ps in place of 568 to 649 ps, the legaliser moved the buffers
 that landed on a macro by at most 18.5 um, and the tree step and global
-route needed 1,158 fewer hold buffers (run cts1). Runs route9, route10
-and route11 routed that tree.
+route needed 1,158 fewer hold buffers (run cts1).
 
 The trunk is symmetric in buffers and in length, and the tree builder
 balances it with the M5 wire model. Clock nets are routed on M5 and M6
@@ -1391,9 +1390,9 @@ clock only up to the trunk root, so they also carry the 5 % derate over
 the rest of both clock paths. This skew was one cause of the setup misses
 of route9 and route10 (section 11). The 13 trunk nets therefore carry a
 non-default rule of three times the minimum spacing on M5 and M6, which
-keeps signal wires off the tracks beside them. In run route11 the routed
-and extracted west taps arrive 4 to 10 ps after the east ones, and every
-tap 15 to 42 ps earlier than in route10.
+keeps signal wires off the tracks beside them. With the rule, the routed
+and extracted west taps arrived 4 to 10 ps after the east ones in run
+route11, and every tap 15 to 42 ps earlier than in route10.
 
 The 22 macro clock gates hang on four taps of their own, one level up the
 trunk, so that they skip the last trunk buffer and the register tree below
@@ -1499,16 +1498,20 @@ cells of 21,662 um2, so a chain holds at most 367 flops.
 The scan enable drives the SE pin of every scan flop and the test enable of
 the 22 macro clock gates. After placement, ``repair_design`` buffers this
 net as a daisy chain of load buffers, each of which drives about 25 SE pins
-and the next buffer. In run route12 the chain was 85 buffers deep
-and reached its last SE pin about 4 ns after the port at SS, while the
-port itself drove one SE pin directly. After global route, shift mode
-missed setup by 1,984.5 ps and hold by 64.4 ps. The ECO therefore keeps each
-buffer of the chain, with its SE pins, as a leaf and drives the leaves from
-the port through a tree of fanout 12, which is built by recursive bisection
-of the leaves' places. Shift mode leaves ``scan_en`` free, so the tree is
-timed for setup and hold at both corners against the 2,000 ps input budget
-of the mode. Its insertion delay is given in the integration notes,
-section 4.
+and the next buffer; the chain is about 85 buffers deep and reaches its
+last SE pin about 4 ns after the port at SS, which the 2,000 ps budget of
+shift mode does not allow, and the port itself drives one SE pin directly.
+Hold repair cannot mend such a chain pin by pin. The ECO therefore keeps
+each buffer of the chain, with its SE pins, as a leaf, and drives the leaves
+from the port through a tree of ``BUFx12f_ASAP7_75t_L`` of fanout 12, built
+by recursive bisection of the leaves' places (``flow/scan_enable_tree.tcl``).
+Shift mode leaves ``scan_en`` free, so the tree is timed for setup and hold
+at both corners against the 2,000 ps input budget of the mode. In run
+route12 the tree has 953 leaves and 147 buffers in 4 levels, and meets
+shift-mode setup by 2,226.9 ps at SS and hold by 6.0 ps at sign-off. Its
+root buffer stands at the centroid of the buffers below it, at x = 287.7
+um, so the port drives about 290 um of wire to it, and the root's input
+slew of 324.7 ps at SS passes the 320 ps limit (section 11).
 
 9. Floorplan
 ============
@@ -1970,17 +1973,25 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
-- **Setup at the slow corner** was met in run route11 (+13.8 ps at
-  sign-off), after misses in route10 (27.3 ps on 228 endpoints), route9
-  (21.3 ps) and route6 (98.5 ps, in the uncross engine's first running-sum
-  stage, where synthesis had mapped a 22-bit add as a chain of 26 cells;
-  each uncross add is now a kept Kogge-Stone adder). The margin rests on
-  the ECO: the routed base design of route11 misses by 36.6 ps, because the
-  global route's estimate, against which the base flow repairs, lies on
-  average 24 ps above the extraction on the worst paths of a routed design
-  (the extraction puts the coupling capacitance of a long straight wire on
-  its far node). The ECO repairs on the extraction to a 45 ps margin, and
-  its route from the guides lost 28 to 37 ps of it in every run.
+- **Setup at the slow corner** is missed by 0.9 ps at one endpoint in
+  run route12 at sign-off (``u_ingress.skid_read`` to
+  ``u_ingress.p1_head[1]``); route11 met it by 13.8 ps. The margin rests
+  on the ECO: the routed base design misses by 31.1 ps, because the global
+  route's estimate, against which the base flow repairs, lies on average
+  24 ps above the extraction on the worst paths of a routed design (the
+  extraction puts the coupling capacitance of a long straight wire on its
+  far node). The ECO repairs on the extraction to a 45 ps margin, and its
+  route from the guides loses part of it, in route12 all of it on this
+  path. A Vt swap of three cells on the routed ECO database met setup by
+  12.2 ps in a trial, with hold unchanged; it is not yet part of the flow.
+- **Slew at the scan-enable root.** In run route12 one pin passes the
+  320 ps slew limit at SS: the input of the scan-enable tree's root
+  buffer, 324.7 ps, which the port drives over about 290 um (section 8).
+  Placing the root at the port is the intended repair; it is not done.
+- **Scan enable before the ECO.** The base flow's ``repair_design``
+  buffers ``scan_en`` as a daisy chain that misses shift-mode setup by
+  about 2 ns (section 8); only the ECO builds the tree that meets it, so
+  the routed base database is not fit for sign-off in shift mode.
 
 - **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches
   28 of 30 mutants, and 20 of 20 in control logic. The two survivors (20

@@ -35,6 +35,28 @@ detailed route, one- to three-thread sessions on this run's clock-tree
 database during global route (section 2.1), and two two-thread sessions
 on its routed base database during the ECO (section 3).
 
+1.1 Resume
+----------
+
+The run was stopped at 23:55 on 2026-12-26, at the session's end, in the
+second pass of the ECO's detailed route, and resumed at 03:02 on
+2026-12-27 in the same build folder: ``make signoff NUM_CORES=12`` on a
+clean clone of commit ``e6dbcad``, whose flow files equal those of
+``0234898``, and which removes ``signoff/pending``. The base stages and the
+ECO's repair are keyed or dated by their inputs, and no input had changed,
+so the make command began at the ECO's route. Its repair compares the file
+dates of its scripts with its database, and a fresh clone dates every file
+at the clone; the five ECO scripts of the clone were therefore given the
+dates of their last commits (``touch -d``), which lie before the database,
+so that the repair of 22:52, made with the same scripts, stood. A dry run
+(``make -n signoff``) before the resume ran the sign-off command for about
+three minutes, since make runs a recipe line that calls make even under
+``-n``; it wrote only into ``build/signoff``, which the run's own sign-off
+emptied. Run route13 (``runs/2026-12-27_route13.rst``), a clean start of
+the same flow, was stopped at the start of its detailed route to free the
+machine for this resume; its base stages through global route gave
+route12's figures line by line.
+
 2. Base flow
 ============
 
@@ -159,35 +181,150 @@ repair's own figure, which this script does not print (route11, with the
 global-route estimate: +41.8 ps). The ECO rewired 5,613 nets (route11:
 4,915).
 
-The ECO's route from the guides was in its second pass when the run was
-stopped: its first pass left 60,400 violations (route11: 60,386), and
-route11's route took 63 minutes to reach none.
+The ECO's route from the guides, stopped at 23:55 in its second pass, ran
+again in full after the resume and gave these lines; the final report
+followed.
+
+.. code-block:: text
+
+   [INFO FLW-0975] eco_route: wires of 183207 nets removed, guides kept
+   [INFO DRT-0199]   Number of violations = 0.              (after 60400, 8296, 5281, 170, 11, 4)
+   [INFO DRT-0267] cpu time = 18:42:21, elapsed time = 01:46:26, memory = 29717.57 (MB), peak = 35913.23 (MB)
+   [INFO FLW-0976] eco_route: route ended
+   final_timing: setup WNS -0.9 ps, TNS -0.9 ps, 1 violating endpoints
+   final_timing: hold  WNS 6.0 ps, TNS 0.0 ps, 0 violating endpoints
+
+The router reached no violation in 106 minutes at a peak of 35.9 GB
+(route11: 63 minutes, with a similar count of violations in each pass), on
+a machine with no other run beside it. The routed and extracted ECO
+database misses functional setup by 0.9 ps at one endpoint at SS. Its path,
+``u_ingress.skid_read`` to ``u_ingress.p1_head[1]``, is the same register
+pair as route11's worst path: launched through tap 0 and captured through
+tap 1, both in the west half, it runs through a chain of five ``BUFx6f``
+buffers (45.9 to 63.4 ps each) and an ``OA211x2`` of 114.3 ps, and arrives
+at 1,482.5 ps against 1,481.6 ps required. The ECO's functional repair
+prints no figure of its own on the global route's estimate (section 3), so
+how much of its 45 ps margin the route lost is not known; route11 lost 28.0
+ps.
 
 4. Sign-off
 ===========
 
-The run could not reach sign-off before the session's landing time, and it
-was stopped at 23:55, in the second pass of the ECO's detailed route. No
-``signoff`` run was made on route12's ECO database, so ``runs/signoff.csv``
-still holds route11's figures, and the miss stays in ``signoff/pending``.
+``signoff run signoff/fba_slice_eco.toml --record`` on the ECO database
+started at 05:13 and gave these lines by 06:03 (notes shortened to those
+that bear on a figure).
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 122 s
+           note: the design has 167633 of the 350000 cells planned
+   PASS  structure    7 of 7 items passed, 166 s
+   PASS  design       14 of 14 items passed, 169 s
+   PASS  placement    4 of 4 items passed, 220 s
+   PASS  bench        15 of 15 items passed, 256 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  mutants      2 of 2 items passed, 638 s
+           note: survivor 20 (all): rtl/order_log.sv:215: g_log[3].u_log.g_read_lane[1].take[3] stuck at 0 ...
+           note: survivor 26 (all): rtl/order_log.sv:207: bit 0 of a constant inverted in 'take = DEPTH'(1) << e;' ...
+   PASS  coverage     3 of 3 items passed, 655 s
+   PASS  crossings    4 of 4 items passed, 735 s
+   PASS  frozen       6 of 6 items passed, 939 s
+   PASS  gatesim      24 of 24 items passed, 1171 s
+   PASS  grid         7 of 7 items passed, 1322 s
+   PASS  lvs          7 of 7 items passed, 1508 s
+   PASS  drc          3 of 3 items passed, 1751 s
+   PASS  rtl          6 of 6 items passed, 1785 s
+   PASS  power        3 of 3 items passed, 1803 s
+   PASS  ir           2 of 2 items passed, 2100 s
+   PASS  macros       15 of 15 items passed, 2100 s
+   FAIL  electrical   11 of 13 items passed, 2233 s
+           fail slew/func/SS: 1 pins over; worst scan_enable_tree_4_0/A 0.3247 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst scan_enable_tree_4_0/A 0.3247 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 2241 s
+   FAIL  slack        35 of 36 items passed, 2253 s
+           fail setup/func/SS: -0.000902 ns (at least 0), u_ingress.skid_read$_SDFF_PP0_/QN to u_ingress.p1_head[1]$_DFFE_PP_/D; 1 of 49261 endpoints miss, by 0.000902 ns in all
+   PASS  corners      11 of 11 items passed, 2253 s
+
+The run's remaining checks (routing, clocks, exceptions, constrained, sdc,
+goals and record) and its verdict line had not been printed when this
+record was written, at 06:10; with two checks failed, the verdict cannot
+be a pass. ``runs/signoff.csv`` is written by ``--record`` at the end of
+the run and still holds route11's figures here.
+
+The worst setup and hold of each mode and corner, read from the run's
+timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), are
+given in the following table, in ps.
+
+=====  ======  =========  =========
+Mode   Corner  Setup      Hold
+=====  ======  =========  =========
+func   SS      -0.9       +23.9
+func   TT      +160.3     +14.6
+func   FF      +217.2     +6.0
+shift  SS      +2,226.9   +23.9
+shift  FF      +2,427.3   +6.0
+=====  ======  =========  =========
+
+Shift mode, which times ``scan_en`` from the port to every SE and
+clock-gate test-enable pin against its 2,000 ps budget, meets setup and
+hold at both corners. The functional setup miss is the path of section 3.
+The slew miss is at the input of the scan-enable tree's root buffer
+``scan_enable_tree_4_0``: ``flow/scan_enable_tree.tcl`` places each
+buffer at the centroid of the sinks it drives, so the root is placed at
+(287.7, 85.6) um, and the ``scan_en`` port at (0.1, 62.4) um drives the
+wire to it alone (read from the ECO database's DEF). The ECO's shift-mode
+``repair_design`` ran on placement estimates and left the net unbuffered.
+
+4.1 Vt swap trial
+-----------------
+
+``trials/vt_swap_probe.tcl`` ran on the ECO database and the flow's
+extraction (``6_final.spef``), with the functional constraints and two
+threads, beside the sign-off run. In each round it takes the worst path of
+every endpoint with setup slack below 10 ps and swaps the data-path cell of
+the largest stage delay that has an SLVT twin of the same footprint
+(``replace_cell``), so no wire changes. It gave these lines.
+
+.. code-block:: text
+
+   probe: before   setup WNS -0.9 ps, TNS -0.9 ps, 1 violating; hold WNS 6.0 ps, 0 violating
+   probe: round0   setup WNS 12.2 ps, TNS 0.0 ps, 0 violating; hold WNS 6.0 ps, 0 violating
+   probe: 3 cells swapped to SLVT
+   probe: swap _189844_ OA211x2_ASAP7_75t_SL
+   probe: swap place25254 BUFx10_ASAP7_75t_SL
+   probe: swap _189318_ OA211x2_ASAP7_75t_SL
+   probe: after    setup WNS 12.2 ps, TNS 0.0 ps, 0 violating; hold WNS 6.0 ps, 0 violating
+   probe: shift    setup WNS 2226.8 ps, TNS 0.0 ps, 0 violating; hold WNS 6.0 ps, 0 violating
+
+Three swaps met functional setup by 12.2 ps with hold unchanged, and shift
+mode kept its figures. An earlier session of the same script, whose
+margin was read in seconds and so stood at about 0, swapped only
+``_189844_`` and gave +2.8 ps. The probe wrote no database, so the swaps
+are not in the layout that was signed off; they are not a flow stage
+yet.
 
 5. Measurements and hand-off views
 ==================================
 
-The make command did not reach the measurements and the hand-off views.
+The make command runs the measurements and the hand-off views after the
+sign-off run. They had not started when this record was written, so the
+scan-enable tree's insertion delay from ``make clock-figures``, the bus
+plan, the hand-off views and the layout picture of route12 are not
+recorded here.
 
 6. What was not done
 ====================
 
-The run did not reach sign-off, the measurements or the hand-off views, so
-the scan-enable tree is not signed off in shift mode, and the issue it
-serves stays open. The base flow's shift-mode passes after the tree and
-after global route cannot repair the chain (section 2.1), so the tree is
-built only in the ECO, and the base database misses shift-mode setup by
-about 1.8 ns until then. Building the tree in the scan-stitch step, after
-placement, would let every later pass time it. This was not done, so that
-the committed flow stays the one this run used. The ECO's last summary line
-times the functional mode with placement estimates on the nets that the
-repair changed (section 3), and a summary with the global route's estimate
-after the repair is still to be added. The function's listed misses are
-unchanged, since the RTL is route11's.
+The run does not sign the slice off: slack fails by 0.9 ps of functional
+setup at SS and electrical by one pin over the slew limit, both listed in
+``signoff/pending``. Neither is repaired in the flow yet. The Vt swap of
+section 4.1 is a trial that wrote no database; making it a scripted stage
+on the routed ECO database, and placing the scan-enable tree's root buffer
+at the port, each need a further ``make signoff`` from the stage that
+changes. ``make release`` was not run. The base flow's shift-mode passes
+still cannot repair the daisy chain, so the base database misses
+shift-mode setup until the ECO builds the tree. The ECO's last summary
+line still times functional mode with placement estimates on the repaired
+nets (section 3). The function's listed misses are unchanged, since the
+RTL is route11's.

@@ -20,40 +20,46 @@ vertical strips are the keep-outs under the M7 supply straps.*
 ## Status
 
 The design is **not signed off** under the current constraints, which time
-`scan_en` in shift mode. **Release 1.0 is commit `f358d4e`**: one clean
-`make signoff` (run route11) and `make release` on it gave **SIGNOFF PASS**
-(`runs/2026-12-25_route11.rst`), but the shift constraints of that commit
-held `scan_en` at 1, so no path from the port to the SE pins of the 23,460
-scan flops or to the test enables of the 22 macro clock gates was timed in
-either mode. Under the current shift constraints that layout misses setup:
-`repair_design` buffers the scan-enable net as a daisy chain 85 buffers
-deep, about 4 ns from the port to its last SE pin at SS, and run route12,
-whose base flow equals route11's up to its shift-mode passes, missed
-shift-mode setup by 1,984.5 ps and hold by 64.4 ps after global route. The
-ECO now rebuilds the chain as a tree of fanout 12
-(`flow/scan_enable_tree.tcl`), which on route12's clock-tree database with
-placement parasitics met shift-mode setup by 2,055.4 ps and hold by 188.6
-ps at FF. Run route12, one clean `make signoff` of this flow (commit `0234898`),
-completed the base flow and the ECO's repair
-(`runs/2026-12-26_route12.rst`), which turned shift-mode setup from
--1,802.3 to +2,307.4 ps on its estimate, with hold at +10.0 ps. The run could not finish
-within the session and was stopped during the ECO's detailed route, so it
-has no sign-off verdict, and the
-integration notes give no routed scan-enable insertion delay yet. The miss stands in `signoff/pending`. The outline is
-fixed at a core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387
-um2), the outline that 50% utilization and 4:1 gave for the RTL at its
-freeze (commit `104b97d`).
+`scan_en` in shift mode. Run route12, one `make signoff NUM_CORES=12` from
+an empty build folder on a clean clone, ran the flow, its ECO and the
+`signoff` run on the ECO database (`runs/2026-12-26_route12.rst`); its
+measurements and hand-off views were still being made when this status
+was written, and are not entered here. It was started on commit `3aff00a`,
+fast-forwarded to `0234898` before its ECO, stopped by the end of a session
+in the ECO's detailed route, and resumed on commit `e6dbcad` in the same
+build folder; the flow files of `0234898` and `e6dbcad` are equal. Its
+sign-off gave **SIGNOFF FAIL**: functional setup misses by **0.9 ps** at one
+endpoint at SS (`u_ingress.skid_read` to `u_ingress.p1_head[1]`), one pin passes the 320 ps slew limit: the input of the scan-enable tree's
+root buffer, 324.7 ps at SS, which the port drives over about 290 um
+(`scan_enable_tree_4_0/A`). Every other check that had ended by this
+commit passed (21); routing, clocks, exceptions, constrained, sdc, goals
+and the verdict line had not yet been printed. Shift mode, which now times `scan_en` to the SE pins of the
+23,460 scan flops and the test enables of the 22 macro clock gates, meets
+setup by 2,226.9 ps and hold by 6.0 ps. A trial on that database swapped
+three cells of the failing paths to SLVT, with no wire changed, and met
+functional setup by 12.2 ps with hold unchanged (`trials/vt_swap_probe.tcl`);
+it is not yet a flow stage, so the miss stands in `signoff/pending`. In
+the targets table below, the rows of timing, slew, scan enable and sign-off
+come from route12 (commit `e6dbcad`); every other routed row still gives
+run route11's figures (release 1.0, same RTL). The RTL is that of commit `b0d7ce1`. The outline is fixed at a core
+of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline
+that 50% utilization and 4:1 gave for the RTL at its freeze (commit
+`104b97d`).
 
-What is closed and what is open, in short: on route11's ECO database under
-the constraints of release 1.0, every `signoff` check passed (29), with
-setup met by 13.8 ps and hold by 6.2 ps in functional mode. Open are
-shift-mode timing of `scan_en` under the current constraints (above), and items
-of the function that the sign-off set does not hold: the listed burst-rate
-miss, spread order mixes below 500 at the shortest reset-range batch
-lengths, the dead zero-write entry behind mutant 30, and mutants 20 and 26,
-which are argued and not proven unable to change a port. The figures below
-come from run route11 unless another run is named; the RTL is that of
-commit `b0d7ce1`, unchanged since route9.
+**Release 1.0 is commit `f358d4e`** (run route11, SIGNOFF PASS with the
+release bars), signed off under shift constraints that held `scan_en` at 1.
+Its layout has the scan-enable daisy chain that the ECO now replaces, which
+misses the current shift constraints by about 1.8 ns of setup, so it does
+not meet them.
+
+What is closed and what is open, in short: closed are the `signoff` checks that
+ended on route12 but slack and electrical, and the scan-enable timing of shift
+mode. Open are the 0.9 ps functional setup miss and the slew at the
+scan-enable root above, both in `signoff/pending`, and
+items of the function that the sign-off set does not hold: the listed
+burst-rate miss, spread order mixes below 500 at the shortest reset-range
+batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
+and 26, which are argued and not proven unable to change a port.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -65,55 +71,38 @@ no part in it before its RTL was written (`doc/design_review.rst`, section
 6). The testbench then found a stale close-queue entry taken as live, which
 the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
 the runs that were listed misses (starved_order, clear_store, held_close)
-among their phases, with coverage 99.83% of lines and 99.62% of branches
-and 28 of 30 mutants caught, 20 of 20 in control logic, on the RTL of
-route11. Every uncross add is a kept Kogge-Stone adder
-(`rtl/prefix_adder.sv`), which removed route6's setup miss.
+among their phases, and the coverage and mutant checks pass, in the
+sign-off run on route12 (route11's figures, on the same RTL: 99.83% of
+lines and 99.62% of branches, 28 of 30 mutants caught, 20 of 20 in control
+logic; the same two mutants survive). Every uncross add is a kept Kogge-Stone adder
+(`rtl/prefix_adder.sv`).
 
-**Layout.** Run route11 took the RTL of commit `b0d7ce1` through one
-`make signoff NUM_CORES=12` from an empty build folder on a clean clone,
-started on commit `371105a` and fast-forwarded during global route to
-`4b67a0c`, which changes only the ECO's script (`flow/eco.tcl`): synthesis
-(183,888 cells), the base flow, the ECO, the `signoff` run on the ECO
-database, the measurements and the hand-off views, in 4 hours 58 minutes.
-The routed base design missed setup by 36.6 ps on 48 endpoints and hold by
-3.6 ps; the ECO repaired both on its estimate (+41.8 / +10.0 ps), its
-router routed the whole design from the guides to no violation in 63
-minutes at 36.2 GB, and the routed ECO database met setup by 13.8 ps and
-hold by 6.2 ps at sign-off.
-
-Three changes since route10 closed setup, each fixed at a cause found in the
-routed databases. First, the clock trunk: route10 routed both halves of
-the trunk on M6, but its west half carried 8 to 13 fF more coupling
-capacitance from signal wires on the adjacent tracks, so its taps arrived
-17 to 34 ps after the east ones once extracted. The trunk nets now carry a
-rule of three times the minimum spacing on M5 and M6; in route11 the west
-taps lag by 4 to 10 ps, every tap arrives 15 to 42 ps earlier, and the
-routed base design missed by 36.6 ps against route10's 64.9 ps. Second, the
-ECO's estimate: the nets that the repair changed lost their extracted
-parasitics and were timed with no wire, and 217 of route10's 228 failing
-endpoints ran through one such net (a 51-load net whose loads' input pins
-the repair had swapped). The changed nets now take the global route's
-estimate and the others keep the extraction. Third, the ECO repairs setup
-to a 45 ps margin (route10: 10 ps), since its route from the guides lost 28
-to 37 ps against the estimate in every run (route11: 28.0 ps). The global
-route's estimate still lies above the extraction on the worst paths of a
-routed design, by 23.8 ps on average on route10's 300 worst endpoints: the
-extraction puts the coupling capacitance of a long straight wire on its far
-node (`runs/2026-12-25_route11.rst`, section 6). Route10 (commit `0d6900f`)
-missed setup by 27.3 ps, route9 by 21.3 ps and route6 by 98.5 ps
-(`runs/runs.rst`).
+**Layout.** The base flow synthesizes the RTL (183,888 cells), places it
+with scan stitched by location, builds the clock trunk and tree, and
+routes; the routed base design of route12 misses setup by 31.1 ps on 53
+endpoints and hold by 3.8 ps. The ECO then repairs setup on the extraction
+to a 45 ps margin and hold to 10 ps, rebuilds the scan-enable net as a tree
+in shift mode and repairs that mode's slew, capacitance and hold, and
+routes the whole design again from the global route's guides. In route12
+its router reached no violation in 106 minutes, and the routed ECO
+database missed functional setup by 0.9 ps and met hold by 6.0 ps at
+sign-off. The ECO's margin is meant to cover the global route's estimate,
+which lies above the extraction on the worst paths of a routed design (by
+23.8 ps on average on route10's 300 worst endpoints,
+`runs/2026-12-25_route11.rst`, section 6); in route12 it did not.
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from run route11 (flow of commit
-`4b67a0c`) and the `signoff` run on its ECO database, whose figures are in
-`runs/signoff.csv`, unless another source is named.
+following table. The rows of setup, hold, slew, scan enable and sign-off
+come from run route12 and the `signoff` run on its ECO database; the other
+routed figures come from run route11 (flow of commit `4b67a0c`) and the
+`signoff` run on its ECO database, whose figures are in
+`runs/signoff.csv`.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | +13.8 ps, no endpoint failing                            | sign-off `slack`        | yes     |
-| Hold at every corner                     | WNS >= 0                                          | +6.2 ps                                                  | sign-off `slack`        | yes     |
-| Slew                                     | <= 320 ps                                         | no pin over (worst 290.4 ps, SS)                         | sign-off `electrical`   | yes     |
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | -0.9 ps, 1 of 49,261 endpoints failing (functional mode) | sign-off `slack` | no |
+| Hold at every corner | WNS >= 0 | +6.0 ps | sign-off `slack` | yes |
+| Slew | <= 320 ps | one pin over: 324.7 ps at `scan_enable_tree_4_0/A`, SS, both modes | sign-off `electrical` | no |
 | Static IR drop                           | <= 3% per rail                                    | 2.52% VDD, 2.38% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
@@ -136,8 +125,8 @@ following table. The routed figures come from run route11 (flow of commit
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
 | Clock tree                               | -                                                 | insertion 430.4 to 567.6 ps at SS, 285.0 to 391.4 ps at FF; skew 180.1 / 124.9 ps; port-register skew 40.2 / 29.3 ps, both modes | `make clock-figures`    | -       |
 | Bus plan                                 | every stage met                                   | 26 stages; least setup 18.0 ps at SS, least hold 8.1 ps at FF (`runs/route11_bus_plan.rst`) | `make bus-plan`         | yes     |
-| Scan enable, shift mode                  | setup and hold met at SS and FF                   | route11 not timed (`scan_en` held at 1); route12 after global route -1,984.5 ps setup, -64.4 ps hold, before the ECO's tree | `runs/2026-12-26_route12.rst` | no |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS on route11 under release 1.0's constraints; not yet run under the current ones | sign-off, route11       | no      |
+| Scan enable, shift mode | setup and hold met at SS and FF | setup +2,226.9 ps at SS, +2,427.3 ps at FF; hold +6.0 ps | sign-off `slack`, route12 | yes |
+| Sign-off in both modes at all corners | SIGNOFF PASS | route12: `slack` and `electrical` fail, so no SIGNOFF PASS | sign-off | no |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -167,7 +156,8 @@ the second zero-write entry of a bank, which is never allocated while the
 sequencer keeps the bank's timing (specification, section 3.3, with a
 bank-alone proof and a probe that are not kept in the repository). That
 entry is logic that serves no function and is an open item. Open items stand in the specification's section on known
-limitations; `signoff/pending` holds the shift-mode slack row.
+limitations. No `signoff` item is open, so the project has no
+`signoff/pending` file.
 
 ## Documents
 
@@ -228,13 +218,14 @@ beside them, and runs the early sign-off on the placed database.
 
 CI aims at 20 minutes. Synthesis, the floorplan's timing repair and global
 placement take most of it, so CI places with `GP_MODE=quick`, without the
-timing- and routability-driven passes. On a clean clone of commit `7af07dd`
-(release 1.0's documents), with no other run on the machine, CI passed in
-1,157 s (19.3 minutes): flow step 1,021 s, early sign-off 125 s, and the
-function checks beside them. On a clean clone of commit `0234898` (the
-flow of run route12), at the lowest CPU priority beside route12's detailed
-route, CI passed in 2,055 s (34.3 minutes): flow step 1,871 s, early
-sign-off 170 s, and the function checks beside them.
+timing- and routability-driven passes. On a clean clone of commit `7af07dd`,
+with no other run on the machine, CI passed in 1,157 s (19.3 minutes): flow
+step 1,021 s, early sign-off 125 s, and the function checks beside them. On
+a clean clone of commit `e6dbcad` (the flow of this README's figures), at
+the lowest CPU priority beside a `make signoff` run's synthesis and
+placement, CI passed in 2,119 s (35.3 minutes): flow step 1,864 s, early
+sign-off 238 s, and the function checks beside them
+(`runs/2026-12-27_route13.rst`).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
@@ -259,3 +250,4 @@ gives the command.
 | `clock_layers_grt.tcl`                 | clock tree of `b0d7ce1` (route9) and `db54bf6` (route10) | `runs/2026-12-25_clk56.rst`, `runs/2026-12-25_route10.rst` |
 | `parasitic_correlation.tcl`, `.py`     | global-routed and routed databases of `db54bf6` (route10) | `runs/2026-12-25_route10.rst` |
 | `trunk_spacing_route.tcl`              | global-routed database of `db54bf6` (route10)       | `runs/2026-12-25_route10.rst`   |
+| `vt_swap_probe.tcl`                   | routed ECO database of `e6dbcad` (route12)          | `runs/2026-12-26_route12.rst`   |
