@@ -156,8 +156,7 @@ the second zero-write entry of a bank, which is never allocated while the
 sequencer keeps the bank's timing (specification, section 3.3, with a
 bank-alone proof and a probe that are not kept in the repository). That
 entry is logic that serves no function and is an open item. Open items stand in the specification's section on known
-limitations. No `signoff` item is open, so the project has no
-`signoff/pending` file.
+limitations; `signoff/pending` holds the slack and slew rows of route12.
 
 ## Documents
 
