@@ -234,29 +234,57 @@ final: $(RESULTS)/6_final.gds
 # ECO
 # ============================================================================
 
-# Setup and hold repair on the routed database, kept as the ORFS variant
-# eco, whose final report and GDS ORFS then makes as for the base run.
-ECO_RESULTS = $(FLOW_DIR)/results/asap7/fba_slice/eco
-ECO_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
+# Setup, hold and slew repair on the routed database and the scan-enable
+# tree, kept as the ORFS variant eco, then a Vt swap on the routed ECO
+# database, kept as the variant eco_vt, whose final report and GDS ORFS makes
+# as for the base run. ECO_RESULTS is the database handed off. Like the base
+# stages, each stage runs again when the content of its inputs changes.
+ECO_ROUTE_RESULTS = $(FLOW_DIR)/results/asap7/fba_slice/eco
+ECO_ROUTE_LOGS    = $(FLOW_DIR)/logs/asap7/fba_slice/eco
+ECO_RESULTS       = $(FLOW_DIR)/results/asap7/fba_slice/eco_vt
+ECO_LOGS          = $(FLOW_DIR)/logs/asap7/fba_slice/eco_vt
+ECO_HOOKS         = flow/eco.tcl flow/scan_enable_tree.tcl flow/strap_keepout.tcl
 
 .PHONY: eco eco-reports
 
-$(ECO_RESULTS)/6_eco_grt.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/scan_enable_tree.tcl flow/strap_keepout.tcl
+$(KEYS)/eco.key: $(KEYS)/final.key FORCE
+	$(call content_key, cat $(KEYS)/final.key; sha256sum $(ECO_HOOKS))
+
+$(ECO_ROUTE_RESULTS)/6_eco_grt.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb
 	ECO_SOURCE=$(abspath $(RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
-	@grep -E '^eco:' $(ECO_LOGS)/6_eco.log
-	@grep -qx 'eco: DONE' $(ECO_LOGS)/6_eco.log
+	@grep -E '^eco:' $(ECO_ROUTE_LOGS)/6_eco.log
+	@grep -qx 'eco: DONE' $(ECO_ROUTE_LOGS)/6_eco.log
 
 # The router gets a session of its own, without the timing data and
 # parasitics of the repair, to keep its memory peak at the base run's.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_grt.odb flow/eco_route.tcl flow/fill_keepout.tcl
+$(KEYS)/eco_route.key: $(KEYS)/eco.key FORCE
+	$(call content_key, cat $(KEYS)/eco.key; sha256sum flow/eco_route.tcl flow/fill_keepout.tcl; $(call settings_of,$(ROUTE_SETTINGS)))
+
+$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(KEYS)/eco_route.key $(ECO_ROUTE_RESULTS)/6_eco_grt.odb
 	$(ROUTE_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route > /dev/null
-	@grep -E 'DRT-0199|DRT-0267|FLW-097|^eco_route:' $(ECO_LOGS)/6_eco_route.log | tail -6
-	@grep -qx 'eco_route: DONE' $(ECO_LOGS)/6_eco_route.log
+	@grep -E 'DRT-0199|DRT-0267|FLW-097|^eco_route:' $(ECO_ROUTE_LOGS)/6_eco_route.log | tail -6
+	@grep -qx 'eco_route: DONE' $(ECO_ROUTE_LOGS)/6_eco_route.log
+
+$(KEYS)/eco_final.key: $(KEYS)/eco_route.key FORCE
+	$(call content_key, cat $(KEYS)/eco_route.key; sha256sum $(FINAL_HOOKS); $(call settings_of,$(FINAL_SETTINGS)))
+
+$(ECO_ROUTE_RESULTS)/6_final.odb: $(KEYS)/eco_final.key $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_report
+
+# The Vt swap reads the routed ECO database and its extraction.
+$(KEYS)/eco_vt.key: $(KEYS)/eco_final.key FORCE
+	$(call content_key, cat $(KEYS)/eco_final.key; sha256sum flow/eco_vt.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco_vt.key $(ECO_ROUTE_RESULTS)/6_final.odb
+	ECO_SOURCE=$(abspath $(ECO_ROUTE_RESULTS)) $(ROUTE_ORFS) FLOW_VARIANT=eco_vt run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt > /dev/null
+	@grep -E '^eco_vt:' $(ECO_LOGS)/6_eco_vt.log
+	@grep -qx 'eco_vt: DONE' $(ECO_LOGS)/6_eco_vt.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ROUTE_ORFS) FLOW_VARIANT=eco_vt do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
 

@@ -8,7 +8,7 @@
 # SS, while the port itself drove one SE pin, 90 ps too early for hold. Every
 # buffer of the chain keeps its SE pins as a leaf, and a tree of a fanout of
 # at most 12, built by recursive bisection of the leaves' places, drives the
-# leaves from the port instead.
+# leaves from a relay buffer at the port instead.
 
 set scan_enable_fanout 12
 set scan_enable_master BUFx12f_ASAP7_75t_L
@@ -126,6 +126,30 @@ while {[llength $sinks] > 1} {
   }
   set sinks $drivers
 }
-[lindex $sinks 0 2] connect $port_net
 
-utl::info FLW 980 "scan_enable_tree: $leaf_count leaves, $level levels, $added buffers added, $removed relay buffers removed"
+# The root stands at the centroid of the whole design, about 290 um from the
+# port on the west edge. Driven by the port alone, that wire gave the root's
+# input 324.7 ps of slew at SS in route12, over the 320 ps limit, which the
+# ECO's repair on placement estimates had not seen. A relay at the port makes
+# the port's net a few microns long and drives the long wire from a cell,
+# which the repair after the tree can buffer.
+set bterm [$block findBTerm scan_en]
+set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set relay [odb::dbInst_create $block $master scan_enable_tree_port]
+set relay_net [odb::dbNet_create $block scan_enable_tree_port_net]
+[scan_enable_output $relay] connect $relay_net
+[lindex $sinks 0 2] connect $relay_net
+[$relay findITerm A] connect $port_net
+set relay_box [$relay getBBox]
+set relay_width  [expr {[$relay_box xMax] - [$relay_box xMin]}]
+set relay_height [expr {[$relay_box yMax] - [$relay_box yMin]}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set x [expr {max([$core xMin], min($pin_x, [$core xMax] - $relay_width))}]
+set y [expr {max([$core yMin], min($pin_y - $relay_height / 2, [$core yMax] - $relay_height))}]
+$relay setLocation $x $y
+$relay setPlacementStatus PLACED
+incr added
+
+utl::info FLW 980 "scan_enable_tree: $leaf_count leaves, $level levels and a relay at the port, $added buffers added, $removed relay buffers removed"

@@ -6,10 +6,11 @@ include = ["signoff/fba_slice.limits.toml", "signoff/fba_slice.bumps.toml", "sig
 
 # Built views
 # The ECO changes no logic, so the synthesized netlist stays the base run's.
+# The views are those of the Vt swap that follows the ECO's route.
 [files]
 synth = "build/flow/results/asap7/fba_slice/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/fba_slice/eco/6_final.odb"
-gds   = "build/flow/results/asap7/fba_slice/eco/6_final.gds"
+odb   = "build/flow/results/asap7/fba_slice/eco_vt/6_final.odb"
+gds   = "build/flow/results/asap7/fba_slice/eco_vt/6_final.gds"
 
 # Repair on the routed base run
 # Only buffers, sizes, Vt swaps and clones may change. New and resized cells

@@ -202,7 +202,7 @@ beside them, and runs the early sign-off on the placed database.
 | `make grt`, `make route` | global route (stops on overflow), detailed route              |
 | `make final`             | fill, final timing report at both corners, GDS                |
 | `make final-reports`     | utilization, SLVT share and floorplan check on the routed database |
-| `make eco`               | setup and hold repair on the routed database                  |
+| `make eco`               | setup, hold and slew repair on the routed database, the scan-enable tree, a new route, then a Vt swap on the routed ECO database |
 | `make handoff`           | GDS, LEF abstract, Liberty per corner, netlist, scan chains, SPEF, SDC and manifest in `build/handoff`, each read back |
 | `make scan-shift`        | shift simulation through every scan chain of the netlist      |
 | `make reset-xcheck`      | four-state simulation of the reset in Icarus                  |
