@@ -21,13 +21,15 @@ signoff``; its sign-off gave SIGNOFF PASS, with setup met by 13.8 ps and
 hold by 6.2 ps, under shift constraints that held ``scan_en`` at 1. The
 current constraints time ``scan_en`` in shift mode, which route11's
 scan-enable net misses (section 4), so route11's views are not signed off
-under them. Run route12 took the same RTL and the current flow (commit
-``e6dbcad``) through ``make signoff``; its sign-off gave SIGNOFF FAIL on
+under them. Run route12 took the same RTL and the flow of commit ``e6dbcad``
+through ``make signoff``; its sign-off gave SIGNOFF FAIL on
 two items: functional setup misses by 0.9 ps at one endpoint at SS, and
 one pin, the input of the scan-enable tree's root buffer, passes the 320
 ps slew limit (324.7 ps at SS). Hold is met by 6.0 ps, and shift mode by
-2,226.9 ps of setup. Route12's measurements and hand-off views are not yet
-entered in these notes. The ECO of either run kept the ports, pins and
+2,226.9 ps of setup. Route12's measurements and hand-off views are not
+entered in these notes. The current flow (commit ``0c113ee``) adds a relay
+at the ``scan_en`` port and a Vt swap after the ECO's route; no sign-off of
+it exists yet. The ECO of either run kept the ports, pins and
 outline of its routed database, which its sign-off configuration holds
 frozen.
 
@@ -266,13 +268,17 @@ netlist passed on run route11 (64 chains, 0 failed), with the 367-flop chains
 inverting and the 366-flop chains not.
 
 ``scan_en`` reaches the SE pins of the scan flops and the test enables of
-the 22 macro clock gates through a buffer tree of fanout 12 (specification,
-section 8), which the ECO builds over the leaf buffers of the daisy chain
-that ``repair_design`` makes. Shift mode times the port against its 2,000
-ps budget (section 3.1), and functional mode holds it at 0. In run route12
-the tree has 953 leaf buffers and 147 buffers above them in 4 levels, and
-its sign-off met shift-mode setup by 2,226.9 ps at SS and 2,427.3 ps at FF
-and hold by 6.0 ps. Its insertion delay is the arrival at those pins less
+the 22 macro clock gates through a relay buffer at the port, on the west
+edge, and a buffer tree of fanout 12 behind it (specification, section 8),
+which the ECO builds over the leaf buffers of the daisy chain that
+``repair_design`` makes. The port therefore sees one buffer input a few
+microns away. Shift mode times the port against its 2,000 ps budget
+(section 3.1), and functional mode holds it at 0. In run route12, whose
+tree had no relay, the tree had 953 leaf buffers and 147 buffers above
+them in 4 levels, and its sign-off met shift-mode setup by 2,226.9 ps at
+SS and 2,427.3 ps at FF and hold by 6.0 ps; the port drove about 290 um
+of wire to the root, whose input slew of 324.7 ps at SS passed the 320 ps
+limit, the miss that the relay answers. Its insertion delay is the arrival at those pins less
 the port's own arrival, with the port's driving cell and the 5 % derates,
 the least taken early and the greatest late over both edges, as ``make
 clock-figures`` reports it in shift mode at SS and FF. Route12's figures

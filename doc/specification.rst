@@ -1510,8 +1510,14 @@ at both corners against the 2,000 ps input budget of the mode. In run
 route12 the tree has 953 leaves and 147 buffers in 4 levels, and meets
 shift-mode setup by 2,226.9 ps at SS and hold by 6.0 ps at sign-off. Its
 root buffer stands at the centroid of the buffers below it, at x = 287.7
-um, so the port drives about 290 um of wire to it, and the root's input
-slew of 324.7 ps at SS passes the 320 ps limit (section 11).
+um; in route12 the port drove the 290 um of wire to it, and the root's
+input slew of 324.7 ps at SS passed the 320 ps limit. The tree therefore
+starts with a relay buffer of the same type at the port, on the west edge,
+which drives the wire to the root, so that the port's own net is a few
+microns long and the repair after the tree can buffer the long one. On the
+clock-tree database of run route14 with placement parasitics, the root's
+input slew was 181.5 ps at SS after that repair; the routed figure is not
+yet measured (section 11).
 
 9. Floorplan
 ============
@@ -1982,12 +1988,16 @@ bench-misses`` runs it.
   extraction puts the coupling capacitance of a long straight wire on its
   far node). The ECO repairs on the extraction to a 45 ps margin, and its
   route from the guides loses part of it, in route12 all of it on this
-  path. A Vt swap of three cells on the routed ECO database met setup by
-  12.2 ps in a trial, with hold unchanged; it is not yet part of the flow.
-- **Slew at the scan-enable root.** In run route12 one pin passes the
+  path. The flow now ends with a Vt swap on the routed ECO database
+  (``flow/eco_vt.tcl``): cells of the worst paths go to their SLVT twins,
+  which have the same footprint, until no path is within 10 ps of failing,
+  and a swap that lowers hold below its floor in either mode is undone.
+  No routed run has yet taken the flow through this stage.
+- **Slew at the scan-enable root.** In run route12 one pin passed the
   320 ps slew limit at SS: the input of the scan-enable tree's root
-  buffer, 324.7 ps, which the port drives over about 290 um (section 8).
-  Placing the root at the port is the intended repair; it is not done.
+  buffer, 324.7 ps, which the port drove over about 290 um. The tree now
+  starts with a relay at the port (section 8); no routed run has yet
+  measured it.
 - **Scan enable before the ECO.** The base flow's ``repair_design``
   buffers ``scan_en`` as a daisy chain that misses shift-mode setup by
   about 2 ns (section 8); only the ECO builds the tree that meets it, so

@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. 2026-12-27_route14.rst : relay at the scan_en port and a Vt-swap stage
+.. ===========================================================================
+
+=====================================================================
+Run record: relay at the scan_en port and a Vt-swap stage
+=====================================================================
+
+1. Run
+======
+
+Run route12's sign-off failed on two items: functional setup at SS by
+0.9 ps at one endpoint, and the slew at the input of the scan-enable
+tree's root, 324.7 ps at SS against 320, where the port drove about 290
+um of wire to the root at the design's centroid
+(``runs/2026-12-26_route12.rst``, section 4). Commit ``0c113ee`` changes
+three things, all after the base flow:
+
+- ``flow/scan_enable_tree.tcl`` puts a relay buffer (``BUFx12f``) at the
+  port, on the west edge, which drives the root, so the port's own net is a
+  few microns long and the long wire has a cell driver that the ECO's
+  shift-mode ``repair_design`` can buffer.
+- ``flow/eco_vt.tcl``, a new ORFS variant ``eco_vt`` after the ECO's route
+  and final report: cells of the worst setup paths go to their SLVT twins
+  (same footprint and pins, so no placement or wiring changes) until no
+  path has less than 10 ps of setup slack; a swap on a path whose hold
+  slack falls below its floor, in functional or in shift mode, is undone
+  and that cell is not tried again. The floor is the flow's hold margin
+  of 10 ps, or the worst hold slack before the swaps where that lies lower.
+  The extraction is read again after each batch of swaps (section 3). The
+  variant's final report and GDS are the views that sign-off, the
+  measurements and the hand-off read.
+- ``flow/flow.mk``: the ECO's stages are keyed by content like the base
+  stages, so a build folder carried into a fresh clone no longer needs its
+  scripts' dates set by hand.
+
+No file that a base stage reads changed, so the base flow was started at
+07:29 on 2026-12-27, before the commit, on a clean clone of ``491fdfe``
+with an empty build folder: ``make
+build/flow/results/asap7/fba_slice/base/6_final.odb NUM_CORES=12``. When
+it ended (11:06), the clone was fast-forwarded to ``0c113ee`` and ``make
+signoff NUM_CORES=12`` was started in the same build folder; it found every
+base key unchanged, ran no base stage again and began at the ECO. Beside
+the base flow ran CI on a clean clone of ``0c113ee`` (section 5) and
+one- and two-thread test sessions of the new scripts (section 3).
+
+2. Base flow
+============
+
+Every stage ran with 12 threads. The stage logs ended at these times:
+synthesis 07:37, floorplan 07:43, global placement 08:03, resizing 08:10,
+detailed placement 08:17, clock tree 08:31, global route 09:13, detailed
+route 10:52, final report 11:06 (790 s). The figures equal route12's line
+by line: shift-mode hold -68.8 ps before and after the tree step's pass,
+-0.4 / -0.1 ps after the tree's repair, -54.8 / -12.5 ps before the
+global route's repair and -0.9 / +0.3 ps after it, shift mode -1,984.5 ps
+of setup and -64.4 ps of hold before that pass and -1,970.8 / +10.0 ps
+after it. The detailed router took 91 minutes at a peak of 36.9 GB, with
+the same count of violations in each pass as route12's.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.              (after 60163, 8332, 5132, 226, 18)
+   [INFO DRT-0267] cpu time = 15:58:01, elapsed time = 01:31:09, memory = 30397.05 (MB), peak = 36936.94 (MB)
+   final_timing: setup WNS -31.1 ps, TNS -347.3 ps, 53 violating endpoints
+   final_timing: hold  WNS -3.8 ps, TNS -5.0 ps, 2 violating endpoints
+
+3. Tests of the new scripts
+===========================
+
+Both scripts were run, before the commit, in sessions of their own (ORFS
+``run`` target, scratch work folder) on this run's clock-tree database
+(``4_cts.odb``), with placement parasitics instead of the extraction.
+
+Scan-enable tree (one thread, shift constraints, ``scan_en`` free): the
+script found 951 leaves and built 4 levels and the relay, 148 buffers in
+all, removing 2 chain buffers left without a load. The relay stood at
+(2.160, 62.277) um and the root at (288.145, 84.709) um. The root's input
+slew was 654.0 ps behind the relay with placement parasitics, and the
+level-2 buffers' inputs 366.4 to 385.8 ps; ``repair_design -slew_margin 10
+-cap_margin 10`` then inserted 7 buffers in 4 nets and left no slew
+violation, with the root's input at 181.5 ps. Shift-mode setup at the worst
+scan-enable endpoint (a macro clock gate's SE) was +2,040.2 ps and hold at
+the worst SE pin +210.5 ps.
+
+Vt swap (two threads, setup margin set to -12 ps for the test, since the
+database meets setup within a few ps after its repair): the first version
+stopped with STA-2204 after undoing a swap, because the paths found before a
+``replace_cell`` held pins that the replacement had removed; the script
+now collects every path's cells before it replaces any. A summary taken
+right after a batch of swaps read hold WNS -34.9 ps, and -23.8 ps (the
+value before the swaps) once the parasitics were estimated again:
+``replace_cell`` drops the estimated parasitics of the nets at the
+replaced cell. The stage therefore reads the extraction again after each
+batch. The whole script then ran to its DONE line: 29 cells swapped in 4
+rounds, setup from -23.0 to -11.9 ps at the test margin, hold unchanged at
+-23.8 ps functional and -90.3 ps shift (the clock-tree database's own
+figures with placement parasitics), no swap undone.
+
+The committed script was then run on this run's routed base database with
+its extraction, from 11:07 to 11:45 (two threads, beside the ECO; a copy
+that adds a summary before each reading of the extraction, and writes its
+database into the scratch folder). With parasitics read from SPEF, the
+summary before reading again equalled the one after in every round (-23.4
+ps after the first batch, -3.7 ps after the second), so ``replace_cell``
+keeps read parasitics, and route12's Vt-swap trial, which did not read
+them again, stands. The run's lines:
+
+.. code-block:: text
+
+   eco_vt: before   setup WNS -31.1 ps, TNS -347.3 ps, 53 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: hold floor -3.1 ps functional, -3.1 ps shift
+   eco_vt: round0   setup WNS -23.4 ps, TNS -113.8 ps, 11 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: round1   setup WNS -3.7 ps, TNS -12.1 ps, 4 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: round2   setup WNS 0.5 ps, TNS 0.0 ps, 0 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: round3   setup WNS 9.4 ps, TNS 0.0 ps, 0 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: round4   setup WNS 10.1 ps, TNS 0.0 ps, 0 violating; hold WNS -3.1 ps, 2 violating
+   eco_vt: 159 cells swapped to SLVT, 0 swaps undone for hold
+   eco_vt: DONE
+
+The rounds swapped 100, 39, 13, 5 and 2 cells (31 ``OR3x1``, 30
+``OA211x2``, 27 ``AO221x1``, 12 ``AND3x1``, the rest buffers and other
+gates). The base database's hold misses (two endpoints) and its
+scan-enable daisy chain are untouched by a swap, so this database still
+needs the ECO; but the swap alone closed the 31.1 ps that the base route
+loses against its global-route repair.
+
+4. ECO
+======
+
+The ECO's repair ran from 11:06 to 11:34 and gave these lines.
+
+.. code-block:: text
+
+   eco: before setup WNS -31.1 ps, TNS -347.3 ps, 53 violating; hold WNS -3.1 ps, TNS -4.3 ps, 2 violating
+   eco: estimate setup WNS -0.9 ps, TNS -1.8 ps, 3 violating; hold WNS 0.3 ps, TNS 0.0 ps, 0 violating
+   eco: re-read setup WNS -31.1 ps, TNS -347.3 ps, 53 violating; hold WNS -3.1 ps, TNS -4.3 ps, 2 violating
+   [INFO RSZ-0038] Inserted 11 buffers in 8 nets.
+   [INFO RSZ-0040] Inserted 114 buffers.
+   [INFO RSZ-0051] Resized 1703 instances: 125 up, 0 up match, 0 down, 1578 VT
+   [INFO RSZ-0032] Inserted 307 hold buffers.
+   eco: shift  setup WNS -1802.3 ps, TNS -5014532.7 ps, 5976 violating; hold WNS 6.1 ps, TNS 0.0 ps, 0 violating
+   [INFO FLW-0980] scan_enable_tree: 953 leaves, 4 levels and a relay at the port, 148 buffers added, 9 relay buffers removed
+   eco: shift-tree setup WNS 2471.6 ps, TNS 0.0 ps, 0 violating; hold WNS 5.5 ps, TNS 0.0 ps, 0 violating
+   [INFO RSZ-0038] Inserted 3 buffers in 5 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: shift-repaired setup WNS 2075.9 ps, TNS 0.0 ps, 0 violating; hold WNS 10.0 ps, TNS 0.0 ps, 0 violating
+   eco: repair setup WNS -29.1 ps, TNS -426.2 ps, 82 violating; hold WNS 10.0 ps, TNS 0.0 ps, 0 violating
+   [INFO FLW-0970] eco: 5615 nets rewired
+
+The functional repair equals route12's line by line (114 buffers, 1,703
+cells resized, 307 hold buffers). The shift-mode pass differs by the relay:
+148 tree buffers against 147, hold +5.5 ps after the tree against -3.4 ps,
+3 buffers in 5 nets for slew against 2 in 4, and shift-mode setup +2,075.9
+ps after the repair against +2,307.4 ps, all with placement estimates. The
+last summary times the functional mode with placement estimates on the
+nets that the shift pass estimated again, as in route12, so its -29.1 ps
+is not the repair's own figure. The ECO rewired 5,615 nets (route12:
+5,613). Its route from the guides started at 11:34.
+
+5. CI
+=====
+
+``bash .ci/run`` on a clean clone of ``0c113ee``, with an empty home
+folder, at the lowest CPU priority beside this run's detailed route, gave
+``4 passed, 0 failed`` in 1,802 s: documents 14 s, flow through global
+placement 1,610 s, early sign-off 177 s (verdict PARTIAL), and the function
+checks beside them.

@@ -20,31 +20,43 @@ vertical strips are the keep-outs under the M7 supply straps.*
 ## Status
 
 The design is **not signed off** under the current constraints, which time
-`scan_en` in shift mode. Run route12, one `make signoff NUM_CORES=12` from
-an empty build folder on a clean clone, ran the flow, its ECO and the
-`signoff` run on the ECO database (`runs/2026-12-26_route12.rst`); its
-measurements and hand-off views were still being made when this status
-was written, and are not entered here. It was started on commit `3aff00a`,
-fast-forwarded to `0234898` before its ECO, stopped by the end of a session
-in the ECO's detailed route, and resumed on commit `e6dbcad` in the same
-build folder; the flow files of `0234898` and `e6dbcad` are equal. Its
-sign-off gave **SIGNOFF FAIL**: functional setup misses by **0.9 ps** at one
-endpoint at SS (`u_ingress.skid_read` to `u_ingress.p1_head[1]`), one pin passes the 320 ps slew limit: the input of the scan-enable tree's
-root buffer, 324.7 ps at SS, which the port drives over about 290 um
-(`scan_enable_tree_4_0/A`). Every other check that had ended by this
-commit passed (21); routing, clocks, exceptions, constrained, sdc, goals
-and the verdict line had not yet been printed. Shift mode, which now times `scan_en` to the SE pins of the
-23,460 scan flops and the test enables of the 22 macro clock gates, meets
-setup by 2,226.9 ps and hold by 6.0 ps. A trial on that database swapped
-three cells of the failing paths to SLVT, with no wire changed, and met
-functional setup by 12.2 ps with hold unchanged (`trials/vt_swap_probe.tcl`);
-it is not yet a flow stage, so the miss stands in `signoff/pending`. In
-the targets table below, the rows of timing, slew, scan enable and sign-off
-come from route12 (commit `e6dbcad`); every other routed row still gives
-run route11's figures (release 1.0, same RTL). The RTL is that of commit `b0d7ce1`. The outline is fixed at a core
-of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the outline
-that 50% utilization and 4:1 gave for the RTL at its freeze (commit
-`104b97d`).
+`scan_en` in shift mode. The last sign-off is that of run route12
+(`runs/2026-12-26_route12.rst`), one `make signoff NUM_CORES=12` from an
+empty build folder, started on commit `3aff00a`, fast-forwarded to
+`0234898` before its ECO, stopped by the end of a session in the ECO's
+detailed route and resumed on commit `e6dbcad` in the same build folder
+(the flow files of the two commits are equal). It gave **SIGNOFF FAIL**:
+functional setup missed by **0.9 ps** at one endpoint at SS
+(`u_ingress.skid_read` to `u_ingress.p1_head[1]`), and one pin passed the
+320 ps slew limit: the input of the scan-enable tree's root buffer, 324.7
+ps at SS, which the port drove over about 290 um
+(`scan_enable_tree_4_0/A`). The 21 other checks that had ended when its
+record was written passed. Shift mode, which times `scan_en` to the SE pins
+of the 23,460 scan flops and the test enables of the 22 macro clock gates,
+met setup by 2,226.9 ps and hold by 6.0 ps.
+
+Commit `0c113ee` answers both misses in the flow: the scan-enable tree now
+starts with a relay buffer at the port, and a Vt-swap stage after the ECO's
+route swaps cells of the worst paths to SLVT, with no wire changed, until
+no path is within 10 ps of failing, keeping hold at or above its floor in
+both modes. Run route12's database is not fit to take the swap alone, since
+its slew miss needs the relay. Run route14 (`runs/2026-12-27_route14.rst`)
+takes this flow from an empty build folder: its base flow and the ECO's
+functional repair gave route12's figures line by line, its ECO's shift-mode
+pass built the tree with the relay (148 buffers; shift-mode setup +2,075.9
+ps and hold +10.0 ps on placement estimates), and its ECO route was still
+running when this status was written, so no routed figure or
+sign-off of commit `0c113ee` exists yet; both misses stay in
+`signoff/pending`. On route14's routed base database, in a test session,
+the Vt-swap script took setup from -31.1 ps to +10.1 ps with 159 swaps and
+left hold unchanged.
+
+In the targets table below, the rows of timing, slew, scan enable and
+sign-off come from route12 (commit `e6dbcad`); every other routed row still
+gives run route11's figures (release 1.0, same RTL). The RTL is that of
+commit `b0d7ce1`. The outline is fixed at a core of 606.960 x 153.360 um
+(die 611.280 x 157.680 um, 96,387 um2), the outline that 50% utilization
+and 4:1 gave for the RTL at its freeze (commit `104b97d`).
 
 **Release 1.0 is commit `f358d4e`** (run route11, SIGNOFF PASS with the
 release bars), signed off under shift constraints that held `scan_en` at 1.
@@ -55,7 +67,8 @@ not meet them.
 What is closed and what is open, in short: closed are the `signoff` checks that
 ended on route12 but slack and electrical, and the scan-enable timing of shift
 mode. Open are the 0.9 ps functional setup miss and the slew at the
-scan-enable root above, both in `signoff/pending`, and
+scan-enable root above, both in `signoff/pending` until a sign-off of
+commit `0c113ee`'s flow shows them mended, and
 items of the function that the sign-off set does not hold: the listed
 burst-rate miss, spread order mixes below 500 at the shortest reset-range
 batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
@@ -220,11 +233,10 @@ placement take most of it, so CI places with `GP_MODE=quick`, without the
 timing- and routability-driven passes. On a clean clone of commit `7af07dd`,
 with no other run on the machine, CI passed in 1,157 s (19.3 minutes): flow
 step 1,021 s, early sign-off 125 s, and the function checks beside them. On
-a clean clone of commit `e6dbcad` (the flow of this README's figures), at
-the lowest CPU priority beside a `make signoff` run's synthesis and
-placement, CI passed in 2,119 s (35.3 minutes): flow step 1,864 s, early
-sign-off 238 s, and the function checks beside them
-(`runs/2026-12-27_route13.rst`).
+a clean clone of commit `0c113ee` (the current flow), at the lowest CPU
+priority beside a `make` run's detailed route, CI passed in 1,802 s (30.0
+minutes): flow step 1,610 s, early sign-off 177 s, and the function checks
+beside them (`runs/2026-12-27_route14.rst`).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
