@@ -156,9 +156,43 @@ ps after the repair against +2,307.4 ps, all with placement estimates. The
 last summary times the functional mode with placement estimates on the
 nets that the shift pass estimated again, as in route12, so its -29.1 ps
 is not the repair's own figure. The ECO rewired 5,615 nets (route12:
-5,613). Its route from the guides started at 11:34.
+5,613). Its route from the guides started at 11:34; its first pass left
+60,333 violations after 29 minutes (route12: 60,400), its second 8,211
+after 34 more (route12: 8,296). This record was written while the route
+was running; the rest of the run (the route's last passes, the final
+report, the Vt swap, its final report and GDS, sign-off, measurements and
+hand-off views) is not in it.
 
-5. CI
+5. Hold swap probe
+==================
+
+The routed base database misses hold by 3.1 ps at two endpoints, which a
+swap to SLVT cannot mend. ``trials/vt_hold_probe.tcl`` asks whether a swap
+to the slower RVT twin can, with no wire changed: after the SLVT swaps of
+``flow/eco_vt.tcl`` it takes, on each hold path below +2 ps, the data-path
+cell with the most setup slack at its output, if that is at least 40 ps,
+and swaps it to RVT. It ran on this run's routed base database with its
+extraction (two threads, from 12:11 to 12:45; a first version stopped with
+a segmentation fault, since querying a pin's slack updates the timing and
+frees the paths found, and the script now collects the pins first).
+
+.. code-block:: text
+
+   probe: setup4   setup WNS 10.1 ps, TNS 0.0 ps, 0 violating; hold WNS -3.1 ps, 2 violating
+   probe: 159 cells swapped to SLVT
+   probe: 0 cells swapped to RVT for hold
+   probe: after    setup WNS 10.1 ps, TNS 0.0 ps, 0 violating; hold WNS -3.1 ps, 2 violating
+
+It found no cell to swap. The worst hold path in the base run's final
+report at FF runs from the port ``scan_in[3]`` through two ``BUFx2`` (a
+hold buffer and the chain's input buffer) to the SI pin of
+``g_bank[2].u_bank.apply_quantity[15]``, 3.8 ps short. The probe does not
+print the setup slack that it read at those two cells, so why neither
+qualified is not known. Hold on such a path needs a delay that a swap does
+not give, so the routed base database still needs a repair that changes
+wiring.
+
+6. CI
 =====
 
 ``bash .ci/run`` on a clean clone of ``0c113ee``, with an empty home

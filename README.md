@@ -262,3 +262,4 @@ gives the command.
 | `parasitic_correlation.tcl`, `.py`     | global-routed and routed databases of `db54bf6` (route10) | `runs/2026-12-25_route10.rst` |
 | `trunk_spacing_route.tcl`              | global-routed database of `db54bf6` (route10)       | `runs/2026-12-25_route10.rst`   |
 | `vt_swap_probe.tcl`                   | routed ECO database of `e6dbcad` (route12)          | `runs/2026-12-26_route12.rst`   |
+| `vt_hold_probe.tcl`                   | routed base database of `0c113ee` (route14)         | `runs/2026-12-27_route14.rst`   |
