@@ -158,10 +158,17 @@ nets that the shift pass estimated again, as in route12, so its -29.1 ps
 is not the repair's own figure. The ECO rewired 5,615 nets (route12:
 5,613). Its route from the guides started at 11:34; its first pass left
 60,333 violations after 29 minutes (route12: 60,400), its second 8,211
-after 34 more (route12: 8,296). This record was written while the route
-was running; the rest of the run (the route's last passes, the final
-report, the Vt swap, its final report and GDS, sign-off, measurements and
-hand-off views) is not in it.
+after 34 more (route12: 8,296), and it reached no violation at 13:20.
+
+.. code-block:: text
+
+   [INFO FLW-0975] eco_route: wires of 183207 nets removed, guides kept
+   [INFO DRT-0199]   Number of violations = 0.              (after 60333, 8211, 5294, 120, 1)
+   [INFO DRT-0267] cpu time = 16:14:38, elapsed time = 01:30:19, memory = 28227.22 (MB), peak = 34988.00 (MB)
+
+The rest of the run (the final report, the Vt swap, its final report and
+GDS, sign-off, measurements and hand-off views) had not run when this
+record was written, and is not in it.
 
 5. Hold swap probe
 ==================

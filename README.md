@@ -44,9 +44,10 @@ its slew miss needs the relay. Run route14 (`runs/2026-12-27_route14.rst`)
 takes this flow from an empty build folder: its base flow and the ECO's
 functional repair gave route12's figures line by line, its ECO's shift-mode
 pass built the tree with the relay (148 buffers; shift-mode setup +2,075.9
-ps and hold +10.0 ps on placement estimates), and its ECO route was still
-running when this status was written, so no routed figure or
-sign-off of commit `0c113ee` exists yet; both misses stay in
+ps and hold +10.0 ps on placement estimates), and its ECO route reached no
+violation in 90 minutes; its final report, Vt swap and sign-off had not
+run when this status was written, so no routed timing or sign-off of
+commit `0c113ee` exists yet; both misses stay in
 `signoff/pending`. On route14's routed base database, in a test session,
 the Vt-swap script took setup from -31.1 ps to +10.1 ps with 159 swaps and
 left hold unchanged.
