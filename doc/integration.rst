@@ -14,24 +14,14 @@ publishes batch results and fills on its east edge, as the port interface
 specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
-Every figure here comes from run route11 and the sign-off run on its ECO
-database, unless run route12 is named. Run route11 took the RTL of commit
-``b0d7ce1`` and the flow of commit ``4b67a0c`` through one ``make
-signoff``; its sign-off gave SIGNOFF PASS, with setup met by 13.8 ps and
-hold by 6.2 ps, under shift constraints that held ``scan_en`` at 1. The
-current constraints time ``scan_en`` in shift mode, which route11's
-scan-enable net misses (section 4), so route11's views are not signed off
-under them. Run route12 took the same RTL and the flow of commit ``e6dbcad``
-through ``make signoff``; its sign-off gave SIGNOFF FAIL on
-two items: functional setup misses by 0.9 ps at one endpoint at SS, and
-one pin, the input of the scan-enable tree's root buffer, passes the 320
-ps slew limit (324.7 ps at SS). Hold is met by 6.0 ps, and shift mode by
-2,226.9 ps of setup. Route12's measurements and hand-off views are not
-entered in these notes. The current flow (commit ``0c113ee``) adds a relay
-at the ``scan_en`` port and a Vt swap after the ECO's route; no sign-off of
-it exists yet. The ECO of either run kept the ports, pins and
-outline of its routed database, which its sign-off configuration holds
-frozen.
+Every figure here comes from run route14 (flow of commit ``0c113ee``, RTL
+of commit ``b0d7ce1``), from the sign-off run on its database after the
+ECO and the Vt swap, which gave SIGNOFF PASS, and from the measurements and
+hand-off views of the same ``make signoff`` on commit ``e20d384``, unless
+another run is named. Functional setup is met by 15.4 ps at SS and hold by
+6.3 ps at FF. Shift mode times ``scan_en`` and meets setup by 2,209.5 ps at
+SS and hold by 6.3 ps. The ECO kept the ports, pins and outline of the
+routed database, which the sign-off configuration holds frozen.
 
 1. Outline and placement
 ========================
@@ -39,7 +29,7 @@ frozen.
 1.1 Outline
 -----------
 
-The outline of run route11 is given in the following table. Coordinates are
+The outline of run route14 is given in the following table. Coordinates are
 in um from the south-west corner of the die.
 
 =======================  ========================  =====================
@@ -177,21 +167,23 @@ section 3.2.
 The clock enters at ``clk`` on the west edge (M4, y = 63.372 um) and runs on
 the slice's own trunk and tree (specification, section 7.4). The chip
 balances its spine registers against the figures of the sign-off run on
-route11, given in the following table. Latency is the mean arrival at the
+route14, given in the following table. Latency is the mean arrival at the
 register clock pins, measured from ``clk``.
 
 =====================================  =========  =========  =========
-Figure (run route11, func mode)        SS         TT         FF
+Figure (run route14, func mode)        SS         TT         FF
 =====================================  =========  =========  =========
-Mean register clock latency            509.26 ps  398.81 ps  335.05 ps
-Port register skew (limit 50 ps)       24.92 ps   20.30 ps   17.08 ps
+Mean register clock latency            509.80 ps  399.27 ps  335.44 ps
+Port register skew (limit 50 ps)       25.08 ps   20.62 ps   17.57 ps
 =====================================  =========  =========  =========
 
-The skew across all registers (``clock_skew_ns``) is 58.9 ps at SS, and the
-clock slew is at most 28.0 ps at TT. Shift mode has the same tree and the
-same figures. With the 5 % derates of the constraints,
-``make clock-figures`` gives an insertion delay of 430.4 to 567.6 ps at SS
-and 285.0 to 391.4 ps at FF on route11 (specification, section 7.4).
+The skew across all registers (``clock_skew_ns``) is 59.3 ps at SS, and the
+clock slew is at most 28.4 ps at TT. Shift mode has the same tree and the
+same latency; its port registers are all 23,460 scan flops, since
+``scan_en`` reaches every SE pin, and their skew is 38.9 ps at SS (limit
+250 ps in that mode). With the 5 % derates of the constraints, ``make
+clock-figures`` gives an insertion delay of 431.9 to 567.8 ps at SS and
+286.1 to 391.5 ps at FF (specification, section 7.4).
 
 3.3 Timing models
 -----------------
@@ -208,23 +200,23 @@ RC rules, so the SPEF of the three corners are equal and the models differ
 by cell delay alone.
 
 Every arc refers to the edge at ``clk``, so the slice's insertion delay
-stands in the arcs, as given in the following table for run route11. Each
+stands in the arcs, as given in the following table for run route14. Each
 range runs from the least to the greatest value of the arc's rise and fall
 tables over every pin.
 
 ===================================  =====================  =====================
 Arc                                  Slow model (SS)        Fast model (FF)
 ===================================  =====================  =====================
-Clock tree path, min to max          445.6 to 571.5 ps      296.2 to 387.7 ps
-Input setup                          -342.2 to -86.6 ps     -240.4 to -87.7 ps
-Input hold                           324.2 to 401.3 ps      235.2 to 276.6 ps
+Clock tree path, min to max          447.2 to 572.5 ps      297.4 to 387.9 ps
+Input setup                          -353.8 to -86.8 ps     -241.9 to -88.7 ps
+Input hold                           325.1 to 406.3 ps      235.7 to 271.4 ps
 ===================================  =====================  =====================
 
 For the rising edge of ``clk``, which clocks every register, the clock tree
-path is 445.6 ps (min) and 531.7 ps (max) in the slow model, and 296.2 ps
-and 368.3 ps in the fast model. The upper ends of the table's clock tree
+path is 447.2 ps (min) and 531.9 ps (max) in the slow model, and 297.4 ps
+and 368.4 ps in the fast model. The upper ends of the table's clock tree
 path ranges belong to the falling edge. An input therefore must stay steady
-for 0.24 to 0.40 ns after the edge at ``clk``, which a spine register
+for 0.24 to 0.41 ns after the edge at ``clk``, which a spine register
 clocked with the insertion delay of section 3.2 provides. Some pins have no
 arc in functional mode: ``scan_en``, which the mode holds at 0, the 164 bits
 of ``ord_data`` that no packet kind reads, and the constant outputs
@@ -246,7 +238,7 @@ the west input budget of section 3.1 at every slice.
 =======
 
 Every flop is a scan flop. The slice has 64 chains, stitched by location,
-which hold 23,460 flops in run route11. The chains are given in the
+which hold 23,460 flops in run route14. The chains are given in the
 following table.
 
 ======  ====  ===========================  ==================  ==========
@@ -264,7 +256,7 @@ inverted at ``scan_out``. Each chain has a buffer at each of its ports. The
 chain description ``fba_slice_scan_chains.txt`` lists each chain's ports,
 length and flops from the scan input to the scan output, traced from the ECO
 database. The shift simulation through every chain of the ECO database's
-netlist passed on run route11 (64 chains, 0 failed), with the 367-flop chains
+netlist passed on run route14 (64 chains, 0 failed), with the 367-flop chains
 inverting and the 366-flop chains not.
 
 ``scan_en`` reaches the SE pins of the scan flops and the test enables of
@@ -273,19 +265,31 @@ edge, and a buffer tree of fanout 12 behind it (specification, section 8),
 which the ECO builds over the leaf buffers of the daisy chain that
 ``repair_design`` makes. The port therefore sees one buffer input a few
 microns away. Shift mode times the port against its 2,000 ps budget
-(section 3.1), and functional mode holds it at 0. In run route12, whose
-tree had no relay, the tree had 953 leaf buffers and 147 buffers above
-them in 4 levels, and its sign-off met shift-mode setup by 2,226.9 ps at
-SS and 2,427.3 ps at FF and hold by 6.0 ps; the port drove about 290 um
-of wire to the root, whose input slew of 324.7 ps at SS passed the 320 ps
-limit, the miss that the relay answers. Its insertion delay is the arrival at those pins less
-the port's own arrival, with the port's driving cell and the 5 % derates,
-the least taken early and the greatest late over both edges, as ``make
-clock-figures`` reports it in shift mode at SS and FF. Route12's figures
-are not entered yet, since its measurements had not run when these notes
-were written. Route11's hand-off database has the daisy chain instead, whose
-insertion delay ran from 93.5 to 4,644.0 ps at SS on route12's routed
-base database, which the same flow steps built.
+(section 3.1), and functional mode holds it at 0. In run route14 the tree
+has 953 leaf buffers and 148 buffers above them, the relay included, in 4
+levels. Its insertion delay is the arrival at those pins less the port's
+own arrival, with the port's driving cell and the 5 % derates, the least
+taken early and the greatest late over both edges, as ``make
+clock-figures`` reports it in shift mode. The budget and the figures of
+run route14 are given in the following table.
+
+=====================================  ===================  ===================
+Figure (run route14)                   SS                   FF
+=====================================  ===================  ===================
+External budget, functional mode       Held at 0            Held at 0
+External budget, shift mode            2,000 ps             2,000 ps
+Insertion delay to SE and test enable  351.4 to 590.0 ps    242.4 to 448.5 ps
+Setup slack, shift mode (sign-off)     2,209.5 ps           2,424.6 ps
+=====================================  ===================  ===================
+
+At SS the least insertion is at the SE pin of ``u_alloc.queue[33]`` and
+the greatest at ``g_log[3].u_log.combine_word[2]``. Sign-off's worst
+shift-mode setup path runs from ``scan_en`` to the test enable of a macro
+clock gate (``g_log[2].u_log.u_sram.u_cg.u_icg`` at SS), and its worst
+shift-mode hold path (6.3 ps) is not on the scan-enable tree. Release 1.0
+(run route11) has the daisy chain instead, whose insertion delay ran from
+93.5 to 4,644.0 ps at SS on route12's routed base database, which the same
+flow steps built.
 
 The chip's scan-enable source must settle within the 2,000 ps external
 budget of section 3.1 after the edge at ``clk``, for the fall after the
@@ -294,7 +298,7 @@ last shift as well as for the rise after a capture.
 5. Power and IR drop
 ====================
 
-The static drop of run route11 is given in the following table against the
+The static drop of run route14 is given in the following table against the
 specification's limit of 3 % per rail, which is the chip's whole budget
 from the bumps to the cells. The drops of the chip's levels add, so the
 share left above the slice's M9 straps is the difference.
@@ -302,17 +306,17 @@ share left above the slice's M9 straps is the difference.
 =====  ==================  ================  =================
 Rail   Slice drop          Share of the 3 %  Left for the chip
 =====  ==================  ================  =================
-VDD    2.520 % (17.6 mV)   84 %              0.480 %
-VSS    2.379 % (16.7 mV)   79 %              0.621 %
+VDD    2.519 % (17.6 mV)   84 %              0.481 %
+VSS    2.377 % (16.6 mV)   79 %              0.623 %
 =====  ==================  ================  =================
 
 The worst drop on VDD lies at the buffer of an input port at x = 2.7 um,
 y = 111.5 um, and the worst on VSS at a hold buffer at x = 2.4 um,
-y = 103.1 um, both at the west edge. The analysis held the modelled bumps of section 1.4 at the
-ideal supply.
+y = 103.1 um, both at the west edge. The analysis held the modelled bumps
+of section 1.4 at the ideal supply.
 
 The power on the sustained bench workload, in functional mode at TT, is
-124.9 mW in run route11. Of this, 88.1 mW comes from the Liberty views
+124.9 mW in run route14. Of this, 88.1 mW comes from the Liberty views
 with the simulated activity (65.5 mW internal, 19.5 mW switching, 3.1 mW
 leakage), and 36.8 mW from the specification's full-load figures for the
 22 macros. The clock takes 29.9 mW of it. Glitch power is left out,
@@ -348,22 +352,20 @@ the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
 abstract check on a copy with two pins swapped and one moved to the other
 edge, and passes only when the check fails there.
 
-The views of run route11 were written from its ECO database and the
-sign-off parasitics of each corner by the same ``make signoff``, from the
-same build folder. Their manifest names commit ``4b67a0c`` for the flow
-and for the scripts. Release 1.0 (commit ``f358d4e``) wrote the views again
-from the same database, after its own sign-off; every view has the same
-checksum as before except the three SPEF files, which that sign-off
-extracted again.
+The views of run route14 were written from the database that its sign-off
+judged (``eco_vt/6_final.odb``) and the sign-off parasitics of each corner
+by the same ``make signoff``, from the same build folder. Their manifest
+names commit ``0c113ee`` for the flow that made the database and commit
+``e20d384`` for the scripts that wrote the views.
 
-On the views of run route11 every read-back passed. The abstract's 651
+On the views of run route14 every read-back passed. The abstract's 651
 signal pins (391 west, 260 east) matched the database in side, layer and
 place, its pin table equals that of section 2, and both models hold a port
-for each of them. The netlist linked with 188,780 instances, 23,460 scan
+for each of them. The netlist linked with 188,917 instances, 23,460 scan
 flops and 22 macros. Each SPEF left 2,503 drivers unannotated, none of them
 with a load. The read-back gives only their number; for route6's 2,515 the
 netlist held 164 unread bits of ``ord_data``, 2,319 dummy loads of the
-clock tree and 32 unused SRAM output bits, which route11's count was not
+clock tree and 32 unused SRAM output bits, which route14's count was not
 split into. The GDS holds one top cell, ``fba_slice``, and 184 cells in
 all, with no empty cell but the three SRAM placeholders, and its outline is
 611.280 x 157.680 um.

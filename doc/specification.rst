@@ -1388,7 +1388,7 @@ more coupling capacitance, from signal wires on the adjacent M6 tracks,
 which the global route does not see. Paths between the halves share the
 clock only up to the trunk root, so they also carry the 5 % derate over
 the rest of both clock paths. This skew was one cause of the setup misses
-of route9 and route10 (section 11). The 13 trunk nets therefore carry a
+of route9 and route10. The 13 trunk nets therefore carry a
 non-default rule of three times the minimum spacing on M5 and M6, which
 keeps signal wires off the tracks beside them. With the rule, the routed
 and extracted west taps arrived 4 to 10 ps after the east ones in run
@@ -1407,9 +1407,10 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route11 was measured on its ECO database by ``make
-clock-figures``, with the sign-off extraction of each corner and one
-session for each mode and corner. Insertion delay is the clock arrival at
+The tree of run route14 was measured on the database that its sign-off
+judged, after the ECO and the Vt swap, by ``make clock-figures``, with
+the sign-off extraction of each corner and one session for each mode and
+corner. Insertion delay is the clock arrival at
 the 23,482 clock pins of the registers and macros, the least taken early
 and the greatest late, with the 5 % derates of the constraints. Global skew
 is the largest setup skew between the launch and capture clock pins of a
@@ -1422,10 +1423,10 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      430.4          567.6          180.1        40.2       PASS
-func   FF      285.0          391.4          124.9        29.3       PASS
-shift  SS      430.4          567.6          180.1        40.2       PASS
-shift  FF      285.0          391.4          124.9        29.3       PASS
+func   SS      431.9          567.8          182.3        39.7       PASS
+func   FF      286.1          391.5          126.2        29.6       PASS
+shift  SS      431.9          567.8          182.3        64.4       PASS
+shift  FF      286.1          391.5          126.2        45.7       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
 In func mode the least insertion delay is at an SRAM clock pin (order log
@@ -1433,9 +1434,15 @@ In func mode the least insertion delay is at an SRAM clock pin (order log
 SRAM clock pin of ladder bank 3. Shift mode leaves ``scan_en`` free, so
 the clock reaches the macro clock pins through their gates in both modes.
 The gate's clock arc does not depend on its enables, and both modes give
-the same figures. The port registers arrive within 23.8 ps of their
-mean at SS and 16.6 ps at FF. Run route10 gave 446.1 to 603.5 ps at SS, a
-global skew of 199.7 ps and a port skew of 54.1 ps, run route9 459.0 to
+the same insertion delay and global skew. In func mode the 777 port
+registers arrive within 23.2 ps of their mean at SS and 16.5 ps at FF. In
+shift mode every scan flop is a port register, since ``scan_en`` reaches
+its SE pin, so the port skew there spans all 23,460 of them (within 42.1
+ps of their mean at SS and 29.2 ps at FF); sign-off's clocks check
+allows 250 ps of port skew in shift mode and 50 ps in func mode. Run
+route11 gave 430.4 to 567.6 ps at SS, a global skew of 180.1 ps and a port
+skew of 40.2 ps, run route10 446.1 to 603.5 ps, 199.7 ps and 54.1 ps, run
+route9 459.0 to
 624.5 ps, 205.8 ps and 66.5 ps, run route6 477.7 to 647.1 ps, 209.9 ps and
 36.6 ps, and run route4 462.7 to 616.9 ps, 192.3 ps and 68.4 ps.
 
@@ -1506,18 +1513,20 @@ each buffer of the chain, with its SE pins, as a leaf, and drives the leaves
 from the port through a tree of ``BUFx12f_ASAP7_75t_L`` of fanout 12, built
 by recursive bisection of the leaves' places (``flow/scan_enable_tree.tcl``).
 Shift mode leaves ``scan_en`` free, so the tree is timed for setup and hold
-at both corners against the 2,000 ps input budget of the mode. In run
-route12 the tree has 953 leaves and 147 buffers in 4 levels, and meets
-shift-mode setup by 2,226.9 ps at SS and hold by 6.0 ps at sign-off. Its
-root buffer stands at the centroid of the buffers below it, at x = 287.7
-um; in route12 the port drove the 290 um of wire to it, and the root's
-input slew of 324.7 ps at SS passed the 320 ps limit. The tree therefore
-starts with a relay buffer of the same type at the port, on the west edge,
-which drives the wire to the root, so that the port's own net is a few
-microns long and the repair after the tree can buffer the long one. On the
-clock-tree database of run route14 with placement parasitics, the root's
-input slew was 181.5 ps at SS after that repair; the routed figure is not
-yet measured (section 11).
+at both corners against the 2,000 ps input budget of the mode. The root
+buffer stands at the centroid of the buffers below it, near the middle of
+the strip, so the tree starts with a relay buffer of the same type at the
+port, on the west edge, which drives the wire to the root. The port's own
+net is then a few microns long, and the repair after the tree can buffer
+the long one. In run route14 the ECO built the tree over 953 leaves with
+148 buffers, the relay and 4 levels, and at sign-off shift mode meets
+setup by 2,209.5 ps at SS and 2,424.6 ps at FF and hold by 6.3 ps, with no
+pin over the slew limit. The tree's insertion delay, from the port to the
+SE and test-enable pins with the port's driving cell and the 5 % derates,
+is 351.4 to 590.0 ps at SS and 242.4 to 448.5 ps at FF (``make
+clock-figures``). Without the relay (run route12) the port drove about 290
+um of wire to the root, whose input slew of 324.7 ps at SS passed the 320
+ps limit.
 
 9. Floorplan
 ============
@@ -1702,9 +1711,9 @@ The routed design is measured by ``make bus-plan``. It finds each station
 in the routed database by the register names of the RTL, traces the nets
 between two stations, sums their routed wires by layer, and takes the worst
 setup slack at SS and the worst hold slack at FF, each in its own session
-with the sign-off extraction of that corner. The table of run route11,
-made from its hand-off database, is kept with the run records
-(``route11_bus_plan.rst``). Its main figures are given in the following
+with the sign-off extraction of that corner. The table of run route14,
+made from the database that its sign-off judged, is kept with the run
+records (``route14_bus_plan.rst``). Its main figures are given in the following
 table, in which the length is that of the longest net of the stage, between
 two buffers, and not the length of a whole path.
 
@@ -1712,24 +1721,24 @@ two buffers, and not the length of a whole path.
 Stage                                      Longest (um)  M4 and M6     Setup SS    Hold FF
                                                          share         (ps)        (ps)
 =========================================  ============  ============  ==========  ==========
-West pins to skid buffer                   14.9          17 %          290.2       10.6
-P1 to P2                                   144.4         42 %          39.4        26.5
-P2 to append register                      158.7         82 %          54.1        23.4
-Append register to append queues           171.5         59 %          123.9       36.2
-Instrument flops to close register         169.7         37 %          18.0        27.2
-Close register to uncross slots            155.1         84 %          272.3       18.6
-Banks 0 to 7 to gather station             120.5         23 %          451.3       50.1
-Banks 8 to 15 to gather station            118.2         16 %          484.5       51.3
-Gather station to uncross lanes            62.0          27 %          247.3       16.1
-Outcome queue to allocation                135.9         56 %          215.9       55.4
-Allocation to fill queue                   160.8         33 %          643.0       18.4
+West pins to skid buffer                   14.8          16 %          295.9       10.2
+P1 to P2                                   142.6         42 %          36.2        26.9
+P2 to append register                      159.4         82 %          63.4        21.2
+Append register to append queues           171.4         59 %          123.3       35.3
+Instrument flops to close register         170.5         37 %          24.6        27.4
+Close register to uncross slots            156.0         84 %          286.1       19.3
+Banks 0 to 7 to gather station             120.9         23 %          447.6       49.1
+Banks 8 to 15 to gather station            118.0         16 %          483.9       50.7
+Gather station to uncross lanes            62.0          27 %          246.3       14.8
+Outcome queue to allocation                135.8         56 %          212.4       55.3
+Allocation to fill queue                   160.9         34 %          641.7       18.3
 =========================================  ============  ============  ==========  ==========
 
 Every one of the table's 26 stages has positive setup slack at SS and hold
-slack at FF. The least setup slack is 18.0 ps, from the instrument flops to
-the close register, and the least hold slack 8.1 ps, from the log's
-combining registers to the log macros. Runs route4, route6, route9 and
-route10 were measured the same way (tables kept with the run records); in
+slack at FF. The least setup slack is 24.6 ps, from the instrument flops to
+the close register, and the least hold slack 8.6 ps, from the log's
+combining registers to the log macros. Runs route4, route6, route9,
+route10 and route11 were measured the same way (tables kept with the run records); in
 route4 the close descriptor's first stage missed setup by 17.8 ps and the
 order input's first stage missed hold at FF by 0.4 ps.
 
@@ -1739,23 +1748,23 @@ from the plan in the following points.
 
 - **No station is needed beyond the plan.** The architecture allowed a
   mid-strip station on the log append bus. The append register reaches the
-  append queues of all four logs in one cycle with 123.9 ps to spare at SS,
+  append queues of all four logs in one cycle with 123.3 ps to spare at SS,
   so the station was not built and the credit loop keeps its four cycles.
   The two crossings on the close-to-result path, close register to uncross
   slots and bank output registers to the gather station, keep more than
   270 ps, so the spare cycle of section 5.1 stays unused.
 - **The close descriptor has the least margin before it crosses.** Its
-  first stage, 18.0 ps at SS, runs into the close register at the
+  first stage, 24.6 ps at SS, runs into the close register at the
   sequencer, from the timer's close request through the 64-way read
   multiplexers of the instrument flops. That stage lies within the west
-  logic, and the crossing behind it keeps 272.3 ps, so a station would not
+  logic, and the crossing behind it keeps 286.1 ps, so a station would not
   help.
 - **The gather runs mainly on M3 and M2.** The plan counted the gather on
   M4 and M6 only. Each bank output register sits in its bank channel, so
   the words first run north or south to the street, on the vertical M3. The
   stage also holds the lane rotation, whose multiplexers cut the bus into
   short nets (a mean of 5 to 6 um). M4 and M6 carry 16 % to 23 % of the
-  length, and the stage keeps more than 450 ps.
+  length, and the stage keeps more than 440 ps.
 - **Short stages are on the low layers.** The stages within one region
   (the order input up to P1, the gather station to the uncross lanes, the
   log reads and the fill queue) have mean net lengths of 1.7 to 4.9 um and run
@@ -1764,7 +1773,7 @@ from the plan in the following points.
   because the macro pins lie on M4 at the side edge of the macro and the
   wires climb over it.
 - **The west logic sets the least margins.** Into the close register
-  (18.0 ps) and from P1 to P2 (39.4 ps) the stages stay within the west
+  (24.6 ps) and from P1 to P2 (36.2 ps) the stages stay within the west
   logic, so their margin is set by logic depth and not by a crossing.
 
 9.4 Timing at placement
@@ -1979,29 +1988,15 @@ bench-misses`` runs it.
   P2 meanwhile. The burst_rate run measured 948 orders per 1,000 cycles with
   8 closes against a derivation of 1,024 orders in 1,064 cycles (section
   6.4).
-- **Setup at the slow corner** is missed by 0.9 ps at one endpoint in
-  run route12 at sign-off (``u_ingress.skid_read`` to
-  ``u_ingress.p1_head[1]``); route11 met it by 13.8 ps. The margin rests
-  on the ECO: the routed base design misses by 31.1 ps, because the global
-  route's estimate, against which the base flow repairs, lies on average
-  24 ps above the extraction on the worst paths of a routed design (the
-  extraction puts the coupling capacitance of a long straight wire on its
-  far node). The ECO repairs on the extraction to a 45 ps margin, and its
-  route from the guides loses part of it, in route12 all of it on this
-  path. The flow now ends with a Vt swap on the routed ECO database
-  (``flow/eco_vt.tcl``): cells of the worst paths go to their SLVT twins,
-  which have the same footprint, until no path is within 10 ps of failing,
-  and a swap that lowers hold below its floor in either mode is undone.
-  No routed run has yet taken the flow through this stage.
-- **Slew at the scan-enable root.** In run route12 one pin passed the
-  320 ps slew limit at SS: the input of the scan-enable tree's root
-  buffer, 324.7 ps, which the port drove over about 290 um. The tree now
-  starts with a relay at the port (section 8); no routed run has yet
-  measured it.
-- **Scan enable before the ECO.** The base flow's ``repair_design``
-  buffers ``scan_en`` as a daisy chain that misses shift-mode setup by
-  about 2 ns (section 8); only the ECO builds the tree that meets it, so
-  the routed base database is not fit for sign-off in shift mode.
+- **Routed base database.** The base flow's ``repair_design`` buffers
+  ``scan_en`` as a daisy chain that misses shift-mode setup by about 2 ns
+  (section 8), and the base route misses functional setup by 31.1 ps and
+  hold by 3.8 ps in run route14, because the global route's estimate,
+  against which the base flow repairs, lies on average 24 ps above the
+  extraction on the worst paths of a routed design. Only the ECO, which
+  builds the scan-enable tree, repairs on the extraction and routes again,
+  and the Vt swap after it give a database fit for sign-off; the flow
+  does not correct the estimate itself.
 
 - **Mutants.** The mutant check on the RTL of commit ``d5ea2bb`` catches
   28 of 30 mutants, and 20 of 20 in control logic. The two survivors (20

@@ -41,7 +41,7 @@ build/flow/results/asap7/fba_slice/base/6_final.odb NUM_CORES=12``. When
 it ended (11:06), the clone was fast-forwarded to ``0c113ee`` and ``make
 signoff NUM_CORES=12`` was started in the same build folder; it found every
 base key unchanged, ran no base stage again and began at the ECO. Beside
-the base flow ran CI on a clean clone of ``0c113ee`` (section 5) and
+the base flow ran CI on a clean clone of ``0c113ee`` (section 9) and
 one- and two-thread test sessions of the new scripts (section 3).
 
 2. Base flow
@@ -166,11 +166,154 @@ after 34 more (route12: 8,296), and it reached no violation at 13:20.
    [INFO DRT-0199]   Number of violations = 0.              (after 60333, 8211, 5294, 120, 1)
    [INFO DRT-0267] cpu time = 16:14:38, elapsed time = 01:30:19, memory = 28227.22 (MB), peak = 34988.00 (MB)
 
-The rest of the run (the final report, the Vt swap, its final report and
-GDS, sign-off, measurements and hand-off views) had not run when this
-record was written, and is not in it.
+The ECO's final report (13:12 to 13:25) read setup and hold with the new
+extraction at both corners:
 
-5. Hold swap probe
+.. code-block:: text
+
+   final_timing: setup WNS -1.1 ps, TNS -1.1 ps, 1 violating endpoints
+   final_timing: hold  WNS 6.3 ps, TNS 0.0 ps, 0 violating endpoints
+
+The one failing endpoint is ``u_ingress.p1_head[5]``, from
+``u_ingress.skid_read``, the same start point as route12's miss. The
+ECO's route from the guides lost the rest of the repair's 45 ps margin on
+it, as in route12.
+
+5. Vt swap
+==========
+
+The Vt-swap stage ran from 13:34 to 13:42 and its final report and GDS
+to 13:55. It swapped four cells in two rounds, undid none, and left hold
+at 6.3 ps in both modes.
+
+.. code-block:: text
+
+   eco_vt: before   setup WNS -1.1 ps, TNS -1.1 ps, 1 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: shift    setup WNS 2209.3 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: hold floor 6.3 ps functional, 6.3 ps shift
+   eco_vt: swap place25254 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+   eco_vt: swap _189844_ OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL
+   eco_vt: swap _189978_ OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL
+   eco_vt: round0   setup WNS 8.3 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: swap _189318_ OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL
+   eco_vt: round1   setup WNS 15.4 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: round2   setup WNS 15.4 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: 4 cells swapped to SLVT, 0 swaps undone for hold
+   eco_vt: after    setup WNS 15.4 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: shift    setup WNS 2209.3 ps, TNS 0.0 ps, 0 violating; hold WNS 6.3 ps, 0 violating
+   eco_vt: DONE
+   final_timing: setup WNS 15.4 ps, TNS 0.0 ps, 0 violating endpoints
+   final_timing: hold  WNS 6.3 ps, TNS 0.0 ps, 0 violating endpoints
+
+The stage's final report extracts the design again and reads the same
+figures as the stage's last summary.
+
+6. Sign-off
+===========
+
+The first sign-off, ``signoff run signoff/fba_slice_eco.toml --record``
+in the same ``make signoff`` on ``0c113ee``, started at 13:57 and gave its
+verdict at 14:55: SIGNOFF FAIL, 27 checks passed, slack and electrical
+failed. Each of the two failed on one item only, its row in
+``signoff/pending`` (route12's setup miss and route12's slew miss at the
+scan-enable root), with "nothing fails under the pending row ...: remove
+the row". Every other item of both checks passed, with the figures given
+below. The session ended while the measurements after it ran, before the
+clock figures, the bus plan and the hand-off views.
+
+Commit ``e20d384`` removes ``signoff/pending`` and changes nothing else.
+On 2026-12-27 at 15:45 a fresh clone of it took the same build folder
+(``build`` linked to it) and ``make signoff NUM_CORES=12`` was started
+again. Every stage key of the flow was unchanged, so no stage ran, and the
+command began at the sign-off. Its verdict came at 16:30 (2,766 s):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1336 s
+   PASS  electrical   13 of 13 items passed, 1330 s
+   PASS  clocks       10 of 10 items passed, 2280 s
+   PASS  routing      5 of 5 items passed, 2766 s
+   SIGNOFF PASS fba_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 29 passed checks are lock, size, structure, design, bench, placement,
+equiv, crossings, coverage, mutants, frozen, gatesim, grid, lvs, drc,
+rtl, power, macros, ir, parasitics, electrical, slack, corners,
+exceptions, constrained, clocks, sdc, routing and goals. The items of the
+two sign-offs, compared in the first 160 characters of their text, are
+equal but for the two pending items. The worst slack of each mode and corner is given in the
+following table (ps).
+
+=====  ======  ========  ======  ==================================================
+Mode   Corner  Setup     Hold    Worst setup path
+=====  ======  ========  ======  ==================================================
+func   SS      +15.4     +24.6   ``u_ingress.skid_read`` to ``u_ingress.p1_head[5]``
+func   TT      +162.7    +15.2   ``fill_ready`` to ``u_egress.fill_data[108]``
+func   FF      +224.9    +6.3    ``fill_ready`` to ``u_egress.fill_data[57]``
+shift  SS      +2,209.5  +24.6   ``scan_en`` to ``g_log[2].u_log.u_sram.u_cg.u_icg/SE``
+shift  TT      +2,346.0  +15.2   ``scan_en`` to ``g_bank[13].u_bank.u_sram.u_cg.u_icg/SE``
+shift  FF      +2,424.6  +6.3    ``scan_en`` to ``g_bank[13].u_bank.u_sram.u_cg.u_icg/SE``
+=====  ======  ========  ======  ==================================================
+
+The worst hold path at FF, in both modes, runs from
+``u_uncross.g_quad[1].entry[204]`` to the SI pin of
+``u_uncross.level[526]``, and at SS and TT from ``scan_in[4]`` to an SI
+pin. No pin passes the 320 ps slew limit in either mode; the worst are
+286.0 ps at SS, 281.4 ps at TT and 294.5 ps at FF. The other figures:
+static drop 2.519 % on VDD and 2.377 % on VSS, power 124.9 mW on the
+workload at TT, mean register clock arrival 509.8 ps at SS with a port
+register skew of 25.1 ps, clock slew at most 28.4 ps at TT, standard-cell
+area 25,684.6 um2, 0 routing violations and shorts, the deck's 258 rules
+on 199 of 992 windows with no judged marker, and 28 of 30 mutants caught
+(20 of 20 in control logic). The run wrote ``runs/signoff.csv``.
+
+7. Measurements and hand-off views
+==================================
+
+The measurements and the hand-off views of the same command ran from
+16:30 to 16:51 and all passed:
+
+.. code-block:: text
+
+   utilization: utilization                  52.2 %
+   slvt_share: SLVT share 1.13% of 188895 logic cells, limit 28%
+   check_floorplan: ok   chain_length       flops per chain 366 to 367 (at most 400)
+   check_floorplan: PASS
+   reset_xcheck: PASS
+   scan_shift: 64 chains, longest 367 flops, 750 shift cycles, 0 failed
+   clock_figures: func SS insertion min 431.9 ps max 567.8 ps skew 182.3 ps port_skew 39.7 ps
+   clock_figures: func FF insertion min 286.1 ps max 391.5 ps skew 126.2 ps port_skew 29.6 ps
+   clock_figures: shift SS insertion min 431.9 ps max 567.8 ps skew 182.3 ps port_skew 64.4 ps
+   clock_figures: shift SS scan_en insertion min 351.4 ps max 590.0 ps setup slack 2216.1 ps hold slack 266.2 ps
+   clock_figures: shift FF insertion min 286.1 ps max 391.5 ps skew 126.2 ps port_skew 45.7 ps
+   clock_figures: shift FF scan_en insertion min 242.4 ps max 448.5 ps setup slack 2424.1 ps hold slack 189.1 ps
+   bus_plan_table: 26 stages written to .../reports/asap7/fba_slice/base/bus_plan.rst
+   handoff_check: PASS
+   handoff_readback: netlist 188917 instances, 23460 scan flops, 22 macros, 651 ports
+   handoff_readback: PASS
+   handoff_gds: 184 cells, 0 other empty, outline 611.280 x 157.680 um
+   handoff_gds: PASS
+
+The scan-enable setup slack of ``make clock-figures`` at SS (2,216.1 ps)
+lies 6.6 ps above sign-off's (2,209.5 ps); the two tools' sessions differ,
+and the difference was not analysed. The bus-plan table was written into
+the base run's report folder under the variant's name; it was made again
+from the same two row files with the run's name, as
+``runs/route14_bus_plan.rst``:
+
+.. code-block:: text
+
+   tclsh scripts/bus_plan_table.tcl build/flow/measure/bus_plan_ss.tsv \
+     build/flow/measure/bus_plan_ff.tsv runs/route14_bus_plan.rst \
+     build/flow/results/asap7/fba_slice/eco_vt/6_final.odb route14
+
+Its 26 stages all meet setup at SS and hold at FF; the least setup slack
+is 24.6 ps (instrument flops to close register) and the least hold slack
+8.6 ps (combining registers to log macros). The layout picture
+``runs/route14_layout.png`` was drawn from the same database with
+``scripts/dump_placement.tcl`` and ``scripts/layout_picture.py``.
+
+
+8. Hold swap probe
 ==================
 
 The routed base database misses hold by 3.1 ps at two endpoints, which a
@@ -199,7 +342,7 @@ qualified is not known. Hold on such a path needs a delay that a swap does
 not give, so the routed base database still needs a repair that changes
 wiring.
 
-6. CI
+9. CI
 =====
 
 ``bash .ci/run`` on a clean clone of ``0c113ee``, with an empty home
@@ -207,3 +350,8 @@ folder, at the lowest CPU priority beside this run's detailed route, gave
 ``4 passed, 0 failed`` in 1,802 s: documents 14 s, flow through global
 placement 1,610 s, early sign-off 177 s (verdict PARTIAL), and the function
 checks beside them.
+
+On a clean clone of ``e20d384``, in the same way beside the sign-off of
+section 6, it gave ``4 passed, 0 failed`` in 1,229 s: documents 12 s, flow
+through global placement 1,094 s, early sign-off 122 s (verdict PARTIAL),
+and the function checks beside them.

@@ -10,51 +10,41 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route11](runs/route11_layout.png)
+![Routed layout, run route14](runs/route14_layout.png)
 
-*Routed layout of the ECO database of run route11 (cells only, fill left out): macros dark grey,
-cells coloured by unit (ingress orange, timer red, ladder banks blue, uncross
-purple, order logs green, allocation yellow, fill egress teal). The empty
-vertical strips are the keep-outs under the M7 supply straps.*
+*Routed layout of the database of run route14 that sign-off judged (after
+the ECO and the Vt swap; cells only, fill left out): macros dark grey,
+cells coloured by unit (ingress orange, timer red, ladder banks blue,
+uncross purple, order logs green, allocation yellow, fill egress teal).
+The empty vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
-The design is **not signed off** under the current constraints, which time
-`scan_en` in shift mode. The last sign-off is that of run route12
-(`runs/2026-12-26_route12.rst`), one `make signoff NUM_CORES=12` from an
-empty build folder, started on commit `3aff00a`, fast-forwarded to
-`0234898` before its ECO, stopped by the end of a session in the ECO's
-detailed route and resumed on commit `e6dbcad` in the same build folder
-(the flow files of the two commits are equal). It gave **SIGNOFF FAIL**:
-functional setup missed by **0.9 ps** at one endpoint at SS
-(`u_ingress.skid_read` to `u_ingress.p1_head[1]`), and one pin passed the
-320 ps slew limit: the input of the scan-enable tree's root buffer, 324.7
-ps at SS, which the port drove over about 290 um
-(`scan_enable_tree_4_0/A`). The 21 other checks that had ended when its
-record was written passed. Shift mode, which times `scan_en` to the SE pins
-of the 23,460 scan flops and the test enables of the 22 macro clock gates,
-met setup by 2,226.9 ps and hold by 6.0 ps.
+The design is **signed off** under the current constraints, which time
+`scan_en` in shift mode. Run route14 (`runs/2026-12-27_route14.rst`) gave
+**SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable) in `make signoff NUM_CORES=12` on commit
+`e20d384`. Its build folder began empty. The base flow ran on a clean
+clone of `491fdfe`, the ECO, the Vt swap and a first sign-off on
+`0c113ee`, and the sign-off of the verdict, the measurements and the
+hand-off views on `e20d384`, all in that one build folder. The files that
+the base stages read are equal in the three commits, and those of the
+ECO stages are equal in the last two, so no stage ran twice. The first
+sign-off failed only on the two rows of `signoff/pending`, because nothing
+failed under them any more; `e20d384` removes the file, and its sign-off
+gave the same figures.
 
-Commit `0c113ee` answers both misses in the flow: the scan-enable tree now
-starts with a relay buffer at the port, and a Vt-swap stage after the ECO's
-route swaps cells of the worst paths to SLVT, with no wire changed, until
-no path is within 10 ps of failing, keeping hold at or above its floor in
-both modes. Run route12's database is not fit to take the swap alone, since
-its slew miss needs the relay. Run route14 (`runs/2026-12-27_route14.rst`)
-takes this flow from an empty build folder: its base flow and the ECO's
-functional repair gave route12's figures line by line, its ECO's shift-mode
-pass built the tree with the relay (148 buffers; shift-mode setup +2,075.9
-ps and hold +10.0 ps on placement estimates), and its ECO route reached no
-violation in 90 minutes; its final report, Vt swap and sign-off had not
-run when this status was written, so no routed timing or sign-off of
-commit `0c113ee` exists yet; both misses stay in
-`signoff/pending`. On route14's routed base database, in a test session,
-the Vt-swap script took setup from -31.1 ps to +10.1 ps with 159 swaps and
-left hold unchanged.
+In functional mode, setup is met by 15.4 ps at SS (`u_ingress.skid_read`
+to `u_ingress.p1_head[5]`) and hold by 6.3 ps at FF. Shift mode times
+`scan_en` to the SE pins of the 23,460 scan flops and the test enables of
+the 22 macro clock gates. It meets setup by 2,209.5 ps at SS and 2,424.6
+ps at FF, and hold by 6.3 ps. No pin passes the 320 ps slew limit in
+either mode; the worst is 294.5 ps, at FF. With the 5 % derates, the
+scan-enable tree's insertion delay is 351.4 to 590.0 ps at SS and 242.4 to
+448.5 ps at FF (`make clock-figures`).
 
-In the targets table below, the rows of timing, slew, scan enable and
-sign-off come from route12 (commit `e6dbcad`); every other routed row still
-gives run route11's figures (release 1.0, same RTL). The RTL is that of
+Every figure in the targets table below comes from run route14 and the
+sign-off on commit `e20d384`, except the burst rate. The RTL is that of
 commit `b0d7ce1`. The outline is fixed at a core of 606.960 x 153.360 um
 (die 611.280 x 157.680 um, 96,387 um2), the outline that 50% utilization
 and 4:1 gave for the RTL at its freeze (commit `104b97d`).
@@ -65,15 +55,15 @@ Its layout has the scan-enable daisy chain that the ECO now replaces, which
 misses the current shift constraints by about 1.8 ns of setup, so it does
 not meet them.
 
-What is closed and what is open, in short: closed are the `signoff` checks that
-ended on route12 but slack and electrical, and the scan-enable timing of shift
-mode. Open are the 0.9 ps functional setup miss and the slew at the
-scan-enable root above, both in `signoff/pending` until a sign-off of
-commit `0c113ee`'s flow shows them mended, and
+What is closed and what is open, in short: every `signoff` check is
+closed on route14, with the scan-enable timing of shift mode. Open are
 items of the function that the sign-off set does not hold: the listed
 burst-rate miss, spread order mixes below 500 at the shortest reset-range
 batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
-and 26, which are argued and not proven unable to change a port.
+and 26, which are argued and not proven unable to change a port. The
+routed base database before the ECO misses setup by 31.1 ps and hold by
+3.8 ps and has the daisy chain, so only the ECO's database is fit for
+sign-off.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -86,37 +76,37 @@ no part in it before its RTL was written (`doc/design_review.rst`, section
 the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
 the runs that were listed misses (starved_order, clear_store, held_close)
 among their phases, and the coverage and mutant checks pass, in the
-sign-off run on route12 (route11's figures, on the same RTL: 99.83% of
-lines and 99.62% of branches, 28 of 30 mutants caught, 20 of 20 in control
-logic; the same two mutants survive). Every uncross add is a kept Kogge-Stone adder
-(`rtl/prefix_adder.sv`).
+sign-off of route14: 99.83% of lines and 99.62% of branches, 28 of 30
+mutants caught, 20 of 20 in control logic. Every uncross add is a kept
+Kogge-Stone adder (`rtl/prefix_adder.sv`).
 
 **Layout.** The base flow synthesizes the RTL (183,888 cells), places it
 with scan stitched by location, builds the clock trunk and tree, and
-routes; the routed base design of route12 misses setup by 31.1 ps on 53
+routes; the routed base design of route14 misses setup by 31.1 ps on 53
 endpoints and hold by 3.8 ps. The ECO then repairs setup on the extraction
-to a 45 ps margin and hold to 10 ps, rebuilds the scan-enable net as a tree
-in shift mode and repairs that mode's slew, capacitance and hold, and
-routes the whole design again from the global route's guides. In route12
-its router reached no violation in 106 minutes, and the routed ECO
-database missed functional setup by 0.9 ps and met hold by 6.0 ps at
-sign-off. The ECO's margin is meant to cover the global route's estimate,
-which lies above the extraction on the worst paths of a routed design (by
-23.8 ps on average on route10's 300 worst endpoints,
-`runs/2026-12-25_route11.rst`, section 6); in route12 it did not.
+to a 45 ps margin and hold to 10 ps, rebuilds the scan-enable net as a
+tree with a relay buffer at the port in shift mode, repairs that mode's
+slew, capacitance and hold, and routes the whole design again from the
+global route's guides. In route14 its router reached no violation in 90
+minutes, and the routed ECO database missed setup by 1.1 ps at one
+endpoint in the flow's final report. The ECO's margin is meant to cover
+the global route's estimate, which lies above the extraction on the worst
+paths of a routed design (by 23.8 ps on average on route10's 300 worst
+endpoints, `runs/2026-12-25_route11.rst`, section 6); the route loses
+part of it. The last stage therefore swaps cells of the worst paths to
+SLVT, with no wire changed, until no path is within 10 ps of failing: in
+route14 four cells, which took setup to +15.4 ps with hold unchanged.
 
 The targets of the specification are compared with measured results in the
-following table. The rows of setup, hold, slew, scan enable and sign-off
-come from run route12 and the `signoff` run on its ECO database; the other
-routed figures come from run route11 (flow of commit `4b67a0c`) and the
-`signoff` run on its ECO database, whose figures are in
-`runs/signoff.csv`.
+following table. The routed figures come from run route14: the sign-off
+on its database (figures in `runs/signoff.csv`) and the measurements of
+the same `make signoff`.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | -0.9 ps, 1 of 49,261 endpoints failing (functional mode) | sign-off `slack` | no |
-| Hold at every corner | WNS >= 0 | +6.0 ps | sign-off `slack` | yes |
-| Slew | <= 320 ps | one pin over: 324.7 ps at `scan_enable_tree_4_0/A`, SS, both modes | sign-off `electrical` | no |
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | +15.4 ps (functional mode)                               | sign-off `slack`        | yes     |
+| Hold at every corner                     | WNS >= 0                                          | +6.3 ps, at FF                                           | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | 294.5 ps at worst (FF), both modes                       | sign-off `electrical`   | yes     |
 | Static IR drop                           | <= 3% per rail                                    | 2.52% VDD, 2.38% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
@@ -125,11 +115,11 @@ routed figures come from run route11 (flow of commit `4b67a0c`) and the
 | Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
 | Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes (`make bench-misses` after route9, same RTL) | bench run `burst_rate`  | partly  |
 | Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
-| SLVT share                               | <= 28% of cells                                   | 1.14%                                                    | `make eco-reports`      | yes     |
+| SLVT share                               | <= 28% of cells                                   | 1.13%                                                    | `make eco-reports`      | yes     |
 | Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
-| Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                                | `make scan-shift`       | yes |
+| Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                | `make scan-shift`       | yes     |
 | Four-state reset                         | outputs known after reset                         | PASS                                                     | `make reset-xcheck`     | yes     |
-| Utilization at start                     | 50%                                               | 52.1% routed after the ECO                               | `make eco-reports`      | yes     |
+| Utilization at start                     | 50%                                               | 52.2% routed after the ECO                               | `make eco-reports`      | yes     |
 | Outline                                  | 4:1, east-west, fixed                             | 611.280 x 157.680 um die, 96,387 um2                     | sign-off `goals`        | yes     |
 | Size                                     | at most 350,000 cells (twice the planned 175,000) | 183,888 cells at synthesis; 167,633 counted by `signoff` | sign-off `size`         | yes     |
 | Coverage                                 | 90% lines and branches                            | 99.83% lines, 99.62% branches                            | sign-off `coverage`     | yes     |
@@ -137,10 +127,10 @@ routed figures come from run route11 (flow of commit `4b67a0c`) and the
 | Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
 | Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
-| Clock tree                               | -                                                 | insertion 430.4 to 567.6 ps at SS, 285.0 to 391.4 ps at FF; skew 180.1 / 124.9 ps; port-register skew 40.2 / 29.3 ps, both modes | `make clock-figures`    | -       |
-| Bus plan                                 | every stage met                                   | 26 stages; least setup 18.0 ps at SS, least hold 8.1 ps at FF (`runs/route11_bus_plan.rst`) | `make bus-plan`         | yes     |
-| Scan enable, shift mode | setup and hold met at SS and FF | setup +2,226.9 ps at SS, +2,427.3 ps at FF; hold +6.0 ps | sign-off `slack`, route12 | yes |
-| Sign-off in both modes at all corners | SIGNOFF PASS | route12: `slack` and `electrical` fail, so no SIGNOFF PASS | sign-off | no |
+| Clock tree                               | -                                                 | insertion 431.9 to 567.8 ps at SS, 286.1 to 391.5 ps at FF; skew 182.3 / 126.2 ps; port-register skew 39.7 / 29.6 ps (functional mode) | `make clock-figures`    | -       |
+| Bus plan                                 | every stage met                                   | 26 stages; least setup 24.6 ps at SS, least hold 8.6 ps at FF (`runs/route14_bus_plan.rst`) | `make bus-plan`         | yes     |
+| Scan enable, shift mode                  | setup and hold met at SS and FF                   | setup +2,209.5 ps at SS, +2,424.6 ps at FF; hold +6.3 ps; insertion 351.4 to 590.0 ps at SS, 242.4 to 448.5 ps at FF | sign-off `slack`, `make clock-figures` | yes |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS, 29 checks passed                           | sign-off                | yes     |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -156,7 +146,7 @@ whose close has entered (specification, section 5.4). The
 testbench's reference model judges latency without the stale-entry
 condition, so such a case would show as a bench failure rather than pass
 unseen. The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6, route9, route10 and route11).
+the die's windows (199 of 992 in route6, route9, route10, route11 and route14).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
@@ -170,7 +160,7 @@ the second zero-write entry of a bank, which is never allocated while the
 sequencer keeps the bank's timing (specification, section 3.3, with a
 bank-alone proof and a probe that are not kept in the repository). That
 entry is logic that serves no function and is an open item. Open items stand in the specification's section on known
-limitations; `signoff/pending` holds the slack and slew rows of route12.
+limitations.
 
 ## Documents
 
@@ -182,7 +172,7 @@ limitations; `signoff/pending` holds the slack and slew rows of route12.
   that cover them.
 - `doc/integration.rst`: integration notes for the chip: outline and
   abutment, pin order, port budgets, clock insertion delay, reset, scan,
-  IR-drop share, power and the hand-off views, from run route11.
+  IR-drop share, power and the hand-off views, from run route14.
 - `runs/runs.rst`: the table of implementation runs, with a record of each
   run that decided something.
 
@@ -234,10 +224,10 @@ placement take most of it, so CI places with `GP_MODE=quick`, without the
 timing- and routability-driven passes. On a clean clone of commit `7af07dd`,
 with no other run on the machine, CI passed in 1,157 s (19.3 minutes): flow
 step 1,021 s, early sign-off 125 s, and the function checks beside them. On
-a clean clone of commit `0c113ee` (the current flow), at the lowest CPU
-priority beside a `make` run's detailed route, CI passed in 1,802 s (30.0
-minutes): flow step 1,610 s, early sign-off 177 s, and the function checks
-beside them (`runs/2026-12-27_route14.rst`).
+a clean clone of commit `e20d384` (the current flow), at the lowest CPU
+priority beside a `signoff` run, CI passed in 1,229 s (20.5 minutes): flow
+step 1,094 s, early sign-off 122 s, and the function checks beside them
+(`runs/2026-12-27_route14.rst`, section 9).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
