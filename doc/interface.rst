@@ -371,12 +371,11 @@ the following are true in every cycle from the expiry to the result:
 
 - no other batch whose timer expired earlier, or in the same cycle, is still
   waiting for its close (a close waits from its expiry to the cycle before
-  its issue);
+  its issue, or, when an ENABLE restart cancels it, to the cycle in which
+  the ENABLE applies);
 - ``res_ready`` is high;
 - fewer than 8 other batches whose timers expired in the same cycle or
-  earlier are still unallocated;
-- no stale entry stands in the close queue (section 10), which must also
-  hold in the two cycles before the expiry.
+  earlier are still unallocated.
 
 Batches are allocated in close order. A batch with orders is allocated in the
 cycle in which its last fill record enters the fill queue. That is after its
@@ -389,10 +388,8 @@ before it is allocated. It does not wait for its result to be taken.
 The bound includes the wait for a close that is already reading the ladder.
 The first condition is the requirement's own. The second and third follow
 from the finite queues behind the uncross under east back-pressure that may
-last any number of cycles. The fourth follows from the close queue, where a
-stale entry keeps its place until it reaches the head and then costs a
-cycle. An earlier batch of the same instrument that is not yet allocated
-counts toward the 8 like any other.
+last any number of cycles. An earlier batch of the same instrument that is
+not yet allocated counts toward the 8 like any other.
 
 Closes never hold a packet for good. While ``ack_ready`` is high, an
 accepted order that waits only for closes issues within 320 cycles, and
@@ -457,7 +454,7 @@ Closes issue in the order in which they enter the close queue. The queue
 holds a head, whose close is presented to the sequencer, and up to 16
 entries behind it. An entry is a close that waits for its issue, or a stale
 entry. A stale entry is left by an ENABLE that restarts an instrument whose
-close has entered, and it keeps its room until it reaches the head. An
+close has entered, and it keeps its room until the head passes over it. An
 instrument has at most one entry, live or stale. At most one close enters
 the queue in each cycle, and none enters in a cycle in which 16 entries
 stand behind the head. A close whose timer expires in cycle E enters in E-2
@@ -470,18 +467,20 @@ enter on time in that cycle does.
 The queue moves by the following rules, which place a close that enters an
 empty queue in E-2 at the head in E-1 and present it in E:
 
-- The head leaves in the cycle after its close issues. A stale entry is
-  dropped in the cycle in which it reaches the head, and a head that goes
-  stale is dropped in the cycle after its ENABLE applies.
-- The entry behind the head moves to the head in the cycle after the head
-  leaves, and from that cycle a close can take the freed place. A close
-  that enters while no entry stands behind the head, and the head is empty
-  or leaves in that cycle, moves to the head in the next cycle.
+- The head leaves in the cycle after its close issues, and a head that goes
+  stale leaves in the cycle after its ENABLE applies.
+- In a cycle in which the head is empty or leaves, the first live entry
+  behind it moves to the head in the next cycle, and every stale entry
+  ahead of that entry leaves the queue in the same cycle. When no live
+  entry stands behind the head, every stale entry leaves, and a close that
+  enters in that cycle moves to the head in the next cycle. From the next
+  cycle a close can take the freed places, and an instrument whose stale
+  entry left can enter again.
 - A live head is presented from its second cycle at the head.
 
-For a close issued in T, the entry behind it moves to the head, and a close
-can take the freed place, from cycle T+2. A live entry there is presented
-from T+3.
+For a close issued in T, the first live entry behind it moves to the head,
+and a close can take the freed places, from cycle T+2. That entry is
+presented from T+3, however many stale entries stood ahead of it.
 
 A close therefore passes a close that expired in an earlier cycle only in
 the following two cases:
@@ -490,13 +489,14 @@ the following two cases:
   instrument index. The earlier close has waited there since its expiry
   because the queue was full or another close entered in each cycle.
 - The earlier close waits for the stale entry of its own instrument to
-  leave the head. Its restart came at least one shortest batch length
-  before its expiry, so this happens only behind a close that is held for
-  that long, such as a close that waits for a credit.
+  leave. A stale entry stays only behind a live close, and the restart came
+  at least one shortest batch length before the expiry, so this happens
+  only behind a close that is held for that long, such as a close that
+  waits for a credit.
 
-Closes therefore issue in expiry order while no stale entry is queued,
-fewer than 16 entries stand behind the head and no two timers expire in
-one cycle.
+Closes therefore issue in expiry order while fewer than 16 entries stand
+behind the head, no close is held behind its own stale entry and no two
+timers expire in one cycle.
 
 The ENABLE rows can be checked cycle by cycle from the ports. A packet taken
 at ``ord_data`` in cycle A, with no packet ahead of it in the slice, applies

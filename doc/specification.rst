@@ -200,7 +200,7 @@ expired before the previous close issued, so that an earlier close was
 still waiting in its expiry cycle. The timer keeps the close time counter
 of the last issue and compares the stamp of the head with it. A close that
 expires in the cycle of the previous issue, or later, is on time, however
-long the head register takes to load it after a grant or a stale entry.
+long the head register takes to load it after a grant or a stale head.
 Every late close is therefore excluded from the latency bound by the first
 condition of the port interface, section 9.
 
@@ -405,14 +405,22 @@ needs far fewer entries than there are instruments.
 
 A timer start (an ENABLE, below) cancels a queued expiry by clearing the
 instrument's ``queued`` flag and leaves its entry in the queue as a stale
-entry. A stale entry leaves the ring only through the head, which drops it
-in the cycle after loading it. Each instrument has at most one entry in the
-ring and the head together, live or stale, which its ``entered`` flag
-records from the push until the entry leaves the head. An instrument that
-expires while its earlier entry is still queued stays in the expired set
-until that entry leaves the head. An entry is therefore live exactly when
-its instrument's ``queued`` flag is set, and a stale entry can never be
-taken for a live one.
+entry. Each ring entry carries a live flag, which the start also clears in
+the next cycle. In a cycle in which the head is empty or leaves, the head
+loads the first live entry in ring order, and every stale entry ahead of it
+leaves the ring at the same edge. With no live entry in the ring, every
+entry leaves, and a close pushed in that cycle goes straight to the head.
+A stale entry therefore never holds the head, and a live close behind any
+number of stale entries reaches the head in the cycle after the head
+frees. The search is a rotate of the 16 live flags by the read pointer and
+a find-first, all from registers. Each instrument has at most one entry in
+the ring and the head together, live or stale, which its ``entered`` flag
+records from the push until the entry leaves, through the head or with the
+stale entries that a head load passes over. An instrument that expires
+while its earlier entry is still queued stays in the expired set until that
+entry leaves. A live flag is set exactly when the entry's instrument has
+its ``queued`` flag set, and a stale entry can never be taken for a live
+one.
 
 Closes therefore leave in expiry order while the waiting closes come from
 one expiry cycle, which is the case for every close that meets the
@@ -422,15 +430,15 @@ cases:
 - Once the expired set holds instruments of several expiry cycles, it
   drains by index alone, and a close can pass one that expired earlier.
 - An instrument kept in the expired set by its own stale entry can be
-  passed by closes that expire after it. Its stale entry has then been
-  queued for at least the shortest batch length, 321 cycles, since the
-  restart, which happens only while a close is held at the head for that
-  long, as when it waits for a credit (section 2.5).
+  passed by closes that expire after it. A stale entry stays only behind a
+  live close, and its restart came at least the shortest batch length, 321
+  cycles, before the expiry, so this happens only while a close is held at
+  the head for that long, as when it waits for a credit (section 2.5).
 
-Stale entries hold ring room until they reach the head, at most one per
-instrument. Behind a held close the ring can therefore be full while fewer
-than 16 closes wait, and in the extreme it holds 16 stale entries of 16
-restarted instruments. Expired instruments then wait in the expired set and
+Stale entries hold ring room until a head load passes over them, at most
+one per instrument. Behind a held close the ring can therefore be full
+while fewer than 16 closes wait, and in the extreme it holds 16 stale
+entries of 16 restarted instruments. Expired instruments then wait in the expired set and
 drain by index once room frees. The port interface, section 10, leaves free
 the order between closes whose timers expire in one cycle, so verification
 may rely on the lowest-index rule only for closes that wait in the expired
@@ -446,8 +454,11 @@ after the close issues, so that the issue logic in the sequencer does not
 reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
 because closes are at least four cycles apart. For a close issued in T the
-head is dropped in T+1 and the next entry loaded, which is at the head in
-T+2 and presents its request in T+3. The ring count falls at the end of
+head is dropped in T+1 and the first live entry loaded, which is at the
+head in T+2 and presents its request in T+3. The stale entries passed over
+in T+1 free their instruments' ``entered`` flags from T+2, so a restarted
+instrument can push in T+2 and be presented in T+4, the first cycle in
+which the four-cycle spacing lets it issue. The ring count falls at the end of
 T+1, and a push in T+1 still sees a full ring, so a full ring takes its
 next entry in T+2. An instrument pushes in E-2 at the earliest, E being its
 expiry cycle, because that is the cycle of its registered match. The length
@@ -477,8 +488,11 @@ whether the close issued before S:
 The timer implements the second case as follows. In S the start clears
 ``running`` and ``waiting`` and keeps a match of S out of ``expired``, in
 S+1 it clears ``queued``, so the queue entry goes stale, and
-``head_request`` is low in S, so ``close_req`` is low from S+1 and the head
-drops the stale entry. An ENABLE with enable 0 only clears ``enabled``. A
+``head_request`` is low in S, so ``close_req`` is low from S+1. If the entry
+is at the head, the head drops it in S+1, because the start comes too late
+in S to steer the queue, and the first live entry behind it is at the head
+in S+2 and presented from S+3. Otherwise its live flag clears in S+1, and
+no head load takes it. An ENABLE with enable 0 only clears ``enabled``. A
 close granted before it therefore reloads the timer, and the next batch
 closes once more and stops its timer at that grant. A close granted after
 it stops the timer at once.
@@ -980,10 +994,20 @@ The three-cycle wait covers the following cases.
   close holds the next one to E+4 anyway. An update miss issued during a
   credit wait holds the close two more cycles, to E+4 at most.
 - A close can enter the close queue from E-2 and be presented from E
-  (section 2.7). Each stale entry that stands ahead of it costs a cycle at
-  the head, and a stale entry of its own instrument keeps it out of the
-  queue, so a close that expires later can enter first. The fourth
-  condition of the port interface, section 9, excludes both cases.
+  (section 2.7). Stale entries ahead of it cost no cycle, because the head
+  passes over them. A stale entry of its own instrument leaves with them,
+  and the instrument can push one cycle later. A stale entry stays only
+  behind a live close, so with no other close waiting the last close ahead
+  issued in some cycle T before E. If T is E-4 or earlier, the close enters
+  on time. Otherwise it is presented from T+4, which is the first cycle in
+  which the spacing of closes lets it issue anyway.
+- A head that goes stale is dropped in the cycle after the ENABLE applies
+  (cycle S), so a close behind it is presented from S+3. The close that
+  the ENABLE cancels is taken to wait up to and including S (port
+  interface, section 9), so a close that expires in E = S+1 is presented
+  from E+2 and issues by E+4 after an update miss in E+1, which gives 21
+  cycles. A close that expires in E = S+2 or later waits at most as long
+  as any other.
 - A close that is not late keeps its hold on P2 and never waits for the
   order turn (section 2.2), so the turn never adds to its wait. A late close
   expired before the previous close issued, so the first condition of the
@@ -1013,16 +1037,34 @@ the changes of sections 2.3, 2.6, 2.8 and 3.3. Several of those runs drive
 batch lengths below the shortest length that RANGE now accepts, and none of
 them has been run on the changed design.
 
+The close_pairs run ends with a stale-queue phase. A close held at the head
+for a result credit issues four or ten cycles before the expiry of the next
+close, with stale entries between them, and in one round the last stale
+entry is that of the next close's own instrument. The latency of the next
+close is given in the following table for the current close queue and for
+the earlier one, which dropped stale entries at the head one per cycle
+(RTL of commit ``b0d7ce1``).
+
+==============  ============  ========  ========
+Stale entries   Held issue    Current   Earlier
+==============  ============  ========  ========
+0               E-4           17        17
+2               E-4           17        18
+8               E-4           17        24
+15              E-4           17        31
+15              E-10          17        25
+8, own last     E-4           17        25
+==============  ============  ========  ========
+
 5.4 Deviation from the requirement
 ----------------------------------
 
 The latency requirement of the slice bounds the result at 21 cycles whenever
 no other close is waiting. The port interface, section 9, states the bound
-under four conditions, and its second to fourth conditions narrow the
-requirement: ``res_ready`` must be high, fewer than eight other batches that
-expired in the same cycle or earlier may be unallocated, and no stale entry
-may stand in the close queue. This narrowing is a deviation from the
-requirement.
+under three conditions, and its second and third conditions narrow the
+requirement: ``res_ready`` must be high, and fewer than eight other batches
+that expired in the same cycle or earlier may be unallocated. This
+narrowing is a deviation from the requirement.
 
 The second and third conditions are forced by finite storage under east
 back-pressure that may last any number of cycles. For example,
@@ -1037,11 +1079,6 @@ five orders or fewer, some of the eight are allocated while ``fill_ready``
 is low, because their fills fit behind the fill port. The result queue
 holds a close in the same way while ``res_ready`` is low.
 
-The fourth condition comes from the close queue, where a stale entry keeps
-its place until it reaches the head. For example, a close held at the head
-for a credit issues six cycles before the expiry of the next close, with
-eight stale entries between them. They leave the head one per cycle, so
-the next close reaches the head in E+4, issues in E+5 and gives 22 cycles.
 The earlier condition that an instrument's previous batch be allocated is
 gone (section 2.3).
 
@@ -1738,8 +1775,8 @@ Every one of the table's 26 stages has positive setup slack at SS and hold
 slack at FF. The least setup slack is 24.6 ps, from the instrument flops to
 the close register, and the least hold slack 8.6 ps, from the log's
 combining registers to the log macros. Runs route4, route6, route9,
-route10 and route11 were measured the same way (tables kept with the run records); in
-route4 the close descriptor's first stage missed setup by 17.8 ps and the
+route10 and route11 were measured the same way (tables kept with the run
+records); in route4 the close descriptor's first stage missed setup by 17.8 ps and the
 order input's first stage missed hold at FF by 0.4 ps.
 
 The measurement found every station of the plan in the routed design, and
@@ -1952,14 +1989,13 @@ cases below. The testbench run burst_rate drives the burst rate and fails.
 It stays out of the sign-off runs as a listed miss, and ``make
 bench-misses`` runs it.
 
-- **Latency conditions.** The second to fourth conditions of the port
+- **Latency conditions.** The second and third conditions of the port
   interface, section 9, narrow the latency requirement, whose only
-  condition is that no other close is waiting. ``res_ready`` held low,
-  eight other closed batches not yet allocated, or stale entries in the
-  close queue can hold the next close. The first two come from the finite
-  result and outcome queues, because east back-pressure can last any
-  number of cycles, and the last from ENABLE restarts of instruments whose
-  close had entered the queue. Section 5.4 records this as a deviation.
+  condition is that no other close is waiting. ``res_ready`` held low, or
+  eight other closed batches not yet allocated, can hold the next close.
+  Both come from the finite result and outcome queues, because east
+  back-pressure can last any number of cycles. Section 5.4 records this as
+  a deviation.
 - **Shortest batch length.** RANGE rejects a shortest length below 321
   cycles (section 2.8), a limit that the requirements do not set. It is
   the price of a bound on the wait of an order behind closes, which can

@@ -198,7 +198,7 @@ module batch_timer
   // instrument until then, and the ingress issues no close in that cycle.
   // A start reaches only the flag inputs and the request register, never
   // the queue input. An instrument queued in the cycle of its start leaves
-  // a stale entry, which the head drops.
+  // a stale entry.
   logic       grant_taken;
   logic [5:0] grant_instrument;
   logic [6:0] grant_time;
@@ -242,8 +242,7 @@ module batch_timer
     assign match = running[i] & (expiry[i] == time_match);
 
     // A start cancels an expired timer too, because the open batch then
-    // takes the newly drawn length. Its queue entry goes stale and is
-    // dropped when it reaches the head.
+    // takes the newly drawn length. Its queue entry goes stale.
     always_ff @(posedge clk) begin
       if (rst) begin
         running[i] <= 1'b0;
@@ -286,10 +285,10 @@ module batch_timer
 
   // One instrument enters the queue per cycle. Timers that expired in an
   // earlier cycle go ahead of those expiring now, and the lowest index goes
-  // first among them. An instrument whose earlier entry is still in the ring
-  // waits until that entry leaves the head, so no instrument ever has two
-  // entries and queued alone tells a live entry from a stale one. Closes therefore leave in expiry order, ties by index,
-  // whenever the waiting set holds timers of a single expiry cycle. That is
+  // first among them. An instrument whose stale entry is still in the ring
+  // waits until that entry leaves, so no instrument ever has two entries.
+  // Closes therefore leave in expiry order, ties by index, whenever the
+  // waiting set holds timers of a single expiry cycle. That is
   // the case for every close that meets the latency conditions, because no
   // earlier close is then waiting. Once the waiting set holds timers of
   // several expiry cycles (the queue is full, or several timers expired in
@@ -306,7 +305,7 @@ module batch_timer
   assign waiting_free = waiting & ~entered;
   assign expired_free = expired & ~entered;
   assign push_pool    = (|waiting_free) ? waiting_free : expired_free;
-  assign push_any  = |push_pool;
+  assign push_any     = |push_pool;
 
   // Lowest index first, as eight groups of eight with one-hot selects
   logic [7:0]      group_any;
@@ -347,18 +346,23 @@ module batch_timer
 
   // The head sits in its own register so that the close request can be
   // registered from it. Behind it, a ring holds the rest in expiry order.
-  // A stale entry (restarted since it was queued) is dropped at the head.
-  // Timers that find the ring full stay in the waiting set, so the ring needs
-  // far fewer entries than there are instruments.
+  // Each ring entry has a live flag, which a start of its instrument
+  // clears. A free head takes the first live entry, and every stale entry
+  // ahead of it leaves the ring in the same cycle, so a stale entry never
+  // delays a later close. A head that goes stale is dropped in the cycle
+  // after the start, because the start comes too late in its cycle to
+  // steer the queue. Timers that find the ring full stay in the waiting
+  // set, so the ring needs far fewer entries than there are instruments.
   localparam int QUEUE_DEPTH = 16;
 
-  logic [5:0]   queue [QUEUE_DEPTH];
-  logic [3:0]   queue_write;
-  logic [3:0]   queue_read;
-  logic [4:0]   queue_count;
-  logic         queue_full;
-  logic         queue_push;
-  logic         queue_pop;
+  logic [5:0]             queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [3:0]             queue_write;
+  logic [3:0]             queue_read;
+  logic [4:0]             queue_count;
+  logic                   queue_full;
+  logic                   queue_push;
+  logic [4:0]             queue_drop;
 
   logic         head_valid;
   logic [5:0]   head_instrument;
@@ -372,17 +376,74 @@ module batch_timer
   assign head_free  = ~head_valid | head_pop;
   assign queue_full = queue_count == 5'(QUEUE_DEPTH);
 
+  // First live entry, in ring order from the read pointer
+  logic [2*QUEUE_DEPTH-1:0] live_twice;
+  logic [QUEUE_DEPTH-1:0]   live_order;
+  logic [QUEUE_DEPTH-1:0]   first_live;
+  logic [QUEUE_DEPTH:0]     occupied;
+  logic [3:0]               first_offset;
+  logic [3:0]               first_slot;
+  logic                     live_found;
+
+  assign live_twice = {queue_live, queue_live} >> queue_read;
+  assign occupied   = (17'd1 << queue_count) - 17'd1;
+  assign live_order = live_twice[QUEUE_DEPTH-1:0] & occupied[QUEUE_DEPTH-1:0];
+  assign first_live = live_order & ~(live_order - 16'd1);
+  assign live_found = |live_order;
+
+  always_comb begin
+    first_offset = 4'd0;
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (first_live[j]) begin
+        first_offset = first_offset | 4'(j);
+      end
+    end
+  end
+
+  assign first_slot = queue_read + first_offset;
+
   // A full ring keeps the new expiry in the waiting set
   assign push       = push_any & (head_free ? (queue_count == 5'd0) | ~queue_full : ~queue_full);
-  assign head_load  = head_free & ((queue_count != 5'd0) | push);
-  assign queue_pop  = head_free & (queue_count != 5'd0);
-  assign queue_push = push & ~(head_free & (queue_count == 5'd0));
+  assign head_load  = head_free & (live_found | push);
+  assign queue_drop = ~head_free ? 5'd0 : live_found ? {1'b0, first_offset} + 5'd1 : queue_count;
+  assign queue_push = push & ~(head_free & ~live_found);
   assign push_mask  = push ? push_select : 64'd0;
-  assign leave_mask = head_pop ? (64'd1 << head_instrument) : 64'd0;
+
+  // Stale entries that leave with the head load, as slots
+  logic [QUEUE_DEPTH-1:0]   skip_order;
+  logic [2*QUEUE_DEPTH-1:0] skip_twice;
+  logic [QUEUE_DEPTH-1:0]   skip_slot;
+  logic [63:0]              skip_mask;
+
+  assign skip_order = ~head_free ? 16'd0 : live_found ? first_live - 16'd1 : occupied[QUEUE_DEPTH-1:0];
+  assign skip_twice = {skip_order, skip_order} << queue_read;
+  assign skip_slot  = skip_twice[2*QUEUE_DEPTH-1:QUEUE_DEPTH];
+
+  always_comb begin
+    skip_mask = 64'd0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (skip_slot[e]) begin
+        skip_mask = skip_mask | (64'd1 << queue[e]);
+      end
+    end
+  end
+
+  assign leave_mask = (head_pop ? (64'd1 << head_instrument) : 64'd0) | skip_mask;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue[queue_write] <= push_instrument;
+    end
+  end
+
+  // An entry written in the cycle of its instrument's start is stale at once
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_push && (queue_write == 4'(e))) begin
+        queue_live[e] <= ~(timer_start && (timer_start_instrument == push_instrument));
+      end else if (timer_start && (queue[e] == timer_start_instrument)) begin
+        queue_live[e] <= 1'b0;
+      end
     end
   end
 
@@ -394,8 +455,8 @@ module batch_timer
       head_valid  <= 1'b0;
     end else begin
       queue_write <= queue_write + {3'd0, queue_push};
-      queue_read  <= queue_read + {3'd0, queue_pop};
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+      queue_read  <= queue_read + queue_drop[3:0];
+      queue_count <= queue_count + {4'd0, queue_push} - queue_drop;
       if (head_load) begin
         head_valid <= 1'b1;
       end else if (head_pop) begin
@@ -409,7 +470,7 @@ module batch_timer
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_instrument <= (queue_count != 5'd0) ? queue[queue_read] : push_instrument;
+      head_instrument <= live_found ? queue[first_slot] : push_instrument;
       head_recent     <= grant_age != 4'd15;
     end
   end
@@ -487,6 +548,11 @@ module batch_timer
   assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (rst) (queued & ~entered) == 64'd0);
 
+  // A stale entry never reaches the head, and a head that goes stale leaves
+  // before its instrument can enter again
+  assert property (@(posedge clk) disable iff (rst) !head_load || !live_found || queued[queue[first_slot]]);
+  assert property (@(posedge clk) disable iff (rst) !(push && head_valid && (push_instrument == head_instrument)));
+
   // Push serial numbers, kept for the grant check only. The ring and head
   // carry the serial of each entry, and every instrument the serial of its
   // newest push. Fewer than 17 pushes follow an entry while it is queued, so
@@ -512,7 +578,7 @@ module batch_timer
       queue_serial[queue_write] <= push_serial;
     end
     if (head_load) begin
-      head_serial <= (queue_count != 5'd0) ? queue_serial[queue_read] : push_serial;
+      head_serial <= live_found ? queue_serial[first_slot] : push_serial;
     end
   end
 

@@ -802,6 +802,7 @@ module fba_slice_tb;
     clear_store_cases(1);
     clear_store_cases(4);
     drain();
+    test_stale_queue();
   endtask
 
   // ==========================================================================
@@ -1314,6 +1315,197 @@ module fba_slice_tb;
     if (latency > LATENCY_BOUND)
       model.fail($sformatf("stale entry: instrument 46 batch %0d result %0d cycles after its expiry at %0d, %0d after the held issue, bound %0d",
                            timed_batch, latency, expiry - model.epoch, offset, LATENCY_BOUND));
+  endtask
+
+  // ==========================================================================
+  // Stale close-queue entries ahead of an on-time close
+  // ==========================================================================
+
+  // Instruments 0 to 4 close three cycles apart with res_ready low and take
+  // the five result credits, so the close of instrument 5 waits at the head
+  // of the close queue. Their ENABLEs apply three cycles apart from 604
+  // cycles before E, so 0 closes at E - 204 and 5 expires at E - 189. The
+  // instruments from 6 on expire behind it, and an ENABLE restarts each of
+  // them while its close is queued, which leaves a stale entry. Instrument
+  // 30 expires at E, after res_ready has risen and the held close has
+  // issued, so no close waits ahead of it and its result must come within
+  // the 21-cycle bound whatever stands in the queue. In the last round the
+  // close is the next one of the last restarted instrument, whose own stale
+  // entry is still queued at E. The other restarts of that round draw 4,000
+  // cycles, so that none of them expires meanwhile.
+  localparam int QUEUE_LENGTH = 400;
+  localparam int QUEUE_FAR    = 4000;
+  localparam int QUEUE_LEAD   = 604;
+  localparam int QUEUE_TARGET = 30;
+
+  // res_ready set after a step is high in the next cycle, and the credit of
+  // the result taken then can be used two cycles later.
+  localparam int CREDIT_LEAD  = 3;
+
+  task automatic test_stale_queue();
+    send(make_range(next_tag(), QUEUE_LENGTH, QUEUE_LENGTH));
+    for (int i = 0; i < CREDIT_FILLERS + 16; i++) configure(i, default_base(i), 8, 32);
+    configure(QUEUE_TARGET, default_base(QUEUE_TARGET), 8, 32);
+    wait_acks();
+
+    ack_timing = 1;
+    stale_queue_round(8, -4, 1'b0);
+    stale_queue_round(15, -4, 1'b0);
+    stale_queue_round(15, -10, 1'b0);
+    stale_queue_round(2, -4, 1'b0);
+    stale_queue_round(0, -4, 1'b0);
+    stale_queue_round(8, -4, 1'b1);
+    ack_timing = 0;
+    ack_time.delete();
+    sent_time.delete();
+    ack_word.delete();
+    drain();
+  endtask
+
+  task automatic stale_queue_round(int stale, int held_offset, bit own);
+    int         held;
+    int         count;
+    int         target;
+    int         batches [INSTRUMENTS];
+    int         lengths [INSTRUMENTS];
+    bit [31:0]  first_tags [INSTRUMENTS];
+    bit [31:0]  restart_tags [INSTRUMENTS];
+    bit [31:0]  target_tag;
+    bit [255:0] packet;
+    longint     planned;
+    longint     expiry;
+    longint     seen;
+    longint     issue;
+    int         latency;
+    bit         clear;
+    string      label;
+    string      note;
+
+    held   = CREDIT_FILLERS;
+    count  = CREDIT_FILLERS + 1 + stale;
+    target = own ? count - 1 : QUEUE_TARGET;
+    for (int i = 0; i < count; i++) begin
+      batches[i] = model.results_seen[i];
+      lengths[i] = (own && i > held && i != target) ? QUEUE_FAR : QUEUE_LENGTH;
+    end
+    batches[QUEUE_TARGET] = model.results_seen[QUEUE_TARGET];
+    if (own) label = $sformatf("%0d stale entries, the last of instrument %0d itself", stale, target);
+    else     label = $sformatf("%0d stale entries", stale);
+
+    // Credit closes, the held close and the queued closes
+    set_ready(100, 100, 0);
+    send(make_range(next_tag(), QUEUE_LENGTH, QUEUE_LENGTH));
+    wait_acks();
+    for (int i = 0; i < count; i++) begin
+      packet        = make_enable(i, next_tag(), 1'b1);
+      first_tags[i] = packet[239:208];
+      send(packet);
+    end
+    for (int i = 0; i < count; i++) send(make_enable(i, next_tag(), 1'b0));
+    wait_acks();
+    planned = ack_time[first_tags[0]] - 2 + QUEUE_LEAD;
+
+    // Empty batch of 30 that expires at E
+    if (!own) begin
+      wait_until(planned - QUEUE_LENGTH - 4);
+      packet     = make_enable(target, next_tag(), 1'b1);
+      target_tag = packet[239:208];
+      send(packet);
+      send(make_enable(target, next_tag(), 1'b0));
+      wait_acks();
+      planned = ack_time[target_tag] - 2 + QUEUE_LENGTH;
+    end
+
+    // Restarts once every queued close has expired
+    if (stale > 0) begin
+      wait_until(ack_time[first_tags[count - 1]] + QUEUE_LENGTH + LENGTH_SLACK);
+      if (own) send(make_range(next_tag(), QUEUE_FAR, QUEUE_FAR));
+      for (int i = held + 1; i < count; i++) begin
+        if (own && i == target) send(make_range(next_tag(), QUEUE_LENGTH, QUEUE_LENGTH));
+        packet          = make_enable(i, next_tag(), 1'b1);
+        restart_tags[i] = packet[239:208];
+        send(packet);
+      end
+      for (int i = held + 1; i < count; i++) send(make_enable(i, next_tag(), 1'b0));
+      wait_acks();
+      if (own) begin
+        target_tag = restart_tags[target];
+        planned    = ack_time[target_tag] - 2 + QUEUE_LENGTH;
+      end
+    end
+
+    // res_ready rises for the held close to issue at E + held_offset
+    wait_until(planned + held_offset - CREDIT_LEAD);
+    res_percent = 100;
+    wait_result(target, batches[target]);
+    for (int i = 0; i < count; i++) wait_result(i, batches[i]);
+    wait_allocated("stale queue");
+    run(40);
+
+    // Expiry of the close from its stamp
+    seen   = result_cycle(target, batches[target]);
+    expiry = stamp_expiry(target, batches[target], ack_time[target_tag] + QUEUE_LENGTH + LENGTH_SLACK);
+    if (expiry < sent_time[target_tag] + QUEUE_LENGTH - LENGTH_SLACK) begin
+      model.fail($sformatf("stale queue, %s: instrument %0d batch %0d stamp outside its expiry window %0d to %0d",
+                           label, target, batches[target],
+                           sent_time[target_tag] + QUEUE_LENGTH - LENGTH_SLACK - model.epoch,
+                           ack_time[target_tag] + QUEUE_LENGTH + LENGTH_SLACK - model.epoch));
+      return;
+    end
+
+    // Credit and held closes at their first expiry, issued before E
+    clear = 1;
+    for (int i = 0; i <= held; i++) begin
+      if (!model.stamp_within(i, batches[i], sent_time[first_tags[i]] + QUEUE_LENGTH - LENGTH_SLACK,
+                              ack_time[first_tags[i]] + QUEUE_LENGTH + LENGTH_SLACK)) begin
+        model.fail($sformatf("stale queue, %s: instrument %0d batch %0d did not close one length after its ENABLE",
+                             label, i, batches[i]));
+        clear = 0;
+      end
+      if (result_cycle(i, batches[i]) - ISSUE_TO_PORT >= expiry) begin
+        model.fail($sformatf("stale queue, %s: close of instrument %0d may have issued at %0d, not before the expiry at %0d",
+                             label, i, result_cycle(i, batches[i]) - ISSUE_TO_PORT - model.epoch,
+                             expiry - model.epoch));
+        clear = 0;
+      end
+    end
+    issue = result_cycle(held, batches[held]) - ISSUE_TO_PORT;
+
+    // Each restart came after its expiry, and the open batch ran on
+    for (int i = held + 1; i < count; i++) begin
+      if (sent_time[restart_tags[i]] < ack_time[first_tags[i]] + QUEUE_LENGTH + LENGTH_SLACK) begin
+        model.fail($sformatf("stale queue, %s: restart of instrument %0d sent at %0d, before its close surely expired",
+                             label, i, sent_time[restart_tags[i]] - model.epoch));
+        clear = 0;
+      end
+      if (model.results_seen[i] != batches[i] + 1 ||
+          !model.stamp_within(i, batches[i], sent_time[restart_tags[i]] + lengths[i] - LENGTH_SLACK,
+                              ack_time[restart_tags[i]] + lengths[i] + LENGTH_SLACK)) begin
+        model.fail($sformatf("stale queue, %s: instrument %0d batch %0d did not close one length after its restart (%0d results since)",
+                             label, i, batches[i], model.results_seen[i] - batches[i]));
+        clear = 0;
+      end
+      if (i != target && sent_time[restart_tags[i]] + lengths[i] - LENGTH_SLACK <= expiry) begin
+        model.fail($sformatf("stale queue, %s: restarted instrument %0d can expire by the expiry at %0d",
+                             label, i, expiry - model.epoch));
+        clear = 0;
+      end
+    end
+
+    // res_ready high from E on
+    if (model.res_ready_low >= expiry - 1) begin
+      model.fail($sformatf("stale queue, %s: res_ready low at %0d, not before the expiry at %0d",
+                           label, model.res_ready_low + 1 - model.epoch, expiry - model.epoch));
+      clear = 0;
+    end
+
+    latency = int'(seen - expiry);
+    note    = clear ? "" : ", conditions not met";
+    $display("NOTE stale queue: %s, held close issued %0d cycles from the expiry, result %0d cycles after the expiry%s",
+             label, issue - expiry, latency, note);
+    if (clear && latency > LATENCY_BOUND)
+      model.fail($sformatf("stale queue, %s: instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d",
+                           label, target, batches[target], latency, expiry - model.epoch, LATENCY_BOUND));
   endtask
 
   // ==========================================================================
@@ -3114,6 +3306,7 @@ module fba_slice_tb;
       "ring_wrap":    test_ring_wrap();
       "resets":       test_resets();
       "burst_rate":   test_burst_rate();
+      "stale_queue":  test_stale_queue();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

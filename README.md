@@ -138,15 +138,11 @@ cycles against the five of the specification, section 6.4. At the shortest
 batch lengths of the reset range (1,024 to 1,088 cycles) the spread order
 mixes reach 476 to 499 orders per 1,000 cycles against 500 (bench run
 `rate_mix`, specification section 6.2). The close-to-result bound holds
-under the conditions of the port interface, section 9. Three of them narrow
+under the conditions of the port interface, section 9. Two of them narrow
 the requirement's "no other close waiting": `res_ready` low and eight other
-unallocated batches, which finite storage under east back-pressure forces,
-and a stale close-queue entry left by an ENABLE that restarts an instrument
-whose close has entered (specification, section 5.4). The
-testbench's reference model judges latency without the stale-entry
-condition, so such a case would show as a bench failure rather than pass
-unseen. The DRC deck runs on a sample of
-the die's windows (199 of 992 in route6, route9, route10, route11 and route14).
+unallocated batches, which finite storage under east back-pressure forces
+(specification, section 5.4). The DRC deck runs on a sample of the die's
+windows (199 of 992 in route6, route9, route10, route11 and route14).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
