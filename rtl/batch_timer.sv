@@ -180,18 +180,15 @@ module batch_timer
   //   expired  registered match, high for one cycle
   //   waiting  expired in an earlier cycle and not yet queued
   //   queued   in the close queue (or its head) and not restarted since
-  //   entered  has an entry in the ring or the head, live or stale
   logic [63:0]       running;
   logic [63:0]       expired;
   logic [63:0]       waiting;
   logic [63:0]       queued;
-  logic [63:0]       entered;
   logic [11:0]       expiry [INSTRUMENTS];
   logic [63:0]       start_mask;
   logic [63:0]       grant_mask;
   logic [63:0]       load_mask;
   logic [63:0]       push_mask;
-  logic [63:0]       leave_mask;
 
   // The queue sees a grant one cycle late, so that the close issue logic in
   // the ingress does not reach the queue. The head keeps the granted
@@ -249,7 +246,6 @@ module batch_timer
         expired[i] <= 1'b0;
         waiting[i] <= 1'b0;
         queued[i]  <= 1'b0;
-        entered[i] <= 1'b0;
       end else begin
         expired[i] <= match & ~start_mask[i] & ~load_mask[i];
         if (load_mask[i]) begin
@@ -262,11 +258,6 @@ module batch_timer
           queued[i] <= 1'b0;
         end else if (push_mask[i]) begin
           queued[i] <= 1'b1;
-        end
-        if (push_mask[i]) begin
-          entered[i] <= 1'b1;
-        end else if (leave_mask[i]) begin
-          entered[i] <= 1'b0;
         end
       end
     end
@@ -285,27 +276,23 @@ module batch_timer
 
   // One instrument enters the queue per cycle. Timers that expired in an
   // earlier cycle go ahead of those expiring now, and the lowest index goes
-  // first among them. An instrument whose stale entry is still in the ring
-  // waits until that entry leaves, so no instrument ever has two entries.
-  // Closes therefore leave in expiry order, ties by index, whenever the
-  // waiting set holds timers of a single expiry cycle. That is
+  // first among them. A restarted instrument enters again while its stale
+  // entries are still in the ring, because each ring entry has a live flag
+  // of its own. Closes therefore leave in expiry order, ties by index,
+  // whenever the waiting set holds timers of a single expiry cycle. That is
   // the case for every close that meets the latency conditions, because no
   // earlier close is then waiting. Once the waiting set holds timers of
   // several expiry cycles (the queue is full, or several timers expired in
   // each of a run of cycles), it drains by index alone, and a timer can pass
   // one that expired a few cycles before it.
-  logic [63:0] waiting_free;
-  logic [63:0] expired_free;
   logic [63:0] push_pool;
   logic [63:0] push_select;
   logic [5:0]  push_instrument;
   logic        push_any;
   logic        push;
 
-  assign waiting_free = waiting & ~entered;
-  assign expired_free = expired & ~entered;
-  assign push_pool    = (|waiting_free) ? waiting_free : expired_free;
-  assign push_any     = |push_pool;
+  assign push_pool = (|waiting) ? waiting : expired;
+  assign push_any  = |push_pool;
 
   // Lowest index first, as eight groups of eight with one-hot selects
   logic [7:0]      group_any;
@@ -402,33 +389,13 @@ module batch_timer
 
   assign first_slot = queue_read + first_offset;
 
-  // A full ring keeps the new expiry in the waiting set
-  assign push       = push_any & (head_free ? (queue_count == 5'd0) | ~queue_full : ~queue_full);
+  // A full ring keeps the new expiry in the waiting set unless the head is
+  // free, when at least the entry under the read pointer leaves
+  assign push       = push_any & (head_free | ~queue_full);
   assign head_load  = head_free & (live_found | push);
   assign queue_drop = ~head_free ? 5'd0 : live_found ? {1'b0, first_offset} + 5'd1 : queue_count;
   assign queue_push = push & ~(head_free & ~live_found);
   assign push_mask  = push ? push_select : 64'd0;
-
-  // Stale entries that leave with the head load, as slots
-  logic [QUEUE_DEPTH-1:0]   skip_order;
-  logic [2*QUEUE_DEPTH-1:0] skip_twice;
-  logic [QUEUE_DEPTH-1:0]   skip_slot;
-  logic [63:0]              skip_mask;
-
-  assign skip_order = ~head_free ? 16'd0 : live_found ? first_live - 16'd1 : occupied[QUEUE_DEPTH-1:0];
-  assign skip_twice = {skip_order, skip_order} << queue_read;
-  assign skip_slot  = skip_twice[2*QUEUE_DEPTH-1:QUEUE_DEPTH];
-
-  always_comb begin
-    skip_mask = 64'd0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (skip_slot[e]) begin
-        skip_mask = skip_mask | (64'd1 << queue[e]);
-      end
-    end
-  end
-
-  assign leave_mask = (head_pop ? (64'd1 << head_instrument) : 64'd0) | skip_mask;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -546,10 +513,28 @@ module batch_timer
 
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst) queue_count <= 5'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) (queued & ~entered) == 64'd0);
 
-  // A stale entry never reaches the head, and a head that goes stale leaves
-  // before its instrument can enter again
+  // A live ring entry is its instrument's only live entry, a stale entry
+  // never reaches the head, and a head that goes stale leaves before its
+  // instrument can enter again
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry_check
+    logic [3:0] entry_offset;
+
+    assign entry_offset = 4'(e) - queue_read;
+
+    assert property (@(posedge clk) disable iff (rst)
+      !(({1'b0, entry_offset} < queue_count) && queue_live[e])
+      || (queued[queue[e]] && !(head_valid && (head_instrument == queue[e]))));
+    for (genvar f = e + 1; f < QUEUE_DEPTH; f++) begin : g_pair_check
+      logic [3:0] pair_offset;
+
+      assign pair_offset = 4'(f) - queue_read;
+
+      assert property (@(posedge clk) disable iff (rst)
+        !(({1'b0, entry_offset} < queue_count) && ({1'b0, pair_offset} < queue_count)
+          && queue_live[e] && queue_live[f]) || (queue[e] != queue[f]));
+    end
+  end
   assert property (@(posedge clk) disable iff (rst) !head_load || !live_found || queued[queue[first_slot]]);
   assert property (@(posedge clk) disable iff (rst) !(push && head_valid && (push_instrument == head_instrument)));
 

@@ -1354,11 +1354,11 @@ package fba_model_pkg;
     // Close x issued ahead of close y, which expired earlier. Closes enter
     // the close queue one per cycle and issue in queue order, so y must have
     // been kept out in every cycle from its expiry to that of x, either by a
-    // stale entry of its own instrument, by a full queue or by another close
-    // entering. Queue room is judged from the ports: an entry counts from its
-    // expiry to QUEUE_MARGIN cycles after the latest cycle in which its close
-    // can have issued, and a restart leaves at most one stale entry per
-    // instrument until that instrument's next close issues. The margin covers
+    // full queue or by another close entering. Queue room is judged from the
+    // ports: an entry counts from its expiry to QUEUE_MARGIN cycles after the
+    // latest cycle in which its close can have issued, and each restart
+    // leaves at most one stale entry, which leaves the queue no later than
+    // the instrument's next close issues. The margin covers
     // the cycles from the timer match to the request and from the grant to
     // the head. A close withdrawn by a restart can have entered unseen, so
     // each restart in the span counts as one more close that may have
@@ -1370,18 +1370,10 @@ package fba_model_pkg;
       int     open_cycles;
       int     entrants;
       int     outranked;
-      int     previous;
       first      = close_expiry[y];
       last       = close_expiry[x];
       instrument = close_instrument[y];
-      previous   = close_previous[y];
       passes_judged++;
-
-      // Kept out by a stale entry of its own instrument
-      foreach (restart_start[n])
-        if (restart_instrument[n] == instrument && restart_start[n] < first &&
-            (previous < 0 || restart_start[n] + QUEUE_MARGIN >= close_expiry[previous]))
-          return;
 
       // The expired set drains by lowest index
       if (close_instrument[x] > instrument) begin
@@ -1395,16 +1387,13 @@ package fba_model_pkg;
       open_cycles = 0;
       for (longint c = first; c <= last; c++) begin
         int held;
-        bit stale [INSTRUMENTS];
         held = 0;
         for (int z = y - 1; z >= 0 && close_seen[z] + QUEUE_MARGIN > first; z--)
           if ((!close_resolved[z] || close_expiry[z] <= c) && close_issue_high[z] + QUEUE_MARGIN >= c)
             held++;
-        foreach (stale[i]) stale[i] = 0;
         foreach (restart_start[n])
           if (restart_start[n] <= c && (restart_gone[n] < 0 || restart_gone[n] + QUEUE_MARGIN >= c))
-            stale[restart_instrument[n]] = 1;
-        foreach (stale[i]) held += stale[i];
+            held++;
         if (held < QUEUE_ENTRIES) open_cycles++;
       end
 
