@@ -12,7 +12,8 @@ and against its budgets. A second review of the plan, also by reading, worked
 five further cases through it. The changes made during integration were
 reviewed by reading in the same way (section 3). Nothing was run in those
 reviews. The later change to the sequencer was reviewed and run (section
-4), and so was the change that answers rows C1, C3, C4 and C8 (section 6).
+4), and so were the change that answers rows C1, C3, C4 and C8 (section 6)
+and the close queue change (section 7).
 Every finding of section 1 held for the plan as reviewed, and
 its fix is now part of *Traunsee-FBA slice: specification*.
 
@@ -480,7 +481,85 @@ Q1    ``res_ready`` is low for about 7,000 cycles     serious   An instrument ke
       waiting.
 ====  ==============================================  ========  ==============================================  ========  ======================
 
-7. Coverage
+7. Review of the close queue change
+===================================
+
+The close queue dropped a stale entry only when it reached the head, one
+per cycle, and kept an instrument with a stale entry out of the queue until
+that entry left. The change, in the specification, section 2.7, and the
+port interface, sections 9 and 10, answers the failing case given in the
+following table.
+
+====  ==============================================  ==============================================
+Row   Failing case                                    Change
+====  ==============================================  ==============================================
+Q2    A close held at the head for a result credit    Each ring entry has a live flag, which a start
+      issues in E-4 with eight stale entries behind   of its instrument clears. A free head takes the
+      it, and the next close, expiring in E, gives    first live entry, and every stale entry ahead
+      24 cycles (31 with 15 stale entries, 25 when    of it leaves in the same cycle. A restarted
+      the last stale entry is its own instrument's).  instrument enters again while its stale
+                                                      entries wait. The fourth latency condition of
+                                                      the port interface is removed.
+====  ==============================================  ==============================================
+
+The change was reviewed by a reviewer with no part in it, from the
+requirements, a description of the change and its RTL. The reviewer worked
+the cases of the table below cycle by cycle, and ran them, with random runs
+of 24 seeds and 300,000 cycles each under heavy restarts, in a testbench of
+the timer alone (not part of the project). The reviewer also mapped the
+timer alone to ASAP7 cells to compare logic depth. The sequencer was not
+read. The findings are given in the following table. Severity is judged as
+in section 1.
+
+====  ==============================================  ========  ==============================================  ========  ======================
+ID    Failing case                                    Severity  Fix or reason for none                          Status    Covered by
+====  ==============================================  ========  ==============================================  ========  ======================
+Q3    The first version kept an instrument out of     serious   The instrument is no longer kept out, so it     Fixed     close_pairs, phase
+      the queue until its stale entry had left. A               enters in E-2 behind its stale entry, which               stale queue, own-entry
+      held head is restarted in S = E-1 with seven              the head passes over in E. An instrument can              round behind a head
+      stale entries and, last, one of the next                  therefore hold several stale entries, one for             restarted in E-1
+      close's own instrument behind it. The stale               each restart behind a held close, and the
+      entries leave in E, the close enters in E+1               model counts one ring place for each restart.
+      and is presented in E+3, and an update miss
+      in E+2 gives 22 cycles.
+Q4    A full ring of 16 stale entries behind a head   serious   With the head free, a push is taken even if     Fixed     close_pairs, phase
+      restarted in E-1. The ring empties in E, but              the ring is full, since at least the entry                stale queue, full ring
+      the push of the next close is refused there               under the read pointer leaves.                            behind a head
+      because the ring is full, so it is presented                                                                        restarted in E-1
+      in E+3 and can give 22 cycles.
+Q5    An assertion that a push never meets its own    minor     It holds after the fix of row Q3, which lets    Fixed     Assertions in the
+      instrument at the head could not fail, since              such a push be made. Assertions now tie each              timer, run with
+      the push mask excluded every instrument with              live ring entry to its instrument's queued                assertions on
+      an entry. No check tied the live flags to the             flag, outside the head, and forbid two live
+      queued flags.                                             entries of one instrument.
+====  ==============================================  ========  ==============================================  ========  ======================
+
+The cases that the reviewer worked and found correct after the fixes were a
+held close granted in E-4 to E-1 with 8 or 15 stale entries (presented in
+E, E, E+1 and E+2), the same with the next close's own stale entry, a head
+restarted in S = E-2 to E+1 (presented in E+1 and E+2 for the two cycles
+that count, 21 cycles at most with an update miss in E+1), a push in the
+cycle of its own instrument's start into the ring and into the head, a
+start in the cycle of the head load, entries that straddle the ring's wrap
+with the first live entry on either side, a push in the cycle of a skip of
+several entries, and the expiry order in the random runs, where every pass
+was one that the port interface allows. The late inputs ``timer_start`` and
+``close_grant`` reach no pointer, count, head or push term. Unbuffered and
+unsized, the timer alone grew from 8,590 to 10,733 cells with the first
+version, of which the decode that cleared the flags of passed entries took
+about 1,736; the fix of row Q3 removes that decode.
+
+Row Q3's fix gives up a property of row Q1: stale entries took at most
+one ring place per instrument. Repeated restarts of one instrument behind a
+held close can again fill the ring with its stale entries, and later closes
+then wait in the expired set and drain by index. The config run now
+judges one such pass on each seed, against none on the earlier RTL, and
+the model finds each allowed by the rule of the port interface, section
+10. The ticket fault of row Q1 cannot return,
+because each ring entry carries its own live flag and no flag is shared
+between entries.
+
+8. Coverage
 ===========
 
 The names in the last column other than sign-off checks and flow runs are runs

@@ -419,8 +419,8 @@ An order and a close of the same instrument       Sequencer order decides: an or
                                                   next batch. The acknowledge states which.
 Two timers that expire in one cycle               Both batches close in that cycle. The sequencer issues one
                                                   close at a time, and the order between the two is free.
-A close and a close that expired in an earlier    The earlier close issues first, except in the two cases
-cycle                                             given below the table.
+A close and a close that expired in an earlier    The earlier close issues first, except in the case given
+cycle                                             below the table.
 A close and a close still reading the ladder      The later close waits until the earlier one has read all of
                                                   the ladder. Its result counts its latency from its expiry.
 A TABLE packet for an instrument with records     Rejected with BUSY. REFERENCE and ENABLE are accepted.
@@ -453,16 +453,15 @@ instrument                                        timer. The next batch takes or
 Closes issue in the order in which they enter the close queue. The queue
 holds a head, whose close is presented to the sequencer, and up to 16
 entries behind it. An entry is a close that waits for its issue, or a stale
-entry. A stale entry is left by an ENABLE that restarts an instrument whose
-close has entered, and it keeps its room until the head passes over it. An
-instrument has at most one entry, live or stale. At most one close enters
-the queue in each cycle, and none enters in a cycle in which 16 entries
-stand behind the head. A close whose timer expires in cycle E enters in E-2
-when the queue has room, its instrument has no entry and no close of an
-earlier expiry that could enter waits. Otherwise it waits in the expired
-set. While the expired set holds a close whose instrument has no entry, the
-one of these with the lowest instrument index enters, and no close due to
-enter on time in that cycle does.
+entry. A stale entry is left by each ENABLE that restarts an instrument
+whose close has entered, and it keeps its room until the head passes over
+it. An instrument has at most one live entry. At most one close enters the
+queue in each cycle, and none enters in a cycle in which 16 entries stand
+behind the head and the head stays. A close whose timer expires in cycle E
+enters in E-2 when the queue has room and no close of an earlier expiry
+waits. Otherwise it waits in the expired set. While the expired set holds a
+close, the one with the lowest instrument index enters, and no close due
+to enter on time in that cycle does.
 
 The queue moves by the following rules, which place a close that enters an
 empty queue in E-2 at the head in E-1 and present it in E:
@@ -473,30 +472,21 @@ empty queue in E-2 at the head in E-1 and present it in E:
   behind it moves to the head in the next cycle, and every stale entry
   ahead of that entry leaves the queue in the same cycle. When no live
   entry stands behind the head, every stale entry leaves, and a close that
-  enters in that cycle moves to the head in the next cycle. From the next
-  cycle a close can take the freed places, and an instrument whose stale
-  entry left can enter again.
+  enters in that cycle moves to the head in the next cycle, even when 16
+  entries stood behind the head. From the next cycle a close can take the
+  freed places.
 - A live head is presented from its second cycle at the head.
 
 For a close issued in T, the first live entry behind it moves to the head,
 and a close can take the freed places, from cycle T+2. That entry is
 presented from T+3, however many stale entries stood ahead of it.
 
-A close therefore passes a close that expired in an earlier cycle only in
-the following two cases:
-
-- Both wait in the expired set, and the passing close has the lower
-  instrument index. The earlier close has waited there since its expiry
-  because the queue was full or another close entered in each cycle.
-- The earlier close waits for the stale entry of its own instrument to
-  leave. A stale entry stays only behind a live close, and the restart came
-  at least one shortest batch length before the expiry, so this happens
-  only behind a close that is held for that long, such as a close that
-  waits for a credit.
-
-Closes therefore issue in expiry order while fewer than 16 entries stand
-behind the head, no close is held behind its own stale entry and no two
-timers expire in one cycle.
+A close therefore passes a close that expired in an earlier cycle only
+when both wait in the expired set and the passing close has the lower
+instrument index. The earlier close has then waited there since its expiry
+because the queue was full or another close entered in each cycle. Closes
+therefore issue in expiry order while fewer than 16 entries stand behind
+the head and no two timers expire in one cycle.
 
 The ENABLE rows can be checked cycle by cycle from the ports. A packet taken
 at ``ord_data`` in cycle A, with no packet ahead of it in the slice, applies

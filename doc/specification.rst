@@ -413,33 +413,25 @@ entry leaves, and a close pushed in that cycle goes straight to the head.
 A stale entry therefore never holds the head, and a live close behind any
 number of stale entries reaches the head in the cycle after the head
 frees. The search is a rotate of the 16 live flags by the read pointer and
-a find-first, all from registers. Each instrument has at most one entry in
-the ring and the head together, live or stale, which its ``entered`` flag
-records from the push until the entry leaves, through the head or with the
-stale entries that a head load passes over. An instrument that expires
-while its earlier entry is still queued stays in the expired set until that
-entry leaves. A live flag is set exactly when the entry's instrument has
-its ``queued`` flag set, and a stale entry can never be taken for a live
-one.
+a find-first, all from registers. A restarted instrument enters the queue
+again at its next expiry, whether or not its stale entries have left. An
+instrument has at most one live entry, and the live flags, not its
+``queued`` flag, tell its stale entries from the live one. When the head
+is free, a push is taken even if the ring is full, because at least the
+entry under the read pointer leaves in that cycle.
 
 Closes therefore leave in expiry order while the waiting closes come from
 one expiry cycle, which is the case for every close that meets the
-conditions of the port interface, section 9. Expiry order is lost in two
-cases:
+conditions of the port interface, section 9. Once the expired set holds
+instruments of several expiry cycles, it drains by index alone, and a
+close can pass one that expired earlier.
 
-- Once the expired set holds instruments of several expiry cycles, it
-  drains by index alone, and a close can pass one that expired earlier.
-- An instrument kept in the expired set by its own stale entry can be
-  passed by closes that expire after it. A stale entry stays only behind a
-  live close, and its restart came at least the shortest batch length, 321
-  cycles, before the expiry, so this happens only while a close is held at
-  the head for that long, as when it waits for a credit (section 2.5).
-
-Stale entries hold ring room until a head load passes over them, at most
-one per instrument. Behind a held close the ring can therefore be full
-while fewer than 16 closes wait, and in the extreme it holds 16 stale
-entries of 16 restarted instruments. Expired instruments then wait in the expired set and
-drain by index once room frees. The port interface, section 10, leaves free
+Stale entries hold ring room until a head load passes over them, one for
+each restart of a queued close. A stale entry stays only behind a live
+close, so behind a close held at the head, as when it waits for a credit
+(section 2.5), the ring can be full while fewer than 16 closes wait, and in
+the extreme it holds 16 stale entries. Expired instruments then wait in
+the expired set and drain by index once room frees. The port interface, section 10, leaves free
 the order between closes whose timers expire in one cycle, so verification
 may rely on the lowest-index rule only for closes that wait in the expired
 set.
@@ -455,10 +447,8 @@ reach the queue. The head keeps the granted instrument until then, and the
 request stays low for two cycles after each grant, which costs nothing
 because closes are at least four cycles apart. For a close issued in T the
 head is dropped in T+1 and the first live entry loaded, which is at the
-head in T+2 and presents its request in T+3. The stale entries passed over
-in T+1 free their instruments' ``entered`` flags from T+2, so a restarted
-instrument can push in T+2 and be presented in T+4, the first cycle in
-which the four-cycle spacing lets it issue. The ring count falls at the end of
+head in T+2 and presents its request in T+3, however many stale entries
+stood ahead of it. The ring count falls at the end of
 T+1, and a push in T+1 still sees a full ring, so a full ring takes its
 next entry in T+2. An instrument pushes in E-2 at the earliest, E being its
 expiry cycle, because that is the cycle of its registered match. The length
@@ -995,14 +985,13 @@ The three-cycle wait covers the following cases.
   credit wait holds the close two more cycles, to E+4 at most.
 - A close can enter the close queue from E-2 and be presented from E
   (section 2.7). Stale entries ahead of it cost no cycle, because the head
-  passes over them. A stale entry of its own instrument leaves with them,
-  and the instrument can push one cycle later. A stale entry stays only
-  behind a live close, so with no other close waiting the last close ahead
-  issued in some cycle T before E. If T is E-4 or earlier, the close enters
-  on time. Otherwise it is presented from T+4, which is the first cycle in
-  which the spacing of closes lets it issue anyway.
+  passes over them, and stale entries of its own instrument do not keep it
+  out. With no other close waiting, a close behind a held close that
+  issued in T is presented from T+3, and the spacing of closes keeps it to
+  T+4 anyway.
 - A head that goes stale is dropped in the cycle after the ENABLE applies
-  (cycle S), so a close behind it is presented from S+3. The close that
+  (cycle S), so a close behind it is presented from S+3, and a close that
+  enters in S+1, with a full ring of stale entries, too. The close that
   the ENABLE cancels is taken to wait up to and including S (port
   interface, section 9), so a close that expires in E = S+1 is presented
   from E+2 and issues by E+4 after an update miss in E+1, which gives 21
@@ -1532,12 +1521,12 @@ flag per ladder word, 256 per bank, would have added 2,590 flops
 the 25,600 that the 64 chains hold, which is why the flag is kept per
 instrument and the zero writes remain.
 
-The close queue of section 2.7 keeps one entry per instrument. Its 64
-``entered`` flags replace the 64 ticket flags that told live entries from
-stale ones, and each of the 16 ring entries and the head loses its ticket
-bit, 17 flops fewer in all. The flow's synthesis of that RTL (``make
-synth``, commit ``9814a19``) reports 23,460 flops and 174,836 standard
-cells of 21,662 um2, so a chain holds at most 367 flops.
+The close queue of section 2.7 marks each of its 16 ring entries live or
+stale with a flag of its own, which replaces the 64 ticket flags that
+told live entries from stale ones and the ticket bit of each ring entry
+and of the head. The flow's synthesis of the RTL before the live flags
+(``make synth``, commit ``9814a19``) reports 23,460 flops and 174,836
+standard cells of 21,662 um2, so a chain holds at most 367 flops.
 
 The scan enable drives the SE pin of every scan flop and the test enable of
 the 22 macro clock gates. After placement, ``repair_design`` buffers this

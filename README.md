@@ -20,15 +20,35 @@ The empty vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
-The design is **signed off** under the current constraints, which time
+**Release 1.1 is commit `296941a`** (run route14, SIGNOFF PASS with the
+release bars), on the RTL of commit `b0d7ce1`. The current RTL (commit
+`c5105fd`) changes the batch timer's close queue and is **not yet laid
+out or signed off**. Run route15, one `make signoff NUM_CORES=12` from an
+empty build folder on that commit, had reached global placement when this
+status was written (`runs/2026-12-27_route15.rst`). Until it ends, the
+routed figures below are those of release 1.1, and the function figures
+those of the current RTL.
+
+The close queue change lets a free head pass over every stale entry (left
+by an ENABLE that restarts an instrument whose close is queued) in one
+cycle, and lets a restarted instrument enter again while its stale entries
+wait. The latency bound of the port interface, section 9, therefore holds
+without a condition on stale entries. The close_pairs run ends with a
+phase of stale entries ahead of a close, in which every round gives 17
+cycles. On the RTL of release 1.1 the same rounds gave up to 31 cycles
+(specification, section 5.3).
+
+Release 1.1 was signed off under the current constraints, which time
 `scan_en` in shift mode. Run route14 (`runs/2026-12-27_route14.rst`) gave
 **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels, faults and
 record not applicable) in `make signoff NUM_CORES=12` on commit
-`e20d384`. Its build folder began empty. The base flow ran on a clean
-clone of `491fdfe`, the ECO, the Vt swap and a first sign-off on
-`0c113ee`, and the sign-off of the verdict, the measurements and the
-hand-off views on `e20d384`, all in that one build folder. The files that
-the base stages read are equal in the three commits, and those of the
+`e20d384`, and `make release` on commit `296941a`, which adds the
+figures that the first wrote to `runs/signoff.csv`, gave SIGNOFF PASS with
+the release bars (30 checks passed, with record). The run's build folder
+began empty. The base flow ran on a clean clone of `491fdfe`, the ECO, the
+Vt swap and a first sign-off on `0c113ee`, and the sign-off, measurements
+and hand-off views on `e20d384`, all in that one build folder. The files
+that the base stages read are equal in the three commits, and those of the
 ECO stages are equal in the last two, so no stage ran twice. The first
 sign-off failed only on the two rows of `signoff/pending`, because nothing
 failed under them any more; `e20d384` removes the file, and its sign-off
@@ -43,27 +63,28 @@ either mode; the worst is 294.5 ps, at FF. With the 5 % derates, the
 scan-enable tree's insertion delay is 351.4 to 590.0 ps at SS and 242.4 to
 448.5 ps at FF (`make clock-figures`).
 
-Every figure in the targets table below comes from run route14 and the
-sign-off on commit `e20d384`, except the burst rate. The RTL is that of
-commit `b0d7ce1`. The outline is fixed at a core of 606.960 x 153.360 um
-(die 611.280 x 157.680 um, 96,387 um2), the outline that 50% utilization
-and 4:1 gave for the RTL at its freeze (commit `104b97d`).
+Every routed figure in the targets table below comes from run route14 and
+its sign-off on commit `e20d384`. The function figures (bench, coverage,
+mutants) are those of the current RTL, from the sign-off's function checks
+run on commit `c5105fd`, except the burst rate. The outline is fixed at a
+core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
+outline that 50% utilization and 4:1 gave for the RTL at its freeze
+(commit `104b97d`).
 
-**Release 1.0 is commit `f358d4e`** (run route11, SIGNOFF PASS with the
-release bars), signed off under shift constraints that held `scan_en` at 1.
-Its layout has the scan-enable daisy chain that the ECO now replaces, which
-misses the current shift constraints by about 1.8 ns of setup, so it does
-not meet them.
+**Release 1.0 is commit `f358d4e`** (run route11), signed off under shift
+constraints that held `scan_en` at 1. Its layout has the scan-enable daisy
+chain that the ECO now replaces, which misses the current shift
+constraints by about 1.8 ns of setup, so it does not meet them.
 
 What is closed and what is open, in short: every `signoff` check is
-closed on route14, with the scan-enable timing of shift mode. Open are
-items of the function that the sign-off set does not hold: the listed
-burst-rate miss, spread order mixes below 500 at the shortest reset-range
-batch lengths, the dead zero-write entry behind mutant 30, and mutants 20
-and 26, which are argued and not proven unable to change a port. The
-routed base database before the ECO misses setup by 31.1 ps and hold by
-3.8 ps and has the daisy chain, so only the ECO's database is fit for
-sign-off.
+closed on release 1.1, with the scan-enable timing of shift mode. Open
+are the layout and sign-off of the current RTL (run route15), and items of
+the function that the sign-off set does not hold: the listed burst-rate
+miss, spread order mixes below 500 at the shortest reset-range batch
+lengths, the dead zero-write entry behind mutant 30, and mutants 20 and
+26, which are argued and not proven unable to change a port. The routed
+base database before the ECO misses setup by 31.1 ps and hold by 3.8 ps
+and has the daisy chain, so only the ECO's database is fit for sign-off.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -73,12 +94,15 @@ shortest batch length of 321 cycles) and an ENABLE racing its instrument's
 close (row C3, outcome stated). The change was reviewed by a reviewer with
 no part in it before its RTL was written (`doc/design_review.rst`, section
 6). The testbench then found a stale close-queue entry taken as live, which
-the timer now cannot keep (row Q1). All twelve sign-off bench runs pass,
-the runs that were listed misses (starved_order, clear_store, held_close)
-among their phases, and the coverage and mutant checks pass, in the
-sign-off of route14: 99.83% of lines and 99.62% of branches, 28 of 30
-mutants caught, 20 of 20 in control logic. Every uncross add is a kept
-Kogge-Stone adder (`rtl/prefix_adder.sv`).
+the timer now cannot keep (row Q1). The close queue change of commit
+`c5105fd` (row Q2) was reviewed in the same way, with its RTL, and its two
+serious findings (rows Q3 and Q4) are fixed in that commit (section 7).
+All twelve sign-off bench runs pass on the current RTL, the runs that were
+listed misses (starved_order, clear_store, held_close) among their phases,
+and the coverage and mutant checks pass: 99.83% of lines and 99.62% of
+branches, 28 of 30 mutants caught, 20 of 20 in control logic (`signoff
+run --only lock,design,bench,mutants,coverage` on `c5105fd`). Every uncross
+add is a kept Kogge-Stone adder (`rtl/prefix_adder.sv`).
 
 **Layout.** The base flow synthesizes the RTL (183,888 cells), places it
 with scan stitched by location, builds the clock trunk and tree, and
