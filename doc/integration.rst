@@ -14,8 +14,9 @@ publishes batch results and fills on its east edge, as the port interface
 specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
-Every figure here comes from run route14 (flow of commit ``0c113ee``, RTL
-of commit ``b0d7ce1``), from the sign-off run on its database after the
+The notes describe release 1.1 (commit ``296941a``). Every figure here
+comes from run route14 (flow of commit ``0c113ee``, RTL of commit
+``b0d7ce1``), from the sign-off run on its database after the
 ECO and the Vt swap, which gave SIGNOFF PASS, and from the measurements and
 hand-off views of the same ``make signoff`` on commit ``e20d384``, unless
 another run is named. Functional setup is met by 15.4 ps at SS and hold by
@@ -356,7 +357,10 @@ The views of run route14 were written from the database that its sign-off
 judged (``eco_vt/6_final.odb``) and the sign-off parasitics of each corner
 by the same ``make signoff``, from the same build folder. Their manifest
 names commit ``0c113ee`` for the flow that made the database and commit
-``e20d384`` for the scripts that wrote the views.
+``e20d384`` for the scripts that wrote the views. Release 1.1 (commit
+``296941a``) wrote the views again from the same database, after its own
+sign-off; every view has the same checksum as before except the three SPEF
+files, which that sign-off extracted again.
 
 On the views of run route14 every read-back passed. The abstract's 651
 signal pins (391 west, 260 east) matched the database in side, layer and

@@ -41,7 +41,7 @@ build/flow/results/asap7/fba_slice/base/6_final.odb NUM_CORES=12``. When
 it ended (11:06), the clone was fast-forwarded to ``0c113ee`` and ``make
 signoff NUM_CORES=12`` was started in the same build folder; it found every
 base key unchanged, ran no base stage again and began at the ECO. Beside
-the base flow ran CI on a clean clone of ``0c113ee`` (section 9) and
+the base flow ran CI on a clean clone of ``0c113ee`` (section 10) and
 one- and two-thread test sessions of the new scripts (section 3).
 
 2. Base flow
@@ -313,7 +313,33 @@ is 24.6 ps (instrument flops to close register) and the least hold slack
 ``scripts/dump_placement.tcl`` and ``scripts/layout_picture.py``.
 
 
-8. Hold swap probe
+8. Release
+==========
+
+Commit ``296941a`` differs from ``e20d384`` only in ``runs/signoff.csv``,
+the figures that the sign-off of section 6 recorded. The clone was moved to
+it, and ``make release NUM_CORES=12`` ran from 16:57 to 17:55 in the same
+build folder. No stage of the flow ran again. The command ran ``signoff run
+signoff/fba_slice_eco.toml --release``, then the measurements and the
+hand-off views.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1070 s
+   PASS  routing      5 of 5 items passed, 2508 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fba_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared 28 figures with ``runs/signoff.csv`` and found
+each within its bound. The measurements gave the lines of section 7 again,
+and every hand-off check and read-back passed. The manifest names the
+database of commit ``0c113ee``, with the same SHA-256 as in section 7, and
+the scripts of commit ``296941a``. Every view has the checksum of section
+7's views except the three SPEF files, which the release's sign-off
+extracted again; the two Liberty models made from them have the same
+checksums. Release 1.1 is therefore commit ``296941a``.
+
+9. Hold swap probe
 ==================
 
 The routed base database misses hold by 3.1 ps at two endpoints, which a
@@ -342,8 +368,8 @@ qualified is not known. Hold on such a path needs a delay that a swap does
 not give, so the routed base database still needs a repair that changes
 wiring.
 
-9. CI
-=====
+10. CI
+======
 
 ``bash .ci/run`` on a clean clone of ``0c113ee``, with an empty home
 folder, at the lowest CPU priority beside this run's detailed route, gave

@@ -247,7 +247,7 @@ step 1,021 s, early sign-off 125 s, and the function checks beside them. On
 a clean clone of commit `e20d384` (the current flow), at the lowest CPU
 priority beside a `signoff` run, CI passed in 1,229 s (20.5 minutes): flow
 step 1,094 s, early sign-off 122 s, and the function checks beside them
-(`runs/2026-12-27_route14.rst`, section 9).
+(`runs/2026-12-27_route14.rst`, section 10).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
