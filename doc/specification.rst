@@ -994,9 +994,9 @@ The three-cycle wait covers the following cases.
   enters in S+1, with a full ring of stale entries, too. The close that
   the ENABLE cancels is taken to wait up to and including S (port
   interface, section 9), so a close that expires in E = S+1 is presented
-  from E+2 and issues by E+4 after an update miss in E+1, which gives 21
-  cycles. A close that expires in E = S+2 or later waits at most as long
-  as any other.
+  from E+2, and with the waits above it issues by E+4 at the latest,
+  which gives 21 cycles (section 5.3 measures 19). A close that expires in
+  E = S+2 or later waits at most as long as any other.
 - A close that is not late keeps its hold on P2 and never waits for the
   order turn (section 2.2), so the turn never adds to its wait. A late close
   expired before the previous close issued, so the first condition of the
@@ -1027,23 +1027,32 @@ batch lengths below the shortest length that RANGE now accepts, and none of
 them has been run on the changed design.
 
 The close_pairs run ends with a stale-queue phase. A close held at the head
-for a result credit issues four or ten cycles before the expiry of the next
-close, with stale entries between them, and in one round the last stale
-entry is that of the next close's own instrument. The latency of the next
-close is given in the following table for the current close queue and for
-the earlier one, which dropped stale entries at the head one per cycle
-(RTL of commit ``b0d7ce1``).
+for a result credit issues four or ten cycles before the expiry E of the
+next close, or its own instrument is restarted by an ENABLE that applies
+in S, two or one cycles before E, with stale entries between them. In some
+rounds the last stale entry is that of the next close's own instrument,
+and in the restart rounds orders that miss in a ladder bank arrive at P2
+around E. The latency of the next close is given in the following table
+for the current close queue and for the earlier one, which dropped stale
+entries at the head one per cycle (RTL of commit ``b0d7ce1``).
 
-==============  ============  ========  ========
-Stale entries   Held issue    Current   Earlier
-==============  ============  ========  ========
-0               E-4           17        17
-2               E-4           17        18
-8               E-4           17        24
-15              E-4           17        31
-15              E-10          17        25
-8, own last     E-4           17        25
-==============  ============  ========  ========
+==============  =================  ========  ========
+Stale entries   Held close         Current   Earlier
+==============  =================  ========  ========
+0               issues in E-4      17        17
+2               issues in E-4      17        18
+8               issues in E-4      17        24
+15              issues in E-4      17        31
+15              issues in E-10     17        25
+8, own last     issues in E-4      17        25
+8, own last     restarted in E-2   18        29
+8, own last     restarted in E-1   19        30
+16              restarted in E-2   18        34
+16              restarted in E-1   19        35
+==============  =================  ========  ========
+
+The two rounds restarted in E-1 gave 22 cycles on the first version of the
+change (review rows Q3 and Q4, design review section 7).
 
 5.4 Deviation from the requirement
 ----------------------------------

@@ -1333,28 +1333,45 @@ module fba_slice_tb;
   // close is the next one of the last restarted instrument, whose own stale
   // entry is still queued at E. The other restarts of that round draw 4,000
   // cycles, so that none of them expires meanwhile.
+  //
+  // In the restart rounds the held close never issues. An ENABLE restarts
+  // instrument 5 while it still waits for a credit, so the head goes stale
+  // and is dropped in S + 1, and the close behind the stale entries must be
+  // presented from S + 3. The ENABLE is offered three to five cycles before
+  // E, so that S = E - 1 is reached, and S is read from its acknowledge.
+  // Orders of instrument 33 that miss in ladder bank 1 come every fourth
+  // cycle up to the ENABLE and at full rate behind it. A miss holds the bank
+  // port for four cycles, so the slower pace keeps the ENABLE from waiting
+  // behind an order, and the first order behind it reaches P2 in S + 3,
+  // where it issues as a miss unless the close request already holds P2.
   localparam int QUEUE_LENGTH = 400;
   localparam int QUEUE_FAR    = 4000;
   localparam int QUEUE_LEAD   = 604;
   localparam int QUEUE_TARGET = 30;
+  localparam int QUEUE_STREAM = 33;
 
   // res_ready set after a step is high in the next cycle, and the credit of
   // the result taken then can be used two cycles later.
   localparam int CREDIT_LEAD  = 3;
 
   task automatic test_stale_queue();
+    bit reached;
+
     send(make_range(next_tag(), QUEUE_LENGTH, QUEUE_LENGTH));
-    for (int i = 0; i < CREDIT_FILLERS + 16; i++) configure(i, default_base(i), 8, 32);
+    for (int i = 0; i < CREDIT_FILLERS + 17; i++) configure(i, default_base(i), 8, 32);
     configure(QUEUE_TARGET, default_base(QUEUE_TARGET), 8, 32);
+    configure(QUEUE_STREAM, default_base(QUEUE_STREAM), 31, 32);
     wait_acks();
 
     ack_timing = 1;
-    stale_queue_round(8, -4, 1'b0);
-    stale_queue_round(15, -4, 1'b0);
-    stale_queue_round(15, -10, 1'b0);
-    stale_queue_round(2, -4, 1'b0);
-    stale_queue_round(0, -4, 1'b0);
-    stale_queue_round(8, -4, 1'b1);
+    stale_queue_round(8, -4, 1'b0, 0, reached);
+    stale_queue_round(15, -4, 1'b0, 0, reached);
+    stale_queue_round(15, -10, 1'b0, 0, reached);
+    stale_queue_round(2, -4, 1'b0, 0, reached);
+    stale_queue_round(0, -4, 1'b0, 0, reached);
+    stale_queue_round(8, -4, 1'b1, 0, reached);
+    stale_restart_sweep(8, 1'b1);
+    stale_restart_sweep(16, 1'b0);
     ack_timing = 0;
     ack_time.delete();
     sent_time.delete();
@@ -1362,7 +1379,27 @@ module fba_slice_tb;
     drain();
   endtask
 
-  task automatic stale_queue_round(int stale, int held_offset, bit own);
+  // Offers of the restarting ENABLE, in cycles before E
+  task automatic stale_restart_sweep(int stale, bit own);
+    bit    reached;
+    int    hits;
+    string label;
+
+    hits = 0;
+    for (int lead = 5; lead >= 3; lead--) begin
+      stale_queue_round(stale, 0, own, lead, reached);
+      if (reached) hits++;
+    end
+    label = $sformatf("%0d stale entries", stale);
+    if (own) label = {label, ", own entry last"};
+    if (hits == 0)
+      model.fail($sformatf("stale queue, %s: no counted round had the restart apply one cycle before the expiry", label));
+  endtask
+
+  // The ENABLE that restarts the held close is offered restart_lead cycles
+  // before E. With restart_lead at 0 the held close issues at E + held_offset
+  // instead. reached is set for a counted restart round with S = E - 1.
+  task automatic stale_queue_round(int stale, int held_offset, bit own, int restart_lead, output bit reached);
     int         held;
     int         count;
     int         target;
@@ -1371,16 +1408,28 @@ module fba_slice_tb;
     bit [31:0]  first_tags [INSTRUMENTS];
     bit [31:0]  restart_tags [INSTRUMENTS];
     bit [31:0]  target_tag;
+    bit [31:0]  restart_tag;
+    bit [31:0]  stream_tag;
     bit [255:0] packet;
     longint     planned;
+    longint     offer;
     longint     expiry;
     longint     seen;
     longint     issue;
+    longint     applied;
+    int         stream_batch;
+    int         stream_length;
+    int         turn;
     int         latency;
+    bit         restart;
     bit         clear;
     string      label;
     string      note;
 
+    reached       = 0;
+    restart       = restart_lead > 0;
+    stream_length = own ? QUEUE_FAR : QUEUE_LENGTH;
+    stream_batch  = model.results_seen[QUEUE_STREAM];
     held   = CREDIT_FILLERS;
     count  = CREDIT_FILLERS + 1 + stale;
     target = own ? count - 1 : QUEUE_TARGET;
@@ -1420,6 +1469,11 @@ module fba_slice_tb;
     if (stale > 0) begin
       wait_until(ack_time[first_tags[count - 1]] + QUEUE_LENGTH + LENGTH_SLACK);
       if (own) send(make_range(next_tag(), QUEUE_FAR, QUEUE_FAR));
+      if (restart) begin
+        packet     = make_enable(QUEUE_STREAM, next_tag(), 1'b1);
+        stream_tag = packet[239:208];
+        send(packet);
+      end
       for (int i = held + 1; i < count; i++) begin
         if (own && i == target) send(make_range(next_tag(), QUEUE_LENGTH, QUEUE_LENGTH));
         packet          = make_enable(i, next_tag(), 1'b1);
@@ -1435,10 +1489,37 @@ module fba_slice_tb;
     end
 
     // res_ready rises for the held close to issue at E + held_offset
-    wait_until(planned + held_offset - CREDIT_LEAD);
-    res_percent = 100;
+    if (!restart) begin
+      wait_until(planned + held_offset - CREDIT_LEAD);
+      res_percent = 100;
+    end
+
+    // Restart of the held close, with misses in bank 1 around it. The
+    // credits come back from E + 1, after the latest S that is counted.
+    if (restart) begin
+      offer = planned - restart_lead;
+      wait_until(offer - 25);
+      turn = 0;
+      while (cycle < planned + 30) begin
+        if (cycle == planned - CREDIT_LEAD + 1) res_percent = 100;
+        if (cycle == offer - 1) begin
+          packet      = make_enable(held, next_tag(), 1'b1);
+          restart_tag = packet[239:208];
+          send(packet);
+        end
+        if ((cycle >= offer - 1) ? tx_queue.size() < 2 : (offer - 1 - cycle) % 4 == 0) begin
+          send(order_at(QUEUE_STREAM, turn % 2, 16 * (1 + turn % 3), random_range(1, 500)));
+          turn++;
+        end
+        step();
+      end
+      send(make_enable(QUEUE_STREAM, next_tag(), 1'b0));
+      send(make_enable(held, next_tag(), 1'b0));
+      wait_acks();
+    end
     wait_result(target, batches[target]);
     for (int i = 0; i < count; i++) wait_result(i, batches[i]);
+    if (restart) wait_result(QUEUE_STREAM, stream_batch);
     wait_allocated("stale queue");
     run(40);
 
@@ -1455,7 +1536,7 @@ module fba_slice_tb;
 
     // Credit and held closes at their first expiry, issued before E
     clear = 1;
-    for (int i = 0; i <= held; i++) begin
+    for (int i = 0; i < (restart ? held : held + 1); i++) begin
       if (!model.stamp_within(i, batches[i], sent_time[first_tags[i]] + QUEUE_LENGTH - LENGTH_SLACK,
                               ack_time[first_tags[i]] + QUEUE_LENGTH + LENGTH_SLACK)) begin
         model.fail($sformatf("stale queue, %s: instrument %0d batch %0d did not close one length after its ENABLE",
@@ -1498,11 +1579,38 @@ module fba_slice_tb;
                            label, model.res_ready_low + 1 - model.epoch, expiry - model.epoch));
       clear = 0;
     end
-
     latency = int'(seen - expiry);
-    note    = clear ? "" : ", conditions not met";
-    $display("NOTE stale queue: %s, held close issued %0d cycles from the expiry, result %0d cycles after the expiry%s",
-             label, issue - expiry, latency, note);
+
+    // Restart applied before E, and the held close never issued
+    if (restart) begin
+      applied = ack_time[restart_tag] - 2;
+      if (applied < sent_time[restart_tag] + 2) begin
+        model.fail($sformatf("stale queue, %s: restart of instrument %0d acknowledged at %0d, too soon after its transfer at %0d",
+                             label, held, ack_time[restart_tag] - model.epoch, sent_time[restart_tag] - model.epoch));
+        clear = 0;
+      end
+      if (applied >= expiry) clear = 0;
+      if (!model.stamp_within(held, batches[held], applied + QUEUE_LENGTH - LENGTH_SLACK,
+                              applied + QUEUE_LENGTH + LENGTH_SLACK)) begin
+        if (applied < expiry)
+          model.fail($sformatf("stale queue, %s: instrument %0d batch %0d did not close one length after its restart at %0d",
+                               label, held, batches[held], applied - model.epoch));
+        clear = 0;
+      end
+      if (sent_time[stream_tag] + stream_length - LENGTH_SLACK <= seen) begin
+        model.fail($sformatf("stale queue, %s: instrument %0d can expire by the result at %0d",
+                             label, QUEUE_STREAM, seen - model.epoch));
+        clear = 0;
+      end
+      reached = clear && applied == expiry - 1;
+      note    = clear ? "" : ", not counted";
+      $display("NOTE stale queue: %s, held close restarted %0d cycles from the expiry, result %0d cycles after the expiry%s",
+               label, applied - expiry, latency, note);
+    end else begin
+      note = clear ? "" : ", conditions not met";
+      $display("NOTE stale queue: %s, held close issued %0d cycles from the expiry, result %0d cycles after the expiry%s",
+               label, issue - expiry, latency, note);
+    end
     if (clear && latency > LATENCY_BOUND)
       model.fail($sformatf("stale queue, %s: instrument %0d batch %0d result %0d cycles after its expiry at %0d, bound %0d",
                            label, target, batches[target], latency, expiry - model.epoch, LATENCY_BOUND));
