@@ -472,13 +472,12 @@ empty queue in E-2 at the head in E-1 and present it in E:
   behind it moves to the head in the next cycle, and every stale entry
   ahead of that entry leaves the queue in the same cycle. When no live
   entry stands behind the head, every stale entry leaves, and a close that
-  enters in that cycle moves to the head in the next cycle, even when 16
-  entries stood behind the head. From the next cycle a close can take the
-  freed places.
+  enters in that cycle moves to the head in the next cycle. A close can
+  enter in that cycle even when 16 entries stand behind the head.
 - A live head is presented from its second cycle at the head.
 
-For a close issued in T, the first live entry behind it moves to the head,
-and a close can take the freed places, from cycle T+2. That entry is
+For a close issued in T, the head leaves in T+1, and a close can enter in
+T+1. The first live entry behind the head is at the head in T+2 and is
 presented from T+3, however many stale entries stood ahead of it.
 
 A close therefore passes a close that expired in an earlier cycle only

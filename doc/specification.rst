@@ -431,10 +431,10 @@ each restart of a queued close. A stale entry stays only behind a live
 close, so behind a close held at the head, as when it waits for a credit
 (section 2.5), the ring can be full while fewer than 16 closes wait, and in
 the extreme it holds 16 stale entries. Expired instruments then wait in
-the expired set and drain by index once room frees. The port interface, section 10, leaves free
-the order between closes whose timers expire in one cycle, so verification
-may rely on the lowest-index rule only for closes that wait in the expired
-set.
+the expired set and drain by index once room frees. The port interface,
+section 10, leaves free the order between closes whose timers expire in
+one cycle, so verification may rely on the lowest-index rule only for
+closes that wait in the expired set.
 
 The match is taken three cycles before the expiry, one cycle to register
 the match, one to load the head and one to register the request. The
@@ -448,9 +448,8 @@ request stays low for two cycles after each grant, which costs nothing
 because closes are at least four cycles apart. For a close issued in T the
 head is dropped in T+1 and the first live entry loaded, which is at the
 head in T+2 and presents its request in T+3, however many stale entries
-stood ahead of it. The ring count falls at the end of
-T+1, and a push in T+1 still sees a full ring, so a full ring takes its
-next entry in T+2. An instrument pushes in E-2 at the earliest, E being its
+stood ahead of it. The head is free in T+1, so a push in T+1 is taken even
+into a full ring. An instrument pushes in E-2 at the earliest, E being its
 expiry cycle, because that is the cycle of its registered match. The length
 of the next batch is drawn in the issue cycle T itself if the instrument is
 enabled in T, and otherwise the timer stops. The grant taken in T+1 only

@@ -34,8 +34,8 @@ by an ENABLE that restarts an instrument whose close is queued) in one
 cycle, and lets a restarted instrument enter again while its stale entries
 wait. The latency bound of the port interface, section 9, therefore holds
 without a condition on stale entries. The close_pairs run ends with a
-phase of stale entries ahead of a close, in which every round gives 17
-cycles. On the RTL of release 1.1 the same rounds gave up to 31 cycles
+phase of stale entries ahead of a close, whose rounds give 17 to 19
+cycles. On the RTL of release 1.1 the same rounds gave up to 35 cycles
 (specification, section 5.3).
 
 Release 1.1 was signed off under the current constraints, which time
@@ -65,8 +65,8 @@ scan-enable tree's insertion delay is 351.4 to 590.0 ps at SS and 242.4 to
 
 Every routed figure in the targets table below comes from run route14 and
 its sign-off on commit `e20d384`. The function figures (bench, coverage,
-mutants) are those of the current RTL, from the sign-off's function checks
-run on commit `c5105fd`, except the burst rate. The outline is fixed at a
+mutants) are those of the current RTL and testbench, from CI on commit
+`52125c8`, except the burst rate; they equal release 1.1's. The outline is fixed at a
 core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
 outline that 50% utilization and 4:1 gave for the RTL at its freeze
 (commit `104b97d`).
@@ -100,8 +100,8 @@ serious findings (rows Q3 and Q4) are fixed in that commit (section 7).
 All twelve sign-off bench runs pass on the current RTL, the runs that were
 listed misses (starved_order, clear_store, held_close) among their phases,
 and the coverage and mutant checks pass: 99.83% of lines and 99.62% of
-branches, 28 of 30 mutants caught, 20 of 20 in control logic (`signoff
-run --only lock,design,bench,mutants,coverage` on `c5105fd`). Every uncross
+branches, 28 of 30 mutants caught, 20 of 20 in control logic (CI on
+`52125c8`). Every uncross
 add is a kept Kogge-Stone adder (`rtl/prefix_adder.sv`).
 
 **Layout.** The base flow synthesizes the RTL (183,888 cells), places it
@@ -244,10 +244,10 @@ placement take most of it, so CI places with `GP_MODE=quick`, without the
 timing- and routability-driven passes. On a clean clone of commit `7af07dd`,
 with no other run on the machine, CI passed in 1,157 s (19.3 minutes): flow
 step 1,021 s, early sign-off 125 s, and the function checks beside them. On
-a clean clone of commit `e20d384` (the current flow), at the lowest CPU
-priority beside a `signoff` run, CI passed in 1,229 s (20.5 minutes): flow
-step 1,094 s, early sign-off 122 s, and the function checks beside them
-(`runs/2026-12-27_route14.rst`, section 10).
+a clean clone of commit `52125c8` (the current RTL and flow), at the lowest
+CPU priority beside run route15's global route and detailed route, CI
+passed in 1,036 s (17.3 minutes): flow step 915 s, early sign-off 111 s,
+and the function checks beside them (`runs/2026-12-27_route15.rst`).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
