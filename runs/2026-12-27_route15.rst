@@ -113,17 +113,36 @@ estimates on the nets that the shift pass estimated again, so its -12.5 ps
 is not the repair's own figure. The ECO's route from the guides started at
 20:23.
 
-6. State at this record
+6. ECO route, final report and Vt swap
+======================================
+
+The ECO's route reached no violation at 21:16, after 55 minutes (route14:
+90). The ECO's final report and the Vt swap's first rounds gave these
+lines.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.              (after 59862, 7869, 4901, 144, 9)
+   [INFO DRT-0267] cpu time = 09:55:20, elapsed time = 00:55:03, memory = 29443.75 (MB), peak = 36184.91 (MB)
+   final_timing: setup WNS -6.8 ps, TNS -53.4 ps, 22 violating endpoints
+   final_timing: hold  WNS 7.7 ps, TNS 0.0 ps, 0 violating endpoints
+   eco_vt: before   setup WNS -6.8 ps, TNS -53.4 ps, 22 violating; hold WNS 7.7 ps, 0 violating
+   eco_vt: shift    setup WNS 2109.7 ps, TNS 0.0 ps, 0 violating; hold WNS 7.7 ps, 0 violating
+   eco_vt: round0   setup WNS -1.0 ps, TNS -1.9 ps, 2 violating; hold WNS 7.7 ps, 0 violating
+   eco_vt: round1   setup WNS 11.0 ps, TNS 0.0 ps, 0 violating; hold WNS 7.7 ps, 0 violating
+
+7. State at this record
 =======================
 
-At 20:43 the ECO's route had finished its first pass with 59,862
-violations (route14: 60,333), 20 minutes after it started. The rest of the
-run (the ECO's route to its end, its final report, the Vt swap, that
-stage's final report and GDS, the sign-off, the measurements and the
-hand-off views) had not run when this record was written, and is not in
-it. The command was left running in its build folder.
+At 21:32 the Vt-swap stage was still running. Its end, its final report
+and GDS, the sign-off, the measurements and the hand-off views had not run
+when this record was written, and are not in it. The command was left
+running in its build folder. The clone was fast-forwarded at 20:46 from
+``c5105fd`` to ``6a8cfcf`` while the command ran; the two commits differ
+in the testbench and the documents only, which no flow stage reads, so the
+sign-off judges the testbench of ``6a8cfcf``.
 
-7. CI
+8. CI
 =====
 
 ``bash .ci/run`` on a clean clone of ``52125c8``, with an empty home
