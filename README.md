@@ -25,8 +25,9 @@ release bars), on the RTL of commit `b0d7ce1`. The current RTL (commit
 `c5105fd`) changes the batch timer's close queue and is **not yet laid
 out or signed off**. Run route15, one `make signoff NUM_CORES=12` from an
 empty build folder on that commit, had routed its base design (setup
--30.4 ps, hold +1.1 ps before the ECO) and was in the ECO's detailed route
-when this status was written (`runs/2026-12-27_route15.rst`). Until it ends, the
+-30.4 ps, hold +1.1 ps before the ECO) and its ECO (setup -6.8 ps, hold
++7.7 ps), and its Vt swap had reached +11.0 ps of setup, when this status
+was written; its sign-off had not run (`runs/2026-12-27_route15.rst`). Until it ends, the
 routed figures below are those of release 1.1, and the function figures
 those of the current RTL.
 
