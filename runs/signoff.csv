@@ -27,15 +27,15 @@ fba_slice_eco,bench_rate_rotation_0_15_short_orders_per_kcycle,474
 fba_slice_eco,bench_rate_spread_reset_orders_per_kcycle,622
 fba_slice_eco,bench_rate_spread_short_orders_per_kcycle,496
 fba_slice_eco,bench_sustained_orders_per_kcycle,632
-fba_slice_eco,cell_area_um2,25684.6
+fba_slice_eco,cell_area_um2,25654.5
 fba_slice_eco,core_area_um2,93083.4
 fba_slice_eco,die_area_um2,96386.6
 fba_slice_eco,excepted_endpoints,0
 fba_slice_eco,exceptions,1
-fba_slice_eco,hold_slack_ns,0.006297
+fba_slice_eco,hold_slack_ns,0.007729
 fba_slice_eco,period_ns,1
-fba_slice_eco,power_mw,124.939
-fba_slice_eco,setup_slack_ns,0.015389
-fba_slice_eco,synth_cells,183888
-fba_slice_eco,timed_endpoints,122644
-fba_slice_eco,wire_length_um,1.46181e+06
+fba_slice_eco,power_mw,125.013
+fba_slice_eco,setup_slack_ns,0.010978
+fba_slice_eco,synth_cells,184341
+fba_slice_eco,timed_endpoints,122404
+fba_slice_eco,wire_length_um,1.49721e+06
