@@ -41,7 +41,7 @@ route11  4b67a0c, trunk spacing, ECO      ECO, GDS and sign-off      +13.8     0
 route12  e6dbcad, scan_en timed, tree     ECO, GDS and sign-off      -0.9      -0.00     +6.0       0         0       -           2026-12-26_route12.rst
 route13  e6dbcad                          stopped before det. route  -0.9      -         +0.3       0         -       -           2026-12-27_route13.rst
 route14  0c113ee, relay, Vt-swap stage    ECO, Vt swap, sign-off     +15.4     0.0       +6.3       0         0       25,685      2026-12-27_route14.rst
-route15  c5105fd, close queue change      base route, ECO repair     -30.4     -1.10     +1.1       0         0       -           2026-12-27_route15.rst
+route15  c5105fd, close queue change      ECO, Vt swap, sign-off     +11.0     0.0       +7.7       0         0       25,655      2026-12-27_route15.rst
 =======  ===============================  =========================  ========  ========  =========  ========  ======  ==========  =====================
 
 For route1 the slack figures are those after the clock tree and its repair,
@@ -51,6 +51,6 @@ flow's final report with extracted parasitics (setup at the slow corner,
 hold the worst over both corners), and the DRC figure is the detailed router's count
 at its last iteration; the kit's DRC deck is run by ``signoff``. The width8
 run is a trial synthesis of a patched copy of the RTL, and its area is the
-synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database, and for eco3 on route8's ECO database, routed from its guides with every wire removed. For cts1 the figures are those of the global-route repair's own report, with global-route parasitics. For clk56 the figures are those of its M5 to M6 trial, before any repair, with global-route parasitics. For route10 and route11 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For route12 the slack figures are those of the ``signoff`` run on the ECO database (TNS -0.0009 ns); the run was started on ``3aff00a``, stopped in the ECO's route and resumed on ``e6dbcad``, whose flow files equal those it ran, and its area was not yet read from the sign-off report. For route13 the figures are those of the global route's repair. For route15 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count; the run's ECO route was still running when its record was written. For route14 the slack figures are those of the ``signoff`` run on the database after the ECO and the Vt swap, and the area is its standard-cell area; the base stages ran on ``491fdfe``, the ECO stages on ``0c113ee`` and the sign-off of the verdict on ``e20d384``, whose flow files equal those they ran. For route9 the slack figures are those of the ``signoff`` run on the ECO database (equal to the flow's final report there), and the area is its standard-cell area. For route7 and route8 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; route7's area was not recorded before the run was lost, and route8 stopped before its area was reported. For eco1 the slack figures are the repair's
+synthesized standard-cell area. For route5 the area is the placed standard-cell area. For route6 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For eco2 the DRC figure is the ECO router's count on route6's routed base database, and for eco3 on route8's ECO database, routed from its guides with every wire removed. For cts1 the figures are those of the global-route repair's own report, with global-route parasitics. For clk56 the figures are those of its M5 to M6 trial, before any repair, with global-route parasitics. For route10 and route11 the slack figures are those of the ``signoff`` run on the ECO database, and the area is its standard-cell area. For route12 the slack figures are those of the ``signoff`` run on the ECO database (TNS -0.0009 ns); the run was started on ``3aff00a``, stopped in the ECO's route and resumed on ``e6dbcad``, whose flow files equal those it ran, and its area was not yet read from the sign-off report. For route13 the figures are those of the global route's repair. For route15 the slack figures are those of the ``signoff`` run on the database after the ECO and the Vt swap, and the area is its standard-cell area; the run's clone moved from ``c5105fd`` to ``6a8cfcf`` while it ran, and the two commits' flow files are equal. For route14 the slack figures are those of the ``signoff`` run on the database after the ECO and the Vt swap, and the area is its standard-cell area; the base stages ran on ``491fdfe``, the ECO stages on ``0c113ee`` and the sign-off of the verdict on ``e20d384``, whose flow files equal those they ran. For route9 the slack figures are those of the ``signoff`` run on the ECO database (equal to the flow's final report there), and the area is its standard-cell area. For route7 and route8 the figures are those of the flow's final report on the routed base database, before the ECO, and the DRC figure is the base router's count at its last iteration; route7's area was not recorded before the run was lost, and route8 stopped before its area was reported. For eco1 the slack figures are the repair's
 own, with global-route parasitics on the changed nets, and the DRC figure
 is the router's count after its last finished iteration.
