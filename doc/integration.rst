@@ -14,14 +14,13 @@ publishes batch results and fills on its east edge, as the port interface
 specifies. These notes give what the chip needs to place, supply, time and
 test the slices.
 
-The notes describe release 1.1 (commit ``296941a``). Every figure here
-comes from run route14 (flow of commit ``0c113ee``, RTL of commit
-``b0d7ce1``), from the sign-off run on its database after the
+The notes describe release 1.2 (commit ``7835400``). Every figure here
+comes from run route15 (RTL and flow of commit ``c5105fd``), from the sign-off run on its database after the
 ECO and the Vt swap, which gave SIGNOFF PASS, and from the measurements and
-hand-off views of the same ``make signoff`` on commit ``e20d384``, unless
-another run is named. Functional setup is met by 15.4 ps at SS and hold by
-6.3 ps at FF. Shift mode times ``scan_en`` and meets setup by 2,209.5 ps at
-SS and hold by 6.3 ps. The ECO kept the ports, pins and outline of the
+hand-off views of the same ``make signoff`` on commit ``6a8cfcf``, unless
+another run is named. Functional setup is met by 11.0 ps at SS and hold by
+7.7 ps at FF. Shift mode times ``scan_en`` and meets setup by 2,109.3 ps at
+SS and hold by 7.7 ps. The ECO kept the ports, pins and outline of the
 routed database, which the sign-off configuration holds frozen.
 
 1. Outline and placement
@@ -30,7 +29,7 @@ routed database, which the sign-off configuration holds frozen.
 1.1 Outline
 -----------
 
-The outline of run route14 is given in the following table. Coordinates are
+The outline of run route15 is given in the following table. Coordinates are
 in um from the south-west corner of the die.
 
 =======================  ========================  =====================
@@ -168,23 +167,23 @@ section 3.2.
 The clock enters at ``clk`` on the west edge (M4, y = 63.372 um) and runs on
 the slice's own trunk and tree (specification, section 7.4). The chip
 balances its spine registers against the figures of the sign-off run on
-route14, given in the following table. Latency is the mean arrival at the
+route15, given in the following table. Latency is the mean arrival at the
 register clock pins, measured from ``clk``.
 
 =====================================  =========  =========  =========
-Figure (run route14, func mode)        SS         TT         FF
+Figure (run route15, func mode)        SS         TT         FF
 =====================================  =========  =========  =========
-Mean register clock latency            509.80 ps  399.27 ps  335.44 ps
-Port register skew (limit 50 ps)       25.08 ps   20.62 ps   17.57 ps
+Mean register clock latency            504.53 ps  393.94 ps  330.36 ps
+Port register skew (limit 50 ps)       16.76 ps   11.71 ps   8.82 ps
 =====================================  =========  =========  =========
 
-The skew across all registers (``clock_skew_ns``) is 59.3 ps at SS, and the
-clock slew is at most 28.4 ps at TT. Shift mode has the same tree and the
-same latency; its port registers are all 23,460 scan flops, since
-``scan_en`` reaches every SE pin, and their skew is 38.9 ps at SS (limit
+The skew across all registers (``clock_skew_ns``) is 65.3 ps at SS, and the
+clock slew is at most 29.2 ps at TT. Shift mode has the same tree and the
+same latency; its port registers are all 23,412 scan flops, since
+``scan_en`` reaches every SE pin, and their skew is 43.1 ps at SS (limit
 250 ps in that mode). With the 5 % derates of the constraints, ``make
-clock-figures`` gives an insertion delay of 431.9 to 567.8 ps at SS and
-286.1 to 391.5 ps at FF (specification, section 7.4).
+clock-figures`` gives an insertion delay of 429.4 to 563.9 ps at SS and
+279.7 to 370.5 ps at FF (specification, section 7.4).
 
 3.3 Timing models
 -----------------
@@ -201,23 +200,23 @@ RC rules, so the SPEF of the three corners are equal and the models differ
 by cell delay alone.
 
 Every arc refers to the edge at ``clk``, so the slice's insertion delay
-stands in the arcs, as given in the following table for run route14. Each
+stands in the arcs, as given in the following table for run route15. Each
 range runs from the least to the greatest value of the arc's rise and fall
 tables over every pin.
 
 ===================================  =====================  =====================
 Arc                                  Slow model (SS)        Fast model (FF)
 ===================================  =====================  =====================
-Clock tree path, min to max          447.2 to 572.5 ps      297.4 to 387.9 ps
-Input setup                          -353.8 to -86.8 ps     -241.9 to -88.7 ps
-Input hold                           325.1 to 406.3 ps      235.7 to 271.4 ps
+Clock tree path, min to max          444.6 to 568.0 ps      290.6 to 369.4 ps
+Input setup                          -337.4 to -96.0 ps     -240.0 to -80.6 ps
+Input hold                           321.2 to 382.2 ps      232.3 to 267.8 ps
 ===================================  =====================  =====================
 
 For the rising edge of ``clk``, which clocks every register, the clock tree
-path is 447.2 ps (min) and 531.9 ps (max) in the slow model, and 297.4 ps
-and 368.4 ps in the fast model. The upper ends of the table's clock tree
+path is 444.6 ps (min) and 528.2 ps (max) in the slow model, and 290.6 ps
+and 348.4 ps in the fast model. The upper ends of the table's clock tree
 path ranges belong to the falling edge. An input therefore must stay steady
-for 0.24 to 0.41 ns after the edge at ``clk``, which a spine register
+for 0.23 to 0.38 ns after the edge at ``clk``, which a spine register
 clocked with the insertion delay of section 3.2 provides. Some pins have no
 arc in functional mode: ``scan_en``, which the mode holds at 0, the 164 bits
 of ``ord_data`` that no packet kind reads, and the constant outputs
@@ -239,25 +238,25 @@ the west input budget of section 3.1 at every slice.
 =======
 
 Every flop is a scan flop. The slice has 64 chains, stitched by location,
-which hold 23,460 flops in run route14. The chains are given in the
+which hold 23,412 flops in run route15. The chains are given in the
 following table.
 
 ======  ====  ===========================  ==================  ==========
 Chains  Edge  Ports                        Flops each          Layer
 ======  ====  ===========================  ==================  ==========
-0-31    west  ``scan_in``, ``scan_out``    366 or 367          M6
-32-63   east  ``scan_in``, ``scan_out``    366 or 367          M6
+0-31    west  ``scan_in``, ``scan_out``    365 or 366          M6
+32-63   east  ``scan_in``, ``scan_out``    365 or 366          M6
 ======  ====  ===========================  ==================  ==========
 
-On each edge 14 chains hold 366 flops and 18 hold 367. In shift mode
+On each edge 6 chains hold 365 flops and 26 hold 366. In shift mode
 ``clk`` runs at 200 MHz and ``scan_en`` is high while the chains shift, so a
-chain of 367 flops loads in 1.835 us. Every stage inverts, because the ASAP7 scan flop
+chain of 366 flops loads in 1.830 us. Every stage inverts, because the ASAP7 scan flop
 has only an inverted output, so a chain of odd length delivers its data
 inverted at ``scan_out``. Each chain has a buffer at each of its ports. The
 chain description ``fba_slice_scan_chains.txt`` lists each chain's ports,
 length and flops from the scan input to the scan output, traced from the ECO
 database. The shift simulation through every chain of the ECO database's
-netlist passed on run route14 (64 chains, 0 failed), with the 367-flop chains
+netlist passed on run route15 (64 chains, 0 failed), with the 365-flop chains
 inverting and the 366-flop chains not.
 
 ``scan_en`` reaches the SE pins of the scan flops and the test enables of
@@ -266,28 +265,28 @@ edge, and a buffer tree of fanout 12 behind it (specification, section 8),
 which the ECO builds over the leaf buffers of the daisy chain that
 ``repair_design`` makes. The port therefore sees one buffer input a few
 microns away. Shift mode times the port against its 2,000 ps budget
-(section 3.1), and functional mode holds it at 0. In run route14 the tree
-has 953 leaf buffers and 148 buffers above them, the relay included, in 4
+(section 3.1), and functional mode holds it at 0. In run route15 the tree
+has 940 leaf buffers and 148 buffers above them, the relay included, in 4
 levels. Its insertion delay is the arrival at those pins less the port's
 own arrival, with the port's driving cell and the 5 % derates, the least
 taken early and the greatest late over both edges, as ``make
 clock-figures`` reports it in shift mode. The budget and the figures of
-run route14 are given in the following table.
+run route15 are given in the following table.
 
 =====================================  ===================  ===================
-Figure (run route14)                   SS                   FF
+Figure (run route15)                   SS                   FF
 =====================================  ===================  ===================
 External budget, functional mode       Held at 0            Held at 0
 External budget, shift mode            2,000 ps             2,000 ps
-Insertion delay to SE and test enable  351.4 to 590.0 ps    242.4 to 448.5 ps
-Setup slack, shift mode (sign-off)     2,209.5 ps           2,424.6 ps
+Insertion delay to SE and test enable  380.2 to 664.1 ps    261.7 to 517.8 ps
+Setup slack, shift mode (sign-off)     2,109.3 ps           2,342.1 ps
 =====================================  ===================  ===================
 
-At SS the least insertion is at the SE pin of ``u_alloc.queue[33]`` and
-the greatest at ``g_log[3].u_log.combine_word[2]``. Sign-off's worst
+At SS the least insertion is at the SE pin of ``g_bank[6].u_bank.stale[60]``
+and the greatest at ``g_log[3].u_log.combine_word[168]``. Sign-off's worst
 shift-mode setup path runs from ``scan_en`` to the test enable of a macro
 clock gate (``g_log[2].u_log.u_sram.u_cg.u_icg`` at SS), and its worst
-shift-mode hold path (6.3 ps) is not on the scan-enable tree. Release 1.0
+shift-mode hold path (7.7 ps) is not on the scan-enable tree. Release 1.0
 (run route11) has the daisy chain instead, whose insertion delay ran from
 93.5 to 4,644.0 ps at SS on route12's routed base database, which the same
 flow steps built.
@@ -299,7 +298,7 @@ last shift as well as for the rise after a capture.
 5. Power and IR drop
 ====================
 
-The static drop of run route14 is given in the following table against the
+The static drop of run route15 is given in the following table against the
 specification's limit of 3 % per rail, which is the chip's whole budget
 from the bumps to the cells. The drops of the chip's levels add, so the
 share left above the slice's M9 straps is the difference.
@@ -307,18 +306,18 @@ share left above the slice's M9 straps is the difference.
 =====  ==================  ================  =================
 Rail   Slice drop          Share of the 3 %  Left for the chip
 =====  ==================  ================  =================
-VDD    2.519 % (17.6 mV)   84 %              0.481 %
-VSS    2.377 % (16.6 mV)   79 %              0.623 %
+VDD    2.371 % (16.6 mV)   79 %              0.629 %
+VSS    2.149 % (15.0 mV)   72 %              0.851 %
 =====  ==================  ================  =================
 
-The worst drop on VDD lies at the buffer of an input port at x = 2.7 um,
-y = 111.5 um, and the worst on VSS at a hold buffer at x = 2.4 um,
-y = 103.1 um, both at the west edge. The analysis held the modelled bumps
+The worst drop on VDD lies at a ``BUFx12`` of the clock tree at
+x = 296.4 um, y = 126.1 um, near the middle of the strip, and the worst on
+VSS at a leaf buffer of the clock tree at x = 40.8 um, y = 88.0 um. The analysis held the modelled bumps
 of section 1.4 at the ideal supply.
 
 The power on the sustained bench workload, in functional mode at TT, is
-124.9 mW in run route14. Of this, 88.1 mW comes from the Liberty views
-with the simulated activity (65.5 mW internal, 19.5 mW switching, 3.1 mW
+125.0 mW in run route15. Of this, 88.2 mW comes from the Liberty views
+with the simulated activity (65.5 mW internal, 19.7 mW switching, 3.1 mW
 leakage), and 36.8 mW from the specification's full-load figures for the
 22 macros. The clock takes 29.9 mW of it. Glitch power is left out,
 because the activity comes from a simulation without cell delays.
@@ -353,24 +352,24 @@ the SPEF in OpenROAD, and the GDS in KLayout. ``make handoff-bad`` runs the
 abstract check on a copy with two pins swapped and one moved to the other
 edge, and passes only when the check fails there.
 
-The views of run route14 were written from the database that its sign-off
+The views of run route15 were written from the database that its sign-off
 judged (``eco_vt/6_final.odb``) and the sign-off parasitics of each corner
 by the same ``make signoff``, from the same build folder. Their manifest
-names commit ``0c113ee`` for the flow that made the database and commit
-``e20d384`` for the scripts that wrote the views. Release 1.1 (commit
-``296941a``) wrote the views again from the same database, after its own
+names commit ``c5105fd`` for the flow that made the database and commit
+``6a8cfcf`` for the scripts that wrote the views. Release 1.2 (commit
+``7835400``) wrote the views again from the same database, after its own
 sign-off; every view has the same checksum as before except the three SPEF
 files, which that sign-off extracted again.
 
-On the views of run route14 every read-back passed. The abstract's 651
+On the views of run route15 every read-back passed. The abstract's 651
 signal pins (391 west, 260 east) matched the database in side, layer and
 place, its pin table equals that of section 2, and both models hold a port
-for each of them. The netlist linked with 188,917 instances, 23,460 scan
-flops and 22 macros. Each SPEF left 2,503 drivers unannotated, none of them
+for each of them. The netlist linked with 188,404 instances, 23,412 scan
+flops and 22 macros. Each SPEF left 2,552 drivers unannotated, none of them
 with a load. The read-back gives only their number; for route6's 2,515 the
 netlist held 164 unread bits of ``ord_data``, 2,319 dummy loads of the
-clock tree and 32 unused SRAM output bits, which route14's count was not
-split into. The GDS holds one top cell, ``fba_slice``, and 184 cells in
+clock tree and 32 unused SRAM output bits, which route15's count was not
+split into. The GDS holds one top cell, ``fba_slice``, and 185 cells in
 all, with no empty cell but the three SRAM placeholders, and its outline is
 611.280 x 157.680 um.
 

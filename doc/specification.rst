@@ -1441,15 +1441,15 @@ pass (run route1, section 9.4) the latency at the slow corner was 468 ps
 to the earliest SRAM clock pin and 630 ps to the latest register, and the
 largest setup skew that a path saw was 189 ps.
 
-The tree of run route14 was measured on the database that its sign-off
+The tree of run route15 was measured on the database that its sign-off
 judged, after the ECO and the Vt swap, by ``make clock-figures``, with
 the sign-off extraction of each corner and one session for each mode and
 corner. Insertion delay is the clock arrival at
-the 23,482 clock pins of the registers and macros, the least taken early
+the 23,434 clock pins of the registers and macros, the least taken early
 and the greatest late, with the 5 % derates of the constraints. Global skew
 is the largest setup skew between the launch and capture clock pins of a
 timed path, as the timer reports it. Port skew is the spread of the late
-arrivals at the 777 port registers, which are the registers that a path
+arrivals at the 778 port registers, which are the registers that a path
 from an input port ends at or a path to an output port starts from. The
 figures are given in the following table.
 
@@ -1457,28 +1457,30 @@ figures are given in the following table.
 Mode   Corner  Least (ps)     Greatest (ps)  Global skew  Port skew  Result
                                              (ps)         (ps)
 =====  ======  =============  =============  ===========  =========  ======
-func   SS      431.9          567.8          182.3        39.7       PASS
-func   FF      286.1          391.5          126.2        29.6       PASS
-shift  SS      431.9          567.8          182.3        64.4       PASS
-shift  FF      286.1          391.5          126.2        45.7       PASS
+func   SS      429.4          563.9          178.0        35.2       PASS
+func   FF      279.7          370.5          124.0        18.8       PASS
+shift  SS      429.4          563.9          178.0        70.3       PASS
+shift  FF      279.7          370.5          124.0        49.1       PASS
 =====  ======  =============  =============  ===========  =========  ======
 
-In func mode the least insertion delay is at an SRAM clock pin (order log
-2), as the trunk taps of the macro gates intend, and the greatest at the
-SRAM clock pin of ladder bank 3. Shift mode leaves ``scan_en`` free, so
-the clock reaches the macro clock pins through their gates in both modes.
-The gate's clock arc does not depend on its enables, and both modes give
-the same insertion delay and global skew. In func mode the 777 port
-registers arrive within 23.2 ps of their mean at SS and 16.5 ps at FF. In
-shift mode every scan flop is a port register, since ``scan_en`` reaches
-its SE pin, so the port skew there spans all 23,460 of them (within 42.1
-ps of their mean at SS and 29.2 ps at FF); sign-off's clocks check
-allows 250 ps of port skew in shift mode and 50 ps in func mode. Run
-route11 gave 430.4 to 567.6 ps at SS, a global skew of 180.1 ps and a port
-skew of 40.2 ps, run route10 446.1 to 603.5 ps, 199.7 ps and 54.1 ps, run
-route9 459.0 to
-624.5 ps, 205.8 ps and 66.5 ps, run route6 477.7 to 647.1 ps, 209.9 ps and
-36.6 ps, and run route4 462.7 to 616.9 ps, 192.3 ps and 68.4 ps.
+In func mode the least insertion delay is at a register of order log 1
+(``g_log[1].u_log.queue_entry[88]``), and the greatest at a register of
+the uncross engine at SS (``u_uncross.g_quad[1].entry[16]``) and of the
+ingress parser at FF (``u_ingress.total_buy[55][3]``). Shift mode leaves
+``scan_en`` free, so the clock reaches the macro clock pins through their
+gates in both modes. The gate's clock arc does not depend on its enables,
+and both modes give the same insertion delay and global skew. In func mode
+the 778 port registers arrive within 25.1 ps of their mean at SS and 12.2
+ps at FF. In shift mode every scan flop is a port register, since
+``scan_en`` reaches its SE pin, so the port skew there spans all 23,412 of
+them (within 46.0 ps of their mean at SS and 32.0 ps at FF); sign-off's
+clocks check allows 250 ps of port skew in shift mode and 50 ps in func
+mode. Run route14 gave 431.9 to 567.8 ps at SS, a global skew of 182.3 ps
+and a port skew of 39.7 ps, run route11 430.4 to 567.6 ps, 180.1 ps and
+40.2 ps, run route10 446.1 to 603.5 ps, 199.7 ps and 54.1 ps, run route9
+459.0 to 624.5 ps, 205.8 ps and 66.5 ps, run route6 477.7 to 647.1 ps,
+209.9 ps and 36.6 ps, and run route4 462.7 to 616.9 ps, 192.3 ps and 68.4
+ps.
 
 8. Scan
 =======
@@ -1530,11 +1532,11 @@ the 25,600 that the 64 chains hold, which is why the flag is kept per
 instrument and the zero writes remain.
 
 The close queue of section 2.7 marks each of its 16 ring entries live or
-stale with a flag of its own, which replaces the 64 ticket flags that
-told live entries from stale ones and the ticket bit of each ring entry
-and of the head. The flow's synthesis of the RTL before the live flags
-(``make synth``, commit ``9814a19``) reports 23,460 flops and 174,836
-standard cells of 21,662 um2, so a chain holds at most 367 flops.
+stale with a flag of its own, in place of the 64 per-instrument flags that
+kept an instrument to one entry. The flow's synthesis of the current RTL
+in run route15 (commit ``c5105fd``) reports 23,412 flops, 48 fewer than
+the RTL before the live flags, and 166,571 cells, so a chain holds at most
+366 flops.
 
 The scan enable drives the SE pin of every scan flop and the test enable of
 the 22 macro clock gates. After placement, ``repair_design`` buffers this
@@ -1552,12 +1554,12 @@ buffer stands at the centroid of the buffers below it, near the middle of
 the strip, so the tree starts with a relay buffer of the same type at the
 port, on the west edge, which drives the wire to the root. The port's own
 net is then a few microns long, and the repair after the tree can buffer
-the long one. In run route14 the ECO built the tree over 953 leaves with
+the long one. In run route15 the ECO built the tree over 940 leaves with
 148 buffers, the relay and 4 levels, and at sign-off shift mode meets
-setup by 2,209.5 ps at SS and 2,424.6 ps at FF and hold by 6.3 ps, with no
+setup by 2,109.3 ps at SS and 2,342.1 ps at FF and hold by 7.7 ps, with no
 pin over the slew limit. The tree's insertion delay, from the port to the
 SE and test-enable pins with the port's driving cell and the 5 % derates,
-is 351.4 to 590.0 ps at SS and 242.4 to 448.5 ps at FF (``make
+is 380.2 to 664.1 ps at SS and 261.7 to 517.8 ps at FF (``make
 clock-figures``). Without the relay (run route12) the port drove about 290
 um of wire to the root, whose input slew of 324.7 ps at SS passed the 320
 ps limit.
@@ -1745,9 +1747,9 @@ The routed design is measured by ``make bus-plan``. It finds each station
 in the routed database by the register names of the RTL, traces the nets
 between two stations, sums their routed wires by layer, and takes the worst
 setup slack at SS and the worst hold slack at FF, each in its own session
-with the sign-off extraction of that corner. The table of run route14,
+with the sign-off extraction of that corner. The table of run route15,
 made from the database that its sign-off judged, is kept with the run
-records (``route14_bus_plan.rst``). Its main figures are given in the following
+records (``route15_bus_plan.rst``). Its main figures are given in the following
 table, in which the length is that of the longest net of the stage, between
 two buffers, and not the length of a whole path.
 
@@ -1755,24 +1757,24 @@ two buffers, and not the length of a whole path.
 Stage                                      Longest (um)  M4 and M6     Setup SS    Hold FF
                                                          share         (ps)        (ps)
 =========================================  ============  ============  ==========  ==========
-West pins to skid buffer                   14.8          16 %          295.9       10.2
-P1 to P2                                   142.6         42 %          36.2        26.9
-P2 to append register                      159.4         82 %          63.4        21.2
-Append register to append queues           171.4         59 %          123.3       35.3
-Instrument flops to close register         170.5         37 %          24.6        27.4
-Close register to uncross slots            156.0         84 %          286.1       19.3
-Banks 0 to 7 to gather station             120.9         23 %          447.6       49.1
-Banks 8 to 15 to gather station            118.0         16 %          483.9       50.7
-Gather station to uncross lanes            62.0          27 %          246.3       14.8
-Outcome queue to allocation                135.8         56 %          212.4       55.3
-Allocation to fill queue                   160.9         34 %          641.7       18.3
+West pins to skid buffer                   84.7          28 %          282.9       7.6
+P1 to P2                                   129.4         51 %          41.4        25.7
+P2 to append register                      152.8         81 %          72.0        28.4
+Append register to append queues           211.7         56 %          94.0        47.8
+Instrument flops to close register         233.1         37 %          22.4        26.8
+Close register to uncross slots            174.6         81 %          123.7       15.9
+Banks 0 to 7 to gather station             101.1         21 %          494.8       56.3
+Banks 8 to 15 to gather station            103.3         22 %          516.4       53.6
+Gather station to uncross lanes            53.7          24 %          306.4       21.9
+Outcome queue to allocation                134.5         60 %          165.3       51.0
+Allocation to fill queue                   95.5          33 %          492.2       19.3
 =========================================  ============  ============  ==========  ==========
 
 Every one of the table's 26 stages has positive setup slack at SS and hold
-slack at FF. The least setup slack is 24.6 ps, from the instrument flops to
-the close register, and the least hold slack 8.6 ps, from the log's
-combining registers to the log macros. Runs route4, route6, route9,
-route10 and route11 were measured the same way (tables kept with the run
+slack at FF. The least setup slack is 22.4 ps, from the instrument flops to
+the close register, and the least hold slack 7.6 ps, from the west pins to
+the skid buffer. Runs route4, route6, route9, route10, route11 and route14
+were measured the same way (tables kept with the run
 records); in route4 the close descriptor's first stage missed setup by 17.8 ps and the
 order input's first stage missed hold at FF by 0.4 ps.
 
@@ -1782,32 +1784,32 @@ from the plan in the following points.
 
 - **No station is needed beyond the plan.** The architecture allowed a
   mid-strip station on the log append bus. The append register reaches the
-  append queues of all four logs in one cycle with 123.3 ps to spare at SS,
+  append queues of all four logs in one cycle with 94.0 ps to spare at SS,
   so the station was not built and the credit loop keeps its four cycles.
   The two crossings on the close-to-result path, close register to uncross
   slots and bank output registers to the gather station, keep more than
-  270 ps, so the spare cycle of section 5.1 stays unused.
+  120 ps, so the spare cycle of section 5.1 stays unused.
 - **The close descriptor has the least margin before it crosses.** Its
-  first stage, 24.6 ps at SS, runs into the close register at the
+  first stage, 22.4 ps at SS, runs into the close register at the
   sequencer, from the timer's close request through the 64-way read
   multiplexers of the instrument flops. That stage lies within the west
-  logic, and the crossing behind it keeps 286.1 ps, so a station would not
+  logic, and the crossing behind it keeps 123.7 ps, so a station would not
   help.
 - **The gather runs mainly on M3 and M2.** The plan counted the gather on
   M4 and M6 only. Each bank output register sits in its bank channel, so
   the words first run north or south to the street, on the vertical M3. The
   stage also holds the lane rotation, whose multiplexers cut the bus into
-  short nets (a mean of 5 to 6 um). M4 and M6 carry 16 % to 23 % of the
-  length, and the stage keeps more than 440 ps.
+  short nets (a mean of 5 to 6 um). M4 and M6 carry 21 % to 22 % of the
+  length, and the stage keeps more than 490 ps.
 - **Short stages are on the low layers.** The stages within one region
   (the order input up to P1, the gather station to the uncross lanes, the
-  log reads and the fill queue) have mean net lengths of 1.7 to 4.9 um and run
+  log reads and the fill queue) have mean net lengths of 2.2 to 4.9 um and run
   mostly on M2 and M3, which the plan leaves free to the router. The
-  stages that leave a macro run on M5 for 26 % to 32 % of their length,
+  stages that leave a macro run on M5 for 27 % to 33 % of their length,
   because the macro pins lie on M4 at the side edge of the macro and the
   wires climb over it.
 - **The west logic sets the least margins.** Into the close register
-  (24.6 ps) and from P1 to P2 (36.2 ps) the stages stay within the west
+  (22.4 ps) and from P1 to P2 (41.4 ps) the stages stay within the west
   logic, so their margin is set by logic depth and not by a crossing.
 
 9.4 Timing at placement
@@ -2023,10 +2025,11 @@ bench-misses`` runs it.
   6.4).
 - **Routed base database.** The base flow's ``repair_design`` buffers
   ``scan_en`` as a daisy chain that misses shift-mode setup by about 2 ns
-  (section 8), and the base route misses functional setup by 31.1 ps and
-  hold by 3.8 ps in run route14, because the global route's estimate,
-  against which the base flow repairs, lies on average 24 ps above the
-  extraction on the worst paths of a routed design. Only the ECO, which
+  (section 8), and the base route misses functional setup by 30.4 ps in
+  run route15 (31.1 ps and hold by 3.8 ps in run route14), because the
+  global route's estimate, against which the base flow repairs, lies on
+  average 24 ps above the extraction on the worst paths of a routed
+  design. Only the ECO, which
   builds the scan-enable tree, repairs on the extraction and routes again,
   and the Vt swap after it give a database fit for sign-off; the flow
   does not correct the estimate itself.

@@ -10,9 +10,9 @@ price that executes the most volume. The allocation engine then gives every
 order of the batch a fill by price, size tier and time. Batch results and
 fills leave on the east edge. The block is flat, with 22 SRAM macros.
 
-![Routed layout, run route14](runs/route14_layout.png)
+![Routed layout, run route15](runs/route15_layout.png)
 
-*Routed layout of the database of run route14 that sign-off judged (after
+*Routed layout of the database of run route15 that sign-off judged (after
 the ECO and the Vt swap; cells only, fill left out): macros dark grey,
 cells coloured by unit (ingress orange, timer red, ladder banks blue,
 uncross purple, order logs green, allocation yellow, fill egress teal).
@@ -20,16 +20,10 @@ The empty vertical strips are the keep-outs under the M7 supply straps.*
 
 ## Status
 
-**Release 1.1 is commit `296941a`** (run route14, SIGNOFF PASS with the
-release bars), on the RTL of commit `b0d7ce1`. The current RTL (commit
-`c5105fd`) changes the batch timer's close queue and is **not yet laid
-out or signed off**. Run route15, one `make signoff NUM_CORES=12` from an
-empty build folder on that commit, had routed its base design (setup
--30.4 ps, hold +1.1 ps before the ECO) and its ECO (setup -6.8 ps, hold
-+7.7 ps), and its Vt swap had reached +11.0 ps of setup, when this status
-was written; its sign-off had not run (`runs/2026-12-27_route15.rst`). Until it ends, the
-routed figures below are those of release 1.1, and the function figures
-those of the current RTL.
+**Release 1.2 is commit `7835400`** (run route15, SIGNOFF PASS with the
+release bars), on the current RTL, that of commit `c5105fd`. Release 1.1
+(commit `296941a`, run route14) has the RTL of commit `b0d7ce1`, before
+the close queue change.
 
 The close queue change lets a free head pass over every stale entry (left
 by an ENABLE that restarts an instrument whose close is queued) in one
@@ -40,38 +34,31 @@ phase of stale entries ahead of a close, whose rounds give 17 to 19
 cycles. On the RTL of release 1.1 the same rounds gave up to 35 cycles
 (specification, section 5.3).
 
-Release 1.1 was signed off under the current constraints, which time
-`scan_en` in shift mode. Run route14 (`runs/2026-12-27_route14.rst`) gave
-**SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels, faults and
-record not applicable) in `make signoff NUM_CORES=12` on commit
-`e20d384`, and `make release` on commit `296941a`, which adds the
-figures that the first wrote to `runs/signoff.csv`, gave SIGNOFF PASS with
-the release bars (30 checks passed, with record). The run's build folder
-began empty. The base flow ran on a clean clone of `491fdfe`, the ECO, the
-Vt swap and a first sign-off on `0c113ee`, and the sign-off, measurements
-and hand-off views on `e20d384`, all in that one build folder. The files
-that the base stages read are equal in the three commits, and those of the
-ECO stages are equal in the last two, so no stage ran twice. The first
-sign-off failed only on the two rows of `signoff/pending`, because nothing
-failed under them any more; `e20d384` removes the file, and its sign-off
-gave the same figures.
+Run route15 (`runs/2026-12-27_route15.rst`) was one `make signoff
+NUM_CORES=12` on a clean clone of `c5105fd` with an empty build folder. It
+gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels, faults
+and record not applicable), and `make release` on commit `7835400`, which
+adds the figures that the first wrote to `runs/signoff.csv`, gave SIGNOFF
+PASS with the release bars (30 checks passed, with record). While the run
+was in its ECO route, its clone was moved on to commit `6a8cfcf`, which
+changes only the testbench and the documents; no flow stage reads them, so
+no stage ran twice, and the sign-off judged the testbench of `6a8cfcf`.
 
-In functional mode, setup is met by 15.4 ps at SS (`u_ingress.skid_read`
-to `u_ingress.p1_head[5]`) and hold by 6.3 ps at FF. Shift mode times
-`scan_en` to the SE pins of the 23,460 scan flops and the test enables of
-the 22 macro clock gates. It meets setup by 2,209.5 ps at SS and 2,424.6
-ps at FF, and hold by 6.3 ps. No pin passes the 320 ps slew limit in
-either mode; the worst is 294.5 ps, at FF. With the 5 % derates, the
-scan-enable tree's insertion delay is 351.4 to 590.0 ps at SS and 242.4 to
-448.5 ps at FF (`make clock-figures`).
+In functional mode, setup is met by 11.0 ps at SS
+(`u_timer.close_req_instrument[1]` to `u_ingress.batch[14][15]`) and hold
+by 7.7 ps at FF. Shift mode times `scan_en` to the SE pins of the 23,412
+scan flops and the test enables of the 22 macro clock gates. It meets
+setup by 2,109.3 ps at SS and 2,342.1 ps at FF, and hold by 7.7 ps. No pin
+passes the 320 ps slew limit in either mode; the worst is 310.9 ps, at FF.
+With the 5 % derates, the scan-enable tree's insertion delay is 380.2 to
+664.1 ps at SS and 261.7 to 517.8 ps at FF (`make clock-figures`).
 
-Every routed figure in the targets table below comes from run route14 and
-its sign-off on commit `e20d384`. The function figures (bench, coverage,
-mutants) are those of the current RTL and testbench, from CI on commit
-`52125c8`, except the burst rate; they equal release 1.1's. The outline is fixed at a
-core of 606.960 x 153.360 um (die 611.280 x 157.680 um, 96,387 um2), the
-outline that 50% utilization and 4:1 gave for the RTL at its freeze
-(commit `104b97d`).
+Every figure in the targets table below comes from run route15: its
+sign-off on commit `6a8cfcf` (bench, coverage and mutants included) and
+the measurements of the same `make signoff`, except the burst rate. The
+outline is fixed at a core of 606.960 x 153.360 um (die 611.280 x 157.680
+um, 96,387 um2), the outline that 50% utilization and 4:1 gave for the RTL
+at its freeze (commit `104b97d`).
 
 **Release 1.0 is commit `f358d4e`** (run route11), signed off under shift
 constraints that held `scan_en` at 1. Its layout has the scan-enable daisy
@@ -79,14 +66,16 @@ chain that the ECO now replaces, which misses the current shift
 constraints by about 1.8 ns of setup, so it does not meet them.
 
 What is closed and what is open, in short: every `signoff` check is
-closed on release 1.1, with the scan-enable timing of shift mode. Open
-are the layout and sign-off of the current RTL (run route15), and items of
-the function that the sign-off set does not hold: the listed burst-rate
-miss, spread order mixes below 500 at the shortest reset-range batch
-lengths, the dead zero-write entry behind mutant 30, and mutants 20 and
-26, which are argued and not proven unable to change a port. The routed
-base database before the ECO misses setup by 31.1 ps and hold by 3.8 ps
-and has the daisy chain, so only the ECO's database is fit for sign-off.
+closed on release 1.2, the current RTL, with the scan-enable timing of
+shift mode. Open are items of the function that the sign-off set does not
+hold: the listed burst-rate miss, spread order mixes below 500 at the
+shortest reset-range batch lengths, the dead zero-write entry behind
+mutant 30, and mutants 20 and 26, which are argued and not proven unable
+to change a port. The routed base database before the ECO misses setup by
+30.4 ps (route15) and has the daisy chain, so only the ECO's database is
+fit for sign-off. The sign-off bench is built without the RTL's
+assertions; a separate Verilator build with them passed every run once,
+outside the repository's targets.
 
 **RTL.** The RTL removes four review rows: a pending-clear store that a run
 of closes could fill (row C4, now one stale flag per instrument in each
@@ -102,61 +91,62 @@ serious findings (rows Q3 and Q4) are fixed in that commit (section 7).
 All twelve sign-off bench runs pass on the current RTL, the runs that were
 listed misses (starved_order, clear_store, held_close) among their phases,
 and the coverage and mutant checks pass: 99.83% of lines and 99.62% of
-branches, 28 of 30 mutants caught, 20 of 20 in control logic (CI on
-`52125c8`). Every uncross
+branches, 28 of 30 mutants caught, 20 of 20 in control logic (sign-off
+of run route15). Every uncross
 add is a kept Kogge-Stone adder (`rtl/prefix_adder.sv`).
 
-**Layout.** The base flow synthesizes the RTL (183,888 cells), places it
+**Layout.** The base flow synthesizes the RTL (184,341 cells), places it
 with scan stitched by location, builds the clock trunk and tree, and
-routes; the routed base design of route14 misses setup by 31.1 ps on 53
-endpoints and hold by 3.8 ps. The ECO then repairs setup on the extraction
+routes; the routed base design of route15 misses setup by 30.4 ps on 127
+endpoints and meets hold by 1.1 ps. The ECO then repairs setup on the extraction
 to a 45 ps margin and hold to 10 ps, rebuilds the scan-enable net as a
 tree with a relay buffer at the port in shift mode, repairs that mode's
 slew, capacitance and hold, and routes the whole design again from the
-global route's guides. In route14 its router reached no violation in 90
-minutes, and the routed ECO database missed setup by 1.1 ps at one
-endpoint in the flow's final report. The ECO's margin is meant to cover
+global route's guides. In route15 its router reached no violation in 55
+minutes, and the routed ECO database missed setup by 6.8 ps on 22
+endpoints in the flow's final report. The ECO's margin is meant to cover
 the global route's estimate, which lies above the extraction on the worst
 paths of a routed design (by 23.8 ps on average on route10's 300 worst
 endpoints, `runs/2026-12-25_route11.rst`, section 6); the route loses
 part of it. The last stage therefore swaps cells of the worst paths to
 SLVT, with no wire changed, until no path is within 10 ps of failing: in
-route14 four cells, which took setup to +15.4 ps with hold unchanged.
+route15 78 cells in two rounds, which took setup to +11.0 ps with hold
+unchanged.
 
 The targets of the specification are compared with measured results in the
-following table. The routed figures come from run route14: the sign-off
-on its database (figures in `runs/signoff.csv`) and the measurements of
-the same `make signoff`.
+following table. The figures come from run route15: the sign-off on its
+database (figures in `runs/signoff.csv`) and the measurements of the same
+`make signoff`, except the burst rate.
 
 | Target                                   | Limit                                             | Measured                                                 | Source                  | Met     |
 |------------------------------------------|---------------------------------------------------|----------------------------------------------------------|-------------------------|---------|
-| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | +15.4 ps (functional mode)                               | sign-off `slack`        | yes     |
-| Hold at every corner                     | WNS >= 0                                          | +6.3 ps, at FF                                           | sign-off `slack`        | yes     |
-| Slew                                     | <= 320 ps                                         | 294.5 ps at worst (FF), both modes                       | sign-off `electrical`   | yes     |
-| Static IR drop                           | <= 3% per rail                                    | 2.52% VDD, 2.38% VSS                                     | sign-off `ir`           | yes     |
+| Clock at SS, 0.63 V, 100 C               | 1.0 GHz, WNS >= 0                                 | +11.0 ps (functional mode)                               | sign-off `slack`        | yes     |
+| Hold at every corner                     | WNS >= 0                                          | +7.7 ps, at FF                                           | sign-off `slack`        | yes     |
+| Slew                                     | <= 320 ps                                         | 310.9 ps at worst (FF), both modes                       | sign-off `electrical`   | yes     |
+| Static IR drop                           | <= 3% per rail                                    | 2.37% VDD, 2.15% VSS                                     | sign-off `ir`           | yes     |
 | Routing                                  | no violation                                      | 0 router violations, no overflow, base and ECO           | sign-off `routing`      | yes     |
 | DRC                                      | no class beyond a stock block's                   | no judged rule broken in the 199 windows drawn           | sign-off `drc`          | yes     |
 | LVS                                      | clean                                             | passed                                                   | sign-off `lvs`          | yes     |
-| Power on the workload                    | -                                                 | 124.9 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
+| Power on the workload                    | -                                                 | 125.0 mW (estimate, typical SRAM views)                  | sign-off `power`        | -       |
 | Sustained order rate                     | >= 500 per 1000 cycles                            | 632                                                      | bench run `workload`    | yes     |
-| Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes (`make bench-misses` after route9, same RTL) | bench run `burst_rate`  | partly  |
+| Burst order rate                         | 1 per cycle                                       | 1000 per 1000 cycles from idle; 948 with 8 closes (`make bench-misses` on `7835400`) | bench run `burst_rate`  | partly  |
 | Close to result, no other close waiting  | <= 21 cycles                                      | 19                                                       | bench run `workload`    | yes     |
-| SLVT share                               | <= 28% of cells                                   | 1.13%                                                    | `make eco-reports`      | yes     |
-| Scan chain length                        | <= 400 flops                                      | 366 to 367                                               | `make eco-reports`      | yes     |
+| SLVT share                               | <= 28% of cells                                   | 1.23%                                                    | `make eco-reports`      | yes     |
+| Scan chain length                        | <= 400 flops                                      | 365 to 366                                               | `make eco-reports`      | yes     |
 | Scan shift through all 64 chains         | every bit shifts                                  | PASS, 64 chains, 0 failed                                | `make scan-shift`       | yes     |
 | Four-state reset                         | outputs known after reset                         | PASS                                                     | `make reset-xcheck`     | yes     |
-| Utilization at start                     | 50%                                               | 52.2% routed after the ECO                               | `make eco-reports`      | yes     |
+| Utilization at start                     | 50%                                               | 52.1% routed after the ECO                               | `make eco-reports`      | yes     |
 | Outline                                  | 4:1, east-west, fixed                             | 611.280 x 157.680 um die, 96,387 um2                     | sign-off `goals`        | yes     |
-| Size                                     | at most 350,000 cells (twice the planned 175,000) | 183,888 cells at synthesis; 167,633 counted by `signoff` | sign-off `size`         | yes     |
+| Size                                     | at most 350,000 cells (twice the planned 175,000) | 184,341 cells at synthesis; 167,491 counted by `signoff` | sign-off `size`         | yes     |
 | Coverage                                 | 90% lines and branches                            | 99.83% lines, 99.62% branches                            | sign-off `coverage`     | yes     |
 | Mutants caught                           | 85% of 30, 70% of 20                              | 28 of 30, 20 of 20                                       | sign-off `mutants`      | yes     |
 | Final netlist structure                  | no latch, loop, ...                               | passed                                                   | sign-off `structure`    | yes     |
 | Final netlist equal to RTL and synthesis | proof                                             | passed                                                   | sign-off `rtl`, `equiv` | yes     |
 | Gate-level bench                         | every run passes                                  | 24 of 24                                                 | sign-off `gatesim`      | yes     |
-| Clock tree                               | -                                                 | insertion 431.9 to 567.8 ps at SS, 286.1 to 391.5 ps at FF; skew 182.3 / 126.2 ps; port-register skew 39.7 / 29.6 ps (functional mode) | `make clock-figures`    | -       |
-| Bus plan                                 | every stage met                                   | 26 stages; least setup 24.6 ps at SS, least hold 8.6 ps at FF (`runs/route14_bus_plan.rst`) | `make bus-plan`         | yes     |
-| Scan enable, shift mode                  | setup and hold met at SS and FF                   | setup +2,209.5 ps at SS, +2,424.6 ps at FF; hold +6.3 ps; insertion 351.4 to 590.0 ps at SS, 242.4 to 448.5 ps at FF | sign-off `slack`, `make clock-figures` | yes |
-| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS, 29 checks passed                           | sign-off                | yes     |
+| Clock tree                               | -                                                 | insertion 429.4 to 563.9 ps at SS, 279.7 to 370.5 ps at FF; skew 178.0 / 124.0 ps; port-register skew 35.2 / 18.8 ps (functional mode) | `make clock-figures`    | -       |
+| Bus plan                                 | every stage met                                   | 26 stages; least setup 22.4 ps at SS, least hold 7.6 ps at FF (`runs/route15_bus_plan.rst`) | `make bus-plan`         | yes     |
+| Scan enable, shift mode                  | setup and hold met at SS and FF                   | setup +2,109.3 ps at SS, +2,342.1 ps at FF; hold +7.7 ps; insertion 380.2 to 664.1 ps at SS, 261.7 to 517.8 ps at FF | sign-off `slack`, `make clock-figures` | yes     |
+| Sign-off in both modes at all corners    | SIGNOFF PASS                                      | SIGNOFF PASS, 29 checks passed; 30 with the release bars | sign-off                | yes     |
 
 One bench run fails and is kept out of the sign-off runs as a listed miss
 (`make bench-misses`): a burst with closes, where each close costs seven
@@ -168,7 +158,8 @@ under the conditions of the port interface, section 9. Two of them narrow
 the requirement's "no other close waiting": `res_ready` low and eight other
 unallocated batches, which finite storage under east back-pressure forces
 (specification, section 5.4). The DRC deck runs on a sample of the die's
-windows (199 of 992 in route6, route9, route10, route11 and route14).
+windows (199 of 992 in route6, route9, route10, route11, route14 and
+route15).
 
 Two mutants of the draw on the RTL of `d5ea2bb` survive (20 and 26). Both
 change only the data of a queued append that a read lays over its word in
@@ -194,7 +185,7 @@ limitations.
   that cover them.
 - `doc/integration.rst`: integration notes for the chip: outline and
   abutment, pin order, port budgets, clock insertion delay, reset, scan,
-  IR-drop share, power and the hand-off views, from run route14.
+  IR-drop share, power and the hand-off views, from run route15.
 - `runs/runs.rst`: the table of implementation runs, with a record of each
   run that decided something.
 
