@@ -305,3 +305,19 @@ a build folder of its own, at a low CPU priority:
   ``batch_timer.sv:491`` and exit status 1, so the assertions are live in
   that build. The script is scratch and not in the repository; no target
   of the repository compiles the assertions.
+
+11. CI
+======
+
+``bash .ci/run`` on a clean clone of ``52125c8``, with an empty home
+folder, at the lowest CPU priority beside this run's global and detailed
+route, gave ``4 passed, 0 failed`` in 1,036 s: documents 9 s, flow through
+global placement 915 s, early sign-off 111 s (verdict PARTIAL), and the
+function checks beside them (bench, coverage 99.83 % of lines and 99.62 %
+of branches, 28 of 30 mutants caught).
+
+On a clean clone of ``6633ea3``, which adds this record and the documents
+from the run to release 1.2, with an empty home folder and no other run on
+the machine, it gave ``4 passed, 0 failed`` in 1,045 s: documents 9 s,
+flow through global placement 922 s, early sign-off 113 s (verdict
+PARTIAL), and the function checks beside them.

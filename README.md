@@ -237,10 +237,11 @@ placement take most of it, so CI places with `GP_MODE=quick`, without the
 timing- and routability-driven passes. On a clean clone of commit `7af07dd`,
 with no other run on the machine, CI passed in 1,157 s (19.3 minutes): flow
 step 1,021 s, early sign-off 125 s, and the function checks beside them. On
-a clean clone of commit `52125c8` (the current RTL and flow), at the lowest
-CPU priority beside run route15's global route and detailed route, CI
-passed in 1,036 s (17.3 minutes): flow step 915 s, early sign-off 111 s,
-and the function checks beside them (`runs/2026-12-27_route15.rst`).
+a clean clone of commit `6633ea3` (the RTL, flow and documents of release
+1.2 and its records), with an empty home folder and no other run on the
+machine, CI passed in 1,045 s (17.4 minutes): documents 9 s, flow step
+922 s, early sign-off 113 s, and the function checks beside them
+(`runs/2026-12-27_route15.rst`).
 
 Each project check has a `-bad` target (`check-outline-bad`, `check-floorplan-bad`,
 `check-flow-bad`, `scan-shift-bad`, `reset-xcheck-bad`, `clock-figures-bad`,
